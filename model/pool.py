@@ -5,9 +5,9 @@
 
 Each method applies one event in the order of the pool specification's
 sequencer and returns the ready events that it causes, as (slot, kind).
-The model holds the page states, the page lists, the writer positions and the
-page contents, so that a bench can compare occupancy, ready events and page
-port responses event by event.
+The model holds the page states, the page lists, the replay list, the writer
+positions and the page contents, so that a bench can compare occupancy, ready
+events and page port responses event by event.
 """
 
 SLOTS          = 16
@@ -168,8 +168,8 @@ class Pool:
             self.events["rel_ignored"] += 1
             return []
         c.accepted = True
-        c.target = words
-        if c.words_in() >= words:
+        c.target = ((words - 1) & 0xFF) + 1
+        if c.words_in() >= c.target:
             c.done = True
             return [(slot, 1)]
         if c.replay:

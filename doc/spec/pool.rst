@@ -129,8 +129,8 @@ given in section 7.
    locked               rel op 1                     -> accepted, or done at once if rel_words words
                                                      are in (kind 1), a replay with fewer words
                                                      -> ending (kind 2)
-   accepted, done,      rel op 1                     ignored (REL_IGNORED)
-   ending
+   idle, accepted,      rel op 1                     ignored (REL_IGNORED)
+   done, ending
    accepted             word rel_words complete      -> done, kind 1 once the word is written
    done                 symbol                       ignored, the writer stops at rel_words words
    any but idle         rel op 0                     release all pages -> idle
@@ -141,6 +141,8 @@ given in section 7.
    any                  post                         release the old candidate's pages (no kind 2),
                                                      the list and the posted page become its pages,
                                                      all full -> locked, kind 0
+   any                  failed post                  release the old candidate's pages, kind 2
+                                                     -> idle
    ===================  ===========================  ===================================================
 
 An accept is taken only by a locked candidate that has not been accepted yet.
@@ -207,9 +209,9 @@ that every slot can start while five maximal frames are held holds only while
 the host holds no page. Nothing else changes for the candidates: their pages
 are never claimed, window writes to them are refused, and window reads of
 them are served. A posted replay owns its pages like any candidate and
-counts in the reserve rule as one. For replays during live traffic, the
-host should claim no more pages than it posts at once, and set SLOT_ENABLE
-to 0 for a memory test.
+counts as one busy slot in the reserve rule. During live traffic the host
+should hold only the pages of the replay that it is building, and a memory
+test should set SLOT_ENABLE to 0 first.
 
 The ways a candidate ends are listed below. Each one releases all its pages in
 one cycle.
@@ -306,7 +308,9 @@ start_valid and sym_valid must each come at most once in any 8 cycles, and
 u_front gives at most one symbol per slot sample. The host requests
 (claim_req, unclaim_req, append_valid, append_cancel and replay_valid) come
 from register writes, at most one of them in any 4 cycles. The pool holds them
-in one register, which its sequencer empties within 3 cycles. rel_valid can
+in one register, and its sequencer serves the held request at most 3 cycles
+after it is loaded, so a request is always served before the next one is
+loaded. rel_valid can
 come in every cycle, and rel_op values 2 and 3 are ignored. rel_words of an
 accept is 1 to 256. The pool keeps rel_words - 1 in 8 bits, so a value of 0
 counts as 256.
@@ -472,7 +476,7 @@ resource is listed below.
                                            cleared counter
    two samples for one candidate           cannot meet: samples are 16 cycles apart
    two host requests                       cannot meet: one comes in any 4 cycles, and each
-                                           is done within 3
+                                           is served before the next is held
    ======================================  ===================================================
 
 8. Partition registers

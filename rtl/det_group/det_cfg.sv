@@ -178,20 +178,20 @@ module det_cfg
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      claim_req    <= 1'b0;
-      claim_busy   <= 1'b0;
-      claim_failed <= 1'b0;
-      claim_result <= '0;
-      unclaim_req  <= 1'b0;
-      unclaim_page <= '0;
+      claim_req     <= 1'b0;
+      claim_busy    <= 1'b0;
+      claim_failed  <= 1'b0;
+      claim_result  <= '0;
+      unclaim_req   <= 1'b0;
+      unclaim_page  <= '0;
       replay_valid  <= 1'b0;
       replay_slot   <= 4'd0;
       replay_page   <= '0;
       append_valid  <= 1'b0;
       append_cancel <= 1'b0;
     end else begin
-      claim_req    <= do_write & (access_addr == ADDR_CLAIM) & ~claim_busy;
-      unclaim_req  <= do_write & (access_addr == ADDR_UNCLAIM);
+      claim_req     <= do_write & (access_addr == ADDR_CLAIM) & ~claim_busy;
+      unclaim_req   <= do_write & (access_addr == ADDR_UNCLAIM);
       replay_valid  <= post_write;
       append_valid  <= append_write & ~access_wdata[31];
       append_cancel <= append_write & access_wdata[31];

@@ -178,6 +178,7 @@ module det_pool
   logic [SLOTS-1:0][7:0]         fill;
   logic [SLOTS-1:0][6:0]         last_page;
   logic [SLOTS-1:0][7:0]         target;
+  logic [SLOTS-1:0]              aged;
   logic [SLOTS-1:0][15:0]        age;
   logic [5:0]                    round_count;
 
@@ -519,7 +520,8 @@ module det_pool
   logic [SLOTS-1:0]              stop_mask;
   logic [SLOTS-1:0]              timeout_mask;
 
-  assign sample_age  = age[sample_hold_slot];
+  // A start clears only the aged flag, so the age is written by samples alone.
+  assign sample_age  = aged[sample_hold_slot] ? age[sample_hold_slot] : 16'd0;
   assign sample_busy = busy[sample_hold_slot];
   assign round_end   = sample_hold & (round_count == 6'd63);
 
@@ -731,7 +733,7 @@ module det_pool
   // ---------------------------------------------------------------------------
   logic [SLOTS-1:0]              seen_next;
   logic [SLOTS-1:0][7:0]         target_next;
-  logic [SLOTS-1:0][15:0]        age_next;
+  logic [SLOTS-1:0]              aged_next;
   logic [SLOTS-1:0]              release_wait_next;
   logic [SLOTS-1:0][1:0]         release_cause_next;
   logic [SLOTS-1:0]              accept_wait_next;
@@ -743,7 +745,7 @@ module det_pool
   always_comb begin
     seen_next          = round_end ? '0 : seen | sample_mask;
     target_next        = target;
-    age_next           = age;
+    aged_next          = aged;
     release_wait_next  = release_wait;
     release_cause_next = release_cause;
     accept_wait_next   = accept_wait;
@@ -755,7 +757,7 @@ module det_pool
 
     // sample age
     if (sample_hold & sample_busy) begin
-      age_next[sample_hold_slot] = sample_age + 16'd1;
+      aged_next[sample_hold_slot] = 1'b1;
     end
 
     // release
@@ -782,7 +784,7 @@ module det_pool
 
     // start
     if (op_start & (start_replace | start_ok)) begin
-      age_next[start_hold_slot]         = 16'd0;
+      aged_next[start_hold_slot]        = 1'b0;
       seen_next[start_hold_slot]        = 1'b1;
       ready2_wait_next[start_hold_slot] = 1'b0;
       events_next[EVENT_REPLACED]       = start_replace;
@@ -801,7 +803,7 @@ module det_pool
 
     // replay
     if (op_replay) begin
-      age_next[host_slot]         = 16'd0;
+      aged_next[host_slot]        = 1'b0;
       seen_next[host_slot]        = 1'b1;
       accept_wait_next[host_slot] = 1'b0;
       ready0_wait_next[host_slot] = replay_ok;
@@ -860,6 +862,7 @@ module det_pool
     if (!rst_core_n) begin
       seen          <= '0;
       target        <= '0;
+      aged          <= '0;
       age           <= '0;
       round_count   <= 6'd0;
       release_wait  <= '0;
@@ -872,7 +875,12 @@ module det_pool
     end else begin
       seen          <= seen_next;
       target        <= target_next;
-      age           <= age_next;
+      aged          <= aged_next;
+      for (int s = 0; s < SLOTS; s++) begin
+        if (sample_hold & sample_busy & (sample_hold_slot == 4'(s))) begin
+          age[s] <= sample_age + 16'd1;
+        end
+      end
       release_wait  <= release_wait_next;
       release_cause <= release_cause_next;
       accept_wait   <= accept_wait_next;

@@ -241,6 +241,14 @@ module pool_tb;
     end
   end
 
+  // a host request never meets one that the pool still holds
+  always @(posedge clk_core) begin
+    if (rst_core_n && u_pool.host_hold && !u_pool.op_host
+        && (claim_req || unclaim_req || append_valid || append_cancel || replay_valid)) begin
+      fail("host request while another is held");
+    end
+  end
+
   task automatic expect_ready(input int slot, input int kind);
     int wait_cycles = 0;
     while (ready_slots.size() == 0 && wait_cycles < 200) begin
@@ -637,6 +645,24 @@ module pool_tb;
     bit err;
     int page;
     bit failed;
+
+    // latency of an idle page port, from the accepting cycle
+    begin
+      int latency = 1;
+      while (!pg_req_ready) cycles(1);
+      pg_req_valid = 1;
+      pg_req_write = 0;
+      pg_req_phys  = 1;
+      pg_req_addr  = 11'(10 * 16);
+      cycles(1);
+      pg_req_valid = 0;
+      while (!pg_rsp_valid && latency < 20) begin
+        cycles(1);
+        latency++;
+      end
+      expect_equal("page port latency", latency, 4);
+      cycles(1);
+    end
 
     // unclaimed page: write refused and nothing written
     page_access(0, 1, 0, 10 * 16 + 3, 0, data, err);
