@@ -1,0 +1,18 @@
+// ---------------------------------------------------------------------------
+// clk_mux2.sv : two-input multiplexer on a clock path
+// ---------------------------------------------------------------------------
+module clk_mux2 (
+  input  logic a0,
+  input  logic a1,
+  input  logic sel,
+  output logic y
+);
+
+  sg13g2_mux2_2 u_cell (
+    .A0 (a0),
+    .A1 (a1),
+    .S  (sel),
+    .X  (y)
+  );
+
+endmodule

@@ -1,0 +1,16 @@
+// ---------------------------------------------------------------------------
+// clk_nand2.sv : two-input NAND on a clock path
+// ---------------------------------------------------------------------------
+module clk_nand2 (
+  input  logic a,
+  input  logic b,
+  output logic y
+);
+
+  sg13g2_nand2_2 u_cell (
+    .A (a),
+    .B (b),
+    .Y (y)
+  );
+
+endmodule
