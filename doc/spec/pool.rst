@@ -491,13 +491,17 @@ cfg_addr[7:0] (the word address). The top places partition k at byte address
 
 cfg_req, cfg_we, cfg_addr and cfg_wdata are launched on clk_ctl and held for
 one clk_ctl cycle. u_cfg samples them only at a clk_core edge that ends a cycle
-with ctl_phase high, which is a clk_ctl edge, so each access is seen exactly
-once. The access takes effect at the next such edge, where cfg_ack, cfg_rdata
-and cfg_err are also loaded and then held for one whole clk_ctl cycle. A
-request launched at clk_ctl edge 0 is therefore sampled at edge 1, answered at
-edge 2 and seen answered by u_regs at edge 3. A write sets its register, and
-starts its claim, unclaim, append, cancel or post pulse, at edge 2. A read of a counter
-returns its value at edge 2 and clears it there.
+with ctl_phase high, which is a clk_ctl rising edge, so each access is seen
+exactly once. The access takes effect at the next clk_core edge, which ends a
+cycle with ctl_phase low and falls in the middle of the clk_ctl cycle. cfg_ack,
+cfg_rdata and cfg_err are loaded at that edge and held for one whole clk_ctl
+cycle. They never change at a clk_ctl rising edge, because a value that changes
+there is taken new by a zero-delay simulation and old by silicon. A request
+launched at clk_ctl edge 0 is therefore sampled at edge 1, answered half a
+clk_ctl cycle later and seen answered by u_regs at edge 2. A write sets its
+register, and starts its claim, unclaim, append, cancel or post pulse, at the
+answering edge. A read of a counter returns its value there and clears it in
+the same edge.
 
 An access to an address that is not listed, or a write to a read-only
 register, returns cfg_err with cfg_rdata of 0 and changes nothing.

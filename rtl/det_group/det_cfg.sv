@@ -121,7 +121,7 @@ module det_cfg
   logic                  do_read;
   logic [3:0]            counter_select;
 
-  assign take           = access_valid & ctl_phase;
+  assign take           = access_valid & ~ctl_phase;
   assign is_counter     = (access_addr >= ADDR_COUNTER0) & (access_addr <= ADDR_COUNTER_LAST);
   assign is_level       = (access_addr >= ADDR_LEVEL0) & (access_addr <= ADDR_LEVEL3);
   assign is_read_only   = is_counter | is_level | (access_addr == ADDR_POOL_STATUS) | (access_addr == ADDR_CAPTURE_DATA) | (access_addr == ADDR_CAPTURE_INDEX);
@@ -312,7 +312,7 @@ module det_cfg
       cfg_ack   <= 1'b0;
       cfg_rdata <= 32'd0;
       cfg_err   <= 1'b0;
-    end else if (ctl_phase) begin
+    end else if (!ctl_phase) begin
       cfg_ack   <= access_valid;
       cfg_rdata <= access_valid ? read_value : 32'd0;
       cfg_err   <= access_valid & bad;
