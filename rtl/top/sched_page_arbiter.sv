@@ -69,6 +69,7 @@ module sched_page_arbiter #(
   // waits in the register behind a lower-priority one.
   logic [MASTERS-1:0]                 eligible;
   logic [PARTITIONS-1:0]              part_taken;
+  logic [PARTITIONS-1:0]              part_load;
   logic [PARTITIONS-1:0][2:0]         part_owner;
   logic                               write_taken;
   logic [2:0]                         write_owner;
@@ -83,8 +84,11 @@ module sched_page_arbiter #(
     end
   end
 
+  // A write that finds the data register in use still holds its port, so no
+  // lower master passes it, but loads nothing.
   always_comb begin
     part_taken  = '0;
+    part_load   = '0;
     part_owner  = '0;
     write_taken = 1'b0;
     write_owner = 3'd0;
@@ -94,6 +98,7 @@ module sched_page_arbiter #(
         part_taken[req_part[m]] = 1'b1;
         if (!req_write[m] || (!write_taken && !data_busy)) begin
           req_ready[m]            = 1'b1;
+          part_load[req_part[m]]  = 1'b1;
           part_owner[req_part[m]] = 3'(m);
           if (req_write[m]) begin
             write_taken = 1'b1;
@@ -109,7 +114,7 @@ module sched_page_arbiter #(
       out_valid <= '0;
     end else begin
       for (int p = 0; p < PARTITIONS; p++) begin
-        if (part_taken[p] && req_ready[part_owner[p]]) begin
+        if (part_load[p]) begin
           out_valid[p] <= 1'b1;
         end else if (leaving[p]) begin
           out_valid[p] <= 1'b0;
@@ -120,7 +125,7 @@ module sched_page_arbiter #(
 
   always_ff @(posedge clk_core) begin
     for (int p = 0; p < PARTITIONS; p++) begin
-      if (part_taken[p] && req_ready[part_owner[p]]) begin
+      if (part_load[p]) begin
         out_owner[p] <= part_owner[p];
         out_write[p] <= req_write[part_owner[p]];
         out_phys[p]  <= req_phys[part_owner[p]];

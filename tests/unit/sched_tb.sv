@@ -1007,6 +1007,8 @@ module sched_tb;
     check(u_det0.stray_rel + u_det1.stray_rel + u_det2.stray_rel + u_det3.stray_rel == 0, "stray releases");
     check(u_det0.errors + u_det1.errors + u_det2.errors + u_det3.errors == 0, "release words");
     check(u_vit0.errors + u_vit1.errors + u_crc.errors == 0, "job fields");
+    check(u_vit0.stray_rsp + u_vit1.stray_rsp + u_crc.stray_rsp == 0,
+          $sformatf("page responses without a request: %0d", u_vit0.stray_rsp + u_vit1.stray_rsp + u_crc.stray_rsp));
     check(full_overlap == 0, "two full decodes at once");
     $display("jobs: vit0 %0d/%0d, vit1 %0d/%0d, crc %0d/%0d/%0d", u_vit0.kind_count[0], u_vit0.kind_count[1],
              u_vit1.kind_count[0], u_vit1.kind_count[1], u_crc.kind_count[0], u_crc.kind_count[1], u_crc.kind_count[2]);

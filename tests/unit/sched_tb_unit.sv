@@ -106,6 +106,26 @@ module sched_tb_unit #(
     err   = mst_rsp_err;
   endtask
 
+  // a response with no request of this unit outstanding
+  int  stray_rsp   = 0;
+  bit  outstanding = 1'b0;
+
+  always @(posedge clk_core) begin
+    if (rst_core_n !== 1'b1) begin
+      outstanding = 1'b0;
+    end else begin
+      if (mst_rsp_valid && !outstanding) begin
+        stray_rsp++;
+      end
+      if (mst_rsp_valid) begin
+        outstanding = 1'b0;
+      end
+      if (mst_req_valid && mst_req_ready) begin
+        outstanding = 1'b1;
+      end
+    end
+  end
+
   function automatic logic [7:0] frame_byte(input int seed, input int n);
     return 8'(seed + 7 * n + (n >> 3));
   endfunction
