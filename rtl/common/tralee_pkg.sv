@@ -31,8 +31,8 @@ package tralee_pkg;
   localparam int RSSI_BITS     = 8;
 
   // scan chains
-  localparam int DET_CHAINS    = 12;
-  localparam int TOP_CHAINS    = 12;
+  localparam int DET_CHAINS    = 20;
+  localparam int TOP_CHAINS    = 20;
   localparam int SCAN_CHAINS   = TOP_CHAINS + PARTITIONS * DET_CHAINS;
 
 endpackage

@@ -64,7 +64,7 @@ module det_group
   output logic                   cfg_err
 );
 
-  localparam int LANES = 32;
+  localparam int LANES = 24;
 
   // ===========================================================================
   // Internal signals
