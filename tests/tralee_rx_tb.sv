@@ -1,0 +1,1393 @@
+// ---------------------------------------------------------------------------
+// tralee_rx_tb.sv : Tralee-RX top-level testbench
+// ---------------------------------------------------------------------------
+module tralee_rx_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+  import tralee_pkg::*;
+
+  // ===========================================================================
+  // Register map (output and pool specifications)
+  // ===========================================================================
+  localparam logic [15:0] REG_ID           = 16'h0000;
+  localparam logic [15:0] REG_CONTROL      = 16'h0004;
+  localparam logic [15:0] REG_MERGE_WINDOW = 16'h0008;
+  localparam logic [15:0] REG_CODED_SLOTS  = 16'h000C;
+  localparam logic [15:0] REG_STATUS       = 16'h0010;
+  localparam logic [15:0] REG_QUEUE        = 16'h0014;
+  localparam logic [15:0] REG_FIFO_LEVEL   = 16'h0018;
+  localparam logic [15:0] REG_TIMER        = 16'h001C;
+  localparam logic [15:0] REG_WIN_SELECT   = 16'h0020;
+  localparam logic [15:0] REG_WIN_LOW      = 16'h0024;
+  localparam logic [15:0] REG_HITS         = 16'h0040;
+  localparam logic [15:0] REG_MERGES       = 16'h0044;
+  localparam logic [15:0] REG_FIRST_PASS   = 16'h0048;
+  localparam logic [15:0] REG_FIRST_FAIL   = 16'h004C;
+  localparam logic [15:0] REG_FULL_FAIL    = 16'h0050;
+  localparam logic [15:0] REG_FRAMES       = 16'h0054;
+  localparam logic [15:0] REG_DROPS        = 16'h0058;
+  localparam logic [15:0] REG_ERRORS       = 16'h005C;
+  localparam logic [15:0] WINDOW_BASE      = 16'h2000;
+
+  localparam logic [7:0]  P_SLOT_ENABLE    = 8'h00;
+  localparam logic [7:0]  P_SLOT_CODED     = 8'h01;
+  localparam logic [7:0]  P_THRESHOLD      = 8'h02;
+  localparam logic [7:0]  P_TIMEOUT        = 8'h03;
+  localparam logic [7:0]  P_POOL_STATUS    = 8'h04;
+  localparam logic [7:0]  P_CLAIM          = 8'h05;
+  localparam logic [7:0]  P_UNCLAIM        = 8'h06;
+  localparam logic [7:0]  P_REPLAY_POST    = 8'h07;
+  localparam logic [7:0]  P_RECORD0        = 8'h08;
+  localparam logic [7:0]  P_RECORD1        = 8'h09;
+  localparam logic [7:0]  P_CAPTURE_CTRL   = 8'h0A;
+  localparam logic [7:0]  P_CAPTURE_DATA   = 8'h0B;
+  localparam logic [7:0]  P_CAPTURE_INDEX  = 8'h0C;
+  localparam logic [7:0]  P_REPLAY_APPEND  = 8'h0E;
+  localparam logic [7:0]  P_LEVEL0         = 8'h10;
+  localparam logic [7:0]  P_HITS           = 8'h20;
+  localparam logic [7:0]  P_REPLAYS        = 8'h28;
+
+  localparam logic [1:0]  OKAY   = 2'b00;
+  localparam logic [1:0]  SLVERR = 2'b10;
+  localparam logic [1:0]  DECERR = 2'b11;
+
+  // ===========================================================================
+  // Clocks, mode and resets
+  // ===========================================================================
+  real    period_ns   = 8.680;
+  real    ls_period   = 13.020;
+  real    scan_period = 40.0;
+  string  test        = "axil";
+  bit     debug       = 1'b0;
+  int     seed        = 1;
+
+  logic   clk_hs      = 1'b0;
+  logic   clk_ls      = 1'b0;
+  logic   clk_scan    = 1'b0;
+  logic   mode_nonly  = 1'b0;
+  logic   rst_core_n  = 1'b0;
+  logic   rst_ls_n    = 1'b0;
+  bit     hs_running  = 1'b1;
+  bit     ls_running  = 1'b1;
+
+  initial begin
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    debug = $test$plusargs("debug");
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($urandom(seed));
+  end
+
+  // clk_hs can stop at either level and start again
+  initial begin
+    #(period_ns / 4.0);
+    forever begin
+      #(period_ns / 2.0);
+      if (hs_running)
+        clk_hs = ~clk_hs;
+    end
+  end
+
+  initial begin
+    #(ls_period / 3.0);
+    forever begin
+      #(ls_period / 2.0);
+      if (ls_running)
+        clk_ls = ~clk_ls;
+    end
+  end
+
+  initial
+    forever #(scan_period / 2.0) clk_scan = ~clk_scan;
+
+  // ===========================================================================
+  // Design
+  // ===========================================================================
+  logic [23:0]            s868_tdata;
+  logic                   s868_tvalid;
+  logic                   s868_tready;
+  logic [23:0]            s169_tdata;
+  logic                   s169_tvalid;
+  logic                   s169_tready;
+  logic [31:0]            m_frame_tdata;
+  logic                   m_frame_tvalid;
+  logic                   m_frame_tlast;
+  logic                   m_frame_tready;
+  logic [15:0]            s_axil_awaddr;
+  logic                   s_axil_awvalid;
+  logic                   s_axil_awready;
+  logic [31:0]            s_axil_wdata;
+  logic [3:0]             s_axil_wstrb;
+  logic                   s_axil_wvalid;
+  logic                   s_axil_wready;
+  logic [1:0]             s_axil_bresp;
+  logic                   s_axil_bvalid;
+  logic                   s_axil_bready;
+  logic [15:0]            s_axil_araddr;
+  logic                   s_axil_arvalid;
+  logic                   s_axil_arready;
+  logic [31:0]            s_axil_rdata;
+  logic [1:0]             s_axil_rresp;
+  logic                   s_axil_rvalid;
+  logic                   s_axil_rready;
+  logic                   clk_core_out;
+  logic                   clk_ctl_out;
+  logic [SCAN_CHAINS-1:0] scan_in  = '0;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  tralee_rx dut (
+    .clk_hs         (clk_hs),
+    .clk_ls         (clk_ls),
+    .clk_scan       (clk_scan),
+    .mode_nonly     (mode_nonly),
+    .rst_core_n     (rst_core_n),
+    .rst_ls_n       (rst_ls_n),
+    .s868_tdata     (s868_tdata),
+    .s868_tvalid    (s868_tvalid),
+    .s868_tready    (s868_tready),
+    .s169_tdata     (s169_tdata),
+    .s169_tvalid    (s169_tvalid),
+    .s169_tready    (s169_tready),
+    .m_frame_tdata  (m_frame_tdata),
+    .m_frame_tvalid (m_frame_tvalid),
+    .m_frame_tlast  (m_frame_tlast),
+    .m_frame_tready (m_frame_tready),
+    .s_axil_awaddr  (s_axil_awaddr),
+    .s_axil_awvalid (s_axil_awvalid),
+    .s_axil_awready (s_axil_awready),
+    .s_axil_wdata   (s_axil_wdata),
+    .s_axil_wstrb   (s_axil_wstrb),
+    .s_axil_wvalid  (s_axil_wvalid),
+    .s_axil_wready  (s_axil_wready),
+    .s_axil_bresp   (s_axil_bresp),
+    .s_axil_bvalid  (s_axil_bvalid),
+    .s_axil_bready  (s_axil_bready),
+    .s_axil_araddr  (s_axil_araddr),
+    .s_axil_arvalid (s_axil_arvalid),
+    .s_axil_arready (s_axil_arready),
+    .s_axil_rdata   (s_axil_rdata),
+    .s_axil_rresp   (s_axil_rresp),
+    .s_axil_rvalid  (s_axil_rvalid),
+    .s_axil_rready  (s_axil_rready),
+    .clk_core_out   (clk_core_out),
+    .clk_ctl_out    (clk_ctl_out),
+    .scan_mode      (1'b0),
+    .scan_en        (1'b0),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // ===========================================================================
+  // Bench units
+  // ===========================================================================
+  logic        armed      = 1'b0;
+  logic        core_armed = 1'b0;
+  logic        ls_armed   = 1'b0;
+  logic        src868_enable = 1'b0;
+  logic        src169_enable = 1'b0;
+  logic [15:0] src868_interval = 16'd60;
+  logic [15:0] src169_interval = 16'd60;
+  logic [31:0] src868_count;
+  logic [31:0] src169_count;
+  logic [23:0] src868_next = '0;
+  logic [23:0] src169_next = '0;
+  logic [1:0]  sink_mode  = 2'd0;
+
+  tb_axis_source u_src868 (
+    .clk       (clk_hs),
+    .enable    (src868_enable),
+    .interval  (src868_interval),
+    .next_data (src868_next),
+    .accepted  (src868_count),
+    .tdata     (s868_tdata),
+    .tvalid    (s868_tvalid),
+    .tready    (s868_tready)
+  );
+
+  tb_axis_source u_src169 (
+    .clk       (clk_ls),
+    .enable    (src169_enable),
+    .interval  (src169_interval),
+    .next_data (src169_next),
+    .accepted  (src169_count),
+    .tdata     (s169_tdata),
+    .tvalid    (s169_tvalid),
+    .tready    (s169_tready)
+  );
+
+  tb_axis_sink u_sink (
+    .clk        (clk_core_out),
+    .armed      (core_armed),
+    .ready_mode (sink_mode),
+    .tdata      (m_frame_tdata),
+    .tvalid     (m_frame_tvalid),
+    .tlast      (m_frame_tlast),
+    .tready     (m_frame_tready)
+  );
+
+  tb_axil_master u_axil (
+    .clk     (clk_ctl_out),
+    .armed   (core_armed),
+    .awaddr  (s_axil_awaddr),
+    .awvalid (s_axil_awvalid),
+    .awready (s_axil_awready),
+    .wdata   (s_axil_wdata),
+    .wstrb   (s_axil_wstrb),
+    .wvalid  (s_axil_wvalid),
+    .wready  (s_axil_wready),
+    .bresp   (s_axil_bresp),
+    .bvalid  (s_axil_bvalid),
+    .bready  (s_axil_bready),
+    .araddr  (s_axil_araddr),
+    .arvalid (s_axil_arvalid),
+    .arready (s_axil_arready),
+    .rdata   (s_axil_rdata),
+    .rresp   (s_axil_rresp),
+    .rvalid  (s_axil_rvalid),
+    .rready  (s_axil_rready)
+  );
+
+  tb_clock_monitor u_clocks (
+    .clk_hs       (clk_hs),
+    .clk_ls       (clk_ls),
+    .clk_core_out (clk_core_out),
+    .clk_ctl_out  (clk_ctl_out),
+    .armed        (core_armed),
+    .s868_tready  (s868_tready)
+  );
+
+  logic        watchdog_activity = 1'b0;
+  logic [31:0] watchdog_idle     = 32'd0;
+  logic [63:0] watchdog_time     = 64'd2_000_000;
+
+  tb_watchdog u_watchdog (
+    .clk           (clk_ls),
+    .activity      (watchdog_activity),
+    .idle_limit    (watchdog_idle),
+    .time_limit_ns (watchdog_time)
+  );
+
+  // ===========================================================================
+  // Checks
+  // ===========================================================================
+  int errors = 0;
+  int checks = 0;
+
+  task automatic fail(input string message);
+    $display("BENCH FAIL %s: %s at %0t ns", test, message, $time);
+    $error("%s", message);
+    errors++;
+  endtask
+
+  task automatic expect_equal(input string what, input logic [31:0] got, input logic [31:0] expected,
+                              input logic [31:0] mask = 32'hFFFF_FFFF);
+    // masks select the fields that the check compares
+    checks++;
+    if (((got ^ expected) & mask) != 0 || $isunknown(got & mask))
+      fail($sformatf("%s reads 0x%08h, expected 0x%08h (mask 0x%08h)", what, got, expected, mask));
+  endtask
+
+  // No port takes a transfer while the logic behind it is in reset. The
+  // 169 write side hears of a core reset through a synchronizer, so it may
+  // keep s169_tready for three clk_ls cycles of a core reset.
+  int core_reset_ls_cycles = 0;
+
+  always @(posedge clk_ls) begin
+    if (!rst_core_n)
+      core_reset_ls_cycles++;
+    else
+      core_reset_ls_cycles = 0;
+    if (armed && !rst_ls_n && s169_tready !== 1'b0)
+      fail("s169_tready high during rst_ls_n");
+    if (armed && core_reset_ls_cycles > 3 && s169_tready !== 1'b0)
+      fail("s169_tready high from the fourth clk_ls cycle of rst_core_n");
+  end
+
+  always @(posedge clk_hs) begin
+    if (armed && !rst_core_n && s868_tready !== 1'b0)
+      fail("s868_tready high during rst_core_n");
+  end
+
+  // AXI4-Lite readies and frame valid during the core reset, at any time
+  always @(negedge rst_core_n or posedge clk_ls) begin
+    #0.5;
+    if (armed && !rst_core_n) begin
+      if (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_arready !== 1'b0)
+        fail("AXI4-Lite ready high during rst_core_n");
+      if (m_frame_tvalid !== 1'b0)
+        fail("m_frame_tvalid high during rst_core_n");
+    end
+  end
+
+  // ===========================================================================
+  // Register access
+  // ===========================================================================
+  task automatic reg_write(input logic [15:0] addr, input logic [31:0] data,
+                           input logic [1:0] expected = OKAY);
+    logic [1:0] resp;
+    u_axil.write(addr, data, 4'hF, 0, 1'b0, resp);
+    checks++;
+    if (resp !== expected)
+      fail($sformatf("write 0x%04h response %0d, expected %0d", addr, resp, expected));
+  endtask
+
+  task automatic reg_read(input logic [15:0] addr, output logic [31:0] data,
+                          input logic [1:0] expected = OKAY);
+    logic [1:0] resp;
+    u_axil.read(addr, 1'b0, data, resp);
+    checks++;
+    if (resp !== expected)
+      fail($sformatf("read 0x%04h response %0d, expected %0d", addr, resp, expected));
+  endtask
+
+  task automatic reg_check(input logic [15:0] addr, input logic [31:0] expected,
+                           input logic [31:0] mask = 32'hFFFF_FFFF);
+    logic [31:0] data;
+    reg_read(addr, data);
+    expect_equal($sformatf("register 0x%04h", addr), data, expected, mask);
+  endtask
+
+  function automatic logic [15:0] part_reg(input int part, input logic [7:0] offset);
+    return 16'h1000 + 16'(part) * 16'h400 + {6'd0, offset, 2'b00};
+  endfunction
+
+  task automatic claim(input int part, output int page);
+    logic [31:0] data;
+    int          polls;
+    reg_write(part_reg(part, P_CLAIM), 32'd1);
+    polls = 0;
+    do begin
+      reg_read(part_reg(part, P_CLAIM), data);
+      polls++;
+    end while (data[31] === 1'b1 && polls < 10);
+    if (data[31:30] !== 2'b00) begin
+      fail($sformatf("claim in partition %0d reads 0x%08h", part, data));
+      page = -1;
+    end else begin
+      page = int'(data[6:0]);
+    end
+  endtask
+
+  task automatic window_write(input int part, input int page, input int word, input logic [63:0] value,
+                              input logic [1:0] expected = OKAY);
+    logic [15:0] addr;
+    reg_write(REG_WIN_SELECT, {28'd0, 2'(page / 32), 2'(part)});
+    addr = WINDOW_BASE + 16'((page % 32) << 7) + 16'(word << 3);
+    reg_write(addr, value[31:0]);
+    reg_write(addr + 16'd4, value[63:32], expected);
+  endtask
+
+  task automatic window_read(input int part, input int page, input int word, output logic [63:0] value,
+                             input logic [1:0] expected = OKAY);
+    logic [15:0] addr;
+    reg_write(REG_WIN_SELECT, {28'd0, 2'(page / 32), 2'(part)});
+    addr = WINDOW_BASE + 16'((page % 32) << 7) + 16'(word << 3);
+    reg_read(addr, value[31:0], expected);
+    reg_read(addr + 16'd4, value[63:32], expected);
+  endtask
+
+  // ===========================================================================
+  // Frame scoreboard: records are matched by their slot number, because
+  // two decoders and the check unit finish in an order that depends on
+  // their queues. Within one slot the order is the order of the posts.
+  // ===========================================================================
+  localparam int FRAME_SLOTS = 64;
+  localparam int FRAME_WORDS = 72;
+  localparam int FRAME_DEPTH = 4;
+
+  logic [31:0] frame_exp   [FRAME_SLOTS][FRAME_DEPTH][FRAME_WORDS];
+  int          frame_len   [FRAME_SLOTS][FRAME_DEPTH];
+  int          frame_head  [FRAME_SLOTS];
+  int          frame_tail  [FRAME_SLOTS];
+  int          frames_expected = 0;
+  int          frames_checked  = 0;
+  int          sink_read       = 0;
+
+  initial
+    for (int s = 0; s < FRAME_SLOTS; s++) begin
+      frame_head[s] = 0;
+      frame_tail[s] = 0;
+    end
+
+  // compare every record that has fully arrived
+  task automatic check_frames();
+    int length;
+    int entry;
+    int start;
+    while (1) begin
+      start = sink_read;
+      length = 0;
+      while (start + length < u_sink.beat_count && !u_sink.lasts[start + length])
+        length++;
+      if (start + length >= u_sink.beat_count)
+        return;
+      length++;
+      entry = int'(u_sink.beats[start][21:16]);
+      checks++;
+      if (frame_head[entry] == frame_tail[entry]) begin
+        fail($sformatf("unexpected frame record for slot number %0d, word 0 0x%08h", entry, u_sink.beats[start]));
+      end else begin
+        int depth;
+        depth = frame_head[entry] % FRAME_DEPTH;
+        if (length != frame_len[entry][depth])
+          fail($sformatf("frame record for slot number %0d has %0d words, model %0d", entry, length,
+                         frame_len[entry][depth]));
+        for (int w = 0; w < length && w < frame_len[entry][depth]; w++) begin
+          // the timestamp half of word 1 depends on when the hit was taken
+          logic [31:0] mask;
+          mask = (w == 1) ? 32'h0000_FFFF : 32'hFFFF_FFFF;
+          if (((u_sink.beats[start + w] ^ frame_exp[entry][depth][w]) & mask) != 0) begin
+            fail($sformatf("frame record slot number %0d word %0d is 0x%08h, model 0x%08h", entry, w,
+                           u_sink.beats[start + w], frame_exp[entry][depth][w]));
+            break;
+          end
+        end
+        frame_head[entry]++;
+        frames_checked++;
+      end
+      sink_read = start + length;
+    end
+  endtask
+
+  task automatic expect_frame(input int entry, input int length, input logic [31:0] words [FRAME_WORDS]);
+    int depth;
+    depth = frame_tail[entry] % FRAME_DEPTH;
+    for (int w = 0; w < FRAME_WORDS; w++)
+      frame_exp[entry][depth][w] = words[w];
+    frame_len[entry][depth] = length;
+    frame_tail[entry]++;
+    frames_expected++;
+  endtask
+
+  // ===========================================================================
+  // Reset and start-up
+  // ===========================================================================
+  // A reset pin is held for at least the minimum of 5.0 ns. The core
+  // reset stretches inside until the mux has restarted and the delay lines
+  // are cleared, so the bench waits for the stream readies.
+  task automatic pulse_resets(input bit core, input bit ls, input real length_ns);
+    if (core)
+      rst_core_n = 1'b0;
+    if (ls)
+      rst_ls_n = 1'b0;
+    #(length_ns);
+    if (core)
+      rst_core_n = 1'b1;
+    if (ls)
+      rst_ls_n = 1'b1;
+  endtask
+
+  task automatic wait_core_running(input int limit_ns = 20000);
+    realtime start;
+    start = $realtime;
+    while (u_clocks.source == 0 || $realtime - u_clocks.core_rise > 40.0) begin
+      #10;
+      if ($realtime - start > limit_ns) begin
+        fail("clk_core did not start");
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_ready868(input int limit_ns = 40000);
+    realtime start;
+    start = $realtime;
+    while (s868_tready !== 1'b1) begin
+      @(posedge clk_hs);
+      if ($realtime - start > limit_ns) begin
+        fail("s868_tready did not rise");
+        return;
+      end
+    end
+  endtask
+
+  task automatic start_up();
+    rst_core_n = 1'b0;
+    rst_ls_n   = 1'b0;
+    #200;
+    armed = 1'b1;
+    rst_ls_n   = 1'b1;
+    rst_core_n = 1'b1;
+    wait_core_running();
+    repeat (8)
+      @(posedge clk_core_out);
+    core_armed = 1'b1;
+    ls_armed   = 1'b1;
+    u_axil.clear();
+  endtask
+
+  // ===========================================================================
+  // Runs
+  // ===========================================================================
+  // ---------------------------------------------------------------------------
+  // Replay candidates (model/gen_top_vectors.py)
+  // ---------------------------------------------------------------------------
+  localparam int CAND_COUNT = 48;
+  localparam int CAND_LINES = 96;
+
+  logic [63:0] cands [CAND_COUNT * CAND_LINES];
+  int          expect_first_pass = 0;
+  int          expect_first_fail = 0;
+  int          expect_frames     = 0;
+  int          posts             = 0;
+  bit          cands_record_skip = 1'b0;
+
+  function automatic int cand_kind(input int number);
+    return int'(cands[number * CAND_LINES][3:0]);
+  endfunction
+
+  // the page of a candidate, claimed and loaded through the window
+  task automatic load_candidate(input int number, input int part, output int page);
+    logic [15:0] addr;
+    claim(part, page);
+    reg_write(REG_WIN_SELECT, {28'd0, 2'(page / 32), 2'(part)});
+    for (int w = 0; w < 16; w++) begin
+      addr = WINDOW_BASE + 16'((page % 32) << 7) + 16'(w << 3);
+      reg_write(addr, cands[number * CAND_LINES + 1 + w][31:0]);
+      reg_write(addr + 16'd4, cands[number * CAND_LINES + 1 + w][63:32]);
+    end
+  endtask
+
+  task automatic post_candidate(input int number, input int part, input int slot, input int page);
+    logic [63:0] descriptor;
+    logic [31:0] words [FRAME_WORDS];
+    int          length;
+    descriptor = cands[number * CAND_LINES];
+    reg_write(part_reg(part, P_RECORD0), descriptor[47:16]);
+    reg_write(part_reg(part, P_RECORD1), {16'd0, descriptor[63:56], descriptor[55:48]});
+    if (descriptor[4])
+      expect_first_pass++;
+    else
+      expect_first_fail++;
+    if (descriptor[5] && !cands_record_skip) begin
+      length = 3 + (int'(descriptor[15:8]) + 3) / 4;
+      for (int w = 0; w < FRAME_WORDS; w++)
+        words[w] = (w < CAND_LINES - 17) ? cands[number * CAND_LINES + 17 + w][31:0] : 32'd0;
+      words[0][21:16] = 6'(part * 16 + slot);
+      expect_frame(part * 16 + slot, length, words);
+      expect_frames++;
+    end
+    reg_write(part_reg(part, P_REPLAY_POST), {16'd0, 1'b0, 7'(page), 4'd0, 4'(slot)});
+    posts++;
+  endtask
+
+  // a coded candidate goes to an N slot, an uncoded one to an R2 slot
+  function automatic int slot_for(input int number, input int choice);
+    int kind;
+    kind = cand_kind(number);
+    if (kind <= 1)
+      return 10 + (choice % 6);
+    return choice % 10;
+  endfunction
+
+  // Counters clear when read, so the bench keeps their running totals.
+  int count_total [8];
+
+  initial
+    for (int n = 0; n < 8; n++)
+      count_total[n] = 0;
+
+  task automatic read_counters();
+    logic [31:0] data;
+    for (int n = 0; n < 8; n++) begin
+      reg_read(REG_HITS + 16'(4 * n), data);
+      count_total[n] += int'(data[15:0]);
+    end
+  endtask
+
+  // every job done: all first checks counted, queue empty, units idle,
+  // all records out
+  task automatic wait_quiet(input int limit_cycles);
+    logic [31:0] queue;
+    logic [31:0] status;
+    int          start;
+    start = u_clocks.core_cycles;
+    forever begin
+      read_counters();
+      reg_read(REG_QUEUE, queue);
+      reg_read(REG_STATUS, status);
+      check_frames();
+      if (count_total[2] + count_total[3] >= expect_first_pass + expect_first_fail
+          && queue[6:0] == 0 && status[3:0] == 0 && frames_checked == frames_expected)
+        break;
+      if (u_clocks.core_cycles - start > limit_cycles) begin
+        fail($sformatf("jobs not done in %0d cycles: QUEUE 0x%08h STATUS 0x%08h, %0d of %0d frames",
+                       limit_cycles, queue, status, frames_checked, frames_expected));
+        break;
+      end
+    end
+  endtask
+
+  task automatic check_counters(input int hits, input int merges, input int drops);
+    read_counters();
+    expect_equal("HITS total", 32'(count_total[0]), 32'(hits));
+    expect_equal("MERGES total", 32'(count_total[1]), 32'(merges));
+    expect_equal("FIRST_PASS total", 32'(count_total[2]), 32'(expect_first_pass));
+    expect_equal("FIRST_FAIL total", 32'(count_total[3]), 32'(expect_first_fail));
+    expect_equal("FULL_FAIL total", 32'(count_total[4]), 32'd0);
+    expect_equal("FRAMES total", 32'(count_total[5]), 32'(expect_frames));
+    expect_equal("DROPS total", 32'(count_total[6]), 32'(drops));
+    expect_equal("ERRORS total", 32'(count_total[7]), 32'd0);
+    for (int n = 0; n < 8; n++)
+      count_total[n] = 0;
+    expect_first_pass = 0;
+    expect_first_fail = 0;
+    expect_frames     = 0;
+  endtask
+
+  task automatic check_pools_free();
+    for (int part = 0; part < 4; part++)
+      reg_check(part_reg(part, P_POOL_STATUS), 32'h0000_0060);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Maximal frames, replayed as page lists (DR-13)
+  // ---------------------------------------------------------------------------
+  localparam int MAX_LINES = 1 + 256 + 80;
+
+  logic [63:0] maxf [3 * MAX_LINES];
+
+  function automatic int maximal_pages(input int number);
+    return int'(maxf[number * MAX_LINES][12:8]);
+  endfunction
+
+  task automatic load_maximal(input int number, input int part, output int pages [16]);
+    logic [15:0] addr;
+    for (int p = 0; p < maximal_pages(number); p++) begin
+      claim(part, pages[p]);
+      reg_write(REG_WIN_SELECT, {28'd0, 2'(pages[p] / 32), 2'(part)});
+      for (int w = 0; w < 16; w++) begin
+        addr = WINDOW_BASE + 16'((pages[p] % 32) << 7) + 16'(w << 3);
+        reg_write(addr, maxf[number * MAX_LINES + 1 + 16 * p + w][31:0]);
+        reg_write(addr + 16'd4, maxf[number * MAX_LINES + 1 + 16 * p + w][63:32]);
+      end
+    end
+  endtask
+
+  task automatic post_maximal(input int number, input int part, input int slot, input int pages [16]);
+    logic [63:0] descriptor;
+    logic [31:0] words [FRAME_WORDS];
+    logic [31:0] listed;
+    int          count;
+    int          length;
+    descriptor = maxf[number * MAX_LINES];
+    count = maximal_pages(number);
+    reg_write(part_reg(part, P_RECORD0), descriptor[47:16]);
+    reg_write(part_reg(part, P_RECORD1), {16'd0, descriptor[63:56], descriptor[55:48]});
+    for (int p = 0; p < count - 1; p++)
+      reg_write(part_reg(part, P_REPLAY_APPEND), {17'd0, 7'(pages[p]), 8'd0});
+    reg_read(part_reg(part, P_REPLAY_APPEND), listed);
+    expect_equal("REPLAY_APPEND pages listed", listed, 32'(count - 1), 32'h8000_000F);
+    for (int w = 0; w < FRAME_WORDS; w++)
+      words[w] = maxf[number * MAX_LINES + 257 + w][31:0];
+    words[0][21:16] = 6'(part * 16 + slot);
+    length = 3 + (int'(words[0][8:0]) + 3) / 4;
+    expect_frame(part * 16 + slot, length, words);
+    expect_first_pass++;
+    expect_frames++;
+    reg_write(part_reg(part, P_REPLAY_POST), {16'd0, 1'b0, 7'(pages[count - 1]), 4'd0, 4'(slot)});
+    posts++;
+  endtask
+
+  task automatic run_maxframe();
+    int          pages_a [16];
+    int          pages_b [16];
+    int          spare [2];
+    logic [31:0] data;
+
+    // a cancelled list gives its pages back
+    claim(3, spare[0]);
+    claim(3, spare[1]);
+    reg_write(part_reg(3, P_REPLAY_APPEND), {17'd0, 7'(spare[0]), 8'd0});
+    reg_write(part_reg(3, P_REPLAY_APPEND), {17'd0, 7'(spare[1]), 8'd0});
+    reg_check(part_reg(3, P_REPLAY_APPEND), 32'd2, 32'h8000_000F);
+    reg_write(part_reg(3, P_REPLAY_APPEND), 32'h8000_0000);
+    reg_check(part_reg(3, P_REPLAY_APPEND), 32'd0, 32'h8000_000F);
+    reg_check(part_reg(3, P_POOL_STATUS), 32'h0000_0060);
+
+    // a coded frame of 16 pages and an uncoded frame of 8 pages
+    load_maximal(0, 0, pages_a);
+    load_maximal(2, 1, pages_b);
+    post_maximal(0, 0, 14, pages_a);
+    post_maximal(2, 1, 4, pages_b);
+    wait_quiet(30000);
+    check_counters(2, 0, 0);
+    check_pools_free();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Replay through scheduler, decoders, check unit and frame output
+  // ---------------------------------------------------------------------------
+  task automatic run_replay();
+    int page;
+    logic [31:0] data;
+    for (int number = 0; number < 8; number++) begin
+      load_candidate(number, number % 4, page);
+      post_candidate(number, number % 4, slot_for(number, number), page);
+      wait_quiet(3000);
+    end
+
+    // one replay write posts exactly one candidate
+    for (int part = 0; part < 4; part++) begin
+      reg_check(part_reg(part, P_REPLAYS), 32'd2);
+      reg_check(part_reg(part, P_HITS), 32'd2);
+    end
+    check_counters(8, 0, 0);
+    check_pools_free();
+
+    // decoders disabled one at a time still serve the queue
+    reg_write(REG_CONTROL, 32'h0000_000B);
+    for (int number = 12; number < 16; number++) begin
+      load_candidate(number, number % 4, page);
+      post_candidate(number, number % 4, slot_for(number, number + 3), page);
+    end
+    wait_quiet(6000);
+    reg_write(REG_CONTROL, 32'h0000_0007);
+    for (int number = 16; number < 20; number++) begin
+      load_candidate(number, number % 4, page);
+      post_candidate(number, number % 4, slot_for(number, number + 5), page);
+    end
+    wait_quiet(6000);
+    reg_write(REG_CONTROL, 32'h0000_000F);
+    check_counters(8, 0, 0);
+    check_pools_free();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Back-pressure: m_frame_tready low while both decoders finish
+  // ---------------------------------------------------------------------------
+  task automatic run_backpressure();
+    int          pages [8];
+    int          numbers [8];
+    logic [31:0] level;
+    int          words;
+    int          count;
+    count = 0;
+    words = 0;
+    for (int number = 0; number < 48 && count < 6; number++)
+      if (cands[number * CAND_LINES][5]) begin
+        numbers[count] = number;
+        count++;
+      end
+    for (int n = 0; n < count; n++)
+      load_candidate(numbers[n], n % 4, pages[n]);
+    if (debug)
+      for (int n = 0; n < count; n++)
+        for (int w = 0; w < 16; w++) begin
+          logic [63:0] word;
+          window_read(n % 4, pages[n], w, word);
+          if (word !== cands[numbers[n] * CAND_LINES + 1 + w])
+            $display("page %0d of partition %0d word %0d reads 0x%016h, loaded 0x%016h", pages[n], n % 4, w, word, cands[numbers[n] * CAND_LINES + 1 + w]);
+        end
+    sink_mode = 2'd2;
+    for (int n = 0; n < count; n++) begin
+      if (debug)
+        $display("post %0d: candidate %0d kind %0d partition %0d slot %0d page %0d", n, numbers[n], cand_kind(numbers[n]), n % 4, slot_for(numbers[n], n), pages[n]);
+      post_candidate(numbers[n], n % 4, slot_for(numbers[n], n), pages[n]);
+      words += 3 + (int'(cands[numbers[n] * CAND_LINES][15:8]) + 3) / 4;
+    end
+
+    // all records wait in the FIFO, none has left
+    // The read side holds up to five words beyond the FIFO (read register,
+    // four-word buffer, output register), which FIFO_LEVEL does not count.
+    for (int polls = 0; polls < 300; polls++) begin
+      reg_read(REG_FIFO_LEVEL, level);
+      if (int'(level[9:0]) >= words - 5)
+        break;
+    end
+    checks++;
+    if (int'(level[9:0]) < words - 5 || int'(level[9:0]) > words)
+      fail($sformatf("FIFO_LEVEL reads %0d with %0d record words waiting", level[9:0], words));
+    checks++;
+    if (u_sink.beat_count != 0)
+      fail("frame words taken while m_frame_tready was low");
+    sink_mode = 2'd1;
+    wait_quiet(4000);
+    sink_mode = 2'd0;
+    reg_check(REG_FIFO_LEVEL, 32'd0, 32'h3FF);
+    check_counters(count, 0, 0);
+    check_pools_free();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Sustained workload: both streams run, bursts keep both decoders busy
+  // ---------------------------------------------------------------------------
+  // Header trials: 24 false coded candidates, posted at once. The rate is
+  // taken between the first and the last change of the first-check
+  // count, so the start of the pipeline is left out.
+  task automatic header_burst(input bit window, output int header_cycles);
+    int          pages [24];
+    int          numbers [24];
+    int          count;
+    int          done;
+    int          done_first;
+    int          cycle_first;
+    int          start_cycle;
+    logic [31:0] pass;
+    logic [31:0] failed;
+    count = 0;
+    for (int number = 0; count < (window ? 8 : 24); number = (number + 1) % CAND_COUNT)
+      if (cand_kind(number) == 0) begin
+        numbers[count] = number;
+        count++;
+      end
+    for (int n = 0; n < count; n++)
+      load_candidate(numbers[n], n % 4, pages[n]);
+    start_cycle = u_clocks.core_cycles;
+    for (int n = 0; n < count; n++)
+      post_candidate(numbers[n], n % 4, 10 + n / 4, pages[n]);
+    done = 0;
+    done_first = -1;
+    cycle_first = 0;
+    while (done < count) begin
+      // window reads meet the decoders' reads of the same pages
+      if (window) begin
+        logic [63:0] word;
+        int          n;
+        int          w;
+        n = $urandom % count;
+        w = $urandom % 16;
+        window_read(n % 4, pages[n], w, word);
+        checks++;
+        if (word !== cands[numbers[n] * CAND_LINES + 1 + w])
+          fail($sformatf("window read of partition %0d page %0d word %0d during header trials gives 0x%016h",
+                         n % 4, pages[n], w, word));
+      end
+      reg_read(REG_FIRST_FAIL, failed);
+      reg_read(REG_FIRST_PASS, pass);
+      count_total[3] += int'(failed[15:0]);
+      count_total[2] += int'(pass[15:0]);
+      done = count_total[2] + count_total[3];
+      if (done_first < 0 && done > 0) begin
+        done_first = done;
+        cycle_first = u_clocks.core_cycles;
+      end
+      if (u_clocks.core_cycles - start_cycle > 20000) begin
+        fail("header burst not done");
+        break;
+      end
+    end
+    if (!window && done_first >= count - 2)
+      fail("header burst too short to measure");
+    header_cycles = 2 * (u_clocks.core_cycles - cycle_first) / (count - done_first);
+    wait_quiet(4000);
+    check_counters(count, 0, 0);
+  endtask
+
+  // Full decodes: two maximal coded frames (256 coded bytes, 16 pages)
+  // posted together to u_vit0 with u_vit1 disabled. Header trials go
+  // first, so the second full decode follows the first at once and the
+  // spacing of the two record ends is one full decode.
+  task automatic frame_burst(output int frame_cycles);
+    int pages_a [16];
+    int pages_b [16];
+    int first_end;
+    load_maximal(0, 0, pages_a);
+    load_maximal(1, 1, pages_b);
+    reg_write(REG_CONTROL, 32'h0000_0007);
+    first_end = u_sink.frame_count;
+    post_maximal(0, 0, 12, pages_a);
+    post_maximal(1, 1, 13, pages_b);
+    wait_quiet(30000);
+    reg_write(REG_CONTROL, 32'h0000_000F);
+    frame_cycles = int'((u_sink.frame_end_ns[(first_end + 1) % 64]
+                         - u_sink.frame_end_ns[first_end % 64]) / period_ns);
+    check_counters(2, 0, 0);
+  endtask
+
+  task automatic run_workload();
+    int          header_cycles;
+    int          other_cycles;
+    int          frame_cycles;
+    logic [63:0] word;
+    stream_start();
+    header_burst(1'b0, header_cycles);
+    $display("FIGURE header_cycles %0d", header_cycles);
+    header_burst(1'b1, other_cycles);
+    frame_burst(frame_cycles);
+    $display("FIGURE frame_cycles %0d", frame_cycles);
+
+    // window reads while the units use the pool, at both clk_core phases
+    for (int n = 0; n < 8; n++)
+      window_read(n % 4, 0, n, word);
+    stream_stop();
+    check_pools_free();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Channelizer: capture registers and slot levels against the model
+  // ---------------------------------------------------------------------------
+  localparam int CHAN_LINES = 4096;
+
+  logic [63:0] chan [CHAN_LINES];
+  int          chan_868   = 0;
+  int          chan_169   = 0;
+  int          chan_slots = 0;
+  bit          chan_mode  = 1'b0;
+
+  task automatic capture_check(input int part, input int slot, output bit found);
+    logic [31:0] data;
+    logic [31:0] index;
+    int          base;
+    reg_read(part_reg(part, P_CAPTURE_DATA), data);
+    reg_read(part_reg(part, P_CAPTURE_INDEX), index);
+    base = 1 + chan_868 + chan_169;
+    found = 1'b0;
+    for (int n = 0; n < chan_slots; n++) begin
+      logic [63:0] entry;
+      entry = chan[base + n];
+      if (int'(entry[49:48]) == part && int'(entry[43:40]) == slot && entry[39:24] == index[15:0]) begin
+        found = 1'b1;
+        expect_equal($sformatf("capture of partition %0d slot %0d index %0d", part, slot, index[15:0]),
+                     data, {8'd0, entry[23:0]}, 32'h00FF_FFFF);
+        break;
+      end
+    end
+  endtask
+
+  task automatic run_chan();
+    int          slots [4];
+    bit          armed_part [4];
+    int          captured;
+    int          missed;
+    int          round;
+    bit          found;
+    logic [31:0] data;
+    int          base;
+
+    chan_868   = int'(chan[0][15:0]);
+    chan_169   = int'(chan[0][31:16]);
+    chan_slots = int'(chan[0][47:32]);
+    chan_mode  = 1'b1;
+    stream_start();
+
+    // captures, round robin over the slots of every partition
+    captured = 0;
+    missed   = 0;
+    round    = 0;
+    while (src868_count < chan_868 - 96 || src169_count < chan_169 - 64) begin
+      for (int part = 0; part < 4; part++) begin
+        slots[part] = (round * 5 + part * 3) % 16;
+        reg_write(part_reg(part, P_CAPTURE_CTRL), 32'(slots[part]));
+        armed_part[part] = 1'b1;
+      end
+      for (int polls = 0; polls < 400; polls++) begin
+        bit pending;
+        pending = 1'b0;
+        for (int part = 0; part < 4; part++)
+          if (armed_part[part]) begin
+            reg_read(part_reg(part, P_CAPTURE_CTRL), data);
+            if (data[31]) begin
+              expect_equal("CAPTURE_CTRL slot", data, 32'(slots[part]), 32'h4000_000F);
+              capture_check(part, slots[part], found);
+              if (found)
+                captured++;
+              else
+                missed++;
+              armed_part[part] = 1'b0;
+            end else begin
+              pending = 1'b1;
+            end
+          end
+        if (!pending)
+          break;
+      end
+      round++;
+    end
+    while (src868_count < chan_868 || src169_count < chan_169)
+      @(posedge clk_ls);
+    checks++;
+    if (captured < 8 || missed > captured / 4)
+      fail($sformatf("%0d captures compared, %0d not in the model's output", captured, missed));
+
+    // every slot sample has left: compare the level of every slot
+    repeat (1600)
+      @(posedge clk_ctl_out);
+    base = 1 + chan_868 + chan_169 + chan_slots;
+    for (int part = 0; part < 4; part++)
+      for (int number = 0; number < 4; number++)
+        reg_check(part_reg(part, P_LEVEL0 + 8'(number)), chan[base + 4 * part + number][31:0]);
+    $display("chan: %0d captures compared, %0d 868 and %0d 169 samples", captured, src868_count, src169_count);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Resets in mid-traffic, each alone and both, at the minimum length
+  // ---------------------------------------------------------------------------
+  task automatic access_after_reset(input bit core);
+    logic [31:0] data;
+    logic [1:0]  resp;
+    // put the read up while the clock may still stand, so it is there in
+    // the first cycle after the reset ends
+    u_axil.read(REG_MERGE_WINDOW, 1'b1, data, resp);
+    expect_equal("MERGE_WINDOW read in the first cycle after reset", data, core ? 32'd4 : 32'h21);
+    checks++;
+    if (resp !== OKAY)
+      fail("read after reset not OKAY");
+  endtask
+
+  task automatic wait_stream_flow();
+    int before868;
+    int before169;
+    realtime start;
+    before868 = src868_count;
+    before169 = src169_count;
+    start = $realtime;
+    while ((src868_count == before868 || src169_count == before169) && $realtime - start < 20000.0)
+      #100;
+    checks++;
+    if (src868_count == before868 || src169_count == before169)
+      fail("streams did not resume after the reset");
+  endtask
+
+  // The clock checks rest from the assertion of a core reset until clk_core
+  // runs again: the reset may cut the last clk_core high phase short, and
+  // the divider starts afresh.
+  task automatic run_resets(input bit core, input bit ls);
+    int page;
+    stream_start();
+    wait_stream_flow();
+    for (int phase = 0; phase < 8; phase++) begin
+      int last_count;
+      reg_write(REG_MERGE_WINDOW, 32'h21);
+
+      // a frame in the decoders: lost to a core reset, finished otherwise
+      load_candidate(2 * phase + 1, phase % 4, page);
+      if (core) begin
+        cands_record_skip = 1'b1;
+        post_candidate(2 * phase + 1, phase % 4, slot_for(2 * phase + 1, phase), page);
+        cands_record_skip = 1'b0;
+        expect_first_pass = 0;
+        expect_first_fail = 0;
+        expect_frames     = 0;
+      end else begin
+        post_candidate(2 * phase + 1, phase % 4, slot_for(2 * phase + 1, phase), page);
+      end
+
+      // assert in cycle phase of a 169 transfer, at an eighth of clk_ls further
+      last_count = src169_count;
+      while (src169_count == last_count)
+        @(posedge clk_ls);
+      repeat (phase)
+        @(posedge clk_ls);
+      #(ls_period * phase / 8.0);
+      scratch_done = 1'b0;
+      fork
+        begin
+          u_axil.read(REG_ID, 1'b0, data_scratch, resp_scratch);
+          scratch_done = 1'b1;
+        end
+      join_none
+      #(1.0);
+      if (core)
+        core_armed = 1'b0;
+      pulse_resets(core, ls, 5.0);
+      while (!core && !scratch_done)
+        @(posedge clk_ctl_out);
+      if (core) begin
+        disable fork;
+        u_axil.clear();
+        u_axil.reset_bus();
+        wait_core_running();
+        repeat (2)
+          @(posedge clk_core_out);
+        core_armed = 1'b1;
+      end
+      access_after_reset(core);
+      if (core) begin
+        for (int part = 0; part < 4; part++)
+          reg_check(part_reg(part, P_POOL_STATUS), 32'h0000_0060);
+        reg_check(REG_FRAMES, 32'd0);
+        reg_check(REG_QUEUE, 32'd0);
+        for (int n = 0; n < 8; n++)
+          count_total[n] = 0;
+      end else begin
+        wait_quiet(4000);
+      end
+      wait_stream_flow();
+    end
+    stream_stop();
+    if (!core)
+      check_counters(8, 0, 0);
+  endtask
+
+  logic [31:0] data_scratch;
+  logic [1:0]  resp_scratch;
+  bit          scratch_done = 1'b0;
+
+  // ---------------------------------------------------------------------------
+  // Mode switches with clk_hs stopping after mode_nonly rises (DR-01)
+  // ---------------------------------------------------------------------------
+  task automatic run_modes();
+    logic [31:0] data;
+    stream_start();
+    wait_stream_flow();
+    for (int stop = 1; stop <= 3; stop++) begin
+      reg_write(REG_MERGE_WINDOW, 32'(stop));
+      @(posedge clk_hs);
+      #(period_ns / 5.0);
+      mode_nonly = 1'b1;
+      repeat (stop)
+        @(posedge clk_hs);
+      if (stop == 2)
+        @(negedge clk_hs);
+      hs_running = 1'b0;
+
+      // clk_core must come from clk_ls within the specified time
+      #400;
+      checks++;
+      if (u_clocks.source != 2 || $realtime - u_clocks.core_rise > 40.0)
+        fail($sformatf("clk_core not from clk_ls after clk_hs stopped %0d cycles into a switch", stop));
+      reg_check(REG_MERGE_WINDOW, 32'(stop));
+      reg_check(REG_ID, 32'h5452_5801);
+      wait_stream_flow_169();
+      checks++;
+      if (s868_tready !== 1'b0)
+        fail("s868_tready high in nonly");
+
+      // back to wide
+      hs_running = 1'b1;
+      #100;
+      mode_nonly = 1'b0;
+      #400;
+      checks++;
+      if (u_clocks.source != 1)
+        fail("clk_core not from clk_hs after the switch back to wide");
+      reg_check(REG_MERGE_WINDOW, 32'(stop));
+      wait_stream_flow();
+    end
+
+    // wide to nonly and back with both clocks running
+    mode_nonly = 1'b1;
+    #400;
+    reg_check(REG_ID, 32'h5452_5801);
+    mode_nonly = 1'b0;
+    #400;
+    reg_check(REG_ID, 32'h5452_5801);
+    wait_stream_flow();
+    checks++;
+    if (u_clocks.switches < 8)
+      fail($sformatf("only %0d clk_core source changes seen", u_clocks.switches));
+
+    // a core reset in nonly with clk_hs held at 0, then at 1: clk_core
+    // must start from clk_ls
+    mode_nonly = 1'b1;
+    for (int level = 0; level < 2; level++) begin
+      if (debug)
+        $display("%0t reset in nonly, clk_hs held at %0d", $time, level);
+      hs_running = 1'b1;
+      wait (clk_hs == level[0]);
+      hs_running = 1'b0;
+      core_armed = 1'b0;
+      pulse_resets(1'b1, 1'b0, 5.0);
+      u_axil.clear();
+      u_axil.reset_bus();
+      #1000;
+      checks++;
+      if (u_clocks.source != 2 || $realtime - u_clocks.core_rise > 40.0) begin
+        fail($sformatf("clk_core not from clk_ls after a reset in nonly with clk_hs held at %0d (source %0d, last edge %0.1f ns ago)",
+                       level, u_clocks.source, $realtime - u_clocks.core_rise));
+        break;
+      end
+      core_armed = 1'b1;
+      reg_check(REG_MERGE_WINDOW, 32'd4);
+      wait_stream_flow_169();
+    end
+    hs_running = 1'b1;
+    mode_nonly = 1'b0;
+    #1000;
+    wait_stream_flow();
+    stream_stop();
+  endtask
+
+  task automatic wait_stream_flow_169();
+    int last_count;
+    realtime start;
+    last_count = src169_count;
+    start = $realtime;
+    while (src169_count == last_count && $realtime - start < 20000.0)
+      #100;
+    checks++;
+    if (src169_count == last_count)
+      fail("169 stream did not run in nonly");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Streams
+  // ---------------------------------------------------------------------------
+  task automatic stream_start();
+    src868_enable = 1'b1;
+    src169_enable = 1'b1;
+  endtask
+
+  task automatic stream_stop();
+    src868_enable = 1'b0;
+    src169_enable = 1'b0;
+  endtask
+
+  // model samples for the channelizer run, a counting pattern otherwise
+  always @(src868_count or chan_mode)
+    if (chan_mode)
+      src868_next = (src868_count < chan_868) ? chan[1 + src868_count][23:0] : 24'd0;
+    else
+      src868_next = 24'(src868_count * 24'h010203);
+
+  always @(src169_count or chan_mode)
+    if (chan_mode)
+      src169_next = (src169_count < chan_169) ? chan[1 + chan_868 + src169_count][23:0] : 24'd0;
+    else
+      src169_next = 24'(src169_count * 24'h030201);
+
+  // the channelizer run sends exactly the model's samples
+  always @(src868_count or src169_count)
+    if (chan_mode) begin
+      if (src868_count >= chan_868)
+        src868_enable = 1'b0;
+      if (src169_count >= chan_169)
+        src169_enable = 1'b0;
+    end
+
+  // ---------------------------------------------------------------------------
+  // AXI4-Lite: top registers, partition space, window, responses
+  // ---------------------------------------------------------------------------
+  task automatic run_axil();
+    logic [31:0] data;
+    logic [31:0] timer_before;
+    logic [63:0] word;
+    logic [1:0]  resp_w;
+    logic [1:0]  resp_r;
+    int          page;
+
+    // reset values
+    reg_check(REG_ID, 32'h5452_5801);
+    reg_check(REG_CONTROL, 32'h0000_000F);
+    reg_check(REG_MERGE_WINDOW, 32'h0000_0004);
+    reg_check(REG_CODED_SLOTS, 32'h0000_FC00);
+    reg_check(REG_STATUS, 32'h0);
+    reg_check(REG_QUEUE, 32'h0);
+    reg_check(REG_FIFO_LEVEL, 32'h0);
+    reg_check(REG_WIN_SELECT, 32'h0);
+    reg_check(REG_WIN_LOW, 32'h0);
+    for (int n = 0; n < 8; n++)
+      reg_check(REG_HITS + 16'(4 * n), 32'h0);
+    reg_check(16'h0100, 32'h0);
+    reg_check(16'h0FFC, 32'h0);
+
+    // read-write fields, byte lanes, read-only and unlisted writes
+    reg_write(REG_MERGE_WINDOW, 32'hFFFF_FF5A);
+    reg_check(REG_MERGE_WINDOW, 32'h0000_005A);
+    u_axil.write(REG_MERGE_WINDOW, 32'h0000_0011, 4'b0010, 1, 1'b0, resp_w);
+    expect_equal("write response with one byte lane", {30'd0, resp_w}, OKAY);
+    reg_check(REG_MERGE_WINDOW, 32'h0000_005A);
+    u_axil.write(REG_MERGE_WINDOW, 32'h0000_0007, 4'b0001, 2, 1'b0, resp_w);
+    reg_check(REG_MERGE_WINDOW, 32'h0000_0007);
+    reg_write(REG_CODED_SLOTS, 32'hFFFF_0F0F);
+    reg_check(REG_CODED_SLOTS, 32'h0000_0F0F);
+    reg_write(REG_CODED_SLOTS, 32'h0000_FC00);
+    reg_write(REG_CONTROL, 32'hFFFF_FFF0);
+    reg_check(REG_CONTROL, 32'h0000_0000);
+    reg_write(REG_CONTROL, 32'h0000_000F);
+    reg_write(REG_ID, 32'h0);
+    reg_check(REG_ID, 32'h5452_5801);
+    reg_write(REG_STATUS, 32'hF);
+    reg_check(REG_STATUS, 32'h0);
+    reg_write(16'h0200, 32'h1234_5678);
+    reg_check(16'h0200, 32'h0);
+    reg_write(REG_WIN_LOW, 32'hCAFE_F00D);
+    reg_check(REG_WIN_LOW, 32'hCAFE_F00D);
+    reg_write(REG_WIN_SELECT, 32'hFFFF_FFFF);
+    reg_check(REG_WIN_SELECT, 32'h0000_000F);
+
+    // the timer counts clk_core cycles
+    reg_read(REG_TIMER, timer_before);
+    repeat (10)
+      @(posedge clk_ctl_out);
+    reg_read(REG_TIMER, data);
+    checks++;
+    if (data - timer_before < 20 || data - timer_before > 80)
+      fail($sformatf("TIMER advanced by %0d over about 28 clk_core cycles", data - timer_before));
+
+    // no target
+    reg_read(16'h3000, data, DECERR);
+    reg_read(16'hFFFC, data, DECERR);
+    reg_write(16'h8000, 32'h1, DECERR);
+
+    // a write and a read held together: the read returns the written value
+    fork
+      u_axil.write(REG_MERGE_WINDOW, 32'h0000_0033, 4'hF, 0, 1'b0, resp_w);
+      u_axil.read(REG_MERGE_WINDOW, 1'b0, data, resp_r);
+    join
+    expect_equal("read held with a write of MERGE_WINDOW", data, 32'h33);
+    reg_write(REG_MERGE_WINDOW, 32'h4);
+
+    // partition spaces
+    for (int part = 0; part < 4; part++) begin
+      reg_check(part_reg(part, P_THRESHOLD), 32'd22);
+      reg_check(part_reg(part, P_POOL_STATUS), 32'h60);
+      reg_write(part_reg(part, P_TIMEOUT), 32'd1000 + 32'(part));
+    end
+    for (int part = 0; part < 4; part++) begin
+      reg_check(part_reg(part, P_TIMEOUT), 32'd1000 + 32'(part));
+      reg_write(part_reg(part, P_TIMEOUT), 32'd20000);
+      reg_read(part_reg(part, 8'h0D), data, SLVERR);
+      reg_write(part_reg(part, P_POOL_STATUS), 32'h0, SLVERR);
+    end
+
+    // window: claimed pages take writes, others give SLVERR
+    claim(2, page);
+    for (int w = 0; w < 16; w++)
+      window_write(2, page, w, {32'(w), 32'hA000_0000 | 32'(page)});
+    for (int w = 0; w < 16; w += 5) begin
+      window_read(2, page, w, word);
+      expect_equal("window word, low half", word[31:0], 32'hA000_0000 | 32'(page));
+      expect_equal("window word, high half", word[63:32], 32'(w));
+    end
+    window_write(2, 40, 3, 64'h1, SLVERR);
+    window_write(1, page, 3, 64'h1, SLVERR);
+    u_axil.write(WINDOW_BASE + 16'h0084, 32'h1, 4'h3, 0, 1'b0, resp_w);
+    expect_equal("window write with a partial strobe", {30'd0, resp_w}, SLVERR);
+    reg_write(REG_WIN_SELECT, 32'h0000_000C);
+    reg_read(WINDOW_BASE, data, SLVERR);
+    reg_write(WINDOW_BASE + 16'h4, 32'h1, SLVERR);
+    window_read(2, page, 1, word);
+    expect_equal("window word after refused writes", word[63:32], 32'd1);
+    reg_write(part_reg(2, P_UNCLAIM), 32'(page));
+    reg_check(part_reg(2, P_POOL_STATUS), 32'h60);
+  endtask
+
+  initial begin
+    $readmemh("tests/cases/top_cands.hex", cands);
+    $readmemh("tests/cases/top_chan.hex", chan);
+    $readmemh("tests/cases/top_maxframe.hex", maxf);
+    #1;
+    start_up();
+    case (test)
+      "axil":         run_axil();
+      "replay":       run_replay();
+      "backpressure": run_backpressure();
+      "workload":     run_workload();
+      "chan":         run_chan();
+      "maxframe":     run_maxframe();
+      "reset_core":   run_resets(1'b1, 1'b0);
+      "reset_ls":     run_resets(1'b0, 1'b1);
+      "reset_both":   run_resets(1'b1, 1'b1);
+      "modes":        run_modes();
+      default:    fail({"no run named ", test});
+    endcase
+    check_frames();
+    if (frames_checked != frames_expected) begin
+      fail($sformatf("%0d frame records expected, %0d arrived", frames_expected, frames_checked));
+      for (int e = 0; e < FRAME_SLOTS; e++)
+        if (frame_head[e] != frame_tail[e])
+          $display("missing frame record of partition %0d slot %0d", e / 16, e % 16);
+    end
+    errors += u_axil.errors + u_sink.errors + u_clocks.errors;
+    $display("%s: %0d checks, %0d frames, %0d clk_core cycles", test, checks, frames_checked,
+             u_clocks.core_cycles);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %s: %0d errors", test, errors);
+    $finish;
+  end
+
+endmodule
