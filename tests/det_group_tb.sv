@@ -45,7 +45,7 @@ module det_group_tb;
   real    period_ns  = 8.68;
   string  test       = "detect";
   logic   clk_core   = 1'b0;
-  logic   rst_core_n = 1'b0;
+  logic   rst_core_n = 1'b1;
   logic   ctl_phase  = 1'b0;
   logic   armed      = 1'b0;
   int     cycle      = 0;
@@ -544,8 +544,6 @@ module det_group_tb;
     u_cfg.launch(1'b1, 8'h02, 32'd5);
     drive_sample(4'd11, 16'hFFFF, 12'h400, 12'h000, 16, 1'b0);
     #(period_ns * 0.3);
-    if ($test$plusargs("debug"))
-      $display("reset asserted at %0t", $time);
     rst_core_n = 1'b0;
     repeat (length)
       @(posedge clk_core);
@@ -711,7 +709,8 @@ module det_group_tb;
       $finish;
     end
 
-    // reset from whatever state the design starts in
+    // reset from whatever state the design starts in, with an edge
+    #1;
     rst_core_n = 1'b0;
     repeat (4)
       @(posedge clk_core);

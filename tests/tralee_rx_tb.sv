@@ -58,22 +58,22 @@ module tralee_rx_tb;
   real    ls_period   = 13.020;
   real    scan_period = 40.0;
   string  test        = "axil";
-  bit     debug       = 1'b0;
   int     seed        = 1;
 
   logic   clk_hs      = 1'b0;
   logic   clk_ls      = 1'b0;
   logic   clk_scan    = 1'b0;
   logic   mode_nonly  = 1'b0;
-  logic   rst_core_n  = 1'b0;
-  logic   rst_ls_n    = 1'b0;
+  // The resets start inactive so that their assertion is an edge, which
+  // clears the registers of a design that starts in a random state.
+  logic   rst_core_n  = 1'b1;
+  logic   rst_ls_n    = 1'b1;
   bit     hs_running  = 1'b1;
   bit     ls_running  = 1'b1;
 
   initial begin
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
-    debug = $test$plusargs("debug");
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($urandom(seed));
   end
@@ -771,25 +771,27 @@ module tralee_rx_tb;
       end
     for (int n = 0; n < count; n++)
       load_candidate(numbers[n], n % 4, pages[n]);
-    if (debug)
-      for (int n = 0; n < count; n++)
-        for (int w = 0; w < 16; w++) begin
-          logic [63:0] word;
-          window_read(n % 4, pages[n], w, word);
-          if (word !== cands[numbers[n] * CAND_LINES + 1 + w])
-            $display("page %0d of partition %0d word %0d reads 0x%016h, loaded 0x%016h", pages[n], n % 4, w, word, cands[numbers[n] * CAND_LINES + 1 + w]);
-        end
+
+    // the loaded pages read back through the window
+    for (int n = 0; n < 2; n++)
+      for (int w = 0; w < 16; w++) begin
+        logic [63:0] word;
+        window_read(n % 4, pages[n], w, word);
+        checks++;
+        if (word !== cands[numbers[n] * CAND_LINES + 1 + w])
+          fail($sformatf("page %0d of partition %0d word %0d reads 0x%016h, loaded 0x%016h",
+                         pages[n], n % 4, w, word, cands[numbers[n] * CAND_LINES + 1 + w]));
+      end
+
     sink_mode = 2'd2;
     for (int n = 0; n < count; n++) begin
-      if (debug)
-        $display("post %0d: candidate %0d kind %0d partition %0d slot %0d page %0d", n, numbers[n], cand_kind(numbers[n]), n % 4, slot_for(numbers[n], n), pages[n]);
       post_candidate(numbers[n], n % 4, slot_for(numbers[n], n), pages[n]);
       words += 3 + (int'(cands[numbers[n] * CAND_LINES][15:8]) + 3) / 4;
     end
 
-    // all records wait in the FIFO, none has left
-    // The read side holds up to five words beyond the FIFO (read register,
-    // four-word buffer, output register), which FIFO_LEVEL does not count.
+    // Every record waits and none has left. The read side holds up to five
+    // words beyond the FIFO (read register, four-word buffer, output
+    // register), which FIFO_LEVEL does not count.
     for (int polls = 0; polls < 300; polls++) begin
       reg_read(REG_FIFO_LEVEL, level);
       if (int'(level[9:0]) >= words - 5)
@@ -813,9 +815,11 @@ module tralee_rx_tb;
   // Sustained workload: both streams run, bursts keep both decoders busy
   // ---------------------------------------------------------------------------
   // Header trials: 24 false coded candidates, posted at once. The rate is
-  // taken between the first and the last change of the first-check
-  // count, so the start of the pipeline is left out.
+  // taken from the first change of the first-check count that the polling
+  // sees to the last, so the start of the pipeline is left out and both
+  // ends are seen within one poll.
   task automatic header_burst(input bit window, output int header_cycles);
+    bit          polled;
     int          pages [24];
     int          numbers [24];
     int          count;
@@ -839,6 +843,7 @@ module tralee_rx_tb;
     done = 0;
     done_first = -1;
     cycle_first = 0;
+    polled = 1'b0;
     while (done < count) begin
       // window reads meet the decoders' reads of the same pages
       if (window) begin
@@ -857,11 +862,13 @@ module tralee_rx_tb;
       reg_read(REG_FIRST_PASS, pass);
       count_total[3] += int'(failed[15:0]);
       count_total[2] += int'(pass[15:0]);
-      done = count_total[2] + count_total[3];
-      if (done_first < 0 && done > 0) begin
-        done_first = done;
+      // the reference is the first count seen to change between two polls
+      if (done_first < 0 && polled && count_total[2] + count_total[3] > done) begin
+        done_first = count_total[2] + count_total[3];
         cycle_first = u_clocks.core_cycles;
       end
+      done = count_total[2] + count_total[3];
+      polled = 1'b1;
       if (u_clocks.core_cycles - start_cycle > 20000) begin
         fail("header burst not done");
         break;
@@ -1172,8 +1179,6 @@ module tralee_rx_tb;
     // must start from clk_ls
     mode_nonly = 1'b1;
     for (int level = 0; level < 2; level++) begin
-      if (debug)
-        $display("%0t reset in nonly, clk_hs held at %0d", $time, level);
       hs_running = 1'b1;
       wait (clk_hs == level[0]);
       hs_running = 1'b0;

@@ -1,0 +1,221 @@
+============
+Verification
+============
+
+1. Testbenches
+==============
+
+Two self-checking testbenches cover the design, one for each sign-off level.
+Both are written from the specification and its reference models, not from
+the RTL. ``tests/det_group_tb.sv`` holds one ``det_group`` partition and
+``tests/tralee_rx_tb.sv`` holds the whole receiver. Their helper modules are
+the files ``tests/tb_*.sv``, one module each.
+
+Every run is selected by a plusarg ``+test=NAME`` and ends with the line
+``BENCH PASS`` or ``BENCH FAIL``. A watchdog ends a run that stalls or
+overruns its simulated time. The benches drive every input 1 ns after a
+falling clock edge and read every output 1 ns later, so a zero-delay netlist
+gives the same result as the RTL. No output is judged before the reset has
+acted, and every bench variable has an initial value.
+
+The inputs that the models give are written into ``tests/cases/`` by two
+scripts, which are run from the repository root after a change of a model:
+
+.. code-block:: sh
+
+   python3 model/gen_det_vectors.py
+   python3 model/gen_top_vectors.py
+
+The benches are built with the design's file list, the kit's SRAM models
+with ``FUNCTIONAL`` defined, and a model of each kit cell in the clock root.
+Verilator builds them with ``--binary --timing``. Each run is then started
+from the repository root, for example:
+
+.. code-block:: sh
+
+   obj_dir/tralee_rx_tb +test=workload +period_ns=8.680
+
+The same runs pass in the four-state simulator with the kit's cell models.
+
+2. Partition testbench
+======================
+
+The partition bench plays a command script for each run,
+``tests/cases/det_<run>.hex``. A script holds the slot samples, the releases
+that the scheduler would send and the register and page-port accesses, and
+with them the hits, ready events, page words and register values that the
+detector and pool models give for the same sequence. Slot samples are sent 16
+clk_core cycles apart, the shortest spacing that the partition accepts
+(Tralee-RX architecture, section 3), so a sync and a page of symbols take
+thousands of cycles rather than millions.
+
+The bench generates ctl_phase and launches each register request after a
+clk_ctl rising edge, held for one clk_ctl cycle. It checks that every request
+gets exactly one ack and that a response never changes at a clk_ctl rising
+edge. Page-port responses must keep the order of the requests. Hits are
+compared in order and ready events in order for each slot. The largest delay
+from a smp_valid to the hit that it completes is printed as
+``FIGURE hit_latency_cycles N`` and fails the run above 12. Every run ends by
+reading all pool counters and POOL_STATUS against the model.
+
+The runs are listed below.
+
+.. table:: Partition runs
+
+   ===========  ==============================================================  ==============
+   Run          Content                                                         Findings
+   ===========  ==============================================================  ==============
+   detect       an R2 and an N burst: hit records, latency, the first page      DR-12, DR-14
+                read by logical and by physical address, accept and
+                release
+   false_syncs  six candidates in the N slots released after their first      DR-03
+                page, then a true frame of 40 words (three pages) in the
+                same partition, read back whole
+   all_slots    80 pages claimed by the host, then syncs on all 16 slots at     DR-04
+                once: every slot gets a page
+   replace      a weak hit replaced by a stronger one before its page is full,  DR-07
+                an equal metric that does not replace
+   release      every end of a candidate: rel op 0 before and after its first   DR-03
+                page, release of an idle slot, time-out, stream stop, start
+                with no free page, page shortage at an extension, accept and
+                fill to rel_words, replay over a live candidate
+   page_port    physical writes to claimed pages, errors for unclaimed pages,   DR-06, DR-07
+                pages of 96 and above and idle slots, unclaim twice, replay of
+                a claimed and of an unclaimed page, window reads of a word
+                while the detector writes it, logical reads at both ctl_phase
+                values
+   cfg          reset values, read-write fields, errors, claim once, capture,   DR-06
+                slot levels, HITS read to clear while hits arrive, a disabled
+                slot
+   reset        a one-cycle reset with a page read, a register write and a      DR-09
+                slot sample in flight, then a page read and a register read in
+                the first cycle after it, and a fresh detection
+   ===========  ==============================================================  ==============
+
+3. Top-level testbench
+======================
+
+The top bench drives clk_hs at the period given by ``+period_ns`` (8.680 ns),
+clk_ls at 13.020 ns and clk_scan at 40 ns. Both streams send one sample every
+60 cycles of their clock. The AXI4-Lite master runs on clk_ctl_out and the
+frame stream receiver on clk_core_out. Checks that run in every run are listed
+below.
+
+* clk_core follows clk_hs or clk_ls edge for edge, no clk_core phase is under
+  4.3 ns outside a core reset, and clk_ctl_out is clk_core_out divided by two.
+* s868_tready is never high at a clk_hs edge that is not a clk_core edge.
+* No stream or AXI4-Lite ready and no m_frame_tvalid is high in a reset of its
+  domain. s169_tready may stay high for three clk_ls cycles of a core reset,
+  the time that its synchronizer takes (clocking specification, section 5.2).
+* AXI4-Lite and m_frame hold their valid outputs and data until taken, and
+  give no response without a request.
+* Every m_frame record equals the model's, word for word, except the
+  timestamp half of word 1. Records are matched by slot number, because the
+  decoders and the check unit finish in an order that their queues decide.
+
+The decoders are reached by replay. Each candidate is loaded through the page
+window into claimed pages and posted with REPLAY_POST, after REPLAY_APPEND
+for each further page. ``tests/cases/top_cands.hex`` holds one-page
+candidates of four kinds (false and true, coded and uncoded) with the record
+that the decoder and scheduler models give, and
+``tests/cases/top_maxframe.hex`` holds two coded frames of 255 bytes and tail
+(16 pages) and an uncoded frame of 256 bytes (8 pages).
+``tests/cases/top_chan.hex`` holds the stream samples of the channelizer run
+with every slot sample and slot level that the channelizer and detector
+models give for them.
+
+The runs are listed below.
+
+.. table:: Top-level runs
+
+   ============  ==============================================================  ==============
+   Run           Content                                                         Findings
+   ============  ==============================================================  ==============
+   axil          reset values, byte lanes, read-only and unlisted addresses,     DR-06
+                 DECERR, a write and a read held together, the partition
+                 spaces, window writes to claimed and unclaimed pages, partial
+                 strobes and bank 3
+   replay        eight candidates of all kinds one at a time, then with one      DR-06, DR-14
+                 decoder disabled and then the other; one replay write posts
+                 one candidate
+   backpressure  six true frames posted with m_frame_tready low: the records     DR-15
+                 wait in the FIFO, then leave whole under a random ready
+   workload      both streams running: 24 false header trials, 8 more with       DR-04, DR-07
+                 window reads of the same pages, two maximal frames on one
+                 decoder
+   chan          480 samples of 868 tones and 192 of 169 tones with noise:       DR-05, DR-08
+                 captures on all four partitions and all 64 slot levels
+                 against the model
+   maxframe      a coded frame of 16 pages and an uncoded one of 8 pages,        DR-13
+                 a cancelled replay list
+   reset_core    rst_core_n alone for 5.0 ns at eight points of a 169 transfer,  DR-09
+                 streams running, a decode and a register read in flight, a
+                 read put up before the reset ends
+   reset_ls      rst_ls_n alone in the same way, with frames decoded through it  DR-09
+   reset_both    both resets together                                            DR-09
+   modes         clk_hs stopping 1, 2 and 3 cycles after mode_nonly rises,       DR-01
+                 switches back to wide, a switch with both clocks running, a
+                 core reset in nonly with clk_hs held at 0 and at 1
+   ============  ==============================================================  ==============
+
+4. Figures
+==========
+
+The workload run prints the decoder figures. ``header_cycles`` is the clk_core
+cycles per header trial and decoder, taken from the first-check counters
+while 24 false coded candidates keep both decoders busy, from the first change
+of the count that the polling sees to the last. ``frame_cycles`` is the spacing
+of the two m_frame records of two maximal coded frames posted together to
+u_vit0 with u_vit1 disabled: their header trials go first, so the second full
+decode follows the first and the spacing is one full decode.
+
+.. table:: Figures
+
+   ==================  =====  ======  ==========================
+   Figure              Value  Limit   Run
+   ==================  =====  ======  ==========================
+   hit_latency_cycles  12     12      det_group_tb, every run
+   header_cycles       256    260     tralee_rx_tb, workload
+   frame_cycles        4,193  4,200   tralee_rx_tb, workload
+   ==================  =====  ======  ==========================
+
+The polling of the counters puts an uncertainty of about one poll (20 to 30
+cycles over 11 trials) on header_cycles.
+
+5. Runs made
+============
+
+Every run of both benches passes in Verilator and in the four-state
+simulator with the kit's cell models. The same runs were repeated from random
+start states of the design: in Verilator (``+verilator+rand+reset+2``, seeds 1
+to 6 for axil, 1 to 3 for replay, modes, reset_ls and maxframe) all pass, and
+in the four-state simulator every partition run passes from a random start.
+
+In the four-state simulator some top-level runs fail from one random start
+(seed 5: axil, replay, backpressure, workload, maxframe, reset_ls), because
+the top registers keep their random values. In that start state the divider
+clear is already low at time zero, so the simulator sees no edge and the
+divider keeps its random 1. The first clk_core edge then lowers clk_ctl, and
+the first clk_ctl rising edge comes with the release of core_rst_n, so the
+clk_ctl registers never see their reset. Silicon clears the divider on the
+level, so the failure belongs to the simulation, but the clk_ctl domain gets
+one reset edge at most at start-up. The runs that end with a second reset
+(reset_core, reset_both, modes) pass.
+
+6. Not covered
+==============
+
+The benches leave out the following.
+
+* A meter received from the pins. A sync needs about 300 slot samples, about
+  1.7 million clk_core cycles, so the detector is reached from the pins only by
+  the long simulation (Tralee-RX architecture, section 9).
+* The merge of hits from adjacent sub-bands. Replay hits are never merged, and
+  live hits on two partitions need a meter from the pins.
+* A corrupt length field in a live frame and a switch to nonly while R2
+  candidates hold pages, at the top. The partition run ``release`` covers the
+  stream stop and page shortage ends that they cause.
+* Scan shift, duty-cycle distortion and any timing: the benches are
+  zero-delay.
+* A random start state of the design, which the sign-off gate simulations
+  apply to every run.
