@@ -618,12 +618,18 @@ module det_pool
 
   assign merge_old = word_of(read_data, job_sram);
 
+  // Insert the symbol with a compare per nibble. A part-select at a variable
+  // offset becomes a shift cell that Verilator misreads in the synthesized netlist.
   always_comb begin
     for (int n = 0; n < 16; n++) begin
       merge_keep[4*n +: 4] = (4'(n) < job_nibble) ? 4'hF : 4'h0;
     end
     merge_word = merge_old & merge_keep;
-    merge_word[4*job_nibble +: 4] = job_value;
+    for (int n = 0; n < 16; n++) begin
+      if (4'(n) == job_nibble) begin
+        merge_word[4*n +: 4] = job_value;
+      end
+    end
   end
 
   always_comb begin
