@@ -1,0 +1,58 @@
+# ---------------------------------------------------------------------------
+# synth.tcl : gatesyn synthesis of one level
+# ---------------------------------------------------------------------------
+# Words on the command line are name value pairs:
+#   top NAME  out FOLDER  rtl {FILES}  libs {FILES}  lefs {FILES}  sdc FILE
+#   sdc_dir FOLDER  blackbox {MODULES}  threads N
+set option [dict merge {blackbox {} threads 4} $argv]
+set out [dict get $option out]
+file mkdir $out
+
+# ===========================================================================
+# Libraries
+# ===========================================================================
+set_thread_count [dict get $option threads]
+
+# Standard cells first (they set the units), then the macros' slow views.
+read_liberty {*}[dict get $option libs]
+read_lef {*}[dict get $option lefs]
+
+# Scan flops come from the layout flow's swap, and the kit's clock gates and
+# the bus-hold cell are only placed by hand.
+set_dont_use {sg13g2_sdf* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
+
+# ===========================================================================
+# Design
+# ===========================================================================
+# Registers stay one for one with the RTL and store its value, so that the
+# equivalence check and sign-off's register checks can pair them by name.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+foreach module [dict get $option blackbox] {
+    read_rtl -blackbox $module
+}
+read_rtl -top [dict get $option top] {*}[dict get $option rtl]
+link_design
+
+# Instantiated clock gates stay, also where an enable is tied on.
+set gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
+if {[llength $gates]} {
+    set_dont_touch $gates
+}
+
+# ===========================================================================
+# Constraints
+# ===========================================================================
+read_sdc -read_dir [dict get $option sdc_dir] [dict get $option sdc]
+
+# ===========================================================================
+# Synthesis
+# ===========================================================================
+synthesize -stages $out/stages
+report_results > $out/synth_results.txt
+report_cell_usage -flat > $out/synth_cells.txt
+report_estimate > $out/synth_estimate.txt
+write_register_record -flat $out/synth_registers.tsv
+write_netlist -flat $out/synth.v

@@ -1,0 +1,21 @@
+# ---------------------------------------------------------------------------
+# tools.mk : commands of the synthesis, layout, simulation and proof tools
+# ---------------------------------------------------------------------------
+
+THREADS     ?= 4
+
+# Synthesis: gatesyn runs tools/synth.tcl, whose words are name value pairs.
+SYNTH       := gatesyn tools/synth.tcl threads $(THREADS)
+
+# Layout: laypnr runs the flow's OpenROAD scripts.
+LAYOUT      := laypnr -exit -no_splash -threads $(THREADS)
+
+# Layout pictures: OpenROAD itself, since laypnr draws none.
+PICTURE     := QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS)
+
+# Simulation and equivalence
+SIMULATOR   := poppy
+EQUIVALENCE := eqcheck
+
+# Timing reports: OpenROAD, the timer that sign-off uses
+TIMER       := openroad -exit -no_splash -threads $(THREADS)
