@@ -1,0 +1,149 @@
+# ---------------------------------------------------------------------------
+# Makefile : synthesis, floorplan and placement of both levels
+# ---------------------------------------------------------------------------
+
+include tools/tools.mk
+
+BUILD     ?= build
+PARTITION := det_group
+TOP       := tralee_rx
+LEVELS    := $(PARTITION) $(TOP)
+MODES     := wide nonly shift
+CORNERS   := slow typ fast
+
+KIT       := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CELL_LEF  := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+CELL_LIB  := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+.PHONY: all synth floorplan place abstract timing pictures check-floorplan clean FORCE
+all: place
+
+# ===========================================================================
+# Sources of each level
+# ===========================================================================
+# The package comes first; the top sees the partition as its port list only.
+RTL_COMMON := rtl/common/tralee_pkg.sv $(filter-out rtl/common/tralee_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
+RTL_det_group := $(RTL_COMMON) $(sort $(wildcard rtl/det_group/*.sv))
+RTL_tralee_rx := $(RTL_COMMON) $(sort $(wildcard rtl/top/*_pkg.sv)) \
+                 $(filter-out %_pkg.sv,$(sort $(wildcard rtl/top/*.sv))) rtl/det_group/det_group.sv
+
+SRAMS_det_group := RM_IHPSG13_1P_512x64_c2_bm_bist
+SRAMS_tralee_rx := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+
+VIEWS := $(BUILD)/$(PARTITION)/abstract
+SYNTH_LIBS_det_group := $(CELL_LIB) $(foreach m,$(SRAMS_det_group),$(KIT)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
+SYNTH_LIBS_tralee_rx := $(CELL_LIB) $(foreach m,$(SRAMS_tralee_rx),$(KIT)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib) \
+                        $(VIEWS)/$(PARTITION)_slow.lib
+SYNTH_LEFS_det_group := $(CELL_LEF) $(foreach m,$(SRAMS_det_group),$(KIT)/sg13g2_sram/lef/$(m).lef)
+SYNTH_LEFS_tralee_rx := $(CELL_LEF) $(foreach m,$(SRAMS_tralee_rx),$(KIT)/sg13g2_sram/lef/$(m).lef) \
+                        $(VIEWS)/$(PARTITION).lef
+BLACKBOX_tralee_rx   := $(PARTITION)
+
+FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
+
+# ===========================================================================
+# Content stamps
+# ===========================================================================
+# A stamp holds the checksums of a stage's inputs and its settings. It is
+# rewritten only when that content changes, so a stage reruns only then,
+# whatever the files' dates say.
+define stamp
+	@mkdir -p $(@D)
+	@{ echo '$(strip $(2))'; sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# ===========================================================================
+# Synthesis
+# ===========================================================================
+define synth_rules
+$(BUILD)/$(1)/synth.stamp: FORCE
+	$$(call stamp,$$(RTL_$(1)) $$(SYNTH_LIBS_$(1)) constraints/$(1).sdc tools/synth.tcl tools/tools.mk,$(SYNTH))
+
+$(BUILD)/$(1)/synth/synth.v: $(BUILD)/$(1)/synth.stamp
+	SIGNOFF_MODE=wide SCAN_ENABLE_FREE=1 $(SYNTH) top $(1) out $(BUILD)/$(1)/synth \
+	    rtl "$$(RTL_$(1))" libs "$$(SYNTH_LIBS_$(1))" lefs "$$(SYNTH_LEFS_$(1))" \
+	    blackbox "$$(BLACKBOX_$(1))" sdc constraints/$(1).sdc sdc_dir /opt/signoff \
+	    > $(BUILD)/$(1)/synth.log 2>&1 || { tail -20 $(BUILD)/$(1)/synth.log; exit 1; }
+	@cat $(BUILD)/$(1)/synth/synth_results.txt
+
+synth-$(1): $(BUILD)/$(1)/synth/synth.v
+endef
+$(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
+
+# ===========================================================================
+# Layout stages
+# ===========================================================================
+# Each stage reads the one before and leaves STAGE.odb and STAGE.def.
+VIEW_FILES := $(VIEWS)/$(PARTITION).lef $(foreach corner,$(CORNERS),$(VIEWS)/$(PARTITION)_$(corner).lib)
+VIEWS_det_group :=
+VIEWS_tralee_rx := $(VIEW_FILES)
+
+define stage_rules
+$(BUILD)/$(1)/$(2).stamp: FORCE $(3) $$(VIEWS_$(1))
+	$$(call stamp,$(3) $$(VIEWS_$(1)) flow/$(1)/setup.tcl flow/$(1)/$(2).tcl $$(FLOW_LIB) constraints/$(1).sdc tools/tools.mk,$(LAYOUT))
+
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).stamp
+	BLOCK_BUILD=$(BUILD)/$(1) PARTITION_VIEWS=$(VIEWS) $(LAYOUT) -log $(BUILD)/$(1)/$(2).log \
+	    flow/$(1)/$(2).tcl > /dev/null 2>&1 || { tail -30 $(BUILD)/$(1)/$(2).log; exit 1; }
+
+$(2)-$(1): $(BUILD)/$(1)/$(2).odb
+endef
+$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),floorplan,$(BUILD)/$(level)/synth/synth.v)))
+$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),pdn,$(BUILD)/$(level)/floorplan.odb)))
+$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),place,$(BUILD)/$(level)/pdn.odb)))
+
+# ===========================================================================
+# Partition views
+# ===========================================================================
+# The top reads the partition's LEF and one Liberty view per corner, each
+# written in a session of its own.
+$(VIEWS)/$(PARTITION)_%.lib: $(BUILD)/$(PARTITION)/place.odb flow/$(PARTITION)/abstract.tcl
+	CORNERS=$* STAGE=place BLOCK_BUILD=$(BUILD)/$(PARTITION) $(LAYOUT) -log $(BUILD)/$(PARTITION)/abstract_$*.log \
+	    flow/$(PARTITION)/abstract.tcl > /dev/null 2>&1 || { tail -30 $(BUILD)/$(PARTITION)/abstract_$*.log; exit 1; }
+
+$(VIEWS)/$(PARTITION).lef: $(VIEWS)/$(PARTITION)_slow.lib
+
+abstract: $(VIEW_FILES)
+
+$(BUILD)/$(TOP)/synth.stamp: $(VIEW_FILES)
+
+# ===========================================================================
+# Timing of each mode, slow corner
+# ===========================================================================
+define timing_rules
+$(BUILD)/$(1)/place.$(2).timing: $(BUILD)/$(1)/place.odb flow/report.tcl constraints/$(1).sdc
+	BLOCK=$(1) STAGE=place SIGNOFF_MODE=$(2) BLOCK_BUILD=$(BUILD)/$(1) PARTITION_VIEWS=$(VIEWS) \
+	    $(TIMER) flow/report.tcl > $(BUILD)/$(1)/place.$(2).log 2>&1 \
+	    || { tail -30 $(BUILD)/$(1)/place.$(2).log; exit 1; }
+endef
+$(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(eval $(call timing_rules,$(level),$(mode)))))
+
+timing: $(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(BUILD)/$(level)/place.$(mode).timing))
+	@for report in $^; do echo "$$report"; head -4 $$report; done
+
+# ===========================================================================
+# Pictures of the placed levels
+# ===========================================================================
+$(BUILD)/%/place.png: $(BUILD)/%/place.odb flow/picture.tcl
+	BLOCK=$* STAGE=place BLOCK_BUILD=$(BUILD)/$* PARTITION_VIEWS=$(VIEWS) $(PICTURE) \
+	    flow/picture.tcl > $(BUILD)/$*/picture.log 2>&1 || { tail -20 $(BUILD)/$*/picture.log; exit 1; }
+
+pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/place.png)
+
+# ===========================================================================
+# Levels in order: the partition first
+# ===========================================================================
+synth: synth-$(PARTITION) synth-$(TOP)
+floorplan: floorplan-$(PARTITION) floorplan-$(TOP)
+place: place-$(PARTITION) place-$(TOP)
+
+check-floorplan: place
+	python3 scripts/check_floorplan.py --partition $(BUILD)/$(PARTITION)/place.def \
+	    --top $(BUILD)/$(TOP)/place.def --partition-lef $(VIEWS)/$(PARTITION).lef
+
+# build/ may be a link to a cache folder: only its contents go.
+clean:
+	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
+
+FORCE:

@@ -1,0 +1,215 @@
+# ---------------------------------------------------------------------------
+# scan.tcl : scan flop swap and chain stitching by location
+# ---------------------------------------------------------------------------
+
+set scan_twins {
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+    sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+}
+set scan_chain_limit 500
+
+# The net on a flop's Q, made if the RTL leaves Q unread
+proc output_net {inst} {
+    set iterm [$inst findITerm Q]
+    if {[$iterm getNet] eq "NULL"} {
+        $iterm connect [odb::dbNet_create [ord::get_db_block] "[$inst getName]_q"]
+    }
+    return [$iterm getNet]
+}
+
+# ===========================================================================
+# Swap
+# ===========================================================================
+# Run before placement and the power grid: OpenROAD's own scan_replace
+# crashes on IHP once the grid is built. The twin has two more pins, so each
+# flop is made anew under its own name. Each scan input holds its own output
+# until the chains are stitched, so no input floats.
+proc swap_scan_flops {enable_port} {
+    global scan_twins
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set enable [[$block findBTerm $enable_port] getNet]
+    set swapped 0
+    foreach inst [$block getInsts] {
+        set plain [[$inst getMaster] getName]
+        if {![dict exists $scan_twins $plain]} continue
+        set twin [$db findMaster [dict get $scan_twins $plain]]
+        set name [$inst getName]
+        set pins [lmap iterm [$inst getITerms] { expr {[$iterm getNet] eq "NULL" ? [continue] : [list [[$iterm getMTerm] getName] [$iterm getNet]]} }]
+        odb::dbInst_destroy $inst
+        set inst [odb::dbInst_create $block $twin $name]
+        foreach pin $pins {
+            [$inst findITerm [lindex $pin 0]] connect [lindex $pin 1]
+        }
+        [$inst findITerm SCE] connect $enable
+        [$inst findITerm SCD] connect [output_net $inst]
+        incr swapped
+    }
+    set left [lmap inst [$block getInsts] { expr {[string match sg13g2_df* [[$inst getMaster] getName]] ? [$inst getName] : [continue]} }]
+    if {[llength $left]} {
+        error "[llength $left] flops have no scan twin, first [lindex $left 0]"
+    }
+    puts "scan: $swapped flops swapped"
+}
+
+# ===========================================================================
+# Stitching
+# ===========================================================================
+# New cells start on a neighbour's spot; detailed placement finds them room.
+proc place_beside {inst neighbour} {
+    lassign [$neighbour getLocation] x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+
+# The level's own chains use the scan_in ports that drive nothing yet and the
+# scan_out ports that a constant drives, maybe through buffers that repair
+# put in. Chains of partitions go straight to their own ports.
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc driven_by_constant {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver [net_driver $net]
+        if {$driver eq ""} {
+            return 0
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_tie* $master]} {
+            return 1
+        }
+        if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} {
+            return 0
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return 0
+}
+
+proc free_scan_ports {} {
+    set block [ord::get_db_block]
+    set inputs {}
+    set outputs {}
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {[regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index] && ![llength [$net getITerms]]} {
+            dict set inputs $index $net
+        }
+        if {[regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> index] && [driven_by_constant $net]} {
+            dict set outputs $index $net
+        }
+    }
+    set indexes [lsort -integer [dict keys $inputs]]
+    if {$indexes ne [lsort -integer [dict keys $outputs]] || ![llength $indexes]} {
+        error "scan ports do not pair: in [dict keys $inputs], out [dict keys $outputs]"
+    }
+    return [lmap index $indexes { list $index [dict get $inputs $index] [dict get $outputs $index] }]
+}
+
+# Buffers, inverters and tie cells that drive nothing any more
+proc remove_dead_drivers {} {
+    set block [ord::get_db_block]
+    set removed 1
+    while {$removed} {
+        set removed 0
+        foreach inst [$block getInsts] {
+            if {![regexp {^sg13g2_(tie|buf_|inv_)} [[$inst getMaster] getName]]} continue
+            set loads 0
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$iterm isOutputSignal]} {
+                    incr loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+                }
+            }
+            if {!$loads} {
+                odb::dbInst_destroy $inst
+                set removed 1
+            }
+        }
+    }
+}
+
+# Flops are grouped by the net at their clock pin, so that a chain changes
+# clock branch as seldom as possible, and ordered along rows 40 um high in
+# alternate directions. A lockup latch, open while its clock is low, joins
+# two branches. No chain ends on the first stage of a synchronizer, which
+# would put the tester's capture on an asynchronous input.
+proc stitch_scan_chains {} {
+    global scan_chain_limit
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set band [expr {40 * $dbu}]
+
+    set flops {}
+    foreach inst [$block getInsts] {
+        if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+        set box [$inst getBBox]
+        set row [expr {[$box yMin] / $band}]
+        set x [expr {$row % 2 ? -[$box xMin] : [$box xMin]}]
+        set clock [[[$inst findITerm CLK] getNet] getName]
+        lappend flops [list $clock $row $x $inst]
+    }
+    set flops [lsort -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $flops]]]
+
+    set ports [free_scan_ports]
+    set chains [llength $ports]
+    set length [expr {([llength $flops] + $chains - 1) / $chains}]
+    if {$length > $scan_chain_limit} {
+        error "chains of $length flops exceed $scan_chain_limit"
+    }
+
+    set tie_high ""
+    set latches 0
+    foreach port $ports {
+        lassign $port index scan_in scan_out
+        set members [lrange $flops 0 [expr {$length - 1}]]
+        set flops [lrange $flops $length end]
+        if {[string match *stage1* [[lindex $members end 3] getName]]} {
+            set members [linsert [lrange $members 0 end-2] end [lindex $members end] [lindex $members end-1]]
+        }
+        set previous $scan_in
+        set previous_clock ""
+        foreach member $members {
+            lassign $member clock row x inst
+            if {$previous_clock ne "" && $clock ne $previous_clock} {
+                if {$tie_high eq ""} {
+                    set tie_high [odb::dbNet_create $block scan_lockup_high]
+                    set tie [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tiehi] scan_lockup_tie]
+                    [$tie findITerm L_HI] connect $tie_high
+                    place_beside $tie $inst
+                }
+                set latch [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dllrq_1] scan_lockup_$latches]
+                set out [odb::dbNet_create $block scan_lockup_$latches]
+                [$latch findITerm D] connect $previous
+                [$latch findITerm GATE_N] connect [$block findNet $previous_clock]
+                [$latch findITerm RESET_B] connect $tie_high
+                [$latch findITerm Q] connect $out
+                place_beside $latch $inst
+                set previous $out
+                incr latches
+            }
+            [$inst findITerm SCD] disconnect
+            [$inst findITerm SCD] connect $previous
+            set previous [output_net $inst]
+            set previous_clock $clock
+        }
+        [net_driver $scan_out] disconnect
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] scan_out_buffer_$index]
+        [$buffer findITerm A] connect $previous
+        [$buffer findITerm X] connect $scan_out
+        place_beside $buffer [lindex $members end 3]
+        puts "scan: chain $index holds [llength $members] flops"
+    }
+
+    remove_dead_drivers
+    puts "scan: $chains chains, $latches lockup latches"
+}

@@ -1,0 +1,117 @@
+# ---------------------------------------------------------------------------
+# floorplan.tcl : top strip, stacked partitions and pin sides
+# ---------------------------------------------------------------------------
+source flow/tralee_rx/setup.tcl
+
+read_kit_lef $macros [list $views/$partition.lef]
+read_verilog $netlist
+link_design $design
+set_kit_wire_rc
+set_kit_dont_use
+read_constraints $sdc
+check_constraints
+
+# ===========================================================================
+# Outline
+# ===========================================================================
+set margin 3.78
+initialize_floorplan -site CoreSite \
+    -die_area  [list 0 0 $die_width $die_height] \
+    -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
+make_kit_tracks
+set_routing_layers -signal $signal_layers
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# Macros are fixed in R0 on the manufacturing grid.
+proc fix_at {inst x y} {
+    set grid [[ord::get_db_tech] getManufacturingGrid]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    $inst setOrient R0
+    $inst setLocation [expr {round($x * $dbu / $grid) * $grid}] [expr {round($y * $dbu / $grid) * $grid}]
+    $inst setPlacementStatus FIRM
+}
+
+# ===========================================================================
+# Partitions
+# ===========================================================================
+# Four partitions are stacked east of the strip, u_det0 at the south, each
+# in R0 so that its west pin edge faces the strip, 30 um apart.
+set channel 30.0
+set partition_x [expr {$strip_width + 25.0}]
+set partition_master [[ord::get_db] findMaster $partition]
+set partition_height [expr {double([$partition_master getHeight]) / $dbu}]
+set partitions [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
+    [lmap inst [$block getInsts] { expr {[$inst getMaster] eq $partition_master ? $inst : [continue]} }]]
+set y 15.0
+set partition_tops {}
+foreach inst $partitions {
+    fix_at $inst $partition_x $y
+    lappend partition_tops [expr {$y + $partition_height}]
+    set y [expr {$y + $partition_height + $channel}]
+}
+
+# ===========================================================================
+# Strip SRAMs
+# ===========================================================================
+# North to south: the frame FIFO under the north pins, the two traceback
+# SRAMs beside the SRAM rows of partitions 2 and 1, and the delay lines
+# beside partition 0, near the west stream pins. Each SRAM is flush with
+# the east side of the strip, in R0, pins down towards its logic, so that
+# the west side stays free for the pins and the clock root.
+set core_top [expr {double([[$block getCoreArea] yMax]) / $dbu}]
+set sram_tops [list \
+    u_frame.*  [expr {$core_top - 20.0}] \
+    u_vit0.*   [lindex $partition_tops 2] \
+    u_vit1.*   [lindex $partition_tops 1] \
+    u_chan_a.* [lindex $partition_tops 0] \
+    u_chan_b.* [expr {[lindex $partition_tops 0] - 260.0}]]
+set halo 10.0
+foreach {pattern top} $sram_tops {
+    set found [lmap inst [$block getInsts] {
+        expr {[[$inst getMaster] isBlock] && [$inst getMaster] ne $partition_master && [string match $pattern [$inst getName]] ? $inst : [continue]}
+    }]
+    if {[llength $found] != 1} {
+        error "[llength $found] SRAMs match $pattern"
+    }
+    set inst [lindex $found 0]
+    set width  [expr {double([[$inst getMaster] getWidth]) / $dbu}]
+    set height [expr {double([[$inst getMaster] getHeight]) / $dbu}]
+    set x [expr {$strip_width - $width - $halo}]
+    set y [expr {$top - $height}]
+    fix_at $inst $x $y
+    create_blockage -region [list [expr {$x - $halo}] [expr {$y - $halo}] $strip_width [expr {$top + $halo}]]
+}
+check_macros R0
+
+# Rows stay in the strip alone: the channels between partitions hold no cells.
+cut_rows -halo_width_x $halo -halo_width_y $halo
+foreach row [$block getRows] {
+    if {[lindex [$row getOrigin] 0] >= round($strip_width * $dbu)} {
+        odb::dbRow_destroy $row
+    }
+}
+create_blockage -region [list $strip_width 0 $die_width $die_height]
+
+# ===========================================================================
+# Pins
+# ===========================================================================
+# Clocks, control and both streams on the west edge beside the channelizer,
+# frame stream, control bus and forwarded clocks on the north edge of the
+# strip, scan on its south edge.
+set west  [get_ports {clk_hs clk_ls clk_scan mode_nonly rst_core_n rst_ls_n s868_* s169_*}]
+set north [get_ports {m_frame_* s_axil_* clk_core_out clk_ctl_out}]
+set south [get_ports {scan_mode scan_en scan_in* scan_out*}]
+set_io_pin_constraint -pin_names $west  -region left:150-900
+set_io_pin_constraint -pin_names $north -region top:10-790
+set_io_pin_constraint -pin_names $south -region bottom:10-790
+place_pins -hor_layers Metal3 -ver_layers Metal2 -exclude right:*
+
+# ===========================================================================
+# Scan flops
+# ===========================================================================
+swap_scan_flops scan_en
+
+report_stage floorplan
+save_stage floorplan
