@@ -15,12 +15,10 @@ import tomllib
 PARTITION = "det_group"
 TOP = "tralee_rx"
 
-DIE = {PARTITION: (2510.0, 613.0), TOP: (3350.0, 2575.0)}
 UTILIZATION_PCT = 56.0
 SRAM_HALO = 10.0
 SRAM_GAP = (35.0, 45.0)
 CHANNEL_MAX = 40.0
-STRIP_WIDTH = 800.0
 CHAIN_MAX = 500
 SCAN_FLOPS = re.compile(r"^sg13g2_sdf")
 LOCKUP_LATCH = "sg13g2_dllrq_1"
@@ -32,6 +30,17 @@ TOP_SIDES = [
     ("south", re.compile(r"^(scan_mode|scan_en|scan_in\[\d+\]|scan_out\[\d+\])$")),
 ]
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+
+
+# The outline follows the flow's settings, so that the layout is held to the
+# floorplan that the plan derives and the flow builds.
+def flow_setting(level, name):
+    text = open(os.path.join("flow", level, "setup.tcl")).read()
+    return float(re.search(rf"^set\s+{name}\s+([\d.]+)", text, re.M).group(1))
+
+
+DIE = {level: (flow_setting(level, "die_width"), flow_setting(level, "die_height")) for level in (PARTITION, TOP)}
+STRIP_WIDTH = flow_setting(TOP, "strip_width")
 
 
 # ===========================================================================

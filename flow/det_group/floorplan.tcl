@@ -66,6 +66,7 @@ place_pins -hor_layers Metal3 -ver_layers Metal2 \
 # Scan flops
 # ===========================================================================
 swap_scan_flops scan_en
+open_gates_in_test scan_mode
 
 report_stage floorplan
 save_stage floorplan

@@ -54,6 +54,23 @@ proc swap_scan_flops {enable_port} {
     puts "scan: $swapped flops swapped"
 }
 
+# Clock gates pass the clock while scan_mode is high, so that every flop
+# shifts. Synthesis leaves their test enable tied low.
+proc open_gates_in_test {mode_port} {
+    set block [ord::get_db_block]
+    set mode [[$block findBTerm $mode_port] getNet]
+    set gates 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+        set pin [$inst findITerm SCE]
+        $pin disconnect
+        $pin connect $mode
+        incr gates
+    }
+    remove_dead_drivers
+    puts "scan: $gates clock gates open in test"
+}
+
 # ===========================================================================
 # Stitching
 # ===========================================================================

@@ -5,12 +5,13 @@
 # ===========================================================================
 # Databases
 # ===========================================================================
-# Each stage leaves a database and a DEF of the same name in the block's
-# build folder.
+# Each stage leaves a database, a DEF and a netlist of the same name in the
+# block's build folder.
 proc save_stage {name} {
     global build
     write_db  $build/$name.odb
     write_def $build/$name.def
+    write_verilog $build/$name.v
 }
 
 proc open_stage {name} {

@@ -14,10 +14,10 @@ set macros     {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
 set partition  det_group
 set views      $::env(PARTITION_VIEWS)
 
-# Outline from the floorplan of the plan
-set die_width    3350.0
-set die_height   2575.0
-set strip_width   800.0
+# Outline derived from the first synthesis (plan, section 5)
+set die_width    4120.0
+set die_height   3140.0
+set strip_width   990.0
 
 # Signals on Metal1 to TopMetal1, the SoC grid on TopMetal2
 set signal_layers Metal2-TopMetal1
