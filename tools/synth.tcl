@@ -17,9 +17,9 @@ set_thread_count [dict get $option threads]
 read_liberty {*}[dict get $option libs]
 read_lef {*}[dict get $option lefs]
 
-# Scan flops come from the layout flow's swap, and the kit's clock gates and
-# the bus-hold cell are only placed by hand.
-set_dont_use {sg13g2_sdf* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
+# Scan flops come from the layout flow's swap. Clock gates are the scan kind
+# alone, whose test enable the flow ties to scan_mode.
+set_dont_use {sg13g2_sdf* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
 
 # ===========================================================================
 # Design
@@ -36,11 +36,9 @@ foreach module [dict get $option blackbox] {
 read_rtl -top [dict get $option top] {*}[dict get $option rtl]
 link_design
 
-# Instantiated clock gates stay, also where an enable is tied on.
-set gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
-if {[llength $gates]} {
-    set_dont_touch $gates
-}
+# Register enables become clock gates, which saves the multiplexer that each
+# enabled flop needs without an enable cell in the kit.
+set_clock_gating -cells sg13g2_slgcp_1
 
 # ===========================================================================
 # Constraints

@@ -1,0 +1,56 @@
+#!/usr/bin/env bash
+# ---------------------------------------------------------------------------
+# equiv.sh : eqcheck of a placed netlist against the RTL
+# ---------------------------------------------------------------------------
+# Usage: tools/equiv.sh LEVEL NETLIST STAGES OUT RTL...
+# NETLIST is the flow's netlist with scan, STAGES the synthesis stage folder.
+set -euo pipefail
+level=$1
+netlist=$2
+stages=$3
+out=$4
+shift 4
+
+kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+libs=("$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib")
+for lib in "$kit"/sg13g2_sram/lib/RM_IHPSG13_*_slow_1p08V_125C.lib; do
+    libs+=("$lib")
+done
+
+# eqcheck refuses linked paths and inputs in its own folder
+mkdir -p "$out/in"
+out=$(realpath "$out")
+stages=$(realpath "$stages")
+
+# Reference: the RTL without the scan outputs that only the netlist drives
+gatesyn ref --top "$level" $(printf -- '--lib %s ' "${libs[@]}") \
+    --remove-port scan_out -o "$out/in/ref.v" "$@" > "$out/ref.log" 2>&1
+
+# Candidate: the same netlist with scan_out kept as inner wires
+sed -E -e 's/^(\s*)output(\s+\[[0-9]+:0\])?\s+scan_out;/\1wire\2 scan_out;/' \
+       -e '/^module /,/\);/ s/\bscan_out\s*,\s*//; /^module /,/\);/ s/,\s*scan_out\b//' \
+    "$netlist" > "$out/in/net.v"
+grep -q "wire.*scan_out;" "$out/in/net.v"
+
+{
+    echo "input_paths:"
+    echo "  - ['in/ref.v', 'in/ref.v.boxes']"
+    echo "  - ['in/net.v', 'in/ref.v.boxes']"
+    echo "verilog_design1_top: '$level'"
+    echo "verilog_design2_top: '$level'"
+    echo "liberty_files: [$(printf "'%s', " "${libs[@]}" | sed 's/, $//')]"
+    echo "mode: replace"
+    echo "golden_x: free"
+    echo "coarse_cells: true"
+    echo "clock: ['clk_core']"
+    echo "constants: {scan_en: 0, scan_mode: 0}"
+    echo "clock_gates: as_enables"
+    echo "hints: ['$stages']"
+    echo "budget_wall_s: 1200"
+    echo "threads: 4"
+    echo "report_json: 'report.json'"
+    echo "log_file: 'eqcheck.log'"
+} > "$out/job.yaml"
+
+cd "$out"
+eqcheck --config job.yaml
