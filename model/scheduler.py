@@ -238,9 +238,6 @@ class Scheduler:
         return {e for e, r in enumerate(self.records)
                 if r.state == state and (coded is None or self.coded(e) == coded)}
 
-    def full_decodes_running(self):
-        return sum(1 for u in ("vit0", "vit1") for job in self.running[u] if job[1] == 1)
-
     def free_decoders(self):
         """Idle decoders first, then one that traces back a header trial."""
         enabled = [u for u, en in zip(("vit0", "vit1"), self.vit_enable) if en]
@@ -257,7 +254,8 @@ class Scheduler:
             full = self.members(WAIT_FULL, 1)
             if headers:
                 members, kind = headers, 0
-            elif full and not self.full_decodes_running():
+            elif full:
+                # no header trial waits, so both decoders may take full decodes
                 members, kind = full, 1
             else:
                 members, kind = set(), None

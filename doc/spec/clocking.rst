@@ -200,7 +200,8 @@ The divider is a clk_core register that toggles on every clk_core edge and
 drives clk_ctl through the bypass mux. ctl_phase is a second clk_core register
 that is high in the clk_core cycle that ends on a clk_ctl rising edge. After
 a reset the divider is 0 and ctl_phase is 1, so the first clk_core edge is a
-clk_ctl rising edge.
+clk_ctl rising edge. core_rst_n is released at a clk_ctl falling edge after
+the divider has run for more than two clk_ctl cycles (section 5.4).
 
 The divider and ctl_phase are cleared by the core reset only once both mux
 arms are closed, so that a reset never cuts a clk_ctl phase while clk_core
@@ -234,8 +235,9 @@ scan_mode is high. The reset synchronizers are listed below.
    ===================  ===============  ==================  ===========================================
    Instance             Pin              Clock               Clears
    ===================  ===============  ==================  ===========================================
-   u_core_rst           rst_core_n       clk_core            core_rst_n, every clk_core and clk_ctl
-                                                             register of the design
+   u_core_rst           rst_core_n       clk_core            core_rst_n (through two hold stages and
+                                                             a release stage), every clk_core and
+                                                             clk_ctl register of the design
    u_ls_rst             rst_ls_n         clk_ls_int          ls_rst_n, the write side of u_in169
    u_hs_arm.u_pin_rst   rst_core_n       clk_hs falling      the clk_hs toggle
    u_hs_arm.u_arm_rst   rst_core_n, or   clk_hs falling      the clk_hs arm's grant synchronizer and
@@ -304,7 +306,7 @@ nonly). The minimum lengths are listed below.
    ===========  ==========  =============  ==============================================
    Reset        Minimum     clk_ls cycles  Internal reset after the pin is released
    ===========  ==========  =============  ==============================================
-   rst_core_n   39.06 ns    3              136.7 to 149.7 ns in nonly, 125.9 to 156.2 ns
+   rst_core_n   39.06 ns    3              188.8 to 201.8 ns in nonly, 160.6 to 190.9 ns
                                            in wide, until core_rst_n is released
    rst_ls_n     39.06 ns    3              13.0 to 26.0 ns, until ls_rst_n is released
    ===========  ==========  =============  ==============================================
@@ -321,20 +323,37 @@ The resets may be released in any order. The 169 stream starts once both
 sides are ready and the channelizer has cleared its delay line, and the 868
 stream once hs_selected is high and the channelizer has cleared its own.
 
-After rst_core_n is released the mux opens the selected arm and then releases
-core_rst_n at the second clk_core edge. The start-up times are listed below,
-measured at the core reset synchronizer without clock tree delay.
+After rst_core_n is released the mux opens the selected arm, and the divider
+and ctl_phase leave their clear half a source period before the first
+clk_core edge. The reset synchronizer shows the release at the second
+clk_core edge and two hold stages pass it on at the fourth. The release
+stage then loads only in a cycle with ctl_phase low, so core_rst_n rises at
+the sixth clk_core edge, which is a clk_ctl falling edge. Every clk_ctl
+register is therefore clocked three times in reset (clk_ctl rising edges 1,
+3 and 5), and core_rst_n changes half a clk_ctl cycle away from any clk_ctl
+rising edge, as section 4 requires of every clk_core register that clk_ctl
+logic reads.
+
+A simulation from a random start state can begin with the divider clear
+already low, so that it sees no clear edge and the divider keeps a random 1.
+clk_ctl then rises at clk_core edges 2 and 4, and core_rst_n rises at edge 5,
+so the clk_ctl registers are still clocked twice in reset. Silicon clears the
+divider on the level and follows the first sequence.
+
+The start-up times are listed below, measured at core_rst_n without clock
+tree delay. The simulated figures come from the powerup tests of the clock
+unit testbench (section 12).
 
 .. table:: Start-up from the release of rst_core_n
 
    ======  ======================================================  ===============  ==========
    Mode    Sequence                                                Time (ns)        Simulated
    ======  ======================================================  ===============  ==========
-   wide    clk_ls arm reset 2, mode 2, grant 1 falling edges of    125.9 to 156.2   139.0
+   wide    clk_ls arm reset 2, mode 2, grant 1 falling edges of    160.6 to 190.9   174.0
            clk_ls, then grant synchronizer 2, hold 5, enable 1
-           falling edges of clk_hs, then 2 clk_core edges
-   nonly   clk_ls arm reset 2, wait 7, enable 1 falling edges of   136.7 to 149.7   147.0
-           clk_ls, then 2 clk_core edges
+           falling edges of clk_hs, then 6 clk_core edges
+   nonly   clk_ls arm reset 2, wait 7, enable 1 falling edges of   188.8 to 201.8   199.0
+           clk_ls, then 6 clk_core edges
    ======  ======================================================  ===============  ==========
 
 In nonly the start is the same with clk_hs held at 0, held at 1 or running,

@@ -296,12 +296,19 @@ A decoder's page port serves the newest job that the decoder has taken.
 
 A header trial goes to an enabled decoder with no job, u_vit0 first, and
 otherwise to an enabled decoder whose only job is a header trial that it has
-taken. A decoder never holds a job behind a full decode, which keeps the
-other decoder for header trials. A full decode starts only when no header
-trial is held and no full decode is in either decoder, so at most one full
-decode runs at any time. A 256-byte frame takes 4,200 cycles, under 1 ms. A
-running job is never stopped. A disabled decoder finishes its jobs and takes
-no new one.
+taken. A full decode goes to a decoder in the same way, and a decoder never
+holds a job behind a full decode. Header trials go first, so a full decode
+starts only when the header class holds no record. It may start while the
+other decoder runs a full decode only if no coded record is in WAIT_FIRST.
+When no header trial waits both decoders can therefore run full decodes, and
+while one waits a second full decode never starts. The test of WAIT_FIRST
+reads the record states of the previous cycle. The start repeats it in its
+last cycle, where it is exact because no record changes during a start.
+
+A header trial that becomes waiting while both decoders run full decodes
+waits for the first of them to end, at most 4,200 cycles (under 1 ms) for a
+256-byte frame. A running job is never stopped. A disabled decoder finishes
+its jobs and takes no new one.
 
 4.4 Processor
 -------------

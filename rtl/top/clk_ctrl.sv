@@ -47,6 +47,8 @@ module clk_ctrl (
   logic func_arm_n;
   logic scan_arm_n;
   logic core_sync;
+  logic [1:0] core_hold;
+  logic core_ready;
   logic ls_sync;
   logic ls_pin_n;
   logic hs_ready;
@@ -161,7 +163,22 @@ module clk_ctrl (
     .q     (core_sync)
   );
 
-  assign core_rst_n = core_sync | scan_mode;
+  // The release waits two more clk_core edges and then for a clk_ctl falling
+  // edge, so every clk_ctl register is clocked at least twice in reset even
+  // when the divider leaves its clear with an unknown value.
+  always_ff @(posedge clk_core or negedge mux_rst_n) begin
+    if (!mux_rst_n) begin
+      core_hold  <= 2'b00;
+      core_ready <= 1'b0;
+    end else begin
+      core_hold <= {core_hold[0], core_sync};
+      if (!ctl_phase) begin
+        core_ready <= core_hold[1];
+      end
+    end
+  end
+
+  assign core_rst_n = core_ready | scan_mode;
 
   // 169 stage reset
   sync_2ff u_ls_rst (

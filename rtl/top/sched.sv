@@ -380,6 +380,33 @@ module sched
                  job_busy[2] | job_busy[3], job_busy[0] | job_busy[1]};
   end
 
+  // A coded record waits for its header trial. The flag lags the record
+  // states by one cycle, which the check at the end of a start absorbs,
+  // because no record changes while a start runs.
+  logic header_waiting;
+  logic header_waiting_next;
+
+  always_comb begin
+    header_waiting_next = 1'b0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      header_waiting_next = header_waiting_next
+                          | ((rec_state[e] == WAIT_FIRST) & coded_slots[e % SLOTS]);
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      header_waiting <= 1'b0;
+    end else begin
+      header_waiting <= header_waiting_next;
+    end
+  end
+
+  // a second full decode only while no header trial waits
+  logic full_allowed;
+
+  assign full_allowed = ~full_running | ~header_waiting;
+
   // results, two per unit because a decoder holds two jobs
   logic [3:0]           done_pending;
   logic [3:0]           done_pass;
@@ -601,7 +628,7 @@ module sched
   assign arriving       = (hit_valid != '0) | (rdy_valid != '0);
   assign start_allowed  = ~arriving & (ev_valid == '0) & ~(op_valid & (op_type == OP_START));
   assign sel_vit_header = held_valid[CLASS_HEADER];
-  assign sel_vit        = (held_valid[CLASS_HEADER] | (held_valid[CLASS_DECODE] & ~full_running))
+  assign sel_vit        = (held_valid[CLASS_HEADER] | (held_valid[CLASS_DECODE] & full_allowed))
                         & ((vit_idle | vit_second) != 2'b00) & ~vit0_job_valid & ~vit1_job_valid;
   assign sel_crc        = (held_valid[CLASS_FIRST] | held_valid[CLASS_CHECK] | held_valid[CLASS_FULL])
                         & ~job_busy[JOB_CRC];
@@ -946,7 +973,7 @@ module sched
         if (op_kind == 2'd0) begin
           start_state_ok = (own_state == WAIT_FIRST) & own_coded;
         end else begin
-          start_state_ok = (own_state == WAIT_FULL) & own_coded & ~full_running;
+          start_state_ok = (own_state == WAIT_FULL) & own_coded & full_allowed;
         end
       end
       TO_CRC: begin

@@ -498,13 +498,44 @@ module sched_tb;
     end
   end
 
-  // one full decode at a time
-  int full_overlap = 0;
+  // Full decodes on both decoders. A coded record that enters RUN_FULL while
+  // the other decoder runs a full decode must find no coded record in
+  // WAIT_FIRST. The states are compared with those of the previous falling
+  // edge, which the scheduler saw when it decided.
+  int       full_both      = 0;
+  int       full_held      = 0;
+  int       full_bad_start = 0;
+  bit [3:0] state_before [64];
+  int       kind_before [2] = '{-1, -1};
 
-  always @(posedge clk_core) begin
-    if (u_vit0.current_kind == 1 && u_vit1.current_kind == 1) begin
-      full_overlap++;
+  always @(negedge clk_core) begin
+    int header_waits;
+    int full_waits;
+    int full_runs;
+    header_waits = 0;
+    full_waits   = 0;
+    for (int e = 0; e < 64; e++) begin
+      if (is_coded_slot(e % 16) && state_before[e] == 4'd2) header_waits++;
+      if (is_coded_slot(e % 16) && state_before[e] == 4'd5) full_waits++;
     end
+    full_runs = int'(kind_before[0] == 1) + int'(kind_before[1] == 1);
+    if (rst_core_n === 1'b1) begin
+      for (int e = 0; e < 64; e++) begin
+        if (is_coded_slot(e % 16) && state_before[e] == 4'd5 && u_sched.rec_state[e] == 4'd6
+            && full_runs != 0 && header_waits != 0) begin
+          full_bad_start++;
+          $display("FAIL %0t: entry %0d starts a second full decode while %0d header trials wait",
+                   $time, e, header_waits);
+        end
+      end
+      if (full_runs == 2) full_both++;
+      if (full_runs == 1 && header_waits != 0 && full_waits != 0) full_held++;
+    end
+    for (int e = 0; e < 64; e++) begin
+      state_before[e] = u_sched.rec_state[e];
+    end
+    kind_before[0] = u_vit0.current_kind;
+    kind_before[1] = u_vit1.current_kind;
   end
 
   // random back-pressure
@@ -890,6 +921,54 @@ module sched_tb;
     u_vit0.pipelined = 1'b0;
     u_vit1.pipelined = 1'b0;
 
+    // --- full decodes on both decoders ------------------------------------------
+    // Two frames pass their header trials together, and with no header trial
+    // waiting both decoders take their full decodes at once.
+    if (verbose) $display("%0t phase full decodes on both decoders", $time);
+    u_vit0.busy_limit = 300;
+    u_vit1.busy_limit = 300;
+    full_both = 0;
+    start_candidate(0, 10, 14000, 700, 200, 1, 1, 1, 16'hA0, 0);
+    send_ready(0, 10, 0);
+    start_candidate(1, 11, 14100, 700, 180, 1, 1, 1, 16'hA1, 0);
+    send_ready(1, 11, 0);
+    wait_idle(20000, "full decodes on both decoders");
+    check(full_both > 0, "both decoders never ran full decodes at once");
+
+    // One full decode runs while header trials wait. The frame that passes
+    // its header trial meanwhile must wait for its full decode until no
+    // header trial waits.
+    if (verbose) $display("%0t phase one full decode while header trials wait", $time);
+    u_vit0.busy_limit = 600;
+    u_vit1.busy_limit = 600;
+    full_held = 0;
+    start_candidate(2, 12, 15000, 700, 256, 1, 1, 1, 16'hA2, 0);
+    send_ready(2, 12, 0);
+    count = 0;
+    while (u_vit0.current_kind != 1 && u_vit1.current_kind != 1 && count < 4000) begin
+      @(negedge clk_core);
+      count++;
+    end
+    check(count < 4000, "first full decode did not start");
+    start_candidate(3, 12, 15100, 700, 120, 1, 1, 1, 16'hA3, 0);
+    send_ready(3, 12, 0);
+    count = 0;
+    while (u_vit0.current_kind != 0 && u_vit1.current_kind != 0 && count < 400) begin
+      @(negedge clk_core);
+      count++;
+    end
+    check(count < 400, "header trial beside the full decode did not start");
+    start_candidate(0, 13, 15200, 700, 30, 0, 1, 1, 16'hA4, 0);
+    send_ready(0, 13, 0);
+    start_candidate(1, 14, 15300, 700, 30, 0, 1, 1, 16'hA5, 0);
+    send_ready(1, 14, 0);
+    start_candidate(2, 15, 15400, 700, 30, 0, 1, 1, 16'hA6, 0);
+    send_ready(2, 15, 0);
+    wait_idle(40000, "one full decode while header trials wait");
+    check(full_held > 0, "no full decode waited for header trials beside a running one");
+    u_vit0.busy_limit = 0;
+    u_vit1.busy_limit = 0;
+
     // --- random workload with back-pressure ---------------------------------
     if (verbose) $display("%0t phase random workload with back-pressure", $time);
     // HITS is read while hits arrive, and the reads must add up to the hits sent
@@ -1009,7 +1088,7 @@ module sched_tb;
     check(u_vit0.errors + u_vit1.errors + u_crc.errors == 0, "job fields");
     check(u_vit0.stray_rsp + u_vit1.stray_rsp + u_crc.stray_rsp == 0,
           $sformatf("page responses without a request: %0d", u_vit0.stray_rsp + u_vit1.stray_rsp + u_crc.stray_rsp));
-    check(full_overlap == 0, "two full decodes at once");
+    check(full_bad_start == 0, "second full decode started while a header trial waited");
     $display("jobs: vit0 %0d/%0d, vit1 %0d/%0d, crc %0d/%0d/%0d", u_vit0.kind_count[0], u_vit0.kind_count[1],
              u_vit1.kind_count[0], u_vit1.kind_count[1], u_crc.kind_count[0], u_crc.kind_count[1], u_crc.kind_count[2]);
     $display("FIGURE frames %0d", frames_seen);
