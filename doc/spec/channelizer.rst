@@ -327,7 +327,7 @@ rotation operations of each pair. Channel c is due in block m when
 c mod 6 = m mod 6, so channels 0 and 6 are due in block 0, 1 and 7 in block 1,
 and so on, with channels 4 and 5 alone in blocks 4 and 5.
 
-The longest block takes 806 cycles (unit testbench), against 960 cycles between
+The longest block takes 816 cycles (unit testbench), against 960 cycles between
 blocks at one sample every 60 cycles, so the input is never held off at the
 stated rate.
 
@@ -339,9 +339,9 @@ when 8 outputs of the decimator have been written since the previous one. When
 both are ready the decimator job goes first. A decimator job waits while 16 or
 more outputs are unused, so the 160 kS/s line is never overwritten. A sub-band
 job runs the 12 pairs, each its 168 filter operations (tap 0 first), a wait and 4
-rotation operations, and takes 2,207 cycles (unit testbench). At one sample every
+rotation operations, and takes 2,233 cycles (unit testbench). At one sample every
 60 cycles, 64 samples take 3,840 cycles and the unit is busy for about 2,700 of
-them, and the raw backlog reaches 37 samples of the allowed 80.
+them, and the raw backlog reaches 38 samples of the allowed 80.
 
 6.3 Pipeline
 ------------
@@ -351,6 +351,22 @@ sum is rounded in the cycle after its last accumulation and the second, kept in 
 copy, one cycle later, so the two results leave one after the other. Every sum
 has at least three operations, so the copy is free again in time.
 
+Every 16 x 16 product takes three stages. With a = 256 a1 + a0 and b = 256 b1 +
+b0, where a1 and b1 are the signed upper bytes and a0 and b0 the unsigned lower
+bytes, the product is ab = 65536 a1 b1 + 256 (a1 b0 + a0 b1) + a0 b0. The four
+byte products are registered first. The next stage adds the two cross products
+and joins a1 b1 and a0 b0 side by side, which needs no adder because a0 b0 is
+below 65536. The third stage adds the two words, a carry chain of 24 bits. chan_b
+adds the coefficient's rounding constant 2^13 to its cross sum as 2^5. The
+sequencers wait for the pipeline to empty between dependent steps, so its depth
+sets only the latency and the wait.
+
+The I/Q swap of jP is made on the cross sums and outer words of stage 6 and is
+shared by both accumulators. This holds because no operation adds jP to one
+accumulator and P to the other: where both accumulators add, both modes are
+either from +P and -P or from +jP and -jP. The accumulators then only invert
+and add.
+
 .. table:: Operation pipeline
 
    =====  ============================================================
@@ -358,14 +374,17 @@ has at least three operations, so the copy is free again in time.
    =====  ============================================================
    0      operation registers, SRAM port A address
    1      tap and cosine tables registered
-   2      SRAM read data registered, coefficient partial products (chan_b)
-   3      coefficient rounded (chan_b) or delayed (chan_a), data delayed
-   4      data partial products (byte halves)
-   5      products summed, accumulator modes decoded
-   6      accumulators
-   7      first result rounded, second result copied
-   8      first result saturated, second rounded
-   9      first result written to port B or sent as a slot sample
+   2      SRAM read data registered, coefficient byte products (chan_b)
+   3      coefficient cross sum (chan_b), data delayed
+   4      coefficient completed and rounded (chan_b) or delayed (chan_a),
+          data delayed
+   5      data byte products
+   6      cross sums, outer byte products joined, I/Q swap for jP
+   7      products completed, accumulator modes decoded
+   8      accumulators
+   9      first result rounded, second result copied
+   10     first result saturated, second rounded
+   11     first result written to port B or sent as a slot sample
    =====  ============================================================
 
 7. Input, start-up and reset
@@ -435,8 +454,8 @@ unit testbench at one sample every 60 cycles. The merge adds 2 to 34 cycles
    ==========  =======  =======
    Unit        Least    Most
    ==========  =======  =======
-   chan_a      639      807
-   chan_b      253      2,267
+   chan_a      647      817
+   chan_b      259      2,295
    ==========  =======  =======
 
 10. Ports
@@ -510,21 +529,21 @@ run reports unknown slot samples, as it must.
 12. Size
 ========
 
-The first synthesis estimate at the slow corner, without scan, is listed below.
-The arithmetic pipeline, with its 16 x 16 multipliers (about 1,000 cells each,
-two in chan_a and three in chan_b) and four 36-bit accumulators, takes about
-5,000 cells in chan_a and 6,000 in chan_b, and so the units are about twice the
-planned size.
+The synthesis estimate at the slow corner, without scan, is listed below.
+The arithmetic pipeline, with its 16 x 16 multipliers (two in chan_a and three in
+chan_b) and four 36-bit accumulators, takes about 5,700 cells in chan_a and 6,900
+in chan_b, and so the units are about twice the planned size.
 
 .. table:: Synthesis estimate
 
    ===================  ========  ==========
    Unit                 Cells     Registers
    ===================  ========  ==========
-   chan_a               6,940     954
-   chan_b               7,624     935
+   chan_a               7,429     1,194
+   chan_b               8,328     1,201
    chan_out             1,936     556
-   chan_b arithmetic    5,996     774
+   chan_a arithmetic    5,683     992
+   chan_b arithmetic    6,867     1,054
    chan_a tables        636       16
    chan_b tables        614       32
    ===================  ========  ==========

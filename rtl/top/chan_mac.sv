@@ -66,8 +66,8 @@ module chan_mac #(
   } control_t;
 
   control_t control_in;
-  control_t control [1:6];
-  logic     valid   [1:6];
+  control_t control [1:8];
+  logic     valid   [1:8];
 
   assign control_in.first   = op_first;
   assign control_in.last    = op_last;
@@ -82,12 +82,12 @@ module chan_mac #(
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      for (int s = 1; s <= 6; s++) begin
+      for (int s = 1; s <= 8; s++) begin
         valid[s] <= 1'b0;
       end
     end else begin
       valid[1] <= op_valid;
-      for (int s = 2; s <= 6; s++) begin
+      for (int s = 2; s <= 8; s++) begin
         valid[s] <= valid[s-1];
       end
     end
@@ -95,16 +95,21 @@ module chan_mac #(
 
   always_ff @(posedge clk_core) begin
     control[1] <= control_in;
-    for (int s = 2; s <= 6; s++) begin
+    for (int s = 2; s <= 8; s++) begin
       control[s] <= control[s-1];
     end
   end
 
   // ---------------------------------------------------------------------------
-  // Coefficient rotation, stages 2 and 3
+  // Coefficient rotation, stages 2 to 4
   // ---------------------------------------------------------------------------
+  // Every 16 x 16 product is built from byte products in three stages: the
+  // four byte products, then the sum of the two cross products beside the
+  // joined outer ones, then the final add. This keeps each stage to one short
+  // carry chain.
   logic signed [15:0] coef;
   logic        [31:0] read_data;
+  logic        [31:0] data_delay;
   logic        [31:0] data;
 
   always_ff @(posedge clk_core) begin
@@ -112,29 +117,42 @@ module chan_mac #(
   end
 
   always_ff @(posedge clk_core) begin
-    data <= read_data;
+    data_delay <= read_data;
+    data       <= data_delay;
   end
 
   if (ROTATE) begin : g_rotate
-    logic signed [24:0] coef_low;
-    logic signed [24:0] coef_high;
+    logic signed [15:0] coef_high_high;
+    logic signed [16:0] coef_high_low;
+    logic signed [16:0] coef_low_high;
+    logic        [15:0] coef_low_low;
+    logic signed [17:0] coef_middle;
+    logic        [31:0] coef_outer;
     // the low 14 bits and the two top bits fall away in the rounding shift
     /* verilator lint_off UNUSEDSIGNAL */
     logic signed [31:0] coef_sum;
     /* verilator lint_on UNUSEDSIGNAL */
 
     always_ff @(posedge clk_core) begin
-      coef_low  <= coef_h * $signed({1'b0, coef_trig[7:0]});
-      coef_high <= coef_h * $signed(coef_trig[15:8]);
+      coef_high_high <= $signed(coef_h[15:8]) * $signed(coef_trig[15:8]);
+      coef_high_low  <= $signed(coef_h[15:8]) * $signed({1'b0, coef_trig[7:0]});
+      coef_low_high  <= $signed({1'b0, coef_h[7:0]}) * $signed(coef_trig[15:8]);
+      coef_low_low   <= coef_h[7:0] * coef_trig[7:0];
     end
 
-    assign coef_sum = (32'(coef_high) <<< 8) + 32'(coef_low) + 32'sd8192;
+    // The rounding constant 2^13 enters the cross sum as 2^5.
+    always_ff @(posedge clk_core) begin
+      coef_middle <= 18'(coef_high_low) + 18'(coef_low_high) + 18'sd32;
+      coef_outer  <= {coef_high_high, coef_low_low};
+    end
+
+    assign coef_sum = $signed(coef_outer) + (32'(coef_middle) <<< 8);
 
     always_ff @(posedge clk_core) begin
       coef <= coef_sum[29:14];
     end
   end else begin : g_table
-    logic signed [15:0] coef_delay;
+    logic signed [15:0] coef_delay [2:3];
     // the table already holds the rotated coefficient
     /* verilator lint_off UNUSEDSIGNAL */
     logic signed [15:0] coef_unused;
@@ -143,61 +161,88 @@ module chan_mac #(
     assign coef_unused = coef_trig;
 
     always_ff @(posedge clk_core) begin
-      coef_delay <= coef_h;
-    end
-
-    always_ff @(posedge clk_core) begin
-      coef <= coef_delay;
+      coef_delay[2] <= coef_h;
+      coef_delay[3] <= coef_delay[2];
+      coef          <= coef_delay[3];
     end
   end
 
   // ---------------------------------------------------------------------------
-  // Data products, stages 4 and 5
+  // Data products, stages 5 to 7
   // ---------------------------------------------------------------------------
-  logic signed [24:0] prod_i_low;
-  logic signed [24:0] prod_i_high;
-  logic signed [24:0] prod_q_low;
-  logic signed [24:0] prod_q_high;
+  // index 0 is I, 1 is Q
+  logic signed [15:0] high_high [2];
+  logic signed [16:0] high_low  [2];
+  logic signed [16:0] low_high  [2];
+  logic        [15:0] low_low   [2];
+  logic signed [17:0] middle    [2];
+  logic        [31:0] outer     [2];
+  logic signed [31:0] product   [2];
   logic signed [31:0] prod_i;
   logic signed [31:0] prod_q;
 
   always_ff @(posedge clk_core) begin
-    prod_i_low  <= coef * $signed({1'b0, data[7:0]});
-    prod_i_high <= coef * $signed(data[15:8]);
-    prod_q_low  <= coef * $signed({1'b0, data[23:16]});
-    prod_q_high <= coef * $signed(data[31:24]);
+    for (int c = 0; c < 2; c++) begin
+      high_high[c] <= $signed(coef[15:8]) * $signed(data[16*c+8 +: 8]);
+      high_low[c]  <= $signed(coef[15:8]) * $signed({1'b0, data[16*c +: 8]});
+      low_high[c]  <= $signed({1'b0, coef[7:0]}) * $signed(data[16*c+8 +: 8]);
+      low_low[c]   <= coef[7:0] * data[16*c +: 8];
+    end
+  end
+
+  // The sequencers never mix terms with and without the factor j in one
+  // operation, so both accumulators share the I/Q swap of jP. It is made here
+  // to keep it off the accumulator path.
+  logic swap;
+
+  assign swap = (control[5].mode0 == MODE_JPLUS) | (control[5].mode0 == MODE_JMINUS)
+              | (control[5].mode1 == MODE_JPLUS) | (control[5].mode1 == MODE_JMINUS);
+
+  always_ff @(posedge clk_core) begin
+    for (int c = 0; c < 2; c++) begin
+      if (swap) begin
+        middle[c] <= 18'(high_low[1-c]) + 18'(low_high[1-c]);
+        outer[c]  <= {high_high[1-c], low_low[1-c]};
+      end else begin
+        middle[c] <= 18'(high_low[c]) + 18'(low_high[c]);
+        outer[c]  <= {high_high[c], low_low[c]};
+      end
+    end
   end
 
   always_ff @(posedge clk_core) begin
-    prod_i <= (32'(prod_i_high) <<< 8) + 32'(prod_i_low);
-    prod_q <= (32'(prod_q_high) <<< 8) + 32'(prod_q_low);
+    for (int c = 0; c < 2; c++) begin
+      product[c] <= $signed(outer[c]) + (32'(middle[c]) <<< 8);
+    end
   end
 
+  assign prod_i = product[0];
+  assign prod_q = product[1];
+
   // ---------------------------------------------------------------------------
-  // Accumulators, stage 6
+  // Accumulators, stage 8
   // ---------------------------------------------------------------------------
   logic signed [ACC_BITS-1:0] acc0_i;
   logic signed [ACC_BITS-1:0] acc0_q;
   logic signed [ACC_BITS-1:0] acc1_i;
   logic signed [ACC_BITS-1:0] acc1_q;
 
-  // Each mode is decoded a stage early into an enable, an I/Q swap and a
-  // sign per component; the sign enters as the carry, so each component
-  // needs a single adder.
+  // Each mode is decoded a stage early into an enable and a sign per
+  // component; the sign enters as the carry, so each component needs a
+  // single adder.
   typedef struct packed {
     logic enable;
-    logic swap;
     logic negate_i;
     logic negate_q;
   } steer_t;
 
   function automatic steer_t decode (input logic [2:0] mode);
     case (mode)
-      MODE_PLUS:   decode = '{enable: 1'b1, swap: 1'b0, negate_i: 1'b0, negate_q: 1'b0};
-      MODE_MINUS:  decode = '{enable: 1'b1, swap: 1'b0, negate_i: 1'b1, negate_q: 1'b1};
-      MODE_JPLUS:  decode = '{enable: 1'b1, swap: 1'b1, negate_i: 1'b1, negate_q: 1'b0};
-      MODE_JMINUS: decode = '{enable: 1'b1, swap: 1'b1, negate_i: 1'b0, negate_q: 1'b1};
-      default:     decode = '{enable: 1'b0, swap: 1'b0, negate_i: 1'b0, negate_q: 1'b0};
+      MODE_PLUS:   decode = '{enable: 1'b1, negate_i: 1'b0, negate_q: 1'b0};
+      MODE_MINUS:  decode = '{enable: 1'b1, negate_i: 1'b1, negate_q: 1'b1};
+      MODE_JPLUS:  decode = '{enable: 1'b1, negate_i: 1'b1, negate_q: 1'b0};
+      MODE_JMINUS: decode = '{enable: 1'b1, negate_i: 1'b0, negate_q: 1'b1};
+      default:     decode = '{enable: 1'b0, negate_i: 1'b0, negate_q: 1'b0};
     endcase
   endfunction
 
@@ -205,8 +250,8 @@ module chan_mac #(
   steer_t steer1;
 
   always_ff @(posedge clk_core) begin
-    steer0 <= decode(control[4].mode0);
-    steer1 <= decode(control[4].mode1);
+    steer0 <= decode(control[6].mode0);
+    steer1 <= decode(control[6].mode1);
   end
 
   function automatic logic signed [ACC_BITS-1:0] accumulate (
@@ -224,31 +269,23 @@ module chan_mac #(
   logic signed [ACC_BITS-1:0] base0_q;
   logic signed [ACC_BITS-1:0] base1_i;
   logic signed [ACC_BITS-1:0] base1_q;
-  logic signed [31:0]         term0_i;
-  logic signed [31:0]         term0_q;
-  logic signed [31:0]         term1_i;
-  logic signed [31:0]         term1_q;
 
-  assign base0_i = control[5].first ? '0 : acc0_i;
-  assign base0_q = control[5].first ? '0 : acc0_q;
-  assign base1_i = control[5].first ? '0 : acc1_i;
-  assign base1_q = control[5].first ? '0 : acc1_q;
-  assign term0_i = steer0.swap ? prod_q : prod_i;
-  assign term0_q = steer0.swap ? prod_i : prod_q;
-  assign term1_i = steer1.swap ? prod_q : prod_i;
-  assign term1_q = steer1.swap ? prod_i : prod_q;
+  assign base0_i = control[7].first ? '0 : acc0_i;
+  assign base0_q = control[7].first ? '0 : acc0_q;
+  assign base1_i = control[7].first ? '0 : acc1_i;
+  assign base1_q = control[7].first ? '0 : acc1_q;
 
   always_ff @(posedge clk_core) begin
-    if (valid[5]) begin
-      acc0_i <= accumulate(base0_i, steer0.enable, steer0.negate_i, term0_i);
-      acc0_q <= accumulate(base0_q, steer0.enable, steer0.negate_q, term0_q);
-      acc1_i <= accumulate(base1_i, steer1.enable, steer1.negate_i, term1_i);
-      acc1_q <= accumulate(base1_q, steer1.enable, steer1.negate_q, term1_q);
+    if (valid[7]) begin
+      acc0_i <= accumulate(base0_i, steer0.enable, steer0.negate_i, prod_i);
+      acc0_q <= accumulate(base0_q, steer0.enable, steer0.negate_q, prod_q);
+      acc1_i <= accumulate(base1_i, steer1.enable, steer1.negate_i, prod_i);
+      acc1_q <= accumulate(base1_q, steer1.enable, steer1.negate_q, prod_q);
     end
   end
 
   // ---------------------------------------------------------------------------
-  // Rounding, stages 7 and 8
+  // Rounding, stages 9 and 10
   // ---------------------------------------------------------------------------
   // The first result is rounded straight from its accumulator in the cycle
   // after the last addition, the second one cycle later from a copy. Sums are
@@ -263,15 +300,15 @@ module chan_mac #(
   logic signed [ACC_BITS-1:0] hold1_i;
   logic signed [ACC_BITS-1:0] hold1_q;
 
-  assign capture = valid[6] & control[6].last;
-  assign take0   = capture & control[6].result0;
+  assign capture = valid[8] & control[8].last;
+  assign take0   = capture & control[8].result0;
   assign take1   = pending1;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       pending1 <= 1'b0;
     end else begin
-      pending1 <= capture & control[6].result1;
+      pending1 <= capture & control[8].result1;
     end
   end
 
@@ -279,9 +316,9 @@ module chan_mac #(
     if (capture) begin
       hold1_i     <= acc1_i;
       hold1_q     <= acc1_q;
-      hold_narrow <= control[6].narrow;
-      hold_shift  <= control[6].shift;
-      hold_addr1  <= control[6].addr1;
+      hold_narrow <= control[8].narrow;
+      hold_shift  <= control[8].shift;
+      hold_addr1  <= control[8].addr1;
     end
   end
 
@@ -323,10 +360,10 @@ module chan_mac #(
 
   always_ff @(posedge clk_core) begin
     if (take0) begin
-      round_i      <= round_shift(acc0_i, control[6].shift);
-      round_q      <= round_shift(acc0_q, control[6].shift);
-      round_narrow <= control[6].narrow;
-      round_addr   <= control[6].addr0;
+      round_i      <= round_shift(acc0_i, control[8].shift);
+      round_q      <= round_shift(acc0_q, control[8].shift);
+      round_narrow <= control[8].narrow;
+      round_addr   <= control[8].addr0;
     end else if (take1) begin
       round_i      <= round_shift(hold1_i, hold_shift);
       round_q      <= round_shift(hold1_q, hold_shift);
@@ -336,7 +373,7 @@ module chan_mac #(
   end
 
   // ---------------------------------------------------------------------------
-  // Saturation, stage 8
+  // Saturation, stage 10
   // ---------------------------------------------------------------------------
   function automatic logic [15:0] saturate (
     input logic signed [ACC_BITS-1:0] value,
@@ -382,6 +419,6 @@ module chan_mac #(
   // Activity
   // ---------------------------------------------------------------------------
   assign busy = op_valid | valid[1] | valid[2] | valid[3] | valid[4] | valid[5] | valid[6]
-              | pending1 | round_valid | res_valid;
+              | valid[7] | valid[8] | pending1 | round_valid | res_valid;
 
 endmodule
