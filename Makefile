@@ -12,10 +12,11 @@ MODES     := wide nonly shift
 CORNERS   := slow typ fast
 
 KIT       := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-CELL_LEF  := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-CELL_LIB  := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+PLATFORM  := $(FLOW_HOME)/platforms/ihp-sg13g2
+CELL_LEF  := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef
+CELL_LIB  := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
-.PHONY: all synth floorplan place abstract timing pictures check-floorplan clean FORCE
+.PHONY: all synth floorplan place abstract timing pictures check-floorplan equiv signoff-function signoff-early ci clean FORCE
 all: place
 
 # ===========================================================================
@@ -141,6 +142,41 @@ place: place-$(PARTITION) place-$(TOP)
 check-floorplan: place
 	python3 scripts/check_floorplan.py --partition $(BUILD)/$(PARTITION)/place.def \
 	    --top $(BUILD)/$(TOP)/place.def --partition-lef $(VIEWS)/$(PARTITION).lef
+
+# ===========================================================================
+# Equivalence of the placed partition
+# ===========================================================================
+$(BUILD)/$(PARTITION)/equiv.pass: $(BUILD)/$(PARTITION)/place.odb
+	$(EQUIV) $(PARTITION) $(BUILD)/$(PARTITION)/place.v $(BUILD)/$(PARTITION)/synth/stages \
+	    $(BUILD)/$(PARTITION)/equiv $(RTL_$(PARTITION)) > $(BUILD)/$(PARTITION)/equiv.log 2>&1 \
+	    || { tail -5 $(BUILD)/$(PARTITION)/equiv.log; exit 1; }
+	@tail -1 $(BUILD)/$(PARTITION)/equiv.log | tee $@
+
+equiv: $(BUILD)/$(PARTITION)/equiv.pass
+
+# ===========================================================================
+# Sign-off
+# ===========================================================================
+# The function checks need only the sources. The early checks judge the
+# constraints and taps of each placed level.
+SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
+
+signoff-function:
+	for level in $(LEVELS); do \
+	    signoff run signoff/$$level.toml --only $(SIGNOFF_FUNCTION) -j $(THREADS) \
+	        --out $(BUILD)/signoff/$$level.function || exit 1; \
+	done
+
+signoff-early: place
+	for level in $(LEVELS); do \
+	    signoff run signoff/$$level.toml --early $(BUILD)/$$level/place.def -j $(THREADS) \
+	        --out $(BUILD)/signoff/$$level.early || exit 1; \
+	done
+
+# ===========================================================================
+# Continuous integration
+# ===========================================================================
+ci: place timing check-floorplan equiv signoff-early signoff-function
 
 # build/ may be a link to a cache folder: only its contents go.
 clean:

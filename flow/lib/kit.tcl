@@ -2,10 +2,12 @@
 # kit.tcl : IHP SG13G2 libraries, corners, wires and tracks
 # ---------------------------------------------------------------------------
 
-set kit_ref  $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set kit_lef  $kit_ref/sg13g2_stdcell/lef
-set kit_lib  $kit_ref/sg13g2_stdcell/lib
-set sram_ref $kit_ref/sg13g2_sram
+# Cells and technology come from the flow platform's copy of the kit, which
+# sign-off reads too (its via rules and Metal5 pitch differ from libs.ref).
+set kit_platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set kit_lef  $kit_platform/lef
+set kit_lib  $kit_platform/lib
+set sram_ref $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
 # Corner names as the kit's Liberty files end
 set corner_suffix {
