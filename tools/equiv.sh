@@ -14,7 +14,7 @@ out=$4
 shift 4
 
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
-libs=("$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib")
+libs=("$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib")
 for lib in "$kit"/sg13g2_sram/lib/RM_IHPSG13_*_slow_1p08V_125C.lib; do
     libs+=("$lib")
 done

@@ -16,6 +16,7 @@ PICTURE     := QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(TH
 # Simulation and equivalence
 SIMULATOR   := poppy
 EQUIVALENCE := eqcheck
+EQUIV       := tools/equiv.sh
 
 # Timing reports: OpenROAD, the timer that sign-off uses
 TIMER       := openroad -exit -no_splash -threads $(THREADS)
