@@ -25,6 +25,20 @@ name = "shift"
 sdc  = ["constraints/det_group.sdc"]
 
 # ===========================================================================
+# Port budgets
+# ===========================================================================
+# Half of the clk_core period on each side of every partition port; the
+# reset gets a quarter inside, since its own tree takes the rest.
+[[timing.port]]
+name = "rst_core_n"
+input_pct = [0.0, 25.0]
+
+[[timing.port]]
+name = "*"
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+# ===========================================================================
 # Memories
 # ===========================================================================
 [[macro]]

@@ -25,6 +25,40 @@ name = "shift"
 sdc  = ["constraints/tralee_rx.sdc"]
 
 # ===========================================================================
+# Port budgets outside the specification's functional modes
+# ===========================================================================
+# Scan ports take a quarter of the clock period in every mode. In shift the
+# functional ports keep the fractions of their functional budgets.
+[[timing.port]]
+name = "scan_*"
+input_pct = [0.0, 25.0]
+output_pct = [0.0, 25.0]
+
+[[timing.port]]
+name = "s868_*"
+modes = ["shift"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = "s169_*"
+modes = ["shift"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = "m_frame_*"
+modes = ["shift"]
+input_pct = [0.0, 54.0]
+output_pct = [0.0, 54.0]
+
+[[timing.port]]
+name = "s_axil_*"
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+# ===========================================================================
 # Memories and the partition
 # ===========================================================================
 [[macro]]
