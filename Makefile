@@ -130,7 +130,11 @@ $(BUILD)/%/place.png: $(BUILD)/%/place.odb flow/picture.tcl
 	BLOCK=$* STAGE=place BLOCK_BUILD=$(BUILD)/$* PARTITION_VIEWS=$(VIEWS) $(PICTURE) \
 	    flow/picture.tcl > $(BUILD)/$*/picture.log 2>&1 || { tail -20 $(BUILD)/$*/picture.log; exit 1; }
 
-pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/place.png)
+# A small copy for the records
+$(BUILD)/%/place_small.png: $(BUILD)/%/place.png
+	convert $< -resize 800x $@
+
+pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/place_small.png)
 
 # ===========================================================================
 # Levels in order: the partition first

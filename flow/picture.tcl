@@ -11,4 +11,8 @@ if {[info exists partition]} {
 read_kit_lef $macros $block_lefs
 read_def $build/$::env(STAGE).def
 
-save_image -resolution [expr {$die_width / 1600.0}] $build/$::env(STAGE).png
+# Supply nets hide the cells, so they stay out of the picture. Cells are
+# drawn only from about one pixel a micron upwards.
+save_image -width 2400 \
+    -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    $build/$::env(STAGE).png
