@@ -1,0 +1,154 @@
+=============
+Design review
+=============
+
+1. Result
+=========
+
+The plan was worked through with concrete cases before design work started,
+against the requirements alone: ordinary operation, limits and mode changes,
+and the budgets. Each finding below has its failing case, its severity, the
+fix that went into the plan and the test or run that covers it. Where a
+cover is not yet in place, the entry says so.
+
+.. table:: Findings of the first review
+
+   ======  ==============================================  ========  ============================================  ========================================
+   ID      Failing case                                    Severity  Fix                                           Covered by
+   ======  ==============================================  ========  ============================================  ========================================
+   DR-01   Power-up in nonly, or loss of the 868 front     serious   Reset clears both mux enables                 tralee_rx bench, run modes; clk_ctrl
+           end within three clk_hs cycles of a switch:               asynchronously. An activity detector on       unit bench (power-up with clk_hs at 0
+           the clk_hs arm's enable is cleared only on                clk_ls closes the clk_hs arm after four       and 1, stops 1 to 3 cycles after the
+           clk_hs edges, so it stays 1 or X, the clk_ls              clk_ls cycles without clk_hs activity.        switch)
+           arm never enables and clk_core never runs.
+   DR-02   Steady wide mode at the slow corner: the AND-   serious   40 ps duty-distortion budget from the clk_hs  Liberty calculation in the clocking
+           OR mux and the test mux add 50 to 93 ps of                pin to every partition pin. Mux cells chosen  specification, section 8; the pulse-
+           fall-minus-rise skew, so the clk_hs low phase             to cancel (change A-4). Minimum pulse width   width check of the routed design is not
+           reaches the partitions at 4.25 to 4.29 ns,                4.3 ns on the partition clock pins. 50.0%     yet run
+           under the 4.3 ns minimum.                                 duty stated in the integration notes.
+   DR-03   A false uncoded candidate failing its CRC, a    serious   Every way a candidate ends releases all of    det_group bench, runs false_syncs and
+           corrupt length, a dropped candidate or a                  its pages. The writer never passes its last   release
+           stream stop at a mode switch kept its page.               page. Uncoded candidates get a first-block
+           After six such events a partition stops                   check. Release input rel_* on the partition.
+           receiving.
+   DR-04   Pages of 256 words held for 40 ms admit about   serious   Pages of 16 words, 96 per partition, a page   det_group bench, run all_slots;
+           150 candidates a second per partition, and 26%            list per candidate, one candidate per slot,   tralee_rx bench, run workload
+           of candidates are dropped while the decoders              more pages only after the first block
+           are almost idle.                                          passes. Ready queue of 64 entries.
+   DR-05   A one-stage R2 channelizer needs about 700      serious   Two stages: a 32-band polyphase bank at 60    model/test_channelizer.py (passband,
+           taps and 290 products per input sample against            kHz spacing, two times oversampled, then a    stopband, sub-band edges); tralee_rx
+           512 words and 58 reads, and a meter 20 kHz off            four-way split decimating by 6.               bench, run chan
+           centre fell outside every slot.
+   DR-06   A one-cycle clk_ctl strobe is seen by two       serious   ctl_phase marks the clk_core cycle that ends  det_group bench, runs page_port and cfg;
+           clk_core edges and posts two replays. A one-              on a clk_ctl edge. Receivers of clk_ctl       tralee_rx bench, runs axil and replay
+           cycle clk_core response on the wrong phase is             signals load with it, and responses load
+           gone before the clk_ctl edge, so an AXI4-Lite             between clk_ctl edges, the partition
+           read hangs.                                               included.
+   DR-07   A host loads page 5 while a sync takes page 5:  serious   Claim register grants only free pages.        det_group bench, run page_port;
+           two candidates share a page and a double                  Writes to unclaimed pages return SLVERR.      tralee_rx bench, run workload; pool unit
+           release frees it twice. A replay hit can be               Replay hands its claim over and is never      bench (double release)
+           merged with a live one.                                   merged. Fixed priority on each pool SRAM.
+   DR-08   The delay-line SRAMs start unknown, every FIR   serious   After reset each channelizer writes zeros     tralee_rx bench, run chan; chan unit
+           output of the first 5,760 cycles reads                    through its delay line with tready low.       bench in the four-state simulator
+           unwritten words, and the unknown reaches
+           m_frame_tvalid.
+   DR-09   rst_ls_n alone clears the FIFO read pointer at  serious   Each reset asserts asynchronously only in     tralee_rx bench, runs reset_core,
+           any point of a clk_core cycle, and rst_core_n             its own domain and reaches the other side     reset_ls and reset_both; det_group
+           alone can drop s169_tready mid-cycle, so a                through a two-flop synchronizer as a          bench, run reset
+           beat is accepted and lost.                                synchronous clear.
+   DR-10   At 22 um2 a cell the outline was too small: at  serious   Outline derived again from the first          runs R1 and R2; floorplan check
+           27.5 um2 and 32 lanes the partition is 67%                synthesis: die 4,120 x 3,140 um, partitions
+           full.                                                     3,090 x 757 um, LANES 24.
+   DR-11   Forwarded clocks taken from the root lead the   serious   clk_core_out and clk_ctl_out come from        not yet covered: the clock tree and the
+           port registers by 2 to 3 ns, so the host sees             leaves balanced to the north port registers,  flat timing script come with the next
+           its budget from the wrong edge and needs ns of            each a generated clock on its port.           stage of the flow
+           hold.
+   DR-12   The correlation needs an adder-tree stage       minor     Five correlation cycles at 24 lanes.          det_group bench, every run
+           beyond its issue cycles.                                                                                (hit_latency_cycles 12)
+   DR-13   A 256-byte frame plus six tail bits overruns    minor     The tail lies in the frame's last byte        tralee_rx bench, run maxframe
+           16 pages.                                                 (change A-2).
+   DR-14   Nothing told a coded candidate from an uncoded  minor     Per-slot coded bit, R2 uncoded and N coded    det_group bench, run detect; tralee_rx
+           one.                                                      at reset.                                     bench, run replay
+   DR-15   Two decoders could interleave frames in the     minor     Decoded bytes go back into the pages.         tralee_rx bench, run backpressure
+           FIFO, and a frame failing a later CRC would               u_frame copies a frame only after every CRC
+           already be in it.                                         passes, one frame at a time.
+   DR-16   In nonly the clk_ls stage and clk_core share a  minor     The crossing keeps its maximum-delay bound    early sign-off checks (the bound); hold
+           master with no insertion target, so FIFO paths            in nonly. The divider is cleared only once    and crossings after routing are not yet
+           need ns of hold repair. An asynchronous                   clk_core has stopped.                         run
+           divider clear can cut a phase.
+   DR-17   A meter from the pins costs millions of         serious   Slot levels and a capture register check the  tralee_rx bench, runs chan and replay;
+           cycles, beyond the sign-off bench's 40                    channelizer. Replay reaches the decoders.     det_group bench; the long simulation
+           seconds.                                                  The partition bench runs detection at the     from the pins is not yet written
+                                                                     16-cycle spacing.
+   ======  ==============================================  ========  ============================================  ========================================
+
+2. Second review
+================
+
+A second pass over the plan worked six more cases. All six held for the plan
+and were settled before the units were written.
+
+.. table:: Findings of the second review
+
+   ======  ==============================================  ========  ============================================  ========================================
+   ID      Failing case                                    Severity  Fix                                           Covered by
+   ======  ==============================================  ========  ============================================  ========================================
+   R-1     The activity detector sampled clk_hs itself on  serious   A divide-by-two toggle on the falling edge    clk_ctrl unit bench (49.8% duty with
+           clk_ls. With the high phase 20 ps short and 10            of clk_hs is synchronized into clk_ls and     drift)
+           ppm of drift, every sample reads low for about            watched for changes. A running clk_hs gives
+           150 clk_ls cycles, so a running clk_hs is                 at most two quiet clk_ls cycles against a
+           declared stopped and clk_core is cut in mid-              limit of four.
+           traffic.
+   R-2     One false hit held its slot for the 40 ms of    serious   A later hit with a larger metric replaces a   det_group bench, run replace
+           its first block, so a meter whose sync came 5             candidate that is not yet locked, reusing
+           ms later was lost while the decoders were                 its page and restarting tracking.
+           idle.
+   R-3     A record beside the first block in a page left  serious   No record is kept in the pool. All 16 words   tralee_rx bench, run maxframe (16-page
+           4,032 symbols for a maximal frame, 64 short of            of a page hold symbols, and the scheduler     frame)
+           4,096.                                                    keeps the records (change A-3).
+   R-4     s868_tready stayed high while clk_core ran      serious   s868_tready is low and s868_tvalid ignored    tralee_rx bench, every run (s868_tready
+           from clk_ls on the way back to wide mode, so              unless clk_core runs from clk_hs, and falls   check) and run modes
+           the front end lost or mixed samples at the                1.5 clk_hs periods before the mux leaves it.
+           13.02 ns sampling rate.
+   R-5     A header trial ending at the 192nd symbol       serious   The trial starts when the first page (256     vit unit bench; tralee_rx bench, run
+           protects the block's last CRC bits by 2 to 4              symbols) is in, decodes 128 steps and traces  workload (256 cycles a trial)
+           symbols instead of 14, so weak frames that a              back from step 128. Traceback overlaps the
+           full decode would correct fail.                           next trial.
+   R-6     The insertion target had no lower bound and     serious   The west stream port registers, the clk_ls    not yet covered: the clock tree comes
+           left out the clk_ls stage, so a 1.5 ns clk_ls             stage included, are held between 4.6 and 5.1  with the next stage of the flow
+           tree shifts s169_tready against the front end             ns of insertion at the slow corner (clocking
+           and loses or doubles a beat.                              specification, section 9).
+   ======  ==============================================  ========  ============================================  ========================================
+
+3. Changes to the architecture
+==============================
+
+The units departed from the plan in the points below. Each change was worked
+through with the same kinds of case as the plan.
+
+.. table:: Architecture changes
+
+   ======  ==============================================  ========  ============================================  ========================================
+   ID      Case that forced the change                     Severity  Change                                        Covered by
+   ======  ==============================================  ========  ============================================  ========================================
+   A-1     A single raw delay line for the N channels      serious   u_chan_b decimates the raw line by 8 into a   model/test_channelizer.py; chan unit
+           needs about 650 taps and 120 reads per input              160 kS/s line and runs the 24 rotated sub-    bench; tralee_rx bench, run chan
+           sample, over the 512 words and 58 reads of the            band filters on it: 258 words, 38.3 reads
+           plan.                                                     per sample.
+   A-2     The last byte of a frame holds CRC bits, so     minor     A coded frame carries one tail byte of zeros  vit unit bench; tralee_rx bench, run
+           the six tail bits cannot share it without                 after its format-A bytes, so the largest      maxframe
+           losing frame bytes.                                       coded frame is 255 bytes and fills 16 pages.
+   A-3     64 records of 79 bits in flops made u_sched     serious   Only each candidate's state stays in flops.   sched unit bench; tralee_rx bench, run
+           about 43,700 cells against 1,200 planned.                 The record fields sit in a reserved region    backpressure
+                                                                     of the output FIFO SRAM, which then holds
+                                                                     five maximal frames instead of seven.
+   A-4     The AND-OR glitch-free mux of the plan gives    serious   Mux and test mux are four NAND stages, 18 ps  clk_ctrl unit bench (function); the
+           about 60 ps of duty distortion at the slow                of distortion by the Liberty tables, leaving  routed pulse-width check is not yet run
+           corner, over the 40 ps budget.                            21.8 ps for the tree.
+   A-5     A replayed frame of more than one page never    serious   The host appends up to 16 claimed pages to a  pool unit bench; tralee_rx bench, run
+           reached its full decode, so no test could                 replay list before the post.                  maxframe
+           decode a maximal frame by replay.
+   A-6     A 16x16 product in one cycle missed 8.68 ns by  serious   The multiply takes three stages; each         chan unit bench; run R3
+           1.21 ns after placement (run R2).                         channelizer operation takes two cycles more,
+                                                                     within its schedule.
+   ======  ==============================================  ========  ============================================  ========================================

@@ -1,0 +1,245 @@
+==========================================
+Tralee-RX baseband receiver: specification
+==========================================
+
+1. Design
+=========
+
+Tralee-RX is the Wireless M-Bus baseband receiver of the meter data-collector SoC,
+built in IHP SG13G2. It receives two complex sample streams, 1.92 MS/s from the
+868 MHz front end and 1.28 MS/s from the 169 MHz front end, splits them into 64
+slots, searches every slot for preamble and sync word, decodes the frames that it
+finds and delivers them with their slot, RSSI, frequency offset and timestamp on a
+32-bit AXI4-Stream. Configuration and status are on AXI4-Lite.
+
+The block is built in two levels. The top, ``tralee_rx``, holds the clocking, the
+input stages, the channelizer, the scheduler, the two Viterbi decoders, the CRC
+unit, the frame output and the registers. The partition, ``det_group``, is
+hardened once and placed four times (``u_det0`` to ``u_det3``). Partition k
+receives sub-band k of every channel and so holds 16 slots: slots 0 to 9 carry
+the ten R2 channels (uncoded frames) and slots 10 to 15 the six N-mode channels
+(coded long-range frames).
+
+The behaviour of each unit is specified in its own document: clocking and
+resets, channelizer, detector, page pool and partition registers, scheduler,
+decoders, and frame output and top registers. The ports and registers seen
+from outside are collected in the interface specification, and the
+integration notes give what the SoC must provide.
+
+2. Clocks and modes
+===================
+
+The clocks of the three modes are listed below. The constraint periods are
+8.680 ns and 13.020 ns, slightly shorter than the exact 8.6806 ns and 13.0208 ns
+of 60 cycles per input sample.
+
+.. table:: Clocks by mode (periods in ns)
+
+   =========  ===========================  ===============  ================  ========
+   Clock      Source                       wide             nonly             shift
+   =========  ===========================  ===============  ================  ========
+   clk_hs     pin, 868 MHz front end       8.680            stopped           blocked
+   clk_ls     pin, 169 MHz front end       13.020           13.020            blocked
+   clk_core   glitch-free mux, test mux    8.680 (clk_hs)   13.020 (clk_ls)   40.0
+   clk_ctl    clk_core / 2, bypass mux     17.360           26.040            40.0
+   clk_scan   test pin                     unused           unused            40.0
+   =========  ===========================  ===============  ================  ========
+
+Setup uncertainty is 0.26 ns in wide, 0.39 ns in nonly and 1.2 ns in shift, and
+hold uncertainty is 0.05 ns in every mode. Timing is signed off at the slow corner
+(1.08 V, 125 C) for setup with 5% on-chip variation, and at the slow and fast
+corners for hold. The clock structure, the switching sequence, the resets and
+their minimum lengths are specified in section 2 of the clocking specification.
+
+3. Units and data flow
+======================
+
+The units are listed below. Their sizes from the first synthesis are in
+section 9.
+
+.. table:: Units
+
+   =========  =================  ==============================================  ==============
+   Level      Instance           Function                                        Memory
+   =========  =================  ==============================================  ==============
+   top        u_clk              clock muxes, divider, activity detector, reset
+                                 synchronizers
+   top        u_in868            868 stream input on clk_core
+   top        u_in169            169 stream input on clk_ls, FIFO to clk_core
+   top        u_chan_a           ten R2 channels, two stages, 40 slots           2P 512x32
+   top        u_chan_b           six N channels, 24 slots                        2P 512x32
+   top        u_chan_out         merge of slot samples onto the four partitions
+   top        u_sched            hit merge, ready queue, dispatch, release,
+                                 page-port arbiter
+   top        u_vit0, u_vit1     Viterbi, K=7, rate 1/2, 16 butterflies a cycle  2P 256x32 each
+   top        u_crc              block CRC of decoded and uncoded frames
+   top        u_frame            frame assembly, output FIFO, AXI4-Stream        2P 512x32
+   top        u_regs             AXI4-Lite slave, configuration, page window
+   det_group  u_front            matched filter, discriminator, tracking
+   det_group  u_hist             soft-symbol history per slot
+   det_group  u_corr             correlator array (LANES lanes)
+   det_group  u_pick             threshold, best hypothesis, hit record
+   det_group  u_pool             page pool, page lists, release                  3 x 1P 512x64
+   det_group  u_cfg              per-slot configuration, levels, counters
+   =========  =================  ==============================================  ==============
+
+A slot sample runs at 20 kS/s. In wide mode all 16 slots of a partition are live,
+which gives 320,000 slot samples per second, one every 360 clk_core cycles. In
+nonly mode only the six N slots are live, one slot sample every 640 clk_core
+cycles. A partition accepts a slot sample at most once every 16 cycles.
+
+The correlator tests 96 hypotheses per slot sample in ceil(96 / LANES) issue
+cycles plus one adder-tree stage. From slot sample to hit a partition takes at
+most 12 cycles, which the scheduler needs because it merges hits of one meter in
+adjacent sub-bands by sample index.
+
+A decoder retires one bit every two cycles. A header trial decodes the 128
+trellis steps of the first page and so takes 256 cycles plus its start, within
+the 260 cycles of the requirements. A 256-byte frame is 2,048 steps, 4,096 cycles
+plus its start and tail, within 4,200.
+
+4. Memories
+===========
+
+All 17 SRAMs sit behind one wrapper for each macro type. A_DLY and B_DLY are
+tied to 1, the BIST inputs are tied off, and the enables are held off while
+scan_mode is high.
+
+.. table:: Memories
+
+   ================================  =====  =============  ================  ==============================
+   Macro                             Count  Size (um)      Slow access (ns)  Instances
+   ================================  =====  =============  ================  ==============================
+   RM_IHPSG13_2P_512x32_c2_bm_bist   3      685.5 x 219.8  6.56              u_chan_a, u_chan_b, u_frame
+   RM_IHPSG13_2P_256x32_c2_bm_bist   2      702.8 x 137.0  5.25              u_vit0, u_vit1
+   RM_IHPSG13_1P_512x64_c2_bm_bist   12     784.5 x 191.3  6.42              three in each u_det
+   ================================  =====  =============  ================  ==============================
+
+At 8.68 ns a 512-word SRAM leaves about 1.2 ns after its access, the uncertainty
+and the derate, so its read data is captured by a register with no logic before
+it.
+
+5. Floorplan
+============
+
+The first plan sized the die at 27.5 um2 a cell for 84,000 cells. The first
+synthesis (section 9) gave far more logic, so the outline is derived again
+from the synthesized areas. Utilization counts the cells, buffers and macros
+of both levels over the die's core and is 56% for the whole die, with the
+channels left empty.
+
+A partition synthesizes to 0.708 mm2 of cells. Scan flops add 0.124 mm2 (8,554
+flops at 14.5 um2 each), and the clock tree and repair about 15%, which gives
+0.96 mm2. With its three SRAMs (0.450 mm2) a partition needs 2.35 mm2 at 60%.
+The top synthesizes to 0.83 mm2 of cells, 1.08 mm2 with scan and repair, and
+1.72 mm2 with its five SRAMs (0.645 mm2), so the strip needs 3.1 mm2 at 56%.
+Four partitions, the strip and three channels then make about 12.9 mm2,
+which a 1.3:1 rectangle holds at 4,120 x 3,140 um.
+
+.. table:: Derived floorplan
+
+   ==================  ====================  ==============================================
+   Region              Width x height (um)   Contents
+   ==================  ====================  ==============================================
+   Die                 4,120 x 3,140         rectangle, 1.31:1
+   Top strip (west)    990 x 3,140           top logic and its five SRAMs
+   Partition (x4)      3,090 x 757           three SRAMs and about 35,000 cells
+   Channels            30                    between partitions, north to south; 25 um
+                                             between the strip and the partitions
+   ==================  ====================  ==============================================
+
+The four partitions are stacked east of the strip, 4 x 757 + 3 x 30 = 3,118 um,
+so that each faces the top with its west pin edge. Inside a partition the
+three SRAMs stand in a row along the north edge in orientation R0 (the kit's
+N), 3 x 784.5 + 2 x 40 = 2,434 um, with their bottom-edge pins facing the
+logic, which flows from the west pins towards the east. From north to south
+the strip holds u_regs and u_frame under the north pins, then u_sched and
+the two decoders with their traceback SRAMs, then the channelizer and its
+delay lines beside the west stream pins and the clock root, and the scan
+logic under the south pins. Placed in run R3, the partition is 59.2% full
+and the die 55.8%.
+
+6. Power
+========
+
+A partition has Metal1 rails, Metal5 straps that cross the SRAMs' Metal4 supply
+pins, and TopMetal1 straps, which are its supply pins. The top has the same grid
+in the strip and the SoC grid on TopMetal2 over the whole die, which joins each
+partition on its TopMetal1 pins. The static IR-drop limit of 3% per rail is
+shared as 1.5% in the partition, fed at its pins, and 1.5% at the top, because
+the two drops add.
+
+7. Scan
+=======
+
+Every flop is a scan flop, and clock gates are sg13g2_slgcp_1 with the test
+enable on scan_mode. Chains hold at most 500 flops. Each partition has its own
+chains, which go straight to top ports, and the top has chains of its own.
+Resets are held inactive and SRAMs disabled in shift.
+
+8. Targets
+==========
+
+The targets and where each is measured are listed below.
+
+.. table:: Targets
+
+   ============================================  ======================  ==========================
+   Target                                        Limit                   Measured by
+   ============================================  ======================  ==========================
+   Setup, slow corner, 5% OCV, all modes         slack >= 0              sign-off
+   Hold, slow and fast corners, all modes        slack >= 0              sign-off
+   clk_core skew across partitions and top       0.7 ns                  flat timing script
+   clk_core insertion, pin to flop or SRAM       5.1 ns                  flat timing script
+   Minimum clock phase at partition pins         4.3 ns                  sign-off pulse width
+   Channels between partitions                   40 um                   floorplan check
+   Static IR drop per rail                       1.5% + 1.5%             sign-off, each level
+   Source switching, 20 each way                 no phase < 4.3 ns       switching simulation
+   Slot sample to hit                            12 cycles               det_group bench
+   Header trial, full decode                     260, 4,200 cycles       tralee_rx bench
+   Die utilization                               56%                     floorplan check
+   Scan chain length                             500 flops               floorplan check
+   ============================================  ======================  ==========================
+
+9. First synthesis
+==================
+
+Synthesis at the slow corner turns register enables into scan clock gates
+(sg13g2_slgcp_1) and keeps every register of the RTL. LANES is set to 24, the
+smallest accepted count, because the partition comes out at about twice its
+17,000-cell estimate at any lane count (the correlator is 7,300 cells at 24
+lanes and 10,700 at 48). The slot-sample-to-hit latency is then exactly 12
+cycles. The level totals of run R3 and the sizes of the units, each
+synthesized alone by the same script, are listed below. Unit figures are
+estimates and do not add up exactly to the level totals.
+
+.. table:: Cells after synthesis
+
+   ==========================  ==========  ========  ==========
+   Level or unit               Cells       Flops     Planned
+   ==========================  ==========  ========  ==========
+   det_group (R3)              34,954      8,554     17,000
+   u_front                     6,551                 2,500
+   u_hist                      6,606                 3,500
+   u_corr (32 lanes)           7,828                 9,900
+   u_pick                      1,487                 500
+   u_pool                      11,763      2,323     1,800
+   u_cfg                       1,855                 1,000
+   tralee_rx own (R3)          56,235      9,051     16,000
+   u_sched                     14,467      2,175     1,200
+   u_vit0, u_vit1 (each)       7,638       1,237     3,300
+   u_chan_a                    7,429       1,194     4,000
+   u_chan_b                    8,328       1,201     3,000
+   u_chan_out                  1,936                 in
+                                                     u_chan_a/b
+   u_frame                     2,158                 900
+   u_regs                      1,490       312       1,200
+   u_crc                       1,112       215       400
+   u_clk, u_in868, u_in169     807                   1,100
+   ==========================  ==========  ========  ==========
+
+The specification bounds the top's own cells at 1.5 times 32,000. The top
+misses that bound by about 4,500 cells without buffers, and the miss is
+listed as pending. The largest units grew because the plan's figures left
+out the record and page-list state that the pool and the scheduler must hold
+in flops, and the full-width arithmetic of the channelizer and decoders.
