@@ -486,152 +486,8 @@ The partition register space is 1 KB of 32-bit words, addressed by
 cfg_addr[7:0] (the word address). The top places partition k at byte address
 0x1000 + 0x400 k.
 
-8.1 Access timing
------------------
-
-cfg_req, cfg_we, cfg_addr and cfg_wdata are launched on clk_ctl and held for
-one clk_ctl cycle. u_cfg samples them only at a clk_core edge that ends a cycle
-with ctl_phase high, which is a clk_ctl rising edge, so each access is seen
-exactly once. The access takes effect at the next clk_core edge, which ends a
-cycle with ctl_phase low and falls in the middle of the clk_ctl cycle. cfg_ack,
-cfg_rdata and cfg_err are loaded at that edge and held for one whole clk_ctl
-cycle. They never change at a clk_ctl rising edge, because a value that changes
-there is taken new by a zero-delay simulation and old by silicon. A request
-launched at clk_ctl edge 0 is therefore sampled at edge 1, answered half a
-clk_ctl cycle later and seen answered by u_regs at edge 2. A write sets its
-register, and starts its claim, unclaim, append, cancel or post pulse, at the
-answering edge. A read of a counter returns its value there and clears it in
-the same edge.
-
-An access to an address that is not listed, or a write to a read-only
-register, returns cfg_err with cfg_rdata of 0 and changes nothing.
-Write-only registers read as 0.
-
-8.2 Register map
-----------------
-
-The registers are listed below. Offsets are word addresses on cfg_addr.
-
-.. table:: Partition register map
-
-   ======  ==============  ======  ==========  ================================================
-   Offset  Name            Access  Reset       Fields
-   ======  ==============  ======  ==========  ================================================
-   0x00    SLOT_ENABLE     RW      0x0000FFFF  [15:0] slot s searched
-   0x01    SLOT_CODED      RW      0x0000FC00  [15:0] slot s carries coded frames
-   0x02    THRESHOLD       RW      0x00000016  [15:0] hit threshold of the correlation metric
-   0x03    TIMEOUT         RW      0x00004E20  [15:0] time-out in samples of the slot, 0 = off
-   0x04    POOL_STATUS     RO      0x00000060  [6:0] free pages, [14:8] claimed or listed
-                                               pages, [22:16] owned pages
-   0x05    CLAIM           RW      0x00000000  write: claim a page. Read: [31] BUSY,
-                                               [30] FAIL, [6:0] PAGE of the last claim
-   0x06    UNCLAIM         WO                  [6:0] page returned to the free list
-   0x07    REPLAY_POST     WO                  [3:0] slot, [14:8] last page, posts the replay
-   0x08    REPLAY_RECORD0  RW      0x00000000  [15:0] index, [31:16] metric of replay hits
-   0x09    REPLAY_RECORD1  RW      0x00000000  [7:0] offset, [15:8] RSSI of replay hits
-   0x0A    CAPTURE_CTRL    RW      0x00000000  write: [3:0] slot, arms. Read: [31] VALID,
-                                               [30] ARMED, [3:0] slot
-   0x0B    CAPTURE_DATA    RO      0x00000000  [11:0] I, [23:12] Q of the captured sample
-   0x0C    CAPTURE_INDEX   RO      0x00000000  [15:0] smp_index of the captured sample
-   0x0E    REPLAY_APPEND   RW      0x00000000  write: [14:8] page appended to the replay
-                                               list, or [31] CANCEL empties it. Read:
-                                               [31] REFUSED, [3:0] pages listed
-   0x10    LEVEL0          RO                  slots 0 to 3, slot 4k+j in [8j+7:8j]
-   0x11    LEVEL1          RO                  slots 4 to 7
-   0x12    LEVEL2          RO                  slots 8 to 11
-   0x13    LEVEL3          RO                  slots 12 to 15
-   0x20    HITS            RC      0x00000000  [15:0] hits of u_pick
-   0x21    STARTS          RC      0x00000000  [15:0] candidates started with a page
-   0x22    START_FAILS     RC      0x00000000  [15:0] starts with no free page
-   0x23    REPLACED        RC      0x00000000  [15:0] candidates replaced by a start or replay
-   0x24    REL_SCHED       RC      0x00000000  [15:0] releases by rel op 0
-   0x25    REL_TIMEOUT     RC      0x00000000  [15:0] ends by time-out
-   0x26    REL_STOPPED     RC      0x00000000  [15:0] ends by stream stop
-   0x27    REL_PAGES       RC      0x00000000  [15:0] ends for lack of a page
-   0x28    REPLAYS         RC      0x00000000  [15:0] replays posted
-   0x29    REPLAY_FAILS    RC      0x00000000  [15:0] failed posts and refused appends
-   0x2A    REL_IGNORED     RC      0x00000000  [15:0] releases and accepts ignored
-   0x2B    PAGE_ERRORS     RC      0x00000000  [15:0] page-port responses with err
-   ======  ==============  ======  ==========  ================================================
-
-RW registers other than CLAIM, CAPTURE_CTRL and REPLAY_APPEND read back what
-was written, in the listed fields, with zeros elsewhere. RC counters saturate at 0xFFFF and are cleared by a read, which
-returns the value before the clear.
-
-8.3 Register behaviour
-----------------------
-
-**SLOT_ENABLE, SLOT_CODED, THRESHOLD, TIMEOUT.** Held in u_cfg and sent to the
-detector and the pool (slot_enable, slot_coded, threshold, timeout_samples).
-The reset threshold of 22 is the detector's default. A change of TIMEOUT
-applies to the next sample of every candidate.
-
-**POOL_STATUS.** Free, claimed or listed, and owned pages add up to 96. The
-fields come from registers of the pool and lag its operations by one cycle.
-
-**CLAIM.** A write (any data) asks the pool for a free page and sets BUSY. When
-the pool answers, BUSY clears and PAGE or FAIL is set. The pool answers 2 to 5
-clk_core cycles after the write takes effect, and software polls BUSY. A write
-while BUSY is set is ignored. The claimed page is then the host's: the pool
-never allocates it, and physical writes to it are allowed.
-
-**UNCLAIM.** A write returns the page in [6:0] to the free list if it is
-claimed, else it does nothing.
-
-**REPLAY_APPEND.** A write with bit 31 clear appends the claimed page in
-[14:8] to the replay list, as its next page. A write with bit 31 set cancels
-the list and frees its pages. A read returns the number of pages listed and
-REFUSED, which is set by a refused append and cleared with the list
-(section 4.1). Write-to-read order is kept, so a read after an append
-returns the count with that append.
-
-**REPLAY_POST.** A write posts a replay on the slot in [3:0], whose last page
-is the claimed page in [14:8]. u_pick issues a replay hit with the record of
-REPLAY_RECORD0 and REPLAY_RECORD1. The pool ends any candidate of the slot,
-makes the listed pages and the posted page the page list of a new candidate,
-full and locked, issues kind 0, and hands the pages to the candidate, which
-frees them when it ends. A failed post (section 4.1) still ends the slot's
-candidate, frees the listed pages and the posted page, and issues kind 2, so
-that the scheduler drops the replay hit. Write the record registers before
-the post.
-
-A maximal frame is replayed as follows:
-
-#. Claim 16 pages through CLAIM and load them through the page window,
-   256 words in frame order.
-#. Write REPLAY_APPEND with each of the first 15 pages, in order, and read
-   REPLAY_APPEND, which must return 15 with REFUSED clear.
-#. Write REPLAY_POST with the slot and the 16th page. The slot issues kind 0
-   and, at the accept of 256 words, kind 1 at once.
-
-**CAPTURE_CTRL, CAPTURE_DATA, CAPTURE_INDEX.** A write of CAPTURE_CTRL arms the
-capture for the slot in [3:0] and clears VALID. The next slot sample of that
-slot is captured with its index, ARMED clears and VALID sets. The data stays
-until the next arming.
-
-**LEVEL0 to LEVEL3.** The level (RSSI) of each slot from u_front, read as it is
-in the cycle of the access.
-
-**Counters.** Each counts one-cycle event pulses. The pool's events come on
-pool_events, bit by bit as listed below, and HITS counts hit_count_event.
-
-.. table:: pool_events bits
-
-   ===  ==============
-   Bit  Counter
-   ===  ==============
-   0    STARTS
-   1    START_FAILS
-   2    REPLACED
-   3    REL_SCHED
-   4    REL_TIMEOUT
-   5    REL_STOPPED
-   6    REL_PAGES
-   7    REPLAYS
-   8    REPLAY_FAILS
-   9    REL_IGNORED
-   10   PAGE_ERRORS
-   ===  ==============
+The access timing, the register map and each register's behaviour are
+specified in the interface specification, section 6.
 
 8.4 det_cfg ports
 -----------------
