@@ -221,8 +221,8 @@ The hit record is listed below.
 
 A replay post of the configuration unit (``replay_valid`` with
 ``replay_slot``) leaves as a hit with hit_replay 1, the slot of the post, and
-index, metric, offset and RSSI from the replay record registers (Page pool and
-partition registers, section 8.2). It leaves one cycle after the post, or two
+index, metric, offset and RSSI from the replay record registers (interface
+specification, section 6.2). It leaves one cycle after the post, or two
 cycles after it when a detected hit is decided in the same cycle. It does not
 restart tracking and gives no ``start_valid``. Every hit gives one
 ``hit_count_event`` pulse.

@@ -298,7 +298,7 @@ are listed below. Every port is on clk_core.
    unclaim_page
    free_pages            out    7      free pages (0 to 96)
    claimed_pages         out    7      pages held by the host, claimed or listed
-   pool_events           out    11     one-cycle event pulses, section 8.3
+   pool_events           out    11     one-cycle event pulses, interface specification, section 6.3
    ====================  =====  =====  ==============================================
 
 6.1 Input rules
