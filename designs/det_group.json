@@ -51,7 +51,9 @@
    "+test=release",
    "+test=page_port",
    "+test=cfg",
-   "+test=reset"
+   "+test=reset",
+   "+test=replay_list",
+   "+test=metrics"
   ]
  },
  "spec": "doc/spec/detector.rst",

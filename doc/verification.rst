@@ -53,10 +53,22 @@ The bench generates ctl_phase and launches each register request after a
 clk_ctl rising edge, held for one clk_ctl cycle. It checks that every request
 gets exactly one ack and that a response never changes at a clk_ctl rising
 edge. Page-port responses must keep the order of the requests. Hits are
-compared in order and ready events in order for each slot. The largest delay
+compared in order and ready events in order for each slot. A ready event must
+come within 100 cycles of the script line that expects it, which follows the
+sample, release or register write that causes it in the model, so a pool end
+at the wrong sample fails even when the run goes on. The largest delay
 from a smp_valid to the hit that it completes is printed as
 ``FIGURE hit_latency_cycles N`` and fails the run above 12. Every run ends by
 reading all pool counters and POOL_STATUS against the model.
+
+A reset clears every register of the configuration unit (Page pool and
+partition registers, section 9). In a reset, and from its end until the next
+access, cfg_ack, cfg_rdata and cfg_err must therefore all be 0.
+
+A script can time a register write or a release from the next slot sample to
+the cycle. This places a replay post against a hit decision, an accept
+against a symbol in the writer and a capture arming against a sample of the
+armed slot.
 
 The runs are listed below.
 
@@ -66,30 +78,57 @@ The runs are listed below.
    Run          Content                                                         Findings
    ===========  ==============================================================  ==============
    detect       an R2 and an N burst: hit records, latency, the first page      DR-12, DR-14
-                read by logical and by physical address, accept and
-                release
-   false_syncs  six candidates in the N slots released after their first      DR-03
+                read by logical and by physical address, accept and release
+   false_syncs  six candidates in the N slots released after their first        DR-03
                 page, then a true frame of 40 words (three pages) in the
                 same partition, read back whole
    all_slots    80 pages claimed by the host, then syncs on all 16 slots at     DR-04
                 once: every slot gets a page
-   replace      a weak hit replaced by a stronger one before its page is full,  DR-07
-                an equal metric that does not replace
-   release      every end of a candidate: rel op 0 before and after its first   DR-03
-                page, release of an idle slot, time-out, stream stop, start
-                with no free page, page shortage at an extension, accept and
-                fill to rel_words, replay over a live candidate
-   page_port    physical writes to claimed pages, errors for unclaimed pages,   DR-06, DR-07
-                pages of 96 and above and idle slots, unclaim twice, replay of
-                a claimed and of an unclaimed page, window reads of a word
-                while the detector writes it, logical reads at both ctl_phase
-                values
-   cfg          reset values, read-write fields, errors, claim once, capture,   DR-06
-                slot levels, HITS read to clear while hits arrive, a disabled
-                slot
+   replace      a weak hit replaced by a stronger one before its page is        DR-07
+                full, an equal metric that does not replace
+   release      every end of a candidate: rel op 0 before and after its         DR-03
+                first page, release of an idle slot, time-out, stream stop,
+                start with no free page, page shortage at an extension,
+                accept and fill to rel_words, replay over a live candidate
+   page_port    physical writes to claimed pages, errors for unclaimed          DR-06, DR-07
+                pages, pages of 96 and above and idle slots, unclaim twice,
+                replay of a claimed and of an unclaimed page, window reads
+                of a word while the detector writes it, logical reads at
+                both ctl_phase values
+   cfg          reset values, read-write fields, errors, claim once,            DR-06
+                capture, a capture armed again by a write that takes effect
+                with a sample of the armed slot (data and index must still
+                come from one sample), slot levels, HITS read to clear while
+                hits arrive, a disabled slot
    reset        a one-cycle reset with a page read, a register write and a      DR-09
-                slot sample in flight, then a page read and a register read in
-                the first cycle after it, and a fresh detection
+                slot sample in flight, then a page read and a register read
+                in the first cycle after it, and a fresh detection. A sample
+                of phase 128 on every slot before a three-cycle reset, then
+                on each slot a sync word with no preamble from its first
+                sample, whose hit holds only if the previous phase restarts
+                at 0. A one-cycle reset in each of six cycles of a register
+                read, with the response outputs at 0 in and after it
+   replay_list  all 96 pages claimed and written through the window, listed     DR-04, DR-07
+                and posted as six replays of 16 pages, each page read by
+                logical address, accepts of full replays on slots 0, 3 and
+                6, physical writes to all 96 unclaimed pages refused, every
+                page posted after a refused append (each failed post frees
+                its page), an append to a full list, and the reserve rule
+                with two replays and a live candidate that takes its second
+                page with 14 free and fails its third with 13
+   metrics      bursts at offsets near the bin edges, each on a slot with no    DR-12
+                history: hits decided by single lanes of timing phase 3, by
+                the middle value of chip 5 and by bin 0 alone, and N bursts
+                2.7 to 2.9 kHz low with chip 11 sent as 1. On every slot a
+                hit of metric 23 and a burst of equal metric that does not
+                replace it, with the wrong chip at each position 0 to 23.
+                Replay posts launched 6 to 10 cycles after the sample that
+                completes a hit on another slot, so that the replay hit
+                comes two or one cycles before the detected hit, in the
+                cycle after it from a post in its decision cycle or the
+                next, or two cycles after it. Accepts of a replay on slot 0
+                sent 5 to 9 cycles after a sample whose symbol the writer
+                takes
    ===========  ==============================================================  ==============
 
 3. Top-level testbench
@@ -202,6 +241,31 @@ level, so the failure belongs to the simulation, but the clk_ctl domain gets
 one reset edge at most at start-up. The runs that end with a second reset
 (reset_core, reset_both, modes) pass.
 
+The ten partition runs take 5.8 s together in Verilator on one core, and
+the sign-off bench check reports 9.2 s for them. They also pass from random
+start states in Verilator (seeds 1 to 3) and in the four-state simulator
+(seeds 1 to 3).
+
+The sign-off mutant check of ``det_group``
+(``signoff run signoff/det_group.toml --only bench,mutants``) gave the
+results below, before and after the runs replay_list and metrics and the
+checks of section 2 were added.
+
+.. table:: Mutant check of det_group
+
+   ==========================  ==========  ==========  ======
+   Bench                       All         Control     Bars
+   ==========================  ==========  ==========  ======
+   eight runs                  18 of 30    14 of 20    26, 14
+   ten runs                    29 of 30    20 of 20    26, 14
+   ==========================  ==========  ==========  ======
+
+The new checks were each seen to fail on a design with one of these mutants
+in it: the ready timing check, the response outputs in and after a reset,
+the logical reads of replayed pages, the refused physical writes, the hit
+records of the edge bursts, the sync words after a reset and the replay hits
+beside a detected hit, the accepts behind the writer and the capture pair.
+
 6. Not covered
 ==============
 
@@ -219,3 +283,7 @@ The benches leave out the following.
   zero-delay.
 * A random start state of the design, which the sign-off gate simulations
   apply to every run.
+* The one surviving drawn mutant, which holds the busy term of the search
+  condition (``cand_busy`` and ``cand_locked`` of the slot) high. The pool
+  raises cand_locked only while cand_busy is high (Page pool and partition
+  registers, sections 4 and 6.3), so no input sequence reaches a difference.

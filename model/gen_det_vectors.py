@@ -12,6 +12,7 @@ root: python3 model/gen_det_vectors.py
 """
 
 import copy
+import math
 import os
 import random
 import sys
@@ -43,6 +44,10 @@ OP_HAMMER_OFF = 0x13
 OP_CFG_PAIR   = 0x14
 OP_COUNT_HITS = 0x15
 OP_PHASE_PG   = 0x16
+OP_RESET_READ = 0x17
+OP_WRITE_AT   = 0x18
+OP_REL_AT     = 0x19
+OP_CAPTURE    = 0x1A
 OP_END        = 0xFF
 
 # partition registers (word addresses)
@@ -59,6 +64,7 @@ REPLAY_RECORD1 = 0x09
 CAPTURE_CTRL   = 0x0A
 CAPTURE_DATA   = 0x0B
 CAPTURE_INDEX  = 0x0C
+REPLAY_APPEND  = 0x0E
 LEVEL0         = 0x10
 HITS           = 0x20
 
@@ -67,6 +73,10 @@ COUNTERS = ["starts", "start_fails", "replaced", "rel_sched", "rel_timeout",
             "rel_ignored", "page_errors"]
 
 FULL = 0xFFFFFFFF
+
+# A REPLAY_POST launched this many cycles after a slot sample gives its
+# replay_valid in the cycle where that sample's hit is decided.
+DECISION_DELAY = 8
 
 
 class Script:
@@ -203,6 +213,18 @@ class Script:
         self.pool.unclaim(page)
         self.cfg_write(UNCLAIM, page)
 
+    def append(self, page):
+        self.pool.append(page)
+        self.cfg_write(REPLAY_APPEND, page << 8)
+
+    def cancel(self):
+        self.pool.cancel()
+        self.cfg_write(REPLAY_APPEND, 1 << 31)
+
+    def replay_list(self):
+        value = (int(self.pool.refused) << 31) | len(self.pool.listed)
+        self.cfg_read(REPLAY_APPEND, value)
+
     def replay(self, slot, page, index, metric, offset, rssi):
         self.cfg_write(REPLAY_RECORD0, (metric << 16) | index)
         self.cfg_write(REPLAY_RECORD1, (rssi << 8) | (offset & 0xFF))
@@ -213,6 +235,38 @@ class Script:
         self.emit(OP_HIT, slot | 0x10, index, record)
         self.expect_ready(ready)
         self.cfg_write(REPLAY_POST, (page << 8) | slot)
+
+    def replay_beside(self, slot, samples, replay_slot, page, delay, record):
+        """Stream samples to slot and post a replay on replay_slot delay
+        cycles after the sample that gives a detected hit."""
+        start = self.index[slot]
+        found = dry_run(self, {slot: samples})
+        assert len(found) == 1, found
+        position = (found[0]["index"] - start) & 0xFFFF
+        index, metric, offset, rssi = record
+        for number, (i, q) in enumerate(samples):
+            if number != position:
+                self.sample(slot, i, q)
+                continue
+            self.cfg_write(REPLAY_RECORD0, (metric << 16) | index)
+            self.cfg_write(REPLAY_RECORD1, (rssi << 8) | (offset & 0xFF))
+            replay_ready = self.pool.replay(replay_slot, page)
+            replay_hit = (replay_slot | 0x10, index,
+                          (FULL << 32) | (metric << 16) | ((offset & 0xFF) << 8) | rssi)
+            self.hits += 1
+            self.emit(OP_WRITE_AT, REPLAY_POST, delay, (page << 8) | replay_slot)
+            # the replay hit leads when its post arrives before the decision
+            if delay < DECISION_DELAY:
+                self.emit(OP_HIT, *replay_hit)
+            self.sample(slot, i, q)
+            if delay >= DECISION_DELAY:
+                self.emit(OP_HIT, *replay_hit)
+            self.expect_ready(replay_ready)
+
+    def accept_at(self, slot, words, delay):
+        """rel op 1 delay cycles after the next sample."""
+        self.expect_ready(self.pool.accept(slot, words))
+        self.emit(OP_REL_AT, slot, delay, (1 << 40) | words)
 
     def pg_read(self, phys, slot, addr):
         data, err = self.pool.page_access(0, phys, slot, addr)
@@ -268,14 +322,22 @@ def burst(kind, bits, seed, lead=40, tail=0, offset_hz=0.0, snr_db=30.0, phase=0
                                tail_samples=tail)
 
 
-def burst_with_chips(kind, chips, seed, lead=40, tail=0, snr_db=30.0):
+def burst_with_chips(kind, chips, seed, lead=40, tail=0, snr_db=30.0, offset_hz=0.0, phase=0.0):
     """A burst whose preamble, sync and payload chips are given whole."""
     original = detector.burst_chips
     detector.burst_chips = lambda *args, **kwargs: list(chips)
     try:
-        return burst(kind, [], seed, lead=lead, tail=tail, snr_db=snr_db)
+        return burst(kind, [], seed, lead=lead, tail=tail, snr_db=snr_db, offset_hz=offset_hz,
+                     phase=phase)
     finally:
         detector.burst_chips = original
+
+
+def rotate(samples, turn):
+    """Samples turned by turn / 256 of a circle."""
+    angle = 2 * math.pi * turn / 256
+    c, s = math.cos(angle), math.sin(angle)
+    return [(int(round(i * c - q * s)), int(round(i * s + q * c))) for i, q in samples]
 
 
 def dry_run(script, streams):
@@ -609,6 +671,24 @@ def build_cfg():
     script.cfg_read(CAPTURE_CTRL, (1 << 31) | 9)
     script.cfg_read(CAPTURE_DATA, ((q & 0xFFF) << 12) | (i & 0xFFF))
     script.cfg_read(CAPTURE_INDEX, index)
+
+    # Slot 8 armed, then slot 15 armed by a write that takes effect with a
+    # sample of slot 8. Data and index must still belong to one sample.
+    captured = (((q & 0xFFF) << 12) | (i & 0xFFF), index)
+    script.cfg_write(CAPTURE_CTRL, 8)
+    i, q = noise[6]
+    script.emit(OP_WRITE_AT, CAPTURE_CTRL, -2, 15)
+    colliding = (((q & 0xFFF) << 12) | (i & 0xFFF), script.index[8])
+    script.sample(8, i, q)
+    script.cfg_read(CAPTURE_CTRL, (1 << 30) | 15)
+    script.emit(OP_CAPTURE, 0, captured[1],
+                (colliding[1] << 48) | (colliding[0] << 24) | captured[0])
+    i, q = noise[7]
+    index = script.index[15]
+    script.sample(15, i, q)
+    script.cfg_read(CAPTURE_CTRL, (1 << 31) | 15)
+    script.cfg_read(CAPTURE_DATA, ((q & 0xFFF) << 12) | (i & 0xFFF))
+    script.cfg_read(CAPTURE_INDEX, index)
     script.stream({slot: detector.make_noise(12, sigma=100.0 * (slot + 1), seed=slot)
                    for slot in range(16)})
     levels = script.det.levels()
@@ -660,13 +740,255 @@ def build_reset():
     script.wait_ready(11, 0)
     script.candidate_words(11, 16)
     script.release(11)
+    # A sample of phase 128 on every slot, then on each slot a sync word
+    # with no preamble from its first sample after the reset. Its first
+    # discriminator value must take the previous phase as 0.
+    for slot in range(16):
+        script.sample(slot, -1024, 0)
     script.reset(3, page << 4, script.pool.memory[page][0])
+    fresh = {"r2": (21, [0, 0, 0, 0, 1, 1], 2212.169050876664, 0.30329858588551006, 506909419, 30),
+             "n": (20, [1, 1, 1, 1, 1, 0], -726.0563232269853, 0.494883412249289, 291990909, 172)}
+    for slot in range(16):
+        threshold, bits, offset, phase, seed, turn = fresh[detector.slot_kind(slot)]
+        script.cfg_write(THRESHOLD, threshold)
+        samples = detector.make_burst(detector.slot_kind(slot), bits, freq_offset_hz=offset,
+                                      timing_phase=phase, snr_db=30.0, seed=seed,
+                                      lead_samples=0, tail_samples=0, preamble_chips=0)
+        found = script.stream({slot: rotate(samples, turn)})
+        assert len(found) == 1, found
+        script.wait_hits()
+        script.release(slot)
+    script.cfg_write(THRESHOLD, 22)
+
+    # a one-cycle reset in each cycle of a register read
+    for delay in range(1, 7):
+        script.emit(OP_RESET_READ, SLOT_ENABLE, delay)
+        script.restart()
+    script.cfg_read(THRESHOLD, 22)
+    script.finish()
+    return script
+
+
+def pattern_burst(kind, flipped, seed, lead=10, snr_db=30.0, offset_hz=0.0, phase=0.0):
+    """Eight preamble chips, the sync word and eight payload chips, with the
+    pattern chips in flipped (numbered from the last chip) inverted."""
+    chips = detector.burst_chips(kind, [0, 1, 1, 0] if kind == "r2" else [0, 1] * 4,
+                                 preamble_chips=8)
+    end = 8 + (18 if kind == "r2" else 16)
+    for chip in flipped:
+        chips[end - 1 - chip] ^= 1
+    return burst_with_chips(kind, chips, seed, lead=lead, snr_db=snr_db, offset_hz=offset_hz,
+                            phase=phase)
+
+
+def build_metrics():
+    """Bin edges, equal metrics, and replay posts and accepts timed against
+    the detector."""
+    script = Script("metrics", 20)
+    rng = script.rng
+
+    # Bursts near the bin edges, each on a slot with no history yet: first
+    # or last hypotheses on timing phase 3 and bin 0, 6, 12 or 18, an edge
+    # set by the middle value of chip 5, and bin 0 as the only bin of a hit.
+    script.cfg_write(THRESHOLD, 20)
+    edges = ((3, 3098.4, 0.554, 20.0, 883544202, [1, 0, 1, 1]),
+             (4, -5772.1, 0.446, 30.0, 605949223, [0, 0, 0, 1]),
+             (5, 2460.4, 0.585, 30.0, 356512255, [0, 0, 0, 1]),
+             (6, -6326.2, 0.004, 30.0, 991128399, [0, 1, 1, 1]),
+             (12, -3159.8, 0.793, 15.0, 255769656, [1, 0, 0, 0]))
+    for slot, offset, phase, snr, seed, bits in edges:
+        kind = detector.slot_kind(slot)
+        found = script.stream({slot: burst(kind, bits, seed, lead=20, offset_hz=offset,
+                                           snr_db=snr, phase=phase)})
+        assert len(found) == 1, found
+        script.wait_hits()
+        script.release(slot)
+
+    # N bursts far below the bins with chip 11 sent as 1: bin 0 of timing
+    # phase 2 must count chip 11 as a mismatch
+    for slot, threshold, offset, phase, snr, seed in (
+            (13, 21, -2686.138294653054, 0.4923507504494802, 20.0, 929753311),
+            (14, 22, -2932.906900604069, 0.49080927982901434, 15.0, 360733368)):
+        script.cfg_write(THRESHOLD, threshold)
+        samples = pattern_burst("n", [11], seed, lead=20, snr_db=snr, offset_hz=offset,
+                                phase=phase)
+        found = script.stream({slot: samples})
+        assert len(found) == 1, found
+        script.wait_hits()
+        script.release(slot)
+    script.cfg_write(THRESHOLD, 21)
+    for slot in range(16):
+        kind = detector.slot_kind(slot)
+        first = slot
+        second = slot + 8
+        while True:
+            samples = (pattern_burst(kind, [first], rng.randint(0, 1 << 30))
+                       + pattern_burst(kind, [second], rng.randint(0, 1 << 30)))
+            found = dry_run(script, {slot: samples})
+            if len(found) == 1 and found[0]["metric"] == 23:
+                break
+        script.stream({slot: samples})
+        script.wait_hits()
+        script.release(slot)
+    script.cfg_write(THRESHOLD, 22)
+
+    # replay posts in the cycles around a detected hit on another slot
+    page = script.claim()
+    for number, delay in enumerate((6, 7, 8, 9, 10)):
+        slot = (1, 10, 7, 13, 3)[number]
+        kind = detector.slot_kind(slot)
+        while True:
+            samples = burst(kind, random_bits(rng, 8), rng.randint(0, 1 << 30), lead=30)
+            if len(dry_run(script, {slot: samples})) == 1:
+                break
+        record = (0x2000 + delay, 0x0010 + delay, -delay, 0x80 + 16 * number)
+        script.replay_beside(slot, samples, 2, page, delay, record)
+        script.wait_hits()
+        script.wait_ready(2, 0)
+        script.release(slot)
+        script.release(2)
+        assert script.claim() == page
+
+    # accepts that wait while the writer holds a symbol of another slot
+    bits = random_bits(rng, 16 * 8)
+    samples = burst("n", bits, rng.randint(0, 1 << 30), lead=30)
+    delays = [5, 6, 7, 8, 9]
+    script.replay(0, page, 0x0300, 0x0018, 0, 0x31)
+    script.wait_ready(0, 0)
+    for i, q in samples:
+        cand = script.pool.cand[14]
+        if delays and cand is not None and cand.symbols >= 16:
+            trial = copy.deepcopy(script.det)
+            if trial.sample(14, i, q, 0, 1, 0)[1] is not None:
+                script.accept_at(0, 16, delays.pop(0))
+                script.sample(14, i, q)
+                script.wait_ready(0, 1)
+                script.release(0)
+                assert script.claim() == page
+                script.replay(0, page, 0x0300, 0x0018, 0, 0x31)
+                script.wait_ready(0, 0)
+                continue
+        script.sample(14, i, q)
+    assert not delays
+    script.release(0)
+    script.release(14)
+    script.finish()
+    return script
+
+
+def build_replay_list():
+    """Every page claimed, listed, posted and owned, failed posts, reserve."""
+    script = Script("replay_list", 19)
+    rng = script.rng
+
+    # every page claimed in order, then one claim too many
+    pages = [script.claim() for _ in range(96)]
+    assert pages == list(range(96))
+    script.claim()
+    script.pool_status()
+
+    # one known word in each page, word p mod 16 of page p
+    for page in range(96):
+        script.pg_write(1, 0, (page << 4) | (page % 16), rng.getrandbits(64))
+
+    # six replays of 16 pages each own every page once, the first page of
+    # each group posted last
+    slots = (0, 3, 6, 9, 12, 15)
+    groups = []
+    for number, slot in enumerate(slots):
+        group = list(range(16 * number + 1, 16 * number + 16)) + [16 * number]
+        groups.append(group)
+        for page in group[:-1]:
+            script.append(page)
+        script.replay_list()
+        script.replay(slot, group[-1], 0x1000 + slot, 20 + number, number - 3, 0x30 + slot)
+        script.wait_ready(slot, 0)
+    script.pool_status()
+    for slot, group in zip(slots, groups):
+        for position, page in enumerate(group):
+            script.pg_read(0, slot, 16 * position + page % 16)
+    script.pg_read(1, 0, (47 << 4) | 15)
+
+    # accepts of full replays are done at once, including slot 0
+    script.accept(0, 256)
+    script.wait_ready(0, 1)
+    script.accept(3, 200)
+    script.wait_ready(3, 1)
+    script.accept(6, 256)
+    script.wait_ready(6, 1)
+    for slot in slots:
+        script.release(slot)
+    script.wait_idle()
+    script.pool_status()
+
+    # no page is claimed now, so every physical write is refused
+    for page in range(96):
+        script.pg_write(1, 0, (page << 4) | (page % 16), rng.getrandbits(64))
+
+    # every page claimed and then posted after a refused append: each
+    # failed post frees its page, so its physical write is refused
+    for page in range(96):
+        assert script.claim() == page
+    for page in range(96):
+        script.append(100)
+        script.replay(4, page, 0x0400 + page, 0x0016, 0, 0x20)
+        script.wait_ready(4, 2)
+        script.pg_write(1, 0, page << 4, 0x7777)
+    script.pool_status()
+
+    # a refused append fails the post of a claimed page, which is freed
+    first = script.claim()
+    second = script.claim()
+    script.append(50)
+    script.replay_list()
+    script.replay(4, first, 0x0044, 0x0016, 0, 0x21)
+    script.wait_ready(4, 2)
+    script.replay_list()
+    script.pool_status()
+    script.pg_write(1, 0, first << 4, 0x5555)
+    assert script.claim() == first
+
+    # an append to a full list is refused and its page stays claimed
+    group = [script.claim() for _ in range(15)]
+    extra = script.claim()
+    for page in group:
+        script.append(page)
+    script.append(extra)
+    script.replay_list()
+    script.pg_write(1, 0, extra << 4, 0x6666)
+    script.pool_status()
+    script.cancel()
+    script.replay_list()
+    script.pool_status()
+    for page in (first, second, extra):
+        script.unclaim(page)
+    script.pool_status()
+
+    # reserve rule with three busy slots: two one-page replays and a live
+    # candidate whose first extension leaves 14 + 3 pages and whose second
+    # would leave 13 + 3
+    held = [script.claim() for _ in range(96)]
+    script.replay(1, held[0], 0x0101, 0x0018, 1, 0x11)
+    script.wait_ready(1, 0)
+    script.replay(2, held[1], 0x0202, 0x0018, 2, 0x12)
+    script.wait_ready(2, 0)
+    for page in held[2:17]:
+        script.unclaim(page)
+    script.pool_status()
+    bits = random_bits(rng, 16 * 33)
+    script.stream({13: burst("n", bits, rng.randint(0, 1 << 30), lead=30)})
+    script.wait_idle()
+    script.pool_status()
+    script.release(1)
+    script.release(2)
+    for page in held[17:]:
+        script.unclaim(page)
     script.finish()
     return script
 
 
 BUILDERS = [run_detect, build_false_syncs, build_all_slots, build_replace, build_release,
-            build_page_port, build_cfg, build_reset]
+            build_page_port, build_cfg, build_reset, build_replay_list, build_metrics]
 
 
 def main():

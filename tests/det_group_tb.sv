@@ -27,6 +27,10 @@ module det_group_tb;
   localparam logic [7:0] OP_HAMMER_OFF = 8'h13;
   localparam logic [7:0] OP_PHASE_PG   = 8'h16;
   localparam logic [7:0] OP_COUNT_HITS = 8'h15;
+  localparam logic [7:0] OP_RESET_READ = 8'h17;
+  localparam logic [7:0] OP_WRITE_AT   = 8'h18;
+  localparam logic [7:0] OP_REL_AT     = 8'h19;
+  localparam logic [7:0] OP_CAPTURE    = 8'h1A;
   localparam logic [7:0] OP_END        = 8'hFF;
 
   localparam int SCRIPT_DEPTH = 16384;
@@ -35,6 +39,7 @@ module det_group_tb;
   localparam int SMP_DEPTH    = 16384;
   localparam int SETTLE       = 24;
   localparam int WAIT_LIMIT   = 4000;
+  localparam int READY_LIMIT  = 100;
 
   localparam logic [7:0] REG_CLAIM     = 8'h05;
   localparam logic [7:0] REG_HITS      = 8'h20;
@@ -214,6 +219,7 @@ module det_group_tb;
 
   // expected ready events, in order for each slot
   logic [1:0]  rdy_exp  [16][RDY_DEPTH];
+  int          rdy_due  [16][RDY_DEPTH];
   int          rdy_head [16];
   int          rdy_tail [16];
   int          rdys_seen = 0;
@@ -275,8 +281,21 @@ module det_group_tb;
         check_hit();
       if (rdy_valid === 1'b1)
         check_ready();
+      check_late();
     end
   end
+
+  // A ready event that the model gives must follow its cause closely, so
+  // that a pool end at the wrong sample is seen even when the run goes on.
+  task automatic check_late();
+    for (int s = 0; s < 16; s++) begin
+      if (rdy_head[s] != rdy_tail[s] && cycle - rdy_due[s][rdy_head[s] % RDY_DEPTH] > READY_LIMIT) begin
+        fail($sformatf("ready slot %0d kind %0d not issued within %0d cycles", s,
+                       rdy_exp[s][rdy_head[s] % RDY_DEPTH], READY_LIMIT));
+        rdy_head[s]++;
+      end
+    end
+  endtask
 
   task automatic check_hit();
     logic [63:0] record;
@@ -343,11 +362,76 @@ module det_group_tb;
       next_cycle();
   endtask
 
+  // ---------------------------------------------------------------------------
+  // A register write or a release timed from the next slot sample
+  // ---------------------------------------------------------------------------
+  int          timed_delay = 0;
+  bit          timed_armed = 1'b0;
+  bit          timed_write = 1'b0;
+  logic [7:0]  timed_addr  = '0;
+  logic [31:0] timed_value = '0;
+  logic [3:0]  timed_slot  = '0;
+  logic [1:0]  timed_op    = '0;
+  logic [8:0]  timed_words = '0;
+  bit          timed_busy  = 1'b0;
+
+  // The write or release starts delay cycles after the sample, or before it
+  // for a negative delay. For a write the sample waits for the ctl_phase
+  // that lets the register request start in exactly that cycle.
+  task automatic timed_action(input int delay);
+    logic err;
+    timed_busy = 1'b1;
+    if (delay > 2)
+      repeat (delay - 2)
+        @(negedge clk_core);
+    if (timed_write) begin
+      if (delay > 0) begin
+        @(negedge clk_core);
+        #1;
+      end
+      u_cfg.write(timed_addr, timed_value, err);
+      checks++;
+      if (err !== 1'b0)
+        fail($sformatf("timed write of register 0x%02h gives err", timed_addr));
+    end else begin
+      @(negedge clk_core);
+      @(negedge clk_core);
+      #1;
+      rel_valid = 1'b1;
+      rel_slot  = timed_slot;
+      rel_op    = timed_op;
+      rel_words = timed_words;
+      next_cycle();
+      rel_valid = 1'b0;
+    end
+    timed_busy = 1'b0;
+  endtask
+
+  task automatic wait_timed();
+    while (timed_busy)
+      next_cycle();
+  endtask
+
   task automatic drive_sample(input logic [3:0] slot, input logic [15:0] index,
                               input logic [11:0] i, input logic [11:0] q, input int gap,
                               input bit counted);
+    int delay;
     while (cycle < last_smp + gap)
       next_cycle();
+    delay = timed_delay;
+    if (timed_armed) begin
+      timed_armed = 1'b0;
+      next_cycle();
+      if (timed_write)
+        while (ctl_phase !== (delay > 0 ? delay[0] : 1'b1))
+          next_cycle();
+      fork
+        timed_action(delay);
+      join_none
+      if (delay < 0)
+        repeat (1 - delay)
+          next_cycle();
+    end
     smp_valid = 1'b1;
     smp_slot  = slot;
     smp_index = index;
@@ -367,6 +451,7 @@ module det_group_tb;
   endtask
 
   task automatic drive_release(input logic [3:0] slot, input logic [1:0] op, input logic [8:0] words);
+    wait_timed();
     settle();
     rel_valid = 1'b1;
     rel_slot  = slot;
@@ -408,6 +493,7 @@ module det_group_tb;
                                 input logic [31:0] mask, input logic expect_err);
     logic [31:0] data;
     logic        err;
+    wait_timed();
     settle();
     u_cfg.read(addr, data, err);
     checks++;
@@ -419,6 +505,7 @@ module det_group_tb;
   task automatic cfg_check_write(input logic [7:0] addr, input logic [31:0] value,
                                  input logic expect_err);
     logic err;
+    wait_timed();
     settle();
     u_cfg.write(addr, value, err);
     checks++;
@@ -430,6 +517,7 @@ module det_group_tb;
     logic [31:0] data;
     logic        err;
     int          polls;
+    wait_timed();
     settle();
     u_cfg.write(REG_CLAIM, $urandom, err);
     polls = 0;
@@ -574,6 +662,66 @@ module det_group_tb;
     checks++;
   endtask
 
+  // ---------------------------------------------------------------------------
+  // Reset in each cycle of a register read
+  // ---------------------------------------------------------------------------
+  task automatic cfg_quiet(input string when);
+    if (cfg_ack !== 1'b0 || cfg_rdata !== 32'd0 || cfg_err !== 1'b0)
+      fail($sformatf("cfg_ack %0b cfg_rdata 0x%08h cfg_err %0b %s", cfg_ack, cfg_rdata, cfg_err, when));
+  endtask
+
+  // The read is launched, and the reset starts delay cycles after cfg_req
+  // rises. It lasts one cycle, or until the request has been dropped.
+  task automatic reset_in_read(input int delay, input logic [7:0] addr);
+    settle();
+    fork
+      u_cfg.launch(1'b0, addr, 32'd0);
+    join_none
+    while (cfg_req !== 1'b1)
+      next_cycle();
+    repeat (delay)
+      next_cycle();
+    #(period_ns * 0.3);
+    rst_core_n = 1'b0;
+    #1;
+    cfg_quiet("as the reset starts");
+    @(posedge clk_core);
+    while (cfg_req === 1'b1)
+      @(posedge clk_core);
+    next_cycle();
+    cfg_quiet("in the reset");
+    flush_expectations();
+    u_page.clear();
+    u_cfg.clear();
+    rst_core_n = 1'b1;
+
+    // the lost access is never answered
+    repeat (8) begin
+      next_cycle();
+      #1;
+      cfg_quiet("after the reset, before any access");
+    end
+    checks++;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Capture read-back: data and index of one sample
+  // ---------------------------------------------------------------------------
+  task automatic capture_pair(input logic [15:0] index_a, input logic [63:0] data);
+    logic [31:0] value;
+    logic [31:0] index;
+    logic        err;
+    wait_timed();
+    settle();
+    u_cfg.read(8'h0B, value, err);
+    u_cfg.read(8'h0C, index, err);
+    checks++;
+    if (!((value[23:0] === data[23:0] && index[15:0] === index_a)
+          || (value[23:0] === data[47:24] && index[15:0] === data[63:48])))
+      fail($sformatf("capture reads data 0x%06h index %0d, expected 0x%06h with %0d or 0x%06h with %0d",
+                     value[23:0], index[15:0], data[23:0], index_a, data[47:24], data[63:48]));
+  endtask
+
   // ===========================================================================
   // Script player
   // ===========================================================================
@@ -600,6 +748,7 @@ module det_group_tb;
         end
         OP_RDY: begin
           rdy_exp[f1[3:0]][rdy_tail[f1[3:0]] % RDY_DEPTH] = f2[1:0];
+          rdy_due[f1[3:0]][rdy_tail[f1[3:0]] % RDY_DEPTH] = cycle;
           rdy_tail[f1[3:0]]++;
         end
         OP_WAIT_RDY:
@@ -658,6 +807,25 @@ module det_group_tb;
           end
         OP_RESET:
           reset_in_traffic(int'(data[31:0]), f2[10:0], data[63:32]);
+        OP_RESET_READ:
+          reset_in_read(int'(f2), f1);
+        OP_WRITE_AT: begin
+          timed_armed = 1'b1;
+          timed_write = 1'b1;
+          timed_addr  = f1;
+          timed_value = data[31:0];
+          timed_delay = int'($signed(f2));
+        end
+        OP_REL_AT: begin
+          timed_armed = 1'b1;
+          timed_write = 1'b0;
+          timed_slot  = f1[3:0];
+          timed_op    = data[41:40];
+          timed_words = data[8:0];
+          timed_delay = int'(f2);
+        end
+        OP_CAPTURE:
+          capture_pair(f2, data);
         OP_END:
           return;
         default: begin
