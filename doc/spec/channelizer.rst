@@ -425,8 +425,11 @@ chan_a emits, for each due channel, sub-bands 2, 1, 3 and 0 in that order within
 
 ``u_chan_out`` keeps one holding register for each source and partition. A held
 sample is sent on its partition's bus when at least 16 cycles have passed since
-the partition's previous sample, a chan_a sample before a chan_b sample. The bus
-outputs are registers with reset.
+the partition's previous sample, a chan_a sample before a chan_b sample. The
+bus data is the holding register of the source that was sent last, chosen by a
+register, so smp_slot, smp_i, smp_q and smp_index pass one multiplexer after
+their registers and can change while smp_valid is 0. smp_valid is a register.
+All these registers have reset.
 
 The depth follows from the rates. chan_a sends a partition at most one sample per
 due channel, and two due channels are at least 160 cycles apart. chan_b sends a
@@ -434,8 +437,9 @@ partition at most one sample per pair, and pairs are at least 172 cycles apart,
 since the two sub-bands of a pair go to different partitions (12 + q and 11 - q
 differ in parity). A held sample waits at most for one send of the other source
 and one spacing, 32 cycles, so one register per source is never full when its
-next sample arrives. The unit testbench checks this at the stated rates and with
-input at every cycle, and sees a longest wait of 17 cycles.
+next sample arrives, and it is not loaded again while its sample is on the
+bus. The unit testbench checks this at the stated rates and with input at
+every cycle, and sees a longest wait of 17 cycles.
 
 The order of samples from one channelizer on one partition is their production
 order. The order between a chan_a and a chan_b sample on one partition follows
@@ -541,14 +545,16 @@ in chan_b, and so the units are about twice the planned size.
    ===================  ========  ==========
    chan_a               7,429     1,194
    chan_b               8,328     1,201
-   chan_out             1,936     556
+   chan_out             1,688     384
    chan_a arithmetic    5,683     992
    chan_b arithmetic    6,867     1,054
    chan_a tables        636       16
    chan_b tables        614       32
    ===================  ========  ==========
 
-The coefficient tables are constant logic. chan_a holds 48 stage-1 taps, 125
+The chan_out row comes from a synthesis of chan_out alone under the same
+conditions (8.68 ns, 2.0 ns port delays, no clock gates). The coefficient
+tables are constant logic. chan_a holds 48 stage-1 taps, 125
 rotated stage-2 coefficients and 9 cosine values, which cost less than a
 multiplier. chan_b holds only the prototype halves and a quarter wave of the
 cosine, 195 values, and one multiplier forms each rotated coefficient, because a

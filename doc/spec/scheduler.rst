@@ -172,10 +172,11 @@ pages. A candidate that the partition ends or replaces itself needs none.
 
 A hit that arrives while a rel op 0 of its own slot is still pending is
 discarded without a record, because the pending release will end it at the
-partition. A rel op 0 is kept as a pending flag of its record. Each partition
-has one accept register for a rel op 1 (section 7). Each partition's rel port
-sends one release per cycle from a register, a waiting accept first, then the
-lowest pending slot, so rel_valid follows the decision by one or two cycles.
+partition. A rel op 0 is kept as a pending flag of its record. Each partition's
+rel port sends one release per cycle from a register. An accept (rel op 1) is
+loaded into that register in the cycle of its decision, ahead of any pending
+release (section 7), and otherwise the lowest pending slot is loaded. rel_valid
+therefore follows an accept by one cycle and a rel op 0 by one cycle or more.
 
 3. Merge
 ========
@@ -290,8 +291,10 @@ before a full check.
 A decoder takes its next job while the previous header trial is still tracing
 back, so its result can come after the next job was taken. Results come in job
 order, and at most two jobs are in a decoder (decoder specification, section
-7.1). The scheduler therefore keeps two job places for each decoder and two
-results for each unit, and assigns each result to the oldest job of its unit.
+7.1). The scheduler therefore keeps two job places and two results for each
+decoder, and assigns each result to the oldest job of its decoder. u_crc and
+u_frame get a new job only after the processor has taken the result of the
+last one, so each has one job place and one result.
 A decoder's page port serves the newest job that the decoder has taken.
 
 A header trial goes to an enabled decoder with no job, u_vit0 first, and
@@ -317,7 +320,7 @@ Each time the processor is free it takes one operation, in this order of
 priority:
 
 1. a result, of u_vit0, u_vit1, u_crc, then u_frame, except that a first-block
-   result waits while its partition's accept register or guard is in use
+   result waits while its partition's guard is in use
    (section 7), and a result never directly follows another;
 2. the head event of one partition, the partitions served round robin, where
    a hit waits until the staging registers are empty;
@@ -344,8 +347,9 @@ record has left its class, the class drops it and the scan finds the next.
 4.5 Job fields
 --------------
 
-The job fields are given below. They are driven from registers and held with
-job_valid until job_ready.
+The job fields are given below. job_kind and job_bytes are driven from
+registers and held with job_valid until job_ready, and job_words is decoded
+from them.
 
 .. table:: Job fields
 
@@ -392,8 +396,16 @@ its partition's register when the register is empty or its request is being
 accepted in the same cycle. Any other request is taken only into an empty
 register of a partition whose pg_req_ready is high, so it is accepted at the
 next edge and never waits in the register in front of a decoder. The owners of
-the accepted requests of each partition wait in a queue of four, and each
-response is routed straight to its owner in the cycle of pg_rsp_valid.
+the accepted requests of each partition wait in a queue of two, and each
+response is routed straight to its owner in the cycle of pg_rsp_valid. Two are
+enough because the pool holds pg_req_ready low until it has issued a request
+to its SRAM (pool specification, section 6.4), so the next request is accepted
+at the earliest one cycle before the previous response.
+
+A request that waits in a request register is fenced as section 2.4 requires.
+Its fence is taken from its unit's job when it is loaded, and it is set while
+it waits by a hit or a kind 2 of its slot at its partition's pins, in the same
+cycle. The job of a waiting request cannot end in any other way.
 
 6.2 Latency
 -----------
@@ -438,10 +450,12 @@ it to whatever candidate then stands in the slot (pool specification, section
 4), which would then never raise its kind 0. The scheduler guards against this
 in three steps.
 
-* A waiting accept is removed when a hit or a kind 2 of its slot is seen at
-  the pins, before the processor takes either.
-* Each partition has one accept register. A first-block result of a partition
-  waits while its accept is waiting or guarded.
+* An accept is not made for a job whose candidate ended at the pins before
+  its result was taken (section 2.4), and it is not sent when a hit or a
+  kind 2 of its slot is seen at the pins in the cycle of its decision.
+* An accept leaves in the cycle after its decision and starts its
+  partition's guard. A first-block result of a partition waits while the
+  guard runs.
 * For 24 cycles after an accept leaves, a hit of its slot is released (rel op
   0) and counted in DROPS, because the accept may have reached that hit's
   candidate.
@@ -556,7 +570,7 @@ packed arrays with partition k in element k.
 =========
 
 rst_core_n clears every record to EMPTY, the event flags and hit places, the
-staging registers, the pending releases and accepts, the job places, the page
+staging registers, the pending releases and guards, the job places, the page
 path, the counters and the timer, and loads the configuration reset values of
 the register map. The record region is not cleared, because no word of it is
 read before a hit or a first-block pass of its entry has written it. While
@@ -568,25 +582,26 @@ the partitions must be reset with it, which the shared rst_core_n does.
 12. Implementation figures
 ==========================
 
-A trial synthesis of ``sched`` alone at the slow corner (1.08 V, 125 C) with
-the 8.680 ns clock gave the figures below, without and with inferred clock
-gates (sg13g2_slgcp_1). They are estimates before layout. The earlier design
-kept all record fields in flip-flops, four event queues of eight entries and
-four page-port arbiters.
+The figures below come from a synthesis of ``sched`` alone with the flow's
+synthesis script (registers kept, clock gates sg13g2_slgcp_1 inferred), at the
+slow corner (1.08 V, 125 C), with the 8.680 ns clock, 0.26 ns of uncertainty
+and port delays of half the period. They are estimates before layout.
 
 .. table:: Trial synthesis of sched
 
-   ============================  =======  =========  ===================
-   Build                         Cells    Registers  Clock slack (ns)
-   ============================  =======  =========  ===================
-   earlier design                43,738   8,909      +0.02
-   earlier design, clock gates   29,690   8,908      +0.05
-   this design                   14,960   2,129      +0.03
-   this design, clock gates      13,958   2,129      +0.05
-   ============================  =======  =========  ===================
+   ===============================  =======  =========  ===========
+   Build                            Cells    Registers  Clock gates
+   ===============================  =======  =========  ===========
+   flat                             12,567   1,962      305
+   flat, without clock gates        14,768   1,962      0
+   hierarchy kept                   12,873   1,962      299
+   ===============================  =======  =========  ===========
 
-A build with the hierarchy kept (15,182 cells) puts about 630 cells in each
-partition's event block, 2,790 in the page-port path and 9,878 in the rest,
-of which 256 registers are the record states. The plan's 1,200 cells for
-u_sched are not met. The page-port path alone needs about 1,300 cells for
-routing 64-bit responses from four partitions to five requesters.
+The build with the hierarchy kept puts 593 cells in each partition's event
+block, 2,863 in the page-port path and 7,638 in the rest. The rest holds the
+64 record states (256 registers), the pending releases and replay flags, the
+staging registers (208 registers), the eight counters and the queue classes.
+In a synthesis of the whole top, which infers few clock gates, about 13,050
+cells feed the registers of u_sched. The plan's 1,200 cells for u_sched are
+not met. Selecting the 64-bit responses of four partitions for five requesters
+takes about 850 cells, which a trial build without that selection showed.

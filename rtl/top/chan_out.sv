@@ -39,10 +39,12 @@ module chan_out (
   assign b_sample = {b_slot, b_i, b_q, b_index};
 
   // ---------------------------------------------------------------------------
-  // One holding register per source and partition
+  // One holding register per source and partition, which drives the bus
   // ---------------------------------------------------------------------------
   // Each source sends a partition at most one sample per 144 cycles and a
-  // held sample leaves within 32 cycles, so one entry per source is enough.
+  // held sample leaves within 32 cycles, so a holding register is not loaded
+  // again before its sample has left. The bus shows the register of the
+  // source sent last, and its data may change while smp_valid is low.
   for (genvar k = 0; k < 4; k++) begin : g_part
     logic                   a_full;
     logic                   b_full;
@@ -53,6 +55,7 @@ module chan_out (
     logic                   send_b;
     logic                   a_arrive;
     logic                   b_arrive;
+    logic                   from_b;
     logic [SAMPLE_BITS-1:0] sent;
 
     assign a_arrive = a_valid & (a_part == 2'(k));
@@ -84,29 +87,34 @@ module chan_out (
       end
     end
 
-    always_ff @(posedge clk_core) begin
-      if (a_arrive) begin
-        a_held <= a_sample;
-      end
-      if (b_arrive) begin
-        b_held <= b_sample;
-      end
-    end
-
-    // bus registers
     always_ff @(posedge clk_core or negedge rst_core_n) begin
       if (!rst_core_n) begin
-        smp_valid[k] <= 1'b0;
-        sent         <= '0;
+        a_held <= '0;
+        b_held <= '0;
       end else begin
-        smp_valid[k] <= send_a | send_b;
-        if (send_a) begin
-          sent <= a_held;
-        end else if (send_b) begin
-          sent <= b_held;
+        if (a_arrive) begin
+          a_held <= a_sample;
+        end
+        if (b_arrive) begin
+          b_held <= b_sample;
         end
       end
     end
+
+    // bus valid and source select
+    always_ff @(posedge clk_core or negedge rst_core_n) begin
+      if (!rst_core_n) begin
+        smp_valid[k] <= 1'b0;
+        from_b       <= 1'b0;
+      end else begin
+        smp_valid[k] <= send_a | send_b;
+        if (send_a || send_b) begin
+          from_b <= send_b;
+        end
+      end
+    end
+
+    assign sent = from_b ? b_held : a_held;
 
     assign smp_slot[4*k +: 4]    = sent[43:40];
     assign smp_i[12*k +: 12]     = sent[39:28];

@@ -407,37 +407,48 @@ module sched
 
   assign full_allowed = ~full_running | ~header_waiting;
 
-  // results, two per unit because a decoder holds two jobs
+  // Results, two for each decoder because a decoder holds two jobs. The
+  // CRC and frame units take their next job only after the processor has
+  // taken the result, so one place each is enough.
   logic [3:0]           done_pending;
   logic [3:0]           done_pass;
   logic [3:0][8:0]      done_bytes;
-  logic [3:0][1:0]      result_count;
-  logic [3:0]           result_head;
-  logic [3:0][1:0]      result_pass;
-  logic [3:0][1:0][8:0] result_bytes;
+  logic [1:0][1:0]      result_count;
+  logic [1:0]           result_head;
+  logic [1:0][1:0]      result_pass;
+  logic [1:0][1:0][8:0] result_bytes;
+  logic                 crc_result_valid;
+  logic                 crc_result_pass;
+  logic [8:0]           crc_result_bytes;
+  logic                 frm_result_valid;
+  logic                 frm_result_pass;
   logic [3:0]           result_pop;
 
   always_comb begin
-    for (int u = 0; u < 4; u++) begin
-      done_pending[u] = (result_count[u] != 2'd0);
-      done_pass[u]    = result_pass[u][result_head[u]];
-      done_bytes[u]   = result_bytes[u][result_head[u]];
+    for (int d = 0; d < 2; d++) begin
+      done_pending[d] = (result_count[d] != 2'd0);
+      done_pass[d]    = result_pass[d][result_head[d]];
+      done_bytes[d]   = result_bytes[d][result_head[d]];
     end
+    done_pending[2] = crc_result_valid;
+    done_pass[2]    = crc_result_pass;
+    done_bytes[2]   = crc_result_bytes;
+    done_pending[3] = frm_result_valid;
+    done_pass[3]    = frm_result_pass;
+    done_bytes[3]   = 9'd0;
   end
   logic [3:0]      done_in;
   logic [3:0]      done_in_pass;
-  logic [3:0][8:0] done_in_bytes;
+  logic [1:0][8:0] done_in_bytes;
 
   assign done_in       = {frm_done | frm_fail, crc_done_valid, vit1_done_valid, vit0_done_valid};
   assign done_in_pass  = {frm_done, crc_done_pass, vit1_done_pass, vit0_done_pass};
-  assign done_in_bytes = {9'd0, crc_done_bytes, vit1_done_bytes, vit0_done_bytes};
+  assign done_in_bytes = {vit1_done_bytes, vit0_done_bytes};
 
   // =========================================================================
   // Accepts and their guard, one of each per partition
   // =========================================================================
-  logic [PARTITIONS-1:0]      accept_valid;
-  logic [PARTITIONS-1:0][3:0] accept_slot;
-  logic [PARTITIONS-1:0][8:0] accept_words;
+  logic [PARTITIONS-1:0]      accept_now;
   logic [PARTITIONS-1:0]      guard_valid;
   logic [PARTITIONS-1:0][3:0] guard_slot;
   logic [PARTITIONS-1:0][4:0] guard_age;
@@ -597,7 +608,7 @@ module sched
     for (int u = 0; u < 4; u++) begin
       done_ready[u] = done_pending[u] & ~(op_valid & (op_type == OP_DONE));
       if (u < 3 && job_kind_held[result_job[u]] == 2'd0
-          && (accept_valid[job_entry[result_job[u]][5:4]] || guard_valid[job_entry[result_job[u]][5:4]])) begin
+          && guard_valid[job_entry[result_job[u]][5:4]]) begin
         done_ready[u] = 1'b0;
       end
     end
@@ -844,10 +855,7 @@ module sched
   logic        hit_own_guard;
   logic [15:0] new_index;
   logic [15:0] new_metric;
-  logic [15:0] lo_index;
   logic [15:0] lo_metric;
-  logic [15:0] hi_index;
-  logic [15:0] hi_metric;
 
   always_ff @(posedge clk_core) begin
     if (op_valid && op_type == OP_HIT && op_phase == 4'd0) begin
@@ -869,30 +877,20 @@ module sched
       new_metric <= rec_rdata[31:16];
     end
     if (op_valid && op_type == OP_HIT && op_phase == 4'd5) begin
-      lo_index  <= rec_rdata[15:0];
       lo_metric <= rec_rdata[31:16];
-    end
-    if (op_valid && op_type == OP_HIT && op_phase == 4'd6) begin
-      hi_index  <= rec_rdata[15:0];
-      hi_metric <= rec_rdata[31:16];
     end
   end
 
-  logic [15:0] lo_ahead;
-  logic [15:0] lo_behind;
-  logic [15:0] hi_ahead;
-  logic [15:0] hi_behind;
-  logic        lo_near;
-  logic        hi_near;
+  // The neighbours' words are compared as they arrive, lo in phase 5 and hi
+  // in phase 6, with one comparison of each kind.
+  logic [15:0] index_distance;
+  logic        read_near;
+  logic        new_beats_read;
 
-  assign lo_ahead  = new_index - lo_index;
-  assign lo_behind = lo_index - new_index;
-  assign hi_ahead  = new_index - hi_index;
-  assign hi_behind = hi_index - new_index;
-  assign lo_near   = ((lo_ahead[15:8] == 8'd0) & (lo_ahead[7:0] <= window))
-                   | ((lo_behind[15:8] == 8'd0) & (lo_behind[7:0] <= window));
-  assign hi_near   = ((hi_ahead[15:8] == 8'd0) & (hi_ahead[7:0] <= window))
-                   | ((hi_behind[15:8] == 8'd0) & (hi_behind[7:0] <= window));
+  assign index_distance = new_index - rec_rdata[15:0];
+  assign read_near      = ((index_distance[15:8] == 8'h00) & (index_distance[7:0] <= window))
+                        | ((index_distance[15:8] == 8'hFF) & (~index_distance[7:0] < window));
+  assign new_beats_read = (new_metric > rec_rdata[31:16]);
 
   logic lo_contends;
   logic hi_contends;
@@ -905,12 +903,13 @@ module sched
     if (op_valid && op_type == OP_HIT && op_phase == 4'd0) begin
       lo_contends <= 1'b0;
       hi_contends <= 1'b0;
-    end else if (op_valid && op_type == OP_HIT && op_phase == 4'd7) begin
-      lo_contends  <= lo_held & lo_near;
-      hi_contends  <= hi_held & hi_near;
-      new_beats_lo <= (new_metric > lo_metric);
-      new_beats_hi <= (new_metric > hi_metric);
-      lo_beats_hi  <= (lo_metric >= hi_metric);
+    end else if (op_valid && op_type == OP_HIT && op_phase == 4'd5) begin
+      lo_contends  <= lo_held & read_near;
+      new_beats_lo <= new_beats_read;
+    end else if (op_valid && op_type == OP_HIT && op_phase == 4'd6) begin
+      hi_contends  <= hi_held & read_near;
+      new_beats_hi <= new_beats_read;
+      lo_beats_hi  <= (lo_metric >= rec_rdata[31:16]);
     end
   end
 
@@ -923,13 +922,11 @@ module sched
   logic        x_hi_clear;
   logic        x_rel_own;
   logic        x_accept;
-  logic        x_cancel_own;
   logic        x_orphan;
   logic        x_job_free;
   logic        x_job_start;
   logic [2:0]  x_job;
   logic [1:0]  x_job_kind;
-  logic [8:0]  x_job_words;
   logic [8:0]  x_job_bytes;
   logic        x_start_fail;
   logic [7:0][2:0] x_count;
@@ -999,13 +996,11 @@ module sched
     x_hi_clear   = 1'b0;
     x_rel_own    = 1'b0;
     x_accept     = 1'b0;
-    x_cancel_own = 1'b0;
     x_orphan     = 1'b0;
     x_job_free   = 1'b0;
     x_job_start  = 1'b0;
     x_job        = op_job;
     x_job_kind   = 2'd0;
-    x_job_words  = 9'd16;
     x_job_bytes  = 9'd0;
     x_start_fail = 1'b0;
     x_count      = '0;
@@ -1093,7 +1088,6 @@ module sched
               if (own_state != EMPTY) begin
                 x_own_we           = 1'b1;
                 x_own_next         = EMPTY;
-                x_cancel_own       = 1'b1;
                 x_orphan           = 1'b1;
                 x_count[CNT_DROPS] = 3'd1;
               end
@@ -1111,7 +1105,6 @@ module sched
             x_count[CNT_DROPS] = 3'd1;
           end else begin
             // a hit replaces whatever the record held
-            x_cancel_own = 1'b1;
             x_orphan     = 1'b1;
             // a kind 2 that came before the hit ended the record first
             if (hit_own_state != EMPTY && (hit_own_state != HIT || op_kind[1])) begin
@@ -1150,7 +1143,6 @@ module sched
                   x_own_next = RUN_FIRST;
                 end else begin
                   x_own_next  = RUN_FULL;
-                  x_job_words = own_length;
                   x_job_bytes = own_length;
                 end
               end
@@ -1160,11 +1152,9 @@ module sched
                   x_own_next = RUN_FIRST;
                 end else if (op_kind == 2'd2) begin
                   x_own_next  = RUN_CHECK;
-                  x_job_words = own_length;
                   x_job_bytes = own_length;
                 end else begin
                   x_own_next  = RUN_FULL;
-                  x_job_words = (own_length + 9'd1) >> 1;
                   x_job_bytes = own_length;
                 end
               end
@@ -1228,7 +1218,7 @@ module sched
           rel_pick[p] = 4'(s);
         end
       end
-      rel_issue[{2'(p), rel_pick[p]}] = rel_any[p] & ~accept_valid[p];
+      rel_issue[{2'(p), rel_pick[p]}] = rel_any[p] & ~accept_now[p];
     end
   end
 
@@ -1248,32 +1238,25 @@ module sched
     end
   end
 
-  // An accept leaves ahead of any rel op 0 of its partition. An end or a hit
-  // of its slot at the pins removes it, so it cannot reach a later candidate.
+  // An accept leaves at once, ahead of any rel op 0 of its partition. An end
+  // of its slot at the pins in the same cycle removes it, so it cannot reach
+  // a later candidate.
+  always_comb begin
+    for (int p = 0; p < PARTITIONS; p++) begin
+      accept_now[p] = x_accept & (op_part == 2'(p)) & ~ends_slot(own_entry);
+    end
+  end
+
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      accept_valid <= '0;
-      accept_slot  <= '0;
-      accept_words <= '0;
-      guard_valid  <= '0;
-      guard_slot   <= '0;
-      guard_age    <= '0;
+      guard_valid <= '0;
+      guard_slot  <= '0;
+      guard_age   <= '0;
     end else begin
       for (int p = 0; p < PARTITIONS; p++) begin
-        if (x_accept && op_part == 2'(p)) begin
-          accept_valid[p] <= 1'b1;
-          accept_slot[p]  <= op_slot;
-          accept_words[p] <= own_coded ? op_bytes : (op_bytes + 9'd1) >> 1;
-        end else if (accept_valid[p] && (ends_slot({2'(p), accept_slot[p]})
-                     || (x_cancel_own && own_entry == {2'(p), accept_slot[p]}))) begin
-          accept_valid[p] <= 1'b0;
-        end else if (accept_valid[p]) begin
-          accept_valid[p] <= 1'b0;
-        end
-        if (accept_valid[p] && !ends_slot({2'(p), accept_slot[p]})
-            && !(x_cancel_own && own_entry == {2'(p), accept_slot[p]})) begin
+        if (accept_now[p]) begin
           guard_valid[p] <= 1'b1;
-          guard_slot[p]  <= accept_slot[p];
+          guard_slot[p]  <= op_slot;
           guard_age[p]   <= '0;
         end else if (guard_valid[p]) begin
           guard_age[p] <= guard_age[p] + 5'd1;
@@ -1293,14 +1276,13 @@ module sched
       rel_words <= '0;
     end else begin
       for (int p = 0; p < PARTITIONS; p++) begin
-        if (accept_valid[p] && !ends_slot({2'(p), accept_slot[p]})
-            && !(x_cancel_own && own_entry == {2'(p), accept_slot[p]})) begin
+        if (accept_now[p]) begin
           rel_valid[p] <= 1'b1;
-          rel_slot[p]  <= accept_slot[p];
+          rel_slot[p]  <= op_slot;
           rel_op[p]    <= 2'd1;
-          rel_words[p] <= accept_words[p];
+          rel_words[p] <= own_coded ? op_bytes : (op_bytes + 9'd1) >> 1;
         end else begin
-          rel_valid[p] <= rel_any[p] & ~accept_valid[p];
+          rel_valid[p] <= rel_any[p];
           rel_slot[p]  <= rel_pick[p];
           rel_op[p]    <= 2'd0;
           rel_words[p] <= 9'd0;
@@ -1342,17 +1324,28 @@ module sched
       oldest        <= '0;
       newest        <= '0;
       port_place    <= '0;
-      result_count  <= '0;
-      result_head   <= '0;
+      result_count     <= '0;
+      result_head      <= '0;
+      crc_result_valid <= 1'b0;
+      frm_result_valid <= 1'b0;
       job_valid     <= '0;
       job_kind      <= '0;
-      job_words     <= '0;
       job_bytes     <= '0;
       frm_valid     <= 1'b0;
     end else begin
-      for (int u = 0; u < 4; u++) begin
-        result_count[u] <= result_count[u] + 2'(done_in[u]) - 2'(result_pop[u]);
-        result_head[u]  <= result_head[u] ^ result_pop[u];
+      for (int d = 0; d < 2; d++) begin
+        result_count[d] <= result_count[d] + 2'(done_in[d]) - 2'(result_pop[d]);
+        result_head[d]  <= result_head[d] ^ result_pop[d];
+      end
+      if (done_in[2]) begin
+        crc_result_valid <= 1'b1;
+      end else if (result_pop[2]) begin
+        crc_result_valid <= 1'b0;
+      end
+      if (done_in[3]) begin
+        frm_result_valid <= 1'b1;
+      end else if (result_pop[3]) begin
+        frm_result_valid <= 1'b0;
       end
       for (int j = 0; j < JOBS; j++) begin
         if (x_job_start && x_job == 3'(j)) begin
@@ -1395,7 +1388,6 @@ module sched
         if (x_job_start && (u == 2 ? x_job == 3'(JOB_CRC) : x_job[2:1] == 2'(u))) begin
           job_valid[u] <= 1'b1;
           job_kind[u]  <= x_job_kind;
-          job_words[u] <= x_job_words;
           job_bytes[u] <= x_job_bytes;
         end else if (job_ready[u]) begin
           job_valid[u] <= 1'b0;
@@ -1410,11 +1402,18 @@ module sched
   end
 
   always_ff @(posedge clk_core) begin
-    for (int u = 0; u < 4; u++) begin
-      if (done_in[u]) begin
-        result_pass[u][result_head[u] ^ (result_count[u] != 2'd0)]  <= done_in_pass[u];
-        result_bytes[u][result_head[u] ^ (result_count[u] != 2'd0)] <= done_in_bytes[u];
+    for (int d = 0; d < 2; d++) begin
+      if (done_in[d]) begin
+        result_pass[d][result_head[d] ^ (result_count[d] != 2'd0)]  <= done_in_pass[d];
+        result_bytes[d][result_head[d] ^ (result_count[d] != 2'd0)] <= done_in_bytes[d];
       end
+    end
+    if (done_in[2]) begin
+      crc_result_pass  <= done_in_pass[2];
+      crc_result_bytes <= crc_done_bytes;
+    end
+    if (done_in[3]) begin
+      frm_result_pass <= done_in_pass[3];
     end
   end
 
@@ -1439,6 +1438,20 @@ module sched
       frm_slot   <= op_slot;
       frm_replay <= rec_replay[own_entry];
       frm_coded  <= own_coded;
+    end
+  end
+
+  // The symbol words follow from the kind and the length: 16 for a first
+  // block, half the length for an uncoded full check, else the length.
+  always_comb begin
+    for (int u = 0; u < 3; u++) begin
+      if (job_kind[u] == 2'd0) begin
+        job_words[u] = 9'd16;
+      end else if (u == 2 && job_kind[u] == 2'd1) begin
+        job_words[u] = (job_bytes[u] + 9'd1) >> 1;
+      end else begin
+        job_words[u] = job_bytes[u];
+      end
     end
   end
 
@@ -1521,6 +1534,15 @@ module sched
   logic [MASTERS-1:0][63:0] master_rsp_data;
   logic [MASTERS-1:0]       master_rsp_err;
   logic [3:0][2:0]          port_job;
+  logic [PARTITIONS-1:0][1:0]      end_valid;
+  logic [PARTITIONS-1:0][1:0][3:0] end_slot;
+
+  always_comb begin
+    for (int p = 0; p < PARTITIONS; p++) begin
+      end_valid[p] = {rdy_valid[p] & (rdy_kind[p] == 2'd2), hit_valid[p]};
+      end_slot[p]  = {rdy_slot[p], hit_slot[p]};
+    end
+  end
 
   // a decoder's port serves its newest job that it has taken
   assign port_job[0] = {2'b00, port_place[0]};
@@ -1566,6 +1588,8 @@ module sched
     .req_addr     (master_addr),
     .req_wdata    (master_wdata),
     .req_fence    (master_fence),
+    .end_valid    (end_valid),
+    .end_slot     (end_slot),
     .rsp_valid    (master_rsp_valid),
     .rsp_data     (master_rsp_data),
     .rsp_err      (master_rsp_err),
@@ -1606,17 +1630,41 @@ module sched
   // Event counters
   // =========================================================================
   logic [7:0][15:0] counter;
+  logic [7:0]       event_single;
+  logic [1:0]       event_merges;
+  logic [2:0]       event_errors;
   logic [7:0][2:0]  counter_add;
+  logic [7:0][16:0] counter_sum;
   logic             counter_take;
 
-  // events pass a register on their way to the counters, for timing
+  // Events pass a register on their way to the counters, for timing. A
+  // merge releases two records at most, and errors come from the processor
+  // and the four event blocks.
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      counter_add <= '0;
+      event_single <= '0;
+      event_merges <= '0;
+      event_errors <= '0;
     end else begin
-      counter_add <= x_count;
-      counter_add[CNT_ERRORS] <= x_count[CNT_ERRORS] + 3'(ev_overflow[0]) + 3'(ev_overflow[1])
-                               + 3'(ev_overflow[2]) + 3'(ev_overflow[3]);
+      for (int c = 0; c < 8; c++) begin
+        if (c != CNT_MERGES && c != CNT_ERRORS) begin
+          event_single[c] <= x_count[c][0];
+        end
+      end
+      event_merges <= x_count[CNT_MERGES][1:0];
+      event_errors <= x_count[CNT_ERRORS] + 3'(ev_overflow[0]) + 3'(ev_overflow[1])
+                    + 3'(ev_overflow[2]) + 3'(ev_overflow[3]);
+    end
+  end
+
+  always_comb begin
+    for (int c = 0; c < 8; c++) begin
+      counter_add[c] = 3'(event_single[c]);
+    end
+    counter_add[CNT_MERGES] = 3'(event_merges);
+    counter_add[CNT_ERRORS] = event_errors;
+    for (int c = 0; c < 8; c++) begin
+      counter_sum[c] = {1'b0, counter[c]} + 17'(counter_add[c]);
     end
   end
 
@@ -1631,10 +1679,10 @@ module sched
       for (int c = 0; c < 8; c++) begin
         if (counter_take && cnt_sel == 3'(c)) begin
           counter[c] <= 16'(counter_add[c]);
-        end else if ({1'b0, counter[c]} + 17'(counter_add[c]) > 17'hFFFF) begin
+        end else if (counter_sum[c][16]) begin
           counter[c] <= 16'hFFFF;
         end else begin
-          counter[c] <= counter[c] + 16'(counter_add[c]);
+          counter[c] <= counter_sum[c][15:0];
         end
       end
       if (counter_take) begin

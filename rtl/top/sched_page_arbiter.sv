@@ -23,6 +23,10 @@ module sched_page_arbiter #(
   output logic [MASTERS-1:0][63:0]            rsp_data,
   output logic [MASTERS-1:0]                  rsp_err,
 
+  // candidate ends at the partition pins, a hit and a kind 2
+  input  logic [PARTITIONS-1:0][1:0]          end_valid,
+  input  logic [PARTITIONS-1:0][1:0][3:0]     end_slot,
+
   // partition page ports
   output logic [PARTITIONS-1:0]               pg_req_valid,
   input  logic [PARTITIONS-1:0]               pg_req_ready,
@@ -36,7 +40,9 @@ module sched_page_arbiter #(
   input  logic [PARTITIONS-1:0]               pg_rsp_err
 );
 
-  localparam int OUTSTANDING = 4;
+  // The pool holds pg_req_ready low until it issues a request to its SRAM,
+  // so at most two requests of a port are outstanding.
+  localparam int OUTSTANDING = 2;
 
   // -------------------------------------------------------------------------
   // Request registers, one per partition, one write data register
@@ -50,13 +56,18 @@ module sched_page_arbiter #(
   logic [63:0]                 write_data;
   logic [PARTITIONS-1:0]       leaving;
   logic [PARTITIONS-1:0]       out_fenced;
+  logic [PARTITIONS-1:0]       out_fence_held;
+  logic [PARTITIONS-1:0]       out_ended;
   logic                        data_busy;
 
   always_comb begin
     data_busy = 1'b0;
     for (int p = 0; p < PARTITIONS; p++) begin
       leaving[p]    = out_valid[p] & pg_req_ready[p];
-      out_fenced[p] = req_fence[out_owner[p]];
+      out_ended[p]  = ~out_phys[p]
+                    & ((end_valid[p][0] & (end_slot[p][0] == out_slot[p]))
+                     | (end_valid[p][1] & (end_slot[p][1] == out_slot[p])));
+      out_fenced[p] = out_fence_held[p] | out_ended[p];
       data_busy     = data_busy | (out_valid[p] & out_write[p] & ~leaving[p]);
     end
   end
@@ -109,15 +120,22 @@ module sched_page_arbiter #(
     end
   end
 
+  // A waiting request's fence is taken from its master when it is loaded
+  // and then follows the ends of its slot at the pins. Its job cannot end
+  // in another way while a request of it waits.
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      out_valid <= '0;
+      out_valid      <= '0;
+      out_fence_held <= '0;
     end else begin
       for (int p = 0; p < PARTITIONS; p++) begin
         if (part_load[p]) begin
-          out_valid[p] <= 1'b1;
+          out_valid[p]      <= 1'b1;
+          out_fence_held[p] <= req_fence[part_owner[p]];
         end else if (leaving[p]) begin
           out_valid[p] <= 1'b0;
+        end else if (out_ended[p]) begin
+          out_fence_held[p] <= 1'b1;
         end
       end
     end
@@ -154,8 +172,8 @@ module sched_page_arbiter #(
   // Owners of the outstanding requests of each port
   // -------------------------------------------------------------------------
   logic [3:0] owners [PARTITIONS][OUTSTANDING];
-  logic [PARTITIONS-1:0][1:0] owner_in;
-  logic [PARTITIONS-1:0][1:0] owner_out;
+  logic [PARTITIONS-1:0]      owner_in;
+  logic [PARTITIONS-1:0]      owner_out;
   logic [PARTITIONS-1:0][2:0] head_owner;
   logic [PARTITIONS-1:0]      head_fenced;
 
@@ -173,8 +191,8 @@ module sched_page_arbiter #(
       owner_out <= '0;
     end else begin
       for (int p = 0; p < PARTITIONS; p++) begin
-        owner_in[p]  <= owner_in[p] + 2'(leaving[p]);
-        owner_out[p] <= owner_out[p] + 2'(pg_rsp_valid[p]);
+        owner_in[p]  <= owner_in[p] ^ leaving[p];
+        owner_out[p] <= owner_out[p] ^ pg_rsp_valid[p];
       end
     end
   end
