@@ -20,3 +20,7 @@ EQUIV       := tools/equiv.sh
 
 # Timing reports: OpenROAD, the timer that sign-off uses
 TIMER       := openroad -exit -no_splash -threads $(THREADS)
+
+# Clock tree options of the layout tool's own: its tree builder spends skew
+# on timing unless -max_skew bounds it (ns).
+LAYOUT_TREE_OPTIONS := -max_skew 0.15
