@@ -187,3 +187,50 @@ clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
 
 FORCE:
+
+# ===========================================================================
+# Partition clock tree, routing and views behind the tree
+# ===========================================================================
+# The global route is judged (overflow, slack) before the detailed route
+# is started, so each is a stage of its own.
+$(eval $(call stage_rules,$(PARTITION),cts,$(BUILD)/$(PARTITION)/place.odb))
+$(eval $(call stage_rules,$(PARTITION),grt,$(BUILD)/$(PARTITION)/cts.odb))
+$(eval $(call stage_rules,$(PARTITION),route,$(BUILD)/$(PARTITION)/grt.odb))
+
+# The tree builder's own options come from the tool include.
+export TREE_OPTIONS := $(LAYOUT_TREE_OPTIONS)
+
+TREE_STAGES := cts grt route
+TREE_CORNERS := slow fast
+
+# One session for each stage, mode and corner, as sign-off times them
+define tree_timing_rules
+$(BUILD)/$(PARTITION)/$(1).$(2).$(3).timing: $(BUILD)/$(PARTITION)/$(1).odb flow/$(PARTITION)/timing.tcl constraints/$(PARTITION).sdc
+	STAGE=$(1) SIGNOFF_MODE=$(2) CORNERS=$(3) BLOCK_BUILD=$(BUILD)/$(PARTITION) $(LAYOUT) \
+	    -log $(BUILD)/$(PARTITION)/$(1).$(2).$(3).log flow/$(PARTITION)/timing.tcl > /dev/null 2>&1 \
+	    || { tail -30 $(BUILD)/$(PARTITION)/$(1).$(2).$(3).log; exit 1; }
+
+timing-$(1): $(BUILD)/$(PARTITION)/$(1).$(2).$(3).timing
+endef
+$(foreach stage,$(TREE_STAGES),$(foreach mode,$(MODES),$(foreach corner,$(TREE_CORNERS), \
+    $(eval $(call tree_timing_rules,$(stage),$(mode),$(corner))))))
+
+# Views of a stage behind the tree, one corner a session, in views_STAGE
+define tree_view_rules
+$(BUILD)/$(PARTITION)/views_$(1)/$(PARTITION)_$(2).lib: $(BUILD)/$(PARTITION)/$(1).odb flow/$(PARTITION)/abstract.tcl
+	CORNERS=$(2) STAGE=$(1) VIEW_DIR=$(BUILD)/$(PARTITION)/views_$(1) BLOCK_BUILD=$(BUILD)/$(PARTITION) $(LAYOUT) \
+	    -log $(BUILD)/$(PARTITION)/views_$(1)_$(2).log flow/$(PARTITION)/abstract.tcl > /dev/null 2>&1 \
+	    || { tail -30 $(BUILD)/$(PARTITION)/views_$(1)_$(2).log; exit 1; }
+
+views-$(1): $(BUILD)/$(PARTITION)/views_$(1)/$(PARTITION)_$(2).lib
+endef
+$(foreach stage,$(TREE_STAGES),$(foreach corner,$(CORNERS),$(eval $(call tree_view_rules,$(stage),$(corner)))))
+
+$(foreach stage,$(TREE_STAGES),$(eval $(BUILD)/$(PARTITION)/views_$(stage)/$(PARTITION).lef: \
+    $(BUILD)/$(PARTITION)/views_$(stage)/$(PARTITION)_slow.lib))
+
+cts: cts-$(PARTITION)
+grt: grt-$(PARTITION)
+route: route-$(PARTITION)
+
+.PHONY: cts grt route $(addprefix timing-,$(TREE_STAGES)) $(addprefix views-,$(TREE_STAGES))

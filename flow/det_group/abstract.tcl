@@ -12,11 +12,35 @@ set_kit_wire_rc
 set ::env(SIGNOFF_MODE) wide
 set ::env(SCAN_ENABLE_FREE) 1
 set ::env(SDC_NO_DRIVERS) 1
-read_sdc $sdc
-estimate_parasitics -placement
+set stage $::env(STAGE)
 
-file mkdir $build/abstract
-write_timing_model -corner $corners -library_name ${design}_$corners $build/abstract/${design}_$corners.lib
+# Behind the tree the view carries the clock latency that the top's tree
+# balances to, with wires from the global routes or the extraction.
+if {$stage eq "place"} {
+    read_sdc $sdc
+    estimate_parasitics -placement
+} else {
+    set ::clock_tree_built 1
+    read_sdc $sdc
+    set_propagated_clock [all_clocks]
+    if {$stage eq "route"} {
+        define_process_corner -ext_model_index 0 X
+        extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
+        write_spef $build/$stage.$corners.view.spef
+        read_spef $build/$stage.$corners.view.spef
+    } elseif {$stage eq "cts"} {
+        estimate_parasitics -placement
+    } else {
+        estimate_parasitics -global_routing
+    }
+}
+
+set views $build/abstract
+if {[info exists ::env(VIEW_DIR)]} {
+    set views $::env(VIEW_DIR)
+}
+file mkdir $views
+write_timing_model -corner $corners -library_name ${design}_$corners $views/${design}_$corners.lib
 if {$corners eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $build/abstract/$design.lef
+    write_abstract_lef -bloat_occupied_layers $views/$design.lef
 }

@@ -155,10 +155,32 @@ proc remove_dead_drivers {} {
     }
 }
 
-# Flops are grouped by the net at their clock pin, so that a chain changes
-# clock branch as seldom as possible, and ordered along rows 40 um high in
+# The net at the root of a register's clock. Clock gates and buffers are
+# passed, because every gate is open in shift and the tree balances the
+# branches behind them. An inverter or a mux starts a clock of its own.
+proc clock_root {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver [net_driver $net]
+        if {$driver eq ""} {
+            return $net
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_*lgcp_* $master]} {
+            set net [[$inst findITerm CLK] getNet]
+        } elseif {[string match sg13g2_buf_* $master]} {
+            set net [[$inst findITerm A] getNet]
+        } else {
+            return $net
+        }
+    }
+    return $net
+}
+
+# Flops are grouped by the root of their clock, so that a chain changes
+# clock as seldom as possible, and ordered along rows 40 um high in
 # alternate directions. A lockup latch, open while its clock is low, joins
-# two branches. No chain ends on the first stage of a synchronizer, which
+# two clocks. No chain ends on the first stage of a synchronizer, which
 # would put the tester's capture on an asynchronous input.
 proc stitch_scan_chains {} {
     global scan_chain_limit
@@ -172,7 +194,7 @@ proc stitch_scan_chains {} {
         set box [$inst getBBox]
         set row [expr {[$box yMin] / $band}]
         set x [expr {$row % 2 ? -[$box xMin] : [$box xMin]}]
-        set clock [[[$inst findITerm CLK] getNet] getName]
+        set clock [[clock_root [[$inst findITerm CLK] getNet]] getName]
         lappend flops [list $clock $row $x $inst]
     }
     set flops [lsort -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $flops]]]
