@@ -23,6 +23,9 @@ check_constraints
 # ===========================================================================
 # Repair and legalization
 # ===========================================================================
+# Every switching port gets its own buffer, so that the port's load and
+# drive stay apart from the logic behind it.
+buffer_ports
 estimate_parasitics -placement
 repair_design
 detailed_placement
