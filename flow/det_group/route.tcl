@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# route.tcl : partition detailed route and routed hold repair
+# route.tcl : partition detailed route and routed repair
 # ---------------------------------------------------------------------------
 source flow/det_group/setup.tcl
 open_stage grt
@@ -18,7 +18,7 @@ set_routing_layers -signal $signal_layers
 detailed_route -output_drc $build/route_drc.rpt -verbose 1
 
 # ===========================================================================
-# Hold on extracted wires
+# Load, slew and hold on extracted wires
 # ===========================================================================
 # The port registers lose about 30 ps of hold at the fast corner between
 # the global routes and extraction, because the extracted tree moves their
@@ -31,8 +31,13 @@ foreach corner $corners {
     read_spef -corner $corner $build/route.spef
 }
 
+# The routed wires also add load: a driver can pass its capacitance limit
+# (300 fF at the slow corner) where the global routes had kept it under.
+# Sign-off takes the slow corner at 1.12 times the nominal capacitance that
+# this extraction gives, hence the margins.
 remove_fillers
 global_route -start_incremental
+repair_design -cap_margin 15 -slew_margin 15
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 global_route -end_incremental
