@@ -8,29 +8,39 @@ Runs
 Every run that decided something is listed below, with the stage it
 reached. Timing is at the slow corner with ideal clocks, scan flops, clock
 gates, the specification's uncertainty and 5% derate, after placement and
-design repair and before hold repair. No run has reached global routing, so
-overflow and DRC counts do not exist yet. R1 ran on the plan's outline, R2
-and R3 on the derived one (specification, section 5).
+design repair and before hold repair, except for the routed partition (R4,
+R6), which the sign-off command timed with extracted parasitics; its hold
+figure is the fast corner's. Overflow is the global route's after repair
+(the layer capacities are reduced, no edge is short of real tracks), DRC
+the router's markers after detailed routing. R1 ran on the plan's outline,
+the later runs on the derived one (specification, section 5). n.r.: not
+reported.
 
 .. table:: Runs
 
-   ====  ========  ==========  =========  ======================  =============  ==========  =========  ====  ========================
-   Run   Commit    Level       Stage      WNS wide / nonly (ns)   TNS wide (ns)  Hold (ns)   Overflow   DRC   Area, utilization
-   ====  ========  ==========  =========  ======================  =============  ==========  =========  ====  ========================
-   R1    (RTL of   det_group   placed     +0.27 / +3.05           0              -0.22       n/a        n/a   49,244 cells
-         00:43)                                                                                               synthesized; rows 93.3%
-                                                                                                              full
-   R1              tralee_rx   placed     -0.32 / +3.45           -4.04          -0.49       n/a        n/a   55,051 cells
-                                                                                                              synthesized; die 84.7%
-   R2    f5c7d67   det_group   placed     +0.15 / +3.25           0              -0.05       n/a        n/a   34,446 cells
-                                                                                                              synthesized; 59.2%
-   R2    f5c7d67   tralee_rx   placed     -1.21 / +1.81           -11.6          -0.60       n/a        n/a   die 55.1%
-   R3    108ab77   det_group   placed     +0.52 / +3.21           0              -0.34       n/a        n/a   34,954 cells
-                                                                                                              synthesized; 2.339 mm2
-                                                                                                              core
-   R3    108ab77   tralee_rx   placed     -0.17 / +2.62           -0.30          -0.54       n/a        n/a   56,235 cells
-                                                                                                              synthesized; die 55.8%
-   ====  ========  ==========  =========  ======================  =============  ==========  =========  ====  ========================
+   ====  ==============  ==========  =======  =====================  =============  =========  =========  ====  ==============================
+   Run   Commit          Level       Stage    WNS wide / nonly (ns)  TNS wide (ns)  Hold (ns)  Overflow   DRC   Area, utilization
+   ====  ==============  ==========  =======  =====================  =============  =========  =========  ====  ==============================
+   R1    (RTL of 00:43)  det_group   placed   +0.27 / +3.05          0              -0.22      n/a        n/a   49,244 cells synthesized; rows
+                                                                                                                93.3% full
+   R1                    tralee_rx   placed   -0.32 / +3.45          -4.04          -0.49      n/a        n/a   55,051 cells synthesized; die
+                                                                                                                84.7%
+   R2    f5c7d67         det_group   placed   +0.15 / +3.25          0              -0.05      n/a        n/a   34,446 cells synthesized;
+                                                                                                                59.2%
+   R2    f5c7d67         tralee_rx   placed   -1.21 / +1.81          -11.6          -0.60      n/a        n/a   die 55.1%
+   R3    108ab77         det_group   placed   +0.52 / +3.21          0              -0.34      n/a        n/a   34,954 cells synthesized;
+                                                                                                                2.339 mm2 core
+   R3    108ab77         tralee_rx   placed   -0.17 / +2.62          -0.30          -0.54      n/a        n/a   56,235 cells synthesized; die
+                                                                                                                55.8%
+   R4    9eb8033         det_group   routed   +0.65 / n.r.           0              +0.081     27 tracks  0     45,396 cells; 59.9%; sign-off
+                                                                                                                electrical failed (75 ports
+                                                                                                                without buffer)
+   R5    164e039         tralee_rx   placed   -0.42 / +3.09          -0.50          -0.56      n/a        n/a   54,738 cells synthesized; die
+                                                                                                                54.0%
+   R6    164e039         det_group   routed   +0.372 / +2.412        0              +0.084     25 tracks  0     44,176 cells; 61.4%; sign-off
+                                                                                                                timing, electrical, routing,
+                                                                                                                antenna pass
+   ====  ==============  ==========  =======  =====================  =============  =========  =========  ====  ==============================
 
 2. Records
 ==========
@@ -39,5 +49,9 @@ and R3 on the derived one (specification, section 5).
 * r2_multiplier.rst: the channelizer multiply misses 8.68 ns after placement.
 * r3_early.rst: the early sign-off checks of both placed levels.
 * function.rst: benches, coverage and mutants under the sign-off command.
+* r6_partition_route.rst: the routed partition under the sign-off command.
 
 The layout pictures det_group_place.png and tralee_rx_place.png are from R3.
+The floorplan check was seen to fail on tests/cases/floorplan_bad (eight
+faults, exit 1), and the equivalence check on a netlist with one AND changed
+to OR (exit 1).

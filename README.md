@@ -12,36 +12,40 @@ level is `tralee_rx`. The specification is [doc/plan.rst](doc/plan.rst).
 
 ## Status
 
-**Not signed off.** Both levels are synthesized at full size and placed on the
-derived floorplan, and both benches pass. Clock trees, routing, GDS and a
-whole sign-off run are the next stage of the flow and have not been run.
-Open items stand in [signoff/pending](signoff/pending) and in the table
-below.
+**Not signed off.** Both levels are synthesized at full size and placed on
+the derived floorplan, and both benches pass. The partition has its clock
+tree and is routed, and the sign-off command's timing, electrical, routing
+and antenna checks pass on it (run R6). The top has no clock tree or
+routing yet, and no level has GDS or a whole sign-off run. Open items stand
+in [signoff/pending](signoff/pending) and in the table below.
 
-The targets against the measured results are listed below. Run R3 is the
-placement at commit `108ab77` (runs/runs.rst); its timing is at the slow
-corner with ideal clocks, scan flops, clock gates, 5% derate and the
-specification's uncertainty, before hold repair.
+The targets against the measured results are listed below. Run R6 is the
+routed partition judged by the sign-off command (extracted parasitics, 5%
+derate, slow corner at maximum RC, fast at minimum RC); run R5 is the placed
+top at the same commit (`164e039`), with ideal clocks and before hold repair.
+The run table is in [runs/runs.rst](runs/runs.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, wide (8.68 ns) | slack >= 0 after routing | top -0.171 ns, partition +0.516 ns (placed) | R3 |
-| Setup, nonly (13.02 ns) | slack >= 0 after routing | top +2.622 ns, partition +3.207 ns (placed) | R3 |
-| Setup, shift (40 ns) | slack >= 0 after routing | top +14.99 ns, partition +15.89 ns (placed) | R3 |
-| Hold, slow and fast | slack >= 0 | not repaired yet: -0.542 ns top, -0.339 ns partition (placed, slow) | R3 |
-| clk_core skew, insertion | 0.7 ns, 5.1 ns | not measured: no clock tree yet | |
-| Minimum clock phase at partition pins | 4.3 ns | not measured: no clock tree yet | |
-| Channels between partitions | 40 um | 30 um | R3 |
-| Die utilization | 56% | 55.8% | R3 |
-| Scan chains | 500 flops | 20 chains a level, at most 428 (partition) and 453 (top) flops | R3 |
-| Static IR drop | 1.5% + 1.5% | not measured: no routed grid yet | |
+| Setup, wide (8.68 ns), slow corner | slack >= 0 | partition +0.372 ns routed; top -0.423 ns placed | R6, R5 |
+| Setup, nonly (13.02 ns), slow corner | slack >= 0 | partition +2.412 ns routed; top +3.093 ns placed | R6, R5 |
+| Setup, shift (40 ns), slow corner | slack >= 0 | partition +15.09 ns routed; top +14.69 ns placed | R6, R5 |
+| Hold, slow and fast, all modes | slack >= 0 | partition +0.084 ns (fast); top not repaired yet | R6 |
+| clk_core skew, partition | 0.7 ns with the top | 0.205 ns inside the partition; flat value not measured | R6 |
+| clk_core insertion, pin to flop or SRAM | 5.1 ns | 1.76 ns inside the partition (slow); top tree not built | R6 |
+| Minimum clock phase at partition pins | 4.3 ns | not measured: top tree not built | |
+| Channels between partitions | 40 um | 30 um | R5 |
+| Die utilization | 56% | 54.0% (placed) | R5 |
+| Scan chains | 500 flops | 20 chains a level, at most 428 (partition) and 434 (top) flops | R5 |
+| Static IR drop | 1.5% + 1.5% | not measured | |
 | Source switching, netlist | no phase < 4.3 ns | not run | |
 | Slot sample to hit | 12 cycles | 12 cycles | sign-off bench, det_group |
 | Header trial, full decode | 260, 4,200 cycles | 256, 4,193 cycles | sign-off bench, tralee_rx workload |
-| Partition cells (bound 1.5 x 34,000) | 51,000 | 34,954 | R3 synthesis |
-| Top cells (bound 1.5 x 32,000) | 48,000 | 56,235 (about 52,500 without buffers): **missed** | R3 synthesis |
+| Partition cells (bound 1.5 x 34,000) | 51,000 | 34,954 | R5 synthesis |
+| Top cells (bound 1.5 x 32,000) | 48,000 | 54,738 (51,132 without buffers): **missed** | R5 synthesis |
 | Coverage, lines and branches | 90% | partition 95.9% and 95.8%, top 92.8% and 91.3% | sign-off, function |
-| Mutants caught | 26 of 30, 14 of 20 | **missed**: see signoff/pending | sign-off, mutants |
+| Mutants caught, partition | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | sign-off, mutants |
+| Mutants caught, top | 26 of 30, 14 of 20 | 19 of 30, 8 of 20: **missed** | sign-off, mutants |
 
 ## Tools
 
@@ -62,7 +66,9 @@ The test command, which CI runs, is
 It places both levels, checks the floorplan, proves the placed partition
 equal to its RTL, runs the early sign-off checks of both levels and the
 sign-off command's function checks (lock, design, bench, coverage, mutants).
-`make place pictures` builds the layouts and their pictures under `build/`.
+`make place pictures` builds both placed levels and their pictures under
+`build/`, and `make route` takes the partition through its clock tree and
+routing.
 
 ## Contents
 
