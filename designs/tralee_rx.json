@@ -108,7 +108,9 @@
    "+test=reset_core",
    "+test=reset_ls",
    "+test=reset_both",
-   "+test=modes"
+   "+test=modes",
+   "+test=pool",
+   "+test=slots"
   ]
  },
  "spec": "doc/plan.rst",

@@ -151,6 +151,9 @@ below.
 * Every m_frame record equals the model's, word for word, except the
   timestamp half of word 1. Records are matched by slot number, because the
   decoders and the check unit finish in an order that their queues decide.
+  The timestamp must lie between bits [31:16] of TIMER read before the
+  REPLAY_POST write and of TIMER read after it plus 16 cycles, since word A is
+  written at most 11 cycles after the hit.
 
 The decoders are reached by replay. Each candidate is loaded through the page
 window into claimed pages and posted with REPLAY_POST, after REPLAY_APPEND
@@ -159,6 +162,14 @@ candidates of four kinds (false and true, coded and uncoded) with the record
 that the decoder and scheduler models give, and
 ``tests/cases/top_maxframe.hex`` holds two coded frames of 255 bytes and tail
 (16 pages) and an uncoded frame of 256 bytes (8 pages).
+``tests/cases/top_frames.hex`` has the same layout and holds an uncoded frame
+of 71 bytes (3 pages) and four coded frames of 58 to 106 bytes (4 to 7 pages)
+with heavy noise (sigma 0.75 against a symbol level of 1, so soft symbols of
+both signs and every magnitude). The generator keeps adding coded frames until
+each of the 48 ways of taking one butterfly's off-branch metric from a wrong
+label changes the model's outcome of one of them, so the outcome depends on
+every branch metric of the forward unit. Their records of 18 to 30 words also
+set bit 4 of the count of words after word 0 that the frame output keeps.
 ``tests/cases/top_chan.hex`` holds the stream samples of the channelizer run
 with every slot sample and slot level that the channelizer and detector
 models give for them.
@@ -182,9 +193,10 @@ The runs are listed below.
    workload      both streams running: 24 false header trials, 8 more with       DR-04, DR-07
                  window reads of the same pages, two maximal frames on one
                  decoder
-   chan          480 samples of 868 tones and 192 of 169 tones with noise:       DR-05, DR-08
-                 captures on all four partitions and all 64 slot levels
-                 against the model
+   chan          960 samples of 868 tones and 640 of 169 tones with noise, ten   DR-05, DR-08
+                 slot samples a channel, so the second half of both N-channel
+                 filter stages is filled: captures on all four partitions and
+                 all 64 slot levels against the model
    maxframe      a coded frame of 16 pages and an uncoded one of 8 pages,        DR-13
                  a cancelled replay list
    reset_core    rst_core_n alone for 5.0 ns at eight points of a 169 transfer,  DR-09
@@ -192,9 +204,32 @@ The runs are listed below.
                  read put up before the reset ends
    reset_ls      rst_ls_n alone in the same way, with frames decoded through it  DR-09
    reset_both    both resets together                                            DR-09
-   modes         clk_hs stopping 1, 2 and 3 cycles after mode_nonly rises,       DR-01
-                 switches back to wide, a switch with both clocks running, a
-                 core reset in nonly with clk_hs held at 0 and at 1
+   modes         clk_hs paused in wide mode for 1 to 9 half periods at both      DR-01
+                 levels (one to three quiet clk_ls cycles): clk_core keeps
+                 every clk_hs edge; stops of 24 and 30 half periods: clk_core
+                 stops and comes back from clk_hs within three clk_ls and
+                 twelve clk_hs cycles. clk_hs stopping 1, 2 and 3 cycles after
+                 mode_nonly rises, switches back to wide, switches with both
+                 clocks running at six phases, each switch timed against
+                 section 2.3 of the clocking specification. A core reset in
+                 nonly with clk_hs held at 0 and at 1
+   pool          every read-write partition register of all four partitions      DR-03, DR-07
+                 written with its own value and read back, twice, and after
+                 CLAIM, CAPTURE_CTRL, REPLAY_APPEND and UNCLAIM writes. In
+                 each partition: unclaims and appends of free pages, all 96
+                 pages claimed in page order and a 97th refused, one word of
+                 each page written and read back through the window, every
+                 page unclaimed and claimed again, every page freed by a
+                 failed post and claimed again. Failed posts after a refused
+                 append and of a free page, with POOL_STATUS, the window's
+                 refusal and REPLAY_FAILS. A two-page replay in each
+                 partition whose listed page holds the frame (pages 5 and 37,
+                 90 and 64, 40 and 41, 72 and 73)
+   slots         true frames posted together on slots 0, 1, 4, 5, 8, 9, 12       DR-13, DR-14
+                 and 13 of partition 0 and on slots 0 and 12 or 13 of the
+                 others;
+                 the frames of ``top_frames.hex``, the coded ones on u_vit1
+                 alone
    ============  ==============================================================  ==============
 
 4. Figures
@@ -266,6 +301,42 @@ the logical reads of replayed pages, the refused physical writes, the hit
 records of the edge bursts, the sync words after a reset and the replay hits
 beside a detected hit, the accepts behind the writer and the capture pair.
 
+The twelve top-level runs take 12.0 s together in Verilator on one core
+(pool 3.4 s, chan 2.8 s, workload 1.8 s), and all twelve pass in the
+four-state simulator with the kit's SRAM and cell models. pool, slots, modes
+and chan also pass from random start states in Verilator
+(``+verilator+rand+reset+2``, seeds 2 and 3).
+
+The sign-off mutant check of ``tralee_rx``
+(``signoff run signoff/tralee_rx.toml --only bench,mutants``) gave the results
+below, before and after the runs pool and slots, the longer chan run, the
+clk_hs pauses and switch times of modes, and the timestamp check were added.
+
+.. table:: Mutant check of tralee_rx
+
+   ==========================  ==========  ==========  ======
+   Bench                       All         Control     Bars
+   ==========================  ==========  ==========  ======
+   ten runs                    19 of 30    8 of 20     26, 14
+   twelve runs                 22 of 30    16 of 20    26, 14
+   ==========================  ==========  ==========  ======
+
+The scheduler and the slot-sample merge were trimmed between the two checks,
+so two drawn mutants of the second differ from the first. One of them, a
+stuck clear of the chan_b input flag, was caught by the chan run in the first
+check and survives in the second. The all-modules bar is therefore still
+missed.
+
+Each new check was seen to fail on a design with one of the drawn mutants in
+it: the claim order (a page that never reads free, and an unclaim that misses
+one page), the window read-back in the second pool SRAM, POOL_STATUS after
+unclaims of free pages, SLOT_CODED read back after other writes, the listed
+replay of two pages, the frames on slot 0 and on slots with bit 1 clear, the
+noisy coded frames on u_vit1, the record length of the 71-byte frame, the N
+slot captures, the short clk_hs pauses and the switch time to nonly. The
+sweep of failed posts over every page was added after that run and was seen
+to fail on the mutant that keeps one posted page claimed.
+
 6. Not covered
 ==============
 
@@ -283,7 +354,23 @@ The benches leave out the following.
   zero-delay.
 * A random start state of the design, which the sign-off gate simulations
   apply to every run.
-* The one surviving drawn mutant, which holds the busy term of the search
-  condition (``cand_busy`` and ``cand_locked`` of the slot) high. The pool
-  raises cand_locked only while cand_busy is high (Page pool and partition
-  registers, sections 4 and 6.3), so no input sequence reaches a difference.
+* A clk_hs pause that ends while the activity detector's synchronizer still
+  carries its fourth quiet cycle. With clk_hs held high for 10 half periods
+  the late clear cut a clk_core high phase to 2.2 ns in the top bench. The
+  clocking specification (section 3) does not cover a clk_hs that returns in
+  that window, and the modes run keeps away from it.
+* The partition register time-out of the AXI4-Lite slave (32 clk_ctl cycles
+  without cfg_ack). Every partition answers in fixed time, so the time-out and
+  its counter cannot be reached from the pins.
+* Surviving drawn mutants of the top check. Those in the correlator, the
+  history, the chip clock of u_front and the pool's symbol writer act only on
+  live detection, which the top bench cannot reach (first item). Those in the
+  scheduler act only on a merge of live hits from two partitions, or on a
+  ready event that arrives between a hit of its slot and the hit's turn in
+  the event queue. A lost reset of the page port's write flag changes
+  nothing, because the flag is loaded with every request before it is used.
+* The one surviving drawn mutant of the partition check, which holds the busy
+  term of the search condition (``cand_busy`` and ``cand_locked`` of the
+  slot) high. The pool raises cand_locked only while cand_busy is high (Page
+  pool and partition registers, sections 4 and 6.3), so no input sequence
+  reaches a difference.

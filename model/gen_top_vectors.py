@@ -7,7 +7,8 @@
 top_cands.hex holds replay candidates, 96 lines each: a descriptor, the 16
 page words and up to 79 words of the expected m_frame record. top_chan.hex
 holds the stream samples and the channelizer and level results that the
-capture and level registers must show. Run from the repository root:
+capture and level registers must show. top_maxframe.hex and top_frames.hex
+hold frames of several pages in one layout. Run from the repository root:
 python3 model/gen_top_vectors.py
 """
 
@@ -32,8 +33,8 @@ UNCODED_FALSE = 2
 UNCODED_TRUE = 3
 
 # stream lengths: whole blocks of both channelizers
-SAMPLES_868 = 96 * 5
-SAMPLES_169 = 64 * 3
+SAMPLES_868 = 96 * 10
+SAMPLES_169 = 64 * 10
 CAPTURE_INDICES = 8
 
 
@@ -187,6 +188,134 @@ def write_maximal(path, rng):
 
 
 # ---------------------------------------------------------------------------
+# Frames of several pages, decoded with noise
+# ---------------------------------------------------------------------------
+# Every butterfly b of the forward unit and every wrong choice x of its
+# other branch metric must change the outcome of at least one coded frame.
+FAULTS = [(b, x) for b in range(16) for x in range(1, 4)]
+
+
+def forward_fault(symbols, steps, search, fault):
+    """decoder.forward with one off-branch metric taken from a wrong label.
+    The decisions come from the correct difference, as in the RTL, and
+    only the sum that the butterfly keeps is wrong."""
+    fault_b, fault_x = fault
+    mod = decoder.METRIC_MOD
+    metrics = [0] * decoder.STATES
+    memory = []
+    for k in range(steps):
+        if k == 0:
+            metrics = [0] + [decoder.METRIC_INIT] * (decoder.STATES - 1)
+        if k >= steps - search:
+            bm = [0] * 4
+        else:
+            bm = decoder.branch_metrics(symbols[2 * k], symbols[2 * k + 1])
+        new = [0] * decoder.STATES
+        words = [0, 0]
+        for half in range(2):
+            for b in range(16):
+                j = b + 16 * half
+                lab = decoder.label(j)
+                other = bm[(3 - lab) ^ fault_x] if b == fault_b else bm[3 - lab]
+                pa = metrics[2 * j]
+                pb = metrics[2 * j + 1]
+                _, d_low = decoder.acs(pa, pb, bm[lab], bm[3 - lab])
+                _, d_high = decoder.acs(pa, pb, bm[3 - lab], bm[lab])
+                new[j] = (pb + other) % mod if d_low else (pa + bm[lab]) % mod
+                new[j + 32] = (pb + bm[lab]) % mod if d_high else (pa + other) % mod
+                words[half] |= (d_low << b) | (d_high << (16 + b))
+        metrics = new
+        memory.append(words)
+    return memory
+
+
+def coded_outcome(symbols):
+    ok, coded_bytes, _ = decoder.header_trial(symbols)
+    if not ok:
+        return (False,)
+    data, words = decoder.full_decode(symbols, coded_bytes)
+    passed, _ = decoder.crc_full_bytes(words, coded_bytes)
+    return (True, coded_bytes, passed, tuple(data))
+
+
+def faults_seen(symbols, faults):
+    plain = decoder.forward
+    reference = coded_outcome(symbols)
+    seen = set()
+    try:
+        for fault in faults:
+            decoder.forward = (lambda s, n, search=0, f=fault: forward_fault(s, n, search, f))
+            if coded_outcome(symbols) != reference:
+                seen.add(fault)
+    finally:
+        decoder.forward = plain
+    return seen
+
+
+def frame_entry(handle, rng, coded, frame, symbols):
+    """One frame in the layout of top_maxframe.hex."""
+    if coded:
+        ok, coded_bytes, _ = decoder.header_trial(symbols)
+        assert ok
+        data, words = decoder.full_decode(symbols, coded_bytes)
+        assert decoder.crc_full_bytes(words, coded_bytes)[0]
+        assert data == list(frame) + [0]
+        final = decoder.windows(8 * coded_bytes)[-1][1]
+    else:
+        ok, length = decoder.crc_first_block(symbols)
+        assert ok and decoder.crc_full_symbols(symbols, length)[0]
+        data = decoder.symbols_to_bytes(symbols, length)
+        assert data == list(frame)
+        final = 0
+    pages = (len(symbols) + 255) // 256
+    index = rng.randrange(1 << 16)
+    metric = rng.randrange(1 << 16)
+    offset = rng.randrange(256)
+    rssi = rng.randrange(256)
+    kind = CODED_TRUE if coded else UNCODED_TRUE
+    descriptor = (kind | (1 << 4) | (1 << 5) | (pages << 8)
+                  | (index << 16) | (metric << 32) | (offset << 48) | (rssi << 56))
+    handle.write("%016x\n" % descriptor)
+    for word in decoder.pack_words(symbols, 256):
+        handle.write("%016x\n" % word)
+    record = scheduler.frame_record(0, 0, data, index=index, rssi=rssi,
+                                    offset=offset - 256 if offset > 127 else offset,
+                                    metric=metric, coded=coded, replay=1)
+    for n in range(79):
+        handle.write("%016x\n" % (record[n][0] if n < len(record) else 0))
+    handle.write("%016x\n" % final)
+
+
+def write_frames(path, rng):
+    """An uncoded frame of 70 bytes (3 pages), then coded frames of 53 to 116
+    bytes with heavy noise, at least four and until every fault of FAULTS
+    changes one of their outcomes. Record lengths of 16 to 31 words after word 0 need bit 4
+    of the record count."""
+    with open(path, "w") as handle:
+        handle.write("// generated by model/gen_top_vectors.py, frames of several pages\n")
+        frame = decoder.random_frame(rng, l_field=60)
+        symbols = decoder.noisy_symbols(decoder.bytes_to_bits(frame), 0.2, rng)
+        frame_entry(handle, rng, 0, frame, symbols)
+        left = set(FAULTS)
+        chosen = 0
+        while left or chosen < 4:
+            l_field = rng.randint(44, 96)
+            frame = decoder.random_frame(rng, l_field=l_field)
+            bits = decoder.bytes_to_bits(list(frame) + [0])
+            symbols = decoder.noisy_symbols(decoder.encode(bits), 0.75, rng)
+            outcome_now = coded_outcome(symbols)
+            if outcome_now[0] is False or not outcome_now[2] or list(outcome_now[3]) != list(frame) + [0]:
+                continue
+            seen = faults_seen(symbols, sorted(left))
+            if left and not seen:
+                continue
+            left -= seen
+            chosen += 1
+            frame_entry(handle, rng, 1, frame, symbols)
+        return chosen + 1
+
+
+# ---------------------------------------------------------------------------
 # Channelizer and levels
 # ---------------------------------------------------------------------------
 def stream_868(rng):
@@ -271,7 +400,9 @@ def main():
     write_candidates(os.path.join(folder, "top_cands.hex"), rng, 48)
     write_channelizer(os.path.join(folder, "top_chan.hex"), rng)
     write_maximal(os.path.join(folder, "top_maxframe.hex"), rng)
-    print("tests/cases/top_cands.hex, tests/cases/top_chan.hex, tests/cases/top_maxframe.hex")
+    count = write_frames(os.path.join(folder, "top_frames.hex"), random.Random(2027))
+    print("tests/cases/top_cands.hex, tests/cases/top_chan.hex, tests/cases/top_maxframe.hex,"
+          " tests/cases/top_frames.hex (%d frames)" % count)
 
 
 if __name__ == "__main__":

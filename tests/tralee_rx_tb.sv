@@ -46,6 +46,7 @@ module tralee_rx_tb;
   localparam logic [7:0]  P_LEVEL0         = 8'h10;
   localparam logic [7:0]  P_HITS           = 8'h20;
   localparam logic [7:0]  P_REPLAYS        = 8'h28;
+  localparam logic [7:0]  P_REPLAY_FAILS   = 8'h29;
 
   localparam logic [1:0]  OKAY   = 2'b00;
   localparam logic [1:0]  SLVERR = 2'b10;
@@ -59,6 +60,7 @@ module tralee_rx_tb;
   real    scan_period = 40.0;
   string  test        = "axil";
   int     seed        = 1;
+  bit     verbose     = 1'b0;
 
   logic   clk_hs      = 1'b0;
   logic   clk_ls      = 1'b0;
@@ -74,6 +76,7 @@ module tralee_rx_tb;
   initial begin
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
+    verbose = $test$plusargs("verbose");
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($urandom(seed));
   end
@@ -397,6 +400,8 @@ module tralee_rx_tb;
 
   logic [31:0] frame_exp   [FRAME_SLOTS][FRAME_DEPTH][FRAME_WORDS];
   int          frame_len   [FRAME_SLOTS][FRAME_DEPTH];
+  logic [15:0] frame_time_low  [FRAME_SLOTS][FRAME_DEPTH];
+  logic [15:0] frame_time_high [FRAME_SLOTS][FRAME_DEPTH];
   int          frame_head  [FRAME_SLOTS];
   int          frame_tail  [FRAME_SLOTS];
   int          frames_expected = 0;
@@ -432,8 +437,14 @@ module tralee_rx_tb;
         if (length != frame_len[entry][depth])
           fail($sformatf("frame record for slot number %0d has %0d words, model %0d", entry, length,
                          frame_len[entry][depth]));
+        // the timestamp half of word 1 lies between the timer reads around the post
+        checks++;
+        if (length > 1 && (u_sink.beats[start + 1][31:16] < frame_time_low[entry][depth]
+                           || u_sink.beats[start + 1][31:16] > frame_time_high[entry][depth]))
+          fail($sformatf("frame record slot number %0d timestamp 0x%04h outside 0x%04h to 0x%04h", entry,
+                         u_sink.beats[start + 1][31:16], frame_time_low[entry][depth],
+                         frame_time_high[entry][depth]));
         for (int w = 0; w < length && w < frame_len[entry][depth]; w++) begin
-          // the timestamp half of word 1 depends on when the hit was taken
           logic [31:0] mask;
           mask = (w == 1) ? 32'h0000_FFFF : 32'hFFFF_FFFF;
           if (((u_sink.beats[start + w] ^ frame_exp[entry][depth][w]) & mask) != 0) begin
@@ -455,6 +466,8 @@ module tralee_rx_tb;
     for (int w = 0; w < FRAME_WORDS; w++)
       frame_exp[entry][depth][w] = words[w];
     frame_len[entry][depth] = length;
+    frame_time_low[entry][depth]  = 16'h0000;
+    frame_time_high[entry][depth] = 16'hFFFF;
     frame_tail[entry]++;
     frames_expected++;
   endtask
@@ -548,6 +561,26 @@ module tralee_rx_tb;
     end
   endtask
 
+  // REPLAY_POST between two reads of TIMER: word A of the record is written
+  // at most 11 cycles after the hit, so its timestamp lies between the two
+  // reads, the second one 16 cycles late.
+  task automatic timed_post(input int part, input int slot, input int page, input bit expected);
+    logic [31:0] timer_start;
+    logic [31:0] timer_end;
+    int          entry;
+    int          depth;
+    reg_read(REG_TIMER, timer_start);
+    reg_write(part_reg(part, P_REPLAY_POST), {16'd0, 1'b0, 7'(page), 4'd0, 4'(slot)});
+    reg_read(REG_TIMER, timer_end);
+    entry = part * 16 + slot;
+    depth = (frame_tail[entry] + FRAME_DEPTH - 1) % FRAME_DEPTH;
+    if (expected) begin
+      frame_time_low[entry][depth]  = timer_start[31:16];
+      frame_time_high[entry][depth] = 16'((timer_end + 32'd16) >> 16);
+    end
+    posts++;
+  endtask
+
   task automatic post_candidate(input int number, input int part, input int slot, input int page);
     logic [63:0] descriptor;
     logic [31:0] words [FRAME_WORDS];
@@ -567,8 +600,7 @@ module tralee_rx_tb;
       expect_frame(part * 16 + slot, length, words);
       expect_frames++;
     end
-    reg_write(part_reg(part, P_REPLAY_POST), {16'd0, 1'b0, 7'(page), 4'd0, 4'(slot)});
-    posts++;
+    timed_post(part, slot, page, descriptor[5] && !cands_record_skip);
   endtask
 
   // a coded candidate goes to an N slot, an uncoded one to an R2 slot
@@ -645,7 +677,11 @@ module tralee_rx_tb;
   // ---------------------------------------------------------------------------
   localparam int MAX_LINES = 1 + 256 + 80;
 
-  logic [63:0] maxf [3 * MAX_LINES];
+  localparam int MAX_COUNT = 3;
+  localparam int FRAME_COUNT = 5;
+
+  // the maximal frames, then the frames of tests/cases/top_frames.hex
+  logic [63:0] maxf [(MAX_COUNT + FRAME_COUNT) * MAX_LINES];
 
   function automatic int maximal_pages(input int number);
     return int'(maxf[number * MAX_LINES][12:8]);
@@ -685,8 +721,7 @@ module tralee_rx_tb;
     expect_frame(part * 16 + slot, length, words);
     expect_first_pass++;
     expect_frames++;
-    reg_write(part_reg(part, P_REPLAY_POST), {16'd0, 1'b0, 7'(pages[count - 1]), 4'd0, 4'(slot)});
-    posts++;
+    timed_post(part, slot, pages[count - 1], 1'b1);
   endtask
 
   task automatic run_maxframe();
@@ -1122,22 +1157,228 @@ module tralee_rx_tb;
   bit          scratch_done = 1'b0;
 
   // ---------------------------------------------------------------------------
+  // Mode switch times and clk_hs pauses (clocking specification, sections 2.3
+  // and 3)
+  // ---------------------------------------------------------------------------
+  int      hs_falls  = 0;
+  int      ls_falls  = 0;
+  realtime hs_fall_time = 0.0;
+
+  // The activity detector, as specified: the count of clk_hs falling edges
+  // is sampled at each clk_ls falling edge, and a run of four samples equal
+  // to the one before declares clk_hs stopped.
+  int      quiet_run  = 0;
+  int      quiet_most = 0;
+  bit      hs_sample  = 1'b0;
+
+  always @(negedge clk_hs) begin
+    hs_falls++;
+    hs_fall_time = $realtime;
+  end
+
+  always @(negedge clk_ls) begin
+    ls_falls++;
+    if (hs_falls[0] == hs_sample)
+      quiet_run++;
+    else
+      quiet_run = 0;
+    hs_sample = hs_falls[0];
+    if (quiet_run > quiet_most)
+      quiet_most = quiet_run;
+  end
+
+  // From a change of mode_nonly to the first clk_core rising edge from the
+  // new source: clk_ls falling edges, clk_hs falling edges after the third
+  // clk_ls falling edge (the grant), and the time.
+  task automatic measure_switch(input int to_source, output int ls_edges, output int hs_edges,
+                                output real delay_ns);
+    int      ls_start;
+    int      hs_start;
+    int      ls_first;
+    int      hs_first;
+    bit      both_before;
+    realtime start;
+    realtime rise_before;
+    realtime first;
+    start       = $realtime;
+    ls_start    = ls_falls;
+    hs_start    = -1;
+    both_before = 1'b0;
+    rise_before = -1.0;
+    first       = -1.0;
+    forever begin
+      @(posedge clk_core_out or negedge clk_ls);
+      #0.2;
+      if (hs_start < 0 && ls_falls >= ls_start + 3)
+        hs_start = hs_falls;
+      if ($realtime - 0.2 - u_clocks.core_rise < 0.05) begin
+        bit from_hs;
+        bit from_ls;
+        real period;
+        // a clk_ls rising edge meets a clk_hs rising edge every 26.04 ns, so
+        // an edge of both is taken as the first only if the next one follows
+        // at the new source's period
+        from_hs = $realtime - 0.2 - u_clocks.hs_rise < 0.05;
+        from_ls = $realtime - 0.2 - u_clocks.ls_rise < 0.05;
+        period  = (to_source == 1) ? period_ns : ls_period;
+        if ((to_source == 1) ? (from_hs && !from_ls) : (from_ls && !from_hs)) begin
+          if (both_before && u_clocks.core_rise - rise_before < period + 0.05) begin
+            first    = rise_before;
+            ls_edges = ls_first - ls_start;
+            hs_edges = hs_first - hs_start;
+          end else begin
+            first    = u_clocks.core_rise;
+            ls_edges = ls_falls - ls_start;
+            hs_edges = hs_falls - hs_start;
+          end
+          break;
+        end
+        both_before = from_hs && from_ls;
+        rise_before = u_clocks.core_rise;
+        ls_first    = ls_falls;
+        hs_first    = hs_falls;
+      end
+      if ($realtime - start > 2000.0) begin
+        fail($sformatf("clk_core not from source %0d within 2 us of the mode change", to_source));
+        break;
+      end
+    end
+    delay_ns = first - start;
+  endtask
+
+  // Wide to nonly: the grant falls at the third clk_ls falling edge at the
+  // earliest and the clk_ls arm opens eight edges later, so clk_core takes
+  // its first clk_ls edge after at least 11 falling edges. It comes within
+  // 188.8 ns with both clocks running, and otherwise by the later of 156.2 ns
+  // after the change and 104.2 ns after the last clk_hs falling edge, plus
+  // half a clk_ls cycle.
+  task automatic check_to_nonly(input int ls_edges, input real delay_ns, input bit hs_stopped,
+                                input real last_hs_ns);
+    real limit;
+    limit = hs_stopped ? ((last_hs_ns + 104.2 > 156.2) ? last_hs_ns + 104.2 : 156.2) + ls_period / 2.0 : 188.8;
+    if (verbose)
+      $display("switch to nonly: %0d clk_ls falling edges, %0.1f ns, limit %0.1f ns", ls_edges, delay_ns, limit);
+    checks++;
+    if (ls_edges < 11 || delay_ns > limit + 0.1)
+      fail($sformatf("switch to nonly: first clk_ls edge of clk_core after %0d clk_ls falling edges, %0.1f ns (limit %0.1f ns)",
+                     ls_edges, delay_ns, limit));
+  endtask
+
+  // Nonly to wide: clk_hs arm opens 8 or 9 clk_hs falling edges after the
+  // grant, and clk_core takes its first clk_hs edge within 134.5 ns.
+  task automatic check_to_wide(input int hs_edges, input real delay_ns);
+    if (verbose)
+      $display("switch to wide: %0d clk_hs falling edges after the grant, %0.1f ns", hs_edges, delay_ns);
+    checks++;
+    if (hs_edges < 8 || delay_ns > 134.5 + 0.1)
+      fail($sformatf("switch to wide: first clk_hs edge of clk_core %0d clk_hs falling edges after the grant, %0.1f ns",
+                     hs_edges, delay_ns));
+  endtask
+
+  // clk_hs paused in wide mode for 1 to 9 half periods, at both levels, which
+  // the detector sees as one to three quiet clk_ls cycles: clk_core must take
+  // every clk_hs edge. Then stops of 24 and 30 half periods, which the
+  // detector declares before clk_hs returns: clk_core comes back from clk_hs
+  // within three clk_ls cycles for the detector and the reset synchronizer,
+  // and two for the grant synchronizer, five for the hold and one for the
+  // enable, in clk_hs cycles.
+  //
+  // Note that a pause that ends while the detector's synchronizer still
+  // carries its fourth quiet cycle (10 half periods with clk_hs high) lets
+  // the late clear cut a clk_core high phase to 2.2 ns, so the bench keeps
+  // away from that window.
+  task automatic run_pauses();
+    int      hs_before;
+    int      core_before;
+    int      lost;
+    int      short_pauses;
+    int      long_pauses;
+    realtime resume;
+    short_pauses = 0;
+    long_pauses  = 0;
+    for (int length = 1; length <= 11; length++)
+      for (int level = 0; level < 2; level++) begin
+        int half;
+        half = (length <= 9) ? length : 24 + 6 * (length - 10);
+        // let the detector settle on a running clock first
+        repeat (10)
+          @(negedge clk_ls);
+        if (level == 0)
+          @(negedge clk_hs);
+        else
+          @(posedge clk_hs);
+        #0.5;
+        quiet_most  = 0;
+        hs_before   = u_clocks.hs_cycles;
+        core_before = u_clocks.core_cycles;
+        hs_running  = 1'b0;
+        #(half * period_ns / 2.0);
+        hs_running  = 1'b1;
+        resume      = $realtime;
+        if (quiet_most < 4) begin
+          repeat (20)
+            @(posedge clk_hs);
+          #0.5;
+          lost = (u_clocks.hs_cycles - hs_before) - (u_clocks.core_cycles - core_before);
+          short_pauses++;
+          checks++;
+          if (lost != 0)
+            fail($sformatf("clk_hs paused %0d half periods (%0d quiet clk_ls cycles): clk_core lost %0d edges",
+                           half, quiet_most, lost));
+        end else begin
+          // the detector's synchronizer may see the end of the pause late,
+          // so clk_core can take a few edges before it stops
+          #(3.0 * ls_period + 12.0 * period_ns);
+          lost = (u_clocks.hs_cycles - hs_before) - (u_clocks.core_cycles - core_before);
+          long_pauses++;
+          checks++;
+          if (lost == 0 || u_clocks.source != 1 || $realtime - u_clocks.core_rise > period_ns)
+            fail($sformatf("clk_hs stopped %0d half periods (%0d quiet clk_ls cycles): clk_core lost %0d edges, not back from clk_hs in time",
+                           half, quiet_most, lost));
+        end
+        if (verbose)
+          $display("pause of %0d half periods at level %0d: %0d quiet cycles, %0d clk_core edges lost", half, level,
+                   quiet_most, lost);
+        reg_check(REG_ID, 32'h5452_5801);
+      end
+    checks++;
+    if (short_pauses != 18 || long_pauses != 4)
+      fail($sformatf("%0d short and %0d long clk_hs pauses", short_pauses, long_pauses));
+    $display("modes: %0d clk_hs pauses under four quiet cycles, %0d longer", short_pauses, long_pauses);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Mode switches with clk_hs stopping after mode_nonly rises (DR-01)
   // ---------------------------------------------------------------------------
   task automatic run_modes();
     logic [31:0] data;
+    int          ls_edges;
+    int          hs_edges;
+    real         delay_ns;
+    real         last_hs_ns;
+    realtime     change;
     stream_start();
+    wait_stream_flow();
+    run_pauses();
     wait_stream_flow();
     for (int stop = 1; stop <= 3; stop++) begin
       reg_write(REG_MERGE_WINDOW, 32'(stop));
       @(posedge clk_hs);
       #(period_ns / 5.0);
       mode_nonly = 1'b1;
-      repeat (stop)
-        @(posedge clk_hs);
-      if (stop == 2)
-        @(negedge clk_hs);
-      hs_running = 1'b0;
+      change = $realtime;
+      fork
+        measure_switch(2, ls_edges, hs_edges, delay_ns);
+        begin
+          repeat (stop)
+            @(posedge clk_hs);
+          if (stop == 2)
+            @(negedge clk_hs);
+          hs_running = 1'b0;
+          last_hs_ns = hs_fall_time - change;
+        end
+      join
+      check_to_nonly(ls_edges, delay_ns, 1'b1, last_hs_ns);
 
       // clk_core must come from clk_ls within the specified time
       #400;
@@ -1155,6 +1396,8 @@ module tralee_rx_tb;
       hs_running = 1'b1;
       #100;
       mode_nonly = 1'b0;
+      measure_switch(1, ls_edges, hs_edges, delay_ns);
+      check_to_wide(hs_edges, delay_ns);
       #400;
       checks++;
       if (u_clocks.source != 1)
@@ -1163,12 +1406,22 @@ module tralee_rx_tb;
       wait_stream_flow();
     end
 
-    // wide to nonly and back with both clocks running
-    mode_nonly = 1'b1;
-    #400;
-    reg_check(REG_ID, 32'h5452_5801);
-    mode_nonly = 1'b0;
-    #400;
+    // wide to nonly and back with both clocks running, at several phases
+    for (int phase = 0; phase < 6; phase++) begin
+      @(posedge clk_ls);
+      #(1.0 + phase * ls_period / 6.0);
+      mode_nonly = 1'b1;
+      measure_switch(2, ls_edges, hs_edges, delay_ns);
+      check_to_nonly(ls_edges, delay_ns, 1'b0, 0.0);
+      #400;
+      reg_check(REG_ID, 32'h5452_5801);
+      @(posedge clk_ls);
+      #(1.0 + phase * ls_period / 6.0);
+      mode_nonly = 1'b0;
+      measure_switch(1, ls_edges, hs_edges, delay_ns);
+      check_to_wide(hs_edges, delay_ns);
+      #400;
+    end
     reg_check(REG_ID, 32'h5452_5801);
     wait_stream_flow();
     checks++;
@@ -1359,10 +1612,309 @@ module tralee_rx_tb;
     reg_check(part_reg(2, P_POOL_STATUS), 32'h60);
   endtask
 
+  // ---------------------------------------------------------------------------
+  // Partition registers and every page of every pool SRAM
+  // ---------------------------------------------------------------------------
+  logic [3:0] window_now = 4'hF;
+
+  // WIN_SELECT is written only when the partition or the bank changes
+  task automatic window_select(input int part, input int page);
+    logic [3:0] select;
+    select = {2'(page / 32), 2'(part)};
+    if (select != window_now) begin
+      reg_write(REG_WIN_SELECT, {28'd0, select});
+      window_now = select;
+    end
+  endtask
+
+  function automatic logic [15:0] window_addr(input int page, input int word);
+    return WINDOW_BASE + 16'((page % 32) << 7) + 16'(word << 3);
+  endfunction
+
+  function automatic logic [63:0] page_pattern(input int part, input int page);
+    return {8'hA5, 8'(part), 8'(page), 8'(page % 16), ~8'(page), 8'h3C ^ 8'(part), 8'(3 * page), 8'h5A};
+  endfunction
+
+  // Read-write fields of every partition, each written with its own value and
+  // read back after all of them, so that a write that lands in another
+  // register shows. CLAIM, CAPTURE_CTRL and REPLAY_APPEND writes in between
+  // must leave them alone.
+  localparam int RW_COUNT = 6;
+
+  function automatic logic [7:0] rw_offset(input int n);
+    case (n)
+      0:       return P_SLOT_ENABLE;
+      1:       return P_SLOT_CODED;
+      2:       return P_THRESHOLD;
+      3:       return P_TIMEOUT;
+      4:       return P_RECORD0;
+      default: return P_RECORD1;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] rw_value(input int part, input int n, input int round);
+    logic [31:0] value;
+    value = 32'h9E37_79B9 * 32'(1 + part * 8 + n + round * 64);
+    value = value ^ (value >> 13);
+    return (n == 4) ? value : {16'd0, value[15:0]};
+  endfunction
+
+  task automatic check_rw_registers(input int round);
+    for (int part = 0; part < 4; part++)
+      for (int n = 0; n < RW_COUNT; n++)
+        reg_check(part_reg(part, rw_offset(n)), rw_value(part, n, round));
+  endtask
+
+  task automatic run_registers();
+    int page;
+    for (int round = 0; round < 2; round++) begin
+      for (int n = 0; n < RW_COUNT; n++)
+        for (int part = 0; part < 4; part++)
+          reg_write(part_reg(part, rw_offset(n)), rw_value(part, n, round));
+      check_rw_registers(round);
+    end
+    for (int part = 0; part < 4; part++) begin
+      reg_write(part_reg(part, P_CAPTURE_CTRL), 32'h0000_0005);
+      reg_check(part_reg(part, P_CAPTURE_CTRL), 32'h4000_0005);
+      reg_write(part_reg(part, P_REPLAY_APPEND), 32'h8000_0000);
+      reg_write(part_reg(part, P_UNCLAIM), 32'd0);
+      reg_check(part_reg(part, P_POOL_STATUS), 32'h0000_0060);
+    end
+    check_rw_registers(1);
+
+    // reset values back
+    for (int part = 0; part < 4; part++) begin
+      reg_write(part_reg(part, P_SLOT_ENABLE), 32'h0000_FFFF);
+      reg_write(part_reg(part, P_SLOT_CODED), 32'h0000_FC00);
+      reg_write(part_reg(part, P_THRESHOLD), 32'd22);
+      reg_write(part_reg(part, P_TIMEOUT), 32'd20000);
+      reg_check(part_reg(part, P_SLOT_ENABLE), 32'h0000_FFFF);
+      reg_check(part_reg(part, P_SLOT_CODED), 32'h0000_FC00);
+    end
+  endtask
+
+  // Claims come in page order, lowest free page first (Page pool and
+  // partition registers, section 3).
+  task automatic claim_all(input int part);
+    logic [31:0] data;
+    int          page;
+    for (int n = 0; n < 96; n++) begin
+      claim(part, page);
+      checks++;
+      if (page != n) begin
+        fail($sformatf("claim %0d of partition %0d gives page %0d", n, part, page));
+        break;
+      end
+    end
+    reg_write(part_reg(part, P_CLAIM), 32'd1);
+    do
+      reg_read(part_reg(part, P_CLAIM), data);
+    while (data[31] === 1'b1);
+    expect_equal("CLAIM with no free page", data, 32'h4000_0000, 32'hC000_0000);
+    reg_check(part_reg(part, P_POOL_STATUS), 32'h0000_6000);
+  endtask
+
+  task automatic pool_pages(input int part);
+    logic [63:0] word;
+    logic [31:0] data;
+
+    // unclaims and appends of pages that are not claimed change nothing
+    for (int p = 0; p < 96; p++)
+      reg_write(part_reg(part, P_UNCLAIM), 32'(p));
+    reg_check(part_reg(part, P_POOL_STATUS), 32'h0000_0060);
+    for (int p = 0; p < 96; p += 19) begin
+      reg_write(part_reg(part, P_REPLAY_APPEND), {17'd0, 7'(p), 8'd0});
+      reg_check(part_reg(part, P_REPLAY_APPEND), 32'h8000_0000, 32'h8000_000F);
+      reg_write(part_reg(part, P_REPLAY_APPEND), 32'h8000_0000);
+    end
+    reg_check(part_reg(part, P_REPLAY_APPEND), 32'h0, 32'h8000_000F);
+    reg_check(part_reg(part, P_POOL_STATUS), 32'h0000_0060);
+
+    // every page claimed, one word in each written and read back
+    claim_all(part);
+    for (int p = 0; p < 96; p++) begin
+      window_select(part, p);
+      reg_write(window_addr(p, p % 16), page_pattern(part, p)[31:0]);
+      reg_write(window_addr(p, p % 16) + 16'd4, page_pattern(part, p)[63:32]);
+    end
+    for (int p = 0; p < 96; p++) begin
+      window_select(part, p);
+      reg_read(window_addr(p, p % 16), word[31:0]);
+      reg_read(window_addr(p, p % 16) + 16'd4, word[63:32]);
+      checks++;
+      if (word !== page_pattern(part, p))
+        fail($sformatf("partition %0d page %0d word %0d reads 0x%016h, written 0x%016h", part, p, p % 16,
+                       word, page_pattern(part, p)));
+    end
+
+    // every page returned and claimed again in page order
+    for (int p = 0; p < 96; p++)
+      reg_write(part_reg(part, P_UNCLAIM), 32'(p));
+    reg_check(part_reg(part, P_POOL_STATUS), 32'h0000_0060);
+    window_select(part, 0);
+    reg_write(window_addr(0, 0) + 16'd4, 32'h1, SLVERR);
+    claim_all(part);
+
+    // every page freed by a failed post, after an append of page 127
+    for (int p = 0; p < 96; p++) begin
+      reg_write(part_reg(part, P_REPLAY_APPEND), {17'd0, 7'd127, 8'd0});
+      reg_write(part_reg(part, P_REPLAY_POST), {16'd0, 1'b0, 7'(p), 4'd0, 4'(p % 16)});
+      failed_posts++;
+    end
+    reg_check(part_reg(part, P_POOL_STATUS), 32'h0000_0060);
+    window_select(part, 95);
+    reg_write(window_addr(95, 15) + 16'd4, 32'h1, SLVERR);
+    claim_all(part);
+  endtask
+
+  // A refused append and a post of a page that is not claimed both fail the
+  // post, which frees the listed and the posted pages and ends in kind 2.
+  // u_sched counts each replay hit and drops it at the kind 2.
+  int failed_posts = 0;
+
+  task automatic failed_replays(input int part);
+    logic [31:0] data;
+    int          page;
+    int          other;
+    claim(part, page);
+    claim(part, other);
+    reg_write(part_reg(part, P_REPLAY_APPEND), {17'd0, 7'(other), 8'd0});
+    reg_write(part_reg(part, P_REPLAY_APPEND), {17'd0, 7'(page + 40), 8'd0});
+    reg_check(part_reg(part, P_REPLAY_APPEND), 32'h8000_0001, 32'h8000_000F);
+    reg_check(part_reg(part, P_POOL_STATUS), 32'h0000_025E);
+    reg_write(part_reg(part, P_REPLAY_POST), {16'd0, 1'b0, 7'(page), 4'd0, 4'(part + 2)});
+    failed_posts++;
+    reg_check(part_reg(part, P_REPLAY_APPEND), 32'h0, 32'h8000_000F);
+    reg_check(part_reg(part, P_POOL_STATUS), 32'h0000_0060);
+    window_select(part, page);
+    reg_write(window_addr(page, 1) + 16'd4, 32'h1, SLVERR);
+    window_select(part, other);
+    reg_write(window_addr(other, 1) + 16'd4, 32'h1, SLVERR);
+
+    // a post of a free page
+    reg_write(part_reg(part, P_REPLAY_POST), {16'd0, 1'b0, 7'(page + 3), 4'd0, 4'(part + 7)});
+    failed_posts++;
+    reg_check(part_reg(part, P_POOL_STATUS), 32'h0000_0060);
+    reg_check(part_reg(part, P_REPLAY_FAILS), 32'd3);
+    reg_check(part_reg(part, P_REPLAYS), 32'd0);
+
+    // both pages are free again, the lowest first
+    claim(part, other);
+    expect_equal("page claimed after a failed post", 32'(other), 32'(page));
+    reg_write(part_reg(part, P_UNCLAIM), 32'(page));
+  endtask
+
+  // A replay of two pages: the candidate's first page listed, an empty page
+  // posted after it. Its words 0 to 15 must come from the listed page.
+  task automatic listed_replay(input int number, input int part, input int slot, input int first,
+                               input int second);
+    logic [63:0] descriptor;
+    logic [31:0] words [FRAME_WORDS];
+    int          length;
+    descriptor = cands[number * CAND_LINES];
+    window_select(part, first);
+    for (int w = 0; w < 16; w++) begin
+      reg_write(window_addr(first, w), cands[number * CAND_LINES + 1 + w][31:0]);
+      reg_write(window_addr(first, w) + 16'd4, cands[number * CAND_LINES + 1 + w][63:32]);
+    end
+    reg_write(part_reg(part, P_RECORD0), descriptor[47:16]);
+    reg_write(part_reg(part, P_RECORD1), {16'd0, descriptor[63:56], descriptor[55:48]});
+    reg_write(part_reg(part, P_REPLAY_APPEND), {17'd0, 7'(first), 8'd0});
+    length = 3 + (int'(descriptor[15:8]) + 3) / 4;
+    for (int w = 0; w < FRAME_WORDS; w++)
+      words[w] = (w < CAND_LINES - 17) ? cands[number * CAND_LINES + 17 + w][31:0] : 32'd0;
+    words[0][21:16] = 6'(part * 16 + slot);
+    expect_frame(part * 16 + slot, length, words);
+    expect_first_pass++;
+    expect_frames++;
+    timed_post(part, slot, second, 1'b1);
+  endtask
+
+  // the first true candidate of a kind (1 coded, 3 uncoded) from a number on
+  function automatic int true_candidate(input int kind, input int from);
+    for (int n = 0; n < CAND_COUNT; n++)
+      if (cand_kind((from + n) % CAND_COUNT) == kind && cands[((from + n) % CAND_COUNT) * CAND_LINES][5])
+        return (from + n) % CAND_COUNT;
+    return 0;
+  endfunction
+
+  task automatic run_pool();
+    int pairs [4][2];
+    run_registers();
+    for (int part = 0; part < 4; part++)
+      failed_replays(part);
+
+    // Every page of every partition. Two pages of each are then kept for a
+    // replay list, the listed page below the posted one in page number
+    // except in partition 1.
+    pairs[0] = '{5, 37};
+    pairs[1] = '{90, 64};
+    pairs[2] = '{40, 41};
+    pairs[3] = '{72, 73};
+    for (int part = 0; part < 4; part++) begin
+      pool_pages(part);
+      for (int p = 0; p < 96; p++)
+        if (p != pairs[part][0] && p != pairs[part][1])
+          reg_write(part_reg(part, P_UNCLAIM), 32'(p));
+      reg_check(part_reg(part, P_POOL_STATUS), 32'h0000_025E);
+    end
+    for (int part = 0; part < 4; part++)
+      listed_replay(true_candidate(3, 5 * part), part, 3 * part, pairs[part][0], pairs[part][1]);
+    wait_quiet(6000);
+    read_counters();
+    expect_equal("DROPS total", 32'(count_total[6]), 32'(failed_posts));
+    count_total[6] = 0;
+    check_counters(4 + failed_posts, 0, 0);
+    check_pools_free();
+    for (int part = 0; part < 4; part++) begin
+      reg_check(part_reg(part, P_REPLAYS), 32'd1);
+      reg_check(part_reg(part, P_REPLAY_FAILS), 32'd198);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // True frames on chosen slots, and frames of several pages on u_vit1
+  // ---------------------------------------------------------------------------
+  task automatic run_slots();
+    int page;
+    int number;
+    int pages [16];
+    int places [14];
+
+    // slots 0, 1, 4, 5, 8, 9, 12 and 13 of partition 0, slots 0 and 12 or
+    // 13 of the others, all posted before the first is decoded
+    places = '{0, 1, 4, 5, 8, 9, 12, 13, 16, 28, 32, 45, 48, 61};
+    number = 0;
+    foreach (places[n]) begin
+      number = true_candidate(places[n] % 16 >= 10 ? 1 : 3, number + 1);
+      load_candidate(number, places[n] / 16, page);
+      post_candidate(number, places[n] / 16, places[n] % 16, page);
+    end
+    wait_quiet(12000);
+    check_counters(14, 0, 0);
+    check_pools_free();
+
+    // an uncoded frame of 71 bytes (3 pages), then the coded frames of 58
+    // to 106 bytes, with heavy noise, decoded by u_vit1 alone
+    load_maximal(MAX_COUNT, 1, pages);
+    post_maximal(MAX_COUNT, 1, 3, pages);
+    wait_quiet(6000);
+    reg_write(REG_CONTROL, 32'h0000_000B);
+    for (int n = 1; n < FRAME_COUNT; n++) begin
+      load_maximal(MAX_COUNT + n, n % 4, pages);
+      post_maximal(MAX_COUNT + n, n % 4, 10 + n, pages);
+    end
+    wait_quiet(30000);
+    reg_write(REG_CONTROL, 32'h0000_000F);
+    check_counters(FRAME_COUNT, 0, 0);
+    check_pools_free();
+  endtask
+
   initial begin
     $readmemh("tests/cases/top_cands.hex", cands);
     $readmemh("tests/cases/top_chan.hex", chan);
-    $readmemh("tests/cases/top_maxframe.hex", maxf);
+    $readmemh("tests/cases/top_maxframe.hex", maxf, 0, MAX_COUNT * MAX_LINES - 1);
+    $readmemh("tests/cases/top_frames.hex", maxf, MAX_COUNT * MAX_LINES);
     #1;
     start_up();
     case (test)
@@ -1376,6 +1928,8 @@ module tralee_rx_tb;
       "reset_ls":     run_resets(1'b0, 1'b1);
       "reset_both":   run_resets(1'b1, 1'b1);
       "modes":        run_modes();
+      "pool":         run_pool();
+      "slots":        run_slots();
       default:    fail({"no run named ", test});
     endcase
     check_frames();
