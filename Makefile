@@ -16,7 +16,7 @@ PLATFORM  := $(FLOW_HOME)/platforms/ihp-sg13g2
 CELL_LEF  := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef
 CELL_LIB  := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
-.PHONY: all synth floorplan place abstract timing pictures check-floorplan equiv signoff-function signoff-early ci clean FORCE
+.PHONY: all synth floorplan place abstract timing pictures route-picture check-floorplan equiv signoff-function signoff-early ci clean FORCE
 all: place
 
 # ===========================================================================
@@ -124,17 +124,22 @@ timing: $(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(BUILD)/$(level)/plac
 	@for report in $^; do echo "$$report"; head -4 $$report; done
 
 # ===========================================================================
-# Pictures of the placed levels
+# Pictures of the placed levels and of the routed partition
 # ===========================================================================
-$(BUILD)/%/place.png: $(BUILD)/%/place.odb flow/picture.tcl
-	BLOCK=$* STAGE=place BLOCK_BUILD=$(BUILD)/$* PARTITION_VIEWS=$(VIEWS) $(PICTURE) \
-	    flow/picture.tcl > $(BUILD)/$*/picture.log 2>&1 || { tail -20 $(BUILD)/$*/picture.log; exit 1; }
+define picture_rules
+$(BUILD)/%/$(1).png: $(BUILD)/%/$(1).odb flow/picture.tcl
+	BLOCK=$$* STAGE=$(1) BLOCK_BUILD=$(BUILD)/$$* PARTITION_VIEWS=$(VIEWS) $(PICTURE) \
+	    flow/picture.tcl > $(BUILD)/$$*/picture_$(1).log 2>&1 || { tail -20 $(BUILD)/$$*/picture_$(1).log; exit 1; }
 
 # A small copy for the records
-$(BUILD)/%/place_small.png: $(BUILD)/%/place.png
-	convert $< -resize 800x $@
+$(BUILD)/%/$(1)_small.png: $(BUILD)/%/$(1).png
+	convert $$< -resize 800x $$@
+endef
+$(foreach stage,place route,$(eval $(call picture_rules,$(stage))))
 
 pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/place_small.png)
+
+route-picture: $(BUILD)/$(PARTITION)/route_small.png
 
 # ===========================================================================
 # Levels in order: the partition first

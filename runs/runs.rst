@@ -51,7 +51,8 @@ reported.
 * function.rst: benches, coverage and mutants under the sign-off command.
 * r6_partition_route.rst: the routed partition under the sign-off command.
 
-The layout pictures det_group_place.png and tralee_rx_place.png are from R3.
+The layout pictures det_group_place.png and tralee_rx_place.png are from R3,
+and det_group_route.png shows the routed partition of R6 (make route-picture).
 The floorplan check was seen to fail on tests/cases/floorplan_bad (eight
 faults, exit 1), and the equivalence check on a netlist with one AND changed
 to OR (exit 1).
