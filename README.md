@@ -40,12 +40,12 @@ The run table is in [runs/runs.rst](runs/runs.rst).
 | Static IR drop | 1.5% + 1.5% | not measured | |
 | Source switching, netlist | no phase < 4.3 ns | not run | |
 | Slot sample to hit | 12 cycles | 12 cycles | sign-off bench, det_group |
-| Header trial, full decode | 260, 4,200 cycles | 256, 4,193 cycles | sign-off bench, tralee_rx workload |
+| Header trial, full decode | 260, 4,200 cycles | 244, 4,193 cycles | sign-off bench, tralee_rx workload |
 | Partition cells (bound 1.5 x 34,000) | 51,000 | 34,954 | R5 synthesis |
 | Top cells (bound 1.5 x 32,000) | 48,000 | 54,738 (51,132 without buffers): **missed** | R5 synthesis |
-| Coverage, lines and branches | 90% | partition 95.9% and 95.8%, top 92.8% and 91.3% | sign-off, function |
+| Coverage, lines and branches | 90% | partition 95.9% and 95.8%, top 93.5% and 92.4% | sign-off, function |
 | Mutants caught, partition | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | sign-off, mutants |
-| Mutants caught, top | 26 of 30, 14 of 20 | 19 of 30, 8 of 20: **missed** | sign-off, mutants |
+| Mutants caught, top | 26 of 30, 14 of 20 | 22 of 30: **missed**; 17 of 20 | sign-off, mutants |
 
 ## Tools
 
