@@ -51,7 +51,9 @@ clk_core between clk_hs and clk_ls without a short phase, and stands still for
 at most 82.5 ns during a switch with both clocks running. The 868 front end
 may be powered down once mode_nonly is high, even before the switch has
 finished, because an activity detector closes the clk_hs arm when clk_hs
-stops. On a return to wide mode the 868 front end must be powered up and
+stops. clk_hs must then stay stopped for at least eight clk_ls cycles. In
+wide mode clk_hs may pause for any length, and clk_core stands still until
+it returns. On a return to wide mode the 868 front end must be powered up and
 clk_hs running before mode_nonly falls. s868_tready is low whenever clk_core
 does not run from clk_hs.
 

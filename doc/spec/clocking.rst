@@ -167,7 +167,8 @@ through a two-flop synchronizer, and the detector counts clk_ls cycles in
 which the synchronized value has not changed. The duty cycle of clk_hs plays
 no part, because only falling edges are counted.
 
-clk_hs is declared stopped (``hs_stopped``) after four quiet cycles once a
+clk_hs is declared stopped (``hs_stopped``) only while N-only is requested
+(mode_nonly synchronized to clk_ls is 1), after four quiet cycles once a
 change has been seen since the last reset, and after eight quiet cycles
 otherwise. The longer limit covers start-up, when the toggle register leaves
 its reset after the clk_ls side and its first change reaches the detector up
@@ -192,6 +193,18 @@ falling edge (three for the synchronizer, four quiet cycles), and the clk_ls
 arm opens at the next edge once its grant has been low for eight cycles.
 When clk_hs comes back, hs_stopped falls within three clk_ls cycles and the
 clk_hs arm leaves its clear through its reset synchronizer.
+
+In wide mode the detector stays disarmed, because there is no other source to
+switch to. A clk_hs that pauses, at either level and for any length, only
+stretches the clk_core phase that it stands in, and clk_core takes every
+clk_hs edge once it returns. An armed detector could not do this: a pause of
+about ten half periods that ends while the detector's synchronizer still
+carries the fourth quiet cycle would clear the arm of a running clk_hs and
+cut a clk_core high phase to about 2.2 ns. The same window remains during a
+switch to N-only, between the fall of the grant and the close of the clk_hs
+arm (eight clk_hs falling edges). The integration notes therefore require
+that clk_hs, once it stops in a switch to N-only, stays stopped for at least
+eight clk_ls cycles.
 
 4. clk_ctl and ctl_phase
 ========================
@@ -639,6 +652,8 @@ channelizer clears, and that the forwarded clocks follow their clocks. Its tests
    powerup_hs1    power-up in nonly with clk_hs held at 1, no control output unknown
    powerup_wide   power-up in wide
    stop           clk_hs stops 1, 2 and 3 cycles after mode_nonly rises, held high and held low
+   pause          clk_hs pauses in wide mode for 1 to 40 half periods, high and low: no stop
+                  declared, clk_core takes every clk_hs edge
    switch         20 switches each way with both streams running
    toggle         300 changes of mode_nonly 3 ns to 150 ns apart, then one switch each way
    drift          clk_hs at 49.8% duty with 1000 ppm and 10 ppm of drift, 12,000 clk_ls cycles

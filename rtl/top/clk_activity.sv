@@ -5,6 +5,7 @@ module clk_activity (
   input  logic clk,
   input  logic rst_n,
   input  logic toggle,
+  input  logic armed,
   output logic stopped
 );
 
@@ -33,7 +34,9 @@ module clk_activity (
 
   // Quiet cycles, saturating at eight. The limit is four, but eight until
   // clk_hs has been seen running, because the toggle starts late after a
-  // reset.
+  // reset. A stop is declared only while armed (N-only requested): in wide
+  // mode a clk_hs that pauses and comes back inside the synchronizer's
+  // delay would otherwise be cleared while running and cut a clk_core phase.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       quiet_count <= 4'd0;
@@ -47,7 +50,7 @@ module clk_activity (
       if (!quiet_count[3]) begin
         quiet_count <= quiet_count + 4'd1;
       end
-      stopped <= (running & (quiet_count >= 4'd3)) | (quiet_count >= 4'd7);
+      stopped <= armed & ((running & (quiet_count >= 4'd3)) | (quiet_count >= 4'd7));
     end
   end
 

@@ -49,6 +49,7 @@ module clk_ls_arm (
     .clk     (clk_fall),
     .rst_n   (arm_rst_n),
     .toggle  (hs_toggle),
+    .armed   (nonly_sync),
     .stopped (hs_stopped)
   );
 

@@ -608,6 +608,7 @@ module clk_ctrl_tb;
       "powerup_hs1": test_powerup(1'b1);
       "powerup_wide": test_powerup_wide();
       "stop":        test_stop();
+      "pause":       test_pause();
       "switch":      test_switch();
       "drift":       test_drift();
       "resets":      test_resets();
@@ -740,6 +741,59 @@ module clk_ctrl_tb;
     if (sent_868 != accepted_868) begin
       fail($sformatf("868 source counted %0d transfers, the input stage %0d", sent_868, accepted_868));
     end
+  endtask
+
+  // clk_hs pauses in wide mode for 1 to 40 half periods, high and low. No
+  // stop may be declared, since only an N-only request arms the detector,
+  // and clk_core must take every clk_hs edge with full phases.
+  int hs_rises;
+  bit stop_seen;
+
+  always @(posedge clk_hs) begin
+    hs_rises++;
+  end
+
+  always @(posedge u_clk.hs_stopped) begin
+    stop_seen = 1'b1;
+  end
+
+  task automatic test_pause();
+    int hs_before;
+    int core_before;
+    hs_start();
+    rst_ls_n = 1'b1;
+    core_reset(100.0);
+    wait_core_release(2000.0);
+    phase_check = 1'b1;
+    traffic = 1'b1;
+    expect_traffic(1'b1, "before the pauses");
+    stop_seen = 1'b0;
+    for (int half = 1; half <= 40; half++) begin
+      for (int level = 0; level <= 1; level++) begin
+        repeat (12) @(posedge clk_ls);
+        @(posedge clk_hs);
+        #1.0;
+        hs_before   = hs_rises;
+        core_before = core_edges;
+        hs_stop_after(1, level[0]);
+        wait (hs_edges_left == 0);
+        if (level == 0) begin
+          @(negedge clk_hs);
+        end
+        #(half * HS_PERIOD / 2.0);
+        hs_start();
+        repeat (20) @(posedge clk_hs);
+        #1.0;
+        if (hs_rises - hs_before != core_edges - core_before) begin
+          fail($sformatf("clk_hs paused %0d half periods at %0d: %0d clk_hs and %0d clk_core edges", half, level,
+                         hs_rises - hs_before, core_edges - core_before));
+        end
+      end
+    end
+    if (stop_seen) begin
+      fail("clk_hs declared stopped in wide mode");
+    end
+    expect_traffic(1'b1, "after the pauses");
   endtask
 
   // clk_hs with a 49.8% duty cycle and a drifting phase is never taken as stopped
