@@ -525,6 +525,16 @@ module clk_ctrl_tb;
     end
   endtask
 
+  // both clocks running, out of reset, checks and streams on
+  task automatic start_running();
+    hs_start();
+    rst_ls_n = 1'b1;
+    core_reset(100.0);
+    wait_core_release(2000.0);
+    phase_check = 1'b1;
+    traffic = 1'b1;
+  endtask
+
   task automatic check_known();
     if ($isunknown({clk_core, clk_ctl, ctl_phase, core_rst_n, ls_rst_n, hs_selected, nonly_core,
                     s868_tready, s169_tready, a_valid, b_valid})) begin
@@ -676,12 +686,7 @@ module clk_ctrl_tb;
 
   // clk_hs stops 1, 2 or 3 cycles after mode_nonly rises, high or low
   task automatic test_stop();
-    hs_start();
-    rst_ls_n = 1'b1;
-    core_reset(100.0);
-    wait_core_release(2000.0);
-    phase_check = 1'b1;
-    traffic = 1'b1;
+    start_running();
     for (int edges = 1; edges <= 3; edges++) begin
       for (int level = 0; level <= 1; level++) begin
         expect_traffic(1'b1, "before the stop");
@@ -715,12 +720,7 @@ module clk_ctrl_tb;
 
   // 20 switches each way with both clocks running and traffic
   task automatic test_switch();
-    hs_start();
-    rst_ls_n = 1'b1;
-    core_reset(100.0);
-    wait_core_release(2000.0);
-    phase_check = 1'b1;
-    traffic = 1'b1;
+    start_running();
     gap_868 = 1;
     gap_169 = 1;
     for (int count = 0; count < 20; count++) begin
@@ -760,12 +760,7 @@ module clk_ctrl_tb;
   task automatic test_pause();
     int hs_before;
     int core_before;
-    hs_start();
-    rst_ls_n = 1'b1;
-    core_reset(100.0);
-    wait_core_release(2000.0);
-    phase_check = 1'b1;
-    traffic = 1'b1;
+    start_running();
     expect_traffic(1'b1, "before the pauses");
     stop_seen = 1'b0;
     for (int half = 1; half <= 40; half++) begin
@@ -802,12 +797,7 @@ module clk_ctrl_tb;
     real step;
     hs_high = 0.498 * HS_PERIOD;
     hs_low  = 0.502 * HS_PERIOD;
-    hs_start();
-    rst_ls_n = 1'b1;
-    core_reset(100.0);
-    wait_core_release(2000.0);
-    phase_check = 1'b1;
-    traffic = 1'b1;
+    start_running();
     max_quiet = 0;
     // 1000 ppm sweeps the whole phase in about 1,000 cycles; 10 ppm then
     // dwells near the coincidence of the two falling edges
@@ -838,12 +828,7 @@ module clk_ctrl_tb;
 
   // each reset alone at several phases of the other clock, in mid-traffic
   task automatic test_resets();
-    hs_start();
-    rst_ls_n = 1'b1;
-    core_reset(100.0);
-    wait_core_release(2000.0);
-    phase_check = 1'b1;
-    traffic = 1'b1;
+    start_running();
     gap_868 = 0;
     gap_169 = 0;
     for (int mode = 0; mode <= 1; mode++) begin
@@ -925,12 +910,7 @@ module clk_ctrl_tb;
 
   // mode_nonly changes at random, often in the middle of a switch
   task automatic test_toggle();
-    hs_start();
-    rst_ls_n = 1'b1;
-    core_reset(100.0);
-    wait_core_release(2000.0);
-    phase_check = 1'b1;
-    traffic = 1'b1;
+    start_running();
     for (int count = 0; count < 300; count++) begin
       #($urandom_range(150000, 3000) / 1000.0);
       mode_nonly = ~mode_nonly;
