@@ -4,11 +4,16 @@
 
 THREADS     ?= 4
 
+# Layout threads of each level, pinned so that a stage repeats exactly
+THREADS_det_group ?= $(THREADS)
+THREADS_tralee_rx ?= 8
+layout_command = laypnr -exit -no_splash -threads $(1)
+
 # Synthesis: gatesyn runs tools/synth.tcl, whose words are name value pairs.
 SYNTH       := gatesyn tools/synth.tcl threads $(THREADS)
 
 # Layout: laypnr runs the flow's OpenROAD scripts.
-LAYOUT      := laypnr -exit -no_splash -threads $(THREADS)
+LAYOUT      := $(call layout_command,$(THREADS))
 
 # Layout pictures: OpenROAD itself, since laypnr draws none.
 PICTURE     := QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS)
