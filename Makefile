@@ -31,7 +31,8 @@ RTL_tralee_rx := $(RTL_COMMON) $(sort $(wildcard rtl/top/*_pkg.sv)) \
 SRAMS_det_group := RM_IHPSG13_1P_512x64_c2_bm_bist
 SRAMS_tralee_rx := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 
-VIEWS := $(BUILD)/$(PARTITION)/abstract
+# The top is built on the routed partition's views.
+VIEWS := $(BUILD)/$(PARTITION)/views_route
 SYNTH_LIBS_det_group := $(CELL_LIB) $(foreach m,$(SRAMS_det_group),$(KIT)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
 SYNTH_LIBS_tralee_rx := $(CELL_LIB) $(foreach m,$(SRAMS_tralee_rx),$(KIT)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib) \
                         $(VIEWS)/$(PARTITION)_slow.lib
@@ -82,10 +83,10 @@ VIEWS_tralee_rx := $(VIEW_FILES)
 
 define stage_rules
 $(BUILD)/$(1)/$(2).stamp: FORCE $(3) $$(VIEWS_$(1))
-	$$(call stamp,$(3) $$(VIEWS_$(1)) flow/$(1)/setup.tcl flow/$(1)/$(2).tcl $$(FLOW_LIB) constraints/$(1).sdc tools/tools.mk,$(LAYOUT))
+	$$(call stamp,$(3) $$(VIEWS_$(1)) flow/$(1)/setup.tcl flow/$(1)/$(2).tcl $$(FLOW_LIB) constraints/$(1).sdc tools/tools.mk,$$(call layout_command,$$(THREADS_$(1))))
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).stamp
-	BLOCK_BUILD=$(BUILD)/$(1) PARTITION_VIEWS=$(VIEWS) $(LAYOUT) -log $(BUILD)/$(1)/$(2).log \
+	BLOCK_BUILD=$(BUILD)/$(1) PARTITION_VIEWS=$(VIEWS) $$(call layout_command,$$(THREADS_$(1))) -log $(BUILD)/$(1)/$(2).log \
 	    flow/$(1)/$(2).tcl > /dev/null 2>&1 || { tail -30 $(BUILD)/$(1)/$(2).log; exit 1; }
 
 $(2)-$(1): $(BUILD)/$(1)/$(2).odb
@@ -97,14 +98,8 @@ $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),place,$(BUILD)/$(le
 # ===========================================================================
 # Partition views
 # ===========================================================================
-# The top reads the partition's LEF and one Liberty view per corner, each
-# written in a session of its own.
-$(VIEWS)/$(PARTITION)_%.lib: $(BUILD)/$(PARTITION)/place.odb flow/$(PARTITION)/abstract.tcl
-	CORNERS=$* STAGE=place BLOCK_BUILD=$(BUILD)/$(PARTITION) $(LAYOUT) -log $(BUILD)/$(PARTITION)/abstract_$*.log \
-	    flow/$(PARTITION)/abstract.tcl > /dev/null 2>&1 || { tail -30 $(BUILD)/$(PARTITION)/abstract_$*.log; exit 1; }
-
-$(VIEWS)/$(PARTITION).lef: $(VIEWS)/$(PARTITION)_slow.lib
-
+# The top reads the routed partition's LEF and one Liberty view per corner,
+# each written in a session of its own (rules below, with the tree stages).
 abstract: $(VIEW_FILES)
 
 $(BUILD)/$(TOP)/synth.stamp: $(VIEW_FILES)
@@ -192,6 +187,9 @@ clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
 
 FORCE:
+
+# Stages and checks behind the routed partition, each in its own include
+include $(sort $(wildcard mk/*.mk))
 
 # ===========================================================================
 # Partition clock tree, routing and views behind the tree
