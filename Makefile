@@ -196,9 +196,9 @@ include $(sort $(wildcard mk/*.mk))
 # ===========================================================================
 # The global route is judged (overflow, slack) before the detailed route
 # is started, so each is a stage of its own.
-$(eval $(call stage_rules,$(PARTITION),cts,$(BUILD)/$(PARTITION)/place.odb))
-$(eval $(call stage_rules,$(PARTITION),grt,$(BUILD)/$(PARTITION)/cts.odb))
-$(eval $(call stage_rules,$(PARTITION),route,$(BUILD)/$(PARTITION)/grt.odb))
+$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),cts,$(BUILD)/$(level)/place.odb)))
+$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),grt,$(BUILD)/$(level)/cts.odb)))
+$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),route,$(BUILD)/$(level)/grt.odb)))
 
 # The tree builder's own options come from the tool include.
 export TREE_OPTIONS := $(LAYOUT_TREE_OPTIONS)
@@ -208,15 +208,15 @@ TREE_CORNERS := slow fast
 
 # One session for each stage, mode and corner, as sign-off times them
 define tree_timing_rules
-$(BUILD)/$(PARTITION)/$(1).$(2).$(3).timing: $(BUILD)/$(PARTITION)/$(1).odb flow/$(PARTITION)/timing.tcl constraints/$(PARTITION).sdc
-	STAGE=$(1) SIGNOFF_MODE=$(2) CORNERS=$(3) BLOCK_BUILD=$(BUILD)/$(PARTITION) $(LAYOUT) \
-	    -log $(BUILD)/$(PARTITION)/$(1).$(2).$(3).log flow/$(PARTITION)/timing.tcl > /dev/null 2>&1 \
-	    || { tail -30 $(BUILD)/$(PARTITION)/$(1).$(2).$(3).log; exit 1; }
+$(BUILD)/$(1)/$(2).$(3).$(4).timing: $(BUILD)/$(1)/$(2).odb flow/timing.tcl constraints/$(1).sdc
+	BLOCK=$(1) STAGE=$(2) SIGNOFF_MODE=$(3) CORNERS=$(4) BLOCK_BUILD=$(BUILD)/$(1) PARTITION_VIEWS=$(VIEWS) \
+	    $$(call layout_command,$$(THREADS_$(1))) -log $(BUILD)/$(1)/$(2).$(3).$(4).log flow/timing.tcl > /dev/null 2>&1 \
+	    || { tail -30 $(BUILD)/$(1)/$(2).$(3).$(4).log; exit 1; }
 
-timing-$(1): $(BUILD)/$(PARTITION)/$(1).$(2).$(3).timing
+timing-$(2): $(BUILD)/$(1)/$(2).$(3).$(4).timing
 endef
-$(foreach stage,$(TREE_STAGES),$(foreach mode,$(MODES),$(foreach corner,$(TREE_CORNERS), \
-    $(eval $(call tree_timing_rules,$(stage),$(mode),$(corner))))))
+$(foreach level,$(LEVELS),$(foreach stage,$(TREE_STAGES),$(foreach mode,$(MODES),$(foreach corner,$(TREE_CORNERS), \
+    $(eval $(call tree_timing_rules,$(level),$(stage),$(mode),$(corner)))))))
 
 # Views of a stage behind the tree, one corner a session, in views_STAGE
 define tree_view_rules
@@ -232,8 +232,8 @@ $(foreach stage,$(TREE_STAGES),$(foreach corner,$(CORNERS),$(eval $(call tree_vi
 $(foreach stage,$(TREE_STAGES),$(eval $(BUILD)/$(PARTITION)/views_$(stage)/$(PARTITION).lef: \
     $(BUILD)/$(PARTITION)/views_$(stage)/$(PARTITION)_slow.lib))
 
-cts: cts-$(PARTITION)
-grt: grt-$(PARTITION)
-route: route-$(PARTITION)
+cts: $(addprefix cts-,$(LEVELS))
+grt: $(addprefix grt-,$(LEVELS))
+route: $(addprefix route-,$(LEVELS))
 
 .PHONY: cts grt route $(addprefix timing-,$(TREE_STAGES)) $(addprefix views-,$(TREE_STAGES))

@@ -8,8 +8,7 @@ set_kit_dont_use
 set ::clock_tree_built 1
 read_constraints $sdc
 set_propagated_clock [all_clocks]
-set sram_clocks [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] -filter "name == A_CLK"]
-set_clock_uncertainty -hold 0.10 $sram_clocks
+set_sram_hold_margin
 
 # ===========================================================================
 # Input diodes
@@ -47,35 +46,20 @@ set_global_routing_layer_adjustment Metal4-Metal5 0.15
 global_route -congestion_report_file $build/grt_congestion.rpt -allow_congestion -verbose
 
 estimate_parasitics -global_routing
-report_wns
-report_tns
-report_worst_slack -min
+report_slacks
 
 # ===========================================================================
 # Repair on global routes
 # ===========================================================================
-global_route -start_incremental
-repair_timing -setup -setup_margin 0.0
-repair_timing -hold -hold_margin 0.05
-detailed_placement
-global_route -end_incremental
+repair_on_global_routes
 
 # ===========================================================================
 # Antennas and fill
 # ===========================================================================
-# Fill goes in before detailed routing, which then routes around it. Decap
-# cells are left out, since they break Metal1 spacing on this kit.
-repair_antennas sg13g2_antennanp -ratio_margin 30
-detailed_placement
-check_placement
-filler_placement {sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-check_supplies $supply_nets
+repair_antennas_and_fill $supply_nets
 
 estimate_parasitics -global_routing
 report_clock_skew -setup
-report_wns
-report_tns
-report_worst_slack -min
+report_slacks
 report_stage grt
 save_stage grt

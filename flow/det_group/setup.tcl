@@ -2,7 +2,7 @@
 # setup.tcl : detector group partition settings
 # ---------------------------------------------------------------------------
 
-foreach part {kit stage checks scan} {
+foreach part {kit stage checks scan tree route} {
     source flow/lib/$part.tcl
 }
 

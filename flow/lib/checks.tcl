@@ -6,8 +6,9 @@
 # Macros
 # ===========================================================================
 # Each block instance is placed and fixed, inside the core, on the
-# manufacturing grid, in the given orientation, and overlaps no other.
-proc check_macros {orientation} {
+# manufacturing grid, in one of the given orientations, and overlaps no
+# other.
+proc check_macros {orientations} {
     set block [ord::get_db_block]
     set grid [[ord::get_db_tech] getManufacturingGrid]
     set core [$block getCoreArea]
@@ -20,8 +21,8 @@ proc check_macros {orientation} {
         if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
             lappend faults "$name is not fixed"
         }
-        if {[$inst getOrient] ne $orientation} {
-            lappend faults "$name is in [$inst getOrient], not $orientation"
+        if {[$inst getOrient] ni $orientations} {
+            lappend faults "$name is in [$inst getOrient], not in $orientations"
         }
         if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
             lappend faults "$name lies outside the core"

@@ -35,18 +35,24 @@ proc read_kit_lef {macros {block_lefs {}}} {
 # Liberty for each corner
 # ===========================================================================
 # block_libs maps a corner to the Liberty files of hardened blocks.
+# liberty_files keeps each corner's files for scenes of further modes.
 proc read_kit_liberty {corners macros {block_libs {}}} {
-    global kit_lib sram_ref corner_suffix
+    global kit_lib sram_ref corner_suffix liberty_files
     define_corners {*}$corners
+    set liberty_files {}
     foreach corner $corners {
         set suffix [dict get $corner_suffix $corner]
-        read_liberty -corner $corner $kit_lib/sg13g2_stdcell_[dict get $suffix stdcell].lib
+        set files [list $kit_lib/sg13g2_stdcell_[dict get $suffix stdcell].lib]
         foreach macro $macros {
-            read_liberty -corner $corner $sram_ref/lib/${macro}_[dict get $suffix sram].lib
+            lappend files $sram_ref/lib/${macro}_[dict get $suffix sram].lib
         }
         if {[dict exists $block_libs $corner]} {
-            read_liberty -corner $corner [dict get $block_libs $corner]
+            lappend files [dict get $block_libs $corner]
         }
+        foreach file $files {
+            read_liberty -corner $corner $file
+        }
+        dict set liberty_files $corner $files
     }
 }
 

@@ -27,12 +27,38 @@ proc open_stage {name} {
 proc read_constraints {sdc} {
     set ::env(SIGNOFF_MODE) wide
     set ::env(SCAN_ENABLE_FREE) 1
+    read_checked_sdc $sdc
+}
+
+proc read_checked_sdc {sdc} {
     with_output_to_variable log { read_sdc $sdc }
     puts -nonewline $log
     set unmatched [regexp -all -inline -line {^.*STA-\d+.*(?:not found|does nothing).*$} $log]
     if {[llength $unmatched]} {
         error "constraints that match nothing in $sdc:\n[join $unmatched \n]"
     }
+}
+
+# Behind the tree every sign-off mode is timed at once, each with scan_en
+# held as sign-off holds it, so that repairs see sign-off's paths. The first
+# mode takes over the corners' scenes, and the others get scenes of their
+# own. The script in each_mode runs in every mode after its constraints.
+proc read_modes {sdc modes {each_mode {}}} {
+    global corners liberty_files
+    set ::env(SCAN_ENABLE_FREE) 0
+    foreach mode $modes {
+        set_mode $mode
+        if {$mode ne [lindex $modes 0]} {
+            foreach corner $corners {
+                define_scene ${mode}_$corner -mode $mode -liberty [dict get $liberty_files $corner]
+            }
+        }
+        set ::env(SIGNOFF_MODE) $mode
+        read_checked_sdc $sdc
+        set_propagated_clock [all_clocks]
+        uplevel #0 $each_mode
+    }
+    set_mode [lindex $modes 0]
 }
 
 # Every endpoint timed, every register clocked, every port given a delay.

@@ -25,10 +25,10 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # Macros are fixed in R0 on the manufacturing grid.
-proc fix_at {inst x y} {
+proc fix_at {inst x y {orient R0}} {
     set grid [[ord::get_db_tech] getManufacturingGrid]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-    $inst setOrient R0
+    $inst setOrient $orient
     $inst setLocation [expr {round($x * $dbu / $grid) * $grid}] [expr {round($y * $dbu / $grid) * $grid}]
     $inst setPlacementStatus FIRM
 }
@@ -45,30 +45,37 @@ set partition_height [expr {double([$partition_master getHeight]) / $dbu}]
 set partitions [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
     [lmap inst [$block getInsts] { expr {[$inst getMaster] eq $partition_master ? $inst : [continue]} }]]
 set y 15.0
-set partition_tops {}
+set partition_bottoms {}
 foreach inst $partitions {
     fix_at $inst $partition_x $y
-    lappend partition_tops [expr {$y + $partition_height}]
+    lappend partition_bottoms $y
     set y [expr {$y + $partition_height + $channel}]
 }
 
 # ===========================================================================
 # Strip SRAMs
 # ===========================================================================
-# North to south: the frame FIFO under the north pins, the two traceback
-# SRAMs beside the SRAM rows of partitions 2 and 1, and the delay lines
-# beside partition 0, near the west stream pins. Each SRAM is flush with
-# the east side of the strip, in R0, pins down towards its logic, so that
-# the west side stays free for the pins and the clock root.
-set core_top [expr {double([[$block getCoreArea] yMax]) / $dbu}]
-set sram_tops [list \
-    u_frame.*  [expr {$core_top - 20.0}] \
-    u_vit0.*   [lindex $partition_tops 2] \
-    u_vit1.*   [lindex $partition_tops 1] \
-    u_chan_a.* [lindex $partition_tops 0] \
-    u_chan_b.* [expr {[lindex $partition_tops 0] - 260.0}]]
-set halo 10.0
-foreach {pattern top} $sram_tops {
+# Each SRAM blocks Metal1 to Metal4 over about 70% of the strip's width, so
+# a row of them in the middle of the strip left the north-south traffic
+# between the units and the four partitions a corridor of 290 um, which
+# overflowed. The SRAMs therefore stand in two stacks at the strip's ends,
+# flush with its west side, and the strip between them is open over its
+# whole width. In each stack two SRAMs face each other, one of them mirrored
+# (MX), across a channel that holds both pin-side register rows. The stacks
+# leave the partitions' pin bands a corridor of about 290 um, where only the
+# traffic to the nearest partition runs.
+#
+# South: the channelizer delay lines beside the west stream pins.
+# North: both traceback SRAMs and the frame FIFO under the north pins.
+set sram_places {
+    u_chan_b.* MX    9.0
+    u_chan_a.* R0  300.0
+    u_vit1.*   R0 2340.0
+    u_frame.*  MX 2620.0
+    u_vit0.*   R0 2905.0
+}
+set halo 5.0
+foreach {pattern orient y} $sram_places {
     set found [lmap inst [$block getInsts] {
         expr {[[$inst getMaster] isBlock] && [$inst getMaster] ne $partition_master && [string match $pattern [$inst getName]] ? $inst : [continue]}
     }]
@@ -78,12 +85,12 @@ foreach {pattern top} $sram_tops {
     set inst [lindex $found 0]
     set width  [expr {double([[$inst getMaster] getWidth]) / $dbu}]
     set height [expr {double([[$inst getMaster] getHeight]) / $dbu}]
-    set x [expr {$strip_width - $width - $halo}]
-    set y [expr {$top - $height}]
-    fix_at $inst $x $y
-    create_blockage -region [list [expr {$x - $halo}] [expr {$y - $halo}] $strip_width [expr {$top + $halo}]]
+    set x 9.0
+    fix_at $inst $x $y $orient
+    create_blockage -region [list [expr {$x - $halo}] [expr {$y - $halo}] [expr {$x + $width + $halo}] [expr {$y + $height + $halo}]]
 }
-check_macros R0
+check_macros {R0 MX}
+
 
 # Rows stay in the strip alone: the channels between partitions hold no cells.
 cut_rows -halo_width_x $halo -halo_width_y $halo
@@ -97,15 +104,16 @@ create_blockage -region [list $strip_width 0 $die_width $die_height]
 # ===========================================================================
 # Pins
 # ===========================================================================
-# Clocks, control and both streams on the west edge beside the channelizer,
-# frame stream, control bus and forwarded clocks on the north edge of the
-# strip, scan on its south edge.
+# Clocks, control and both streams on the west edge just north of the
+# channelizer's SRAMs, frame stream, control bus and forwarded clocks on the
+# north edge of the strip and scan on its south edge, both east of the SRAM
+# stacks.
 set west  [get_ports {clk_hs clk_ls clk_scan mode_nonly rst_core_n rst_ls_n s868_* s169_*}]
 set north [get_ports {m_frame_* s_axil_* clk_core_out clk_ctl_out}]
 set south [get_ports {scan_mode scan_en scan_in* scan_out*}]
-set_io_pin_constraint -pin_names $west  -region left:150-900
-set_io_pin_constraint -pin_names $north -region top:10-790
-set_io_pin_constraint -pin_names $south -region bottom:10-790
+set_io_pin_constraint -pin_names $west  -region left:540-1160
+set_io_pin_constraint -pin_names $north -region top:720-985
+set_io_pin_constraint -pin_names $south -region bottom:720-985
 place_pins -hor_layers Metal3 -ver_layers Metal2 -exclude right:*
 
 # ===========================================================================

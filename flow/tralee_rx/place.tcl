@@ -10,8 +10,18 @@ read_constraints $sdc
 # ===========================================================================
 # Global placement
 # ===========================================================================
+# The strip's rows are about 45% full. A lower density and the router's
+# estimate keep the vertical traffic between the partitions and the north
+# corner out of crowded spots.
+#
+# The core reset reaches about 2,800 pins across the strip and the four
+# partitions. It is kept whole through the timing-driven placement and then
+# gets a balanced tree of its own, since chains of repair buffers made its
+# release miss recovery by several ns.
 set_routing_layers -signal $signal_layers
-global_placement -timing_driven -density 0.65
+set reset_net [get_nets [[[[ord::get_db_block] findITerm u_det0/rst_core_n] getNet] getName]]
+set_dont_touch $reset_net
+global_placement -timing_driven -routability_driven -density 0.50
 
 # ===========================================================================
 # Scan chains
@@ -19,6 +29,14 @@ global_placement -timing_driven -density 0.65
 stitch_scan_chains
 global_connect
 check_constraints
+
+# ===========================================================================
+# Core reset tree
+# ===========================================================================
+unset_dont_touch $reset_net
+clock_tree_synthesis -clk_nets [get_full_name $reset_net] -root_buf sg13g2_buf_16 \
+    -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -sink_clustering_size 8
+global_connect
 
 # ===========================================================================
 # Repair and legalization

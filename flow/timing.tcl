@@ -1,9 +1,9 @@
 # ---------------------------------------------------------------------------
 # timing.tcl : one mode and corner of a stage after the tree
 # ---------------------------------------------------------------------------
-# STAGE, SIGNOFF_MODE and CORNERS (one corner) come from make. scan_en is
-# held by case analysis here, as sign-off holds it.
-source flow/det_group/setup.tcl
+# BLOCK, STAGE, SIGNOFF_MODE and CORNERS (one corner) come from make.
+# scan_en is held by case analysis here, as sign-off holds it.
+source flow/$::env(BLOCK)/setup.tcl
 open_stage $::env(STAGE)
 set_kit_wire_rc
 
