@@ -91,6 +91,7 @@ module clk_ctrl (
     .clk_fall  (clk_hs_fall),
     .rst_pin_n (mux_rst_n),
     .clear_n   (hs_clear_n),
+    .scan_mode (scan_mode),
     .grant     (hs_grant),
     .enable    (hs_enable),
     .ready     (hs_ready),
@@ -100,6 +101,7 @@ module clk_ctrl (
   clk_ls_arm u_ls_arm (
     .clk_fall   (clk_ls_fall),
     .rst_pin_n  (mux_rst_n),
+    .scan_mode  (scan_mode),
     .mode_nonly (mode_nonly),
     .hs_enable  (hs_enable),
     .hs_toggle  (hs_toggle),

@@ -5,32 +5,38 @@ module clk_hs_arm (
   input  logic clk_fall,
   input  logic rst_pin_n,
   input  logic clear_n,
+  input  logic scan_mode,
   input  logic grant,
   output logic enable,
   output logic ready,
   output logic toggle
 );
 
+  logic       pin_sync;
+  logic       arm_sync;
   logic       pin_rst_n;
   logic       arm_rst_n;
   logic       arm_clear_n;
   logic       grant_sync;
   logic [4:0] grant_hold;
 
-  // reset release on the falling edge
+  // reset release on the falling edge, inactive in shift
   sync_2ff u_pin_rst (
     .clk   (clk_fall),
     .rst_n (rst_pin_n),
     .d     (1'b1),
-    .q     (pin_rst_n)
+    .q     (pin_sync)
   );
 
   sync_2ff u_arm_rst (
     .clk   (clk_fall),
     .rst_n (clear_n),
     .d     (1'b1),
-    .q     (arm_rst_n)
+    .q     (arm_sync)
   );
+
+  assign pin_rst_n = pin_sync | scan_mode;
+  assign arm_rst_n = arm_sync | scan_mode;
 
   assign arm_clear_n = arm_rst_n & clear_n;
 

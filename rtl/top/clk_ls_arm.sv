@@ -4,6 +4,7 @@
 module clk_ls_arm (
   input  logic clk_fall,
   input  logic rst_pin_n,
+  input  logic scan_mode,
   input  logic mode_nonly,
   input  logic hs_enable,
   input  logic hs_toggle,
@@ -15,6 +16,7 @@ module clk_ls_arm (
   // clk_ls cycles from a grant's fall until the clk_hs arm has settled
   localparam logic [2:0] SETTLE_CYCLES = 3'd7;
 
+  logic       arm_sync;
   logic       arm_rst_n;
   logic       nonly_sync;
   logic       hs_on;
@@ -22,13 +24,15 @@ module clk_ls_arm (
   logic       mode_known;
   logic       settled;
 
-  // reset release on the falling edge
+  // reset release on the falling edge, inactive in shift
   sync_2ff u_arm_rst (
     .clk   (clk_fall),
     .rst_n (rst_pin_n),
     .d     (1'b1),
-    .q     (arm_rst_n)
+    .q     (arm_sync)
   );
+
+  assign arm_rst_n = arm_sync | scan_mode;
 
   // mode and clk_hs arm state
   sync_2ff u_mode_sync (
