@@ -237,3 +237,29 @@ grt: $(addprefix grt-,$(LEVELS))
 route: $(addprefix route-,$(LEVELS))
 
 .PHONY: cts grt route $(addprefix timing-,$(TREE_STAGES)) $(addprefix views-,$(TREE_STAGES))
+
+# ===========================================================================
+# GDS of each level
+# ===========================================================================
+# The routed DEF is streamed with the layouts of the cells, the SRAMs and,
+# at the top, the partition's own GDS.
+SRAM_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+GDS_LEFS_det_group := $(CELL_LEF) $(foreach m,$(SRAMS_det_group),$(SRAM_REF)/lef/$(m).lef)
+GDS_LEFS_tralee_rx := $(CELL_LEF) $(foreach m,$(SRAMS_tralee_rx),$(SRAM_REF)/lef/$(m).lef) $(VIEWS)/$(PARTITION).lef
+GDS_CELLS_det_group := $(PLATFORM)/gds/sg13g2_stdcell.gds $(foreach m,$(SRAMS_det_group),$(SRAM_REF)/gds/$(m).gds)
+GDS_CELLS_tralee_rx := $(PLATFORM)/gds/sg13g2_stdcell.gds $(foreach m,$(SRAMS_tralee_rx),$(SRAM_REF)/gds/$(m).gds) \
+                       $(BUILD)/$(PARTITION)/final.gds
+
+define gds_rules
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/route.odb scripts/stream_gds.py $$(filter $(BUILD)/%,$$(GDS_CELLS_$(1)))
+	$$(PYTHON_EXE) scripts/stream_gds.py --def $(BUILD)/$(1)/route.def \
+	    --tech $(PLATFORM)/sg13g2.lyt --map $(PLATFORM)/sg13g2.map \
+	    --lef $$(GDS_LEFS_$(1)) --gds $$(GDS_CELLS_$(1)) --out $$@ > $(BUILD)/$(1)/gds.log 2>&1 \
+	    || { tail -5 $(BUILD)/$(1)/gds.log; rm -f $$@; exit 1; }
+
+gds-$(1): $(BUILD)/$(1)/final.gds
+endef
+$(foreach level,$(LEVELS),$(eval $(call gds_rules,$(level))))
+
+gds: $(addprefix gds-,$(LEVELS))
+.PHONY: gds $(addprefix gds-,$(LEVELS))

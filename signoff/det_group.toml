@@ -52,3 +52,11 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in before placement and chains stitched after it"
+
+# ===========================================================================
+# Structure
+# ===========================================================================
+[[allow]]
+what   = "unread_input"
+names  = ["rel_words[8]"]
+reason = "the pool keeps rel_words - 1 in eight bits, which the ninth bit of a count from 1 to 256 never changes"

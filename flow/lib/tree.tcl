@@ -42,18 +42,23 @@ proc buffer_bare_gates {} {
 # Root delay
 # ===========================================================================
 # A chain of inverters between a clock root and its tree delays the whole
-# tree by the same amount. Inverters go in pairs, so that each pair's rise
-# and fall delays cancel and the clock's duty cycle survives.
-proc delay_clock_root {driver_pin cell pairs prefix} {
+# tree by the same amount. The inverters, named in the order they follow the
+# root, come in pairs, so that each pair's rise and fall delays cancel or,
+# with unlike cells, shift the duty cycle on purpose.
+proc delay_clock_root {driver_pin cells prefix} {
+    if {[llength $cells] % 2} {
+        error "an odd number of inverters would invert the clock"
+    }
     set block [ord::get_db_block]
-    set master [[ord::get_db] findMaster $cell]
     set driver [$block findITerm $driver_pin]
     set root [$driver getNet]
     set loads [lmap iterm [$root getITerms] { expr {$iterm eq $driver ? [continue] : $iterm} }]
     set location [[$driver getInst] getLocation]
     set net $root
-    for {set stage 1} {$stage <= 2 * $pairs} {incr stage} {
-        set inst [odb::dbInst_create $block $master ${prefix}_$stage]
+    set stage 0
+    foreach cell $cells {
+        incr stage
+        set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] ${prefix}_$stage]
         [$inst findITerm A] connect $net
         set net [odb::dbNet_create $block ${prefix}_net_$stage]
         $net setSigType CLOCK
@@ -65,7 +70,8 @@ proc delay_clock_root {driver_pin cell pairs prefix} {
         $iterm disconnect
         $iterm connect $net
     }
-    puts "tree: [expr {2 * $pairs}] inverters of $cell after $driver_pin"
+    puts "tree: $stage inverters after $driver_pin"
+    return $net
 }
 
 # Buffers in front of a few clock pins delay them alone, each buffer taking

@@ -24,10 +24,46 @@ build_clock_tree -no_gate_clones
 # west port registers must see 4.6 to 5.1 ns at the slow corner. The trees
 # alone reach about 3.2 ns there, and each root gets a chain of inverter
 # pairs that makes up the rest for every register behind it. A pair of
-# sg13g2_inv_4 adds about 72 ps, so 22 pairs put the registers near 4.85 ns.
-set root_pairs 22
-delay_clock_root u_clk.u_test_join.u_cell/Y sg13g2_inv_4 $root_pairs core_delay
-delay_clock_root u_clk.u_ls_test_mux.u_cell/X sg13g2_inv_4 $root_pairs ls_delay
+# sg13g2_inv_4 adds about 80 ps on the routed die. With 26 pairs on each
+# root its flat timing put the clk_core registers at 5.25 to 5.39 ns and
+# the 169 stage's at 5.0 ns, so about 21 and 24 pairs bring both near
+# 4.85 ns.
+#
+# The tree's buffers after the chain let the rising edge reach the
+# partition pins 40 ps later than the falling one at the slow corner (10 ps
+# at the fast one), which left a high phase of exactly 4.30 ns. Three pairs
+# of a weak and a strong inverter, which take a falling input through about
+# 13 ps faster than a rising one at the slow corner (5 ps at the fast one),
+# make up for it, in place of five of the plain pairs.
+set core_cells [concat [lrepeat 3 sg13g2_inv_1 sg13g2_inv_4] [lrepeat 16 sg13g2_inv_4 sg13g2_inv_4]]
+set tree_root [delay_clock_root u_clk.u_test_join.u_cell/Y $core_cells core_delay]
+delay_clock_root u_clk.u_ls_test_mux.u_cell/X [lrepeat 24 sg13g2_inv_4 sg13g2_inv_4] ls_delay
+
+# The clk_ctl tree hangs behind the divider, which the tree had clocked from
+# a clk_core leaf, so the clk_ctl registers came about 2 ns after the clk_core
+# ones (6.5 to 6.7 ns). The divider and the shift input of the bypass mux
+# take clk_core at the root of its tree instead, and the clk_ctl registers
+# then land with the clk_core ones.
+foreach pin [list [[ord::get_db_block] findITerm {u_clk.divider$_DFF_PP0_/CLK}] \
+                  [[ord::get_db_block] findITerm u_clk.u_ctl_mux.u_cell/A1]] {
+    if {$pin eq "NULL"} {
+        error "clk_ctl branch pin not found"
+    }
+    $pin disconnect
+    $pin connect $tree_root
+}
+
+# The divider's output is a clock net, which repairs leave alone, yet it
+# also feeds ctl_phase and the next scan flop, whose clocks now come some
+# 2.5 ns later. A buffer takes over those loads, so that hold can be
+# repaired on them.
+set divider_out [[[ord::get_db_block] findITerm {u_clk.divider$_DFF_PP0_/Q}] getNet]
+set data_loads {}
+foreach iterm [$divider_out getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getInst] getName] eq "u_clk.u_ctl_mux.u_cell"} continue
+    lappend data_loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+insert_buffer -buffer_cell sg13g2_buf_1 -load_pins $data_loads -buffer_name divider_data -net_name divider_data
 
 # In shift the mux arms' registers take clk_scan through their own test
 # muxes, ahead of the root chains. Delay cells on that clk_scan input bring
