@@ -172,7 +172,14 @@ every branch metric of the forward unit. Their records of 18 to 30 words also
 set bit 4 of the count of words after word 0 that the frame output keeps.
 ``tests/cases/top_chan.hex`` holds the stream samples of the channelizer run
 with every slot sample and slot level that the channelizer and detector
-models give for them.
+models give for them. It also holds the thresholds and search masks of a
+live detection on the first chips after reset, with the hits, merges,
+releases and counters that the detector and scheduler models give for them.
+The models give the same hits and releases on every slot whether the search
+masks change before the sixth, the seventh or the eighth slot sample of a
+channel, so the bench changes them at the 600th 868 sample and fails the run
+if that is done at the 688th or later, which can complete an eighth slot
+sample.
 
 The runs are listed below.
 
@@ -193,10 +200,21 @@ The runs are listed below.
    workload      both streams running: 24 false header trials, 8 more with       DR-04, DR-07
                  window reads of the same pages, two maximal frames on one
                  decoder
-   chan          960 samples of 868 tones and 640 of 169 tones with noise, ten   DR-05, DR-08
-                 slot samples a channel, so the second half of both N-channel
-                 filter stages is filled: captures on all four partitions and
-                 all 64 slot levels against the model
+   chan          960 samples of 868 tones and 640 of 169 tones with noise, ten   DR-03, DR-05,
+                 slot samples a channel, so the second half of both N-channel    DR-08
+                 filter stages is filled, the 169 samples offered in every
+                 clk_ls cycle: captures on all four partitions and all 64
+                 slot levels against the model. Live hits on the first two
+                 to three chips after reset at thresholds of 12 and 13, with
+                 a carrier in R2 channel 3, sub-band 3, that steps its
+                 frequency once a slot sample: partition 0 searches its R2
+                 slots before the switch and partition 1 after it, so that
+                 the first hit of partition 1 on a slot meets a record of
+                 partition 0 four samples older and one of the two is
+                 released; partition 3 searches every slot. The hit,
+                 replacement and release counters and the owned pages of
+                 every partition and the eight top counters (40 hits, 10
+                 merges) against the models
    maxframe      a coded frame of 16 pages and an uncoded one of 8 pages,        DR-13
                  a cancelled replay list
    reset_core    rst_core_n alone for 5.0 ns at eight points of a 169 transfer,  DR-09
@@ -204,15 +222,21 @@ The runs are listed below.
                  read put up before the reset ends
    reset_ls      rst_ls_n alone in the same way, with frames decoded through it  DR-09
    reset_both    both resets together                                            DR-09
-   modes         clk_hs paused in wide mode for 1 to 9 half periods at both      DR-01
-                 levels (one to three quiet clk_ls cycles): clk_core keeps
-                 every clk_hs edge; stops of 24 and 30 half periods: clk_core
-                 stops and comes back from clk_hs within three clk_ls and
-                 twelve clk_hs cycles. clk_hs stopping 1, 2 and 3 cycles after
-                 mode_nonly rises, switches back to wide, switches with both
-                 clocks running at six phases, each switch timed against
-                 section 2.3 of the clocking specification. A core reset in
-                 nonly with clk_hs held at 0 and at 1
+   modes         clk_hs paused in wide mode for 1 to 40 half periods, held low   DR-01
+                 and held high, each from the three phases that a clk_hs edge
+                 takes against the clk_ls falling edges (240 pauses, 188 of
+                 them of four to 15 quiet clk_ls cycles): clk_core holds the
+                 level of clk_hs through the pause, takes every clk_hs edge
+                 and has no phase under 4.3 ns (clocking specification,
+                 section 3). clk_hs stopping 1 to 12 cycles after mode_nonly
+                 rises, held high and held low, each switch timed against
+                 section 2.3 of the clocking specification; while the clk_hs
+                 arm is still open, clk_core takes no clk_ls edge before the
+                 third clk_ls falling edge after the fourth quiet sample of
+                 clk_hs (two for the synchronizer, one for the arm).
+                 Switches back to wide, switches with both clocks running at
+                 six phases. A core reset in nonly with clk_hs held at 0 and
+                 at 1
    pool          every read-write partition register of all four partitions      DR-03, DR-07
                  written with its own value and read back, twice, and after
                  CLAIM, CAPTURE_CTRL, REPLAY_APPEND and UNCLAIM writes. In
@@ -249,7 +273,7 @@ decode follows the first and the spacing is one full decode.
    Figure              Value  Limit   Run
    ==================  =====  ======  ==========================
    hit_latency_cycles  12     12      det_group_tb, every run
-   header_cycles       256    260     tralee_rx_tb, workload
+   header_cycles       244    260     tralee_rx_tb, workload
    frame_cycles        4,193  4,200   tralee_rx_tb, workload
    ==================  =====  ======  ==========================
 
@@ -301,16 +325,21 @@ the logical reads of replayed pages, the refused physical writes, the hit
 records of the edge bursts, the sync words after a reset and the replay hits
 beside a detected hit, the accepts behind the writer and the capture pair.
 
-The twelve top-level runs take 12.0 s together in Verilator on one core
-(pool 3.4 s, chan 2.8 s, workload 1.8 s), and all twelve pass in the
-four-state simulator with the kit's SRAM and cell models. pool, slots, modes
-and chan also pass from random start states in Verilator
+The twelve top-level runs take 14.4 s together in Verilator on one core
+(pool 3.5 s, chan 3.2 s, workload 2.3 s, modes 0.4 s), measured while a
+sign-off run shared the machine, and all twelve pass in the four-state
+simulator with the kit's SRAM and cell models. pool, slots, modes and chan
+also pass from random start states in Verilator
 (``+verilator+rand+reset+2``, seeds 2 and 3).
 
 The sign-off mutant check of ``tralee_rx``
 (``signoff run signoff/tralee_rx.toml --only bench,mutants``) gave the results
-below, before and after the runs pool and slots, the longer chan run, the
-clk_hs pauses and switch times of modes, and the timestamp check were added.
+below. The first two rows come from earlier benches. The third has the new
+clk_hs pauses in modes, on the design with the activity detector disarmed in
+wide mode (clocking specification, section 3). The fourth adds the live detection and the 169 stream
+offered in every cycle to chan, and the fifth adds the stops of 4 to 12
+cycles into a switch to modes. The last row passes both bars. In it the chan
+run catches the drawn mutants 2, 4, 6, 9 and 22 and the modes run catches 7.
 
 .. table:: Mutant check of tralee_rx
 
@@ -319,13 +348,17 @@ clk_hs pauses and switch times of modes, and the timestamp check were added.
    ==========================  ==========  ==========  ======
    ten runs                    19 of 30    8 of 20     26, 14
    twelve runs                 22 of 30    16 of 20    26, 14
+   detector armed in nonly     22 of 30    17 of 20    26, 14
+   live detection in chan      26 of 30    17 of 20    26, 14
+   stops into a switch         27 of 30    17 of 20    26, 14
    ==========================  ==========  ==========  ======
 
-The scheduler and the slot-sample merge were trimmed between the two checks,
-so two drawn mutants of the second differ from the first. One of them, a
-stuck clear of the chan_b input flag, was caught by the chan run in the first
-check and survives in the second. The all-modules bar is therefore still
-missed.
+The scheduler and the slot-sample merge were trimmed between the first two
+checks, and the activity detector changed before the third, so some drawn
+mutants differ between rows. In the third row the quiet counter of the
+detector survives, because the long clk_hs pauses of the old modes run no
+longer reach an armed detector, and the stuck clear of the chan_b input flag
+is caught by the slots run.
 
 Each new check was seen to fail on a design with one of the drawn mutants in
 it: the claim order (a page that never reads free, and an unclaim that misses
@@ -333,9 +366,37 @@ one page), the window read-back in the second pool SRAM, POOL_STATUS after
 unclaims of free pages, SLOT_CODED read back after other writes, the listed
 replay of two pages, the frames on slot 0 and on slots with bit 1 clear, the
 noisy coded frames on u_vit1, the record length of the 71-byte frame, the N
-slot captures, the short clk_hs pauses and the switch time to nonly. The
-sweep of failed posts over every page was added after that run and was seen
-to fail on the mutant that keeps one posted page claimed.
+slot captures and the switch time to nonly. The sweep of failed posts over
+every page was added after that run and was seen to fail on the mutant that
+keeps one posted page claimed.
+
+The checks added for the disarmed detector and the live detection were each
+seen to fail on a bad input, as listed below.
+
+.. table:: New checks seen failing
+
+   ==================================  ==================================================
+   Check                               Bad input and result
+   ==================================  ==================================================
+   clk_hs pauses in wide mode          the clock unit before the detector was disarmed:
+                                       19 clk_core high phases of 2.170 ns, clk_core
+                                       low with clk_hs held high, lost edges
+   wait for the detector in a switch   drawn mutant 7 (quiet counter): clk_core from
+                                       clk_ls one edge after the fourth quiet sample
+   live hits, replacements, pages      drawn mutants 2 (middle flag of u_front), 6 (one
+                                       bin decision of the correlator) and 22 (a stuck
+                                       history bit): HITS of partition 3 reads 20, 20
+                                       and 17, model 16
+   merge releases                      drawn mutant 4 (lower neighbour not released):
+                                       REL_SCHED of partition 0 reads 0, model 3
+   169 samples in every cycle          drawn mutant 9 (chan_b input flag cleared a cycle
+                                       early): a capture of partition 2 slot 11 differs
+   switch-over time                    top_chan.hex with the switch planned at the
+                                       700th 868 sample: the run fails
+   switch-over invariance (generator)  the switch before the fifth slot sample: the
+                                       assertion fails, because partition 0 never
+                                       searches
+   ==================================  ==================================================
 
 6. Not covered
 ==============
@@ -344,9 +405,13 @@ The benches leave out the following.
 
 * A meter received from the pins. A sync needs about 300 slot samples, about
   1.7 million clk_core cycles, so the detector is reached from the pins only by
-  the long simulation (Tralee-RX architecture, section 9).
-* The merge of hits from adjacent sub-bands. Replay hits are never merged, and
-  live hits on two partitions need a meter from the pins.
+  the long simulation (Tralee-RX architecture, section 9). The chan run
+  reaches live hits only at thresholds of 12 and 13, on windows that hold the
+  first two to three chips after reset and zeros before them, so no chip
+  decision older than about six chips differs from its reset value.
+* The merge of live hits of one sample index in adjacent sub-bands, whose
+  order at the scheduler is not fixed by the specification. The chan run
+  merges only hits four samples apart, and replay hits are never merged.
 * A corrupt length field in a live frame and a switch to nonly while R2
   candidates hold pages, at the top. The partition run ``release`` covers the
   stream stop and page shortage ends that they cause.
@@ -354,21 +419,53 @@ The benches leave out the following.
   zero-delay.
 * A random start state of the design, which the sign-off gate simulations
   apply to every run.
-* A clk_hs pause that ends while the activity detector's synchronizer still
-  carries its fourth quiet cycle. With clk_hs held high for 10 half periods
-  the late clear cut a clk_core high phase to 2.2 ns in the top bench. The
-  clocking specification (section 3) does not cover a clk_hs that returns in
-  that window, and the modes run keeps away from it.
+* A clk_hs that stops during a switch to nonly and comes back within eight
+  clk_ls cycles. The activity detector is armed then, and a return in the
+  window between the fall of the grant and the close of the clk_hs arm can
+  cut a clk_core phase (clocking specification, section 3). The integration
+  notes require clk_hs to stay stopped for at least eight clk_ls cycles once
+  it stops in a switch to nonly, and the modes run keeps to that rule (clk_hs
+  starts again at least 400 ns after it stops).
 * The partition register time-out of the AXI4-Lite slave (32 clk_ctl cycles
   without cfg_ack). Every partition answers in fixed time, so the time-out and
   its counter cannot be reached from the pins.
-* Surviving drawn mutants of the top check. Those in the correlator, the
-  history, the chip clock of u_front and the pool's symbol writer act only on
-  live detection, which the top bench cannot reach (first item). Those in the
-  scheduler act only on a merge of live hits from two partitions, or on a
-  ready event that arrives between a hit of its slot and the hit's turn in
-  the event queue. A lost reset of the page port's write flag changes
-  nothing, because the flag is loaded with every request before it is used.
+* Surviving drawn mutants of the top check, listed below with the reason
+  that no run reaches them.
+
+  .. table:: Surviving drawn mutants of tralee_rx
+
+     =======  =================================  =============================================
+     Number   Change                             Reason
+     =======  =================================  =============================================
+     5        a noted kind 1 flag of a waiting   A kind 1 of a slot must arrive while a hit of
+              hit of partition 0 inverted when   the same slot waits for the event processor,
+              the hit is taken                   a few cycles. It follows an accept, so only a
+                                                 replay post timed to the cycle against the
+                                                 end of a header trial reaches it.
+     8        a waiting logical request not      A hit or kind 2 of the request's slot must
+              fenced when its slot's candidate   reach the pins in the one or two cycles that
+              ends at the pins                   the request waits in the arbiter's register,
+                                                 which the AXI4-Lite port cannot place.
+     23       bit 0 of a partial sum in lane 2   The sum covers pattern chips 18 to 20, which
+              of the correlator of u_det2        hold reset zeros in every window of the chan
+                                                 run, so the lane's metric drops by one and
+                                                 other lanes keep the best metric. A
+                                                 difference needs chips 18 and 19 decided
+                                                 apart, about 75 slot samples of one slot,
+                                                 430,000 clk_core cycles.
+     91       the page port's write flag of      The flag is loaded with every request before
+              u_det0 never reset                 it is used, so no input sequence reaches a
+                                                 difference.
+     103      the partition time-out counter of  Every partition answers at the second clk_ctl
+              u_regs not cleared between         edge, so the counter stays even between
+              accesses                           accesses and reaches the time-out only in a
+                                                 cycle that carries cfg_ack.
+     107      the done flag of u_det3's pool     It drops symbols of a live candidate that was
+              never set                          accepted and filled, which needs a first page
+                                                 of live symbols, about 1,070 N slot samples
+                                                 or 6 million clk_core cycles.
+     =======  =================================  =============================================
+
 * The one surviving drawn mutant of the partition check, which holds the busy
   term of the search condition (``cand_busy`` and ``cand_locked`` of the
   slot) high. The pool raises cand_locked only while cand_busy is high (Page

@@ -7,11 +7,13 @@
 top_cands.hex holds replay candidates, 96 lines each: a descriptor, the 16
 page words and up to 79 words of the expected m_frame record. top_chan.hex
 holds the stream samples and the channelizer and level results that the
-capture and level registers must show. top_maxframe.hex and top_frames.hex
+capture and level registers must show, then the settings and counters of a
+live detection on the same samples. top_maxframe.hex and top_frames.hex
 hold frames of several pages in one layout. Run from the repository root:
 python3 model/gen_top_vectors.py
 """
 
+import math
 import os
 import random
 import sys
@@ -318,8 +320,17 @@ def write_frames(path, rng):
 # ---------------------------------------------------------------------------
 # Channelizer and levels
 # ---------------------------------------------------------------------------
+# A carrier in R2 channel 3, sub-band 3, that steps its frequency (kHz from
+# the sub-band centre) once per slot sample. Its slot in partition 3 hits at
+# the second strobe (index 8) with metric 13, and would hit at the first if
+# a history value older than six chips were not zero.
+STEPS_KHZ = (-2.0, -0.5, -1.0, -1.0, -3.0, -2.0, -0.5, 0.5, 1.0, -1.0)
+STEPS_PHASE = 0.38
+STEPS_AMPLITUDE = 400.0
+
+
 def stream_868(rng):
-    """Tones in R2 sub-bands and noise, 12-bit I and Q."""
+    """Tones in R2 sub-bands, the stepped carrier and noise, 12-bit I and Q."""
     samples = [[0.0, 0.0] for _ in range(SAMPLES_868)]
     for channel, sub_band, amplitude in ((0, 0, 500.0), (3, 2, 700.0), (7, 1, 300.0), (9, 3, 900.0)):
         freq = channelizer.r2_centre_khz(channel, sub_band) + 2.0
@@ -327,6 +338,12 @@ def stream_868(rng):
                                                     amplitude, rng.uniform(0, 6.28))):
             samples[n][0] += i
             samples[n][1] += q
+    phase = STEPS_PHASE
+    centre = channelizer.r2_centre_khz(3, 3)
+    for n in range(SAMPLES_868):
+        phase += 2 * math.pi * (centre + STEPS_KHZ[n // 96]) / channelizer.A_RATE_KHZ
+        samples[n][0] += STEPS_AMPLITUDE * math.cos(phase)
+        samples[n][1] += STEPS_AMPLITUDE * math.sin(phase)
     out = []
     for i, q in samples:
         i = int(round(i + rng.gauss(0, 60.0)))
@@ -367,6 +384,75 @@ def levels(slot_samples):
     return result
 
 
+# Live detection in the channelizer run. The thresholds are low enough for
+# the first chips after reset to give hits. Partition 0 searches its R2 slots
+# up to the switch, partition 1 its R2 slots after it, so that the first hit
+# of partition 1 on a slot meets a record of partition 0 four samples older
+# and the merge order follows from the sample times. Partition 2 does not search, so
+# partition 3 never merges.
+DETECT_THRESHOLD = (12, 12, 25, 13)
+DETECT_BEFORE = (0x03FF, 0x0000, 0x0000, 0xFFFF)
+DETECT_AFTER = (0x0000, 0x03FF, 0x0000, 0xFFFF)
+DETECT_SWITCH_868 = 600
+# The eighth slot sample of a channel (index 7) needs at least 96 * 7 + 16
+# samples of the 868 stream, so the switch must be done before then.
+DETECT_LATEST_868 = 96 * 7 + 16
+
+
+def detection(slot_samples, switch_index):
+    """Hits, releases and counters with the search switched over at the
+    first sample of each slot whose index is switch_index or more."""
+    dets = [detector.Detector(24, DETECT_THRESHOLD[k], DETECT_BEFORE[k]) for k in range(4)]
+    sched = scheduler.Scheduler()
+    busy = [[0] * 16 for _ in range(4)]
+    events = {}
+    counts = {"hits": [0] * 4, "replaced": [0] * 4, "released": [0] * 4}
+    for slot, part, i, q, index in slot_samples:
+        after = index >= switch_index
+        dets[part].slot_enable = DETECT_AFTER[part] if after else DETECT_BEFORE[part]
+        hit, _symbol = dets[part].sample(slot, i, q, index, busy[part][slot], 0)
+        if not hit:
+            continue
+        counts["hits"][part] += 1
+        if busy[part][slot]:
+            counts["replaced"][part] += 1
+        busy[part][slot] = 1
+        events.setdefault((part, slot), []).append((index, hit["metric"]))
+        first = len(sched.releases)
+        sched.hit(part, slot, index, hit["metric"])
+        for rel_part, rel_slot, op, _words in sched.releases[first:]:
+            assert op == 0
+            busy[rel_part][rel_slot] = 0
+            counts["released"][rel_part] += 1
+            events.setdefault((rel_part, rel_slot), []).append(("released", index))
+    counts["owned"] = [sum(b) for b in busy]
+    counts["top"] = list(sched.counters)
+    return counts, events
+
+
+def write_detection(handle, slot_samples):
+    """Settings and expected counters of the live detection, which must be
+    the same for a switch before sample index 5, 6 or 7."""
+    reference, events = detection(slot_samples, 6)
+    for switch_index in (5, 7):
+        other, other_events = detection(slot_samples, switch_index)
+        assert other == reference and other_events == events, switch_index
+    assert reference["top"][scheduler.MERGES] > 0
+    handle.write("%016x\n" % (DETECT_SWITCH_868 | (DETECT_THRESHOLD[0] << 16) | (DETECT_THRESHOLD[1] << 24)
+                                | (DETECT_THRESHOLD[2] << 32) | (DETECT_THRESHOLD[3] << 40)
+                                | (DETECT_LATEST_868 << 48)))
+    for part in range(4):
+        handle.write("%016x\n" % (DETECT_BEFORE[part] | (DETECT_AFTER[part] << 16)))
+    # partition k: HITS, REPLACED, REL_SCHED, owned pages
+    for part in range(4):
+        handle.write("%016x\n" % (reference["hits"][part] | (reference["replaced"][part] << 16)
+                                    | (reference["released"][part] << 32) | (reference["owned"][part] << 48)))
+    # top counters HITS to ERRORS
+    for number in range(8):
+        handle.write("%016x\n" % reference["top"][number])
+    return reference
+
+
 def write_channelizer(path, rng):
     a_in = stream_868(rng)
     b_in = stream_169(rng)
@@ -390,6 +476,7 @@ def write_channelizer(path, rng):
             for number in range(4):
                 value = sum(level[part][4 * number + j] << (8 * j) for j in range(4))
                 handle.write("%016x\n" % value)
+        return write_detection(handle, a_out + b_out)
 
 
 def main():
@@ -398,11 +485,12 @@ def main():
     os.makedirs(folder, exist_ok=True)
     rng = random.Random(2026)
     write_candidates(os.path.join(folder, "top_cands.hex"), rng, 48)
-    write_channelizer(os.path.join(folder, "top_chan.hex"), rng)
+    detected = write_channelizer(os.path.join(folder, "top_chan.hex"), rng)
     write_maximal(os.path.join(folder, "top_maxframe.hex"), rng)
     count = write_frames(os.path.join(folder, "top_frames.hex"), random.Random(2027))
-    print("tests/cases/top_cands.hex, tests/cases/top_chan.hex, tests/cases/top_maxframe.hex,"
-          " tests/cases/top_frames.hex (%d frames)" % count)
+    print("tests/cases/top_cands.hex, tests/cases/top_chan.hex (%d live hits, %d merges),"
+          " tests/cases/top_maxframe.hex, tests/cases/top_frames.hex (%d frames)"
+          % (detected["top"][scheduler.HITS], detected["top"][scheduler.MERGES], count))
 
 
 if __name__ == "__main__":

@@ -45,6 +45,8 @@ module tralee_rx_tb;
   localparam logic [7:0]  P_REPLAY_APPEND  = 8'h0E;
   localparam logic [7:0]  P_LEVEL0         = 8'h10;
   localparam logic [7:0]  P_HITS           = 8'h20;
+  localparam logic [7:0]  P_REPLACED       = 8'h23;
+  localparam logic [7:0]  P_REL_SCHED      = 8'h24;
   localparam logic [7:0]  P_REPLAYS        = 8'h28;
   localparam logic [7:0]  P_REPLAY_FAILS   = 8'h29;
 
@@ -195,6 +197,9 @@ module tralee_rx_tb;
   logic [23:0] src868_next = '0;
   logic [23:0] src169_next = '0;
   logic [1:0]  sink_mode  = 2'd0;
+  int          chan_868   = 0;
+  int          chan_169   = 0;
+  bit          chan_mode  = 1'b0;
 
   tb_axis_source u_src868 (
     .clk       (clk_hs),
@@ -962,10 +967,7 @@ module tralee_rx_tb;
   localparam int CHAN_LINES = 4096;
 
   logic [63:0] chan [CHAN_LINES];
-  int          chan_868   = 0;
-  int          chan_169   = 0;
   int          chan_slots = 0;
-  bit          chan_mode  = 1'b0;
 
   task automatic capture_check(input int part, input int slot, output bit found);
     logic [31:0] data;
@@ -987,6 +989,53 @@ module tralee_rx_tb;
     end
   endtask
 
+  // Live detection of the first chips after reset. The model's thresholds
+  // and search masks make partition 0 hit before the switch and partition 1
+  // after it, four samples later, so that the first hit of partition 1 on a
+  // slot meets the record of partition 0 in a known order.
+  int detect_base   = 0;
+  int detect_switch = 0;
+  bit detect_done   = 1'b0;
+
+  task automatic detect_setup();
+    detect_base   = 1 + chan_868 + chan_169 + chan_slots + 16;
+    detect_switch = int'(chan[detect_base][15:0]);
+    detect_done   = 1'b0;
+    for (int part = 0; part < 4; part++) begin
+      reg_write(part_reg(part, P_THRESHOLD), {24'd0, chan[detect_base][16 + 8 * part +: 8]});
+      reg_write(part_reg(part, P_SLOT_ENABLE), {16'd0, chan[detect_base + 1 + part][15:0]});
+    end
+  endtask
+
+  task automatic detect_switch_over();
+    if (detect_done || src868_count < detect_switch)
+      return;
+    for (int part = 0; part < 4; part++)
+      if (chan[detect_base + 1 + part][31:16] != chan[detect_base + 1 + part][15:0])
+        reg_write(part_reg(part, P_SLOT_ENABLE), {16'd0, chan[detect_base + 1 + part][31:16]});
+    detect_done = 1'b1;
+    checks++;
+    if (src868_count >= int'(chan[detect_base][63:48]))
+      fail($sformatf("search switched over at 868 sample %0d, later than sample %0d", src868_count,
+                     chan[detect_base][63:48]));
+  endtask
+
+  task automatic detect_check();
+    logic [63:0] expected;
+    int          owned;
+    for (int part = 0; part < 4; part++) begin
+      expected = chan[detect_base + 5 + part];
+      owned    = int'(expected[54:48]);
+      reg_check(part_reg(part, P_HITS), {16'd0, expected[15:0]});
+      reg_check(part_reg(part, P_REPLACED), {16'd0, expected[31:16]});
+      reg_check(part_reg(part, P_REL_SCHED), {16'd0, expected[47:32]});
+      reg_check(part_reg(part, P_POOL_STATUS), {9'd0, 7'(owned), 9'd0, 7'(96 - owned)}, 32'h007F_7F7F);
+    end
+    for (int number = 0; number < 8; number++)
+      reg_check(REG_HITS + 16'(4 * number), chan[detect_base + 9 + number][31:0]);
+    $display("chan: %0d live hits, %0d merges", chan[detect_base + 9][15:0], chan[detect_base + 10][15:0]);
+  endtask
+
   task automatic run_chan();
     int          slots [4];
     bit          armed_part [4];
@@ -1001,6 +1050,11 @@ module tralee_rx_tb;
     chan_169   = int'(chan[0][31:16]);
     chan_slots = int'(chan[0][47:32]);
     chan_mode  = 1'b1;
+    detect_setup();
+
+    // The 169 samples are offered in every clk_ls cycle, so that the input
+    // of chan_b is held off by its ready and samples meet result writes.
+    src169_interval = 16'd1;
     stream_start();
 
     // captures, round robin over the slots of every partition
@@ -1015,6 +1069,7 @@ module tralee_rx_tb;
       end
       for (int polls = 0; polls < 400; polls++) begin
         bit pending;
+        detect_switch_over();
         pending = 1'b0;
         for (int part = 0; part < 4; part++)
           if (armed_part[part]) begin
@@ -1049,6 +1104,10 @@ module tralee_rx_tb;
     for (int part = 0; part < 4; part++)
       for (int number = 0; number < 4; number++)
         reg_check(part_reg(part, P_LEVEL0 + 8'(number)), chan[base + 4 * part + number][31:0]);
+    checks++;
+    if (!detect_done)
+      fail("search never switched over");
+    detect_check();
     $display("chan: %0d captures compared, %0d 868 and %0d 169 samples", captured, src868_count, src169_count);
   endtask
 
@@ -1164,11 +1223,13 @@ module tralee_rx_tb;
   int      ls_falls  = 0;
   realtime hs_fall_time = 0.0;
 
-  // The activity detector, as specified: the count of clk_hs falling edges
-  // is sampled at each clk_ls falling edge, and a run of four samples equal
-  // to the one before declares clk_hs stopped.
+  // Quiet clk_ls cycles as the activity detector counts them: the count of
+  // clk_hs falling edges is sampled at each clk_ls falling edge, and an armed
+  // detector declares clk_hs stopped after four samples equal to the one
+  // before.
   int      quiet_run  = 0;
   int      quiet_most = 0;
+  int      quiet_four = 0;
   bit      hs_sample  = 1'b0;
 
   always @(negedge clk_hs) begin
@@ -1185,6 +1246,8 @@ module tralee_rx_tb;
     hs_sample = hs_falls[0];
     if (quiet_run > quiet_most)
       quiet_most = quiet_run;
+    if (quiet_run == 4)
+      quiet_four = ls_falls;
   end
 
   // From a change of mode_nonly to the first clk_core rising edge from the
@@ -1264,6 +1327,24 @@ module tralee_rx_tb;
                      ls_edges, delay_ns, limit));
   endtask
 
+  // A clk_hs that stops while its arm is open is waited for until the
+  // detector declares it stopped: the synchronizer shows the fourth quiet
+  // sample two clk_ls falling edges late, and the clk_ls arm opens at the
+  // edge after the declaration. The arm is surely open while fewer than
+  // eight clk_hs falling edges have followed the third clk_ls falling edge
+  // after the change, the earliest fall of the grant.
+  task automatic check_stop_wait(input int stop, input int open_ls, input int falls_after_grant);
+    if (falls_after_grant >= 8)
+      return;
+    if (verbose)
+      $display("clk_hs stopped %0d cycles into a switch: clk_ls arm open %0d clk_ls falling edges after the fourth quiet sample",
+               stop, open_ls - quiet_four);
+    checks++;
+    if (open_ls < quiet_four + 3)
+      fail($sformatf("clk_hs stopped %0d cycles into a switch: clk_core from clk_ls %0d clk_ls falling edges after the fourth quiet sample",
+                     stop, open_ls - quiet_four));
+  endtask
+
   // Nonly to wide: clk_hs arm opens 8 or 9 clk_hs falling edges after the
   // grant, and clk_core takes its first clk_hs edge within 134.5 ns.
   task automatic check_to_wide(input int hs_edges, input real delay_ns);
@@ -1275,76 +1356,72 @@ module tralee_rx_tb;
                      hs_edges, delay_ns));
   endtask
 
-  // clk_hs paused in wide mode for 1 to 9 half periods, at both levels, which
-  // the detector sees as one to three quiet clk_ls cycles: clk_core must take
-  // every clk_hs edge. Then stops of 24 and 30 half periods, which the
-  // detector declares before clk_hs returns: clk_core comes back from clk_hs
-  // within three clk_ls cycles for the detector and the reset synchronizer,
-  // and two for the grant synchronizer, five for the hold and one for the
-  // enable, in clk_hs cycles.
-  //
-  // Note that a pause that ends while the detector's synchronizer still
-  // carries its fourth quiet cycle (10 half periods with clk_hs high) lets
-  // the late clear cut a clk_core high phase to 2.2 ns, so the bench keeps
-  // away from that window.
+  // clk_hs pauses in wide mode for 1 to 40 half periods, held low and held
+  // high, each starting at the three phases that a clk_hs edge of one kind
+  // takes against the clk_ls falling edges. The detector is disarmed in wide
+  // mode, so clk_core must hold the level of clk_hs through the pause and
+  // take every clk_hs edge after it, and no phase may be under 4.3 ns. The
+  // bench's own copy of the detector counts the pauses that an armed
+  // detector would have taken for a stop (four or more quiet clk_ls cycles).
   task automatic run_pauses();
     int      hs_before;
     int      core_before;
+    int      switches_before;
     int      lost;
-    int      short_pauses;
-    int      long_pauses;
-    realtime resume;
-    short_pauses = 0;
-    long_pauses  = 0;
-    for (int length = 1; length <= 11; length++)
-      for (int level = 0; level < 2; level++) begin
-        int half;
-        half = (length <= 9) ? length : 24 + 6 * (length - 10);
-        // let the detector settle on a running clock first
-        repeat (10)
+    int      pauses;
+    int      quiet_pauses;
+    int      quiet_most_all;
+    pauses         = 0;
+    quiet_pauses   = 0;
+    quiet_most_all = 0;
+    u_clocks.min_phase_ns = 1000.0;
+    for (int half = 1; half <= 40; half++) begin
+      for (int level = 0; level < 2; level++)
+        for (int phase = 0; phase < 3; phase++) begin
           @(negedge clk_ls);
-        if (level == 0)
-          @(negedge clk_hs);
-        else
-          @(posedge clk_hs);
-        #0.5;
-        quiet_most  = 0;
-        hs_before   = u_clocks.hs_cycles;
-        core_before = u_clocks.core_cycles;
-        hs_running  = 1'b0;
-        #(half * period_ns / 2.0);
-        hs_running  = 1'b1;
-        resume      = $realtime;
-        if (quiet_most < 4) begin
-          repeat (20)
+          repeat (phase + 1)
+            if (level == 0)
+              @(negedge clk_hs);
+            else
+              @(posedge clk_hs);
+          #0.5;
+          quiet_most      = 0;
+          hs_before       = u_clocks.hs_cycles;
+          core_before     = u_clocks.core_cycles;
+          switches_before = u_clocks.switches;
+          hs_running      = 1'b0;
+          #(half * period_ns / 2.0);
+          checks++;
+          if (clk_core_out !== level[0])
+            fail($sformatf("clk_core at %b after clk_hs held at %0d for %0d half periods", clk_core_out, level,
+                           half));
+          hs_running = 1'b1;
+          repeat (12)
             @(posedge clk_hs);
           #0.5;
           lost = (u_clocks.hs_cycles - hs_before) - (u_clocks.core_cycles - core_before);
-          short_pauses++;
+          pauses++;
+          if (quiet_most >= 4)
+            quiet_pauses++;
+          if (quiet_most > quiet_most_all)
+            quiet_most_all = quiet_most;
           checks++;
-          if (lost != 0)
-            fail($sformatf("clk_hs paused %0d half periods (%0d quiet clk_ls cycles): clk_core lost %0d edges",
-                           half, quiet_most, lost));
-        end else begin
-          // the detector's synchronizer may see the end of the pause late,
-          // so clk_core can take a few edges before it stops
-          #(3.0 * ls_period + 12.0 * period_ns);
-          lost = (u_clocks.hs_cycles - hs_before) - (u_clocks.core_cycles - core_before);
-          long_pauses++;
-          checks++;
-          if (lost == 0 || u_clocks.source != 1 || $realtime - u_clocks.core_rise > period_ns)
-            fail($sformatf("clk_hs stopped %0d half periods (%0d quiet clk_ls cycles): clk_core lost %0d edges, not back from clk_hs in time",
-                           half, quiet_most, lost));
+          if (lost != 0 || u_clocks.source != 1 || u_clocks.switches != switches_before)
+            fail($sformatf("clk_hs paused %0d half periods at %0d, phase %0d (%0d quiet clk_ls cycles): clk_core lost %0d edges, source %0d",
+                           half, level, phase, quiet_most, lost, u_clocks.source));
+          if (verbose)
+            $display("pause of %0d half periods at level %0d, phase %0d: %0d quiet cycles, %0d clk_core edges lost",
+                     half, level, phase, quiet_most, lost);
         end
-        if (verbose)
-          $display("pause of %0d half periods at level %0d: %0d quiet cycles, %0d clk_core edges lost", half, level,
-                   quiet_most, lost);
-        reg_check(REG_ID, 32'h5452_5801);
-      end
+      reg_check(REG_ID, 32'h5452_5801);
+    end
+
     checks++;
-    if (short_pauses != 18 || long_pauses != 4)
-      fail($sformatf("%0d short and %0d long clk_hs pauses", short_pauses, long_pauses));
-    $display("modes: %0d clk_hs pauses under four quiet cycles, %0d longer", short_pauses, long_pauses);
+    if (quiet_pauses == 0 || quiet_most_all < 8 || u_clocks.min_phase_ns < 4.3)
+      fail($sformatf("clk_hs pauses: %0d of four quiet cycles or more, longest %0d, shortest clk_core phase %0.3f ns",
+                     quiet_pauses, quiet_most_all, u_clocks.min_phase_ns));
+    $display("modes: %0d clk_hs pauses, %0d of them of four to %0d quiet clk_ls cycles, shortest clk_core phase %0.3f ns",
+             pauses, quiet_pauses, quiet_most_all, u_clocks.min_phase_ns);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1357,28 +1434,41 @@ module tralee_rx_tb;
     real         delay_ns;
     real         last_hs_ns;
     realtime     change;
+    int          ls_change;
+    int          last_hs_falls;
+    int          grant_falls;
     stream_start();
     wait_stream_flow();
     run_pauses();
     wait_stream_flow();
-    for (int stop = 1; stop <= 3; stop++) begin
+    for (int stop = 1; stop <= 12; stop++) begin
       reg_write(REG_MERGE_WINDOW, 32'(stop));
       @(posedge clk_hs);
       #(period_ns / 5.0);
       mode_nonly = 1'b1;
       change = $realtime;
+      ls_change = ls_falls;
       fork
         measure_switch(2, ls_edges, hs_edges, delay_ns);
         begin
+          wait (ls_falls == ls_change + 3);
+          grant_falls = hs_falls;
+        end
+        begin
+          // The edge counts are read a little after the last edge, so that
+          // its own falling edge is counted when clk_hs stops low.
           repeat (stop)
             @(posedge clk_hs);
-          if (stop == 2)
+          if (stop % 2 == 0)
             @(negedge clk_hs);
-          hs_running = 1'b0;
-          last_hs_ns = hs_fall_time - change;
+          #0.1;
+          hs_running    = 1'b0;
+          last_hs_ns    = hs_fall_time - change;
+          last_hs_falls = hs_falls;
         end
       join
       check_to_nonly(ls_edges, delay_ns, 1'b1, last_hs_ns);
+      check_stop_wait(stop, ls_change + ls_edges, last_hs_falls - grant_falls);
 
       // clk_core must come from clk_ls within the specified time
       #400;
@@ -1482,6 +1572,18 @@ module tralee_rx_tb;
     src169_enable = 1'b0;
   endtask
 
+  // The channelizer run sends exactly the model's samples. A source offers
+  // its next sample in the cycle of a transfer when its interval is one
+  // cycle, so it is stopped once its last sample is offered, and that offer
+  // stays up until it is taken.
+  always @(src868_count or src169_count or s868_tvalid or s169_tvalid)
+    if (chan_mode) begin
+      if (src868_count >= chan_868 - 1 && s868_tvalid)
+        src868_enable = 1'b0;
+      if (src169_count >= chan_169 - 1 && s169_tvalid)
+        src169_enable = 1'b0;
+    end
+
   // model samples for the channelizer run, a counting pattern otherwise
   always @(src868_count or chan_mode)
     if (chan_mode)
@@ -1494,15 +1596,6 @@ module tralee_rx_tb;
       src169_next = (src169_count < chan_169) ? chan[1 + chan_868 + src169_count][23:0] : 24'd0;
     else
       src169_next = 24'(src169_count * 24'h030201);
-
-  // the channelizer run sends exactly the model's samples
-  always @(src868_count or src169_count)
-    if (chan_mode) begin
-      if (src868_count >= chan_868)
-        src868_enable = 1'b0;
-      if (src169_count >= chan_169)
-        src169_enable = 1'b0;
-    end
 
   // ---------------------------------------------------------------------------
   // AXI4-Lite: top registers, partition space, window, responses
