@@ -1,0 +1,110 @@
+# ---------------------------------------------------------------------------
+# checks.mk : flat timing and layout checks of the routed die
+# ---------------------------------------------------------------------------
+
+CHECKS_DIR ?= $(BUILD)/checks
+
+FLAT_MODES   := wide nonly
+FLAT_CORNERS := slow fast
+
+# Routed netlists and extracted parasitics of both levels
+FLAT_TOP_NETLIST       := $(BUILD)/$(TOP)/route.v
+FLAT_TOP_SPEF          := $(BUILD)/$(TOP)/route.spef
+FLAT_PARTITION_NETLIST := $(BUILD)/$(PARTITION)/route.v
+FLAT_PARTITION_SPEF    := $(BUILD)/$(PARTITION)/route.spef
+FLAT_INPUTS := $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_PARTITION_NETLIST) $(FLAT_PARTITION_SPEF)
+
+.PHONY: flat-timing check-layout
+
+# The stage databases come first, so that make brings the stages up to date
+# before it reads the files that they leave beside them.
+ROUTED_DATABASES := $(BUILD)/$(PARTITION)/route.odb $(BUILD)/$(TOP)/route.odb
+START_DATABASES  := $(BUILD)/$(PARTITION)/floorplan.odb $(BUILD)/$(TOP)/floorplan.odb
+
+# ===========================================================================
+# Flat timing, one session for each mode and corner
+# ===========================================================================
+# The report is kept whether the check passes or not. Only a pass leaves
+# the stamp, so that a failed check runs again.
+define flat_rules
+$(CHECKS_DIR)/flat_timing.$(1).$(2).pass: $(ROUTED_DATABASES) $(FLAT_INPUTS) scripts/flat_timing.tcl constraints/$(TOP).sdc flow/lib/kit.tcl
+	@mkdir -p $(CHECKS_DIR)
+	@rm -f $$@ $(CHECKS_DIR)/flat_timing.$(1).$(2).rpt
+	SIGNOFF_MODE=$(1) FLAT_CORNER=$(2) FLAT_REPORT=$(CHECKS_DIR)/flat_timing.$(1).$(2).rpt \
+	    FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+	    FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) FLAT_PARTITION_SPEF=$(FLAT_PARTITION_SPEF) \
+	    $(LAYOUT) scripts/flat_timing.tcl > $(CHECKS_DIR)/flat_timing.$(1).$(2).log 2>&1 \
+	    || { grep -h FAIL $(CHECKS_DIR)/flat_timing.$(1).$(2).rpt 2>/dev/null || tail -20 $(CHECKS_DIR)/flat_timing.$(1).$(2).log; exit 1; }
+	@touch $$@
+endef
+$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_rules,$(mode),$(corner)))))
+
+FLAT_PASSES := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(CHECKS_DIR)/flat_timing.$(mode).$(corner).pass))
+
+flat-timing: $(FLAT_PASSES)
+	@grep -h "skew_ns\|insertion_max_ns\|_lead_ns\|worst_slack" $(FLAT_PASSES:.pass=.rpt)
+
+# ===========================================================================
+# Channels and utilization of the routed die
+# ===========================================================================
+# The starting utilization is read from the floorplan of each level.
+FINAL_TOP_DEF       := $(BUILD)/$(TOP)/route.def
+FINAL_PARTITION_DEF := $(BUILD)/$(PARTITION)/route.def
+FINAL_PARTITION_LEF := $(VIEWS)/$(PARTITION).lef
+START_TOP_DEF       := $(BUILD)/$(TOP)/floorplan.def
+START_PARTITION_DEF := $(BUILD)/$(PARTITION)/floorplan.def
+LAYOUT_CHECK_INPUTS := $(FINAL_TOP_DEF) $(FINAL_PARTITION_DEF) $(FINAL_PARTITION_LEF) $(START_TOP_DEF) $(START_PARTITION_DEF)
+
+$(CHECKS_DIR)/layout.pass: $(ROUTED_DATABASES) $(START_DATABASES) $(LAYOUT_CHECK_INPUTS) scripts/check_layout.py scripts/check_floorplan.py
+	@mkdir -p $(CHECKS_DIR)
+	@rm -f $@
+	python3 scripts/check_layout.py --top $(FINAL_TOP_DEF) --partition $(FINAL_PARTITION_DEF) \
+	    --partition-lef $(FINAL_PARTITION_LEF) --start-top $(START_TOP_DEF) \
+	    --start-partition $(START_PARTITION_DEF) > $(CHECKS_DIR)/layout.rpt \
+	    || { cat $(CHECKS_DIR)/layout.rpt; exit 1; }
+	@cat $(CHECKS_DIR)/layout.rpt
+	@touch $@
+
+check-layout: $(CHECKS_DIR)/layout.pass
+
+# ===========================================================================
+# Each check on its bad inputs
+# ===========================================================================
+# A bad input passes only where its check fails with the expected fault.
+BAD_LAYOUT := tests/cases/layout_bad
+BAD_TIMING := skew west noclock
+BAD_TIMING_FAULT_skew    := FAIL clk_core skew
+BAD_TIMING_FAULT_west    := FAIL s169 port registers
+BAD_TIMING_FAULT_noclock := FAIL no arrival of clk_hs
+
+.PHONY: flat-timing-bad check-layout-bad
+
+expect_fault = if $(1) > $(2) 2>&1; then echo "$(2): the check passed a bad input"; exit 1; fi; \
+    grep -q "$(3)" $(2) || { echo "$(2): no '$(3)'"; exit 1; }; grep FAIL $(2)
+
+flat-timing-bad: $(ROUTED_DATABASES) $(FLAT_INPUTS) scripts/flat_timing.tcl
+	@mkdir -p $(CHECKS_DIR)/bad
+	@$(foreach case,$(BAD_TIMING),echo "flat timing, $(case):"; \
+	    $(call expect_fault,SIGNOFF_MODE=wide FLAT_CORNER=slow FLAT_REPORT=$(CHECKS_DIR)/bad/flat_timing_$(case).rpt \
+	    FLAT_EXTRA_SDC=tests/cases/flat_timing_bad_$(case).sdc \
+	    FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+	    FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) FLAT_PARTITION_SPEF=$(FLAT_PARTITION_SPEF) \
+	    $(LAYOUT) scripts/flat_timing.tcl,$(CHECKS_DIR)/bad/flat_timing_$(case).log,$(BAD_TIMING_FAULT_$(case)));)
+
+check-layout-bad: scripts/check_layout.py scripts/check_floorplan.py
+	@mkdir -p $(CHECKS_DIR)/bad
+	@echo "layout, partition moved 60 um north:"
+	@$(call expect_fault,python3 scripts/check_layout.py --top $(BAD_LAYOUT)/tralee_rx.def \
+	    --partition $(BAD_LAYOUT)/det_group.def --partition-lef $(BAD_LAYOUT)/det_group.lef \
+	    --start-top $(BAD_LAYOUT)/tralee_rx_start.def --start-partition $(BAD_LAYOUT)/det_group.def, \
+	    $(CHECKS_DIR)/bad/layout_channel.rpt,FAIL channel of 90.00 um)
+	@echo "layout, partition that starts with its SRAMs only:"
+	@$(call expect_fault,python3 scripts/check_layout.py --top $(BAD_LAYOUT)/tralee_rx_start.def \
+	    --partition $(BAD_LAYOUT)/det_group.def --partition-lef $(BAD_LAYOUT)/det_group.lef \
+	    --start-top $(BAD_LAYOUT)/tralee_rx_start.def --start-partition $(BAD_LAYOUT)/det_group_sparse.def, \
+	    $(CHECKS_DIR)/bad/layout_start.rpt,FAIL starting utilization)
+	@echo "layout, missing DEF:"
+	@$(call expect_fault,python3 scripts/check_layout.py --top $(BAD_LAYOUT)/missing.def \
+	    --partition $(BAD_LAYOUT)/det_group.def --partition-lef $(BAD_LAYOUT)/det_group.lef \
+	    --start-top $(BAD_LAYOUT)/tralee_rx_start.def --start-partition $(BAD_LAYOUT)/det_group.def, \
+	    $(CHECKS_DIR)/bad/layout_missing.rpt,FAIL cannot check the layout)
