@@ -134,7 +134,7 @@ $(foreach stage,place route,$(eval $(call picture_rules,$(stage))))
 
 pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/place_small.png)
 
-route-picture: $(BUILD)/$(PARTITION)/route_small.png
+route-picture: $(foreach level,$(LEVELS),$(BUILD)/$(level)/route_small.png)
 
 # ===========================================================================
 # Levels in order: the partition first
@@ -263,3 +263,22 @@ $(foreach level,$(LEVELS),$(eval $(call gds_rules,$(level))))
 
 gds: $(addprefix gds-,$(LEVELS))
 .PHONY: gds $(addprefix gds-,$(LEVELS))
+
+# ===========================================================================
+# Sign-off of both levels
+# ===========================================================================
+# The sign-off command judges each level, partition first, each run in a
+# folder of its own. The project's own checks then cover what it does not
+# measure; each of them is also run on its bad inputs. make -k signoff runs
+# every one of them whatever fails before.
+OWN_CHECKS := flat-timing check-layout scan-sim xprop-sim switch-sim long-sim
+OWN_CHECKS_BAD := flat-timing-bad check-layout-bad scan-sim-bad xprop-sim-bad switch-sim-bad
+
+signoff-levels: gds
+	status=0; for level in $(LEVELS); do \
+	    signoff run signoff/$$level.toml -j $(THREADS) --out $(BUILD)/signoff/$$level || status=1; \
+	done; exit $$status
+
+signoff: signoff-levels $(OWN_CHECKS) $(OWN_CHECKS_BAD)
+
+.PHONY: signoff signoff-levels
