@@ -6,7 +6,7 @@ design = "designs/tralee_rx.json"
 # ===========================================================================
 [files]
 synth = "build/tralee_rx/synth/synth.v"
-def   = "build/tralee_rx/final.def"
+def   = "build/tralee_rx/route.def"
 gds   = "build/tralee_rx/final.gds"
 
 # ===========================================================================
