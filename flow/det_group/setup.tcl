@@ -13,8 +13,8 @@ set sdc      constraints/det_group.sdc
 set macros   {RM_IHPSG13_1P_512x64_c2_bm_bist}
 
 # Outline derived from the first synthesis (plan, section 5)
-set die_width   3090.0
-set die_height   757.0
+set die_width   2935.0
+set die_height   732.0
 
 # Signals on Metal1 to Metal5, the grid on Metal5 and TopMetal1
 set signal_layers Metal2-Metal5

@@ -25,9 +25,10 @@ build_clock_tree -no_gate_clones
 # alone reach about 3.2 ns there, and each root gets a chain of inverter
 # pairs that makes up the rest for every register behind it. A pair of
 # sg13g2_inv_4 adds about 80 ps on the routed die. With 26 pairs on each
-# root its flat timing put the clk_core registers at 5.25 to 5.39 ns and
-# the 169 stage's at 5.0 ns, so about 21 and 24 pairs bring both near
-# 4.85 ns.
+# root its flat timing put the clk_core registers at 5.25 to 5.39 ns, so
+# about 21 pairs bring them near 4.85 ns. The 169 stage's tree is shorter
+# and reaches its registers at 4.5 ns with 24 pairs on the derived outline,
+# so its root gets 28.
 #
 # The tree's buffers after the chain let the rising edge reach the
 # partition pins 40 ps later than the falling one at the slow corner (10 ps
@@ -37,7 +38,7 @@ build_clock_tree -no_gate_clones
 # make up for it, in place of five of the plain pairs.
 set core_cells [concat [lrepeat 3 sg13g2_inv_1 sg13g2_inv_4] [lrepeat 16 sg13g2_inv_4 sg13g2_inv_4]]
 set tree_root [delay_clock_root u_clk.u_test_join.u_cell/Y $core_cells core_delay]
-delay_clock_root u_clk.u_ls_test_mux.u_cell/X [lrepeat 24 sg13g2_inv_4 sg13g2_inv_4] ls_delay
+delay_clock_root u_clk.u_ls_test_mux.u_cell/X [lrepeat 28 sg13g2_inv_4 sg13g2_inv_4] ls_delay
 
 # The clk_ctl tree hangs behind the divider, which the tree had clocked from
 # a clk_core leaf, so the clk_ctl registers came about 2 ns after the clk_core

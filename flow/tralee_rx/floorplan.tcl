@@ -67,13 +67,13 @@ foreach inst $partitions {
 #
 # South: the channelizer delay lines beside the west stream pins.
 # North: both traceback SRAMs and the frame FIFO under the north pins.
-set sram_places {
-    u_chan_b.* MX    9.0
-    u_chan_a.* R0  300.0
-    u_vit1.*   R0 2340.0
-    u_frame.*  MX 2620.0
-    u_vit0.*   R0 2905.0
-}
+set core_top [expr {double([[$block getCoreArea] yMax]) / $dbu}]
+set sram_places [list \
+    u_chan_b.* MX    9.0 \
+    u_chan_a.* R0  300.0 \
+    u_vit1.*   R0 [expr {$core_top - 796.0}] \
+    u_frame.*  MX [expr {$core_top - 516.0}] \
+    u_vit0.*   R0 [expr {$core_top - 231.0}]]
 set halo 5.0
 foreach {pattern orient y} $sram_places {
     set found [lmap inst [$block getInsts] {

@@ -15,8 +15,8 @@ set partition  det_group
 set views      $::env(PARTITION_VIEWS)
 
 # Outline derived from the first synthesis (plan, section 5)
-set die_width    4120.0
-set die_height   3140.0
+set die_width    3970.0
+set die_height   3055.0
 set strip_width   990.0
 
 # Signals on Metal1 to TopMetal1, the SoC grid on TopMetal2
