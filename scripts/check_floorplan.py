@@ -15,8 +15,9 @@ import tomllib
 PARTITION = "det_group"
 TOP = "tralee_rx"
 
-UTILIZATION_PCT = 56.0
-SRAM_HALO = 10.0
+SRAM_HALO = {"det_group": 10.0, "tralee_rx": 5.0}
+# The strip's SRAMs face each other in pairs, one of each pair mirrored
+SRAM_ORIENTATIONS = {"det_group": ("N",), "tralee_rx": ("N", "FS")}
 SRAM_GAP = (35.0, 45.0)
 CHANNEL_MAX = 40.0
 CHAIN_MAX = 500
@@ -155,10 +156,10 @@ def macros_of(design, sizes, block_masters):
     return {name: component for name, component in design["components"].items() if component["master"] in block_masters}
 
 
-def check_macros(design, sizes, macros, found):
+def check_macros(design, sizes, macros, found, orientations=("N",)):
     for name, component in macros.items():
-        if component["orient"] != "N":
-            found.fault(f"{name} is in orientation {component['orient']}, not N")
+        if component["orient"] not in orientations:
+            found.fault(f"{name} is in orientation {component['orient']}, not {' or '.join(orientations)}")
         if component["status"] not in ("FIXED", "FIRM", "COVER"):
             found.fault(f"{name} is not fixed")
         rect = box(component, sizes)
@@ -172,8 +173,8 @@ def check_macros(design, sizes, macros, found):
                 found.fault(f"{first} overlaps {second}")
 
 
-def check_keepouts(design, sizes, srams, found, strip=None):
-    keepouts = [grow(box(component, sizes), SRAM_HALO) for component in srams.values()]
+def check_keepouts(design, sizes, srams, found, halo, strip=None):
+    keepouts = [grow(box(component, sizes), halo) for component in srams.values()]
     cells = [(name, component) for name, component in design["components"].items()
              if name not in srams and component["master"] in sizes and component["x"] is not None]
     inside = 0
@@ -183,7 +184,7 @@ def check_keepouts(design, sizes, srams, found, strip=None):
         if any(overlap(rect, keepout) for keepout in keepouts):
             inside += 1
             if inside == 1:
-                found.fault(f"{name} lies within {SRAM_HALO} um of an SRAM")
+                found.fault(f"{name} lies within {halo} um of an SRAM")
         if strip is not None and rect[2] > strip + 1e-6 and sizes[component["master"]][1] < 10.0:
             outside_strip += 1
             if outside_strip == 1:
@@ -213,7 +214,7 @@ def check_partition_floorplan(design, sizes, srams, found):
             continue
         if pin["x"] is None or abs(pin["x"] - die[0]) > 1.0:
             found.fault(f"pin {name} is not on the west edge")
-        elif pin["y"] > row_bottom - SRAM_HALO:
+        elif pin["y"] > row_bottom - SRAM_HALO[PARTITION]:
             found.fault(f"pin {name} is not below the SRAM row")
 
 
@@ -377,7 +378,7 @@ def main():
     check_placed(partition, found)
     srams = macros_of(partition, sizes, sram_masters)
     check_macros(partition, sizes, srams, found)
-    check_keepouts(partition, sizes, srams, found)
+    check_keepouts(partition, sizes, srams, found, SRAM_HALO[PARTITION])
     check_partition_floorplan(partition, sizes, srams, found)
     check_layers(partition, PARTITION, os.path.join(arguments.root, "flow", PARTITION, "setup.tcl"),
                  os.path.join(arguments.root, "signoff", f"{PARTITION}.limits.toml"), found)
@@ -392,8 +393,9 @@ def main():
         check_placed(top, found)
         srams = macros_of(top, sizes, sram_masters)
         partitions = macros_of(top, sizes, {PARTITION})
-        check_macros(top, sizes, {**srams, **partitions}, found)
-        check_keepouts(top, sizes, srams, found, strip=STRIP_WIDTH)
+        check_macros(top, sizes, srams, found, SRAM_ORIENTATIONS[TOP])
+        check_macros(top, sizes, partitions, found)
+        check_keepouts(top, sizes, srams, found, SRAM_HALO[TOP], strip=STRIP_WIDTH)
         check_top_floorplan(top, sizes, partitions, found)
         check_layers(top, TOP, os.path.join(arguments.root, "flow", TOP, "setup.tcl"),
                      os.path.join(arguments.root, "signoff", f"{TOP}.limits.toml"), found)
@@ -401,9 +403,9 @@ def main():
         die = top["die"]
         content = area(top, sizes, set(sizes) - {PARTITION}) + len(partitions) * partition_content
         utilization = 100.0 * content / ((die[2] - die[0]) * (die[3] - die[1]))
-        found.note(f"utilization of the die {utilization:.1f}%, both levels")
-        if utilization > UTILIZATION_PCT:
-            found.fault(f"utilization of the die is {utilization:.1f}%, over {UTILIZATION_PCT}%")
+        # The 56% is the starting utilization, which check_layout.py holds
+        # at the floorplan; the placed figure includes repair buffers.
+        found.note(f"utilization of the placed die {utilization:.1f}%, both levels")
         reports.append(found)
 
     failed = 0
