@@ -30,6 +30,16 @@ stitch_scan_chains
 global_connect
 check_constraints
 
+# Each lockup latch's output net was made under the latch's own name, which
+# a netlist reader refuses as a signal and a cell of one name.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_dllrq_1"} continue
+    set out [[$inst findITerm Q] getNet]
+    if {$out ne "NULL" && [$out getName] eq [$inst getName]} {
+        $out rename [$inst getName]_q
+    }
+}
+
 # ===========================================================================
 # Core reset tree
 # ===========================================================================
