@@ -122,42 +122,44 @@ it.
 5. Floorplan
 ============
 
-The first plan sized the die at 27.5 um2 a cell for 84,000 cells. The first
-synthesis (section 9) gave far more logic, so the outline is derived again
-from the synthesized areas. Utilization counts the cells, buffers and macros
-of both levels over the die's core and is 56% for the whole die, with the
-channels left empty.
+The outline is derived from the areas measured at RTL freeze (section 10).
+Utilization counts the cells, buffers and macros of both levels over the
+die's core, each partition four times, and is 56% for the whole die at the
+floorplan, with the channels left empty.
 
-A partition synthesizes to 0.708 mm2 of cells. Scan flops add 0.124 mm2 (8,554
-flops at 14.5 um2 each), and the clock tree and repair about 15%, which gives
-0.96 mm2. With its three SRAMs (0.450 mm2) a partition needs 2.35 mm2 at 60%.
-The top synthesizes to 0.83 mm2 of cells, 1.08 mm2 with scan and repair, and
-1.72 mm2 with its five SRAMs (0.645 mm2), so the strip needs 3.1 mm2 at 56%.
-Four partitions, the strip and three channels then make about 12.9 mm2,
-which a 1.3:1 rectangle holds at 4,120 x 3,140 um.
-
-.. table:: Derived floorplan
+.. table:: Floorplan
 
    ==================  ====================  ==============================================
    Region              Width x height (um)   Contents
    ==================  ====================  ==============================================
-   Die                 4,120 x 3,140         rectangle, 1.31:1
-   Top strip (west)    990 x 3,140           top logic and its five SRAMs
-   Partition (x4)      3,090 x 757           three SRAMs and about 35,000 cells
+   Die                 3,970 x 3,055         rectangle, 1.30:1
+   Top strip (west)    990 x 3,055           top logic and its five SRAMs
+   Partition (x4)      2,935 x 732           three SRAMs and about 35,000 cells
    Channels            30                    between partitions, north to south; 25 um
                                              between the strip and the partitions
    ==================  ====================  ==============================================
 
-The four partitions are stacked east of the strip, 4 x 757 + 3 x 30 = 3,118 um,
-so that each faces the top with its west pin edge. Inside a partition the
-three SRAMs stand in a row along the north edge in orientation R0 (the kit's
-N), 3 x 784.5 + 2 x 40 = 2,434 um, with their bottom-edge pins facing the
-logic, which flows from the west pins towards the east. From north to south
-the strip holds u_regs and u_frame under the north pins, then u_sched and
-the two decoders with their traceback SRAMs, then the channelizer and its
-delay lines beside the west stream pins and the clock root, and the scan
-logic under the south pins. Placed in run R3, the partition is 59.2% full
-and the die 55.8%.
+The four partitions are stacked east of the strip, u_det0 at the south, so
+that each faces the top with its west pin edge. A partition's pins lie in
+the lower 530 um of that edge, below its SRAM row. Inside a partition the
+three SRAMs stand in a row along the north edge in orientation R0 (the
+kit's N), 3 x 784.5 + 2 x 40 = 2,434 um, with their bottom-edge pins facing
+the logic, which flows from the west pins towards the east.
+
+Each strip SRAM blocks Metal1 to Metal4 over 70% of the strip's width, so
+the five of them stand in two stacks at the strip's ends, flush with its
+west side, and the strip between the stacks is open over its whole width
+for the traffic between the units and the four partitions. In each stack
+two SRAMs face each other across a channel that holds both pin-side
+register rows, one of them mirrored (MX). The south stack holds the
+channelizer's delay lines (u_chan_b, MX, at the bottom and u_chan_a above
+it, 94 um apart), the north stack the traceback SRAM of u_vit1, the output
+FIFO (MX) and the traceback SRAM of u_vit0, with channels of 60 and 65 um.
+The stacks leave the partitions' pin bands a corridor of about 290 um. The
+west pins (clocks, resets, mode and both streams) lie between 540 and
+1,160 um on the west edge, above the south stack and beside the clock root;
+the north pins (frame stream, control bus and forwarded clocks) and the
+south pins (scan) lie east of the stacks.
 
 6. Power
 ========
@@ -243,3 +245,35 @@ misses that bound by about 4,500 cells without buffers, and the miss is
 listed as pending. The largest units grew because the plan's figures left
 out the record and page-list state that the pool and the scheduler must hold
 in flops, and the full-width arithmetic of the channelizer and decoders.
+
+10. RTL freeze and outline
+==========================
+
+The RTL of both levels is frozen at commit 9728a47. The first full pass of
+the flow (runs R7 and R8) called for two changes to the clock unit, both
+in that commit and the one before it: the clk_hs activity detector is armed
+only while N-only is requested, and the mux arms' reset synchronizers are
+held inactive in shift. Later changes to the design go through the ECO
+process of the requirements.
+
+The outline is derived from the areas of the frozen RTL at the floorplan,
+that is synthesized cells with scan flops and the SRAMs, before the clock
+tree and repair. The areas below come from the layout check of run R8.
+
+.. table:: Areas at the floorplan
+
+   =========================  ==============  ===========================================
+   Region                     Area (um2)      Note
+   =========================  ==============  ===========================================
+   Top strip                  1,623,521       five SRAMs included
+   Partition, each            1,282,560       three SRAMs included
+   Both levels                6,753,761       partition counted four times
+   Core at 56%                12,060,288      3,962 x 3,047 um at 1.30:1
+   =========================  ==============  ===========================================
+
+A core margin of 3.78 um on each side gives the die of 3,970 x 3,055 um. The
+strip keeps 990 um, which the widest strip SRAM (703 um) and the corridor
+to the partitions' pins need, and the channels keep 30 um. The partitions
+then take the rest: 2,935 x 732 um, 59.7% full at the floorplan, with the
+strip at 53.7%. The die's starting utilization is 55.9%. The outline, the
+strip width and the channels are the figures that join the limits.

@@ -481,6 +481,40 @@ The mux output must therefore drive a single tree buffer within 5 fF to
 for the tree. The clk_ls arm and the scan arm use the same cells but have no
 such limit.
 
+8.1 Clock trees at the top
+--------------------------
+
+The root of clk_core drives a chain of inverter pairs before its tree, and
+the 169 stage's test mux a chain of its own, so that every register and the
+partitions' internal registers reach the insertion of section 9. Inverters
+go in pairs because a pair's rise and fall delays cancel, where a chain of
+buffers would add each buffer's difference. The tree after the chain still
+delays the rising edge at the partition pins by about 40 ps more than the
+falling one at the slow corner, so three of the pairs are an sg13g2_inv_1
+followed by an sg13g2_inv_4, which takes a falling input through about
+13 ps faster than a rising one. The chains of the routed die are listed
+below.
+
+.. table:: Root chains at the top
+
+   ==============  =======================================  ==========================
+   Root            Chain                                    Purpose
+   ==============  =======================================  ==========================
+   clk_core        3 x (inv_1, inv_4), 16 x (inv_4, inv_4)  insertion and duty cycle
+   169 stage       28 x (inv_4, inv_4)                      insertion
+   clk_scan, arms  9 delay cells (dlygate4sd3_1)            shift hold against clk_core
+   clk_scan, 169   7 delay cells (dlygate4sd3_1)            shift hold against clk_core
+   ==============  =======================================  ==========================
+
+The divider of clk_ctl and the shift input of its bypass mux take clk_core
+at the root of its tree, after the chain. The clk_ctl registers then lie
+with the clk_core ones, because the divider's clock-to-output and the
+clk_ctl tree make up the tree depth of clk_core. The divider is therefore
+about 2 ns ahead of the registers that it times, and a buffer carries its
+data loads (ctl_phase and the next scan flop) so that their hold can be
+repaired. The forwarded clocks come from leaves of the clk_core and clk_ctl
+trees.
+
 9. Port registers of the west streams
 =====================================
 
