@@ -286,3 +286,32 @@ signoff-levels: gds
 signoff: signoff-levels $(OWN_CHECKS) $(OWN_CHECKS_BAD)
 
 .PHONY: signoff signoff-levels
+
+# ===========================================================================
+# Hand-off views
+# ===========================================================================
+# Each level's GDS, LEF, Liberty view per corner, routed netlist, SPEF and
+# SDC (all three modes, chosen by SIGNOFF_MODE) in one folder.
+HANDOFF := $(BUILD)/handoff
+TOP_VIEWS := $(BUILD)/$(TOP)/views_route
+
+$(TOP_VIEWS)/$(TOP)_%.lib: $(BUILD)/$(TOP)/route.odb flow/$(TOP)/abstract.tcl $(VIEW_FILES)
+	CORNERS=$* VIEW_DIR=$(TOP_VIEWS) BLOCK_BUILD=$(BUILD)/$(TOP) PARTITION_VIEWS=$(VIEWS) \
+	    $(call layout_command,$(THREADS_$(TOP))) -log $(BUILD)/$(TOP)/views_route_$*.log flow/$(TOP)/abstract.tcl \
+	    > /dev/null 2>&1 || { tail -30 $(BUILD)/$(TOP)/views_route_$*.log; exit 1; }
+
+$(TOP_VIEWS)/$(TOP).lef: $(TOP_VIEWS)/$(TOP)_slow.lib
+
+HANDOFF_det_group := $(BUILD)/$(PARTITION)/final.gds $(VIEW_FILES) \
+                     $(BUILD)/$(PARTITION)/route.v $(BUILD)/$(PARTITION)/route.spef constraints/$(PARTITION).sdc
+HANDOFF_tralee_rx := $(BUILD)/$(TOP)/final.gds $(TOP_VIEWS)/$(TOP).lef \
+                     $(foreach corner,$(CORNERS),$(TOP_VIEWS)/$(TOP)_$(corner).lib) \
+                     $(BUILD)/$(TOP)/route.v $(BUILD)/$(TOP)/route.spef constraints/$(TOP).sdc
+
+handoff: $(HANDOFF_det_group) $(HANDOFF_tralee_rx)
+	for level in $(LEVELS); do mkdir -p $(HANDOFF)/$$level; done
+	cp $(HANDOFF_det_group) $(HANDOFF)/$(PARTITION)/
+	cp $(HANDOFF_tralee_rx) $(HANDOFF)/$(TOP)/
+	ls -l $(HANDOFF)/*
+
+.PHONY: handoff

@@ -37,11 +37,29 @@ lies midway between N channels 2 and 3 (channelizer specification, section 2).
 The front ends balance their port registers to 5.1 ns after the clock pin,
 which is the block's clk_core insertion target. The block's west stream port
 registers sit between 4.6 ns and 5.1 ns of insertion at the slow corner, so
-the stream handshakes keep their setup and hold margins at both ends.
+the stream handshakes keep their setup and hold margins at both ends. In
+run R8 they lie at 4.73 to 4.81 ns (s868) and 4.82 to 4.83 ns (s169).
 
 clk_core_out and clk_ctl_out are forwarded from clock-tree leaves that are
 balanced to the mean arrival at the north port registers. The host bridge
-times the frame stream and AXI4-Lite against these pins.
+times the frame stream and AXI4-Lite against these pins. Each forwarded edge
+reaches its pin slightly after that mean arrival, by the amounts below
+(flat timing of run R8, nominal delays).
+
+.. table:: Forwarded clocks against the north port registers
+
+   ============  ==========  ==========
+   Pin           Slow        Fast
+   ============  ==========  ==========
+   clk_core_out  0.26 ns     0.11 ns
+   clk_ctl_out   0.24 ns     0.10 ns
+   ============  ==========  ==========
+
+The forwarded clocks' duty cycle is not held to the partition pins' 4.3 ns.
+The switching simulation with slow-corner delays measured a high phase of
+about 4.24 ns at clk_core_out (check document, section on source
+switching), so the host bridge must not rely on more than a 48.8% duty cycle
+of clk_core_out in wide mode.
 
 3. Mode changes
 ===============

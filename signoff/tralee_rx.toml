@@ -1,6 +1,10 @@
 include = "signoff/tralee_rx.limits.toml"
 design = "designs/tralee_rx.json"
 
+# In nonly clk_core is clk_ls through the glitch-free mux, so the two keep
+# a fixed phase. In wide clk_core's registers count as clk_hs's domain.
+related_clocks = [["clk_core", "clk_ls"]]
+
 # ===========================================================================
 # Files
 # ===========================================================================
@@ -105,3 +109,40 @@ reason = "lockup latches where a scan chain passes from one clock branch to anot
 what   = "unread_input"
 names  = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
 reason = "every register is a 32-bit word, so the byte address's two low bits select nothing (AXI4-Lite with full-word strobes)"
+
+# ===========================================================================
+# Crossings
+# ===========================================================================
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["mode_nonly"]
+reason = "mode pin, asynchronous to both clocks; two-flop synchronizers on the falling edge of clk_ls and on clk_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_clk.u_hs_arm.enable", "u_clk.u_hs_arm.toggle", "u_clk.u_hs_arm.grant_hold[0]", "u_clk.u_ls_arm.grant",
+          "u_in169.u_read.rd_gray", "u_in169.u_read.rd_open", "u_in169.u_read.rd_ready", "u_in169.u_read.rd_saw",
+          "u_in169.u_write.wr_gray", "u_in169.u_write.wr_ready", "u_in169.u_write.wr_saw"]
+reason = "the glitch-free mux's handshake between its arms and the 169 FIFO's Gray pointers and flags, each into a two-flop synchronizer (clocking specification, section 10)"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_clk.u_ls_arm.u_activity.stopped"]
+reason = "the activity detector clears the clk_hs arm and the hs_selected synchronizer while clk_hs stands still (clocking specification, section 3)"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_in169.u_write.words"]
+to     = ["u_in169.u_read.out_data"]
+reason = "FIFO words, read only once the synchronized write pointer shows them"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_ls_n"]
+reason = "169 stage reset pin, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n"]
+reason = "core reset pin, asserted asynchronously and released through the core and mux-arm synchronizers"
