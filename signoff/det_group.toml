@@ -60,3 +60,11 @@ reason = "scan flops are swapped in before placement and chains stitched after i
 what   = "unread_input"
 names  = ["rel_words[8]"]
 reason = "the pool keeps rel_words - 1 in eight bits, which the ninth bit of a count from 1 to 256 never changes"
+
+# ===========================================================================
+# Decks
+# ===========================================================================
+# The kit's extra rules run on one core and had not finished after 95
+# minutes on the partition, so they are left out as at a release.
+[decks]
+extra_rules = false

@@ -35,7 +35,7 @@ build_clock_tree -no_gate_clones
 # at the fast one), which left a high phase of exactly 4.30 ns. Three pairs
 # of a weak and a strong inverter, which take a falling input through about
 # 13 ps faster than a rising one at the slow corner (5 ps at the fast one),
-# make up for it, in place of five of the plain pairs.
+# make up for it, in place of plain pairs.
 set core_cells [concat [lrepeat 3 sg13g2_inv_1 sg13g2_inv_4] [lrepeat 16 sg13g2_inv_4 sg13g2_inv_4]]
 set tree_root [delay_clock_root u_clk.u_test_join.u_cell/Y $core_cells core_delay]
 delay_clock_root u_clk.u_ls_test_mux.u_cell/X [lrepeat 28 sg13g2_inv_4 sg13g2_inv_4] ls_delay
@@ -65,6 +65,7 @@ foreach iterm [$divider_out getITerms] {
     lappend data_loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
 }
 insert_buffer -buffer_cell sg13g2_buf_1 -load_pins $data_loads -buffer_name divider_data -net_name divider_data
+
 
 # In shift the mux arms' registers take clk_scan through their own test
 # muxes, ahead of the root chains. Delay cells on that clk_scan input bring

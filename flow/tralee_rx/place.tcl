@@ -41,16 +41,11 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # ===========================================================================
-# Core reset and scan_mode trees
+# Core reset tree
 # ===========================================================================
-# scan_mode is constant in every mode, so the repairs never buffer it, and
-# routed it reached a partition pin at 2.5 ns of slew. It gets a tree too.
 unset_dont_touch $reset_net
-set scan_mode_net [get_nets -of_objects [get_ports scan_mode]]
-foreach net [list $reset_net $scan_mode_net] {
-    clock_tree_synthesis -clk_nets [get_full_name $net] -root_buf sg13g2_buf_16 \
-        -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -sink_clustering_size 8
-}
+clock_tree_synthesis -clk_nets [get_full_name $reset_net] -root_buf sg13g2_buf_16 \
+    -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -sink_clustering_size 8
 global_connect
 
 # ===========================================================================
