@@ -22,10 +22,12 @@ cover is not yet in place, the entry says so.
            clk_hs edges, so it stays 1 or X, the clk_ls              clk_ls cycles without clk_hs activity.        switch)
            arm never enables and clk_core never runs.
    DR-02   Steady wide mode at the slow corner: the AND-   serious   40 ps duty-distortion budget from the clk_hs  Liberty calculation in the clocking
-           OR mux and the test mux add 50 to 93 ps of                pin to every partition pin. Mux cells chosen  specification, section 8; the pulse-
-           fall-minus-rise skew, so the clk_hs low phase             to cancel (change A-4). Minimum pulse width   width check of the routed design is not
-           reaches the partitions at 4.25 to 4.29 ns,                4.3 ns on the partition clock pins. 50.0%     yet run
-           under the 4.3 ns minimum.                                 duty stated in the integration notes.
+           OR mux and the test mux add 50 to 93 ps of                pin to every partition pin. Mux cells chosen  specification, section 8; switching
+           fall-minus-rise skew, so the clk_hs low phase             to cancel (change A-4). Minimum pulse width   simulation with each corner's SDF, 4.305
+           reaches the partitions at 4.25 to 4.29 ns,                4.3 ns on the partition clock pins. 50.0%     ns at the slow corner (run R8); the
+           under the 4.3 ns minimum.                                 duty stated in the integration notes.         pulse-width check with 5% derate reads
+                                                                                                                   4.29 ns and stands open
+                                                                                                                   (signoff/pending)
    DR-03   A false uncoded candidate failing its CRC, a    serious   Every way a candidate ends releases all of    det_group bench, runs false_syncs and
            corrupt length, a dropped candidate or a                  its pages. The writer never passes its last   release
            stream stop at a mode switch kept its page.               page. Uncoded candidates get a first-block
@@ -48,21 +50,21 @@ cover is not yet in place, the entry says so.
            two candidates share a page and a double                  Writes to unclaimed pages return SLVERR.      tralee_rx bench, run workload; pool unit
            release frees it twice. A replay hit can be               Replay hands its claim over and is never      bench (double release)
            merged with a live one.                                   merged. Fixed priority on each pool SRAM.
-   DR-08   The delay-line SRAMs start unknown, every FIR   serious   After reset each channelizer writes zeros     tralee_rx bench, run chan; chan unit
-           output of the first 5,760 cycles reads                    through its delay line with tready low.       bench in the four-state simulator
-           unwritten words, and the unknown reaches
-           m_frame_tvalid.
+   DR-08   The delay-line SRAMs start unknown, every FIR   serious   After reset each channelizer writes zeros     tralee_rx bench, run chan; the four-
+           output of the first 5,760 cycles reads                    through its delay line with tready low.       state netlist runs (xprop-sim, run R8),
+           unwritten words, and the unknown reaches                                                                which see no control output, partition
+           m_frame_tvalid.                                                                                         port, reset net or SRAM enable unknown
    DR-09   rst_ls_n alone clears the FIFO read pointer at  serious   Each reset asserts asynchronously only in     tralee_rx bench, runs reset_core,
            any point of a clk_core cycle, and rst_core_n             its own domain and reaches the other side     reset_ls and reset_both; det_group
            alone can drop s169_tready mid-cycle, so a                through a two-flop synchronizer as a          bench, run reset
            beat is accepted and lost.                                synchronous clear.
-   DR-10   At 22 um2 a cell the outline was too small: at  serious   Outline derived again from the first          runs R1 and R2; floorplan check
-           27.5 um2 and 32 lanes the partition is 67%                synthesis: die 4,120 x 3,140 um, partitions
-           full.                                                     3,090 x 757 um, LANES 24.
-   DR-11   Forwarded clocks taken from the root lead the   serious   clk_core_out and clk_ctl_out come from        not yet covered: the clock tree and the
-           port registers by 2 to 3 ns, so the host sees             leaves balanced to the north port registers,  flat timing script come with the next
-           its budget from the wrong edge and needs ns of            each a generated clock on its port.           stage of the flow
-           hold.
+   DR-10   At 22 um2 a cell the outline was too small: at  serious   Outline derived again from the first          runs R1, R2 and R8; the outline was
+           27.5 um2 and 32 lanes the partition is 67%                synthesis: die 4,120 x 3,140 um, partitions   derived again at RTL freeze (plan,
+           full.                                                     3,090 x 757 um, LANES 24.                     section 10); layout check
+   DR-11   Forwarded clocks taken from the root lead the   serious   clk_core_out and clk_ctl_out come from        flat timing of the routed die (run R8),
+           port registers by 2 to 3 ns, so the host sees             leaves balanced to the north port registers,  which reports each forwarded clock's
+           its budget from the wrong edge and needs ns of            each a generated clock on its port.           arrival at its pin against the north
+           hold.                                                                                                   port registers' mean arrival
    DR-12   The correlation needs an adder-tree stage       minor     Five correlation cycles at 24 lanes.          det_group bench, every run
            beyond its issue cycles.                                                                                (hit_latency_cycles 12)
    DR-13   A 256-byte frame plus six tail bits overruns    minor     The tail lies in the frame's last byte        tralee_rx bench, run maxframe
@@ -72,14 +74,15 @@ cover is not yet in place, the entry says so.
    DR-15   Two decoders could interleave frames in the     minor     Decoded bytes go back into the pages.         tralee_rx bench, run backpressure
            FIFO, and a frame failing a later CRC would               u_frame copies a frame only after every CRC
            already be in it.                                         passes, one frame at a time.
-   DR-16   In nonly the clk_ls stage and clk_core share a  minor     The crossing keeps its maximum-delay bound    early sign-off checks (the bound); hold
-           master with no insertion target, so FIFO paths            in nonly. The divider is cleared only once    and crossings after routing are not yet
-           need ns of hold repair. An asynchronous                   clk_core has stopped.                         run
+   DR-16   In nonly the clk_ls stage and clk_core share a  minor     The crossing keeps its maximum-delay bound    early sign-off checks (the bound); sign-
+           master with no insertion target, so FIFO paths            in nonly. The divider is cleared only once    off crossings and hold in nonly on the
+           need ns of hold repair. An asynchronous                   clk_core has stopped.                         routed top (run R8)
            divider clear can cut a phase.
    DR-17   A meter from the pins costs millions of         serious   Slot levels and a capture register check the  tralee_rx bench, runs chan and replay;
-           cycles, beyond the sign-off bench's 40                    channelizer. Replay reaches the decoders.     det_group bench; the long simulation
-           seconds.                                                  The partition bench runs detection at the     from the pins is not yet written
-                                                                     16-cycle spacing.
+           cycles, beyond the sign-off bench's 40                    channelizer. Replay reaches the decoders.     det_group bench, run detect; the long
+           seconds.                                                  The partition bench runs detection at the     simulations of meters from the pins in
+                                                                     16-cycle spacing.                             wide and nonly, one seen by two
+                                                                                                                   partitions (long-sim)
    ======  ==============================================  ========  ============================================  ========================================
 
 2. Second review
@@ -114,10 +117,10 @@ and were settled before the units were written.
            protects the block's last CRC bits by 2 to 4              symbols) is in, decodes 128 steps and traces  workload (256 cycles a trial)
            symbols instead of 14, so weak frames that a              back from step 128. Traceback overlaps the
            full decode would correct fail.                           next trial.
-   R-6     The insertion target had no lower bound and     serious   The west stream port registers, the clk_ls    not yet covered: the clock tree comes
-           left out the clk_ls stage, so a 1.5 ns clk_ls             stage included, are held between 4.6 and 5.1  with the next stage of the flow
-           tree shifts s169_tready against the front end             ns of insertion at the slow corner (clocking
-           and loses or doubles a beat.                              specification, section 9).
+   R-6     The insertion target had no lower bound and     serious   The west stream port registers, the clk_ls    flat timing of the routed die (run R8):
+           left out the clk_ls stage, so a 1.5 ns clk_ls             stage included, are held between 4.6 and 5.1  the s868 and s169 port registers lie
+           tree shifts s169_tready against the front end             ns of insertion at the slow corner (clocking  between 4.6 and 5.1 ns at the slow
+           and loses or doubles a beat.                              specification, section 9).                    corner
    ======  ==============================================  ========  ============================================  ========================================
 
 3. Changes to the architecture
@@ -142,9 +145,10 @@ through with the same kinds of case as the plan.
            about 43,700 cells against 1,200 planned.                 The record fields sit in a reserved region    backpressure
                                                                      of the output FIFO SRAM, which then holds
                                                                      five maximal frames instead of seven.
-   A-4     The AND-OR glitch-free mux of the plan gives    serious   Mux and test mux are four NAND stages, 18 ps  clk_ctrl unit bench (function); the
-           about 60 ps of duty distortion at the slow                of distortion by the Liberty tables, leaving  routed pulse-width check is not yet run
-           corner, over the 40 ps budget.                            21.8 ps for the tree.
+   A-4     The AND-OR glitch-free mux of the plan gives    serious   Mux and test mux are four NAND stages, 18 ps  clk_ctrl unit bench (function);
+           about 60 ps of duty distortion at the slow                of distortion by the Liberty tables, leaving  switching simulation of the routed die
+           corner, over the 40 ps budget.                            21.8 ps for the tree.                         (run R8); the derated pulse-width check
+                                                                                                                   stands open
    A-5     A replayed frame of more than one page never    serious   The host appends up to 16 claimed pages to a  pool unit bench; tralee_rx bench, run
            reached its full decode, so no test could                 replay list before the post.                  maxframe
            decode a maximal frame by replay.
