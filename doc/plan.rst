@@ -265,15 +265,15 @@ tree and repair. The areas below come from the layout check of run R8.
    =========================  ==============  ===========================================
    Region                     Area (um2)      Note
    =========================  ==============  ===========================================
-   Top strip                  1,623,521       five SRAMs included
+   Top strip                  1,622,453       five SRAMs included
    Partition, each            1,282,560       three SRAMs included
-   Both levels                6,753,761       partition counted four times
-   Core at 56%                12,060,288      3,962 x 3,047 um at 1.30:1
+   Both levels                6,752,693       partition counted four times
+   Core at 56%                12,058,380      3,962 x 3,047 um at 1.30:1
    =========================  ==============  ===========================================
 
 A core margin of 3.78 um on each side gives the die of 3,970 x 3,055 um. The
 strip keeps 990 um, which the widest strip SRAM (703 um) and the corridor
 to the partitions' pins need, and the channels keep 30 um. The partitions
 then take the rest: 2,935 x 732 um, 59.7% full at the floorplan, with the
-strip at 53.7%. The die's starting utilization is 55.9%. The outline, the
+strip at 53.6%. The die's starting utilization is 55.9%. The outline, the
 strip width and the channels are the figures that join the limits.

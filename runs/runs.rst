@@ -13,8 +13,10 @@ R6), which the sign-off command timed with extracted parasitics; its hold
 figure is the fast corner's. Overflow is the global route's after repair
 (the layer capacities are reduced, no edge is short of real tracks), DRC
 the router's markers after detailed routing. R1 ran on the plan's outline,
-the later runs on the derived one (specification, section 5). n.r.: not
-reported.
+R2 to R7 on the one derived from the first synthesis, R8 on the one derived
+at RTL freeze (plan, section 10). From R7 on, setup and hold come from the
+layout tool's timing of the extracted routes (R7) or from the sign-off
+command (R8), in every mode and corner. n.r.: not reported.
 
 .. table:: Runs
 
@@ -40,6 +42,17 @@ reported.
    R6    164e039         det_group   routed   +0.372 / +2.412        0              +0.084     25 tracks  0     44,176 cells; 61.4%; sign-off
                                                                                                                 timing, electrical, routing,
                                                                                                                 antenna pass
+   R7    266e65c         det_group   routed   +0.513 / +2.553        0              +0.104     25 tracks  0     44,176 cells; 61.4%; flow
+                                                                                                                timing; sign-off: all but
+                                                                                                                structure pass, DRC stopped
+   R7    266e65c         tralee_rx   routed   +0.498 / +2.702        0              +0.103     13 edges   0     flow timing; flat timing
+                                                                                                                passes; start utilization
+                                                                                                                52.4%
+   R8    f2c81cd         det_group   routed   +0.273 / +2.313        0              +0.083     3 tracks   0     45,327 cells; 65.5%; sign-off
+                                                                                                                PASS
+   R8    f2c81cd         tralee_rx   routed   +0.031 / +2.585        0              +0.100     2 edges    0     64,712 cells; start 55.9%,
+                                                                                                                routed 60.2%; sign-off
+                                                                                                                OPEN (5 checks)
    ====  ==============  ==========  =======  =====================  =============  =========  =========  ====  ==============================
 
 2. Records
@@ -50,9 +63,15 @@ reported.
 * r3_early.rst: the early sign-off checks of both placed levels.
 * function.rst: benches, coverage and mutants under the sign-off command.
 * r6_partition_route.rst: the routed partition under the sign-off command.
+* r7_first_route.rst: both levels routed on the first outline, and what the
+  flat timing, the scan simulation and the sign-off command found there.
+* r8_outline.rst: the derived outline, both levels under the sign-off
+  command and the own checks. signoff.csv holds the sign-off command's
+  figures of R8 (written by its --record option).
 
 The layout pictures det_group_place.png and tralee_rx_place.png are from R3,
-and det_group_route.png shows the routed partition of R6 (make route-picture).
+det_group_route.png and tralee_rx_route.png show the routed levels of R8
+(make route-picture).
 The floorplan check was seen to fail on tests/cases/floorplan_bad (eight
 faults, exit 1), and the equivalence check on a netlist with one AND changed
 to OR (exit 1).

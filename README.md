@@ -8,44 +8,58 @@ searches each slot for preamble and sync word in four detector partitions
 and delivers them on a 32-bit AXI4-Stream, with control on AXI4-Lite. The top
 level is `tralee_rx`. The specification is [doc/plan.rst](doc/plan.rst).
 
-![Placed top level](runs/tralee_rx_place.png)
+![Routed top level](runs/tralee_rx_route.png)
 
 ## Status
 
-**Not signed off.** Both levels are synthesized at full size and placed on
-the derived floorplan, and both benches pass. The partition has its clock
-tree and is routed, and the sign-off command's timing, electrical, routing
-and antenna checks pass on it (run R6). The top has no clock tree or
-routing yet, and no level has GDS or a whole sign-off run. Open items stand
-in [signoff/pending](signoff/pending) and in the table below.
+**Not signed off.** The RTL is frozen at commit `9728a47` (plan, section
+10), and the die and partition outlines are derived from its areas at the
+floorplan: die 3,970 x 3,055 um, partitions 2,935 x 732 um, starting
+utilization 55.9%. Both levels are routed with no router marker and have
+GDS (run R8). The sign-off command signs the partition off (SIGNOFF PASS,
+29 checks). The top ends SIGNOFF OPEN: 25 checks pass and five stand open
+(size, rtl, crossings, clocks, electrical). Open items stand in
+[signoff/pending](signoff/pending) and in the table below.
 
-The targets against the measured results are listed below. Run R6 is the
-routed partition judged by the sign-off command (extracted parasitics, 5%
-derate, slow corner at maximum RC, fast at minimum RC); run R5 is the placed
-top at the same commit (`164e039`), with ideal clocks and before hold repair.
-The run table is in [runs/runs.rst](runs/runs.rst).
+The targets against the measured results of run R8 are listed below (the
+run table is [runs/runs.rst](runs/runs.rst), the own checks are described in
+[doc/checks.rst](doc/checks.rst)). Timing figures of the sign-off command
+use extracted parasitics, 5% derate, the slow corner at maximum RC and the
+fast corner at minimum RC; flat-timing figures are nominal, slow corner.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured (R8) | Measured by |
 |---|---|---|---|
-| Setup, wide (8.68 ns), slow corner | slack >= 0 | partition +0.372 ns routed; top -0.423 ns placed | R6, R5 |
-| Setup, nonly (13.02 ns), slow corner | slack >= 0 | partition +2.412 ns routed; top +3.093 ns placed | R6, R5 |
-| Setup, shift (40 ns), slow corner | slack >= 0 | partition +15.09 ns routed; top +14.69 ns placed | R6, R5 |
-| Hold, slow and fast, all modes | slack >= 0 | partition +0.084 ns (fast); top not repaired yet | R6 |
-| clk_core skew, partition | 0.7 ns with the top | 0.205 ns inside the partition; flat value not measured | R6 |
-| clk_core insertion, pin to flop or SRAM | 5.1 ns | 1.76 ns inside the partition (slow); top tree not built | R6 |
-| Minimum clock phase at partition pins | 4.3 ns | not measured: top tree not built | |
-| Channels between partitions | 40 um | 30 um | R5 |
-| Die utilization | 56% | 54.0% (placed) | R5 |
-| Scan chains | 500 flops | 20 chains a level, at most 428 (partition) and 434 (top) flops | R5 |
-| Static IR drop | 1.5% + 1.5% | not measured | |
-| Source switching, netlist | no phase < 4.3 ns | not run | |
+| Setup, all modes, slow corner | slack >= 0 | partition +0.273 ns, top +0.031 ns (wide) | sign-off, slack |
+| Hold, all modes, both corners | slack >= 0 | partition +0.083 ns, top +0.100 ns (fast corner) | sign-off, slack |
+| Minimum clock phase at partition pins | 4.3 ns | 4.305 ns (slow) and 4.325 ns (fast) in the switching simulation; 4.29 ns in the derated pulse-width check: **open** | switching simulation, layout tool |
+| clk_core skew across partitions and top | 0.7 ns | 0.347 ns (slow), 0.115 ns (fast) | flat timing |
+| clk_core insertion, pin to flop or SRAM | 5.1 ns | 4.86 ns (slow) | flat timing |
+| West port registers (clocking spec., section 9) | 4.6 to 5.1 ns | s868 4.73 to 4.80 ns, s169 4.82 to 4.83 ns | flat timing |
+| Channels between partitions | 40 um | 30 um | layout check |
+| Starting utilization of the die | 56% | 55.9% (routed 60.2%) | layout check |
+| Scan chains | 500 flops | 20 + 4 x 20 chains, at most 434 flops; every chain flushed | scan shift simulation |
+| No control output unknown after reset | none | none, in wide and in nonly with clk_hs held at 0 and at 1 | four-state simulation |
+| Meters from the pins | frames equal the model | 4 of 4 runs (R2 and N in wide, N in nonly, one meter in two sub-bands) | long simulation |
+| Static IR drop per rail | 1.5% + 1.5% | partition 0.027% (VDD), 0.019% (VSS); top 0.050%, 0.057% | sign-off, ir |
 | Slot sample to hit | 12 cycles | 12 cycles | sign-off bench, det_group |
-| Header trial, full decode | 260, 4,200 cycles | 244, 4,193 cycles | sign-off bench, tralee_rx workload |
-| Partition cells (bound 1.5 x 34,000) | 51,000 | 34,954 | R5 synthesis |
-| Top cells (bound 1.5 x 32,000) | 48,000 | 54,738 (51,132 without buffers): **missed** | R5 synthesis |
-| Coverage, lines and branches | 90% | partition 95.9% and 95.8%, top 93.5% and 92.4% | sign-off, function |
+| Header trial, full decode | 260, 4,200 cycles | 244, 4,193 cycles | sign-off bench, tralee_rx |
+| Partition cells (bound 1.5 x 34,000) | 51,000 | 34,951 | sign-off, size |
+| Top cells (bound 1.5 x 32,000) | 48,000 | 51,047: **missed** | sign-off, size |
+| Coverage, lines and branches | 90% | partition 98.7% and 98.4%, top 96.4% and 95.6% | sign-off, coverage |
 | Mutants caught, partition | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | sign-off, mutants |
-| Mutants caught, top | 26 of 30, 14 of 20 | 22 of 30: **missed**; 17 of 20 | sign-off, mutants |
+| Mutants caught, top | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | sign-off, mutants |
+
+Known faults and weaknesses, besides the pending rows:
+
+- An R2 meter 0 to about 3 kHz from its channel centre (4.5 to 7.5 kHz from
+  the nearest sub-band centre) gives hits but no frame, in the models and in
+  the RTL (long simulations). The frozen RTL needs an ECO for it.
+- The forwarded clock clk_core_out has a high phase of about 4.24 ns at the
+  slow corner in the switching simulation; the integration notes state it.
+- The kit's extra DRC rules are not run (as at a release); density is not
+  checked.
+- `make signoff` was not run from a clean checkout in one piece; its parts
+  were run one by one on the same commit (runs/r8_outline.rst).
 
 ## Tools
 
@@ -53,9 +67,10 @@ The project needs the sign-off command `signoff` (version 1.6d), which is the
 project's sign-off: only SIGNOFF PASS signs the design off. Synthesis, layout,
 simulation and equivalence tools, their versions and the step each runs are
 listed in [tools/README.rst](tools/README.rst). OpenROAD draws the pictures
-and times the placed stages, Verilator and the four-state simulator run the
-benches, and Python 3 with NumPy runs the reference models. The IHP SG13G2
-kit is read from `$PDK_ROOT` and the flow platform from `$FLOW_HOME`.
+and times the placed stages, KLayout streams the GDS, Verilator and the
+four-state simulator run the benches, and Python 3 with NumPy runs the
+reference models. The IHP SG13G2 kit is read from `$PDK_ROOT` and the flow
+platform from `$FLOW_HOME`.
 
 ## Use
 
@@ -64,22 +79,30 @@ The test command, which CI runs, is
     make ci
 
 It places both levels, checks the floorplan, proves the placed partition
-equal to its RTL, runs the early sign-off checks of both levels and the
-sign-off command's function checks (lock, design, bench, coverage, mutants).
-`make place pictures` builds both placed levels and their pictures under
-`build/`, and `make route` takes the partition through its clock tree and
-routing.
+equal to its RTL, runs the early sign-off checks and the sign-off command's
+function checks (lock, design, bench, coverage, mutants) of both levels,
+routes both levels and streams their GDS, and runs the flat timing, layout,
+scan shift and four-state checks with their bad inputs.
+
+`make -k signoff` builds both levels through GDS, runs the sign-off command
+on each (partition first), and then every own check with its bad inputs:
+flat timing, layout, scan shift, four-state, source switching and the long
+meter simulations. `make handoff` collects each level's GDS, LEF, Liberty
+view per corner, routed netlist, SPEF and SDC under `build/handoff/`.
+`make route-picture` draws both routed levels.
 
 ## Contents
 
 | Folder | Contents |
 |---|---|
 | rtl/ | SystemVerilog, one module per file: common/, det_group/, top/ |
-| model/ | bit-exact reference models and the bench-vector generators |
-| tests/ | the two sign-off benches, unit benches (unit/), vectors (cases/) |
+| model/ | bit-exact reference models and the vector generators |
+| tests/ | the two sign-off benches, unit benches (unit/), scan, four-state, switching and long benches, vectors (cases/) |
 | constraints/ | one SDC per level, the mode from SIGNOFF_MODE |
-| flow/ | floorplan, power grid, placement and scan scripts per level |
-| tools/ | the tool include, synthesis and equivalence scripts, tool notes |
+| flow/ | floorplan, power grid, placement, clock tree and routing scripts per level, shared steps in lib/ |
+| scripts/ | GDS streaming, flat timing, layout and floorplan checks, scan chain tracing |
+| mk/ | make rules of the own checks |
+| tools/ | the tool includes, synthesis and equivalence scripts, tool notes |
 | signoff/, designs/ | sign-off configurations, locked limits, pending items |
-| doc/ | specification, interface, integration notes, design review |
-| runs/ | run table, run records and layout pictures |
+| doc/ | specification, interface, integration notes, design review, checks |
+| runs/ | run table, run records, sign-off figures and layout pictures |
