@@ -248,6 +248,8 @@ route: $(addprefix route-,$(LEVELS))
 # The routed DEF is streamed with the layouts of the cells, the SRAMs and,
 # at the top, the partition's own GDS.
 SRAM_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+# A Python with the KLayout module
+PYTHON_EXE ?= python3
 GDS_LEFS_det_group := $(CELL_LEF) $(foreach m,$(SRAMS_det_group),$(SRAM_REF)/lef/$(m).lef)
 GDS_LEFS_tralee_rx := $(CELL_LEF) $(foreach m,$(SRAMS_tralee_rx),$(SRAM_REF)/lef/$(m).lef) $(VIEWS)/$(PARTITION).lef
 GDS_CELLS_det_group := $(PLATFORM)/gds/sg13g2_stdcell.gds $(foreach m,$(SRAMS_det_group),$(SRAM_REF)/gds/$(m).gds)

@@ -8,8 +8,13 @@ Integration notes
 Tralee-RX is delivered as one hard block, ``tralee_rx``, that contains four
 copies of the hardened partition ``det_group``. The SoC sees only the top's
 pins, its TopMetal2 supply grid and its views (GDS, LEF, Liberty per corner,
-netlist, SPEF and the three-mode SDC). Every pin is listed in the interface
-specification, and the clocks and resets in the clocking specification.
+netlist, SPEF and the three-mode SDC), which ``make handoff`` collects for
+both levels. The SDC picks its mode from the environment variable
+SIGNOFF_MODE (wide, nonly or shift) and takes its port budgets from the
+sign-off command's helper (``sdc.tcl``), which counts each budget from the
+mean clock arrival at the port registers. Every pin is listed in the
+interface specification, and the clocks and resets in the clocking
+specification.
 
 2. Clocks
 =========
