@@ -401,11 +401,15 @@ seen to fail on a bad input, as listed below.
 6. Not covered
 ==============
 
-The benches leave out the following.
+The benches leave out the following. The project checks document covers
+the scan shift, four-state, source-switching and long simulations, which run
+outside the sign-off benches on the routed netlists or the RTL.
 
 * A meter received from the pins. A sync needs about 300 slot samples, about
   1.7 million clk_core cycles, so the detector is reached from the pins only by
-  the long simulation (Tralee-RX architecture, section 9). The chan run
+  the long simulations (Tralee-RX architecture, section 9), which pass in four
+  runs and found R2 meters between two sub-bands without a frame (project
+  checks, section 7). The chan run
   reaches live hits only at thresholds of 12 and 13, on windows that hold the
   first two to three chips after reset and zeros before them, so no chip
   decision older than about six chips differs from its reset value.
@@ -416,7 +420,8 @@ The benches leave out the following.
   candidates hold pages, at the top. The partition run ``release`` covers the
   stream stop and page shortage ends that they cause.
 * Scan shift, duty-cycle distortion and any timing: the benches are
-  zero-delay.
+  zero-delay. The scan shift and switching simulations cover the first two on
+  the routed netlists.
 * A random start state of the design, which the sign-off gate simulations
   apply to every run.
 * A clk_hs that stops during a switch to nonly and comes back within eight
