@@ -65,6 +65,7 @@ command (R8), in every mode and corner. n.r.: not reported.
 * r6_partition_route.rst: the routed partition under the sign-off command.
 * r7_first_route.rst: both levels routed on the first outline, and what the
   flat timing, the scan simulation and the sign-off command found there.
+* long_sim.rst: the long simulations of meters received from the pins.
 * r8_outline.rst: the derived outline, both levels under the sign-off
   command and the own checks. signoff.csv holds the sign-off command's
   figures of R8 (written by its --record option).
