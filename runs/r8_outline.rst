@@ -88,6 +88,10 @@ on the RTL of the freeze and pass in all four runs.
 The kit's extra DRC rules and the density rules were not run. ``make
 signoff`` was not run from a clean checkout in one piece: its parts (route,
 GDS, both sign-off runs, every own check) ran one by one on this commit.
+CI (``.ci/run``, which calls ``make ci``) passed from a fresh clone of
+commit 04572ab with an empty HOME in 35 minutes, and its routed die gave the
+same flat-timing figures (skew 0.347 ns, insertion 4.863 ns at the slow
+corner) and the same starting utilization (55.9%) as R8.
 A scan_mode tree that would close the electrical item moved the clock tree
 and cost 40 ps of high phase at the partition pins, so it was taken back
 for this run (commit f2c81cd).
