@@ -194,6 +194,7 @@ FORCE:
 
 # Stages and checks behind the routed partition, each in its own include
 include $(sort $(wildcard mk/*.mk))
+include tools/equiv.mk
 
 # ===========================================================================
 # Partition clock tree, routing and views behind the tree
