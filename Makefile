@@ -205,6 +205,15 @@ $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),cts,$(BUILD)/$(leve
 $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),grt,$(BUILD)/$(level)/cts.odb)))
 $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),route,$(BUILD)/$(level)/grt.odb)))
 
+# A stage writes its DEF and netlist after the database, and the routed
+# stage its extraction, so a rule that reads them waits for the database.
+define stage_outputs
+$(BUILD)/$(1)/$(2).def $(BUILD)/$(1)/$(2).v: $(BUILD)/$(1)/$(2).odb ;
+endef
+$(foreach level,$(LEVELS),$(foreach stage,floorplan pdn place cts grt route, \
+    $(eval $(call stage_outputs,$(level),$(stage)))))
+$(foreach level,$(LEVELS),$(eval $(BUILD)/$(level)/route.spef: $(BUILD)/$(level)/route.odb ;))
+
 # The tree builder's own options come from the tool include.
 export TREE_OPTIONS := $(LAYOUT_TREE_OPTIONS)
 

@@ -51,7 +51,10 @@ def main():
         print(f"stream_gds: {len(missing)} cells without a layout, first: {missing[:5]}", file=sys.stderr)
         return 1
 
-    layout.write(args.out)
+    # No time stamps, so that the same layout streams to the same bytes
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(args.out, options)
     print(f"stream_gds: {args.out}, top {top.name}, {len(list(top.each_inst()))} instances")
     return 0
 

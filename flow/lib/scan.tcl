@@ -180,8 +180,28 @@ proc clock_root {net} {
 # Flops are grouped by the root of their clock, so that a chain changes
 # clock as seldom as possible, and ordered along rows 40 um high in
 # alternate directions. A lockup latch, open while its clock is low, joins
-# two clocks. No chain ends on the first stage of a synchronizer, which
-# would put the tester's capture on an asynchronous input.
+# two clocks.
+#
+# The largest group, the main clock, comes last and every chain ends on
+# one of its flops, because a scan output is timed on the main clock and a
+# register of another clock there would cross to it in the functional
+# modes. A chain that would end elsewhere takes flops from the next until
+# it reaches the main clock. No group within a chain ends on the first
+# stage of a synchronizer, since the lockup latch or scan output behind it
+# would be a second load on that stage.
+proc last_stage_away {members} {
+    set last [expr {[llength $members] - 1}]
+    set keep $last
+    while {$keep >= 0 && [string match *stage1* [[lindex $members $keep 3] getName]]} {
+        incr keep -1
+    }
+    if {$keep < 0 || $keep == $last} {
+        return $members
+    }
+    set moved [lindex $members $keep]
+    return [linsert [lreplace $members $keep $keep] end $moved]
+}
+
 proc stitch_scan_chains {} {
     global scan_chain_limit
     set block [ord::get_db_block]
@@ -189,32 +209,53 @@ proc stitch_scan_chains {} {
     set band [expr {40 * $dbu}]
 
     set flops {}
+    set sizes [dict create]
     foreach inst [$block getInsts] {
         if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
         set box [$inst getBBox]
         set row [expr {[$box yMin] / $band}]
         set x [expr {$row % 2 ? -[$box xMin] : [$box xMin]}]
         set clock [[clock_root [[$inst findITerm CLK] getNet]] getName]
+        dict incr sizes $clock
         lappend flops [list $clock $row $x $inst]
     }
-    set flops [lsort -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $flops]]]
+    set main_clock [lindex [lsort -stride 2 -index 1 -integer -decreasing $sizes] 0]
+    set flops [lsort -integer -index 2 $flops]
+    set flops [lsort -integer -index 1 $flops]
+    set flops [lsort -index 0 $flops]
+    set flops [concat [lsearch -all -inline -not -index 0 $flops $main_clock] \
+                      [lsearch -all -inline -index 0 $flops $main_clock]]
 
     set ports [free_scan_ports]
     set chains [llength $ports]
     set length [expr {([llength $flops] + $chains - 1) / $chains}]
-    if {$length > $scan_chain_limit} {
-        error "chains of $length flops exceed $scan_chain_limit"
-    }
 
     set tie_high ""
     set latches 0
     foreach port $ports {
         lassign $port index scan_in scan_out
-        set members [lrange $flops 0 [expr {$length - 1}]]
-        set flops [lrange $flops $length end]
-        if {[string match *stage1* [[lindex $members end 3] getName]]} {
-            set members [linsert [lrange $members 0 end-2] end [lindex $members end] [lindex $members end-1]]
+        set end [expr {$length - 1}]
+        while {$end < [llength $flops] - 1 && [lindex $flops $end 0] ne $main_clock} {
+            incr end
         }
+        set members [lrange $flops 0 $end]
+        set flops [lrange $flops [expr {$end + 1}] end]
+        if {[llength $members] > $scan_chain_limit} {
+            error "chain $index of [llength $members] flops exceeds $scan_chain_limit"
+        }
+
+        # no group ends on a synchronizer's first stage
+        set ordered {}
+        set group {}
+        foreach member $members {
+            if {[llength $group] && [lindex $member 0] ne [lindex $group end 0]} {
+                lappend ordered {*}[last_stage_away $group]
+                set group {}
+            }
+            lappend group $member
+        }
+        set members [concat $ordered [last_stage_away $group]]
+
         set previous $scan_in
         set previous_clock ""
         foreach member $members {

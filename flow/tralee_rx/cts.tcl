@@ -15,6 +15,10 @@ set_routing_layers -signal $signal_layers
 # so the tree reaches them earlier than the top's own registers. The gates
 # of the clock unit are never copied, since each root must stay one cell for
 # its delay chain and the mux's rise and fall balance.
+# divider beside the bypass mux
+set block [ord::get_db_block]
+place_beside [$block findInst {u_clk.divider$_DFF_PP0_}] [$block findInst u_clk.u_ctl_mux.u_cell]
+detailed_placement
 build_clock_tree -no_gate_clones
 
 # ===========================================================================
@@ -22,21 +26,19 @@ build_clock_tree -no_gate_clones
 # ===========================================================================
 # The front ends balance their clocks to the 5.1 ns insertion target, so the
 # west port registers must see 4.6 to 5.1 ns at the slow corner. The trees
-# alone reach about 3.2 ns there, and each root gets a chain of inverter
-# pairs that makes up the rest for every register behind it. A pair of
-# sg13g2_inv_4 adds about 80 ps on the routed die. With 26 pairs on each
-# root its flat timing put the clk_core registers at 5.25 to 5.39 ns, so
-# about 21 pairs bring them near 4.85 ns. The 169 stage's tree is shorter
-# and reaches its registers at 4.5 ns with 24 pairs on the derived outline,
-# so its root gets 28.
+# alone reach about 3 ns there, and each root gets a chain of inverter pairs
+# that makes up the rest for every register behind it. A pair of
+# sg13g2_inv_4 adds 50 to 100 ps. With 19 pairs the 868 port registers sat
+# at 4.31 to 4.35 ns, and 26 pairs put them at 4.71 ns at the tree stage, so
+# clk_core gets 27. The 169 stage's tree is shorter and reaches its
+# registers at 4.5 ns with 24 pairs on the derived outline, so its root
+# gets 28.
 #
-# The tree's buffers after the chain let the rising edge reach the
-# partition pins 40 ps later than the falling one at the slow corner (10 ps
-# at the fast one), which left a high phase of exactly 4.30 ns. Three pairs
-# of a weak and a strong inverter, which take a falling input through about
-# 13 ps faster than a rising one at the slow corner (5 ps at the fast one),
-# make up for it, in place of plain pairs.
-set core_cells [concat [lrepeat 3 sg13g2_inv_1 sg13g2_inv_4] [lrepeat 16 sg13g2_inv_4 sg13g2_inv_4]]
+# Plain pairs keep the clk_hs duty cycle to within 10 ps at the partition
+# pins. The root net drives only the tree's first buffer and the clk_ctl
+# branch buffer beside it: a long wire on it, as once to the divider, made
+# the rising edge 40 ps later than the falling one there.
+set core_cells [lrepeat 27 sg13g2_inv_4 sg13g2_inv_4]
 set tree_root [delay_clock_root u_clk.u_test_join.u_cell/Y $core_cells core_delay]
 delay_clock_root u_clk.u_ls_test_mux.u_cell/X [lrepeat 28 sg13g2_inv_4 sg13g2_inv_4] ls_delay
 
@@ -44,14 +46,22 @@ delay_clock_root u_clk.u_ls_test_mux.u_cell/X [lrepeat 28 sg13g2_inv_4 sg13g2_in
 # a clk_core leaf, so the clk_ctl registers came about 2 ns after the clk_core
 # ones (6.5 to 6.7 ns). The divider and the shift input of the bypass mux
 # take clk_core at the root of its tree instead, and the clk_ctl registers
-# then land with the clk_core ones.
-foreach pin [list [[ord::get_db_block] findITerm {u_clk.divider$_DFF_PP0_/CLK}] \
-                  [[ord::get_db_block] findITerm u_clk.u_ctl_mux.u_cell/A1]] {
+# then land with the clk_core ones. A buffer beside the root drives the
+# branch, since the wire from the root across the strip gave the divider's
+# clock pin a 219 ps slew, and the divider sits beside the bypass mux, which
+# stays near the clk_ctl registers.
+set branch [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] ctl_branch]
+set branch_net [odb::dbNet_create $block ctl_branch_clock]
+$branch_net setSigType CLOCK
+[$branch findITerm A] connect $tree_root
+[$branch findITerm X] connect $branch_net
+place_beside $branch [$block findInst u_clk.u_test_join.u_cell]
+foreach pin [list [$block findITerm {u_clk.divider$_DFF_PP0_/CLK}] [$block findITerm u_clk.u_ctl_mux.u_cell/A1]] {
     if {$pin eq "NULL"} {
         error "clk_ctl branch pin not found"
     }
     $pin disconnect
-    $pin connect $tree_root
+    $pin connect $branch_net
 }
 
 # The divider's output is a clock net, which repairs leave alone, yet it

@@ -54,6 +54,11 @@ global_connect
 # Every switching port gets its own buffer, so that the port's load and
 # drive stay apart from the logic behind it.
 buffer_ports
+
+# scan_mode is constant in every mode, so its case analysis hides the net's
+# slew from repair, yet it reaches every clock gate, SRAM wrapper and
+# partition. It is released for the design repair below.
+unset_case_analysis [get_ports scan_mode]
 estimate_parasitics -placement
 repair_design
 detailed_placement
