@@ -190,9 +190,11 @@ set_output_delay {*}$core_ports -min 0.0                          [get_ports sca
 # only through its enable synchronizers and the activity detector. In shift
 # every register runs on clk_scan, so nothing crosses. Each such path is
 # bounded to the shorter period of its two clocks, so that Gray-coded bits
-# arrive within one cycle of each other, and has no hold check. The bound
-# stays in nonly, where clk_core also comes from clk_ls, because the input
-# stage has no insertion target of its own.
+# arrive within one cycle of each other, and has no hold check.
+#
+# In nonly clk_core is clk_ls behind the glitch-free mux, and the input
+# stage's root chain brings its registers level with the clk_core ones, so
+# clk_ls and clk_core are timed together there, setup and hold.
 proc bound_crossing {from to} {
     global period
     # Crossing between unrelated clock branches: bounded, no hold check
@@ -202,7 +204,7 @@ proc bound_crossing {from to} {
 }
 foreach {from to} [dict get {
     wide  {clk_ls clk_core  clk_core clk_ls  clk_hs clk_ls  clk_ls clk_hs}
-    nonly {clk_ls clk_core  clk_core clk_ls  clk_hs clk_ls  clk_ls clk_hs  clk_hs clk_core  clk_core clk_hs}
+    nonly {clk_hs clk_ls  clk_ls clk_hs  clk_hs clk_core  clk_core clk_hs}
     shift {}
 } $mode] {
     bound_crossing $from $to

@@ -143,6 +143,14 @@ from   = ["rst_ls_n"]
 reason = "169 stage reset pin, asserted asynchronously and released through its synchronizer"
 
 [[crossing]]
+scheme   = "reset"
+from     = ["rst_core_n"]
+to       = ["u_clk.u_core_rst.*", "u_clk.core_hold*", "u_clk.core_ready"]
+stages   = 5
+gated_by = ["u_clk.ctl_phase", "u_clk.core_ready"]
+reason   = "core reset pin, released through five clk_core stages; the last loads only while ctl_phase is low and holds its own value otherwise, so ctl_phase and its own output gate it (clocking specification, section 5.1)"
+
+[[crossing]]
 scheme = "reset"
 from   = ["rst_core_n"]
-reason = "core reset pin, asserted asynchronously and released through the core and mux-arm synchronizers"
+reason = "core reset pin, asserted asynchronously and released through the mux-arm and mode synchronizers"
