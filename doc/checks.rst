@@ -25,6 +25,21 @@ as part of its own target. ``make ci`` runs the checks that take minutes
 checks and all bad inputs, and ``make -k signoff`` runs every one of them
 whatever fails before.
 
+Run R9 rebuilt the top with a new clock root and scan stitching. Its
+flat timing, layout and scan shift pass, and the four-state runs, whose
+netlists (the top's synthesis netlist and the routed partition) R9 left
+unchanged, stand as in R8. The figures are in runs/r9_closure.rst (clk_core skew 0.277 ns slow and 0.138 ns
+fast, insertion at most 5.025 ns, top chains of at most 465 flops). The
+tables of this document stay those of R8.
+
+The equivalence proof of the routed top (``make equiv-top``, with the
+partitions as boxes and the clocks clk_hs, clk_ls and clk_scan) is a
+further own check. On the R8 top it ended with no answer after 807 s, with
+37,395 of 47,868 points undecided, so it fails, and its bad input (one AND
+gate of u_chan_a.u_mac turned into an OR gate) could not yet be seen to
+fail with a difference. It is not part of ``make signoff`` while it gives
+no answer, and it stands in signoff/pending as equiv_top.
+
 The checks, their limits and the results of R8 are listed below.
 
 .. table:: Checks and results of run R8

@@ -23,10 +23,10 @@ cover is not yet in place, the entry says so.
            arm never enables and clk_core never runs.
    DR-02   Steady wide mode at the slow corner: the AND-   serious   40 ps duty-distortion budget from the clk_hs  Liberty calculation in the clocking
            OR mux and the test mux add 50 to 93 ps of                pin to every partition pin. Mux cells chosen  specification, section 8; switching
-           fall-minus-rise skew, so the clk_hs low phase             to cancel (change A-4). Minimum pulse width   simulation with each corner's SDF, 4.305
-           reaches the partitions at 4.25 to 4.29 ns,                4.3 ns on the partition clock pins. 50.0%     ns at the slow corner (run R8); the
+           fall-minus-rise skew, so the clk_hs low phase             to cancel (change A-4). Minimum pulse width   simulation with each corner's SDF, 4.310
+           reaches the partitions at 4.25 to 4.29 ns,                4.3 ns on the partition clock pins. 50.0%     ns at the slow corner (run R9); the
            under the 4.3 ns minimum.                                 duty stated in the integration notes.         pulse-width check with 5% derate reads
-                                                                                                                   4.29 ns and stands open
+                                                                                                                   4.292 ns and stands open
                                                                                                                    (signoff/pending)
    DR-03   A false uncoded candidate failing its CRC, a    serious   Every way a candidate ends releases all of    det_group bench, runs false_syncs and
            corrupt length, a dropped candidate or a                  its pages. The writer never passes its last   release
@@ -74,10 +74,11 @@ cover is not yet in place, the entry says so.
    DR-15   Two decoders could interleave frames in the     minor     Decoded bytes go back into the pages.         tralee_rx bench, run backpressure
            FIFO, and a frame failing a later CRC would               u_frame copies a frame only after every CRC
            already be in it.                                         passes, one frame at a time.
-   DR-16   In nonly the clk_ls stage and clk_core share a  minor     The crossing keeps its maximum-delay bound    early sign-off checks (the bound); sign-
-           master with no insertion target, so FIFO paths            in nonly. The divider is cleared only once    off crossings and hold in nonly on the
-           need ns of hold repair. An asynchronous                   clk_core has stopped.                         routed top (run R8)
-           divider clear can cut a phase.
+   DR-16   In nonly the clk_ls stage and clk_core share a  minor     The 169 stage gets a root chain that brings   flow timing and sign-off hold in nonly on
+           master with no insertion target, so FIFO paths            its registers level with clk_core, so the     the routed top (run R9)
+           need ns of hold repair. An asynchronous                   two clocks are timed together in nonly. The
+           divider clear can cut a phase.                            divider is cleared only once clk_core has
+                                                                     stopped.
    DR-17   A meter from the pins costs millions of         serious   Slot levels and a capture register check the  tralee_rx bench, runs chan and replay;
            cycles, beyond the sign-off bench's 40                    channelizer. Replay reaches the decoders.     det_group bench, run detect; the long
            seconds.                                                  The partition bench runs detection at the     simulations of meters from the pins in

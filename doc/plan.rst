@@ -179,6 +179,16 @@ enable on scan_mode. Chains hold at most 500 flops. Each partition has its own
 chains, which go straight to top ports, and the top has chains of its own.
 Resets are held inactive and SRAMs disabled in shift.
 
+Chains are stitched by location after the first global placement, with flops
+grouped by the root of their clock. At the top the small groups (the clk_ctl
+tree, the 169 stage and the two mux arms) come first and the clk_core group
+last, and every chain ends on a clk_core flop, because the scan outputs are
+timed on clk_core and a register of another clock there would cross to it
+in the functional modes. A chain that would end in another group takes
+flops from the next chain until it reaches clk_core, so chain 0 is longer
+than the rest. A lockup latch joins two groups, and no group ends on the
+first stage of a synchronizer, which would then have a second load.
+
 8. Targets
 ==========
 

@@ -14,9 +14,9 @@ figure is the fast corner's. Overflow is the global route's after repair
 (the layer capacities are reduced, no edge is short of real tracks), DRC
 the router's markers after detailed routing. R1 ran on the plan's outline,
 R2 to R7 on the one derived from the first synthesis, R8 on the one derived
-at RTL freeze (plan, section 10). From R7 on, setup and hold come from the
+at RTL freeze (plan, section 10), and R9 on the same. From R7 on, setup and hold come from the
 layout tool's timing of the extracted routes (R7) or from the sign-off
-command (R8), in every mode and corner. n.r.: not reported.
+command (R8, R9), in every mode and corner. n.r.: not reported.
 
 .. table:: Runs
 
@@ -53,6 +53,10 @@ command (R8), in every mode and corner. n.r.: not reported.
    R8    f2c81cd         tralee_rx   routed   +0.031 / +2.585        0              +0.100     2 edges    0     64,712 cells; start 55.9%,
                                                                                                                 routed 60.2%; sign-off
                                                                                                                 OPEN (5 checks)
+   R9    85e0cab         det_group   routed   +0.273 / +2.313        0              +0.083     3 tracks   0     unchanged from R8 (same DEF);
+                                                                                                                sign-off PASS
+   R9    85e0cab         tralee_rx   routed   +0.141 / +2.405        0              +0.093     3 edges    0     65,043 cells; sign-off
+                                                                                                                FAIL (stale rows, record)
    ====  ==============  ==========  =======  =====================  =============  =========  =========  ====  ==============================
 
 2. Records
@@ -67,11 +71,13 @@ command (R8), in every mode and corner. n.r.: not reported.
   flat timing, the scan simulation and the sign-off command found there.
 * long_sim.rst: the long simulations of meters received from the pins.
 * r8_outline.rst: the derived outline, both levels under the sign-off
-  command and the own checks. signoff.csv holds the sign-off command's
-  figures of R8 (written by its --record option).
+  command and the own checks.
+* r9_closure.rst: the top's crossings, the clk_ctl branch and the root
+  chain. signoff.csv holds the sign-off command's figures of R8 (written by
+  its --record option); those of R9 are not recorded yet.
 
 The layout pictures det_group_place.png and tralee_rx_place.png are from R3,
-det_group_route.png and tralee_rx_route.png show the routed levels of R8
+det_group_route.png and tralee_rx_route.png show the routed levels of R9
 (make route-picture).
 The floorplan check was seen to fail on tests/cases/floorplan_bad (eight
 faults, exit 1), and the equivalence check on a netlist with one AND changed

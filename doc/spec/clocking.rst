@@ -488,26 +488,27 @@ The root of clk_core drives a chain of inverter pairs before its tree, and
 the 169 stage's test mux a chain of its own, so that every register and the
 partitions' internal registers reach the insertion of section 9. Inverters
 go in pairs because a pair's rise and fall delays cancel, where a chain of
-buffers would add each buffer's difference. The tree after the chain still
-delays the rising edge at the partition pins by about 40 ps more than the
-falling one at the slow corner, so three of the pairs are an sg13g2_inv_1
-followed by an sg13g2_inv_4, which takes a falling input through about
-13 ps faster than a rising one. The chains of the routed die are listed
-below.
+buffers would add each buffer's difference. The chain's last net drives only
+the tree's first buffer and a buffer for the clk_ctl branch beside it. A
+long wire on that net, as once to the divider across the strip, slowed the
+rising edge at the partition pins by about 40 ps against the falling one at
+the slow corner. The chains of the routed die are listed below.
 
 .. table:: Root chains at the top
 
    ==============  =======================================  ==========================
    Root            Chain                                    Purpose
    ==============  =======================================  ==========================
-   clk_core        3 x (inv_1, inv_4), 16 x (inv_4, inv_4)  insertion and duty cycle
+   clk_core        27 x (inv_4, inv_4)                      insertion
    169 stage       28 x (inv_4, inv_4)                      insertion
    clk_scan, arms  9 delay cells (dlygate4sd3_1)            shift hold against clk_core
    clk_scan, 169   7 delay cells (dlygate4sd3_1)            shift hold against clk_core
    ==============  =======================================  ==========================
 
 The divider of clk_ctl and the shift input of its bypass mux take clk_core
-at the root of its tree, after the chain. The clk_ctl registers then lie
+at the root of its tree, after the chain, through the branch buffer
+(sg13g2_buf_8), and the divider is placed beside the bypass mux, near the
+clk_ctl registers. The clk_ctl registers then lie
 with the clk_core ones, because the divider's clock-to-output and the
 clk_ctl tree make up the tree depth of clk_core. The divider is therefore
 about 2 ns ahead of the registers that it times, and a buffer carries its
@@ -588,9 +589,11 @@ listed below with their reasons.
                                                                                  the first clk_core edge
    ================================  ==========================================  ================================================
 
-In nonly clk_core and clk_ls_int share the clk_ls pin with no common insertion
-target, so the FIFO paths between them keep their maximum-delay bound as in
-wide mode.
+In nonly clk_core and clk_ls_int both come from the clk_ls pin, and the 169
+stage's root chain (section 8.1) brings its registers level with the clk_core
+ones. The two clocks are therefore timed together in nonly, setup and hold,
+and the FIFO paths between them are ordinary synchronous paths there. The
+maximum-delay bound of wide mode stays between clk_hs and the other clocks.
 
 11. Ports
 =========

@@ -16,31 +16,38 @@ level is `tralee_rx`. The specification is [doc/plan.rst](doc/plan.rst).
 10), and the die and partition outlines are derived from its areas at the
 floorplan: die 3,970 x 3,055 um, partitions 2,935 x 732 um, starting
 utilization 55.9%. Both levels are routed with no router marker and have
-GDS (run R8). The sign-off command signs the partition off (SIGNOFF PASS,
-29 checks). The top ends SIGNOFF OPEN: 25 checks pass and five stand open
-(size, rtl, crossings, clocks, electrical). Open items stand in
-[signoff/pending](signoff/pending) and in the table below.
+GDS (run R9, runs/r9_closure.rst). The sign-off command signs the partition
+off (SIGNOFF PASS, 30 checks). The top is not signed off: the sign-off command ended SIGNOFF FAIL, with 25 checks passed. Size, rtl and electrical stay open. Crossings and clocks failed only because nothing failed under their pending rows any more (the rows are removed since). Record failed because runs/signoff.csv still holds the R8 figures (a pending row now).
+Open items stand in [signoff/pending](signoff/pending) and in the table
+below.
 
-The targets against the measured results of run R8 are listed below (the
+`make -k -j2 signoff` was run from a clean checkout of the R8 commit
+(`d94df09`) in 90 minutes: it rebuilt both levels to GDS and gave the same
+sign-off verdicts and figures as R8. Its flat timing, layout, scan shift and
+four-state checks did not run, because make did not know the DEF, netlist
+and SPEF as outputs of each stage; the Makefile now declares them (R9), and
+those checks were run on R9 one by one.
+
+The targets against the measured results of run R9 are listed below (the
 run table is [runs/runs.rst](runs/runs.rst), the own checks are described in
 [doc/checks.rst](doc/checks.rst)). Timing figures of the sign-off command
 use extracted parasitics, 5% derate, the slow corner at maximum RC and the
 fast corner at minimum RC; flat-timing figures are nominal, slow corner.
 
-| Target | Limit | Measured (R8) | Measured by |
+| Target | Limit | Measured (R9) | Measured by |
 |---|---|---|---|
-| Setup, all modes, slow corner | slack >= 0 | partition +0.273 ns, top +0.031 ns (wide) | sign-off, slack |
-| Hold, all modes, both corners | slack >= 0 | partition +0.083 ns, top +0.100 ns (fast corner) | sign-off, slack |
-| Minimum clock phase at partition pins | 4.3 ns | 4.305 ns (slow) and 4.325 ns (fast) in the switching simulation; 4.29 ns in the derated pulse-width check: **open** | switching simulation, layout tool |
-| clk_core skew across partitions and top | 0.7 ns | 0.347 ns (slow), 0.115 ns (fast) | flat timing |
-| clk_core insertion, pin to flop or SRAM | 5.1 ns | 4.86 ns (slow) | flat timing |
-| West port registers (clocking spec., section 9) | 4.6 to 5.1 ns | s868 4.73 to 4.80 ns, s169 4.82 to 4.83 ns | flat timing |
+| Setup, all modes, slow corner | slack >= 0 | partition +0.273 ns, top +0.141 ns (wide), +2.405 ns (nonly), +12.02 ns (shift) | sign-off, slack |
+| Hold, all modes, both corners | slack >= 0 | partition +0.083 ns, top +0.093 ns (shift, fast corner), +0.098 ns (wide and nonly) | sign-off, slack |
+| Minimum clock phase at partition pins | 4.3 ns | 4.310 ns (slow) and 4.327 ns (fast) in the switching simulation; 4.292 ns at u_det2 in the derated pulse-width check: **open** | switching simulation, layout tool |
+| clk_core skew across partitions and top | 0.7 ns | 0.277 ns (slow), 0.138 ns (fast) | flat timing |
+| clk_core insertion, pin to flop or SRAM | 5.1 ns | 5.025 ns (slow) | flat timing |
+| West port registers (clocking spec., section 9) | 4.6 to 5.1 ns | s868 4.80 to 4.83 ns, s169 4.79 ns | flat timing |
 | Channels between partitions | 40 um | 30 um | layout check |
-| Starting utilization of the die | 56% | 55.9% (routed 60.2%) | layout check |
-| Scan chains | 500 flops | 20 + 4 x 20 chains, at most 434 flops; every chain flushed | scan shift simulation |
-| No control output unknown after reset | none | none, in wide and in nonly with clk_hs held at 0 and at 1 | four-state simulation |
-| Meters from the pins | frames equal the model | 4 of 4 runs (R2 and N in wide, N in nonly, one meter in two sub-bands) | long simulation |
-| Static IR drop per rail | 1.5% + 1.5% | partition 0.027% (VDD), 0.019% (VSS); top 0.050%, 0.057% | sign-off, ir |
+| Starting utilization of the die | 56% | 55.9% | layout check |
+| Scan chains | 500 flops | 20 + 4 x 20 chains, at most 465 flops; every chain flushed | scan shift simulation |
+| No control output unknown after reset | none | none, in wide and in nonly with clk_hs held at 0 and at 1 (R8 netlists, unchanged in R9) | four-state simulation |
+| Meters from the pins | frames equal the model | 4 of 4 runs (RTL, R8) | long simulation |
+| Static IR drop per rail | 1.5% + 1.5% | partition 0.027% (VDD), 0.019% (VSS); top 0.079% (VDD), 0.075% (VSS) | sign-off, ir |
 | Slot sample to hit | 12 cycles | 12 cycles | sign-off bench, det_group |
 | Header trial, full decode | 260, 4,200 cycles | 244, 4,193 cycles | sign-off bench, tralee_rx |
 | Partition cells (bound 1.5 x 34,000) | 51,000 | 34,951 | sign-off, size |
@@ -58,8 +65,11 @@ Known faults and weaknesses, besides the pending rows:
   slow corner in the switching simulation; the integration notes state it.
 - The kit's extra DRC rules are not run (as at a release); density is not
   checked.
-- `make signoff` was not run from a clean checkout in one piece; its parts
-  were run one by one on the same commit (runs/r8_outline.rst).
+- The equivalence proof of the routed top (`make equiv-top`) ends with no
+  answer, so the sign-off command's register check of the top, which pairs
+  the elements of two ascending arrays in reverse, has no proof standing in
+  for it.
+- `make signoff` has not been run from a clean checkout of R9.
 
 ## Tools
 
