@@ -41,3 +41,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 12
+
+# Partition outline fixed at RTL freeze: 2,935 x 732 um
+[[goal]]
+figure = "die_area_um2"
+max = 2148500

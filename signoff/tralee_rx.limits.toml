@@ -1,7 +1,9 @@
 # Tralee-RX top level: the specification's limits
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 32000                      # top's own cells: twice the estimate of 16,000
+cells = 52000                      # top's own cells: planned size corrected from the first syntheses
+                                   # (16,000 estimated; scheduler and pool state, channelizer and decoder
+                                   # arithmetic counted); the check allows 1.5 times this
 
 [limits]
 ir_drop_pct = 1.5                  # 3% per rail, shared as 1.5% top and 1.5% partition
@@ -131,3 +133,14 @@ max = 260
 [[goal]]
 figure = "bench_frame_cycles"
 max = 4200
+
+# Outline fixed at RTL freeze: 3,970 x 3,055 um at 56% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 12128400
+
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 1.25
+max = 1.35
