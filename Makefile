@@ -302,10 +302,13 @@ signoff: signoff-levels $(OWN_CHECKS) $(OWN_CHECKS_BAD)
 # ===========================================================================
 # Hand-off views
 # ===========================================================================
-# Each level's GDS, LEF, Liberty view per corner, routed netlist, SPEF and
-# SDC (all three modes, chosen by SIGNOFF_MODE) in one folder.
-HANDOFF := $(BUILD)/handoff
+# Each level's GDS, LEF, routed netlist, Liberty view and SPEF per corner
+# and SDC per mode, all from its routed database, with a MANIFEST. make
+# handoff empties the folders and collects every file again.
+HANDOFF   := $(BUILD)/handoff
 TOP_VIEWS := $(BUILD)/$(TOP)/views_route
+ABSTRACTS_det_group := $(VIEWS)
+ABSTRACTS_tralee_rx := $(TOP_VIEWS)
 
 $(TOP_VIEWS)/$(TOP)_%.lib: $(BUILD)/$(TOP)/route.odb flow/$(TOP)/abstract.tcl $(VIEW_FILES)
 	CORNERS=$* VIEW_DIR=$(TOP_VIEWS) BLOCK_BUILD=$(BUILD)/$(TOP) PARTITION_VIEWS=$(VIEWS) \
@@ -314,16 +317,69 @@ $(TOP_VIEWS)/$(TOP)_%.lib: $(BUILD)/$(TOP)/route.odb flow/$(TOP)/abstract.tcl $(
 
 $(TOP_VIEWS)/$(TOP).lef: $(TOP_VIEWS)/$(TOP)_slow.lib
 
-HANDOFF_det_group := $(BUILD)/$(PARTITION)/final.gds $(VIEW_FILES) \
-                     $(BUILD)/$(PARTITION)/route.v $(BUILD)/$(PARTITION)/route.spef constraints/$(PARTITION).sdc
-HANDOFF_tralee_rx := $(BUILD)/$(TOP)/final.gds $(TOP_VIEWS)/$(TOP).lef \
-                     $(foreach corner,$(CORNERS),$(TOP_VIEWS)/$(TOP)_$(corner).lib) \
-                     $(BUILD)/$(TOP)/route.v $(BUILD)/$(TOP)/route.spef constraints/$(TOP).sdc
+# The session of each corner's view also writes that corner's extraction.
+$(foreach level,$(LEVELS),$(foreach corner,$(CORNERS), \
+    $(eval $(BUILD)/$(level)/route.$(corner).view.spef: $(ABSTRACTS_$(level))/$(level)_$(corner).lib ;)))
 
-handoff: $(HANDOFF_det_group) $(HANDOFF_tralee_rx)
-	for level in $(LEVELS); do mkdir -p $(HANDOFF)/$$level; done
-	cp $(HANDOFF_det_group) $(HANDOFF)/$(PARTITION)/
-	cp $(HANDOFF_tralee_rx) $(HANDOFF)/$(TOP)/
-	ls -l $(HANDOFF)/*
+# One SDC per mode, resolved in a session of its own on the routed level and
+# its sign-off corners, so that it needs neither SIGNOFF_MODE nor the
+# sign-off command's helper.
+define handoff_sdc_rules
+$(BUILD)/$(1)/sdc_route/$(1)_$(2).sdc: $(BUILD)/$(1)/route.odb constraints/$(1).sdc scripts/handoff_sdc.tcl \
+        $(foreach corner,$(TREE_CORNERS),$(BUILD)/$(1)/route.$(corner).view.spef) $$(VIEWS_$(1))
+	@mkdir -p $$(@D)
+	BLOCK=$(1) SIGNOFF_MODE=$(2) CORNERS="$(TREE_CORNERS)" SDC_OUT=$$@ BLOCK_BUILD=$(BUILD)/$(1) PARTITION_VIEWS=$(VIEWS) \
+	    $(foreach corner,$(TREE_CORNERS),SPEF_$(corner)=$(BUILD)/$(1)/route.$(corner).view.spef) \
+	    $$(call layout_command,$$(THREADS_$(1))) -log $(BUILD)/$(1)/sdc_route_$(2).log scripts/handoff_sdc.tcl \
+	    > /dev/null 2>&1 || { tail -30 $(BUILD)/$(1)/sdc_route_$(2).log; rm -f $$@; exit 1; }
+endef
+$(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(eval $(call handoff_sdc_rules,$(level),$(mode)))))
 
-.PHONY: handoff
+# Each file of a level as the collector's words: kind, corner, mode, source
+# and name in the hand-off folder, with '-' where it serves every corner or
+# mode.
+handoff_files = \
+    --file gds     -         -       $(BUILD)/$(1)/final.gds                     $(1).gds \
+    --file lef     -         -       $(ABSTRACTS_$(1))/$(1).lef                  $(1).lef \
+    --file netlist -         -       $(BUILD)/$(1)/route.v                       $(1).v \
+    $(foreach corner,$(CORNERS), \
+    --file liberty $(corner) -       $(ABSTRACTS_$(1))/$(1)_$(corner).lib        $(1)_$(corner).lib \
+    --file spef    $(corner) -       $(BUILD)/$(1)/route.$(corner).view.spef     $(1)_$(corner).spef) \
+    $(foreach mode,$(MODES), \
+    --file sdc     -         $(mode) $(BUILD)/$(1)/sdc_route/$(1)_$(mode).sdc    $(1)_$(mode).sdc)
+
+# The sources are the words that name a file of the build.
+handoff_sources = $(filter $(BUILD)/%,$(call handoff_files,$(1)))
+
+define handoff_level_rules
+handoff-$(1): $$(call handoff_sources,$(1))
+	rm -rf $(HANDOFF)/$(1)
+	python3 scripts/handoff_collect.py --level $(1) --database $(BUILD)/$(1)/route.odb \
+	    --out $(HANDOFF)/$(1) $$(call handoff_files,$(1))
+endef
+$(foreach level,$(LEVELS),$(eval $(call handoff_level_rules,$(level))))
+
+handoff: $(addprefix handoff-,$(LEVELS))
+	@cat $(addsuffix /MANIFEST,$(addprefix $(HANDOFF)/,$(LEVELS)))
+
+# The collector on a bad input: a missing netlist and a view older than its
+# database must each stop it, and then no folder is left.
+HANDOFF_BAD := $(BUILD)/handoff_bad
+
+handoff-bad:
+	rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)
+	echo view > $(HANDOFF_BAD)/old.lef
+	touch -d '1 hour ago' $(HANDOFF_BAD)/old.lef
+	echo database > $(HANDOFF_BAD)/route.odb
+	if python3 scripts/handoff_collect.py --level bad --database $(HANDOFF_BAD)/route.odb --out $(HANDOFF_BAD)/missing \
+	    --file netlist - - $(HANDOFF_BAD)/route.v bad.v > $(HANDOFF_BAD)/missing.log 2>&1; then \
+	    echo "handoff-bad: a missing netlist was collected"; exit 1; fi
+	grep -q 'route.v is missing' $(HANDOFF_BAD)/missing.log
+	if python3 scripts/handoff_collect.py --level bad --database $(HANDOFF_BAD)/route.odb --out $(HANDOFF_BAD)/old \
+	    --file lef - - $(HANDOFF_BAD)/old.lef bad.lef > $(HANDOFF_BAD)/old.log 2>&1; then \
+	    echo "handoff-bad: a view older than its database was collected"; exit 1; fi
+	grep -q 'old.lef is older than' $(HANDOFF_BAD)/old.log
+	test ! -e $(HANDOFF_BAD)/missing && test ! -e $(HANDOFF_BAD)/old
+	@echo "handoff-bad: the collector refused both bad inputs"
+
+.PHONY: handoff handoff-bad $(addprefix handoff-,$(LEVELS))

@@ -5,9 +5,10 @@ Interface specification
 1. Ports
 ========
 
-Tralee-RX is seen by the SoC through the pins listed below. Ports on clk_core
-are timed against the forwarded clock clk_core_out, and AXI4-Lite against
-clk_ctl_out.
+Tralee-RX is seen by the SoC through the pins listed below. The west streams
+are timed against their front end's own clock, which reaches the block as
+clk_hs or clk_ls. The north ports are timed against the forwarded clocks:
+m_frame against clk_core_out and AXI4-Lite against clk_ctl_out.
 
 .. table:: Top-level ports
 
@@ -15,7 +16,7 @@ clk_ctl_out.
    Port                Dir   Width   Clock       Edge    Function
    ==================  ====  ======  ==========  ======  ============================================
    clk_hs              in    1                   west    868 front-end clock, 115.2 MHz, 50.0% duty
-   clk_ls              in    1                   west    169 front-end clock, 76.8 MHz; runs in both
+   clk_ls              in    1                   west    169 front-end clock, 76.8 MHz, runs in both
                                                          functional modes
    clk_scan            in    1                   west    test clock, 25 MHz, used in shift only
    mode_nonly          in    1       async       west    1 selects clk_ls for clk_core (N-only)
@@ -36,30 +37,19 @@ clk_ctl_out.
    m_frame_tlast       out   1       clk_core    north   last word of a record
    m_frame_tready      in    1       clk_core    north   host ready
    s_axil_*                          clk_ctl     north   AXI4-Lite slave, 16-bit address, 32-bit
-                                                         data, wstrb; no prot signals
+                                                         data and wstrb, no prot signals
    clk_core_out        out   1                   north   forwarded clk_core
    clk_ctl_out         out   1                   north   forwarded clk_ctl
    scan_mode           in    1                   south   1 in shift: clk_scan clocks every flop,
                                                          resets inactive, SRAMs off
    scan_en             in    1       clk_scan    south   shift enable of the chains
-   scan_in, scan_out   in/o  100     clk_scan    south   chains 0 to 19 of the top, then 20 a
-                       ut                                partition for u_det0 to u_det3
+   scan_in             in    100     clk_scan    south   chains 0 to 19 of the top, then 20 a
+                                                         partition for u_det0 to u_det3
+   scan_out            out   100     clk_scan    south   chain n ends on bit n, not inverted
    ==================  ====  ======  ==========  ======  ============================================
 
-The budgets of the synchronous ports count from the mean clock arrival at the
-port registers and are the fractions listed below, in every functional mode.
-
-.. table:: Port budgets (fraction of the port's clock period)
-
-   ==============  ============  =============  ==========================
-   Ports           Input delay   Output delay   Clock
-   ==============  ============  =============  ==========================
-   s868_*          50%           50%            clk_core
-   s169_*          50%           50%            clk_ls
-   m_frame_*       54%           54%            clk_core
-   s_axil_*        40%           40%            clk_ctl
-   scan_*          25%           25%            clk_scan, shift only
-   ==============  ============  =============  ==========================
+The timing budgets of the synchronous ports in each mode are given in the
+integration notes, section 6.
 
 2. Input streams
 ================
@@ -243,34 +233,227 @@ answered. The latency from the clk_ctl edge that completes the last handshake
    page window                 4 or more, with the page port's waits
    ==========================  ==========================================
 
-5. Collisions
-=============
+5. Collisions and order
+=======================
 
 Where two requests can meet on one address or resource, the outcome is given
-below.
+below, or that the order is free. Requests that cannot meet are listed with
+the reason.
 
-.. table:: Collision outcomes
+5.1 Control bus
+---------------
+
+The outcomes on the control bus are listed below.
+
+.. table:: Collisions on the control bus
 
    ===============================================  ==============================================
    Requests                                         Outcome
    ===============================================  ==============================================
-   AXI write and read held in the same cycle        the write goes first, so the read returns the
-                                                    written value
-   counter event and its read-to-clear              the read returns the count before the event,
-   in one clk_core cycle                            and the counter restarts at 1
-   window access and a unit on one partition        the units go first (fixed priority), the
-                                                    window waits
-   window read and a decoder write-back             order free, the read returns the word before
-   of one word                                      or after the write
-   window write and a candidate's page              cannot meet: the window writes only claimed
-                                                    pages, which no candidate owns
-   two units on one partition                       fixed priority: u_vit0, u_vit1, u_crc, u_frame
-   frame copy and stream on one FIFO word           cannot meet (frame output specification, section 1.1)
-   events of the scheduler                          scheduler specification, section 4.4
-   scheduler record access and frame copy           the record access first, the copy waits
-   on port A                                        a cycle
-   frame copy's header reads and the stream on      the header reads first, the stream waits
-   port B                                           two cycles
+   AXI4-Lite write and read presented in the same   the write is served and answered first, then
+   cycle                                            the read, so a read of the written address
+                                                    returns the written value
+   read held while a write has its address but not  the read is served first: a write starts only
+   yet its data, or the reverse                     once its address and its data are both held
+   a second address or data beat on a channel       not taken: the channel's ready stays low until
+   before its transaction is answered               its transaction has been answered (section 4.4)
+   two accesses to one partition register           served one at a time in bus order, a write
+                                                    takes effect before its response leaves
+   top counter event and its read-to-clear in one   the read returns the count before the event,
+   clk_core cycle                                   and the counter restarts at 1
+   partition counter event and its read-to-clear    the same: the event of the clearing cycle is
+                                                    kept in the cleared counter
+   CLAIM write while BUSY is set                    ignored (section 6.3)
+   ===============================================  ==============================================
+
+5.2 Page window and page ports
+------------------------------
+
+The register window, the two decoders, the CRC unit and the frame output
+share each partition's page port, and the detector's writer shares its
+SRAMs. The outcomes are listed below.
+
+.. table:: Collisions on a partition's pages
+
+   ===============================================  ==============================================
+   Requests                                         Outcome
+   ===============================================  ==============================================
+   window access and a unit on one partition's      fixed priority: u_vit0, u_vit1, u_crc,
+   page port                                        u_frame, then the window, which waits
+   two units on one partition                       the same fixed priority
+   page-port access and the detector's writer on    the writer first: it holds the SRAM from its
+   one SRAM                                         read to its write, and the access waits up to
+                                                    3 cycles with pg_req_ready low
+   window read of a word that the writer is         returns the symbols received so far in the low
+   filling                                          nibbles and zeros above them
+   window read and a decoder write-back of one      order free: the read returns the word before
+   word                                             or after the write
+   window write and a candidate's page (detector    cannot meet: the window writes only claimed
+   or decoder)                                      pages, which no candidate owns, and any other
+                                                    window write ends with SLVERR, nothing written
+   window write waiting while its page is           the write is dropped with SLVERR
+   unclaimed, appended or posted
+   unit access and the end of its candidate         an access whose candidate ended before the
+                                                    access was issued to the SRAM gets an error
+                                                    and does nothing. A job whose candidate ended
+                                                    sends its writes as reads (scheduler
+                                                    specification, section 2.4)
+   ===============================================  ==============================================
+
+5.3 Page claims and releases
+----------------------------
+
+A partition's pool changes pages and candidates one operation a cycle, in
+the fixed order of the page pool specification, section 7: a release that a
+waiting start or post needs, a start, a symbol (with a further page), a host
+request, an accept, then any other release. Every page is free, owned by a
+candidate, claimed or listed, and allocation takes the free page with the
+lowest number. The outcomes are listed below.
+
+.. table:: Collisions on page ownership
+
+   ===============================================  ==============================================
+   Requests                                         Outcome
+   ===============================================  ==============================================
+   claim and a start that both need the last free   the start takes it, and the claim ends with
+   page in one cycle                                FAIL
+   claim and a candidate's release waiting in one   the claim is served first and takes the
+   cycle                                            lowest page free before the release. A
+                                                    released page can be claimed from the cycle
+                                                    after its release
+   claim and release of one page                    cannot meet: a claimed page is never owned,
+                                                    so no candidate releases it, and the pool
+                                                    never allocates it
+   two host requests (claim, unclaim, append,       cannot meet: one comes in any 4 cycles and
+   cancel, post)                                    each is served before the next is taken, so
+                                                    they act in bus order
+   unclaim of a page that is free, owned or listed  nothing changes
+   repeated release, unclaim or cancel              nothing changes after the first
+   host claims while candidates grow                host claims ignore the reserve of one page for
+                                                    every idle slot, so starts can fail
+                                                    (START_FAILS) and candidates end for lack of a
+                                                    page (REL_PAGES)
+   ===============================================  ==============================================
+
+5.4 Slots and hits
+------------------
+
+A slot holds at most one candidate in its partition and one record at the
+scheduler, which takes the hits and ready events of all partitions one at a
+time in the order of the scheduler specification, section 4.4. The outcomes
+for one slot are listed below.
+
+.. table:: Collisions on one slot
+
+   ===============================================  ==============================================
+   Requests                                         Outcome
+   ===============================================  ==============================================
+   replay post and a detected hit of one slot       the later one replaces the earlier one. A
+                                                    detected hit decided in the cycle of the post
+                                                    leaves one cycle ahead of the replay hit. Once
+                                                    the replay has locked the slot, within three
+                                                    cycles of its post, the slot raises no
+                                                    detected hit until the replay ends
+   replay post and an accept on its way to the      the replay takes the accept, so software must
+   slot                                             post only on a slot that holds no candidate at
+                                                    the scheduler (page pool specification,
+                                                    section 4)
+   detected hit on a slot whose candidate is not    replaces it only with a larger metric, equal
+   locked                                           metrics never replace
+   hit and a ready event of the slot in one cycle   the ready applies first, to the old candidate
+   hit within 24 cycles after an accept of its      released at once and counted in DROPS
+   slot
+   hit while a release of its slot is pending       discarded and counted in DROPS
+   ===============================================  ==============================================
+
+A meter is usually seen in two or more adjacent sub-bands, that is by the
+same slot of adjacent partitions. The outcomes of such hits are listed below.
+
+.. table:: Hits of one channel in several partitions
+
+   ===============================================  ==============================================
+   Requests                                         Outcome
+   ===============================================  ==============================================
+   hit of partition k and a record of the same      merged when MERGE_ENABLE is 1, neither is a
+   slot in partition k-1 or k+1                     replay, the neighbour is in HIT with no
+                                                    release pending, and the sample indices lie
+                                                    within MERGE_WINDOW (scheduler specification,
+                                                    section 3). The largest metric is kept, and
+                                                    each loser is released and counted in MERGES
+   merge with equal metrics                         a record already held beats the new hit, and
+                                                    of two neighbours the one in partition k-1
+                                                    wins
+   hits of adjacent partitions in one cycle         taken one at a time, partitions in round
+                                                    robin, so with equal metrics which one is kept
+                                                    is free
+   hits of partitions k and k+2 only, a neighbour   not merged: each record runs its own jobs, so
+   past HIT, merging off, or a replay               one meter can leave two records on m_frame
+   ===============================================  ==============================================
+
+5.5 Output FIFO and frame stream
+--------------------------------
+
+The output FIFO holds frame records in 352 words and the scheduler's record
+region in the rest. The outcomes are listed below.
+
+.. table:: Collisions at the output
+
+   ===============================================  ==============================================
+   Requests                                         Outcome
+   ===============================================  ==============================================
+   frame waiting to be copied while the FIFO lacks  the copy starts only when the FIFO has room for
+   room for its record                              the whole record (3 + ceil(bytes / 4) words).
+                                                    Until then the frame waits in its pages, the
+                                                    stream goes on, and the waiting pages can make
+                                                    starts fail. A waiting frame whose candidate
+                                                    reaches TIMEOUT samples of its slot since its
+                                                    start is ended by its partition (REL_TIMEOUT)
+                                                    and never sent
+   frame copy and the stream on one FIFO word       cannot meet: the stream reads only committed
+                                                    words, and the copy writes only words that
+                                                    the stream has read
+   hit on the entry of a frame being copied         the copy ends with frm_fail, its words are
+                                                    abandoned before they are committed, and the
+                                                    frame is not sent
+   scheduler record access and frame copy on the    the record access first, the copy waits a
+   FIFO's port A                                    cycle
+   frame copy's header reads and the stream on      the header reads first, the stream waits two
+   port B                                           cycles
+   ===============================================  ==============================================
+
+5.6 Mode switches and resets
+----------------------------
+
+A change of mode_nonly or a reset can meet a transfer at any port. The
+outcomes are listed below.
+
+.. table:: Transfers across a mode switch or a reset
+
+   ===============================================  ==============================================
+   Requests                                         Outcome
+   ===============================================  ==============================================
+   868 beat offered while clk_core leaves clk_hs    s868_tready falls at least 1.5 clk_hs periods
+                                                    before the last clk_hs edge that reaches
+                                                    clk_core, so the beat is taken once or waits,
+                                                    and waits until clk_core runs from clk_hs again
+   169 beat during a switch                         taken on clk_ls as before. While clk_core
+                                                    stands still the FIFO fills, and s169_tready
+                                                    falls when its four entries are full
+   m_frame or AXI4-Lite transfer during a switch    clk_core, clk_ctl and the forwarded clocks
+                                                    stand still, the outputs hold, and the
+                                                    transfer completes at the next edge of the
+                                                    new source
+   page access, decode or copy during a switch      continues at the new clock
+   mode_nonly changed again during a switch         the clk_ls arm follows the latest value
+   any transfer while rst_core_n is asserted        none is accepted: s868_tready, s169_tready
+                                                    (within three clk_ls cycles) and the
+                                                    AXI4-Lite ready outputs are low, and
+                                                    m_frame_tvalid is low. An AXI4-Lite
+                                                    transaction in progress ends without a
+                                                    response, and a record partly sent on m_frame
+                                                    ends without m_frame_tlast
+   169 beat while rst_ls_n is asserted              none is accepted, and the FIFO's samples are
+                                                    lost
    ===============================================  ==============================================
 
 6. Partition registers

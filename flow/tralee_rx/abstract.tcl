@@ -15,7 +15,13 @@ set ::env(SDC_NO_DRIVERS) 1
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
-read_spef $build/route.spef
+
+# Each session extracts the routed wires itself and leaves them beside the
+# database as that corner's SPEF for hand-off.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
+write_spef $build/route.$corners.view.spef
+read_spef $build/route.$corners.view.spef
 
 set views $::env(VIEW_DIR)
 file mkdir $views
