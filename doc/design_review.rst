@@ -157,3 +157,53 @@ through with the same kinds of case as the plan.
            1.21 ns after placement (run R2).                         channelizer operation takes two cycles more,
                                                                      within its schedule.
    ======  ==============================================  ========  ============================================  ========================================
+
+4. R2 sub-band change
+=====================
+
+The long simulations from the pins found the fault S-0 below after RTL freeze.
+Its fix changes the channelizer's second stage, the partition's front end and
+the scheduler's merge, so the changed specification was worked through again
+against the requirements alone, with concrete cases for the loads, the reads
+and words of u_chan_a, the hit latency, the history and page fill, the merge
+window, the sub-band rule at every carrier offset, and the ranges of the
+discriminator and the tracking loop. The load, the words and reads, the
+latency, the time-out and the index arithmetic held. The findings are listed
+below.
+
+.. table:: Findings on the R2 sub-band change
+
+   ======  ==============================================  ========  ============================================  ========================================
+   ID      Failing case                                    Severity  Fix                                           Covered by
+   ======  ==============================================  ========  ============================================  ========================================
+   S-0     An R2 sub-band at 20 kS/s holds an R2 signal    serious   R2 sub-bands at 40 kS/s (decimation by 3,     model carrier sweep; long simulations at
+           only within about 1.5 kHz of its centre. A                24-tap A2, 96-tap A1 to 39 kHz). The          0, +/-3 and +/-7.5 kHz from a sub-band
+           meter at its channel centre is 7.5 kHz from               partition's front end takes R2 samples in     centre (runs/long_sim.rst)
+           the nearest centre, its upper tone falls                  pairs, so detection stays at 20 kS/s.
+           outside, and it gives hits but no frame.
+   S-1     A 24-tap A2 has centre taps of 0.297 of its     serious   The quantizer takes the largest scale that    model/test_channelizer.py (tap range,
+           DC gain, so at a scale of 2^17 they exceed 16             fits (2^16) and the shifts follow it.         passband and stopband on quantized taps)
+           bits and the stopband rises to -22.6 dB.
+   S-2     A meter near a channel edge lies in sub-band 3  serious   The scheduler merges by sub-band position     sched unit bench; tralee_rx bench;
+           of slot s and, 10 kHz off centre with both                within a kind, so partition 3 of slot s and   model carrier sweep (one frame per
+           tones passed, in sub-band 0 of slot s + 1. The            partition 0 of slot s + 1 are neighbours.     meter)
+           merge joined only one slot's sub-bands, so the
+           frame was sent twice. N channels had the same
+           gap.
+   S-3     Read literally, an even R2 sample did not       minor     Every sample writes the previous phase.       det_detect unit bench; det_group bench
+           write the previous phase, so the odd sample's
+           difference spanned two samples and aliased.
+   S-4     The N rule needs 5.16 kHz of flat passband and  minor     B2's response at 5.16 kHz is stated from the  model/test_channelizer.py; model
+           B2 is specified to 5 kHz.                                 model and the sweep covers every N offset.    carrier sweep
+   S-5     hit_offset is the centre of the bins between    minor     No change. R2 soft symbols are chip           model carrier sweep; long simulations at
+           the tones, so beyond about 1.2 kHz from the               differences, and the timing loop needs the    +/-7.5 kHz
+           sub-band centre it is biased toward 0 (4.4 kHz            bias below the 6 kHz deviation. The
+           for 7.5 kHz). The same held before the change.            detector's limits state it.
+   S-6     Figures of the channelizer and detector         minor     Taken again from the model, the unit benches  model tests; chan and det_detect unit
+           specifications (responses, headroom, latency,             and synthesis.                                benches
+           register bits, the pool's sample input) were
+           stale.
+   S-7     The top's planned size of 52,000 cells was      none      Not a fault of the change. The                signoff size check
+           read as a relaxed bound.                                  specification's limits set it, with the
+                                                                     reason in section 9 of the plan.
+   ======  ==============================================  ========  ============================================  ========================================

@@ -80,12 +80,13 @@ words are given below.
    0     [9]      coded (1 for a frame decoded from the rate 1/2 code)
    0     [10]     replay (1 for a frame posted by the host)
    0     [21:16]  slot number, partition * 16 + slot, 0 to 63
-   1     [15:0]   sample index of the sync (record index)
+   1     [15:0]   sample index of the sync (record index), 40 kS/s in R2 slots
    1     [31:16]  timestamp, cycle timer bits [31:16] when the record's word A
                   is written, at most 11 cycles after the hit
    2     [7:0]    RSSI (record rssi)
    2     [15:8]   frequency offset, signed (record offset)
-   2     [31:16]  detection metric (record metric)
+   2     [31:16]  hit metric (record metric): M in [28:24], 127 - abs(offset)
+                  in [22:16]
    ====  =======  ====================================================
 
 Bits not listed are 0. Words 3 to ``2 + ceil(bytes / 4)`` hold the frame bytes
@@ -94,7 +95,7 @@ as they stand in the pages: byte n is in word ``3 + n / 4``, bits
 0. m_frame_tlast is high on that last word only.
 
 For example, a coded 12-byte frame from partition 2, slot 11, with index
-0x1234, timestamp 0x0042, RSSI 0x50, offset -3 and metric 0x0321, and bytes
+0x1234, timestamp 0x0042, RSSI 0x50, offset -3 and metric 0x187C (M = 24), and bytes
 0x00 to 0x0B, leaves as the six words below.
 
 .. table:: Example record
@@ -104,7 +105,7 @@ For example, a coded 12-byte frame from partition 2, slot 11, with index
    ====  ============  =====
    0     0x002B020C    0
    1     0x00421234    0
-   2     0x0321FD50    0
+   2     0x187CFD50    0
    3     0x03020100    0
    4     0x07060504    0
    5     0x0B0A0908    1
@@ -374,19 +375,20 @@ same slot of adjacent partitions. The outcomes of such hits are listed below.
    ===============================================  ==============================================
    Requests                                         Outcome
    ===============================================  ==============================================
-   hit of partition k and a record of the same      merged when MERGE_ENABLE is 1, neither is a
-   slot in partition k-1 or k+1                     replay, the neighbour is in HIT with no
-                                                    release pending, and the sample indices lie
-                                                    within MERGE_WINDOW (scheduler specification,
-                                                    section 3). The largest metric is kept, and
+   hit and a record of the neighbouring sub-band    merged when MERGE_ENABLE is 1, neither is a
+   of the same kind (same slot in partition k-1 or  replay, the neighbour is in HIT with no
+   k+1, or partition 3 of slot s-1 and partition 0  release pending, and the sample indices lie
+   of slot s+1)                                     within MERGE_WINDOW, twice that in R2 slots
+                                                    (scheduler specification, section 3). The
+                                                    largest metric is kept, so of equal M the hit
+                                                    nearer its sub-band centre, and
                                                     each loser is released and counted in MERGES
    merge with equal metrics                         a record already held beats the new hit, and
-                                                    of two neighbours the one in partition k-1
-                                                    wins
+                                                    of two neighbours the lower sub-band wins
    hits of adjacent partitions in one cycle         taken one at a time, partitions in round
                                                     robin, so with equal metrics which one is kept
                                                     is free
-   hits of partitions k and k+2 only, a neighbour   not merged: each record runs its own jobs, so
+   hits two sub-bands apart only, a neighbour       not merged: each record runs its own jobs, so
    past HIT, merging off, or a replay               one meter can leave two records on m_frame
    ===============================================  ==============================================
 
@@ -406,7 +408,7 @@ region in the rest. The outcomes are listed below.
                                                     Until then the frame waits in its pages, the
                                                     stream goes on, and the waiting pages can make
                                                     starts fail. A waiting frame whose candidate
-                                                    reaches TIMEOUT samples of its slot since its
+                                                    reaches TIMEOUT detection samples of its slot since its
                                                     start is ended by its partition (REL_TIMEOUT)
                                                     and never sent
    frame copy and the stream on one FIFO word       cannot meet: the stream reads only committed
@@ -497,7 +499,7 @@ The registers are listed below. Offsets are word addresses on cfg_addr.
    0x00    SLOT_ENABLE     RW      0x0000FFFF  [15:0] slot s searched
    0x01    SLOT_CODED      RW      0x0000FC00  [15:0] slot s carries coded frames
    0x02    THRESHOLD       RW      0x00000016  [15:0] hit threshold of the correlation metric
-   0x03    TIMEOUT         RW      0x00004E20  [15:0] time-out in samples of the slot, 0 = off
+   0x03    TIMEOUT         RW      0x00004E20  [15:0] time-out in detection samples (20 kS/s), 0 = off
    0x04    POOL_STATUS     RO      0x00000060  [6:0] free pages, [14:8] claimed or listed
                                                pages, [22:16] owned pages
    0x05    CLAIM           RW      0x00000000  write: claim a page. Read: [31] BUSY,

@@ -5,7 +5,8 @@ Channelizer: slot samples of 64 slots
 1. Function
 ===========
 
-The channelizer turns the two complex input streams into 64 slots of 20 kS/s.
+The channelizer turns the two complex input streams into 64 slots, 40 R2 slots
+of 40 kS/s and 24 N slots of 20 kS/s.
 ``u_chan_a`` takes the 868 stream at 1.92 MS/s and extracts the ten R2 channels,
 each split into four sub-bands. ``u_chan_b`` takes the 169 stream at 1.28 MS/s
 and extracts the six N-mode channels, each split into four sub-bands.
@@ -16,7 +17,7 @@ channel n is slot 10 + n.
 ``u_chan_a`` has two stages, as Tralee-RX architecture, section 3 requires: a
 32-band polyphase filter bank at the 60 kHz R2 spacing, two times oversampled to
 120 kS/s, of which ten bands are used, then a split of each channel into four
-sub-bands decimated by 6. ``u_chan_b`` keeps one delay line of raw input and
+sub-bands decimated by 3. ``u_chan_b`` keeps one delay line of raw input and
 decimates it by 8 with one real lowpass filter to a 160 kS/s line that holds all
 six channels, then applies 24 rotated copies of one sub-band filter to that line
 and decimates by 8.
@@ -74,11 +75,33 @@ of the 169 stream. Channel n is then at (n - 2.5) x 12.5 kHz, as listed below.
 -------------
 
 Sub-band k of a channel is centred at the channel centre plus the offset below,
-and its slot sample is shifted to zero frequency. The four sub-bands of an R2
-channel cover +/-30 kHz with their passbands, so a meter anywhere in the channel
-lies within 7.5 kHz of a sub-band centre. The N sub-bands are a quarter of the
-channel spacing apart, so the 24 N sub-bands are spaced evenly at 3.125 kHz from
--35.9375 to +35.9375 kHz.
+and its slot sample is shifted to zero frequency. A meter anywhere in an R2
+channel lies within 7.5 kHz of an R2 sub-band centre, and a meter anywhere in an
+N channel within 1.5625 kHz of an N sub-band centre. The N sub-bands are a
+quarter of the channel spacing apart, so the 24 N sub-bands are spaced evenly at
+3.125 kHz from -35.9375 to +35.9375 kHz.
+
+Every sub-band must hold, in its flat passband, the whole signal of a meter
+whose carrier lies within half a sub-band spacing of its centre. The R2 signal
+is taken as the deviation plus half the chip rate on either side of the carrier
+(6 + 2.4 kHz), and the N signal, GFSK with BT 0.5, as the 3.6 kHz either side
+that holds 99% of its power. The rule and the resulting passbands are listed
+below, in kHz.
+
+.. table:: Sub-band rule
+
+   ====  ========  ======  ========  ========  ===========  ========
+   Kind  Half      Signal  Passband  Output    Stopband     Filter
+         spacing           needed    rate      from
+   ====  ========  ======  ========  ========  ===========  ========
+   R2    7.5       8.4     15.9      40 kS/s   24           A2
+   N     1.5625    3.6     5.16      20 kS/s   10           B2
+   ====  ========  ======  ========  ========  ===========  ========
+
+An R2 sub-band at 20 kS/s cannot hold +/-15.9 kHz, so R2 slots run at 40 kS/s
+and the partition's front end pairs their samples (detector specification,
+section 4.2). The stopband starts where an alias of the output rate would reach
+the passband edge.
 
 .. table:: Sub-band offsets from the channel centre
 
@@ -99,24 +122,28 @@ channel spacing apart, so the 24 N sub-bands are spaced evenly at 3.125 kHz from
 
 The four prototypes are linear-phase lowpass filters designed by weighted least
 squares towards equal ripple, normalized to a DC gain of 1 and quantized to 16
-bits with a power-of-two scale. Their figures, measured on the quantized taps,
-are listed below. Attenuation and ripple are relative to the DC gain.
+bits with the largest power-of-two scale that keeps every tap within 16 bits.
+Their figures, measured on the quantized taps by the design script
+(``python3 model/chan_coefficients.py``), are listed below. Attenuation and
+ripple are relative to the DC gain.
 
 .. table:: Prototype filters
 
    =====  ====  =========  =========  =========  ==============  ========  =======
    Name   Taps  Rate       Pass to    Stop from  Ripple, dB      Stop, dB  Scale
    =====  ====  =========  =========  =========  ==============  ========  =======
-   A1     96    1920 kS/s  30 kHz     90 kHz     0 to +0.12      63.0      2^19
-   A2     36    120 kS/s   7.5 kHz    12.5 kHz   -0.29 to +0.67  39.0      2^17
+   A1     96    1920 kS/s  39 kHz     81.5 kHz   0 to +0.50      50.5      2^19
+   A2     24    120 kS/s   16 kHz     24 kHz     -0.84 to 0      40.7      2^16
    B1     48    1280 kS/s  41 kHz     114 kHz    0 to +0.22      57.8      2^18
    B2     84    160 kS/s   5 kHz      10 kHz     -0.23 to 0      57.6      2^18
    =====  ====  =========  =========  =========  ==============  ========  =======
 
-A1 passes the whole R2 channel. Content from 90 kHz on would fold into +/-30 kHz
-at 120 kS/s and is held 63 dB down. A2 is as long as the delay lines allow
-(section 4), and its stopband starts where an alias would reach the passband edge
-of the 20 kS/s output. B1 passes the outer N sub-bands up to the edge of their own
+A1 passes the outer R2 sub-bands up to the edge of their own passband
+(22.5 + 16 kHz), which a meter at the edge of its channel needs. Content from
+81.5 kHz on would fold into +/-38.5 kHz at 120 kS/s and is held down by the
+stopband figure. A2 is as long as the reads of section 4 allow, and its
+stopband starts where an alias would reach the passband edge of the 40 kS/s
+output. B1 passes the outer N sub-bands up to the edge of their own
 passband (35.94 + 5 kHz) and holds down what would fold into the B2 transition
 band at 160 kS/s. B2 gives each N sub-band a flat +/-5 kHz, which holds a 2.4
 kbit/s signal of +/-3.6 kHz at up to 1.56 kHz from the sub-band centre.
@@ -125,25 +152,24 @@ kbit/s signal of +/-3.6 kHz at up to 1.56 kHz from the sub-band centre.
 ---------------------
 
 The responses of the slots, measured with the bit-exact model on tones of 150 LSB
-(section 11), are listed below. Levels are relative to the nominal passband gain
-of section 5.5.
+by the model test (``python3 model/test_channelizer.py``, section 11), are
+listed below. Levels are relative to the nominal passband gain of section 5.5.
+A1 lifts the outer R2 sub-bands by up to 0.4 dB.
 
 .. table:: Slot responses
 
-   ==========================================  ===============  ================
-   Case                                        R2 slots         N slots
-   ==========================================  ===============  ================
-   tone at a sub-band centre                   0 to +0.14 dB    0 to +0.22 dB
-   tone at an edge between sub-bands           -0.30 dB         -0.15 to +0.06 dB
-   tone 12.5 (R2) or 10 (N) kHz or more away   below -38 dB     below -50 dB
-   tone at the centre of the adjacent channel  -48 dB           -10.8 dB, outer
-                                                                sub-band
-   ==========================================  ===============  ================
+   ==========================================================  ===============  ===============
+   Case                                                        R2 slots, dB     N slots, dB
+   ==========================================================  ===============  ===============
+   tone at a sub-band centre                                   -0.04 to +0.39   0 to +0.22
+   tone at an edge between sub-bands                           -0.76 to -0.24   -0.15 to +0.07
+   tone within 15.9 (R2) or 5.16 (N) kHz of a sub-band centre  -0.81 to +0.39   -0.36 to +0.22
+   tone 24 (R2) or 10 (N) kHz or more from a sub-band centre   below -40.0      below -54.0
+   tone at the adjacent channel's centre, outer sub-band       -48.8 to -49.5   -10.6 to -10.8
+   ==========================================================  ===============  ===============
 
-Note that an N sub-band passes +/-5 kHz while the neighbouring channel's centre
-is 7.8 kHz from the outer sub-band's centre, so a strong neighbour appears about
-11 dB down in that sub-band. The scheduler's merge of adjacent sub-bands keeps the
-stronger hit.
+The third row is the sub-band rule of section 2.3. B2's passband is specified
+to 5 kHz, and at 5.16 kHz the N sub-bands are at most 0.36 dB down.
 
 4. Memory words and reads
 =========================
@@ -153,7 +179,7 @@ stronger hit.
 
 The stage-1 delay line holds the 96 taps of A1 plus the 16 samples that may
 arrive while a block is computed, 112 words. The 32 polyphase sums of a block
-take 32 words. Each channel keeps the last 36 stage-1 outputs for A2, 360 words,
+take 32 words. Each channel keeps the last 24 stage-1 outputs for A2, 240 words,
 and the sub-band pair results take 4 words of scratch. The memory map is listed
 below.
 
@@ -164,13 +190,13 @@ below.
    =========  =======  =========================================================
    0-111      112      input samples, circular, sample s at s mod 112
    112-143    32       polyphase sums v(p)
-   144-503    360      channel c at 144 + 36c, output t at t mod 36
-   504-507    4        pair results y+ and y- of the 7.5 and 22.5 kHz pairs
-   508-511    4        unused, cleared
+   144-383    240      channel c at 144 + 24c, output t at t mod 24
+   384-387    4        pair results y+ and y- of the 7.5 and 22.5 kHz pairs
+   388-511    124      unused, cleared
    =========  =======  =========================================================
 
 A block is the work of 16 input samples. Its operations, each one SRAM read, are
-listed below. Two channels are due in four blocks out of six and one in the
+listed below. Four channels are due in one block out of three and three in the
 other two (section 6.1).
 
 .. table:: chan_a operations per block
@@ -182,13 +208,13 @@ other two (section 6.1).
    bin 0, 32 terms                             32            1
    bins +-1 to +-4, 32 x 2 terms each          256           8
    bin -5, 32 x 2 terms (bin +5 unused)        64            1
-   sub-band pairs, 2 x 36 x 2 per channel      144           4
+   sub-band pairs, 2 x 24 x 2 per channel      96            4
    rotation to zero frequency, per channel     8             none
-   total with two channels due                 752           50
+   total with four channels due                864           58
    ==========================================  ============  ==========
 
-The worst block reads 752 words for 16 samples, 47 reads per input sample, and
-the average is 43.8, within 58. The words come to 508 of 512.
+The worst block reads 864 words for 16 samples, 54 reads per input sample, and
+the average is 49.7, within 58. The words come to 388 of 512.
 
 4.2 chan_b
 ----------
@@ -232,7 +258,7 @@ steps and their scale against the input sample x are listed below.
    =====  =========  ======  ==========================================  ==========
    v(p)   chan_a     16      128 x polyphase sum of A1 taps p + 32r       12
    u(c)   chan_a     16      8 x band c at 120 kS/s                      18
-   y      chan_a     16      8 x sub-band before rotation                17
+   y      chan_a     16      8 x sub-band before rotation                16
    z      chan_a     12      4 x sub-band at zero frequency              15
    w      chan_b     16      8 x B1 output at 160 kS/s                   15
    y      chan_b     16      8 x sub-band before rotation                18
@@ -246,8 +272,9 @@ A coefficient is ``c = (h t + 2^13) >> 14`` with h a 16-bit prototype tap and t 
 Q14 cosine (16384 is 1.0), so that c has the scale of h. The unity tap h = 16384
 gives c = t exactly and t = 16384 gives c = h exactly. chan_a has a 32-point cosine
 table and chan_b a 512-point one, each built from its stored quarter wave, so that
-``sin(a) = cos(a - quarter)``. chan_a stores its 125 distinct stage-2 coefficients
-c, computed by the same rule. The tables are made by the committed design script
+``sin(a) = cos(a - quarter)``. chan_a stores its 84 distinct stage-2 coefficients
+c (one for each tap and cosine index that its pairs use), computed by the same
+rule. The tables are made by the committed design script
 of the reference model (section 11).
 
 5.3 Accumulation
@@ -279,10 +306,10 @@ before the first taken as 0:
 * for k = 1 to 5 and the sign ``g = -1`` when k and m are both odd, else +1:
   ``u(5 + k) = R18( g sum_p (C(kp) + j S(kp)) v(p) )`` for k up to 4 and
   ``u(5 - k) = R18( g sum_p (C(kp) - j S(kp)) v(p) )``
-* for each channel c with c mod 6 = m mod 6, and r = 1 and 3:
-  ``y+ = R17( sum_n (c_C + j c_S) u_c(m - n) )`` and
-  ``y- = R17( sum_n (c_C - j c_S) u_c(m - n) )``
-  for n = 0 to 35, with ``c_C = coef(A2[n], C(2rn))`` and ``c_S = coef(A2[n], S(2rn))``
+* for each channel c with c mod 3 = m mod 3, and r = 1 and 3:
+  ``y+ = R16( sum_n (c_C + j c_S) u_c(m - n) )`` and
+  ``y- = R16( sum_n (c_C - j c_S) u_c(m - n) )``
+  for n = 0 to 23, with ``c_C = coef(A2[n], C(2rn))`` and ``c_S = coef(A2[n], S(2rn))``
 * with ``a = 2rm mod 32``:
   ``z+ = R15'( C(a) y+ - j S(a) y+ )`` and ``z- = R15'( C(a) y- + j S(a) y- )``
 
@@ -308,8 +335,9 @@ sample is 1.5625 (2q + 1) kHz at 160 kS/s.
 The nominal gain from an input tone at a sub-band centre to its slot sample is
 4 (+12.04 dB), so a tone of amplitude A gives a slot sample of amplitude 4A, which
 saturates for A above 511. No 16-bit intermediate value saturates for a tone of
-amplitude 2047, nor for one of amplitude 2896 clipped to 12 bits in I and Q, at
-any frequency: the largest values are 16,372 (v), 19,993 (u), 19,660 (y of
+amplitude 2047, nor for one of amplitude 2896 clipped to 12 bits in I and Q.
+The model test of section 11 checks this at 25 frequencies across each stream,
+and the largest values it finds are 17,285 (v), 20,361 (u), 20,445 (y of
 chan_a), 19,272 (w) and 20,617 (y of chan_b).
 
 6. Schedule
@@ -319,17 +347,27 @@ chan_a), 19,272 (w) and 20,617 (y of chan_b).
 ----------
 
 A block starts when 16 new samples are in the SRAM and the previous block has
-finished. Its steps run in this order, with a wait for the pipeline to empty
-between them: polyphase sums (p = 0 to 31, r = 0 to 2), bins (k = 0, then k = 1
-to 5, p = 0 to 31, cosine then sine term), and for each due channel in ascending
-order both pairs (tap 35 first, cosine then sine term), a wait, and the four
-rotation operations of each pair. Channel c is due in block m when
-c mod 6 = m mod 6, so channels 0 and 6 are due in block 0, 1 and 7 in block 1,
-and so on, with channels 4 and 5 alone in blocks 4 and 5.
+finished. Its steps run in this order: polyphase sums (p = 0 to 31, r = 0 to 2),
+bins (k = 0, then k = 1 to 5, p = 0 to 31, cosine then sine term), and for each
+due channel in ascending order both pairs (tap 23 first, cosine then sine term),
+a wait for the pipeline to empty, and the four rotation operations of each pair.
+A last wait for the pipeline ends the block. Channel c is due in block m when
+c mod 3 = m mod 3, so channels 0, 3, 6 and 9 are due in block 0, channels 1, 4
+and 7 in block 1 and channels 2, 5 and 8 in block 2.
 
-The longest block takes 816 cycles (unit testbench), against 960 cycles between
-blocks at one sample every 60 cycles, so the input is never held off at the
-stated rate.
+The bins follow the sums, and the pairs follow the bins, without a wait. The
+bins read v(p) in the order in which the sums write it, and each pair reads the
+channel's newest output, the only word of the ring that the bins have just
+written, as its last term. A result is written 11 cycles after the last
+operation of its sum (section 6.3), and in the unit testbench run these words
+are read at least 22 (v) and 36 (ring) cycles after their writes. The rotation
+reads the pair results of the same channel, so the wait before it stays. The
+wait at the end holds the slot index until the last slot sample of the block
+has left.
+
+The longest block takes 929 cycles (unit testbench, four channels due), against
+960 cycles between blocks at one sample every 60 cycles, so the input is never
+held off at the stated rate.
 
 6.2 chan_b
 ----------
@@ -358,8 +396,10 @@ byte products are registered first. The next stage adds the two cross products
 and joins a1 b1 and a0 b0 side by side, which needs no adder because a0 b0 is
 below 65536. The third stage adds the two words, a carry chain of 24 bits. chan_b
 adds the coefficient's rounding constant 2^13 to its cross sum as 2^5. The
-sequencers wait for the pipeline to empty between dependent steps, so its depth
-sets only the latency and the wait.
+sequencers wait for the pipeline to empty before a step that reads a result of
+the step just before it, except where the order of the terms puts the read
+after the write (section 6.1). The depth of the pipeline sets the latency and
+the waits.
 
 The I/Q swap of jP is made on the cross sums and outer words of stage 6 and is
 shared by both accumulators. This holds because no operation adds jP to one
@@ -416,7 +456,8 @@ datapath registers have no reset.
 Each channelizer emits a slot sample as a one-cycle ``out_valid`` with slot,
 partition (the sub-band), I, Q and index. The index is the channel's output count
 modulo 65536 and is the same for its four sub-bands. For chan_a the index of
-channel c in block m is m div 6, and for chan_b it is the sub-band job number f.
+channel c in block m is m div 3, so it counts at 40 kS/s, and for chan_b it is
+the sub-band job number f.
 chan_a emits, for each due channel, sub-bands 2, 1, 3 and 0 in that order within
 6 cycles. chan_b emits, for pair q, sub-band position 12 + q and then 11 - q.
 
@@ -432,7 +473,8 @@ their registers and can change while smp_valid is 0. smp_valid is a register.
 All these registers have reset.
 
 The depth follows from the rates. chan_a sends a partition at most one sample per
-due channel, and two due channels are at least 160 cycles apart. chan_b sends a
+due channel, and two due channels are at least 117 cycles apart (unit
+testbench). chan_b sends a
 partition at most one sample per pair, and pairs are at least 172 cycles apart,
 since the two sub-bands of a pair go to different partitions (12 + q and 11 - q
 differ in parity). A held sample waits at most for one send of the other source
@@ -458,7 +500,7 @@ unit testbench at one sample every 60 cycles. The merge adds 2 to 34 cycles
    ==========  =======  =======
    Unit        Least    Most
    ==========  =======  =======
-   chan_a      647      817
+   chan_a      574      930
    chan_b      259      2,295
    ==========  =======  =======
 
@@ -505,15 +547,109 @@ of smp_slot, ``[12k+11:12k]`` of smp_i and smp_q and ``[16k+15:16k]`` of smp_ind
 11. Reference model and tests
 =============================
 
+11.1 Model test
+---------------
+
 The reference model computes the steps of section 5.5 with integer arithmetic and
 gives the slot samples of each unit in production order, and the partition
-streams. The design script designs the prototypes, checks the accumulator bound,
-and writes the tables used by the model and the RTL. The model test checks, with
-tones of 150 LSB, the passband at the centre of all 64 sub-bands (within 1 dB of
-the nominal gain), the stopband of every sub-band for 24 tone frequencies (below
--38 dB in R2 and -50 dB in N slots), a tone at each sub-band edge in both
-neighbouring sub-bands (-1.5 to +1 dB), the headroom of section 5.5 and the
-indices. All checks pass.
+streams. The design script (``python3 model/chan_coefficients.py``) designs the
+prototypes, checks the accumulator bound, and writes the tables used by the
+model and the RTL.
+
+The model test (``python3 model/test_channelizer.py``) runs the model on tones
+of 150 LSB. Its checks are listed below, with levels relative to the nominal
+gain. All checks pass, and the figures it prints are those of sections 3.2 and
+5.5.
+
+.. table:: Model test checks
+
+   ==================  ==================================================  ====================
+   Check               Tones                                               Limit
+   ==================  ==================================================  ====================
+   passband            centre of each of the 64 sub-bands                  -1 to +1 dB
+   stopband            12 frequencies a stream, in every sub-band whose    below -38 dB (R2),
+                       centre is 24 (R2) or 10 (N) kHz or more away        -50 dB (N)
+   sub-band edges      midway between two sub-band centres, in both        -1.5 to +1 dB
+   sub-band rule       13 (R2) or 9 (N) points over +/-15.9 (R2) or        -1 to +0.5 dB
+                       +/-5.16 (N) kHz of every sub-band centre
+   adjacent channel    adjacent channel's centre, outer sub-band           below -40 dB (R2),
+                                                                           -10 dB (N)
+   headroom            amplitude 2047 and 2896, 25 frequencies a stream    no 16-bit value
+                                                                           saturates
+   order and indices   chan_a production order (section 6.1), indices      exact
+                       of both units
+   ==================  ==================================================  ====================
+
+11.2 Carrier sweep
+------------------
+
+The carrier sweep (``python3 model/test_sweep.py``) places a meter in every
+channel at every carrier offset from the channel centre in steps of 0.5 kHz,
+from -30 to +30 kHz in R2 channels and from -6.25 to +6.25 kHz in N channels,
+1,210 R2 and 156 N cases, and requires each to give its frame. A meter sends
+preamble, sync word and a format A frame of random bytes, the first block alone
+(L = 9) uncoded in R2 and 30 bytes (L = 25) coded in N, modulated at the stream
+rate with a random carrier phase and chip timing. Every second channel of a
+kind carries a meter in one run. Noise of 40 LSB rms in I and in Q is added at
+the stream rate, and the sum is rounded to 12 bits. The level is given as the
+carrier to noise density C/N0.
+
+Each run passes through the channelizer and detector models. For speed the
+sweep computes the channelizer over all blocks at once and the correlator with
+array operations, and at its start checks both against the reference model bit
+for bit (both units on noise with tones up to saturation, the correlator on 300
+random windows). A simple candidate rule stands in for the pool and the
+scheduler. In each sub-band slot a hit from half a chip before the meter's last
+sync chip on starts or replaces the candidate as the detector decides, and the
+candidate is locked after 256 symbols. Of a channel's candidates whose hit lies
+no later than three chips after the last sync chip, the one with the largest
+metric is taken, and on equal metrics the one with the smaller offset estimate.
+Its symbols must give the frame. In R2 the first block's CRC passes and its 12
+bytes are the ones sent. In N the header trial of the decoder model passes and
+the full decode gives the frame sent, with every block CRC passing.
+
+The levels of the sweep and its results are listed below. The lowest level is
+the lowest whole dB-Hz at which every offset still gives its frame, found by
+repeating the sweep with ``--cn0-r2`` or ``--cn0-n``, so both kinds run 2 dB
+above it. Eb/N0 is given at 2.4 kbit/s. The whole sweep takes 80 to 95 s with
+four processes.
+
+.. table:: Carrier sweep results (seed 1)
+
+   ====  ==========  =====  =========  ===============  =============  ===============
+   Kind  C/N0,       Eb/N0  Amplitude  Offsets with     Lowest level,  One step lower
+         dB-Hz       dB     LSB        their frame      dB-Hz
+   ====  ==========  =====  =========  ===============  =============  ===============
+   R2    57          23.2   40.9       1,210 of 1,210   55             1 miss at 54
+   N     46          12.2   14.1       156 of 156       44             11 misses at 43
+   ====  ==========  =====  =========  ===============  =============  ===============
+
+A meter close to the middle between two sub-band centres is found in both with
+metric 24 and often the same offset estimate, so the rule takes either, and an
+R2 slot does not always track a meter more than 7.5 kHz from its centre. With
+``--seed 2`` the sweep misses one R2 case, channel 4 at -15.5 kHz, at 57, 58
+and 59 dB-Hz, and that case alone misses at 70 and 80 dB-Hz as well. The rule
+takes sub-band 1, 8 kHz from the carrier, whose chip timing and frequency
+estimate drift, while sub-band 0, 7 kHz from the carrier, gives the frame. Seeds 3 and 4 pass at 58 and 59 dB-Hz. The
+scheduler keeps the first of two hits with equal metrics (scheduler
+specification, section 3). With that rule (``--tie arrival``) the sweep misses
+5 R2 cases at 57 dB-Hz, and 2 at 60 and at 70 dB-Hz (channel 8 at -17 kHz and
+channel 9 at -1.5 kHz), each taken from a sub-band 9 to 9.5 kHz from the
+carrier.
+
+The sweep fails on a bad input. On the channelizer, coefficient and detector
+models of commit baec46f, with R2 sub-bands of 20 kS/s (``--models`` with a
+folder of those three files), 537 of the 1,210 R2 cases give their frame. Every
+offset 4 kHz or more from the nearest sub-band centre misses, every channel
+centre among them, and some at 3 to 3.5 kHz do. The file
+``tests/cases/sweep_r1_chan_a.json`` holds the A1 and A2 prototypes of that
+design. With ``--chan-a-case tests/cases/sweep_r1_chan_a.json`` the sweep runs
+them in the present structure and reports 402 misses, every offset more than
+5 kHz from the nearest sub-band centre and some at 5 kHz, and ends with
+SWEEP FAIL and exit status 1.
+
+11.3 Benches
+------------
 
 A bench finds the level of a slot from the table of section 2, the offsets of
 section 2.3 and the gain of 5.5. For example, a tone of amplitude 150 at -127.5
@@ -554,8 +690,36 @@ in chan_b, and so the units are about twice the planned size.
 
 The chan_out row comes from a synthesis of chan_out alone under the same
 conditions (8.68 ns, 2.0 ns port delays, no clock gates). The coefficient
-tables are constant logic. chan_a holds 48 stage-1 taps, 125
+tables are constant logic. chan_a holds 48 stage-1 taps, 84
 rotated stage-2 coefficients and 9 cosine values, which cost less than a
 multiplier. chan_b holds only the prototype halves and a quarter wave of the
 cosine, 195 values, and one multiplier forms each rotated coefficient, because a
 table of its rotated taps would hold 2,016 values.
+
+13. Limits
+==========
+
+An outer sub-band reaches beyond the edge of its channel, by 8.4 kHz in R2
+(22.5 + 15.9 - 30) and by 3.6 kHz in N (4.69 + 5.16 - 6.25), so it also holds
+the near part of the adjacent channel. The rejection of a tone at the adjacent
+channel's centre in the outer sub-band, from the model test of section 11.1,
+is listed below. So are the offsets of the adjacent channel's meters that the
+carrier sweep of section 11.2 also finds, frame included, in the outer
+sub-band.
+
+.. table:: Adjacent channel in the outer sub-bands
+
+   ====  ===============================  ==================  ==================================
+   Kind  Adjacent centre from the outer   Tone at adjacent    Adjacent meters whose frame the
+         sub-band's centre, kHz           centre, dB          outer sub-band also gives
+   ====  ===============================  ==================  ==================================
+   R2    37.5                             -48.8 to -49.5      within 3.5 kHz of the shared edge
+   N     7.81                             -10.6 to -10.8      within 1 kHz of the shared edge
+   ====  ===============================  ==================  ==================================
+
+An N meter at the centre of the adjacent channel is therefore only about 11 dB
+down in the outer sub-band, where it adds to the noise of a meter near the
+edge of the channel. A meter near the shared edge is found in both channels,
+and the scheduler's merge of adjacent sub-band positions, which runs across
+channel edges, keeps the hit with the larger metric (scheduler specification,
+section 3).

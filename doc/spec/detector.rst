@@ -25,8 +25,8 @@ slot configuration is used by the pool and the scheduler only.
 2. Slot samples and rates
 =========================
 
-A slot sample is a complex baseband sample of one sub-band at 20 kS/s. Its
-fields are listed below.
+A slot sample is a complex baseband sample of one sub-band, at 40 kS/s in R2
+slots and at 20 kS/s in N slots. Its fields are listed below.
 
 .. table:: Slot sample
 
@@ -36,14 +36,18 @@ fields are listed below.
    smp_slot      4      slot, 0 to 9 R2, 10 to 15 N
    smp_i         12     in-phase part, two's complement
    smp_q         12     quadrature part, two's complement
-   smp_index     16     sample count of the channel at 20 kS/s, modulo 65536
+   smp_index     16     sample count of the channel, modulo 65536
    ============  =====  ===========================================================
 
-A partition receives one slot sample every 360 cycles on average in wide mode
-(16 slots at 20 kS/s against 115.2 MHz) and every 640 cycles in nonly (76.8 MHz).
-Only the six N slots run in nonly. Two slot samples are at least 16 cycles apart,
-and the datapath relies on this spacing. Every state update that a sample causes
-in its own slot, the restart after a hit included, completes within 13 cycles.
+Detection runs at 20 kS/s in every slot. An R2 slot's samples are taken in
+pairs, an even index followed by the next odd one, and only the odd sample of
+a pair is a detection sample (section 4.2). Every sample of an N slot is a
+detection sample. A partition receives one slot sample every 222 cycles on
+average in wide mode (ten slots at 40 kS/s and six at 20 kS/s against
+115.2 MHz) and one every 640 cycles in nonly (six N slots, 76.8 MHz). Two slot
+samples are at least 16 cycles apart, and the datapath relies on this spacing.
+Every state update that a sample causes in its own slot, the restart after a
+hit included, completes within 13 cycles.
 
 The phase convention is ``atan2(Q, I)``. A rising phase is a positive frequency.
 Chip 1 is the upper frequency of the FSK pair.
@@ -51,8 +55,8 @@ Chip 1 is the upper frequency of the FSK pair.
 3. Modes and patterns
 =====================
 
-Both kinds run at 4,800 chips per second on air, so a chip lasts 25/6 slot
-samples. R2 slots carry Wireless M-Bus mode R2 (FSK, deviation 6 kHz, Manchester
+Both kinds run at 4,800 chips per second on air, so a chip lasts 25/6
+detection samples. R2 slots carry Wireless M-Bus mode R2 (FSK, deviation 6 kHz, Manchester
 coded data at 2.4 kbit/s). N slots carry the N-mode GFSK signal (BT 0.5,
 deviation 2.4 kHz) whose chips are the code symbols of the rate 1/2 frames.
 
@@ -105,15 +109,31 @@ overflow. The final x is the magnitude times the CORDIC gain of 1.647.
 4.2 Discriminator
 -----------------
 
-The discriminator output is the phase difference from the slot's previous sample,
-``d = phase - previous phase``, wrapped to 8-bit signed. One unit is 78.125 Hz and
-the range is +/-10 kHz. The previous phase of every slot is 0 after reset.
+The difference of a sample is its phase minus the previous phase of its slot,
+wrapped to 8-bit signed. The previous phase of every slot is 0 after reset. In
+an N slot the discriminator output d is the difference of the sample, in units
+of 78.125 Hz at 20 kS/s, with a range of +/-10 kHz.
+
+Every sample of a slot, in either kind, writes its phase as the slot's
+previous phase. In an R2 slot a sample with an even index stores its
+difference. The sample with the next odd index gives
+``d = stored + difference``, a 9-bit signed value, which is the phase change
+over two samples at 40 kS/s. One unit of d is again 78.125 Hz, and the range is
++/-20 kHz, which holds an R2 signal at up to 7.5 kHz from the sub-band centre
+with its 6 kHz deviation. The stored difference is 0 after reset, so an odd
+first sample after reset gives its own difference as d.
+
+An even sample of an R2 slot has no other effect. It runs no matched filter,
+chip clock, history, correlation, level, tracking or soft symbol, and the pool
+does not count it (section 11). The capture register of the configuration
+unit takes every sample.
 
 4.3 Matched filter
 ------------------
 
 The chip matched filter sums the last four discriminator values of the slot,
-``m = d[n] + d[n-1] + d[n-2] + d[n-3]``, exactly (10-bit signed, -512 to 508). One
+``m = d[n] + d[n-1] + d[n-2] + d[n-3]`` over detection samples, exactly (11-bit
+signed, -1024 to 1016 in R2 slots and -512 to 508 in N slots). One
 unit of m is 19.53 Hz. A chip at the nominal deviation gives m = 307 in R2 slots
 and m = 123 in N slots, which are the nominal chip levels of the tracking loop.
 
@@ -121,8 +141,9 @@ and m = 123 in N slots, which are the nominal chip levels of the tracking loop.
 =========================
 
 Each slot has a chip clock, a phase P from 0 to 24 in 1/25 of a chip. Every
-sample adds 6. A sum of 25 or more is a strobe, and 25 is taken off. A sample that
-takes P from below 13 to 13 or more without a strobe is the slot's middle sample.
+detection sample adds 6. A sum of 25 or more is a strobe, and 25 is taken off. A
+detection sample that takes P from below 13 to 13 or more without a strobe is the
+slot's middle sample.
 P is 0 after reset and runs freely while the slot searches.
 
 At a strobe and at a middle sample the value
@@ -213,11 +234,18 @@ The hit record is listed below.
    ============  =====  ==========================================================
    hit_slot      4      slot of the sample
    hit_index     16     smp_index of the strobe sample that completed the pattern
-   hit_metric    16     M, zero-extended
+   hit_metric    16     M in [12:8], 127 - abs(hit_offset) in [6:0], others 0
    hit_offset    8      offset estimate, signed, 78.125 Hz units (section 6.2)
    hit_rssi      8      slot level after this sample (section 9)
    hit_replay    1      0 for a detected hit
    ============  =====  ==========================================================
+
+The lower byte of hit_metric makes two hits of equal M compare by the distance
+of their offset estimate from the sub-band centre. A meter between two
+sub-bands often gives M = 24 in both, and the scheduler's merge, which keeps
+the larger metric, then keeps the sub-band nearer the carrier, which holds the
+whole signal, rather than the first to arrive. Threshold and replacement use M
+alone.
 
 A replay post of the configuration unit (``replay_valid`` with
 ``replay_slot``) leaves as a hit with hit_replay 1, the slot of the post, and
@@ -236,13 +264,14 @@ restart tracking and gives no ``start_valid``. Every hit gives one
 A hit sets the slot collecting, adds ``A[tau] = 0, 6, 13, 19`` to its chip phase
 P, sets its frequency estimate F to ``128 hit_offset``, its last chip sign to the
 last pattern chip (R2 0, N 1), its chip parity to 0 and clears its middle flag.
-F is a 16-bit signed value in units of 1/32 of m.
+F is a 17-bit signed value in units of 1/32 of m.
 
 8.2 Loops
 ---------
 
-Every sample computes the corrected value ``c = m - ((F + 16) >> 5)``. While the
-slot is collecting and busy, the loops run as follows.
+Every detection sample computes the corrected value ``c = m - ((F + 16) >> 5)``,
+a 13-bit signed value. While the slot is collecting and busy, the loops run as
+follows.
 
 * At the middle sample the sign of c (1 when c >= 0) and a middle flag are kept.
 * At a strobe, when the middle flag is set and the sign of c differs from the last
@@ -251,10 +280,10 @@ slot is collecting and busy, the loops run as follows.
   sign is kept as the last chip sign.
 * At a strobe, ``e = clamp(c - (c >= 0 ? A : -A), -256, 255)`` with A = 307 (R2)
   or 123 (N), and ``F = F + e``. F needs no clamp, because e turns negative once
-  ``(F + 16) >> 5`` passes 508 + A, so F stays within +/-26,600.
+  ``(F + 16) >> 5`` passes 1016 + A, so F stays within +/-43,000.
 
-A collecting slot whose sample sees ``cand_busy`` low stops collecting and runs no
-loop at that sample.
+A collecting slot whose detection sample sees ``cand_busy`` low stops collecting
+and runs no loop at that sample.
 
 8.3 Soft symbols
 ----------------
@@ -274,7 +303,7 @@ scaling are listed below.
 
 The first symbol belongs to the first strobe after the hit. The symbol leaves on
 ``sym_valid``, ``sym_slot`` and ``sym_value`` 6 cycles after the sample's
-``smp_valid``, at most one per sample.
+``smp_valid``, at most one per detection sample.
 
 9. Level
 ========
@@ -282,14 +311,14 @@ The first symbol belongs to the first strobe after the hit. The symbol leaves on
 The level of a sample is ``16 e + f``, where e is the position of the leading one
 of the CORDIC magnitude and f the four bits below it (0 for a magnitude of 0). One
 unit is about 0.38 dB. Each slot keeps an 11-bit average ``L``, updated by
-``L = L + ((8 level - L) >> 3)`` at each of its samples (arithmetic shift). The
+``L = L + ((8 level - L) >> 3)`` at each of its detection samples (arithmetic shift). The
 slot level reported on ``slot_level`` and ``hit_rssi`` is ``L >> 3``. A full-scale
 sample gives about 200.
 
 10. Pipeline and latency
 ========================
 
-The stages of one slot sample are listed below, counted in clock edges after the
+The stages of one detection sample are listed below, counted in clock edges after the
 cycle in which ``smp_valid`` is high. C is the number of issue cycles,
 ``ceil(24 / (LANES / 4))``, which equals ``ceil(96 / LANES)``.
 
@@ -309,6 +338,11 @@ cycle in which ``smp_valid`` is high. C is the number of issue cycles,
    8+C        u_pick               threshold, replacement, hit registered
    9+C        u_front              restart of the slot
    =========  ===================  ============================================
+
+An even sample of an R2 slot passes the same stages up to edge 5, where it
+writes the previous phase and the stored difference of its slot and nothing
+else. The pair sum of section 4.2 is formed in stage 5 ahead of the matched
+filter, so the latency is the same in both kinds.
 
 The latency from ``smp_valid`` to ``hit_valid`` is 8 + C cycles, as given below.
 LANES must be a multiple of 4 from 24 to 48.
@@ -341,7 +375,10 @@ listed below. All are on clk_core.
    start_valid      out    1      a detected hit starts or replaces the slot's
                                   candidate, in the cycle of hit_valid
    start_slot       out    4      its slot
-   sym_valid        out    1      one soft symbol, at most one per slot sample
+   det_valid        out    1      the slot sample of this cycle is a detection
+                                  sample (section 4.2)
+   sym_valid        out    1      one soft symbol, at most one per detection
+                                  sample
    sym_slot         out    4      slot of the symbol
    sym_value        out    4      the symbol (section 8.3)
    cand_busy        in     16     slot has a candidate
@@ -358,6 +395,10 @@ listed below. All are on clk_core.
    replay_rssi      in     8
    ===============  =====  =====  ===================================================
 
+det_valid is ``smp_valid and (smp_slot >= 10 or smp_index[0])``. It is decoded
+from the partition's sample inputs without a register, so the pool sees it with
+``smp_slot`` in the cycle in which ``smp_valid`` is high.
+
 cand_busy and cand_locked are read at the sample's stages 5 and 6 and in its
 decision cycle. A start must raise cand_busy within 8 cycles, before the slot's
 next sample reaches stage 5.
@@ -373,11 +414,13 @@ each unit follow from the widths above and are listed below for LANES lanes.
    =======  ==============================================  ===================
    Unit     Contents                                        Bits
    =======  ==============================================  ===================
-   u_front  16 slots of 81 bits (previous phase 8, three    1,537
-            discriminator values 24, chip phase 5, level
-            11, frequency 16, first chip 12, five flags),
-            input register 45, CORDIC 104, slot and index
-            alongside 63, tracking stage 20, symbol 9
+   u_front  16 slots of 86 bits (previous phase 8, three    1,698
+            discriminator values 27, chip phase 5, level
+            11, frequency 17, first chip 13, five flags),
+            stored difference 8 in each of the 10 R2
+            slots, input register 45, CORDIC 104, slot
+            and index alongside 63, tracking stage 21,
+            symbol 9
    u_hist   16 slots of 192 bits, window 196, context 30    3,298
    u_corr   29 a lane, issue sequence and tags              29 LANES + LANES/2
                                                             + 11
@@ -385,7 +428,7 @@ each unit follow from the widths above and are listed below for LANES lanes.
             hit 54, queued replay 53, start 15
    =======  ==============================================  ===================
 
-At 32 lanes the detector holds 6,010 register bits.
+At 32 lanes the detector holds 6,171 register bits.
 
 13. Reset
 =========
@@ -398,13 +441,19 @@ release is accepted.
 14. Limits
 ==========
 
-An R2 signal occupies about 6 kHz either side of its carrier, and an R2 sub-band
-passes +/-7.5 kHz. A meter more than about 1.5 kHz from the centre of its nearest
-sub-band therefore loses part of one tone, and beyond about 4 kHz the slot holds
-one tone and noise. The offset bins reach +/-7.2 kHz so that such a meter can
-still be found, with the slicing level between the remaining tone and the noise,
-but its offset estimate and soft symbols are poorer. The hit of the neighbouring
-sub-band is merged by the scheduler.
+An R2 meter is found in the sub-band whose centre lies within 7.5 kHz of its
+carrier, where the whole signal lies in the flat passband (channelizer
+specification, section 2.3). The offset bins reach +/-7.2 kHz for that reason.
+The neighbouring sub-band may find the same meter with one tone weakened, and
+the scheduler's merge keeps the hit with the larger metric.
+
+The offset estimate is the centre of the bins whose level lies between the two
+tones. Beyond about 1.2 kHz from the sub-band centre the upper or lower tone
+lies past the last bin, so hit_offset is drawn toward 0, to about 4.4 kHz for
+a meter 7.5 kHz off. The tracking loop then moves F by at most 255 units a
+chip. R2 soft symbols are differences of the two chips of a bit and do not
+depend on F, and the chip-timing loop needs only the sign of c, which holds
+while the error stays below the 6 kHz deviation.
 
 The metric counts hard chip decisions. The false hit rate of one strobe at
 threshold 22 on noise is about 2e-5 for each independent hypothesis.
@@ -415,6 +464,16 @@ A disabled slot keeps delivering the symbols of a candidate that it already has.
 ===================
 
 The Python model of the detector computes the hits and the symbols of a sequence
-of slot samples from the busy and locked flags that each sample sees, and
-contains a burst generator (preamble, sync word and payload of either kind at a
-given frequency offset, timing phase and signal to noise ratio).
+of slot samples from the busy and locked flags that each sample sees. It pairs
+the samples of an R2 slot by the parity of smp_index as in section 4.2, so an
+even sample gives neither hit nor symbol, and it tells which samples are
+detection samples, the ones that the pool counts. It contains a burst
+generator, which gives preamble, sync word and payload of either kind at a
+given frequency offset, timing phase and signal to noise ratio per slot
+sample, at 40 kS/s in R2 slots and 20 kS/s in N slots. A helper interleaves
+the slots of one partition in steps of 25 us, with every R2 slot at each step
+and every N slot at every second step.
+
+The carrier sweep of the channelizer specification, section 11.2, runs the
+model on the slot samples of the channelizer model, for every R2 and N channel
+and carrier offset.

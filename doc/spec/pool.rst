@@ -172,7 +172,7 @@ a stream stop. At its accept it is done at once, with kind 1, when its pages
 hold rel_words words. A replay with fewer words can never fill, so the pool
 ends it with kind 2 and frees its pages (cause REL_PAGES). Otherwise a
 replayed candidate ends like any other, by rel op 0, by a new post on its
-slot, or at the time-out, which counts the samples of its slot.
+slot, or at the time-out, which counts the detection samples of its slot.
 
 An append is refused when its page is not claimed (free, owned or already
 listed, or 96 and above) or when 15 pages are listed already. A refused
@@ -239,22 +239,25 @@ an accept that section 4 ignores.
 5.1 Time-out
 ------------
 
-The age of a candidate counts the samples of its own slot (smp_valid with
-smp_slot equal to the slot) from its start. When a sample brings the age to
-``timeout_samples`` or beyond, the candidate ends with cause time-out. A value
-of 0 turns the time-out off. The reset value, 20,000 samples, is one second at
-20 kS/s, which exceeds the air time of a maximal frame (4,096 symbols at
-4.8 kchip/s, 17,067 samples).
+The age of a candidate counts the detection samples of its own slot from its
+start. A detection sample is a slot sample of an N slot, or one of an R2 slot
+with an odd index (detector specification, section 4.2), so the age runs at
+20 kS/s in every slot. The pool sees them on ``det_valid``. When a detection
+sample brings the age to ``timeout_samples`` or beyond, the candidate ends with
+cause time-out. A value of 0 turns the time-out off. The reset value, 20,000
+samples, is one second at 20 kS/s, which exceeds the air time of a maximal
+frame (4,096 symbols at 4.8 kchip/s, 17,067 samples).
 
 5.2 Stream stop
 ---------------
 
-The pool counts every slot sample of the partition in rounds of 64. A slot
-whose candidate has seen no sample of its own slot during a whole round (its
-start counts as one) ends with cause stream stop at the end of that round. A
-live slot brings 4 samples per round in wide mode (16 slots at equal rates),
-and 10 in nonly mode (6 slots), so a live slot is never taken for stopped.
-After a switch to nonly the R2 candidates end within 128 partition samples.
+The pool counts every detection sample of the partition in rounds of 64. A
+slot whose candidate has seen no detection sample of its own slot during a
+whole round (its start counts as one) ends with cause stream stop at the end
+of that round. Every slot has the same detection rate, so a live slot brings
+4 detection samples per round in wide mode (16 slots) and 10 in nonly mode
+(6 slots), and a live slot is never taken for stopped. After a switch to nonly
+the R2 candidates end within 128 detection samples of the partition.
 Replayed candidates and done candidates are exempt, because they take no more
 symbols. If no slot of the partition receives samples, nothing counts, and
 candidates wait.
@@ -273,7 +276,7 @@ are listed below. Every port is on clk_core.
    clk_core, rst_core_n  in     1      clock, synchronized reset
    ctl_phase             in     1      clk_ctl phase (not used by the pool)
    scan_mode             in     1      holds the SRAM enables off
-   smp_valid, smp_slot   in     1, 4   partition slot sample (time-out, stream stop)
+   det_valid, smp_slot   in     1, 4   detection sample (time-out, stream stop)
    timeout_samples       in     16     time-out from u_cfg
    start_valid,          in     1, 4   a candidate starts or replaces the slot's open one
    start_slot
@@ -332,7 +335,7 @@ registers.
    symbol to its word written in the SRAM                4
    symbol completing a word to rdy kind 0 or 1           6
    rel_valid op 0 to cand_busy low                       2
-   smp_valid ending a candidate to rdy kind 2            4
+   det_valid ending a candidate to rdy kind 2            4
    claim_req to claim_grant or claim_fail                2
    replay_valid to rdy kind 0                            3
    append_valid to listed_pages                          2

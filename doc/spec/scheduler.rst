@@ -181,9 +181,18 @@ therefore follows an accept by one cycle and a rel op 0 by one cycle or more.
 3. Merge
 ========
 
-A hit of partition k, slot s, is compared with the records of the same slot in
-partitions k-1 and k+1 (where they exist). A neighbour is a merge candidate
-when all of the following hold:
+The sub-bands of one kind lie side by side across all its channels. Sub-band k
+of slot s has the position 4 (s - s0) + k within its kind, where s0 is 0 for
+R2 slots (0 to 9) and 10 for N slots (10 to 15), so positions run from 0 to 39
+(R2) and 0 to 23 (N) in order of frequency. A meter near the edge of a channel
+can be found both in sub-band 3 of its slot and in sub-band 0 of the next
+slot, since each sub-band passes more than half the spacing either side.
+
+A hit at position p is compared with the records at positions p - 1 and p + 1
+of the same kind, where they exist. For partitions 1 and 2 these are the same
+slot in partitions k - 1 and k + 1. Partition 0's lower neighbour is partition
+3 of slot s - 1, and partition 3's upper neighbour is partition 0 of slot
+s + 1. A neighbour is a merge candidate when all of the following hold:
 
 * CONTROL.MERGE_ENABLE is 1, and neither the hit nor the neighbour is a replay;
 * the neighbour's state is HIT and no release is pending for it;
@@ -192,7 +201,7 @@ when all of the following hold:
 
 Of the hit and its merge candidates, the one with the largest metric is kept.
 On equal metrics a record already held beats the new hit, and of two
-neighbours the one in partition k-1 wins. Every other one loses: its record
+neighbours the one at position p - 1 wins. Every other one loses: its record
 becomes EMPTY and rel op 0 goes to its partition. A losing new hit also leaves
 entry e EMPTY, because the partition's candidate in that slot is the hit
 itself.
@@ -211,8 +220,10 @@ use until the slot's next hit overwrites it. It can win a merge only against a
 hit within MERGE_WINDOW of its own index, so at worst one later hit of that
 meter is lost.
 
-MERGE_WINDOW is 4 samples after reset (0 to 255). One sample of 20 kS/s is
-0.24 chips at 4.8 kchip/s. Because hits of one meter in two sub-bands come
+MERGE_WINDOW is 4 samples after reset (0 to 255), counted at 20 kS/s. The
+indices of R2 slots (0 to 9) count at 40 kS/s, so for them the difference is
+compared with twice MERGE_WINDOW. One sample of 20 kS/s is 0.24 chips at
+4.8 kchip/s. Because hits of one meter in two sub-bands come
 from the same sync word within a fraction of a chip, four samples cover the
 timing phases of the correlator with margin, while two meters on one channel
 would have to sync within 200 us of each other to merge.
