@@ -287,17 +287,53 @@ gds: $(addprefix gds-,$(LEVELS))
 # folder of its own. The project's own checks then cover what it does not
 # measure; each of them is also run on its bad inputs. make -k signoff runs
 # every one of them whatever fails before.
-OWN_CHECKS := flat-timing check-layout scan-sim xprop-sim switch-sim long-sim
-OWN_CHECKS_BAD := flat-timing-bad check-layout-bad scan-sim-bad xprop-sim-bad switch-sim-bad
+OWN_CHECKS := model-test flat-timing check-layout scan-sim xprop-sim switch-sim long-sim
+OWN_CHECKS_BAD := model-test-bad flat-timing-bad check-layout-bad scan-sim-bad xprop-sim-bad switch-sim-bad
 
-signoff-levels: gds
-	status=0; for level in $(LEVELS); do \
-	    signoff run signoff/$$level.toml -j $(THREADS) --out $(BUILD)/signoff/$$level || status=1; \
-	done; exit $$status
+# ===========================================================================
+# Model tests
+# ===========================================================================
+# The channelizer's responses and the carrier sweep of every channel. The
+# bad input puts the channelizer's earlier stage-2 split back, which must
+# lose meters between sub-bands.
+MODEL_TEST_DIR := $(BUILD)/model
+MODEL_ENV      := OMP_NUM_THREADS=1 OPENBLAS_NUM_THREADS=1 MKL_NUM_THREADS=1
+
+model-test:
+	@mkdir -p $(MODEL_TEST_DIR)
+	$(MODEL_ENV) python3 model/test_channelizer.py > $(MODEL_TEST_DIR)/channelizer.log 2>&1 \
+	    || { tail -20 $(MODEL_TEST_DIR)/channelizer.log; exit 1; }
+	$(MODEL_ENV) python3 model/test_decoder.py > $(MODEL_TEST_DIR)/decoder.log 2>&1 \
+	    || { tail -20 $(MODEL_TEST_DIR)/decoder.log; exit 1; }
+	$(MODEL_ENV) python3 model/test_sweep.py --processes 4 > $(MODEL_TEST_DIR)/sweep.log 2>&1 \
+	    || { tail -20 $(MODEL_TEST_DIR)/sweep.log; exit 1; }
+	tail -1 $(MODEL_TEST_DIR)/sweep.log
+
+model-test-bad:
+	@mkdir -p $(MODEL_TEST_DIR)
+	if $(MODEL_ENV) python3 model/test_sweep.py --processes 4 --chan-a-case tests/cases/sweep_r1_chan_a.json \
+	    > $(MODEL_TEST_DIR)/sweep_bad.log 2>&1; then echo "model-test-bad: the sweep passed a bad input"; exit 1; fi
+	grep -q 'SWEEP FAIL' $(MODEL_TEST_DIR)/sweep_bad.log
+	tail -1 $(MODEL_TEST_DIR)/sweep_bad.log
+
+.PHONY: model-test model-test-bad
+
+# SIGNOFF_FLAGS=--record writes the figures of a whole run to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
+# Each level's run is a target of its own, so that make -j runs them side
+# by side. A failing level lets the other and the own checks go on under -k.
+define signoff_level_rules
+signoff-$(1): gds-$(1)
+	signoff run signoff/$(1).toml -j $(THREADS) --out $(BUILD)/signoff/$(1) $(SIGNOFF_FLAGS)
+endef
+$(foreach level,$(LEVELS),$(eval $(call signoff_level_rules,$(level))))
+
+signoff-levels: $(addprefix signoff-,$(LEVELS))
 
 signoff: signoff-levels $(OWN_CHECKS) $(OWN_CHECKS_BAD)
 
-.PHONY: signoff signoff-levels
+.PHONY: signoff signoff-levels $(addprefix signoff-,$(LEVELS))
 
 # ===========================================================================
 # Hand-off views

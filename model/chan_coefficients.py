@@ -21,8 +21,8 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 # ---------------------------------------------------------------------------
 # name: taps, sample rate (kHz), passband edge, stopband edge, stopband weight
 PROTOTYPES = {
-    "a1": (96, 1920.0, 30.0, 90.0, 10.0),
-    "a2": (36, 120.0, 7.5, 12.5, 5.0),
+    "a1": (96, 1920.0, 39.0, 81.5, 10.0),
+    "a2": (24, 120.0, 16.0, 24.0, 5.0),
     "b1": (48, 1280.0, 41.0, 114.0, 10.0),
     "b2": (84, 160.0, 5.0, 10.0, 10.0),
 }
@@ -53,6 +53,20 @@ def design(taps, rate, passband, stopband, weight, iterations=60):
         lawson = lawson * error
         lawson = lawson / lawson.sum()
     return taps_float / taps_float.sum()
+
+
+def figures(values, rate, passband, stopband):
+    """Passband ripple and stopband attenuation of quantized taps, in dB
+    relative to the DC gain."""
+    taps = np.array(values, dtype=float) / sum(values)
+    centre = np.arange(len(taps)) - (len(taps) - 1) / 2.0
+
+    def gain(freqs):
+        return np.abs(np.cos(2.0 * np.pi * np.outer(freqs, centre) / rate) @ taps)
+
+    passing = 20.0 * np.log10(gain(np.linspace(0.0, passband, 2000)))
+    stopping = 20.0 * np.log10(gain(np.linspace(stopband, rate / 2.0, 20000)).max())
+    return passing.min(), passing.max(), -stopping
 
 
 def quantize(taps_float):
@@ -239,11 +253,15 @@ def main():
     write_py(os.path.join(ROOT, "model", "chan_coef_tables.py"),
              tables, cos_a, cos_b, shifts)
     for name, (values, exponent) in tables.items():
+        taps, rate, passband, stopband, _ = PROTOTYPES[name]
+        low, high, stop = figures(values, rate, passband, stopband)
         print(f"{name}: {len(values)} taps, scale 2^{exponent}, "
-              f"sum {sum(values)}, peak {max(abs(v) for v in values)}")
+              f"sum {sum(values)}, peak {max(abs(v) for v in values)}, "
+              f"ripple {low:+.2f} to {high:+.2f} dB, stop {stop:.1f} dB")
+    print(f"chan_a stage-2 table: {len(rotated_a2(tables, cos_a))} coefficients")
     for key, value in shifts.items():
         print(f"{key} = {value}")
-    print(f"worst accumulator magnitude 2^{np.log2(worst):.2f} of 2^{ACC_BITS - 1}")
+    print(f"worst accumulator magnitude {worst} (2^{np.log2(worst):.2f}) of 2^{ACC_BITS - 1}")
     return 0
 
 

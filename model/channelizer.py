@@ -120,11 +120,11 @@ def padded(samples, history):
 # ---------------------------------------------------------------------------
 A_BLOCK = 16
 A_STAGE1_TAPS = 96
-A_STAGE2_TAPS = 36
-A_DECIMATION2 = 6
+A_STAGE2_TAPS = len(tab.H_A2)
+A_DECIMATION2 = 3
 A_PAIRS = ((1, 2, 1), (3, 3, 0))          # (r, sub-band of +r, sub-band of -r)
 
-# stage 2 coefficients of each pair, tap n = 0 (newest) to 35
+# stage 2 coefficients of each pair, tap n = 0 (newest) to 23
 A2_COS = {}
 A2_SIN = {}
 for _r, _hi, _lo in A_PAIRS:

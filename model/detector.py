@@ -6,7 +6,8 @@
 The model follows the detector specification. It processes slot samples in
 arrival order, which is exact for the RTL because every effect of a sample on
 its own slot (including the restart after a hit) lands before the next sample
-of that slot can arrive.
+of that slot can arrive. R2 slot samples come at 40 kS/s and are taken in
+pairs, so detection runs at 20 kS/s in every slot.
 """
 
 import math
@@ -16,15 +17,16 @@ import numpy as np
 # ---------------------------------------------------------------------------
 # Rates and sizes
 # ---------------------------------------------------------------------------
-SAMPLE_RATE   = 20000
-CHIP_RATE     = 4800
-SLOTS         = 16
-FIRST_N_SLOT  = 10
-HYPOTHESES    = 96
-TIMING_PHASES = 4
-OFFSET_BINS   = 24
-PATTERN_CHIPS = 24
-HISTORY_DEPTH = 2 * PATTERN_CHIPS
+SAMPLE_RATE    = 20000
+R2_SAMPLE_RATE = 40000
+CHIP_RATE      = 4800
+SLOTS          = 16
+FIRST_N_SLOT   = 10
+HYPOTHESES     = 96
+TIMING_PHASES  = 4
+OFFSET_BINS    = 24
+PATTERN_CHIPS  = 24
+HISTORY_DEPTH  = 2 * PATTERN_CHIPS
 
 NCO_MODULUS   = 25
 NCO_STEP      = 6
@@ -65,6 +67,16 @@ def issue_cycles(lanes):
 
 def slot_kind(slot):
     return "n" if slot >= FIRST_N_SLOT else "r2"
+
+
+def slot_rate(kind):
+    """Slot samples per second of a slot kind."""
+    return R2_SAMPLE_RATE if kind == "r2" else SAMPLE_RATE
+
+
+def is_detection_sample(slot, index):
+    """Every N sample, and the odd-index sample of an R2 pair."""
+    return slot >= FIRST_N_SLOT or index % 2 == 1
 
 
 def clamp(value, low, high):
@@ -132,6 +144,12 @@ def interpolate(window, tau, k):
     return window[2 * k + 1] + window[2 * k + 2]
 
 
+def hit_metric(best, offset):
+    """M in the upper byte, 127 - |offset| below it, so that of two hits with
+    equal M the one nearer its sub-band centre compares larger."""
+    return (best << 8) | (127 - abs(offset))
+
+
 def correlate(window, kind):
     """Metrics of the 96 hypotheses, index = 4 * offset_bin + timing_phase."""
     pattern = PATTERN[kind]
@@ -155,6 +173,7 @@ def correlate(window, kind):
 class SlotState:
     def __init__(self):
         self.prev_phase = 0
+        self.stored = 0
         self.disc = [0, 0, 0]
         self.nco = 0
         self.freq = 0
@@ -186,11 +205,20 @@ class Detector:
         state = self.slots[slot]
         kind = slot_kind(slot)
 
-        # discriminator and matched filter
+        # discriminator
         phase, magnitude = cordic(i, q)
-        disc = wrap(phase - state.prev_phase, 8)
-        matched = disc + sum(state.disc)
+        difference = wrap(phase - state.prev_phase, 8)
         state.prev_phase = phase
+        if kind == "n":
+            disc = difference
+        elif index & 1:
+            disc = state.stored + difference
+        else:
+            state.stored = difference
+            return None, None
+
+        # matched filter
+        matched = disc + sum(state.disc)
         state.disc = [disc] + state.disc[:2]
 
         # level
@@ -256,7 +284,7 @@ class Detector:
                 tau = first & 3
                 offset = ((first >> 2) + (last >> 2) - 23) * OFFSET_SCALE[kind]
                 hit = {
-                    "slot": slot, "index": index, "metric": best,
+                    "slot": slot, "index": index, "metric": hit_metric(best, offset),
                     "offset": offset, "rssi": state.level >> 3, "replay": 0,
                     "phase": tau,
                 }
@@ -361,33 +389,24 @@ def burst_chips(slot_kind_name, bits, preamble_chips=None):
 def make_burst(slot_kind_name, bits, freq_offset_hz=0.0, timing_phase=0.0, snr_db=30.0,
                seed=0, amplitude=800.0, lead_samples=200, tail_samples=100,
                preamble_chips=None):
-    """Complex slot samples (list of (i, q)) of one meter burst at 20 kS/s.
+    """Complex slot samples (list of (i, q)) of one meter burst, R2 at 40 kS/s
+    and N at 20 kS/s.
 
     timing_phase delays the chip grid by that fraction of a chip. snr_db is the
-    signal to noise ratio per sample in the slot's 20 kHz. Noise alone fills
-    lead_samples before and tail_samples after the burst.
+    signal to noise ratio per slot sample, in the slot's 40 kHz (R2) or 20 kHz
+    (N). Noise alone fills lead_samples before and tail_samples after the
+    burst, counted in slot samples.
     """
     rng = np.random.default_rng(seed)
     chips = burst_chips(slot_kind_name, bits, preamble_chips)
     oversample = 8
-    fine_rate = SAMPLE_RATE * oversample
+    fine_rate = slot_rate(slot_kind_name) * oversample
     samples_per_chip = fine_rate / CHIP_RATE
     burst_fine = int(math.ceil((len(chips) + timing_phase) * samples_per_chip))
     total_fine = (lead_samples + tail_samples) * oversample + burst_fine
     frequency = np.zeros(total_fine)
     start = lead_samples * oversample
-    deviation = DEVIATION_HZ[slot_kind_name]
-    times = (np.arange(burst_fine) / samples_per_chip) - timing_phase
-    chip_index = np.clip(np.floor(times).astype(int), 0, len(chips) - 1)
-    levels = np.where(np.array(chips)[chip_index] == 1, deviation, -deviation)
-    if slot_kind_name == "n":
-        # Gaussian shaping, BT = 0.5
-        span = int(samples_per_chip * 3)
-        taps = np.arange(-span, span + 1) / samples_per_chip
-        sigma = math.sqrt(math.log(2)) / (2 * math.pi * 0.5)
-        pulse = np.exp(-taps ** 2 / (2 * sigma ** 2))
-        pulse /= pulse.sum()
-        levels = np.convolve(levels, pulse, mode="same")
+    levels = chip_frequency(slot_kind_name, chips, samples_per_chip, burst_fine, timing_phase)
     frequency[start:start + burst_fine] = levels + freq_offset_hz
     phase = 2 * math.pi * np.cumsum(frequency) / fine_rate
     envelope = np.zeros(total_fine)
@@ -402,6 +421,23 @@ def make_burst(slot_kind_name, bits, freq_offset_hz=0.0, timing_phase=0.0, snr_d
     return [(int(a), int(b)) for a, b in zip(i_part, q_part)]
 
 
+def chip_frequency(kind, chips, samples_per_chip, length, timing_phase=0.0):
+    """Instantaneous frequency in Hz of length samples of a chip sequence."""
+    deviation = DEVIATION_HZ[kind]
+    times = (np.arange(length) / samples_per_chip) - timing_phase
+    chip_index = np.clip(np.floor(times).astype(int), 0, len(chips) - 1)
+    levels = np.where(np.array(chips)[chip_index] == 1, deviation, -deviation)
+    if kind == "n":
+        # Gaussian shaping, BT = 0.5
+        span = int(samples_per_chip * 3)
+        taps = np.arange(-span, span + 1) / samples_per_chip
+        sigma = math.sqrt(math.log(2)) / (2 * math.pi * 0.5)
+        pulse = np.exp(-taps ** 2 / (2 * sigma ** 2))
+        pulse /= pulse.sum()
+        levels = np.convolve(levels, pulse, mode="same")
+    return levels
+
+
 def make_noise(count, sigma=40.0, seed=0):
     rng = np.random.default_rng(seed)
     i_part = np.clip(np.round(rng.normal(0, sigma, count)), -2048, 2047).astype(int)
@@ -410,17 +446,28 @@ def make_noise(count, sigma=40.0, seed=0):
 
 
 def interleave(streams, first_index=0):
-    """Slot samples in arrival order, slot 0 to 15 at each sample time.
+    """Slot samples in arrival order, in steps of 25 us.
 
-    streams maps a slot to its list of (i, q); a slot without a stream or past
-    the end of its stream is left out at that time.
+    At each step every R2 slot gives one sample and, at every second step,
+    every N slot gives one, slot 0 to 15. streams maps a slot to its list of
+    (i, q); a slot without a stream or past the end of its stream is left out.
+    Every slot's index starts at first_index.
     """
-    length = max(len(stream) for stream in streams.values())
+    steps = max(len(stream) * (1 if slot_kind(slot) == "r2" else 2)
+                for slot, stream in streams.items())
     samples = []
-    for time in range(length):
+    for step in range(steps):
         for slot in range(SLOTS):
             stream = streams.get(slot)
-            if stream is not None and time < len(stream):
+            if stream is None:
+                continue
+            if slot_kind(slot) == "r2":
+                time = step
+            elif step & 1:
+                time = step >> 1
+            else:
+                continue
+            if time < len(stream):
                 i, q = stream[time]
                 samples.append((slot, i, q, (first_index + time) & 0xFFFF))
     return samples

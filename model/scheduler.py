@@ -15,6 +15,7 @@ has been busy for a whole scan (16 cycles).
 PARTITIONS = 4
 SLOTS = 16
 ENTRIES = PARTITIONS * SLOTS
+N_FIRST_SLOT = 10
 MAX_BYTES = 256
 
 # ---------------------------------------------------------------------------
@@ -46,6 +47,25 @@ def rel_words(length, coded):
     if coded:
         return length
     return (length + 1) // 2
+
+
+def neighbours(part, slot):
+    """Sub-bands beside (part, slot) within its kind, lower position first.
+
+    Sub-band part of slot s sits at position 4 (s - first slot of its kind)
+    + part, so partition 0's lower neighbour is partition 3 of the slot
+    below and partition 3's upper neighbour partition 0 of the slot above.
+    """
+    first = 0 if slot < N_FIRST_SLOT else N_FIRST_SLOT
+    last = N_FIRST_SLOT - 1 if slot < N_FIRST_SLOT else SLOTS - 1
+    result = []
+    for step in (-1, 1):
+        position = part + step
+        other_slot = slot + position // PARTITIONS
+        other_part = position % PARTITIONS
+        if first <= other_slot <= last:
+            result.append((other_part, other_slot))
+    return result
 
 
 def index_distance(a, b):
@@ -136,14 +156,14 @@ class Scheduler:
             self.count(DROPS)
         contenders = []
         if self.merge_enable and not replay:
-            for neighbour in (part - 1, part + 1):
-                if 0 <= neighbour < PARTITIONS:
-                    other = neighbour * SLOTS + slot
-                    rec = self.records[other]
-                    if (rec.state == HIT and not rec.replay
-                            and abs(index_distance(index, rec.index)) <= self.window):
-                        contenders.append(other)
-        # held records beat the new hit on equal metric, lower partition first
+            window = 2 * self.window if slot < N_FIRST_SLOT else self.window
+            for neighbour_part, neighbour_slot in neighbours(part, slot):
+                other = neighbour_part * SLOTS + neighbour_slot
+                rec = self.records[other]
+                if (rec.state == HIT and not rec.replay
+                        and abs(index_distance(index, rec.index)) <= window):
+                    contenders.append(other)
+        # held records beat the new hit on equal metric, lower position first
         winner = None
         best = -1
         for other in contenders:

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ---------------------------------------------------------------------------
-# test_channelizer.py : passband, stopband and sub-band edge tests
+# test_channelizer.py : passband, stopband, sub-band and headroom tests
 # ---------------------------------------------------------------------------
 import os
 import sys
@@ -22,6 +22,14 @@ PASS_TOLERANCE = 1.0
 EDGE_LOW = -1.5
 A_STOP = -38.0
 B_STOP = -50.0
+A_STOP_DISTANCE = 24.0
+B_STOP_DISTANCE = 10.0
+R2_FLAT_KHZ = 15.9
+N_FLAT_KHZ = 5.16
+FLAT_LOW = -1.0
+FLAT_HIGH = 0.5
+R2_ADJACENT = -40.0
+N_ADJACENT = -10.0
 
 failures = []
 
@@ -88,13 +96,13 @@ b_centres = {(10 + n, k): ch.n_centre_khz(n, k) for n in range(6) for k in range
 worst = -200.0
 for f in (-330.0, -272.0, -180.0, -95.0, -41.0, 0.0, 37.5, 100.0, 215.0, 268.0, 400.0, 900.0):
     worst = max(worst, stop_case(ch.chan_a_run, ch.A_RATE_KHZ, A_COUNT, f, a_centres,
-                                 12.5, A_STOP, "R2 stopband"))
+                                 A_STOP_DISTANCE, A_STOP, "R2 stopband"))
 print(f"R2 stopband worst {worst:+.1f} dB")
 
 worst = -200.0
 for f in (-50.0, -31.25, -17.0, -6.25, 0.0, 7.8, 19.0, 31.25, 48.0, 80.0, 150.0, 600.0):
     worst = max(worst, stop_case(ch.chan_b_run, ch.B_RATE_KHZ, B_COUNT, f, b_centres,
-                                 10.0, B_STOP, "N stopband"))
+                                 B_STOP_DISTANCE, B_STOP, "N stopband"))
 print(f"N stopband worst {worst:+.1f} dB")
 
 # ---------------------------------------------------------------------------
@@ -127,6 +135,59 @@ for edge in (-6.25, -3.125, 0.0, 3.125, 6.25):
             print(f"N edge {edge:+6.3f} kHz slot {10 + n} sub-band {k}: {level:+.2f} dB")
 
 # ---------------------------------------------------------------------------
+# Sub-band rule: flat over the signal of a meter half a spacing away
+# ---------------------------------------------------------------------------
+# Channels three apart share a run, so that no other tone reaches a
+# transition band.
+def flatness(run, rate, count, channels, centre, first_slot, half_width, points):
+    lowest = {}
+    highest = {}
+    for k in range(4):
+        for delta in np.linspace(-half_width, half_width, points):
+            for start in range(3):
+                group = range(start, channels, 3)
+                out = run(tones([centre(c, k) + delta for c in group], rate, count))
+                for c in group:
+                    level = ch.level_db(out, first_slot + c, k, SKIP) - GAIN_DB
+                    lowest[k] = min(lowest.get(k, 99.0), level)
+                    highest[k] = max(highest.get(k, -99.0), level)
+                    check(FLAT_LOW <= level <= FLAT_HIGH,
+                          f"flatness slot {first_slot + c} sub-band {k} at {delta:+.2f} kHz: "
+                          f"{level:+.2f} dB")
+    return lowest, highest
+
+
+low, high = flatness(ch.chan_a_run, ch.A_RATE_KHZ, A_COUNT, 10, ch.r2_centre_khz, 0,
+                     R2_FLAT_KHZ, 13)
+print(f"R2 sub-bands over +-{R2_FLAT_KHZ} kHz: "
+      + " ".join(f"{k}: {low[k]:+.2f} to {high[k]:+.2f}" for k in range(4)) + " dB")
+low, high = flatness(ch.chan_b_run, ch.B_RATE_KHZ, B_COUNT, 6, ch.n_centre_khz, 10,
+                     N_FLAT_KHZ, 9)
+print(f"N sub-bands over +-{N_FLAT_KHZ} kHz: "
+      + " ".join(f"{k}: {low[k]:+.2f} to {high[k]:+.2f}" for k in range(4)) + " dB")
+
+# ---------------------------------------------------------------------------
+# Adjacent channel: a tone at its centre in the outer sub-bands
+# ---------------------------------------------------------------------------
+def adjacent(run, rate, count, channels, centre, first_slot, limit, name):
+    levels = []
+    for step, k in ((1, 3), (-1, 0)):
+        for c in range(channels):
+            if not 0 <= c + step < channels:
+                continue
+            out = run(tones([centre(c + step)], rate, count))
+            level = ch.level_db(out, first_slot + c, k, SKIP) - GAIN_DB
+            levels.append(level)
+            check(level <= limit, f"{name} adjacent channel in slot {first_slot + c} "
+                  f"sub-band {k}: {level:+.1f} dB")
+    print(f"{name} adjacent channel centre in the outer sub-band: "
+          f"{min(levels):+.1f} to {max(levels):+.1f} dB")
+
+
+adjacent(ch.chan_a_run, ch.A_RATE_KHZ, A_COUNT, 10, ch.r2_centre_khz, 0, R2_ADJACENT, "R2")
+adjacent(ch.chan_b_run, ch.B_RATE_KHZ, B_COUNT, 6, ch.n_centre_khz, 10, N_ADJACENT, "N")
+
+# ---------------------------------------------------------------------------
 # Headroom: full-scale tones saturate no 16-bit intermediate value
 # ---------------------------------------------------------------------------
 ch.PEAKS.clear()
@@ -141,13 +202,15 @@ for name, peak in sorted(ch.PEAKS.items()):
 print("largest intermediate values: " + ", ".join(f"{k} {v}" for k, v in sorted(ch.PEAKS.items())))
 
 # ---------------------------------------------------------------------------
-# Indices and partitions
+# Order, indices and partitions
 # ---------------------------------------------------------------------------
 out_a = ch.chan_a_run(tones([10.0], ch.A_RATE_KHZ, 96 * 8))
+expected = [(c, k, m // 3) for m in range(48) for c in range(10) if c % 3 == m % 3
+            for k in (2, 1, 3, 0)]
+check([(s[0], s[1], s[4]) for s in out_a] == expected, "R2 production order")
 for c in range(10):
     indices = [s[4] for s in out_a if s[0] == c and s[1] == 0]
-    check(indices == list(range(len(indices))) and len(indices) >= 7,
-          f"R2 slot {c} indices {indices}")
+    check(indices == list(range(16)), f"R2 slot {c} indices {indices}")
     for k in range(1, 4):
         check([s[4] for s in out_a if s[0] == c and s[1] == k] == indices,
               f"R2 slot {c} sub-band {k} indices differ")
