@@ -49,13 +49,14 @@ module det_front
   // Per-slot state
   // ===========================================================================
   logic [7:0]         prev_phase  [SLOTS];
-  logic signed [7:0]  disc1       [SLOTS];
-  logic signed [7:0]  disc2       [SLOTS];
-  logic signed [7:0]  disc3       [SLOTS];
+  logic signed [7:0]  stored      [R2_CHANNELS];
+  logic signed [8:0]  disc1       [SLOTS];
+  logic signed [8:0]  disc2       [SLOTS];
+  logic signed [8:0]  disc3       [SLOTS];
   logic [4:0]         chip_phase  [SLOTS];
   logic [10:0]        level       [SLOTS];
-  logic signed [15:0] freq        [SLOTS];
-  logic signed [11:0] first_chip  [SLOTS];
+  logic signed [16:0] freq        [SLOTS];
+  logic signed [12:0] first_chip  [SLOTS];
   logic [SLOTS-1:0]   collecting;
   logic [SLOTS-1:0]   parity;
   logic [SLOTS-1:0]   prev_sign;
@@ -138,36 +139,47 @@ module det_front
   logic [15:0] d_index;
   logic        d_valid;
   logic        d_narrow;
+  logic        d_detect;
 
   assign d_valid  = phase_valid;
   assign d_slot   = ride_slot[2];
   assign d_index  = ride_index[2];
   assign d_narrow = (d_slot >= 4'(FIRST_N_SLOT));
+  assign d_detect = d_valid && (d_narrow || d_index[0]);
 
   // ===========================================================================
   // Discriminator, matched filter, chip clock, level
   // ===========================================================================
-  logic signed [7:0]  disc;
-  logic signed [9:0]  matched;
-  logic signed [10:0] matched_rounded;
+  logic signed [7:0]  difference;
+  logic signed [7:0]  pair_first;
+  logic signed [8:0]  disc;
+  logic signed [10:0] matched;
+  logic signed [11:0] matched_rounded;
   logic signed [6:0]  chip_wide;
   logic        [5:0]  phase_sum;
   logic        [4:0]  phase_next;
   logic               strobe;
   logic               middle;
   logic signed [11:0] freq_rounded;
-  logic signed [11:0] corrected;
+  logic signed [12:0] corrected;
 
   always_comb begin
-    disc    = 8'(phase - prev_phase[d_slot]);
-    matched = 10'(disc) + 10'(disc1[d_slot]) + 10'(disc2[d_slot]) + 10'(disc3[d_slot]);
+    // An R2 slot adds the difference stored by the even sample of its pair.
+    difference = 8'(phase - prev_phase[d_slot]);
+    if (d_narrow) begin
+      pair_first = '0;
+    end else begin
+      pair_first = stored[d_slot];
+    end
+    disc    = 9'(pair_first) + 9'(difference);
+    matched = 11'(disc) + 11'(disc1[d_slot]) + 11'(disc2[d_slot]) + 11'(disc3[d_slot]);
 
     // chip value, rounded and clamped to 4 bits
     if (d_narrow) begin
-      matched_rounded = 11'(matched) + 11'sd8;
+      matched_rounded = 12'(matched) + 12'sd8;
       chip_wide       = 7'(matched_rounded >>> 4);
     end else begin
-      matched_rounded = 11'(matched) + 11'sd32;
+      matched_rounded = 12'(matched) + 12'sd32;
       chip_wide       = 7'(matched_rounded >>> 6);
     end
     if (chip_wide > 7'sd7) begin
@@ -189,8 +201,8 @@ module det_front
     middle = !strobe && (chip_phase[d_slot] < 5'd13) && (phase_sum >= 6'd13);
 
     // frequency correction
-    freq_rounded = 12'((17'(freq[d_slot]) + 17'sd16) >>> 5);
-    corrected    = 12'(matched) - 12'(freq_rounded);
+    freq_rounded = 12'((18'(freq[d_slot]) + 18'sd16) >>> 5);
+    corrected    = 13'(matched) - 13'(freq_rounded);
   end
 
   // level of one sample
@@ -223,7 +235,7 @@ module det_front
     level_next = 11'(signed'({1'b0, level[d_slot]}) + level_step);
   end
 
-  assign chip_valid  = d_valid && (strobe || middle);
+  assign chip_valid  = d_detect && (strobe || middle);
   assign chip_strobe = strobe;
   assign chip_slot   = d_slot;
   assign chip_index  = d_index;
@@ -238,7 +250,7 @@ module det_front
   logic               e_narrow;
   logic               e_strobe;
   logic               e_middle;
-  logic signed [11:0] e_corrected;
+  logic signed [12:0] e_corrected;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
@@ -249,8 +261,8 @@ module det_front
       e_middle    <= 1'b0;
       e_corrected <= '0;
     end else begin
-      e_valid <= d_valid;
-      if (d_valid) begin
+      e_valid <= d_detect;
+      if (d_detect) begin
         e_slot      <= d_slot;
         e_narrow    <= d_narrow;
         e_strobe    <= strobe;
@@ -269,18 +281,18 @@ module det_front
   logic               e_adjust;
   logic               e_advance;
   logic [4:0]         e_phase_adjusted;
-  logic signed [11:0] e_nominal;
-  logic signed [12:0] e_error_wide;
+  logic signed [12:0] e_nominal;
+  logic signed [13:0] e_error_wide;
   logic signed [8:0]  e_error;
-  logic signed [15:0] e_freq_next;
-  logic signed [12:0] e_pair;
-  logic signed [12:0] e_round;
+  logic signed [16:0] e_freq_next;
+  logic signed [13:0] e_pair;
+  logic signed [13:0] e_round;
   logic signed [7:0]  e_soft_wide;
   logic [3:0]         e_soft;
   logic               e_emit;
 
   always_comb begin
-    e_sign  = !e_corrected[11];
+    e_sign  = !e_corrected[12];
     e_run   = e_valid && collecting[e_slot] && cand_busy[e_slot];
     e_stop  = e_valid && collecting[e_slot] && !cand_busy[e_slot];
 
@@ -299,34 +311,34 @@ module det_front
 
     // frequency: decision-directed error against the nominal chip level
     if (e_narrow) begin
-      e_nominal = 12'sd123;
+      e_nominal = 13'sd123;
     end else begin
-      e_nominal = 12'sd307;
+      e_nominal = 13'sd307;
     end
     if (e_sign) begin
-      e_error_wide = 13'(e_corrected) - 13'(e_nominal);
+      e_error_wide = 14'(e_corrected) - 14'(e_nominal);
     end else begin
-      e_error_wide = 13'(e_corrected) + 13'(e_nominal);
+      e_error_wide = 14'(e_corrected) + 14'(e_nominal);
     end
-    if (e_error_wide > 13'sd255) begin
+    if (e_error_wide > 14'sd255) begin
       e_error = 9'sd255;
-    end else if (e_error_wide < -13'sd256) begin
+    end else if (e_error_wide < -14'sd256) begin
       e_error = -9'sd256;
     end else begin
       e_error = 9'(e_error_wide);
     end
     // No clamp is needed: the error pulls the estimate back once (F + 16) >> 5
-    // passes 508 + 307, so F stays within +/-26,600.
-    e_freq_next = freq[e_slot] + 16'(e_error);
+    // passes 1016 + 307, so F stays within +/-43,000.
+    e_freq_next = freq[e_slot] + 17'(e_error);
 
     // soft symbol: N chips alone, R2 chip pairs
     if (e_narrow) begin
-      e_pair  = 13'(e_corrected);
-      e_round = e_pair + 13'sd16;
+      e_pair  = 14'(e_corrected);
+      e_round = e_pair + 14'sd16;
       e_soft_wide = 8'(e_round >>> 5);
     end else begin
-      e_pair  = 13'(first_chip[e_slot]) - 13'(e_corrected);
-      e_round = e_pair + 13'sd64;
+      e_pair  = 14'(first_chip[e_slot]) - 14'(e_corrected);
+      e_round = e_pair + 14'sd64;
       e_soft_wide = 8'(e_round >>> 7);
     end
     if (e_soft_wide > 8'sd7) begin
@@ -359,7 +371,7 @@ module det_front
   // The three writers never meet on one slot: a restart lands at most 13 cycles
   // after its sample and the slot's next sample is at least 16 cycles later.
   logic [4:0]         start_phase_next;
-  logic signed [15:0] start_freq;
+  logic signed [16:0] start_freq;
 
   always_comb begin
     case (start_phase)
@@ -368,11 +380,14 @@ module det_front
       2'd2:    start_phase_next = chip_phase[start_slot] + 5'd13;
       default: start_phase_next = chip_phase[start_slot] + 5'd19;
     endcase
-    start_freq = {start_offset[7], start_offset, 7'b0000000};
+    start_freq = {start_offset[7], start_offset[7], start_offset, 7'b0000000};
   end
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
+      for (int s = 0; s < R2_CHANNELS; s++) begin
+        stored[s] <= '0;
+      end
       for (int s = 0; s < SLOTS; s++) begin
         prev_phase[s] <= '0;
         disc1[s]      <= '0;
@@ -389,11 +404,20 @@ module det_front
       mid_sign   <= '0;
       mid_valid  <= '0;
     end else begin
+      // even sample of an R2 pair
+      for (int s = 0; s < R2_CHANNELS; s++) begin
+        if (d_valid && !d_index[0] && d_slot == 4'(s)) begin
+          stored[s] <= difference;
+        end
+      end
+
       for (int s = 0; s < SLOTS; s++) begin
 
         // sample stage
         if (d_valid && d_slot == 4'(s)) begin
           prev_phase[s] <= phase;
+        end
+        if (d_detect && d_slot == 4'(s)) begin
           disc1[s]      <= disc;
           disc2[s]      <= disc1[s];
           disc3[s]      <= disc2[s];

@@ -65,6 +65,7 @@ module det_group
 );
 
   localparam int LANES = 24;
+  localparam int FIRST_N_SLOT = R2_CHANNELS;
 
   // ===========================================================================
   // Internal signals
@@ -104,6 +105,7 @@ module det_group
   logic [10:0]         pool_events;
 
   // candidates
+  logic                det_valid;
   logic [SLOTS-1:0]    cand_busy;
   logic [SLOTS-1:0]    cand_locked;
   logic                start_valid;
@@ -249,12 +251,16 @@ module det_group
   // ===========================================================================
   // Page pool and configuration
   // ===========================================================================
+  // The pool counts detection samples only, and the even sample of an R2 pair
+  // is not one. The capture register of u_cfg still sees every sample.
+  assign det_valid = smp_valid && (smp_slot >= 4'(FIRST_N_SLOT) || smp_index[0]);
+
   det_pool u_pool (
     .clk_core        (clk_core),
     .rst_core_n      (rst_core_n),
     .ctl_phase       (ctl_phase),
     .scan_mode       (scan_mode),
-    .smp_valid       (smp_valid),
+    .det_valid       (det_valid),
     .smp_slot        (smp_slot),
     .timeout_samples (timeout_samples),
     .start_valid     (start_valid),

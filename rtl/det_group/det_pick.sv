@@ -131,6 +131,8 @@ module det_pick
   logic [5:0]        bin_sum;
   logic signed [7:0] offset_bins;
   logic [7:0]        offset;
+  logic [6:0]        offset_size;
+  logic [15:0]       merge_metric;
 
   always_comb begin
     busy        = cand_busy[window_slot];
@@ -144,6 +146,16 @@ module det_pick
     end else begin
       offset = offset_bins <<< 2;
     end
+
+    // Of two hits with equal M the one nearer its sub-band centre compares
+    // larger, so the scheduler's merge keeps the sub-band that holds the
+    // whole signal.
+    if (offset[7]) begin
+      offset_size = 7'(-offset);
+    end else begin
+      offset_size = 7'(offset);
+    end
+    merge_metric = {3'd0, best_metric, 1'b0, 7'd127 - offset_size};
   end
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
@@ -186,7 +198,7 @@ module det_pick
       if (accept) begin
         hit_slot   <= window_slot;
         hit_index  <= window_index;
-        hit_metric <= 16'(best_metric);
+        hit_metric <= merge_metric;
         hit_offset <= offset;
         hit_rssi   <= window_level;
         hit_replay <= 1'b0;

@@ -13,8 +13,8 @@ module det_pool
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic                  scan_mode,
 
-  // slot samples and time-out
-  input  logic                  smp_valid,
+  // detection samples and time-out
+  input  logic                  det_valid,
   input  logic [3:0]            smp_slot,
   input  logic [15:0]           timeout_samples,
 
@@ -713,7 +713,7 @@ module det_pool
       start_hold   <= start_valid | (start_hold & ~op_start);
       symbol_hold  <= sym_valid | (symbol_hold & ~op_symbol);
       host_hold    <= host_request | (host_hold & ~op_host);
-      sample_hold  <= smp_valid;
+      sample_hold  <= det_valid;
       if (start_valid) begin
         start_hold_slot <= start_slot;
       end
@@ -726,7 +726,7 @@ module det_pool
         host_slot <= replay_slot;
         host_page <= unclaim_req ? unclaim_page : replay_page;
       end
-      if (smp_valid) begin
+      if (det_valid) begin
         sample_hold_slot <= smp_slot;
       end
       timeout_last <= timeout_samples - 16'd1;

@@ -33,7 +33,7 @@ module chan_a_seq (
   // memory map
   localparam logic [8:0] V_BASE       = 9'd112;
   localparam logic [8:0] RING_BASE    = 9'd144;
-  localparam logic [8:0] SCRATCH_BASE = 9'd504;
+  localparam logic [8:0] SCRATCH_BASE = 9'd384;
 
   localparam logic [2:0] MODE_HOLD   = 3'd0;
   localparam logic [2:0] MODE_PLUS   = 3'd1;
@@ -50,12 +50,10 @@ module chan_a_seq (
   localparam logic [1:0] SHIFT_Y = 2'd2;
   localparam logic [1:0] SHIFT_Z = 2'd3;
 
-  typedef enum logic [3:0] {
+  typedef enum logic [2:0] {
     IDLE,
     POLY,
-    DRAIN_POLY,
     DFT,
-    DRAIN_DFT,
     PAIR,
     DRAIN_PAIR,
     POST,
@@ -76,15 +74,15 @@ module chan_a_seq (
   logic [4:0] kp;
   logic [3:0] channel;
   logic       pair;
-  logic [5:0] n;
-  logic [5:0] position;
+  logic [4:0] n;
+  logic [4:0] position;
   logic [4:0] angle;
   logic [1:0] step;
 
-  logic       block_odd;
-  logic [5:0] block36;
-  logic [3:0] block16;
-  logic [2:0] block6;
+  logic        block_odd;
+  logic [4:0]  block24;
+  logic [3:0]  block16;
+  logic [1:0]  block3;
   logic [15:0] frame;
 
   assign idle  = (state == IDLE);
@@ -98,25 +96,25 @@ module chan_a_seq (
     down32 = (value >= 7'd32) ? value - 7'd32 : value + 7'd80;
   endfunction
 
-  function automatic logic [5:0] up36 (input logic [5:0] value);
-    up36 = (value == 6'd35) ? 6'd0 : value + 6'd1;
+  function automatic logic [4:0] up24 (input logic [4:0] value);
+    up24 = (value == 5'd23) ? 5'd0 : value + 5'd1;
   endfunction
 
-  function automatic logic [8:0] ring (input logic [3:0] chan, input logic [5:0] offset);
+  function automatic logic [8:0] ring (input logic [3:0] chan, input logic [4:0] offset);
     logic [8:0] first_word;
     case (chan)
       4'd0:    first_word = RING_BASE;
-      4'd1:    first_word = RING_BASE + 9'd36;
-      4'd2:    first_word = RING_BASE + 9'd72;
-      4'd3:    first_word = RING_BASE + 9'd108;
-      4'd4:    first_word = RING_BASE + 9'd144;
-      4'd5:    first_word = RING_BASE + 9'd180;
-      4'd6:    first_word = RING_BASE + 9'd216;
-      4'd7:    first_word = RING_BASE + 9'd252;
-      4'd8:    first_word = RING_BASE + 9'd288;
-      default: first_word = RING_BASE + 9'd324;
+      4'd1:    first_word = RING_BASE + 9'd24;
+      4'd2:    first_word = RING_BASE + 9'd48;
+      4'd3:    first_word = RING_BASE + 9'd72;
+      4'd4:    first_word = RING_BASE + 9'd96;
+      4'd5:    first_word = RING_BASE + 9'd120;
+      4'd6:    first_word = RING_BASE + 9'd144;
+      4'd7:    first_word = RING_BASE + 9'd168;
+      4'd8:    first_word = RING_BASE + 9'd192;
+      default: first_word = RING_BASE + 9'd216;
     endcase
-    ring = first_word + {3'd0, offset};
+    ring = first_word + {4'd0, offset};
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -200,8 +198,8 @@ module chan_a_seq (
         next_result0   = (k <= 3'd4);
         next_result1   = (k != 3'd0);
         next_shift     = SHIFT_U;
-        next_addr0     = ring(channel_up, block36);
-        next_addr1     = ring(channel_down, block36);
+        next_addr0     = ring(channel_up, block24);
+        next_addr1     = ring(channel_down, block24);
       end
 
       // sub-band pairs at +-7.5 and +-22.5 kHz
@@ -209,10 +207,10 @@ module chan_a_seq (
         next_valid     = 1'b1;
         next_read_addr = ring(channel, position);
         next_tap_set   = SET_STAGE2;
-        next_tap       = {1'b0, n};
+        next_tap       = {2'b00, n};
         next_phase     = sub ? angle - 5'd8 : angle;
-        next_first     = (n == 6'd35) & ~sub;
-        next_last      = (n == 6'd0) & sub;
+        next_first     = (n == 5'd23) & ~sub;
+        next_last      = (n == 5'd0) & sub;
         next_mode0     = sub ? MODE_JPLUS : MODE_PLUS;
         next_mode1     = sub ? MODE_JMINUS : MODE_PLUS;
         next_result0   = 1'b1;
@@ -295,9 +293,9 @@ module chan_a_seq (
       angle     <= '0;
       step      <= '0;
       block_odd <= 1'b0;
-      block36   <= '0;
+      block24   <= '0;
       block16   <= '0;
-      block6    <= '0;
+      block3    <= '0;
       frame     <= '0;
     end else begin
       case (state)
@@ -312,6 +310,10 @@ module chan_a_seq (
           end
         end
 
+        // The bins and the pairs start without waiting for the step before.
+        // The bins read v(p) in the order the sums write it and each pair
+        // reads the newest ring word last, so every read comes 20 cycles or
+        // more after its write.
         POLY: begin
           if (r == 2'd2) begin
             r         <= '0;
@@ -319,21 +321,14 @@ module chan_a_seq (
             base_slot <= down1(base_slot);
             slot      <= down1(base_slot);
             if (p == 5'd31) begin
-              state <= DRAIN_POLY;
+              state <= DFT;
+              k     <= '0;
+              sub   <= 1'b0;
+              kp    <= '0;
             end
           end else begin
             r    <= r + 2'd1;
             slot <= down32(slot);
-          end
-        end
-
-        DRAIN_POLY: begin
-          if (!engine_busy) begin
-            state <= DFT;
-            k     <= '0;
-            p     <= '0;
-            sub   <= 1'b0;
-            kp    <= '0;
           end
         end
 
@@ -346,7 +341,12 @@ module chan_a_seq (
               k  <= k + 3'd1;
               kp <= '0;
               if (k == 3'd5) begin
-                state <= DRAIN_DFT;
+                state    <= PAIR;
+                channel  <= {2'b00, block3};
+                pair     <= 1'b0;
+                n        <= 5'd23;
+                position <= up24(block24);
+                angle    <= 5'd14;
               end
             end
           end else begin
@@ -354,31 +354,19 @@ module chan_a_seq (
           end
         end
 
-        DRAIN_DFT: begin
-          if (!engine_busy) begin
-            state    <= PAIR;
-            channel  <= {1'b0, block6};
-            pair     <= 1'b0;
-            n        <= 6'd35;
-            sub      <= 1'b0;
-            position <= up36(block36);
-            angle    <= 5'd6;
-          end
-        end
-
-        // tap n = 35 (oldest) first, so the newest word is read last
+        // tap n = 23 (oldest) first, so the newest word is read last
         PAIR: begin
           if (sub) begin
             sub      <= 1'b0;
-            n        <= n - 6'd1;
-            position <= up36(position);
+            n        <= n - 5'd1;
+            position <= up24(position);
             angle    <= pair ? angle - 5'd6 : angle - 5'd2;
-            if (n == 6'd0) begin
+            if (n == 5'd0) begin
               if (!pair) begin
                 pair     <= 1'b1;
-                n        <= 6'd35;
-                position <= up36(block36);
-                angle    <= 5'd18;
+                n        <= 5'd23;
+                position <= up24(block24);
+                angle    <= 5'd10;
               end else begin
                 state <= DRAIN_PAIR;
               end
@@ -401,14 +389,14 @@ module chan_a_seq (
           if (step == 2'd3) begin
             if (!pair) begin
               pair <= 1'b1;
-            end else if (channel + 4'd6 < 4'd10) begin
+            end else if (channel + 4'd3 < 4'd10) begin
               state    <= PAIR;
-              channel  <= channel + 4'd6;
+              channel  <= channel + 4'd3;
               pair     <= 1'b0;
-              n        <= 6'd35;
+              n        <= 5'd23;
               sub      <= 1'b0;
-              position <= up36(block36);
-              angle    <= 5'd6;
+              position <= up24(block24);
+              angle    <= 5'd14;
             end else begin
               state <= DRAIN_END;
             end
@@ -419,13 +407,13 @@ module chan_a_seq (
           if (!engine_busy) begin
             state     <= IDLE;
             block_odd <= ~block_odd;
-            block36   <= up36(block36);
+            block24   <= up24(block24);
             block16   <= block16 + 4'd1;
-            if (block6 == 3'd5) begin
-              block6 <= '0;
+            if (block3 == 2'd2) begin
+              block3 <= '0;
               frame  <= frame + 16'd1;
             end else begin
-              block6 <= block6 + 3'd1;
+              block3 <= block3 + 2'd1;
             end
           end
         end

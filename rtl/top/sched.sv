@@ -771,8 +771,10 @@ module sched
   logic [5:0]  hi_entry;
   logic [8:0]  new_length;
 
-  assign lo_entry   = {op_part - 2'd1, op_slot};
-  assign hi_entry   = {op_part + 2'd1, op_slot};
+  // Sub-band 0 lies next to sub-band 3 of the slot below, and sub-band 3
+  // next to sub-band 0 of the slot above.
+  assign lo_entry   = {op_part - 2'd1, (op_part == 2'd0) ? op_slot - 4'd1 : op_slot};
+  assign hi_entry   = {op_part + 2'd1, (op_part == 2'd3) ? op_slot + 4'd1 : op_slot};
   assign own_length = op_slot[0] ? rec_rdata[24:16] : rec_rdata[8:0];
 
   always_comb begin
@@ -848,6 +850,46 @@ module sched
     own_state = column_state[op_part];
   end
 
+  // neighbour states, from the column or from the next slot
+  logic [3:0] lo_state;
+  logic       lo_replay;
+  logic       lo_pending;
+  logic [3:0] hi_state;
+  logic       hi_replay;
+  logic       hi_pending;
+
+  always_comb begin
+    if (op_part == 2'd0) begin
+      lo_state   = rec_state[{2'd3, op_slot - 4'd1}];
+      lo_replay  = rec_replay[{2'd3, op_slot - 4'd1}];
+      lo_pending = rel_pending[{2'd3, op_slot - 4'd1}];
+    end else begin
+      lo_state   = column_state[op_part - 2'd1];
+      lo_replay  = column_replay[op_part - 2'd1];
+      lo_pending = column_pending[op_part - 2'd1];
+    end
+    if (op_part == 2'd3) begin
+      hi_state   = rec_state[{2'd0, op_slot + 4'd1}];
+      hi_replay  = rec_replay[{2'd0, op_slot + 4'd1}];
+      hi_pending = rel_pending[{2'd0, op_slot + 4'd1}];
+    end else begin
+      hi_state   = column_state[op_part + 2'd1];
+      hi_replay  = column_replay[op_part + 2'd1];
+      hi_pending = column_pending[op_part + 2'd1];
+    end
+  end
+
+  // neighbours of the same kind only, R2 slots 0 to 9 and N slots 10 to 15
+  logic lo_exists;
+  logic hi_exists;
+  logic lo_candidate;
+  logic hi_candidate;
+
+  assign lo_exists    = (op_part != 2'd0) | ((op_slot != 4'd0) & (op_slot != 4'(R2_CHANNELS)));
+  assign hi_exists    = (op_part != 2'd3) | ((op_slot != 4'(R2_CHANNELS - 1)) & (op_slot != 4'(SLOTS - 1)));
+  assign lo_candidate = lo_exists & (lo_state == HIT) & ~lo_replay & ~lo_pending;
+  assign hi_candidate = hi_exists & (hi_state == HIT) & ~hi_replay & ~hi_pending;
+
   logic        lo_held;
   logic        hi_held;
   logic [3:0]  hit_own_state;
@@ -859,15 +901,9 @@ module sched
 
   always_ff @(posedge clk_core) begin
     if (op_valid && op_type == OP_HIT && op_phase == 4'd0) begin
-      lo_held         <= (op_part != 2'd0) & (column_state[op_part - 2'd1] == HIT)
-                       & ~column_replay[op_part - 2'd1] & ~column_pending[op_part - 2'd1];
-      hi_held         <= (op_part != 2'd3) & (column_state[op_part + 2'd1] == HIT)
-                       & ~column_replay[op_part + 2'd1] & ~column_pending[op_part + 2'd1];
-      hit_merge       <= merge_enable & ~column_replay[op_part]
-                       & (((op_part != 2'd0) & (column_state[op_part - 2'd1] == HIT)
-                           & ~column_replay[op_part - 2'd1] & ~column_pending[op_part - 2'd1])
-                        | ((op_part != 2'd3) & (column_state[op_part + 2'd1] == HIT)
-                           & ~column_replay[op_part + 2'd1] & ~column_pending[op_part + 2'd1]));
+      lo_held         <= lo_candidate;
+      hi_held         <= hi_candidate;
+      hit_merge       <= merge_enable & ~column_replay[op_part] & (lo_candidate | hi_candidate);
       hit_own_state   <= own_state;
       hit_own_pending <= column_pending[op_part];
       hit_own_guard   <= guard_valid[op_part] & (guard_slot[op_part] == op_slot);
@@ -882,14 +918,17 @@ module sched
   end
 
   // The neighbours' words are compared as they arrive, lo in phase 5 and hi
-  // in phase 6, with one comparison of each kind.
+  // in phase 6, with one comparison of each kind. R2 indices count at
+  // 40 kS/s and the window at 20 kS/s, so R2 slots take twice the window.
+  logic [8:0]  index_window;
   logic [15:0] index_distance;
   logic        read_near;
   logic        new_beats_read;
 
+  assign index_window   = (op_slot < 4'(R2_CHANNELS)) ? {window, 1'b0} : {1'b0, window};
   assign index_distance = new_index - rec_rdata[15:0];
-  assign read_near      = ((index_distance[15:8] == 8'h00) & (index_distance[7:0] <= window))
-                        | ((index_distance[15:8] == 8'hFF) & (~index_distance[7:0] < window));
+  assign read_near      = ((index_distance[15:9] == 7'h00) & (index_distance[8:0] <= index_window))
+                        | ((index_distance[15:9] == 7'h7F) & (~index_distance[8:0] < index_window));
   assign new_beats_read = (new_metric > rec_rdata[31:16]);
 
   logic lo_contends;
