@@ -32,7 +32,7 @@ SRAMS_det_group := RM_IHPSG13_1P_512x64_c2_bm_bist
 SRAMS_tralee_rx := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 
 # The top is built on the routed partition's views.
-VIEWS := $(BUILD)/$(PARTITION)/views_route
+VIEWS := $(BUILD)/$(PARTITION)/views_eco
 SYNTH_LIBS_det_group := $(CELL_LIB) $(foreach m,$(SRAMS_det_group),$(KIT)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
 SYNTH_LIBS_tralee_rx := $(CELL_LIB) $(foreach m,$(SRAMS_tralee_rx),$(KIT)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib) \
                         $(VIEWS)/$(PARTITION)_slow.lib
@@ -41,7 +41,7 @@ SYNTH_LEFS_tralee_rx := $(CELL_LEF) $(foreach m,$(SRAMS_tralee_rx),$(KIT)/sg13g2
                         $(VIEWS)/$(PARTITION).lef
 BLACKBOX_tralee_rx   := $(PARTITION)
 
-FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
+FLOW_LIB := $(filter-out flow/lib/eco.tcl,$(sort $(wildcard flow/lib/*.tcl)))
 
 # ===========================================================================
 # Content stamps
@@ -217,7 +217,7 @@ $(foreach level,$(LEVELS),$(eval $(BUILD)/$(level)/route.spef: $(BUILD)/$(level)
 # The tree builder's own options come from the tool include.
 export TREE_OPTIONS := $(LAYOUT_TREE_OPTIONS)
 
-TREE_STAGES := cts grt route
+TREE_STAGES := cts grt route eco
 TREE_CORNERS := slow fast
 
 # One session for each stage, mode and corner, as sign-off times them
@@ -267,8 +267,8 @@ GDS_CELLS_tralee_rx := $(PLATFORM)/gds/sg13g2_stdcell.gds $(foreach m,$(SRAMS_tr
                        $(BUILD)/$(PARTITION)/final.gds
 
 define gds_rules
-$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/route.odb scripts/stream_gds.py $$(filter $(BUILD)/%,$$(GDS_CELLS_$(1)))
-	$$(PYTHON_EXE) scripts/stream_gds.py --def $(BUILD)/$(1)/route.def \
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/eco.odb scripts/stream_gds.py $$(filter $(BUILD)/%,$$(GDS_CELLS_$(1)))
+	$$(PYTHON_EXE) scripts/stream_gds.py --def $(BUILD)/$(1)/eco.def \
 	    --tech $(PLATFORM)/sg13g2.lyt --map $(PLATFORM)/sg13g2.map \
 	    --lef $$(GDS_LEFS_$(1)) --gds $$(GDS_CELLS_$(1)) --out $$@ > $(BUILD)/$(1)/gds.log 2>&1 \
 	    || { tail -5 $(BUILD)/$(1)/gds.log; rm -f $$@; exit 1; }
@@ -342,32 +342,32 @@ signoff: signoff-levels $(OWN_CHECKS) $(OWN_CHECKS_BAD)
 # and SDC per mode, all from its routed database, with a MANIFEST. make
 # handoff empties the folders and collects every file again.
 HANDOFF   := $(BUILD)/handoff
-TOP_VIEWS := $(BUILD)/$(TOP)/views_route
+TOP_VIEWS := $(BUILD)/$(TOP)/views_eco
 ABSTRACTS_det_group := $(VIEWS)
 ABSTRACTS_tralee_rx := $(TOP_VIEWS)
 
-$(TOP_VIEWS)/$(TOP)_%.lib: $(BUILD)/$(TOP)/route.odb flow/$(TOP)/abstract.tcl $(VIEW_FILES)
+$(TOP_VIEWS)/$(TOP)_%.lib: $(BUILD)/$(TOP)/eco.odb flow/$(TOP)/abstract.tcl $(VIEW_FILES)
 	CORNERS=$* VIEW_DIR=$(TOP_VIEWS) BLOCK_BUILD=$(BUILD)/$(TOP) PARTITION_VIEWS=$(VIEWS) \
-	    $(call layout_command,$(THREADS_$(TOP))) -log $(BUILD)/$(TOP)/views_route_$*.log flow/$(TOP)/abstract.tcl \
-	    > /dev/null 2>&1 || { tail -30 $(BUILD)/$(TOP)/views_route_$*.log; exit 1; }
+	    $(call layout_command,$(THREADS_$(TOP))) -log $(BUILD)/$(TOP)/views_eco_$*.log flow/$(TOP)/abstract.tcl \
+	    > /dev/null 2>&1 || { tail -30 $(BUILD)/$(TOP)/views_eco_$*.log; exit 1; }
 
 $(TOP_VIEWS)/$(TOP).lef: $(TOP_VIEWS)/$(TOP)_slow.lib
 
 # The session of each corner's view also writes that corner's extraction.
 $(foreach level,$(LEVELS),$(foreach corner,$(CORNERS), \
-    $(eval $(BUILD)/$(level)/route.$(corner).view.spef: $(ABSTRACTS_$(level))/$(level)_$(corner).lib ;)))
+    $(eval $(BUILD)/$(level)/eco.$(corner).view.spef: $(ABSTRACTS_$(level))/$(level)_$(corner).lib ;)))
 
 # One SDC per mode, resolved in a session of its own on the routed level and
 # its sign-off corners, so that it needs neither SIGNOFF_MODE nor the
 # sign-off command's helper.
 define handoff_sdc_rules
-$(BUILD)/$(1)/sdc_route/$(1)_$(2).sdc: $(BUILD)/$(1)/route.odb constraints/$(1).sdc scripts/handoff_sdc.tcl \
-        $(foreach corner,$(TREE_CORNERS),$(BUILD)/$(1)/route.$(corner).view.spef) $$(VIEWS_$(1))
+$(BUILD)/$(1)/sdc_eco/$(1)_$(2).sdc: $(BUILD)/$(1)/eco.odb constraints/$(1).sdc scripts/handoff_sdc.tcl \
+        $(foreach corner,$(TREE_CORNERS),$(BUILD)/$(1)/eco.$(corner).view.spef) $$(VIEWS_$(1))
 	@mkdir -p $$(@D)
 	BLOCK=$(1) SIGNOFF_MODE=$(2) CORNERS="$(TREE_CORNERS)" SDC_OUT=$$@ BLOCK_BUILD=$(BUILD)/$(1) PARTITION_VIEWS=$(VIEWS) \
-	    $(foreach corner,$(TREE_CORNERS),SPEF_$(corner)=$(BUILD)/$(1)/route.$(corner).view.spef) \
-	    $$(call layout_command,$$(THREADS_$(1))) -log $(BUILD)/$(1)/sdc_route_$(2).log scripts/handoff_sdc.tcl \
-	    > /dev/null 2>&1 || { tail -30 $(BUILD)/$(1)/sdc_route_$(2).log; rm -f $$@; exit 1; }
+	    $(foreach corner,$(TREE_CORNERS),SPEF_$(corner)=$(BUILD)/$(1)/eco.$(corner).view.spef) \
+	    $$(call layout_command,$$(THREADS_$(1))) -log $(BUILD)/$(1)/sdc_eco_$(2).log scripts/handoff_sdc.tcl \
+	    > /dev/null 2>&1 || { tail -30 $(BUILD)/$(1)/sdc_eco_$(2).log; rm -f $$@; exit 1; }
 endef
 $(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(eval $(call handoff_sdc_rules,$(level),$(mode)))))
 
@@ -377,12 +377,12 @@ $(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(eval $(call handoff_sdc_rule
 handoff_files = \
     --file gds     -         -       $(BUILD)/$(1)/final.gds                     $(1).gds \
     --file lef     -         -       $(ABSTRACTS_$(1))/$(1).lef                  $(1).lef \
-    --file netlist -         -       $(BUILD)/$(1)/route.v                       $(1).v \
+    --file netlist -         -       $(BUILD)/$(1)/eco.v                         $(1).v \
     $(foreach corner,$(CORNERS), \
     --file liberty $(corner) -       $(ABSTRACTS_$(1))/$(1)_$(corner).lib        $(1)_$(corner).lib \
-    --file spef    $(corner) -       $(BUILD)/$(1)/route.$(corner).view.spef     $(1)_$(corner).spef) \
+    --file spef    $(corner) -       $(BUILD)/$(1)/eco.$(corner).view.spef     $(1)_$(corner).spef) \
     $(foreach mode,$(MODES), \
-    --file sdc     -         $(mode) $(BUILD)/$(1)/sdc_route/$(1)_$(mode).sdc    $(1)_$(mode).sdc)
+    --file sdc     -         $(mode) $(BUILD)/$(1)/sdc_eco/$(1)_$(mode).sdc    $(1)_$(mode).sdc)
 
 # The sources are the words that name a file of the build.
 handoff_sources = $(filter $(BUILD)/%,$(call handoff_files,$(1)))
@@ -390,7 +390,7 @@ handoff_sources = $(filter $(BUILD)/%,$(call handoff_files,$(1)))
 define handoff_level_rules
 handoff-$(1): $$(call handoff_sources,$(1))
 	rm -rf $(HANDOFF)/$(1)
-	python3 scripts/handoff_collect.py --level $(1) --database $(BUILD)/$(1)/route.odb \
+	python3 scripts/handoff_collect.py --level $(1) --database $(BUILD)/$(1)/eco.odb \
 	    --out $(HANDOFF)/$(1) $$(call handoff_files,$(1))
 endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_level_rules,$(level))))

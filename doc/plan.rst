@@ -292,3 +292,27 @@ to the partitions' pins need, and the channels keep 30 um. The partitions
 then take the rest: 2,935 x 732 um, 59.7% full at the floorplan, with the
 strip at 53.6%. The die's starting utilization is 55.9%. The outline, the
 strip width and the channels are the figures that join the limits.
+
+11. Layout flow
+===============
+
+Each level goes through the same stages, and each stage saves its database,
+DEF, netlist and summary under build/LEVEL/: floorplan, power grid,
+placement, clock tree, global route, detailed route and ECO. make redoes a
+stage when the content of one of its inputs changes. The thread count is one
+of those inputs, because the placer and router give the same result only at
+a fixed count.
+
+The ECO stage closes the last violations on the routed database. It times
+the routed database at the slow and the fast corner, one session each, with
+every mode as a scene and the routed extraction. With no violation it
+writes the routed files through as the ECO stage's. Otherwise it repairs in
+place: incremental global route, the repairs of the failing kinds with the
+unchanged cells locked, detailed placement of the new and resized cells,
+the wires of the touched nets removed, and an incremental detailed route,
+after which it extracts again. ``make eco`` times the ECO stage at both
+corners in the same way and lists its figures beside the routed ones. Sign-off, the own
+checks and the hand-off read the ECO stage's files. ``make eco-demo`` runs
+the stage on a copy of the routed partition with planted hold misses
+(tests/cases/eco_hold_miss.tcl) and fails unless the copy has misses before
+and none after.

@@ -13,7 +13,7 @@ set_propagated_clock [all_clocks]
 
 # Wires from the global routes once they exist, extracted once routed
 set stage $::env(STAGE)
-if {$stage eq "route"} {
+if {$stage in {route eco}} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
     write_spef $build/$stage.$corners.spef

@@ -8,17 +8,17 @@ FLAT_MODES   := wide nonly
 FLAT_CORNERS := slow fast
 
 # Routed netlists and extracted parasitics of both levels
-FLAT_TOP_NETLIST       := $(BUILD)/$(TOP)/route.v
-FLAT_TOP_SPEF          := $(BUILD)/$(TOP)/route.spef
-FLAT_PARTITION_NETLIST := $(BUILD)/$(PARTITION)/route.v
-FLAT_PARTITION_SPEF    := $(BUILD)/$(PARTITION)/route.spef
+FLAT_TOP_NETLIST       := $(BUILD)/$(TOP)/eco.v
+FLAT_TOP_SPEF          := $(BUILD)/$(TOP)/eco.spef
+FLAT_PARTITION_NETLIST := $(BUILD)/$(PARTITION)/eco.v
+FLAT_PARTITION_SPEF    := $(BUILD)/$(PARTITION)/eco.spef
 FLAT_INPUTS := $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_PARTITION_NETLIST) $(FLAT_PARTITION_SPEF)
 
 .PHONY: flat-timing check-layout
 
 # The stage databases come first, so that make brings the stages up to date
 # before it reads the files that they leave beside them.
-ROUTED_DATABASES := $(BUILD)/$(PARTITION)/route.odb $(BUILD)/$(TOP)/route.odb
+ROUTED_DATABASES := $(BUILD)/$(PARTITION)/eco.odb $(BUILD)/$(TOP)/eco.odb
 START_DATABASES  := $(BUILD)/$(PARTITION)/floorplan.odb $(BUILD)/$(TOP)/floorplan.odb
 
 # ===========================================================================
@@ -48,8 +48,8 @@ flat-timing: $(FLAT_PASSES)
 # Channels and utilization of the routed die
 # ===========================================================================
 # The starting utilization is read from the floorplan of each level.
-FINAL_TOP_DEF       := $(BUILD)/$(TOP)/route.def
-FINAL_PARTITION_DEF := $(BUILD)/$(PARTITION)/route.def
+FINAL_TOP_DEF       := $(BUILD)/$(TOP)/eco.def
+FINAL_PARTITION_DEF := $(BUILD)/$(PARTITION)/eco.def
 FINAL_PARTITION_LEF := $(VIEWS)/$(PARTITION).lef
 START_TOP_DEF       := $(BUILD)/$(TOP)/floorplan.def
 START_PARTITION_DEF := $(BUILD)/$(PARTITION)/floorplan.def

@@ -5,7 +5,7 @@
 include tools/switch.mk
 
 SWITCH_DIR       ?= $(BUILD)/switch
-SWITCH_TOP_STAGE ?= route
+SWITCH_TOP_STAGE ?= eco
 SWITCH_SEED      ?= 1
 SWITCH_CORNERS   := slow fast
 
@@ -31,7 +31,7 @@ $(SWITCH_DIR)/$(3)/$(1).v $(SWITCH_DIR)/$(3)/$(1).sdf &: $(BUILD)/$(1)/$(2).odb 
 	$(if $(filter $(TOP),$(1)),python3 scripts/switch_sdf.py $(SWITCH_DIR)/$(3)/$(1).full.sdf $(SWITCH_DIR)/$(3)/$(1).sdf $(PARTITION) --keep-wire clk_core,mv $(SWITCH_DIR)/$(3)/$(1).full.sdf $(SWITCH_DIR)/$(3)/$(1).sdf)
 	rm -f $(SWITCH_DIR)/$(3)/$(1).full.sdf
 endef
-$(foreach corner,$(SWITCH_CORNERS),$(eval $(call switch_level_rules,$(PARTITION),route,$(corner))))
+$(foreach corner,$(SWITCH_CORNERS),$(eval $(call switch_level_rules,$(PARTITION),eco,$(corner))))
 $(foreach corner,$(SWITCH_CORNERS),$(eval $(call switch_level_rules,$(TOP),$(SWITCH_TOP_STAGE),$(corner))))
 
 # ===========================================================================

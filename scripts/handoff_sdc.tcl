@@ -4,7 +4,7 @@
 # BLOCK, SIGNOFF_MODE, SDC_OUT and the view SPEF of each corner (SPEF_slow,
 # SPEF_fast) come from make.
 source flow/$::env(BLOCK)/setup.tcl
-open_stage route
+open_stage eco
 set_kit_wire_rc
 
 # The port budgets count from the mean clock arrival at the port registers,
@@ -30,7 +30,7 @@ puts $file "# $rule"
 puts $file "# $name : $design constraints of mode $mode"
 puts $file "# $rule"
 puts $file "# Written by scripts/handoff_sdc.tcl from $sdc with SIGNOFF_MODE=$mode"
-puts $file "# on [file normalize $build/route.odb]"
+puts $file "# on [file normalize $build/eco.odb]"
 puts $file "# and its [join $corners { and }] extraction. Each port delay refers to the register"
 puts $file "# nearest the mean clock arrival at those corners (-reference_pin). The"
 puts $file "# constraints read no environment variable and source no helper."

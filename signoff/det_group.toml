@@ -6,7 +6,7 @@ design = "designs/det_group.json"
 # ===========================================================================
 [files]
 synth = "build/det_group/synth/synth.v"
-def   = "build/det_group/route.def"
+def   = "build/det_group/eco.def"
 gds   = "build/det_group/final.gds"
 
 # ===========================================================================

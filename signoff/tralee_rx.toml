@@ -10,7 +10,7 @@ related_clocks = [["clk_core", "clk_ls"]]
 # ===========================================================================
 [files]
 synth = "build/tralee_rx/synth/synth.v"
-def   = "build/tralee_rx/route.def"
+def   = "build/tralee_rx/eco.def"
 gds   = "build/tralee_rx/final.gds"
 
 # ===========================================================================
@@ -76,9 +76,9 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [[macro]]
 name = "det_group"
-lef  = "build/det_group/views_route/det_group.lef"
+lef  = "build/det_group/views_eco/det_group.lef"
 gds  = "build/det_group/final.gds"
-lib  = { slow = "build/det_group/views_route/det_group_slow.lib", typical = "build/det_group/views_route/det_group_typ.lib", fast = "build/det_group/views_route/det_group_fast.lib" }
+lib  = { slow = "build/det_group/views_eco/det_group_slow.lib", typical = "build/det_group/views_eco/det_group_typ.lib", fast = "build/det_group/views_eco/det_group_fast.lib" }
 
 # ===========================================================================
 # Scan

@@ -23,7 +23,7 @@ if {$stage eq "place"} {
     set ::clock_tree_built 1
     read_sdc $sdc
     set_propagated_clock [all_clocks]
-    if {$stage eq "route"} {
+    if {$stage in {route eco}} {
         define_process_corner -ext_model_index 0 X
         extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
         write_spef $build/$stage.$corners.view.spef

@@ -4,7 +4,7 @@
 # CORNERS names exactly one corner, so that the view carries that corner's
 # delays alone. The partitions stand as their own views of the same corner.
 source flow/tralee_rx/setup.tcl
-open_stage route
+open_stage eco
 set_kit_wire_rc
 
 # The view keeps the functional and the scan arcs and leaves out the port
@@ -20,8 +20,8 @@ set_propagated_clock [all_clocks]
 # database as that corner's SPEF for hand-off.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
-write_spef $build/route.$corners.view.spef
-read_spef $build/route.$corners.view.spef
+write_spef $build/eco.$corners.view.spef
+read_spef $build/eco.$corners.view.spef
 
 set views $::env(VIEW_DIR)
 file mkdir $views

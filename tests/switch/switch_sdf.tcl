@@ -21,7 +21,7 @@ if {$stage ne "place"} {
 }
 
 # Wires from the extraction once routed, from the placement before
-if {$stage eq "route"} {
+if {$stage in {route eco}} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
     write_spef $::env(SPEF_FILE)
