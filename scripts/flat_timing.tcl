@@ -19,30 +19,7 @@ set skew_limit      0.7
 set insertion_limit 5.1
 set west_window     {4.6 5.1}
 
-set failures {}
-set lines {}
-
-# ===========================================================================
-# Report lines and verdicts
-# ===========================================================================
-proc line {name value {note ""}} {
-    lappend ::lines [string trimright [format "%-30s %12s  %s" $name $value $note]]
-}
-
-proc fail {text} {
-    lappend ::failures $text
-    lappend ::lines "FAIL $text"
-}
-
-proc finish {} {
-    global report failures lines
-    set file [open $report w]
-    puts $file [join $lines \n]
-    puts $file [format "%-30s %12s" result [expr {[llength $failures] ? "FAIL" : "PASS"}]]
-    close $file
-    puts [exec cat $report]
-    exit [expr {[llength $failures] ? 1 : 0}]
-}
+source scripts/report_lib.tcl
 
 # ===========================================================================
 # Inputs

@@ -15,11 +15,67 @@ set_routing_layers -signal $signal_layers
 # so the tree reaches them earlier than the top's own registers. The gates
 # of the clock unit are never copied, since each root must stay one cell for
 # its delay chain and the mux's rise and fall balance.
-# divider beside the bypass mux
 set block [ord::get_db_block]
+
+# The kit cells of the clock unit keep the sizes that the RTL gives them,
+# since the mux stages were chosen so that their rise and fall differences
+# cancel. In run R9 the tree and its repairs had made five of them smaller.
+# They are released only while the branches below are wired to them.
+set clock_cells [get_cells [lmap inst [$block getInsts] {
+    expr {[string match u_clk.*.u_cell [$inst getName]] ? [$inst getName] : [continue]}
+}]]
+set_dont_touch $clock_cells
+
+# divider beside the bypass mux
 place_beside [$block findInst {u_clk.divider$_DFF_PP0_}] [$block findInst u_clk.u_ctl_mux.u_cell]
 detailed_placement
 build_clock_tree -no_gate_clones
+
+# ===========================================================================
+# Partition clock pins
+# ===========================================================================
+# The tree builder gives each partition pin a leaf buffer of its own, but
+# sizes and places it for latency alone. Run R9 had an sg13g2_buf_4 28 um
+# from u_det2's pin and an sg13g2_buf_8 about 85 um from each other pin.
+# sg13g2_buf_4 delays a rising edge 20 to 30 ps more than a falling one at
+# the slow corner, so u_det2's high phase lost 30 ps. Every partition pin
+# therefore gets the same leaf, an sg13g2_buf_8 that drives that pin alone,
+# at the same spot in the strip beside it.
+set leaf_master [[ord::get_db] findMaster sg13g2_buf_8]
+set leaf_offset [expr {round(25.0 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $partition"] -filter "name == clk_core"] {
+    set iterm [$block findITerm [get_full_name $pin]]
+    if {[llength [[$iterm getNet] getITerms]] > 2} {
+        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pin \
+            -buffer_name [[$iterm getInst] getName]_clock -net_name [[$iterm getInst] getName]_clock
+    }
+    set leaf [[net_driver [$iterm getNet]] getInst]
+    if {![string match sg13g2_buf_* [[$leaf getMaster] getName]]} {
+        error "[get_full_name $pin] is driven by [$leaf getName], no buffer"
+    }
+    $leaf swapMaster $leaf_master
+    set box [$iterm getBBox]
+    $leaf setLocation [expr {[$box xMin] - $leaf_offset}] [$box yCenter]
+    set_dont_touch [list [$leaf getName]]
+}
+
+unset_dont_touch $clock_cells
+
+# ===========================================================================
+# Mux arm enables
+# ===========================================================================
+# Each arm's enable comes from a register some way off, with an edge of
+# about 0.2 ns at the gate. The timer gives the gate's output the slowest
+# slew of both its inputs, which widened the spread of early and late clock
+# edges behind it by some 25 ps. Each enable gets a buffer beside its gate.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+foreach gate {u_clk.u_hs_gate.u_cell u_clk.u_ls_gate.u_cell} {
+    lassign [[$block findInst $gate] getLocation] x y
+    set driver [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $gate/B] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name [lindex [split $gate .] 1]_enable -net_name [lindex [split $gate .] 1]_enable]
+    set_dont_touch $driver
+}
 
 # ===========================================================================
 # Insertion
@@ -27,20 +83,47 @@ build_clock_tree -no_gate_clones
 # The front ends balance their clocks to the 5.1 ns insertion target, so the
 # west port registers must see 4.6 to 5.1 ns at the slow corner. The trees
 # alone reach about 3 ns there, and each root gets a chain of inverter pairs
-# that makes up the rest for every register behind it. A pair of
-# sg13g2_inv_4 adds 50 to 100 ps. With 19 pairs the 868 port registers sat
-# at 4.31 to 4.35 ns, and 26 pairs put them at 4.71 ns at the tree stage, so
-# clk_core gets 27. The 169 stage's tree is shorter and reaches its
-# registers at 4.5 ns with 24 pairs on the derived outline, so its root
-# gets 28.
+# that makes up the rest for every register behind it. The tree's own
+# latency moved by 0.45 ns between two placements of one netlist, so each
+# chain is as long as the port registers of its stream need to reach 4.9 ns
+# at the tree stage, 5.15 ns of late arrival under the derate, since the
+# extracted routes have come 0.05 to 0.2 ns earlier. A pair of sg13g2_inv_4
+# adds about 80 ps of late arrival at the slow corner.
 #
 # Plain pairs keep the clk_hs duty cycle to within 10 ps at the partition
-# pins. The root net drives only the tree's first buffer and the clk_ctl
-# branch buffer beside it: a long wire on it, as once to the divider, made
-# the rising edge 40 ps later than the falling one there.
-set core_cells [lrepeat 27 sg13g2_inv_4 sg13g2_inv_4]
-set tree_root [delay_clock_root u_clk.u_test_join.u_cell/Y $core_cells core_delay]
-delay_clock_root u_clk.u_ls_test_mux.u_cell/X [lrepeat 28 sg13g2_inv_4 sg13g2_inv_4] ls_delay
+# pins. The root net drives only the tree's first buffer and the branch
+# buffers of clk_ctl and clk_core_out beside it: a long wire on it, as once
+# to the divider, made the rising edge 40 ps later than the falling one
+# there.
+set late_aim 5.15
+set pair_delay 0.080
+
+# Mean late arrival at the clock pins of the registers that ports reach first
+proc port_register_arrival {ports} {
+    set cells [lmap cell [get_fanout -from [get_ports $ports] -endpoints_only -only_cells] {
+        expr {[get_full_name $cell] eq "" ? [continue] : $cell}
+    }]
+    set arrivals [lmap pin [get_pins -of_objects $cells] {
+        expr {[get_property $pin is_register_clock] ? [get_property $pin arrival_max_rise] : [continue]}
+    }]
+    if {![llength $arrivals]} {
+        error "no registers behind $ports"
+    }
+    return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+proc chain_pairs {ports} {
+    global late_aim pair_delay
+    set pairs [expr {max(0, round(($late_aim - [port_register_arrival $ports]) / $pair_delay))}]
+    puts "tree: $pairs pairs for the registers behind $ports"
+    return $pairs
+}
+
+estimate_parasitics -placement
+set core_pairs [chain_pairs {s868_tdata* s868_tvalid}]
+set ls_pairs [chain_pairs {s169_tdata* s169_tvalid}]
+set tree_root [delay_clock_root u_clk.u_test_join.u_cell/Y [lrepeat $core_pairs sg13g2_inv_4 sg13g2_inv_4] core_delay]
+delay_clock_root u_clk.u_ls_test_mux.u_cell/X [lrepeat $ls_pairs sg13g2_inv_4 sg13g2_inv_4] ls_delay
 
 # The clk_ctl tree hangs behind the divider, which the tree had clocked from
 # a clk_core leaf, so the clk_ctl registers came about 2 ns after the clk_core
@@ -62,6 +145,58 @@ foreach pin [list [$block findITerm {u_clk.divider$_DFF_PP0_/CLK}] [$block findI
     }
     $pin disconnect
     $pin connect $branch_net
+}
+
+# ===========================================================================
+# Forwarded clock
+# ===========================================================================
+# clk_core_out was a leaf of the top's register tree, whose first buffer
+# and leaves are mostly sg13g2_buf_4. Each of those, and the port's own
+# sg13g2_buf_4, delays a rising edge 20 to 30 ps more than a falling one at
+# the slow corner, so the port's high phase was 4.24 ns in run R9. The port
+# buffer takes clk_core at the root of its tree instead, through a branch
+# of its own: a small sg13g2_buf_2 on the root net, which adds little load
+# there, sg13g2_buf_16 repeaters no more than 600 um apart from the root to
+# the port buffer, and pairs of sg13g2_inv_4 beside it, which bring it
+# level with the north port registers as the leaf did. The output buffer
+# behind it becomes an sg13g2_buf_8. The repeaters and the output buffer
+# each delay a falling edge a few ps more than a rising one, which makes up
+# for the port buffer.
+set out_buffer [$block findInst u_clk.u_core_out_buf.u_cell]
+set out_pin [$out_buffer findITerm A]
+$out_pin disconnect
+lassign [[$block findInst u_clk.u_test_join.u_cell] getLocation] root_x root_y
+lassign [$out_buffer getLocation] out_x out_y
+set segments [expr {int(ceil((abs($out_x - $root_x) + abs($out_y - $root_y)) / (600.0 * $dbu)))}]
+set tap [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] core_out_tap]
+set net [odb::dbNet_create $block core_out_tap_net]
+$net setSigType CLOCK
+[$tap findITerm A] connect $tree_root
+[$tap findITerm X] connect $net
+place_beside $tap [$block findInst u_clk.u_test_join.u_cell]
+set_dont_touch [list [$tap getName]]
+for {set step 0} {$step <= $segments} {incr step} {
+    set repeater [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] core_out_repeater_$step]
+    [$repeater findITerm A] connect $net
+    set net [odb::dbNet_create $block core_out_repeater_net_$step]
+    $net setSigType CLOCK
+    [$repeater findITerm X] connect $net
+    $repeater setLocation [expr {round($root_x + ($out_x - $root_x) * $step / double($segments))}] \
+        [expr {round($root_y + ($out_y - $root_y) * $step / double($segments))}]
+    $repeater setPlacementStatus PLACED
+    set_dont_touch [list [$repeater getName]]
+}
+$out_pin connect $net
+delay_clock_root core_out_repeater_$segments/X [lrepeat 16 sg13g2_inv_4 sg13g2_inv_4] core_out_delay
+set out_port_buffer [[net_driver [[$block findBTerm clk_core_out] getNet]] getInst]
+if {$out_port_buffer ne $out_buffer} {
+    $out_port_buffer swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
+    set_dont_touch [list [$out_port_buffer getName]]
+}
+foreach inst [$block getInsts] {
+    if {[string match core_out_delay_* [$inst getName]]} {
+        set_dont_touch [list [$inst getName]]
+    }
 }
 
 # The divider's output is a clock net, which repairs leave alone, yet it
@@ -94,6 +229,7 @@ detailed_placement
 # ===========================================================================
 # Timing repair behind the tree
 # ===========================================================================
+set_dont_touch $clock_cells
 set ::clock_tree_built 1
 read_modes $sdc {wide nonly shift} set_sram_hold_margin
 estimate_parasitics -placement
