@@ -132,6 +132,12 @@ from   = ["u_clk.u_ls_arm.u_activity.stopped"]
 reason = "the activity detector clears the clk_hs arm and the hs_selected synchronizer while clk_hs stands still (clocking specification, section 3)"
 
 [[crossing]]
+scheme = "other"
+from   = ["u_clk.u_hs_arm.enable", "u_clk.u_ls_arm.enable"]
+to     = ["u_clk.divider", "u_clk.ctl_phase"]
+reason = "asynchronous clear of the clk_ctl divider, asserted only with core_rst_n low and both mux arms closed, so while clk_core stands still, and released half a source period before the first clk_core edge (clocking specification, section 10); the clock unit's bench asserts both"
+
+[[crossing]]
 scheme = "qualified"
 from   = ["u_in169.u_write.words"]
 to     = ["u_in169.u_read.out_data"]

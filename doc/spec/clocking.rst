@@ -678,7 +678,14 @@ against each clk_ctl rising edge, that s868_tready is never high on a clk_core
 edge that does not come from clk_hs, that the 868 source and u_in868 count the
 same transfers, that s169_tready is low in the 169 reset and from the third
 clk_ls cycle of a core reset, that both tready outputs are low while the
-channelizer clears, and that the forwarded clocks follow their clocks. Its tests are listed below.
+channelizer clears, and that the forwarded clocks follow their clocks. It
+also holds the divider clear of section 10 to its reason: no clk_core rising
+edge comes while the clear is asserted, and every release comes at least
+4.30 ns (clk_hs arm) or 6.47 ns (clk_ls arm) before the next clk_core edge,
+half the source period less the 40 ps duty budget of section 8. ``make
+unit-clk`` runs every test, and ``make unit-clk-bad`` forces the clear low
+across a clk_core edge, which both checks must report. Its tests are listed
+below.
 
 .. table:: Tests of the clock unit bench
 
@@ -688,10 +695,13 @@ channelizer clears, and that the forwarded clocks follow their clocks. Its tests
    powerup_hs0    power-up in nonly with clk_hs held at 0, no control output unknown
    powerup_hs1    power-up in nonly with clk_hs held at 1, no control output unknown
    powerup_wide   power-up in wide
-   stop           clk_hs stops 1, 2 and 3 cycles after mode_nonly rises, held high and held low
+   stop           clk_hs stops 1, 2 and 3 cycles after mode_nonly rises, held high and held low,
+                  then again with a core reset while clk_hs stands still and while clk_core
+                  waits for it to restart
    pause          clk_hs pauses in wide mode for 1 to 40 half periods, high and low: no stop
                   declared, clk_core takes every clk_hs edge
-   switch         20 switches each way with both streams running
+   switch         20 switches each way with both streams running, then 4 each way with a
+                  core reset while both arms are closed
    toggle         300 changes of mode_nonly 3 ns to 150 ns apart, then one switch each way
    drift          clk_hs at 49.8% duty with 1000 ppm and 10 ppm of drift, 12,000 clk_ls cycles
    resets         each reset alone and both, at 39.06 ns and 104.16 ns, at eight phases of the

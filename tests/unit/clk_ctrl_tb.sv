@@ -392,6 +392,72 @@ module clk_ctrl_tb;
     end
   end
 
+  // The divider clear asserts only while clk_core stands still. Its release
+  // comes as an arm opens on a falling edge of its source, so the next
+  // clk_core edge is half a source period away. An edge in the same time
+  // step as the clear's fall is the pin reset cutting a phase, and is
+  // allowed.
+  // half the source period less the 40 ps duty-cycle budget (clocking, section 8)
+  localparam real HS_CLEAR_LEAD = HS_PERIOD / 2.0 - 0.040;
+  localparam real LS_CLEAR_LEAD = LS_PERIOD / 2.0 - 0.040;
+
+  real clear_low_from = 0.0;
+  real clear_release  = -1.0;
+  real clear_limit;
+  bit  clear_from_hs;
+  bit  clear_pending;
+  int  clear_edge_checks;
+  int  clear_releases;
+  int  clear_checks_hs;
+  int  clear_checks_ls;
+  real clear_lead_hs = 1.0e9;
+  real clear_lead_ls = 1.0e9;
+
+  always @(negedge u_clk.divider_clear_n) begin
+    clear_low_from = $realtime;
+  end
+
+  always @(posedge u_clk.divider_clear_n) begin
+    clear_low_from = -1.0;
+    if (!scan_mode && $realtime > 1.0) begin
+      clear_releases++;
+      clear_release = $realtime;
+      clear_pending = 1'b1;
+      clear_from_hs = (u_clk.hs_enable === 1'b1);
+      clear_limit   = clear_from_hs ? HS_CLEAR_LEAD : LS_CLEAR_LEAD;
+      if (u_clk.hs_enable !== 1'b1 && u_clk.ls_enable !== 1'b1) begin
+        fail("divider clear released with both arms closed");
+      end
+    end
+  end
+
+  always @(posedge clk_core) begin
+    if (!scan_mode && $realtime > 1.0) begin
+      clear_edge_checks++;
+      if (u_clk.divider_clear_n !== 1'b1 && clear_low_from >= 0.0 && clear_low_from < $realtime) begin
+        fail($sformatf("clk_core rising edge with the divider clear asserted since %.3f ns", clear_low_from));
+      end
+    end
+    if (clear_pending && !scan_mode) begin
+      if (clear_from_hs) begin
+        clear_checks_hs++;
+        if ($realtime - clear_release < clear_lead_hs) begin
+          clear_lead_hs = $realtime - clear_release;
+        end
+      end else begin
+        clear_checks_ls++;
+        if ($realtime - clear_release < clear_lead_ls) begin
+          clear_lead_ls = $realtime - clear_release;
+        end
+      end
+      if ($realtime - clear_release < clear_limit) begin
+        fail($sformatf("divider clear released %.3f ns before a clk_core edge, under %.3f ns",
+                       $realtime - clear_release, clear_limit));
+      end
+    end
+    clear_pending = 1'b0;
+  end
+
   real grant_fall = -1.0;
 
   always @(negedge u_clk.hs_grant) begin
@@ -631,12 +697,37 @@ module clk_ctrl_tb;
              ctl_checks);
     $display("868 beats: sent %0d received %0d lost %0d", sent_868, got_868, lost_868);
     $display("169 beats: sent %0d received %0d lost %0d", sent_169, got_169, lost_169);
+    $display("divider clear: %0d clk_core edges checked, %0d releases, %0d checked (clk_hs arm %0d, clk_ls arm %0d)",
+             clear_edge_checks, clear_releases, clear_checks_hs + clear_checks_ls, clear_checks_hs, clear_checks_ls);
+    if (clear_checks_hs > 0) begin
+      $display("divider clear: shortest lead %.3f ns from the clk_hs arm", clear_lead_hs);
+    end
+    if (clear_checks_ls > 0) begin
+      $display("divider clear: shortest lead %.3f ns from the clk_ls arm", clear_lead_ls);
+    end
     if (errors == 0) begin
       $display("BENCH PASS");
+      $finish;
     end else begin
       $display("BENCH FAIL %0d errors", errors);
+      $fatal(1, "clk_ctrl_tb: %0d errors", errors);
     end
-    $finish;
+  end
+
+  // Bad input: the divider clear is forced low across one clk_core edge and
+  // let go 3 ns before the next, so both clear checks must fail.
+  initial begin
+    if ($test$plusargs("bad_divider_clear")) begin
+      wait (phase_check === 1'b1);
+      #(2000.0);
+      @(posedge clk_core);
+      #1.0;
+      $display("%t forcing the divider clear", $realtime);
+      force u_clk.divider_clear_n = 1'b0;
+      @(posedge clk_core);
+      #(HS_PERIOD - 3.0);
+      release u_clk.divider_clear_n;
+    end
   end
 
   // watchdog
@@ -644,7 +735,7 @@ module clk_ctrl_tb;
     #(5.0e6);
     fail("watchdog");
     $display("BENCH FAIL watchdog");
-    $finish;
+    $fatal(1, "clk_ctrl_tb: watchdog");
   end
 
   // power-up in nonly with clk_hs held at one level
@@ -684,36 +775,51 @@ module clk_ctrl_tb;
     end
   endtask
 
-  // clk_hs stops 1, 2 or 3 cycles after mode_nonly rises, high or low
+  // clk_hs stops 1, 2 or 3 cycles after mode_nonly rises, high or low. The
+  // second pass adds a core reset with clk_hs stopped in nonly and one while
+  // clk_core waits for clk_hs in the switch back.
   task automatic test_stop();
     start_running();
-    for (int edges = 1; edges <= 3; edges++) begin
-      for (int level = 0; level <= 1; level++) begin
-        expect_traffic(1'b1, "before the stop");
-        @(posedge clk_hs);
-        #($urandom_range(8000, 0) / 1000.0);
-        mode_nonly = 1'b1;
-        hs_stop_after(edges, level[0]);
-        wait (hs_edges_left == 0);
-        wait (u_clk.ls_enable === 1'b1);
-        $display("clk_hs stopped %0d cycles after the switch at %0d: clk_ls arm on %.1f ns after the last falling edge",
-                 edges, level, $realtime - hs_last_fall);
-        // eight clk_ls cycles after the last clk_hs edge for the detector,
-        // and eight after the grant falls for the clk_hs arm to settle
-        if ($realtime > hs_last_fall + 8.0 * LS_PERIOD + 0.01
-            && $realtime > grant_fall + 8.0 * LS_PERIOD + 0.01) begin
-          fail("clk_ls arm opened late after clk_hs stopped");
+    for (int with_reset = 0; with_reset <= 1; with_reset++) begin
+      for (int edges = 1; edges <= 3; edges++) begin
+        for (int level = 0; level <= 1; level++) begin
+          expect_traffic(1'b1, "before the stop");
+          @(posedge clk_hs);
+          #($urandom_range(8000, 0) / 1000.0);
+          mode_nonly = 1'b1;
+          hs_stop_after(edges, level[0]);
+          wait (hs_edges_left == 0);
+          wait (u_clk.ls_enable === 1'b1);
+          $display("clk_hs stopped %0d cycles after the switch at %0d: clk_ls arm on %.1f ns after the last falling edge",
+                   edges, level, $realtime - hs_last_fall);
+          // eight clk_ls cycles after the last clk_hs edge for the detector,
+          // and eight after the grant falls for the clk_hs arm to settle
+          if ($realtime > hs_last_fall + 8.0 * LS_PERIOD + 0.01
+              && $realtime > grant_fall + 8.0 * LS_PERIOD + 0.01) begin
+            fail("clk_ls arm opened late after clk_hs stopped");
+          end
+          expect_source(1'b0, "after clk_hs stopped");
+          if (hs_selected !== 1'b0) begin
+            fail("hs_selected high after clk_hs stopped");
+          end
+          expect_traffic(1'b0, "after clk_hs stopped");
+          if (with_reset == 1) begin
+            core_reset(RST_MIN);
+            wait_core_release(2000.0);
+            expect_traffic(1'b0, "after a core reset with clk_hs stopped");
+          end
+          mode_nonly = 1'b0;
+          #(10.0 * LS_PERIOD);
+          if (with_reset == 1) begin
+            core_reset(RST_MIN);
+          end
+          hs_start();
+          if (with_reset == 1) begin
+            wait_core_release(2000.0);
+          end
+          #(30.0 * LS_PERIOD);
+          expect_source(1'b1, "after clk_hs restarted");
         end
-        expect_source(1'b0, "after clk_hs stopped");
-        if (hs_selected !== 1'b0) begin
-          fail("hs_selected high after clk_hs stopped");
-        end
-        expect_traffic(1'b0, "after clk_hs stopped");
-        mode_nonly = 1'b0;
-        #(10.0 * LS_PERIOD);
-        hs_start();
-        #(30.0 * LS_PERIOD);
-        expect_source(1'b1, "after clk_hs restarted");
       end
     end
   endtask
@@ -734,6 +840,18 @@ module clk_ctrl_tb;
       mode_nonly = 1'b0;
       #(20.0 * LS_PERIOD);
       expect_source(1'b1, "after a switch to wide");
+    end
+
+    // A core reset while clk_core stands still in a switch asserts the
+    // divider clear, and the arm of the new mode releases it.
+    for (int count = 0; count < 8; count++) begin
+      mode_nonly = ~mode_nonly;
+      wait (u_clk.hs_enable === 1'b0 && u_clk.ls_enable === 1'b0);
+      #(count * 1.9);
+      core_reset(RST_MIN);
+      wait_core_release(2000.0);
+      expect_source(!mode_nonly, "after a core reset in a switch");
+      expect_traffic(!mode_nonly, "after a core reset in a switch");
     end
     if (ls_edges_while_hs != 0) begin
       fail($sformatf("hs_selected high on %0d clk_ls edges", ls_edges_while_hs));
