@@ -19,7 +19,8 @@ gives the same result as the RTL. No output is judged before the reset has
 acted, and every bench variable has an initial value.
 
 The inputs that the models give are written into ``tests/cases/`` by two
-scripts, which are run from the repository root after a change of a model:
+scripts, which are run from the repository root after a change of a model.
+Either script writes into another folder when one is given as its argument.
 
 .. code-block:: sh
 
@@ -49,6 +50,16 @@ clk_core cycles apart, the shortest spacing that the partition accepts
 (Tralee-RX architecture, section 3), so a sync and a page of symbols take
 thousands of cycles rather than millions.
 
+R2 slot samples come at 40 kS/s and N slot samples at 20 kS/s (detector
+specification, section 2). The scripts interleave the slots in steps of
+25 us, an R2 sample in every step and an N sample in every second one, and
+number the samples of each slot from 0 after every reset, so that an R2
+slot receives pairs of an even and the next odd index. In the models only
+the detection samples, the odd R2 samples and every N sample, run the
+detector and age the pool's candidates and rounds, while the capture
+register takes every sample. A pool that counted every R2 sample would end
+a candidate early, which the timing check of the ready events finds.
+
 The bench generates ctl_phase and launches each register request after a
 clk_ctl rising edge, held for one clk_ctl cycle. It checks that every request
 gets exactly one ack and that a response never changes at a clk_ctl rising
@@ -77,8 +88,11 @@ The runs are listed below.
    ===========  ==============================================================  ==============
    Run          Content                                                         Findings
    ===========  ==============================================================  ==============
-   detect       an R2 and an N burst: hit records, latency, the first page      DR-12, DR-14
-                read by logical and by physical address, accept and release
+   detect       R2 bursts at +1.2 kHz and at +7.5 and -7.5 kHz from the         DR-12, DR-14
+                sub-band centre and an N burst: hit records, latency, the
+                first page read by logical and by physical address, accept
+                and release. The generator checks that each first page
+                holds the 256 payload bits without error
    false_syncs  six candidates in the N slots released after their first        DR-03
                 page, then a true frame of 40 words (three pages) in the
                 same partition, read back whole
@@ -87,26 +101,32 @@ The runs are listed below.
    replace      a weak hit replaced by a stronger one before its page is        DR-07
                 full, an equal metric that does not replace
    release      every end of a candidate: rel op 0 before and after its         DR-03
-                first page, release of an idle slot, time-out, stream stop,
-                start with no free page, page shortage at an extension,
-                accept and fill to rel_words, replay over a live candidate
+                first page, release of an idle slot, time-out of an N and
+                of an R2 candidate, stream stop of an R2 candidate while
+                another R2 slot goes on, start with no free page, page
+                shortage at an extension, accept and fill to rel_words,
+                replay over a live candidate
    page_port    physical writes to claimed pages, errors for unclaimed          DR-06, DR-07
                 pages, pages of 96 and above and idle slots, unclaim twice,
                 replay of a claimed and of an unclaimed page, window reads
                 of a word while the detector writes it, logical reads at
                 both ctl_phase values
    cfg          reset values, read-write fields, errors, claim once,            DR-06
-                capture, a capture armed again by a write that takes effect
+                captures of an even and of an odd R2 sample, a capture
+                armed again by a write that takes effect
                 with a sample of the armed slot (data and index must still
                 come from one sample), slot levels, HITS read to clear while
                 hits arrive, a disabled slot
    reset        a one-cycle reset with a page read, a register write and a      DR-09
                 slot sample in flight, then a page read and a register read
                 in the first cycle after it, and a fresh detection. A sample
-                of phase 128 on every slot before a three-cycle reset, then
-                on each slot a sync word with no preamble from its first
-                sample, whose hit holds only if the previous phase restarts
-                at 0. A one-cycle reset in each of six cycles of a register
+                of phase 128 on every slot before a three-cycle reset, which
+                leaves a stored difference of -128 in each R2 slot, then on
+                each slot a sync word with no preamble from its first
+                sample, from an odd index in the odd R2 slots. The generator
+                checks that each hit holds only if the previous phase and
+                the stored difference restart at 0. A one-cycle reset in
+                each of six cycles of a register
                 read, with the response outputs at 0 in and after it
    replay_list  all 96 pages claimed and written through the window, listed     DR-04, DR-07
                 and posted as six replays of 16 pages, each page read by
@@ -117,8 +137,10 @@ The runs are listed below.
                 with two replays and a live candidate that takes its second
                 page with 14 free and fails its third with 13
    metrics      bursts at offsets near the bin edges, each on a slot with no    DR-12
-                history: hits decided by single lanes of timing phase 3, by
-                the middle value of chip 5 and by bin 0 alone, and N bursts
+                history: R2 hits whose best hypotheses end on timing phase
+                3 of bin 18 or start on timing phase 3 of bin 12, R2 hits
+                decided by hypothesis 27 (timing phase 3, bin 6) or 73
+                (timing phase 1) alone, an N hit of bin 0 alone, and N bursts
                 2.7 to 2.9 kHz low with chip 11 sent as 1. On every slot a
                 hit of metric 23 and a burst of equal metric that does not
                 replace it, with the wrong chip at each position 0 to 23.
@@ -175,11 +197,12 @@ with every slot sample and slot level that the channelizer and detector
 models give for them. It also holds the thresholds and search masks of a
 live detection on the first chips after reset, with the hits, merges,
 releases and counters that the detector and scheduler models give for them.
-The models give the same hits and releases on every slot whether the search
-masks change before the sixth, the seventh or the eighth slot sample of a
-channel, so the bench changes them at the 600th 868 sample and fails the run
-if that is done at the 688th or later, which can complete an eighth slot
-sample.
+An R2 slot strobes at its detection samples of index 9 and 17, and the
+models give the same hits and releases on every slot whether the search masks
+change before the R2 slot sample of index 10 or of any later index up to 17.
+The bench therefore changes them at the 600th 868 sample and fails the run if
+that is done at the 832nd or later, which can complete an R2 slot sample of
+index 17.
 
 The runs are listed below.
 
@@ -200,21 +223,26 @@ The runs are listed below.
    workload      both streams running: 24 false header trials, 8 more with       DR-04, DR-07
                  window reads of the same pages, two maximal frames on one
                  decoder
-   chan          960 samples of 868 tones and 640 of 169 tones with noise, ten   DR-03, DR-05,
-                 slot samples a channel, so the second half of both N-channel    DR-08
-                 filter stages is filled, the 169 samples offered in every
-                 clk_ls cycle: captures on all four partitions and all 64
-                 slot levels against the model. Live hits on the first two
-                 to three chips after reset at thresholds of 12 and 13, with
-                 a carrier in R2 channel 3, sub-band 3, that steps its
-                 frequency once a slot sample: partition 0 searches its R2
-                 slots before the switch and partition 1 after it, so that
-                 the first hit of partition 1 on a slot meets a record of
-                 partition 0 four samples older and one of the two is
-                 released; partition 3 searches every slot. The hit,
-                 replacement and release counters and the owned pages of
-                 every partition and the eight top counters (40 hits, 10
-                 merges) against the models
+   chan          960 samples of 868 tones and 640 of 169 tones with noise,       DR-03, DR-05,
+                 twenty slot samples an R2 channel and ten an N channel, so      DR-08
+                 the second half of both N-channel filter stages is filled,
+                 the 169 samples offered in every clk_ls cycle: captures on
+                 all four partitions, R2 captures of even and of odd indices
+                 among them, and all 64 slot levels against the model. Live
+                 hits on the first two to three chips after reset at
+                 thresholds of 12 and 13, with a carrier in R2 channel 3,
+                 sub-band 3, that steps its frequency once a detection
+                 sample: partition 0 searches its R2 slots before the switch
+                 and partition 1 after it, so that the first hit of
+                 partition 1 on a slot meets a record of partition 0 eight
+                 R2 indices older (twice MERGE_WINDOW) and one of the two is
+                 released; partition 3 searches every slot and meets
+                 partition 0 across channel edges, partition 3 of slot s
+                 beside partition 0 of slot s + 1. The hit, replacement and
+                 release counters and the owned pages of every partition
+                 and the eight top counters (38 hits, 14 merges, 4 of them
+                 within one slot and 10 across a channel edge) against the
+                 models
    maxframe      a coded frame of 16 pages and an uncoded one of 8 pages,        DR-13
                  a cancelled replay list
    reset_core    rst_core_n alone for 5.0 ns at eight points of a 169 transfer,  DR-09
@@ -256,7 +284,111 @@ The runs are listed below.
                  alone
    ============  ==============================================================  ==============
 
-4. Figures
+4. Unit testbenches
+===================
+
+Four unit testbenches check the units that the R2 sub-band change touches,
+against the reference models or against the specification directly. Each has
+a file list beside it (``tests/unit/NAME.f``) and runs from the repository
+root, in Verilator and in the four-state simulator. Warnings of the kit's SRAM
+models must not stop the build (``-Wno-fatal``). The channelizer and
+detection benches read inputs that a script of their own writes into a
+scratch folder:
+
+.. code-block:: sh
+
+   python3 tests/unit/chan_vectors.py VEC
+   verilator --binary --timing -Wno-fatal --timescale 1ns/1ps --top-module chan_tb -f tests/unit/chan_tb.f
+   obj_dir/Vchan_tb +vectors=VEC +no_stall
+   python3 tests/unit/det_detect_gen.py DET
+   verilator --binary --timing -Wno-fatal --timescale 1ns/1ps --top-module det_detect_tb \
+       -f tests/unit/det_detect_tb.f
+   obj_dir/Vdet_detect_tb +case=DET/bursts
+
+The detection bench has the cases bursts, noise and drift. The checks of each
+bench that concern the change are listed below, with the clock unit's bench
+last.
+
+.. table:: Unit testbenches
+
+   =============  ==============================================================
+   Bench          Checks
+   =============  ==============================================================
+   chan_tb        every slot sample of chan_a and chan_b bit for bit against
+                  the channelizer model, with R2 tones up to 16 kHz from the
+                  centres of sub-bands 0 and 3 and a loud stretch that
+                  saturates; the index m div 3 of chan_a; at least 16 cycles
+                  between two samples of a partition; no input held off at
+                  one sample every 60 cycles; the longest chan_a block within
+                  960 cycles; a reset in mid-traffic; the read-after-write
+                  distance of every SRAM read (section 4.1)
+   det_detect_tb  hits, soft symbols and slot levels of u_front, u_hist,
+                  u_corr and u_pick against the detector model. Case bursts:
+                  R2 bursts up to 7.4 kHz from the sub-band centre, two R2
+                  slots whose first sample has an odd index, indices through
+                  65535 to 0. Case noise: R2 tones at +19.8 and -19.9 kHz,
+                  which take m to 1,020. Case drift: a tone that drifts to
+                  +19.8 kHz behind an R2 hit, which takes F to 42,073, past 16
+                  bits
+   pool_tb        the time-out counted in detection samples (det_valid), with
+                  slot samples between them that are not detection samples;
+                  192 such samples of other slots complete no stream-stop
+                  round, and those of a stopped slot do not keep its
+                  candidate
+   sched_tb       R2 merges at an index difference of 8, twice MERGE_WINDOW,
+                  and none at 9; N merges at 4 and none at 5; merges across a
+                  channel edge (partition 3 of slot s and partition 0 of slot
+                  s + 1) in both directions; none between slots 9 and 10, in
+                  either order, or between 15 and 0; the lower neighbour
+                  winning a tie of two held records. Hits of equal M with the
+                  detector's hit_metric: the hit nearer its sub-band centre
+                  wins, whether it is the new hit or the held record, across
+                  a channel edge and between two held neighbours, and a
+                  larger M wins over a nearer offset. A kind 1 in the cycle of
+                  a hit of its slot is cleared with the hit, and one a cycle
+                  later counts in ERRORS. A full decode write held in the port
+                  register when a hit of its slot arrives leaves as a read
+   clk_ctrl_tb    the clock unit's bench (clocking specification, section 12),
+                  which also holds the divider clear to its crossing reason: no
+                  clk_core rising edge while the clear is asserted, and every
+                  release at least 4.30 ns (clk_hs arm) or 6.47 ns (clk_ls arm)
+                  before the next clk_core edge. ``make unit-clk`` runs its ten
+                  tests (seed 1: 108 releases checked, 59 from the clk_hs arm
+                  and 49 from the clk_ls arm), and ``make unit-clk-bad`` forces
+                  the clear low across a clk_core edge, which both checks report
+   =============  ==============================================================
+
+4.1 Read-after-write distance in the channelizer
+------------------------------------------------
+
+chan_a starts the bins and the pairs of a block without waiting for the
+pipeline (channelizer specification, section 6.1), so its schedule relies on
+the order of the reads. ``tests/unit/chan_history_check.sv`` watches both SRAMs
+of chan_tb. A result is pending from the issue of its last operation until
+port B writes it. A read of a pending word, or one in the cycle of its write,
+fails the run. A read less than the stated distance after the write also
+fails: 22 cycles for the polyphase sums v and 36 for the ring words of chan_a,
+the figures of the specification, and one cycle for every other word. The
+plusarg ``+write_late=N`` moves every result write N cycles later in the check
+alone, as a pipeline N cycles deeper would. The runs below used the vectors of
+``chan_vectors.py`` with seed 1.
+
+.. table:: Read-after-write check
+
+   ==============  ============================================================
+   Run             Result
+   ==============  ============================================================
+   write_late 0    passes in both simulators. Fewest cycles from a write to a
+                   read of the word: chan_a input 3, v 22, ring 36, scratch 8;
+                   chan_b input 3, line 4, scratch 4
+   write_late 1    fails: chan_a word 143 read 21 cycles after its write, and
+                   with the error limit raised word 144 (ring) 35 cycles after
+                   it, 283 failed reads in all
+   write_late 30   fails: chan_a word 139 read while its result is in the
+                   pipeline, 6,376 such reads
+   ==============  ============================================================
+
+5. Figures
 ==========
 
 The workload run prints the decoder figures. ``header_cycles`` is the clk_core
@@ -265,7 +397,8 @@ while 24 false coded candidates keep both decoders busy, from the first change
 of the count that the polling sees to the last. ``frame_cycles`` is the spacing
 of the two m_frame records of two maximal coded frames posted together to
 u_vit0 with u_vit1 disabled: their header trials go first, so the second full
-decode follows the first and the spacing is one full decode.
+decode follows the first and the spacing is one full decode. The values
+below are those of the sign-off runs of section 6.1.
 
 .. table:: Figures
 
@@ -280,14 +413,113 @@ decode follows the first and the spacing is one full decode.
 The polling of the counters puts an uncertainty of about one poll (20 to 30
 cycles over 11 trials) on header_cycles.
 
-5. Runs made
+6. Runs made
 ============
 
-Every run of both benches passes in Verilator and in the four-state
-simulator with the kit's cell models. The same runs were repeated from random
-start states of the design: in Verilator (``+verilator+rand+reset+2``, seeds 1
-to 6 for axil, 1 to 3 for replay, modes, reset_ls and maxframe) all pass, and
-in the four-state simulator every partition run passes from a random start.
+6.1 Runs of this revision
+-------------------------
+
+The sign-off checks of both levels were run as below, from the repository root
+into a folder outside it, and both gave PASS on each check.
+
+.. code-block:: sh
+
+   signoff run signoff/det_group.toml --only bench,coverage,mutants \
+       --out /var/cache/tralee/bench/so_det -j 4
+   signoff run signoff/tralee_rx.toml --only bench,coverage,mutants \
+       --out /var/cache/tralee/bench/so_top -j 4
+
+Their results are listed below.
+
+.. table:: Sign-off function checks
+
+   ========================  ================================  ================================
+   Item                      det_group (so_det)                tralee_rx (so_top)
+   ========================  ================================  ================================
+   bench                     10 of 10 runs pass, 28.5 s        12 of 12 runs pass, 31.4 s
+   lines                     98.73 % (1,085 of 1,099)          96.45 % (3,532 of 3,662)
+   branches                  98.42 % (435 of 442)              95.64 % (1,514 of 1,583)
+   mutants, all              29 of 30 (bar 26)                 26 of 30 (bar 26)
+   mutants, control          20 of 20 (bar 14)                 17 of 20 (bar 14)
+   proved equivalent         1 in each draw                    none
+   survivors                 25                                5, 8, 23, 24, 91, 104, 108
+   ========================  ================================  ================================
+
+The simulation times were taken while layout jobs shared the machine. The
+longest top-level runs were pool (9.2 s), chan (8.5 s) and workload (6.4 s).
+The chan run compared 65 captures, 19 of them of even and 27 of odd R2
+indices.
+
+Every run of both benches also passes in the four-state simulator with the
+kit's SRAM and cell models and without timing (``-nospecify``), from the
+repository root. The four unit benches pass in both simulators, chan_tb with
+seed 1, det_detect_tb in all three cases.
+
+The vector files were regenerated from the current models into a scratch
+folder (``python3 model/gen_det_vectors.py FOLDER`` and
+``python3 model/gen_top_vectors.py FOLDER``), and every one equals the file in
+``tests/cases/``. The generators compare M as ``metric >> 8``, because
+hit_metric holds M in bits [12:8] (detector specification, section 7).
+
+The new checks were each seen to fail on a bad input, as listed below. The
+mutated copies were built outside the repository from the named module and
+the rest of the RTL.
+
+.. table:: New checks seen failing
+
+   ==================================  ==================================================
+   Check                               Bad input and result
+   ==================================  ==================================================
+   chan_tb read-after-write distance   ``+write_late=1`` and ``+write_late=30``
+                                       (section 4.1)
+   pool_tb detection samples           det_valid tied to smp_valid: cand_busy[4] low
+                                       before the time-out, a stream stop of slot 5
+                                       at the wrong round
+   sched_tb equal M, nearer offset     sched with both metric compares on bits [15:8]:
+                                       the nearer new hit, the nearer hit across a
+                                       channel edge and the nearer upper neighbour
+                                       lose, MERGES 5 of 6
+   sched_tb readies noted by a hit     drawn mutant 5 of tralee_rx in sched_events:
+                                       ERRORS 1 after the same-cycle kind 1, 0 after
+                                       the later one
+   sched_tb write fenced at the port   drawn mutant 8 of tralee_rx in
+                                       sched_page_arbiter: word 0 of the new
+                                       candidate overwritten
+   ==================================  ==================================================
+
+The drawn mutants 23, 24 and 108 of tralee_rx were also applied to a copy of
+their partition module, and the partition bench catches each of them, as
+listed below. The top-level count does not include these runs, because an
+extra bench of the sign-off check must hold the same top.
+
+.. table:: Top-level survivors in the partition bench
+
+   =======  ====================================  ==========================================
+   Number   Change in the copy                    Runs of det_group_tb that fail
+   =======  ====================================  ==========================================
+   23       history bit 49 of slot 12 stuck at    detect, all_slots, false_syncs, cfg,
+            1 in det_hist                         metrics (hit records of slot 12)
+   24       bit 0 of the sum of chips 18 and 19   false_syncs, replace, release, metrics
+            inverted in lane 2 of det_corr        (hit records)
+   108      slot_done stuck at 0 in det_pool      release (a kind 1 of slot 12 that the
+                                                  model does not give)
+   =======  ====================================  ==========================================
+
+The tralee_rx chan run's check that captures of both R2 index parities were
+compared was not seen to fail. A copy of chan_a_seq whose index is always
+even fails the run earlier, at the first capture compare.
+
+6.2 Earlier runs
+----------------
+
+The runs below were made on earlier revisions of the design and the benches,
+and were not repeated for this one. Their drawn mutants differ from those of
+section 6.1.
+
+Every run of both benches was repeated from random start states of the
+design: in Verilator (``+verilator+rand+reset+2``, seeds 1 to 6 for axil, 1
+to 3 for replay, modes, reset_ls and maxframe) all passed, and in the
+four-state simulator every partition run passed from a random start.
 
 In the four-state simulator some top-level runs fail from one random start
 (seed 5: axil, replay, backpressure, workload, maxframe, reset_ls), because
@@ -300,8 +532,8 @@ level, so the failure belongs to the simulation, but the clk_ctl domain gets
 one reset edge at most at start-up. The runs that end with a second reset
 (reset_core, reset_both, modes) pass.
 
-The ten partition runs take 5.8 s together in Verilator on one core, and
-the sign-off bench check reports 9.2 s for them. They also pass from random
+The ten partition runs took 5.8 s together in Verilator on one core, and
+the sign-off bench check reported 9.2 s for them. They also passed from random
 start states in Verilator (seeds 1 to 3) and in the four-state simulator
 (seeds 1 to 3).
 
@@ -336,9 +568,10 @@ The sign-off mutant check of ``tralee_rx``
 (``signoff run signoff/tralee_rx.toml --only bench,mutants``) gave the results
 below. The first two rows come from earlier benches. The third has the new
 clk_hs pauses in modes, on the design with the activity detector disarmed in
-wide mode (clocking specification, section 3). The fourth adds the live detection and the 169 stream
-offered in every cycle to chan, and the fifth adds the stops of 4 to 12
-cycles into a switch to modes. The last row passes both bars. In it the chan
+wide mode (clocking specification, section 3). The fourth adds the live
+detection and the 169 stream offered in every cycle to chan, and the fifth
+adds the stops of 4 to 12 cycles into a switch to modes. The last row passed
+both bars. In it the chan
 run catches the drawn mutants 2, 4, 6, 9 and 22 and the modes run catches 7.
 
 .. table:: Mutant check of tralee_rx
@@ -373,7 +606,7 @@ keeps one posted page claimed.
 The checks added for the disarmed detector and the live detection were each
 seen to fail on a bad input, as listed below.
 
-.. table:: New checks seen failing
+.. table:: Checks seen failing in earlier revisions
 
    ==================================  ==================================================
    Check                               Bad input and result
@@ -398,7 +631,7 @@ seen to fail on a bad input, as listed below.
                                        searches
    ==================================  ==================================================
 
-6. Not covered
+7. Not covered
 ==============
 
 The benches leave out the following. The project checks document covers
@@ -413,9 +646,11 @@ outside the sign-off benches on the routed netlists or the RTL.
   reaches live hits only at thresholds of 12 and 13, on windows that hold the
   first two to three chips after reset and zeros before them, so no chip
   decision older than about six chips differs from its reset value.
-* The merge of live hits of one sample index in adjacent sub-bands, whose
-  order at the scheduler is not fixed by the specification. The chan run
-  merges only hits four samples apart, and replay hits are never merged.
+* Arrival orders of live hits of one index in adjacent sub-bands other than
+  the one in which the channelizer sends them, since the specification does
+  not fix that order at the scheduler. The chan run merges live hits 0 to 8 R2
+  indices apart, among them hits of one index, and sched_tb covers the other
+  orders. Replay hits are never merged.
 * A corrupt length field in a live frame and a switch to nonly while R2
   candidates hold pages, at the top. The partition run ``release`` covers the
   stream stop and page shortage ends that they cause.
@@ -434,45 +669,69 @@ outside the sign-off benches on the routed netlists or the RTL.
 * The partition register time-out of the AXI4-Lite slave (32 clk_ctl cycles
   without cfg_ack). Every partition answers in fixed time, so the time-out and
   its counter cannot be reached from the pins.
-* Surviving drawn mutants of the top check, listed below with the reason
-  that no run reaches them.
+* Surviving drawn mutants of the top check of section 6.1, listed below
+  with the reason that no top-level run reaches them and the bench that
+  catches the same change. Mutants 91 and 104 are equivalent, as the reasons
+  show.
 
   .. table:: Surviving drawn mutants of tralee_rx
 
      =======  =================================  =============================================
      Number   Change                             Reason
      =======  =================================  =============================================
-     5        a noted kind 1 flag of a waiting   A kind 1 of a slot must arrive while a hit of
-              hit of partition 0 inverted when   the same slot waits for the event processor,
-              the hit is taken                   a few cycles. It follows an accept, so only a
+     5        the noted kind 1 flag of a hit of  A kind 1 must reach partition 0's events in
+              partition 0 inverted when the hit  the cycle of a hit of its slot, or while that
+              is taken                           hit waits for the processor, a few
+                                                 cycles. A kind 1 follows an accept, so only a
                                                  replay post timed to the cycle against the
-                                                 end of a header trial reaches it.
+                                                 end of a header trial reaches it. sched_tb
+                                                 catches it (section 6.1).
      8        a waiting logical request not      A hit or kind 2 of the request's slot must
-              fenced when its slot's candidate   reach the pins in the one or two cycles that
-              ends at the pins                   the request waits in the arbiter's register,
-                                                 which the AXI4-Lite port cannot place.
-     23       bit 0 of a partial sum in lane 2   The sum covers pattern chips 18 to 20, which
-              of the correlator of u_det2        hold reset zeros in every window of the chan
-                                                 run, so the lane's metric drops by one and
-                                                 other lanes keep the best metric. A
-                                                 difference needs chips 18 and 19 decided
-                                                 apart, about 75 slot samples of one slot,
-                                                 430,000 clk_core cycles.
-     91       the page port's write flag of      The flag is loaded with every request before
-              u_det0 never reset                 it is used, so no input sequence reaches a
-                                                 difference.
-     103      the partition time-out counter of  Every partition answers at the second clk_ctl
-              u_regs not cleared between         edge, so the counter stays even between
-              accesses                           accesses and reaches the time-out only in a
-                                                 cycle that carries cfg_ack.
-     107      the done flag of u_det3's pool     It drops symbols of a live candidate that was
-              never set                          accepted and filled, which needs a first page
-                                                 of live symbols, about 1,070 N slot samples
-                                                 or 6 million clk_core cycles.
+              fenced when its slot's candidate   reach the pins in the one or two cycles in
+              ends at the pins                   which a write of a full decode waits in the
+                                                 arbiter's register, which the AXI4-Lite port
+                                                 cannot place. sched_tb catches it.
+     23       history bit 49 of slot 12 in       The bit is value 12 of the history, six chips
+              u_det3 stuck at 1                  old. The chan run gives ten N slot samples a
+                                                 channel, so its windows hold about two chips
+                                                 and the change moves only bins 12 to 15 of
+                                                 an N slot, which stay below the threshold.
+                                                 About 28 detection samples of the slot, 1,800
+                                                 samples of the 169 stream, would be needed.
+                                                 det_group_tb catches it.
+     24       bit 0 of the sum of chips 18 and   Partition 2 does not search in the chan run.
+              19 in lane 2 of u_det2's           A probe of the models with partition 2
+              correlator inverted                searching at thresholds 11 to 13 found that
+                                                 the change moves only the offset of one hit
+                                                 (slot 6, index 17, abs(hit_offset) 48 to
+                                                 52), which loses its merge either way.
+                                                 det_group_tb catches it.
+     91       the page port's write flag of      Equivalent. The flag is read only while a
+              u_det0 never reset                 request is held, and every request is held
+                                                 only after the accept that loads the flag.
+     104      the BUS_IDLE clear of the          Equivalent within the design. A partition
+              partition time-out counter of      acknowledges every request at exactly the
+              u_regs lost                        second clk_ctl edge (access_valid is loaded
+                                                 while ctl_phase is high, cfg_ack in the next
+                                                 phase), so each access adds exactly 2 to the
+                                                 counter. It stays even, never reads 31 in a
+                                                 cycle without cfg_ack, and a cycle with
+                                                 cfg_ack takes the partition's response. The
+                                                 sign-off proof cuts the partitions out, so it
+                                                 cannot see this.
+     108      slot_done of u_det3's pool stuck   Symbols of a live candidate that was accepted
+              at 0                               and filled are then kept. A live first page
+                                                 needs 256 symbols, about 1,070 N slot samples
+                                                 or 6 million clk_core cycles, before its
+                                                 header trial. det_group_tb catches it.
      =======  =================================  =============================================
 
-* The one surviving drawn mutant of the partition check, which holds the busy
-  term of the search condition (``cand_busy`` and ``cand_locked`` of the
-  slot) high. The pool raises cand_locked only while cand_busy is high (Page
-  pool and partition registers, sections 4 and 6.3), so no input sequence
-  reaches a difference.
+* The one surviving drawn mutant of the partition check, number 25, which
+  holds the busy term of the search condition (``cand_busy`` and
+  ``cand_locked`` of the slot) high. It is equivalent. In the pool a slot's
+  locked flag is set only by an accept, which needs the slot busy, by a
+  symbol write, which needs it busy, and by a replay that is taken, which sets
+  busy as well. Every change of busy to 0 also clears locked, and the release
+  and ready waits enter both outputs alike. cand_locked therefore implies
+  cand_busy (Page pool and partition registers, sections 4 and 6.3), and the
+  term equals cand_locked alone.

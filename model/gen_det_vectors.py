@@ -8,7 +8,8 @@ Each line is a 96-bit command {op[7:0], f1[7:0], f2[15:0], data[63:0]}. The
 script carries the slot samples, the releases and register accesses that the
 testbench applies, and the hits, ready events, page words and register values
 that the detector and pool models give for them. Run from the repository
-root: python3 model/gen_det_vectors.py
+root: python3 model/gen_det_vectors.py [FOLDER], where FOLDER replaces
+tests/cases.
 """
 
 import copy
@@ -126,7 +127,9 @@ class Script:
     def sample(self, slot, i, q, gap=16):
         index = self.index[slot]
         self.index[slot] = (index + 1) & 0xFFFF
-        ready = self.pool.sample(slot)
+        ready = []
+        if detector.is_detection_sample(slot, index):
+            ready = self.pool.sample(slot)
         busy = int(self.pool.busy(slot))
         locked = int(self.pool.locked(slot))
         hit, symbol = self.det.sample(slot, i, q, index, busy, locked)
@@ -147,11 +150,15 @@ class Script:
         return hit
 
     def stream(self, streams):
-        """Interleave {slot: [(i, q)]} and send it, one time step at a time."""
-        length = max(len(s) for s in streams.values())
+        """Interleave {slot: [(i, q)]} and send it in steps of 25 us, an R2
+        sample in every step and an N sample in every second one."""
+        steps = max(len(samples) * period(slot) for slot, samples in streams.items())
         found = []
-        for time in range(length):
+        for step in range(steps):
             for slot in sorted(streams):
+                if step % period(slot) != period(slot) - 1:
+                    continue
+                time = step // period(slot)
                 if time < len(streams[slot]):
                     i, q = streams[slot][time]
                     hit = self.sample(slot, i, q)
@@ -312,6 +319,11 @@ class Script:
 # ---------------------------------------------------------------------------
 # Signals
 # ---------------------------------------------------------------------------
+def period(slot):
+    """Steps of 25 us between two samples of a slot."""
+    return detector.R2_SAMPLE_RATE // detector.slot_rate(detector.slot_kind(slot))
+
+
 def random_bits(rng, count):
     return [rng.randint(0, 1) for _ in range(count)]
 
@@ -340,21 +352,26 @@ def rotate(samples, turn):
     return [(int(round(i * c - q * s)), int(round(i * s + q * c))) for i, q in samples]
 
 
-def dry_run(script, streams):
-    """Hits that a stream would give, without changing the script."""
+def dry_run(script, streams, prepare=None):
+    """Hits that a stream would give, without changing the script. prepare
+    may change the copy's detector first."""
     lines = script.lines
     script.lines = []
     trial = copy.deepcopy(script)
     script.lines = lines
+    if prepare:
+        prepare(trial.det)
     return trial.stream(streams)
 
 
-def pad_streams(streams, seed):
-    """Noise after the shorter streams, so that every stream ends together."""
-    length = max(len(samples) for samples in streams.values())
+def pad_streams(streams, seed, before=False):
+    """Noise after (or before) the shorter streams, so that every stream ends
+    together."""
+    steps = max(len(samples) * period(slot) for slot, samples in streams.items())
     for slot in streams:
-        pad = length - len(streams[slot])
-        streams[slot] = streams[slot] + detector.make_noise(pad, sigma=20.0, seed=seed + slot)
+        pad = -(-steps // period(slot)) - len(streams[slot])
+        noise = detector.make_noise(pad, sigma=20.0, seed=seed + slot)
+        streams[slot] = noise + streams[slot] if before else streams[slot] + noise
     return streams
 
 
@@ -366,13 +383,29 @@ def symbols_to_fill(kind, words):
 # ---------------------------------------------------------------------------
 # Runs
 # ---------------------------------------------------------------------------
+def page_bits(script, slot, count):
+    """Hard decisions of the first count symbols in a candidate's pages."""
+    cand = script.pool.cand[slot]
+    bits = []
+    for position in range(count):
+        page = cand.pages[position // pool_model.PAGE_SYMBOLS]
+        word = script.pool.memory[page][(position // 16) % 16]
+        nibble = (word >> (4 * (position % 16))) & 0xF
+        bits.append(0 if nibble & 8 else 1)
+    return bits
+
+
 def run_detect():
-    """An R2 and an N burst, records, symbols, page contents."""
+    """R2 bursts, two of them 7.5 kHz off the sub-band centre, and an N
+    burst: records, symbols, page contents."""
     script = Script("detect", 11)
     rng = script.rng
-    for slot, kind, offset in ((3, "r2", 1200.0), (12, "n", -300.0)):
+    for slot, kind, offset in ((3, "r2", 1200.0), (6, "r2", 7500.0), (9, "r2", -7500.0),
+                               (12, "n", -300.0)):
         bits = random_bits(rng, symbols_to_fill(kind, 16))
         script.stream({slot: burst(kind, bits, rng.randint(0, 1 << 30), offset_hz=offset)})
+        # the first page holds the payload without error
+        assert page_bits(script, slot, 256) == bits[:256]
         script.wait_ready(slot, 0)
         script.candidate_words(slot, 16)
         script.candidate_words(slot, 16, physical=True)
@@ -394,7 +427,7 @@ def build_false_syncs():
         while True:
             samples = burst("n", bits, rng.randint(0, 1 << 30), lead=lead)
             found = dry_run(script, {slot: samples})
-            if len(found) == 1 and found[0]["metric"] == 24:
+            if len(found) == 1 and found[0]["metric"] >> 8 == 24:
                 break
             lead += 1
         streams[slot] = samples
@@ -437,11 +470,7 @@ def build_all_slots():
         bits = random_bits(rng, 8)
         streams[slot] = burst(kind, bits, rng.randint(0, 1 << 30), lead=30 + (slot % 3))
     # every stream ends together, so no candidate is taken for stopped
-    length = max(len(samples) for samples in streams.values())
-    for slot in range(16):
-        pad = length - len(streams[slot])
-        streams[slot] = detector.make_noise(pad, sigma=20.0, seed=slot) + streams[slot]
-    script.stream(streams)
+    script.stream(pad_streams(streams, 0, before=True))
     script.wait_hits()
     script.wait_idle()
     script.pool_status()
@@ -471,7 +500,7 @@ def build_replace():
         strong = detector.burst_chips(kind, random_bits(rng, 64))
         strong_samples = burst_with_chips(kind, strong, rng.randint(0, 1 << 30), lead=10)
         found = script.stream({slot: weak_samples + strong_samples})
-        assert [hit["metric"] for hit in found][-1] == 24 and found[0]["metric"] < 24, found
+        assert found[-1]["metric"] >> 8 == 24 and found[0]["metric"] >> 8 < 24, found
         script.wait_hits()
         script.release(slot)
         # an equal metric never replaces
@@ -481,7 +510,7 @@ def build_replace():
                        + burst_with_chips(kind, same, rng.randint(0, 1 << 30), lead=10,
                                           snr_db=40.0))
             found = dry_run(script, {slot: samples})
-            if len(found) == 1 and found[0]["metric"] == 24:
+            if len(found) == 1 and found[0]["metric"] >> 8 == 24:
                 break
         script.stream({slot: samples})
         script.wait_hits()
@@ -508,18 +537,25 @@ def build_release():
     script.release(1)
     script.release(9)
 
-    # time-out from the start
+    # time-out from the start, in an N slot and in an R2 slot, where only
+    # the odd samples count
     script.cfg_write(TIMEOUT, 150)
     script.stream({10: sync(10, extra=60)})
     script.stream({10: detector.make_noise(60, seed=3)})
     script.wait_ready(10, 2)
+    script.stream({8: sync(8, extra=20)})
+    script.stream({8: detector.make_noise(120, seed=5)})
+    script.wait_ready(8, 2)
+    assert script.pool.events["rel_timeout"] == 2
     script.cfg_write(TIMEOUT, 0x4E20)
 
-    # stream stop: slot 4 holds a candidate and stops, slot 5 goes on
+    # stream stop: slot 4 holds a candidate and stops, slot 5 goes on, and
+    # its odd samples count the rounds
     script.stream({4: sync(4)})
     script.wait_hits()
-    script.stream({5: detector.make_noise(140, seed=4)})
+    script.stream({5: detector.make_noise(280, seed=4)})
     script.wait_ready(4, 2)
+    assert script.pool.events["rel_stopped"] == 1
 
     # start with no free page, then a page shortage at the first extension
     pages = [script.claim() for _ in range(96)]
@@ -660,17 +696,21 @@ def build_cfg():
     script.pool_status()
     script.unclaim(page)
 
-    # capture of the next sample of slot 9, levels after a burst
+    # capture of the next sample of slot 9, levels after a burst. The
+    # capture takes R2 samples of both indices, the even one first.
     script.cfg_write(CAPTURE_CTRL, 9)
     script.cfg_read(CAPTURE_CTRL, (1 << 30) | 9)
     noise = detector.make_noise(30, sigma=300.0, seed=9)
     script.stream({8: noise[:5]})
-    i, q = noise[5]
-    index = script.index[9]
-    script.sample(9, i, q)
-    script.cfg_read(CAPTURE_CTRL, (1 << 31) | 9)
-    script.cfg_read(CAPTURE_DATA, ((q & 0xFFF) << 12) | (i & 0xFFF))
-    script.cfg_read(CAPTURE_INDEX, index)
+    for parity, (i, q) in enumerate((noise[5], noise[8])):
+        if parity:
+            script.cfg_write(CAPTURE_CTRL, 9)
+        index = script.index[9]
+        assert index % 2 == parity
+        script.sample(9, i, q)
+        script.cfg_read(CAPTURE_CTRL, (1 << 31) | 9)
+        script.cfg_read(CAPTURE_DATA, ((q & 0xFFF) << 12) | (i & 0xFFF))
+        script.cfg_read(CAPTURE_INDEX, index)
 
     # Slot 8 armed, then slot 15 armed by a write that takes effect with a
     # sample of slot 8. Data and index must still belong to one sample.
@@ -740,22 +780,42 @@ def build_reset():
     script.wait_ready(11, 0)
     script.candidate_words(11, 16)
     script.release(11)
-    # A sample of phase 128 on every slot, then on each slot a sync word
-    # with no preamble from its first sample after the reset. Its first
-    # discriminator value must take the previous phase as 0.
+    # A sample of phase 128 on every slot, which in an R2 slot has an even
+    # index and so also stores a difference of -128. Then on each slot a
+    # sync word with no preamble from its first sample after the reset, from
+    # an odd index in the odd R2 slots. Its hit holds only if the previous
+    # phase and the stored difference restart at 0.
     for slot in range(16):
+        assert detector.is_detection_sample(slot, script.index[slot]) == (slot >= 10)
         script.sample(slot, -1024, 0)
     script.reset(3, page << 4, script.pool.memory[page][0])
-    fresh = {"r2": (21, [0, 0, 0, 0, 1, 1], 2212.169050876664, 0.30329858588551006, 506909419, 30),
+    fresh = {"r2": (21, [0, 0, 1, 1, 0, 1], 2025.4678539754368, 0.5564543226524334, 214748959, 95),
+             "r2 odd": (20, [0, 0, 1, 0, 1, 1], 635.6649940707748, 0.6068017336408379, 340124608, 220),
              "n": (20, [1, 1, 1, 1, 1, 0], -726.0563232269853, 0.494883412249289, 291990909, 172)}
     for slot in range(16):
-        threshold, bits, offset, phase, seed, turn = fresh[detector.slot_kind(slot)]
+        kind = detector.slot_kind(slot)
+        odd = kind == "r2" and slot % 2 == 1
+        threshold, bits, offset, phase, seed, turn = fresh["r2 odd" if odd else kind]
         script.cfg_write(THRESHOLD, threshold)
-        samples = detector.make_burst(detector.slot_kind(slot), bits, freq_offset_hz=offset,
+        if odd:
+            script.index[slot] = 1
+        samples = detector.make_burst(kind, bits, freq_offset_hz=offset,
                                       timing_phase=phase, snr_db=30.0, seed=seed,
                                       lead_samples=0, tail_samples=0, preamble_chips=0)
-        found = script.stream({slot: rotate(samples, turn)})
+        samples = {slot: rotate(samples, turn)}
+        found = dry_run(script, samples)
         assert len(found) == 1, found
+
+        def old_phase(det, slot=slot):
+            det.slots[slot].prev_phase = 128
+
+        def old_difference(det, slot=slot):
+            det.slots[slot].stored = -128
+
+        assert dry_run(script, samples, old_phase) != found
+        if odd:
+            assert dry_run(script, samples, old_difference) != found
+        script.stream(samples)
         script.wait_hits()
         script.release(slot)
     script.cfg_write(THRESHOLD, 22)
@@ -787,14 +847,17 @@ def build_metrics():
     script = Script("metrics", 20)
     rng = script.rng
 
-    # Bursts near the bin edges, each on a slot with no history yet: first
-    # or last hypotheses on timing phase 3 and bin 0, 6, 12 or 18, an edge
-    # set by the middle value of chip 5, and bin 0 as the only bin of a hit.
+    # Bursts near the bin edges, each on a slot with no history yet. The
+    # best hypotheses of the R2 hits are 57 to 75 with the last on timing
+    # phase 3 and bin 18, 51 to 70 with the first on timing phase 3 and bin
+    # 12, hypothesis 27 alone (timing phase 3, bin 6) and hypothesis 73
+    # alone (timing phase 1, set by a middle value). The N hit has bin 0 as
+    # its only bin.
     script.cfg_write(THRESHOLD, 20)
-    edges = ((3, 3098.4, 0.554, 20.0, 883544202, [1, 0, 1, 1]),
-             (4, -5772.1, 0.446, 30.0, 605949223, [0, 0, 0, 1]),
-             (5, 2460.4, 0.585, 30.0, 356512255, [0, 0, 0, 1]),
-             (6, -6326.2, 0.004, 30.0, 991128399, [0, 1, 1, 1]),
+    edges = ((3, 3968.3, 0.253, 4.0, 1055414059, [0, 0, 0, 0]),
+             (4, 1900.1, 0.086, 4.0, 267181220, [0, 0, 0, 1]),
+             (5, -3851.0, 0.093, 4.0, 136121091, [1, 1, 0, 1]),
+             (6, 6367.8, 0.369, 4.0, 46691639, [1, 1, 0, 0]),
              (12, -3159.8, 0.793, 15.0, 255769656, [1, 0, 0, 0]))
     for slot, offset, phase, snr, seed, bits in edges:
         kind = detector.slot_kind(slot)
@@ -825,7 +888,7 @@ def build_metrics():
             samples = (pattern_burst(kind, [first], rng.randint(0, 1 << 30))
                        + pattern_burst(kind, [second], rng.randint(0, 1 << 30)))
             found = dry_run(script, {slot: samples})
-            if len(found) == 1 and found[0]["metric"] == 23:
+            if len(found) == 1 and found[0]["metric"] >> 8 == 23:
                 break
         script.stream({slot: samples})
         script.wait_hits()
@@ -993,7 +1056,7 @@ BUILDERS = [run_detect, build_false_syncs, build_all_slots, build_replace, build
 
 def main():
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-    folder = os.path.join(root, "tests", "cases")
+    folder = sys.argv[1] if len(sys.argv) > 1 else os.path.join(root, "tests", "cases")
     os.makedirs(folder, exist_ok=True)
     for build in BUILDERS:
         script = build()

@@ -10,7 +10,7 @@ holds the stream samples and the channelizer and level results that the
 capture and level registers must show, then the settings and counters of a
 live detection on the same samples. top_maxframe.hex and top_frames.hex
 hold frames of several pages in one layout. Run from the repository root:
-python3 model/gen_top_vectors.py
+python3 model/gen_top_vectors.py [FOLDER], where FOLDER replaces tests/cases.
 """
 
 import math
@@ -321,9 +321,7 @@ def write_frames(path, rng):
 # Channelizer and levels
 # ---------------------------------------------------------------------------
 # A carrier in R2 channel 3, sub-band 3, that steps its frequency (kHz from
-# the sub-band centre) once per slot sample. Its slot in partition 3 hits at
-# the second strobe (index 8) with metric 13, and would hit at the first if
-# a history value older than six chips were not zero.
+# the sub-band centre) once per detection sample of the channel.
 STEPS_KHZ = (-2.0, -0.5, -1.0, -1.0, -3.0, -2.0, -0.5, 0.5, 1.0, -1.0)
 STEPS_PHASE = 0.38
 STEPS_AMPLITUDE = 400.0
@@ -369,9 +367,12 @@ def stream_169(rng):
 
 
 def levels(slot_samples):
-    """Level register value of every slot of every partition after the run."""
+    """Level register value of every slot of every partition after the run,
+    which only detection samples update."""
     state = {}
-    for slot, part, i, q, _index in slot_samples:
+    for slot, part, i, q, index in slot_samples:
+        if not detector.is_detection_sample(slot, index):
+            continue
         det = state.setdefault(part, detector.Detector())
         det_state = det.slots[slot]
         _phase, magnitude = detector.cordic(i, q)
@@ -385,27 +386,37 @@ def levels(slot_samples):
 
 
 # Live detection in the channelizer run. The thresholds are low enough for
-# the first chips after reset to give hits. Partition 0 searches its R2 slots
-# up to the switch, partition 1 its R2 slots after it, so that the first hit
-# of partition 1 on a slot meets a record of partition 0 four samples older
-# and the merge order follows from the sample times. Partition 2 does not search, so
-# partition 3 never merges.
+# the first chips after reset to give hits. An R2 slot strobes at its
+# detection samples of index 9 and 17. Partition 0 searches its R2 slots up
+# to the switch and hits at index 9, partition 1 searches them after it and
+# hits at index 17, so that its hit meets a record of partition 0 eight
+# indices older, twice MERGE_WINDOW. Partition 3 searches every slot and
+# meets partition 0 across a channel edge (partition 3 of slot s beside
+# partition 0 of slot s + 1). Hits of one slot come in one channelizer
+# block, and the hits of two neighbouring slots blocks apart, so the merge
+# order follows from the sample times. Partition 2 does not search.
+# Partition 3 hits on slots 0, 1, 2, 6, 8 and 9 at the second strobe, and
+# would hit at the first if a history value older than six chips were not
+# zero.
 DETECT_THRESHOLD = (12, 12, 25, 13)
 DETECT_BEFORE = (0x03FF, 0x0000, 0x0000, 0xFFFF)
 DETECT_AFTER = (0x0000, 0x03FF, 0x0000, 0xFFFF)
 DETECT_SWITCH_868 = 600
-# The eighth slot sample of a channel (index 7) needs at least 96 * 7 + 16
-# samples of the 868 stream, so the switch must be done before then.
-DETECT_LATEST_868 = 96 * 7 + 16
+DETECT_STROBES = (9, 17)
+# The R2 slot sample of index 17 needs at least 16 * (3 * 17 + 1) samples of
+# the 868 stream, so the switch must be done before then.
+DETECT_LATEST_868 = 16 * (3 * DETECT_STROBES[1] + 1)
+MERGE_WINDOW = 4
 
 
 def detection(slot_samples, switch_index):
-    """Hits, releases and counters with the search switched over at the
-    first sample of each slot whose index is switch_index or more."""
+    """Hits, releases, merges and counters with the search switched over at
+    the first sample of each slot whose index is switch_index or more."""
     dets = [detector.Detector(24, DETECT_THRESHOLD[k], DETECT_BEFORE[k]) for k in range(4)]
-    sched = scheduler.Scheduler()
+    sched = scheduler.Scheduler(window=MERGE_WINDOW)
     busy = [[0] * 16 for _ in range(4)]
     events = {}
+    merges = []
     counts = {"hits": [0] * 4, "replaced": [0] * 4, "released": [0] * 4}
     for slot, part, i, q, index in slot_samples:
         after = index >= switch_index
@@ -418,6 +429,12 @@ def detection(slot_samples, switch_index):
             counts["replaced"][part] += 1
         busy[part][slot] = 1
         events.setdefault((part, slot), []).append((index, hit["metric"]))
+        entry = 16 * part + slot
+        held = {}
+        for other_part, other_slot in scheduler.neighbours(part, slot):
+            other = 16 * other_part + other_slot
+            if sched.records[other].state == scheduler.HIT:
+                held[other] = sched.records[other].index
         first = len(sched.releases)
         sched.hit(part, slot, index, hit["metric"])
         for rel_part, rel_slot, op, _words in sched.releases[first:]:
@@ -425,19 +442,34 @@ def detection(slot_samples, switch_index):
             busy[rel_part][rel_slot] = 0
             counts["released"][rel_part] += 1
             events.setdefault((rel_part, rel_slot), []).append(("released", index))
+            lost = 16 * rel_part + rel_slot
+            if lost != entry:
+                merges.append((entry, lost, scheduler.index_distance(index, held[lost])))
+            else:
+                window = MERGE_WINDOW * (2 if slot < detector.FIRST_N_SLOT else 1)
+                winners = [e for e in held if sched.records[e].state == scheduler.HIT
+                           and abs(scheduler.index_distance(held[e], index)) <= window]
+                assert len(winners) == 1, winners
+                merges.append((winners[0], entry, scheduler.index_distance(held[winners[0]], index)))
     counts["owned"] = [sum(b) for b in busy]
     counts["top"] = list(sched.counters)
-    return counts, events
+    return counts, events, merges
 
 
 def write_detection(handle, slot_samples):
     """Settings and expected counters of the live detection, which must be
-    the same for a switch before sample index 5, 6 or 7."""
-    reference, events = detection(slot_samples, 6)
-    for switch_index in (5, 7):
-        other, other_events = detection(slot_samples, switch_index)
+    the same for a switch anywhere between the two strobes of the R2 slots."""
+    reference, events, merges = detection(slot_samples, DETECT_STROBES[0] + 1)
+    for switch_index in range(DETECT_STROBES[0] + 2, DETECT_STROBES[1] + 1):
+        other, other_events, _ = detection(slot_samples, switch_index)
         assert other == reference and other_events == events, switch_index
-    assert reference["top"][scheduler.MERGES] > 0
+    assert reference["top"][scheduler.MERGES] == len(merges)
+
+    # R2 merges beyond MERGE_WINDOW but within twice it, and merges across
+    # a channel edge
+    assert any(entry % 16 < detector.FIRST_N_SLOT and MERGE_WINDOW < abs(distance) <= 2 * MERGE_WINDOW
+               for entry, _lost, distance in merges)
+    assert any(entry % 16 != lost % 16 for entry, lost, _distance in merges)
     handle.write("%016x\n" % (DETECT_SWITCH_868 | (DETECT_THRESHOLD[0] << 16) | (DETECT_THRESHOLD[1] << 24)
                                 | (DETECT_THRESHOLD[2] << 32) | (DETECT_THRESHOLD[3] << 40)
                                 | (DETECT_LATEST_868 << 48)))
@@ -481,16 +513,16 @@ def write_channelizer(path, rng):
 
 def main():
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-    folder = os.path.join(root, "tests", "cases")
+    folder = sys.argv[1] if len(sys.argv) > 1 else os.path.join(root, "tests", "cases")
     os.makedirs(folder, exist_ok=True)
     rng = random.Random(2026)
     write_candidates(os.path.join(folder, "top_cands.hex"), rng, 48)
     detected = write_channelizer(os.path.join(folder, "top_chan.hex"), rng)
     write_maximal(os.path.join(folder, "top_maxframe.hex"), rng)
     count = write_frames(os.path.join(folder, "top_frames.hex"), random.Random(2027))
-    print("tests/cases/top_cands.hex, tests/cases/top_chan.hex (%d live hits, %d merges),"
-          " tests/cases/top_maxframe.hex, tests/cases/top_frames.hex (%d frames)"
-          % (detected["top"][scheduler.HITS], detected["top"][scheduler.MERGES], count))
+    print("%s: top_cands.hex, top_chan.hex (%d live hits, %d merges), top_maxframe.hex,"
+          " top_frames.hex (%d frames)"
+          % (folder, detected["top"][scheduler.HITS], detected["top"][scheduler.MERGES], count))
 
 
 if __name__ == "__main__":

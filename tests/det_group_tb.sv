@@ -33,7 +33,7 @@ module det_group_tb;
   localparam logic [7:0] OP_CAPTURE    = 8'h1A;
   localparam logic [7:0] OP_END        = 8'hFF;
 
-  localparam int SCRIPT_DEPTH = 16384;
+  localparam int SCRIPT_DEPTH = 32768;
   localparam int HIT_DEPTH    = 256;
   localparam int RDY_DEPTH    = 64;
   localparam int SMP_DEPTH    = 16384;

@@ -969,6 +969,10 @@ module tralee_rx_tb;
   logic [63:0] chan [CHAN_LINES];
   int          chan_slots = 0;
 
+  // captures of R2 slots with even and with odd indices
+  int chan_r2_even = 0;
+  int chan_r2_odd  = 0;
+
   task automatic capture_check(input int part, input int slot, output bit found);
     logic [31:0] data;
     logic [31:0] index;
@@ -982,6 +986,10 @@ module tralee_rx_tb;
       entry = chan[base + n];
       if (int'(entry[49:48]) == part && int'(entry[43:40]) == slot && entry[39:24] == index[15:0]) begin
         found = 1'b1;
+        if (slot < 10 && index[0])
+          chan_r2_odd++;
+        else if (slot < 10)
+          chan_r2_even++;
         expect_equal($sformatf("capture of partition %0d slot %0d index %0d", part, slot, index[15:0]),
                      data, {8'd0, entry[23:0]}, 32'h00FF_FFFF);
         break;
@@ -991,8 +999,8 @@ module tralee_rx_tb;
 
   // Live detection of the first chips after reset. The model's thresholds
   // and search masks make partition 0 hit before the switch and partition 1
-  // after it, four samples later, so that the first hit of partition 1 on a
-  // slot meets the record of partition 0 in a known order.
+  // after it, eight R2 indices later, so that the first hit of partition 1
+  // on a slot meets the record of partition 0 in a known order.
   int detect_base   = 0;
   int detect_switch = 0;
   bit detect_done   = 1'b0;
@@ -1096,6 +1104,9 @@ module tralee_rx_tb;
     checks++;
     if (captured < 8 || missed > captured / 4)
       fail($sformatf("%0d captures compared, %0d not in the model's output", captured, missed));
+    checks++;
+    if (chan_r2_even == 0 || chan_r2_odd == 0)
+      fail($sformatf("R2 captures: %0d of even and %0d of odd indices", chan_r2_even, chan_r2_odd));
 
     // every slot sample has left: compare the level of every slot
     repeat (1600)
@@ -1108,7 +1119,8 @@ module tralee_rx_tb;
     if (!detect_done)
       fail("search never switched over");
     detect_check();
-    $display("chan: %0d captures compared, %0d 868 and %0d 169 samples", captured, src868_count, src169_count);
+    $display("chan: %0d captures compared (R2 %0d even, %0d odd), %0d 868 and %0d 169 samples", captured,
+             chan_r2_even, chan_r2_odd, src868_count, src169_count);
   endtask
 
   // ---------------------------------------------------------------------------

@@ -99,6 +99,71 @@ module chan_tb;
   );
 
   // ---------------------------------------------------------------------------
+  // Read-after-write distances of both SRAMs
+  // ---------------------------------------------------------------------------
+  // The chan_a sequencer starts the bins and the pairs without waiting for
+  // the pipeline, so its v and ring reads must keep the distances of the
+  // channelizer specification, section 6.1. +write_late=N moves every result
+  // write N cycles later in the check alone, as a deeper pipeline would.
+  int write_late = 0;
+
+  initial begin
+    if (!$value$plusargs("write_late=%d", write_late)) write_late = 0;
+  end
+
+  chan_history_check #(
+    .NAME      ("chan_a"),
+    .LINE_BASE (112),
+    .RING_BASE (144),
+    .SCRATCH   (384),
+    .LINE_GAP  (22),
+    .RING_GAP  (36)
+  ) u_check_a (
+    .clk_core     (clk_core),
+    .rst_core_n   (rst_core_n),
+    .op_valid     (u_chan_a.op_valid),
+    .op_last      (u_chan_a.op_last),
+    .op_narrow    (u_chan_a.op_narrow),
+    .op_result0   (u_chan_a.op_result0),
+    .op_result1   (u_chan_a.op_result1),
+    .op_addr0     (u_chan_a.op_addr0),
+    .op_addr1     (u_chan_a.op_addr1),
+    .a_en         (u_chan_a.a_en),
+    .a_we         (u_chan_a.a_we),
+    .a_addr       (u_chan_a.a_addr),
+    .b_en         (u_chan_a.b_en),
+    .b_we         (u_chan_a.b_we),
+    .b_addr       (u_chan_a.b_addr),
+    .result_write (u_chan_a.result_write),
+    .write_late   (write_late)
+  );
+
+  chan_history_check #(
+    .NAME      ("chan_b"),
+    .LINE_BASE (128),
+    .RING_BASE (256),
+    .SCRATCH   (256)
+  ) u_check_b (
+    .clk_core     (clk_core),
+    .rst_core_n   (rst_core_n),
+    .op_valid     (u_chan_b.op_valid),
+    .op_last      (u_chan_b.op_last),
+    .op_narrow    (u_chan_b.op_narrow),
+    .op_result0   (u_chan_b.op_result0),
+    .op_result1   (u_chan_b.op_result1),
+    .op_addr0     (u_chan_b.op_addr0),
+    .op_addr1     (u_chan_b.op_addr1),
+    .a_en         (u_chan_b.a_en),
+    .a_we         (u_chan_b.a_we),
+    .a_addr       (u_chan_b.a_addr),
+    .b_en         (u_chan_b.b_en),
+    .b_we         (u_chan_b.b_we),
+    .b_addr       (u_chan_b.b_addr),
+    .result_write (u_chan_b.result_write),
+    .write_late   (write_late)
+  );
+
+  // ---------------------------------------------------------------------------
   // Vectors
   // ---------------------------------------------------------------------------
   logic [23:0] a_in  [MAX_IN];
@@ -198,7 +263,7 @@ module chan_tb;
     if (rst_core_n && a_valid) begin
       longint newest;
       longint latency;
-      newest  = 16 * (6 * longint'(a_index) + longint'(a_slot % 6)) + 15;
+      newest  = 16 * (3 * longint'(a_index) + longint'(a_slot % 3)) + 15;
       latency = cycle - a_accept[newest];
       if (latency < a_latency_min) a_latency_min = latency;
       if (latency > a_latency_max) a_latency_max = latency;
@@ -406,6 +471,12 @@ module chan_tb;
     $display("longest chan_a block %0d cycles, longest chan_b sub-band job %0d cycles, largest chan_b raw backlog %0d",
              a_block_max, b_job_max, b_backlog_max);
     $display("longest wait in the output queue %0d cycles", queue_wait_max);
+    $display("%s", u_check_a.figures());
+    $display("%s", u_check_b.figures());
+    if (u_check_a.faults != 0 || u_check_b.faults != 0) begin
+      errors++;
+      $display("reads too close to their writes: chan_a %0d, chan_b %0d", u_check_a.faults, u_check_b.faults);
+    end
     if (unknowns != 0) begin
       errors++;
       $display("%0d cycles with unknown outputs", unknowns);
@@ -417,6 +488,10 @@ module chan_tb;
     if ($test$plusargs("no_stall") && (a_stalls != 0 || b_stalls != 0)) begin
       errors++;
       $display("inputs stalled at the stated rates");
+    end
+    if (a_block_max > 16 * 60) begin
+      errors++;
+      $display("a chan_a block takes longer than 16 samples at one sample every 60 cycles");
     end
     if (errors == 0) begin
       $display("BENCH PASS");

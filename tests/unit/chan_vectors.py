@@ -21,12 +21,13 @@ A_SAMPLES = 2400
 B_SAMPLES = 2560
 
 
-def stimulus(count, rate, centres, rng):
-    """Tones at random offsets, noise and a loud stretch that saturates."""
+def stimulus(count, rate, centres, spread, rng):
+    """Tones up to spread kHz from the centres, noise and a loud stretch that
+    saturates."""
     total = np.zeros((count, 2))
     for freq in centres:
         amplitude = rng.uniform(20.0, 400.0)
-        offset = rng.uniform(-9.0, 9.0)
+        offset = rng.uniform(-spread, spread)
         total += np.array(ch.tone(count, freq + offset, rate, amplitude,
                                   rng.uniform(0.0, 6.28)), dtype=float)
     total += rng.normal(0.0, 30.0, size=(count, 2))
@@ -53,10 +54,11 @@ def main():
     seed = int(sys.argv[2]) if len(sys.argv) > 2 else 1
     rng = np.random.default_rng(seed)
     os.makedirs(out, exist_ok=True)
+    # R2 tones reach the edge of the flat passband of their sub-band
     a_in = stimulus(A_SAMPLES, ch.A_RATE_KHZ,
-                    [ch.r2_centre_khz(c, k) for c in range(10) for k in (0, 3)], rng)
+                    [ch.r2_centre_khz(c, k) for c in range(10) for k in (0, 3)], 16.0, rng)
     b_in = stimulus(B_SAMPLES, ch.B_RATE_KHZ,
-                    [ch.n_centre_khz(n, k) for n in range(6) for k in (1, 2)], rng)
+                    [ch.n_centre_khz(n, k) for n in range(6) for k in (1, 2)], 9.0, rng)
     a_out = ch.chan_a_run(a_in)
     b_out = ch.chan_b_run(b_in)
     write_input(os.path.join(out, "a_in.mem"), a_in)

@@ -25,12 +25,30 @@ def payload(rng, count):
     return [rng.randint(0, 1) for _ in range(count)]
 
 
+def per_slot(kind, count):
+    """Slot samples of a kind in the time of count N samples."""
+    return count * detector.slot_rate(kind) // detector.SAMPLE_RATE
+
+
+def start_odd(samples, slots):
+    """Drop the first sample of each slot in slots, so that the slot's first
+    sample after reset has an odd index."""
+    first = set()
+    kept = []
+    for sample in samples:
+        if sample[0] in slots and sample[0] not in first:
+            first.add(sample[0])
+            continue
+        kept.append(sample)
+    return kept
+
+
 def bursts_case(seed):
     rng = random.Random(seed)
-    length = 1300
     streams = {}
     for slot in range(detector.SLOTS):
-        streams[slot] = detector.make_noise(length, 40.0, seed * 100 + slot)
+        kind = detector.slot_kind(slot)
+        streams[slot] = detector.make_noise(per_slot(kind, 1300), 40.0, seed * 100 + slot)
     plan = [
         (2, "r2", 1000.0, 0.3, 15.0, 0),
         (7, "r2", -2500.0, 0.8, 20.0, 150),
@@ -38,20 +56,23 @@ def bursts_case(seed):
         (11, "n", 600.0, 0.1, 15.0, 40),
         (14, "n", -1000.0, 0.6, 9.0, 300),
         (0, "r2", 3000.0, 0.0, 25.0, 500),
+        (4, "r2", 7400.0, 0.2, 20.0, 60),
+        (6, "r2", -7400.0, 0.7, 20.0, 20),
     ]
     for slot, kind, offset, phase, snr, lead in plan:
         burst = detector.make_burst(kind, payload(rng, 70), offset, phase, snr,
-                                    seed=seed * 10 + slot, lead_samples=lead,
+                                    seed=seed * 10 + slot, lead_samples=per_slot(kind, lead),
                                     tail_samples=0)
-        burst = burst[:length]
+        burst = burst[:len(streams[slot])]
         streams[slot] = burst + streams[slot][len(burst):]
-    return detector.interleave(streams, first_index=0xFF00)
+    # slots 7 and 6 start their pairs with an odd index
+    return start_odd(detector.interleave(streams, first_index=0xFF00), {6, 7})
 
 
-def tone(count, frequency_hz, amplitude):
+def tone(count, frequency_hz, amplitude, rate):
     samples = []
     for n in range(count):
-        angle = 2 * math.pi * frequency_hz * n / detector.SAMPLE_RATE
+        angle = 2 * math.pi * frequency_hz * n / rate
         samples.append((round(amplitude * math.cos(angle)), round(amplitude * math.sin(angle))))
     return samples
 
@@ -59,15 +80,58 @@ def tone(count, frequency_hz, amplitude):
 def noise_case(seed):
     streams = {}
     for slot in range(detector.SLOTS):
-        streams[slot] = detector.make_noise(900, 300.0 + 20 * slot, seed * 100 + slot)
+        kind = detector.slot_kind(slot)
+        streams[slot] = detector.make_noise(per_slot(kind, 900), 300.0 + 20 * slot, seed * 100 + slot)
 
     # tones near the band edges and at full scale reach every clamp
-    streams[13] = streams[13][:300] + tone(300, 9900.0, 2047.0) + streams[13][600:]
-    streams[8] = streams[8][:200] + tone(300, -9900.0, 1500.0) + streams[8][500:]
-    streams[12] = streams[12][:400] + tone(200, -9700.0, 2047.0) + streams[12][600:]
+    r2_rate = detector.R2_SAMPLE_RATE
+    streams[13] = streams[13][:300] + tone(300, 9900.0, 2047.0, detector.SAMPLE_RATE) + streams[13][600:]
+    streams[8] = streams[8][:400] + tone(600, -19900.0, 1500.0, r2_rate) + streams[8][1000:]
+    streams[3] = streams[3][:900] + tone(500, 19800.0, 2047.0, r2_rate) + streams[3][1400:]
+    streams[12] = streams[12][:400] + tone(200, -9700.0, 2047.0, detector.SAMPLE_RATE) + streams[12][600:]
     corners = [(-2048, -2048), (-2048, 0), (0, -2048), (2047, 2047), (0, 0), (-2048, 2047), (1, -1), (-1, 0)]
-    streams[5] = streams[5][:700] + corners * 4 + streams[5][732:]
+    streams[5] = streams[5][:1400] + corners * 4 + streams[5][1432:]
     return detector.interleave(streams, first_index=100)
+
+
+def drift_case(seed):
+    """An R2 hit, then a tone that drifts from -3.9 to +19.8 kHz while the
+    slot collects. The loop keeps F above the tone, which takes F to about
+    42,000, past 16 bits."""
+    burst = detector.make_burst("r2", payload(random.Random(seed), 30), 0.0, 0.3, 30.0,
+                                seed=seed, lead_samples=100, tail_samples=0)
+    hits, _, _ = detector.run(detector.interleave({1: burst}), threshold=22)
+    cut = hits[0]["sample"] + 20
+    rate = detector.R2_SAMPLE_RATE
+    ramp = 2600
+    phase = 0.0
+    tail = []
+    for n in range(ramp + 800):
+        frequency = -3900.0 + 23700.0 * min(n, ramp) / ramp
+        phase += 2 * math.pi * frequency / rate
+        tail.append((round(1500.0 * math.cos(phase)), round(1500.0 * math.sin(phase))))
+    return detector.interleave({1: burst[:cut] + tail}, first_index=0x7FF0)
+
+
+def extremes(samples, threshold, enable, pool):
+    """Largest |m| and |F| that the model reaches, per slot kind."""
+    peaks = {"r2": [0, 0], "n": [0, 0]}
+    model = detector.Detector(threshold=threshold, slot_enable=enable)
+    original = detector.quantize_history
+
+    def watch(matched, kind):
+        peaks[kind][0] = max(peaks[kind][0], abs(matched))
+        return original(matched, kind)
+
+    detector.quantize_history = watch
+    try:
+        for (slot, i, q, index), (busy, locked) in zip(samples, pool):
+            model.sample(slot, i, q, index, busy, locked)
+            kind = detector.slot_kind(slot)
+            peaks[kind][1] = max(peaks[kind][1], abs(model.slots[slot].freq))
+    finally:
+        detector.quantize_history = original
+    return peaks
 
 
 def write_case(directory, name, samples, threshold, enable, pool, replay_every):
@@ -100,7 +164,10 @@ def write_case(directory, name, samples, threshold, enable, pool, replay_every):
             out.write(f"s {symbol['sample']:x} {symbol['slot']:x} {symbol['value'] & 0xF:x}\n")
         for slot, level in enumerate(levels.levels()):
             out.write(f"l {slot:x} {level:02x}\n")
-    print(f"{name}: {len(samples)} samples, {len(hits)} hits, {len(symbols)} symbols")
+    peaks = extremes(samples, threshold, enable, states)
+    print(f"{name}: {len(samples)} samples, {len(hits)} hits, {len(symbols)} symbols, "
+          f"largest |m| and |F|: R2 {peaks['r2'][0]} {peaks['r2'][1]}, "
+          f"N {peaks['n'][0]} {peaks['n'][1]}")
 
 
 def main():
@@ -110,6 +177,8 @@ def main():
                detector.SimplePool(lock_symbols=64, release_symbols=90), 0)
     write_case(directory, "noise", noise_case(5), 17, 0xFFFF,
                detector.SimplePool(lock_symbols=12, release_symbols=20), 97)
+    write_case(directory, "drift", drift_case(7), 22, 0xFFFF,
+               detector.SimplePool(lock_symbols=256, release_symbols=400), 0)
 
 
 if __name__ == "__main__":

@@ -49,6 +49,7 @@ module pool_tb;
   // Design under test
   // ---------------------------------------------------------------------------
   logic              smp_valid = 0;
+  logic              det_valid = 0;
   logic [3:0]        smp_slot = 0;
   logic [11:0]       smp_i = 0;
   logic [11:0]       smp_q = 0;
@@ -121,7 +122,7 @@ module pool_tb;
     .rst_core_n      (rst_core_n),
     .ctl_phase       (ctl_phase),
     .scan_mode       (1'b0),
-    .smp_valid       (smp_valid),
+    .det_valid       (det_valid),
     .smp_slot        (smp_slot),
     .timeout_samples (timeout_samples),
     .start_valid     (start_valid),
@@ -316,15 +317,22 @@ module pool_tb;
     cycles(3);
   endtask
 
-  task automatic sample(input int slot, input int index);
+  // a slot sample, which the pool counts only as a detection sample
+  task automatic slot_sample(input int slot, input int index, input bit detection);
     smp_valid = 1;
+    det_valid = detection;
     smp_slot  = 4'(slot);
     smp_i     = 12'(index * 3 + slot);
     smp_q     = 12'(4095 - index - slot);
     smp_index = 16'(index);
     cycles(1);
     smp_valid = 0;
+    det_valid = 0;
     cycles(15);
+  endtask
+
+  task automatic sample(input int slot, input int index);
+    slot_sample(slot, index, 1'b1);
   endtask
 
   task automatic page_access(input bit write, input bit phys, input int slot, input int addr,
@@ -482,11 +490,15 @@ module pool_tb;
     release_op(3, 0, 0);
     serial++;
 
-    // time-out from the start
+    // time-out from the start, counted in detection samples
     cfg_write(TIMEOUT, 10);
     start(4);
     symbols(4, serial, 0, 20);
-    for (int k = 0; k < 9; k++) sample(4, k);
+    for (int k = 0; k < 9; k++) begin
+      slot_sample(4, 2 * k, 1'b0);
+      sample(4, 2 * k + 1);
+    end
+    for (int k = 0; k < 4; k++) slot_sample(4, 18 + k, 1'b0);
     expect_equal("cand_busy[4] before time-out", cand_busy[4], 1);
     sample(4, 9);
     expect_ready(4, 2);
@@ -495,10 +507,17 @@ module pool_tb;
     cfg_write(TIMEOUT, 20000);
     serial++;
 
-    // stream stop: slot 5 gets no sample for two rounds
+    // stream stop: slot 5 gets no detection sample for two rounds, and
+    // samples that are not detection samples neither count in a round nor
+    // keep a slot alive
     start(5);
     symbols(5, serial, 0, 10);
-    for (int k = 0; k < 128; k++) sample(6 + (k % 4), k);
+    for (int k = 0; k < 192; k++) slot_sample(6 + (k % 4), k, 1'b0);
+    expect_no_ready();
+    for (int k = 0; k < 128; k++) begin
+      sample(6 + (k % 4), k);
+      if (k % 8 == 0) slot_sample(5, k, 1'b0);
+    end
     expect_ready(5, 2);
     expect_free(96);
     serial++;

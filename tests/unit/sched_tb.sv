@@ -387,6 +387,11 @@ module sched_tb;
     return 8'(seed + 7 * n + (n >> 3));
   endfunction
 
+  // M in [12:8] and 127 - |offset| in [6:0], as the detector sends it
+  function automatic int metric_of(input int best, input int offset);
+    return (best << 8) | (127 - (offset < 0 ? -offset : offset));
+  endfunction
+
   function automatic bit is_coded_slot(input int slot);
     return slot >= 10;
   endfunction
@@ -587,6 +592,7 @@ module sched_tb;
     int          seed_base;
     int          count;
     int          released_before;
+    int          fenced_wait;
 
     if (!$value$plusargs("seed=%d", seed_base)) seed_base = 1;
     verbose = $test$plusargs("verbose");
@@ -701,18 +707,26 @@ module sched_tb;
     repeat (40) @(negedge clk_core);
     check(!u_det0.live[8] && !u_det1.live[8] && u_det2.live[8], "three-way merge");
 
-    // index wrap inside the window, and one sample beyond it
-    start_candidate(0, 1, 65534, 10, 20, 0, 0, 0, 0, 0);
-    start_candidate(1, 1, 2, 20, 20, 0, 0, 0, 0, 0);
-    start_candidate(2, 1, 7, 30, 20, 0, 0, 0, 0, 0);
+    // index wrap inside the window, and one sample beyond it. R2 indices
+    // count at 40 kS/s, so an R2 slot merges within twice the window.
+    start_candidate(0, 1, 65532, 10, 20, 0, 0, 0, 0, 0);
+    start_candidate(1, 1, 4, 20, 20, 0, 0, 0, 0, 0);
+    start_candidate(2, 1, 13, 30, 20, 0, 0, 0, 0, 0);
     repeat (40) @(negedge clk_core);
-    check(!u_det0.live[1] && u_det1.live[1] && u_det2.live[1], "window edge and wrap");
+    check(!u_det0.live[1] && u_det1.live[1] && u_det2.live[1], "R2 window edge and wrap");
+    start_candidate(0, 13, 65534, 10, 20, 0, 0, 0, 0, 0);
+    start_candidate(1, 13, 2, 20, 20, 0, 0, 0, 0, 0);
+    start_candidate(2, 13, 7, 30, 20, 0, 0, 0, 0, 0);
+    repeat (40) @(negedge clk_core);
+    check(!u_det0.live[13] && u_det1.live[13] && u_det2.live[13], "N window edge and wrap");
     read_counter(1, value);
-    check(value == 5, $sformatf("MERGES counter %0d after merge cases", value));
+    check(value == 6, $sformatf("MERGES counter %0d after merge cases", value));
     send_ready(1, 9, 2);
     send_ready(2, 8, 2);
     send_ready(1, 1, 2);
     send_ready(2, 1, 2);
+    send_ready(1, 13, 2);
+    send_ready(2, 13, 2);
     read_counter(6, value);
 
     // end them all with kind 2
@@ -731,6 +745,158 @@ module sched_tb;
     expect_read(16'h0014, 32'h0, 2'b00, "QUEUE empty after drops");
     read_counter(6, value);
     check(value == 6, $sformatf("DROPS counter %0d", value));
+
+    // --- merge across a channel edge ----------------------------------------
+    // Partition 3 of slot s lies beside partition 0 of slot s + 1, within one
+    // slot kind.
+    if (verbose) $display("%0t phase merge across channels", $time);
+    start_candidate(3, 4, 200, 300, 20, 0, 0, 0, 0, 0);
+    start_candidate(0, 5, 206, 500, 20, 0, 0, 0, 0, 0);
+    repeat (40) @(negedge clk_core);
+    check(!u_det3.live[4] && u_det0.live[5], "R2 merge upward across a channel edge");
+    start_candidate(0, 7, 400, 600, 20, 0, 0, 0, 0, 0);
+    start_candidate(3, 6, 408, 500, 20, 0, 0, 0, 0, 0);
+    repeat (40) @(negedge clk_core);
+    check(u_det0.live[7] && !u_det3.live[6], "R2 merge downward across a channel edge");
+    start_candidate(3, 11, 300, 500, 20, 0, 0, 0, 0, 0);
+    start_candidate(0, 12, 304, 400, 20, 0, 0, 0, 0, 0);
+    start_candidate(3, 13, 500, 100, 20, 0, 0, 0, 0, 0);
+    start_candidate(0, 14, 505, 900, 20, 0, 0, 0, 0, 0);
+    repeat (40) @(negedge clk_core);
+    check(u_det3.live[11] && !u_det0.live[12], "N merge across a channel edge");
+    check(u_det3.live[13] && u_det0.live[14], "N window across a channel edge");
+
+    // no neighbours across the kinds or around the slot numbers
+    start_candidate(3, 9, 700, 300, 20, 0, 0, 0, 0, 0);
+    start_candidate(0, 10, 700, 500, 20, 0, 0, 0, 0, 0);
+    start_candidate(3, 15, 800, 300, 20, 0, 0, 0, 0, 0);
+    start_candidate(0, 0, 800, 500, 20, 0, 0, 0, 0, 0);
+    repeat (40) @(negedge clk_core);
+    check(u_det3.live[9] && u_det0.live[10], "no merge of an R2 and an N slot");
+    check(u_det3.live[15] && u_det0.live[0], "no merge of slots 15 and 0");
+
+    // of two held neighbours with equal metrics the lower one wins
+    start_candidate(3, 1, 900, 400, 20, 0, 0, 0, 0, 0);
+    start_candidate(1, 2, 900, 400, 20, 0, 0, 0, 0, 0);
+    start_candidate(0, 2, 902, 400, 20, 0, 0, 0, 0, 0);
+    repeat (40) @(negedge clk_core);
+    check(u_det3.live[1] && !u_det1.live[2] && !u_det0.live[2], "lower neighbour wins a tie");
+    read_counter(1, value);
+    check(value == 5, $sformatf("MERGES counter %0d after merges across channels", value));
+    send_ready(0, 5, 2);
+    send_ready(0, 7, 2);
+    send_ready(3, 11, 2);
+    send_ready(3, 13, 2);
+    send_ready(0, 14, 2);
+    send_ready(3, 9, 2);
+    send_ready(0, 10, 2);
+    send_ready(3, 15, 2);
+    send_ready(0, 0, 2);
+    send_ready(3, 1, 2);
+    repeat (150) @(negedge clk_core);
+    expect_read(16'h0014, 32'h0, 2'b00, "QUEUE empty after merges across channels");
+    read_counter(6, value);
+    check(value == 10, $sformatf("DROPS counter %0d after merges across channels", value));
+
+    // --- equal M, nearer offset -----------------------------------------
+    // hit_metric carries 127 - |offset| below M, so of two hits with equal M
+    // the one nearer its sub-band centre wins, held or new.
+    if (verbose) $display("%0t phase equal M and offsets", $time);
+    start_candidate(1, 3, 1200, metric_of(24, 40), 20, 0, 0, 0, 0, 0);
+    start_candidate(2, 3, 1203, metric_of(24, -8), 20, 0, 0, 0, 0, 0);
+    repeat (40) @(negedge clk_core);
+    check(!u_det1.live[3] && u_det2.live[3], "nearer new hit wins an equal M");
+    start_candidate(1, 11, 1300, metric_of(24, 2), 20, 0, 0, 0, 0, 0);
+    start_candidate(2, 11, 1301, metric_of(24, -20), 20, 0, 0, 0, 0, 0);
+    repeat (40) @(negedge clk_core);
+    check(u_det1.live[11] && !u_det2.live[11], "nearer held record wins an equal M");
+    start_candidate(3, 5, 1400, metric_of(24, 88), 20, 0, 0, 0, 0, 0);
+    start_candidate(0, 6, 1406, metric_of(24, -36), 20, 0, 0, 0, 0, 0);
+    repeat (40) @(negedge clk_core);
+    check(!u_det3.live[5] && u_det0.live[6], "nearer hit wins across a channel edge");
+    start_candidate(2, 8, 1500, metric_of(23, 0), 20, 0, 0, 0, 0, 0);
+    start_candidate(3, 8, 1502, metric_of(24, 92), 20, 0, 0, 0, 0, 0);
+    repeat (40) @(negedge clk_core);
+    check(!u_det2.live[8] && u_det3.live[8], "larger M wins over a nearer offset");
+    start_candidate(0, 9, 1600, metric_of(24, 60), 20, 0, 0, 0, 0, 0);
+    start_candidate(2, 9, 1602, metric_of(24, 4), 20, 0, 0, 0, 0, 0);
+    start_candidate(1, 9, 1601, metric_of(24, -30), 20, 0, 0, 0, 0, 0);
+    repeat (40) @(negedge clk_core);
+    check(!u_det0.live[9] && !u_det1.live[9] && u_det2.live[9], "nearer upper neighbour wins an equal M");
+
+    // the new hit beside the kind boundary finds no neighbour either way
+    start_candidate(0, 10, 1700, metric_of(24, 50), 20, 0, 0, 0, 0, 0);
+    start_candidate(3, 9, 1700, metric_of(24, 0), 20, 0, 0, 0, 0, 0);
+    repeat (40) @(negedge clk_core);
+    check(u_det0.live[10] && u_det3.live[9], "no merge of an N and an R2 slot");
+    read_counter(1, value);
+    check(value == 6, $sformatf("MERGES counter %0d after equal M cases", value));
+    send_ready(2, 3, 2);
+    send_ready(1, 11, 2);
+    send_ready(0, 6, 2);
+    send_ready(3, 8, 2);
+    send_ready(2, 9, 2);
+    send_ready(0, 10, 2);
+    send_ready(3, 9, 2);
+    repeat (150) @(negedge clk_core);
+    expect_read(16'h0014, 32'h0, 2'b00, "QUEUE empty after equal M cases");
+    read_counter(6, value);
+    check(value == 7, $sformatf("DROPS counter %0d after equal M cases", value));
+
+    // --- readies noted by a hit ---------------------------------------------
+    // A kind 1 in the cycle of a hit belongs to the candidate that the hit
+    // replaces and is cleared with it. One a cycle later waits behind the hit
+    // and then finds a record in HIT, which counts in ERRORS.
+    if (verbose) $display("%0t phase readies noted by a hit", $time);
+    read_counter(7, value);
+    fork
+      u_det0.hit(4, 1800, metric_of(20, 0), 4, 8'h40, 1'b0);
+      u_det0.ready(4, 1);
+    join
+    repeat (40) @(negedge clk_core);
+    read_counter(7, value);
+    check(value == 0, $sformatf("ERRORS counter %0d after a kind 1 in the cycle of a hit", value));
+    fork
+      u_det0.hit(4, 1850, metric_of(21, 0), 4, 8'h40, 1'b0);
+      begin
+        repeat (2) @(negedge clk_core);
+        u_det0.ready(4, 1);
+      end
+    join
+    repeat (40) @(negedge clk_core);
+    read_counter(7, value);
+    check(value == 1, $sformatf("ERRORS counter %0d after a kind 1 behind a waiting hit", value));
+    send_ready(0, 4, 2);
+    read_counter(6, value);
+
+    // --- a write waiting at the port when its slot ends -----------------------
+    // The full decode's first write is held in the port register until a hit
+    // of its slot reaches the pins. It must leave as a read, so word 0 keeps
+    // its mark.
+    if (verbose) $display("%0t phase write fenced at the port", $time);
+    u_det1.hold_writes = 1'b1;
+    start_candidate(1, 12, 9000, 700, 40, 1, 1, 1, 16'h33, 0);
+    u_det1.words[12][0] = 64'h5A5A_0000_0000_A5A5;
+    send_ready(1, 12, 0);
+    fenced_wait = 0;
+    while (!(pg_req_valid[1] && pg_req_write[1] && pg_req_slot[1] == 4'd12) && fenced_wait < 5000) begin
+      @(negedge clk_core);
+      fenced_wait++;
+    end
+    check(fenced_wait < 5000, "full decode write held at the port");
+    void'(expected[16 + 12].pop_back());
+    u_det1.hit(12, 9100, metric_of(20, 0), 28, 8'h41, 1'b0);
+    repeat (10) @(negedge clk_core);
+    u_det1.hold_writes = 1'b0;
+    repeat (100) @(negedge clk_core);
+    check(u_det1.words[12][0] == 64'h5A5A_0000_0000_A5A5, "write of an ended job left as a read");
+    send_ready(1, 12, 2);
+    wait_idle(20000, "after the fenced write");
+    read_counter(2, value);
+    check(value == 1, $sformatf("FIRST_PASS counter %0d after the fenced write", value));
+    read_counter(6, value);
+    read_counter(7, value);
+    check(value == 0, $sformatf("ERRORS counter %0d after the fenced write", value));
 
     // --- one coded and one uncoded frame -----------------------------------
     if (verbose) $display("%0t phase one coded and one uncoded frame", $time);
@@ -788,7 +954,6 @@ module sched_tb;
     send_ready(0, 13, 0);
     repeat (20) @(negedge clk_core);
     send_ready(0, 13, 2);
-    void'(expected[13].pop_back());
     start_candidate(0, 13, 8100, 300, 24, 1, 1, 1, 16'h61, 1);
     send_ready(0, 13, 0);
     expect_write(16'h0004, 32'h0000000F, 4'hF, 2'b00, "decoders on for replay");

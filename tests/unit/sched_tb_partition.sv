@@ -243,8 +243,11 @@ module sched_tb_partition #(
   int      port_free  = 0;
   int      writer_phase = PART * 3;
 
+  // hold_writes keeps a write waiting in the scheduler's port register
+  bit hold_writes = 1'b0;
+
   always @(negedge clk_core) begin
-    pg_req_ready = (port_cycle >= port_free);
+    pg_req_ready = (port_cycle >= port_free) && !(hold_writes && pg_req_valid && pg_req_write);
   end
 
   always @(posedge clk_core or negedge rst_core_n) begin
