@@ -2,7 +2,7 @@
 # tools.mk : commands of the synthesis, layout, simulation and proof tools
 # ---------------------------------------------------------------------------
 
-THREADS     ?= 4
+THREADS     ?= 8
 
 # Layout threads of each level, pinned so that a stage repeats exactly
 THREADS_det_group ?= $(THREADS)
