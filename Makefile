@@ -321,17 +321,22 @@ model-test-bad:
 # SIGNOFF_FLAGS=--record writes the figures of a whole run to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-# Each level's run is a target of its own, so that make -j runs them side
-# by side. A failing level lets the other and the own checks go on under -k.
+# Each level's run is a target of its own.
 define signoff_level_rules
 signoff-$(1): gds-$(1)
 	signoff run signoff/$(1).toml -j $(THREADS) --out $(BUILD)/signoff/$(1) $(SIGNOFF_FLAGS)
 endef
 $(foreach level,$(LEVELS),$(eval $(call signoff_level_rules,$(level))))
 
-signoff-levels: $(addprefix signoff-,$(LEVELS))
+# The top's layout and levels checks read the partition's verdict on the
+# same GDS, so the partition's run must have ended first. The levels run one
+# after the other, whatever the first gives, while the own checks take the
+# other job slot, one at a time.
+signoff-levels: gds
+	failed=0; for level in $(LEVELS); do $(MAKE) --no-print-directory signoff-$$level || failed=1; done; exit $$failed
 
-signoff: signoff-levels $(OWN_CHECKS) $(OWN_CHECKS_BAD)
+signoff: gds
+	$(MAKE) --no-print-directory -k -j2 signoff-levels $(OWN_CHECKS) $(OWN_CHECKS_BAD)
 
 .PHONY: signoff signoff-levels $(addprefix signoff-,$(LEVELS))
 
