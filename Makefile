@@ -287,8 +287,8 @@ gds: $(addprefix gds-,$(LEVELS))
 # folder of its own. The project's own checks then cover what it does not
 # measure; each of them is also run on its bad inputs. make -k signoff runs
 # every one of them whatever fails before.
-OWN_CHECKS := model-test unit-clk flat-timing min-phase check-layout scan-sim xprop-sim switch-sim long-sim
-OWN_CHECKS_BAD := model-test-bad unit-clk-bad flat-timing-bad min-phase-bad check-layout-bad scan-sim-bad xprop-sim-bad switch-sim-bad
+OWN_CHECKS := model-test unit-clk equiv-top flat-timing min-phase check-layout scan-sim xprop-sim switch-sim long-sim
+OWN_CHECKS_BAD := model-test-bad unit-clk-bad equiv-top-bad flat-timing-bad min-phase-bad check-layout-bad scan-sim-bad xprop-sim-bad switch-sim-bad
 
 # ===========================================================================
 # Model tests
