@@ -8,11 +8,14 @@ Project checks
 Tralee-RX is signed off by the sign-off command, once for the partition
 det_group and once for the top tralee_rx. The project's own checks measure
 what that command does not: the clk_core tree and the channels across the
-partition boundary, the starting utilization of the die, scan shift, a
-four-state start from power-up, source switching on the routed netlists and
-meters received from the stream pins. Every figure in this document comes
-from run R8 (derived outline of 3,970 x 3,055 um, RTL frozen at commit
-9728a47) unless another run is named.
+partition boundary, the clock phases at the partition pins, the starting
+utilization of the die, scan shift, a four-state start from power-up,
+source switching on the routed netlists, meters received from the stream
+pins, the carrier sweep of the models, the divider clear of the clock unit
+and the equivalence of the routed top with its RTL. The sections below
+give the figures of run R8 (derived outline of 3,970 x 3,055 um) unless
+another run is named; the figures of run R10 are in the table below and in
+runs/r10_closure.rst.
 
 Each check is a make target that writes a report or log under build/ and
 ends with a non-zero status on a breach, and also on a missing input, a
@@ -21,26 +24,51 @@ the long simulation has a bad-input target, which passes only when its
 check fails with the expected fault. The long simulation runs its bad input
 as part of its own target. ``make ci`` runs the checks that take minutes
 (flat-timing, check-layout, scan-sim, xprop-sim) and their bad inputs.
-``make signoff`` runs the sign-off command on both levels, then all six
-checks and all bad inputs, and ``make -k signoff`` runs every one of them
-whatever fails before.
+``make signoff`` runs the sign-off command on both levels, one after the
+other, and every own check and bad input beside it, and ``make -k signoff``
+runs every one of them whatever fails before.
 
-Run R9 rebuilt the top with a new clock root and scan stitching. Its
-flat timing, layout and scan shift pass, and the four-state runs, whose
-netlists (the top's synthesis netlist and the routed partition) R9 left
-unchanged, stand as in R8. The figures are in runs/r9_closure.rst (clk_core skew 0.277 ns slow and 0.138 ns
-fast, insertion at most 5.025 ns, top chains of at most 465 flops). The
-tables of this document stay those of R8.
+The checks, their limits and the results of R10 are listed below.
 
-The equivalence proof of the routed top (``make equiv-top``, with the
-partitions as boxes and the clocks clk_hs, clk_ls and clk_scan) is a
-further own check. On the R8 top it ended with no answer after 807 s, with
-37,395 of 47,868 points undecided, so it fails, and its bad input (one AND
-gate of u_chan_a.u_mac turned into an OR gate) could not yet be seen to
-fail with a difference. It is not part of ``make signoff`` while it gives
-no answer, and it stands in signoff/pending as equiv_top.
+.. table:: Checks and results of run R10
 
-The checks, their limits and the results of R8 are listed below.
+   =====================  =============  ===================  ==================================  =========================
+   Quantity               Target         Limit                Source                              R10 result
+   =====================  =============  ===================  ==================================  =========================
+   Carrier sweep          model-test     every offset of      Tralee-RX requirements, Targets;    R2 1,210 of 1,210, N 156
+                                         every channel gives  channelizer specification, 11.2   of 156, pass
+                                         its frame
+   Divider clear          unit-clk       no clk_core edge     clocking specification,             108 releases checked,
+                                         while asserted,      sections 10 and 12                  shortest lead 4.340 ns,
+                                         release 4.30 ns                                          pass
+                                         (6.47 ns) ahead
+   Routed top equal to    equiv-top      a proof with every   Tralee-RX requirements,             47,832 of 47,832 points,
+   its RTL                               point decided        Verification and sign-off           EQUIVALENT, pass
+   clk_core skew          flat-timing    0.7 ns at most       Tralee-RX requirements, Targets     0.364 ns, pass
+   Insertion, every sink  flat-timing    5.1 ns at most       Tralee-RX requirements, Targets     4.828 ns, pass
+   West stream port       flat-timing    4.6 to 5.1 ns,       clocking specification, section 9   4.670 to 4.763 ns, pass
+   registers                             slow corner
+   Derated clock phase    min-phase      4.3 ns at least,     Tralee-RX requirements, Targets;    4.3256 ns (slow),
+   at partition pins and                 root chain within    architecture, section 2             4.3354 ns (fast); +5.3 ps,
+   clk_core_out                          40 ps of duty                                            pass
+   Channels between       check-layout   40 um at most        Tralee-RX requirements, Targets     30.0 um, pass
+   partitions
+   Starting utilization   check-layout   56% (55.5 to 56.5%)  Tralee-RX requirements, Floorplan   56.4%, pass
+   =====================  =============  ===================  ==================================  =========================
+
+The scan shift, four-state, source switching and long simulation results
+of R10 come from the clean-checkout run and are listed in runs/runs.rst.
+The equivalence proof is described in tools/README.rst, section 5. The
+phase check reads the routed top with its extraction, one session for each
+mode and corner, with the SDC's 5% derate, and takes the timer's
+pulse-width checks at the four partition clock pins and at clk_core_out,
+so that it stands in for the 4.3 ns limit that the sign-off command's
+pulse-width items do not apply. In wide mode it also reports each
+section's change of the high phase along the clock path. Its bad inputs
+hold a rising edge back 0.15 ns at u_det2 and 50 ps inside the root chain,
+and remove the parasitics. The clock unit's bench and its bad input are
+described in the clocking specification, section 12, and the carrier sweep
+in the channelizer specification, section 11.2.
 
 .. table:: Checks and results of run R8
 
