@@ -14,9 +14,9 @@ figure is the fast corner's. Overflow is the global route's after repair
 (the layer capacities are reduced, no edge is short of real tracks), DRC
 the router's markers after detailed routing. R1 ran on the plan's outline,
 R2 to R7 on the one derived from the first synthesis, R8 on the one derived
-at RTL freeze (plan, section 10), and R9 on the same. From R7 on, setup and hold come from the
+at RTL freeze (plan, section 10), and R9 and R10 on the same. From R7 on, setup and hold come from the
 layout tool's timing of the extracted routes (R7) or from the sign-off
-command (R8, R9), in every mode and corner. n.r.: not reported.
+command (R8 to R10), in every mode and corner. n.r.: not reported.
 
 .. table:: Runs
 
@@ -57,6 +57,13 @@ command (R8, R9), in every mode and corner. n.r.: not reported.
                                                                                                                 sign-off PASS
    R9    85e0cab         tralee_rx   routed   +0.141 / +2.405        0              +0.093     3 edges    0     65,043 cells; sign-off
                                                                                                                 FAIL (stale rows, record)
+   R10   31fc99e         det_group   routed   +0.239 / +2.279        0              +0.086     3 edges    0     46,034 cells; 66.2%; sign-off
+                                                                                                                all but record pass; ECO
+                                                                                                                stage wrote the route through
+   R10   31fc99e         tralee_rx   routed   +0.074 / +1.780        0              +0.084     2 edges    0     66,751 cells; start 56.4%,
+                                                                                                                routed 60.7%; electrical,
+                                                                                                                slack, goals pass; ECO stage
+                                                                                                                wrote the route through
    ====  ==============  ==========  =======  =====================  =============  =========  =========  ====  ==============================
 
 2. Records
@@ -73,8 +80,10 @@ command (R8, R9), in every mode and corner. n.r.: not reported.
 * r8_outline.rst: the derived outline, both levels under the sign-off
   command and the own checks.
 * r9_closure.rst: the top's crossings, the clk_ctl branch and the root
-  chain. signoff.csv holds the sign-off command's figures of R8 (written by
-  its --record option); those of R9 are not recorded yet.
+  chain.
+* r10_closure.rst: both levels on the R2 sub-band RTL, with the test
+  control trees, the partition clock leaves, the forwarded clock's branch,
+  the finished equivalence proof of the top and the ECO stage.
 
 The layout pictures det_group_place.png and tralee_rx_place.png are from R3,
 det_group_route.png and tralee_rx_route.png show the routed levels of R9

@@ -631,11 +631,12 @@ R2 slot does not always track a meter more than 7.5 kHz from its centre. With
 and 59 dB-Hz, and that case alone misses at 70 and 80 dB-Hz as well. The rule
 takes sub-band 1, 8 kHz from the carrier, whose chip timing and frequency
 estimate drift, while sub-band 0, 7 kHz from the carrier, gives the frame. Seeds 3 and 4 pass at 58 and 59 dB-Hz. The
-scheduler keeps the first of two hits with equal metrics (scheduler
-specification, section 3). With that rule (``--tie arrival``) the sweep misses
-5 R2 cases at 57 dB-Hz, and 2 at 60 and at 70 dB-Hz (channel 8 at -17 kHz and
-channel 9 at -1.5 kHz), each taken from a sub-band 9 to 9.5 kHz from the
-carrier.
+sweep ranks the hits of a channel as the scheduler does, by the whole hit
+metric, whose low bits favour the offset estimate nearer the sub-band
+centre, and then by arrival (scheduler specification, section 3; ``--tie
+arrival``, the default). The run of seed 2 on commit 28d7633 gave the same
+single miss, with a hit metric of 6,207 (M of 24 and an offset estimate of
+magnitude 64).
 
 The sweep fails on a bad input. On the channelizer, coefficient and detector
 models of commit baec46f, with R2 sub-bands of 20 kS/s (``--models`` with a
