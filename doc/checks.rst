@@ -36,14 +36,14 @@ The checks, their limits and the results of R10 are listed below.
    Quantity               Target         Limit                Source                              R10 result
    =====================  =============  ===================  ==================================  =========================
    Carrier sweep          model-test     every offset of      Tralee-RX requirements, Targets;    R2 1,210 of 1,210, N 156
-                                         every channel gives  channelizer specification, 11.2   of 156, pass
-                                         its frame
+                                         every channel gives  channelizer specification,          of 156, pass
+                                         its frame            section 11.2
    Divider clear          unit-clk       no clk_core edge     clocking specification,             108 releases checked,
                                          while asserted,      sections 10 and 12                  shortest lead 4.340 ns,
                                          release 4.30 ns                                          pass
                                          (6.47 ns) ahead
-   Routed top equal to    equiv-top      a proof with every   Tralee-RX requirements,             47,832 of 47,832 points,
-   its RTL                               point decided        Verification and sign-off           EQUIVALENT, pass
+   Routed top equal to    equiv-top      a proof with every   Tralee-RX requirements,             2,473 of 2,473 compare
+   its RTL                               point decided        Verification and sign-off           points, EQUIVALENT, pass
    clk_core skew          flat-timing    0.7 ns at most       Tralee-RX requirements, Targets     0.364 ns, pass
    Insertion, every sink  flat-timing    5.1 ns at most       Tralee-RX requirements, Targets     4.828 ns, pass
    West stream port       flat-timing    4.6 to 5.1 ns,       clocking specification, section 9   4.670 to 4.763 ns, pass

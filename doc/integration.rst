@@ -12,10 +12,15 @@ register is specified in the interface specification, and the clock unit and
 resets in the clocking specification. The block is not signed off (section
 10).
 
-The figures are those of run R9, which routed both levels from the RTL
-frozen at commit 9728a47, unless another run is named. Flat timing figures
-come from the project's flat timing check of the routed die, which reads the
-netlists and the extraction of both levels with nominal delays.
+The figures are those of run R10 unless another run is named. R10 built
+both levels from the RTL of commit 2f3fe0e through the detailed route and an
+ECO stage. The ECO stage found no violation at either level and wrote the
+routed files through unchanged, and every hand-off file is taken from it.
+The scan and switching figures come from the clean-checkout run of R10
+(commit 28d7633), which rebuilt the same DEF, netlist and GDS of both
+levels. Flat timing figures come from the project's flat timing check of
+the routed die, which reads the netlists and the extraction of both levels
+with nominal delays.
 
 2. Clock pins
 =============
@@ -44,18 +49,18 @@ pin, which is the block's clk_core insertion target. The block holds the port
 registers of both west streams, the clk_ls stage of the 169 stream included,
 between 4.6 ns and 5.1 ns of insertion at the slow corner (clocking
 specification, section 9), so both ends of each stream handshake see nearly
-the same clock. The flat timing figures of run R9 are listed below.
+the same clock. The flat timing figures of run R10 are listed below.
 
-.. table:: Clock insertion, flat timing of run R9 (ns)
+.. table:: Clock insertion, flat timing of run R10 (ns)
 
    =====  ======  ================  ================  ===============  =============
    Mode   Corner  s868 registers    s169 registers    clk_core, every  clk_core skew
                   (clk_core)        (clk_ls stage)    sink, largest
    =====  ======  ================  ================  ===============  =============
-   wide   slow    4.798 to 4.830    4.786 to 4.791    5.025            0.277
-   wide   fast    2.112 to 2.125    2.101 to 2.105    2.236            0.138
-   nonly  slow    4.791 to 4.822    4.786 to 4.791    5.018            0.276
-   nonly  fast    2.109 to 2.121    2.101 to 2.105    2.232            0.138
+   wide   slow    4.670 to 4.735    4.739 to 4.763    4.828            0.364
+   wide   fast    2.077 to 2.092    2.097 to 2.111    2.131            0.133
+   nonly  slow    4.686 to 4.750    4.739 to 4.763    4.844            0.364
+   nonly  fast    2.083 to 2.098    2.097 to 2.111    2.137            0.133
    =====  ======  ================  ================  ===============  =============
 
 The front ends must tune their streams so that the 868 stream's zero
@@ -66,43 +71,69 @@ lies midway between N channels 2 and 3 (channelizer specification, section
 3. Forwarded clocks
 ===================
 
-clk_core_out and clk_ctl_out are forwarded from leaves of the clk_core and
-clk_ctl trees that are balanced to the mean arrival at the north port
-registers. The host bridge times the frame stream against clk_core_out and
-AXI4-Lite against clk_ctl_out. Each forwarded edge reaches its pin after the
-mean arrival at the registers of its clock, by the amounts below (flat timing
-of run R9). The host therefore sees the block's outputs launched that much
-earlier than its clock edge, and must present the block's inputs that much
-earlier.
+clk_core_out is driven from the root of the clk_core tree through a branch
+of its own, with repeaters to the north edge and a chain of inverter pairs
+that brings it level with the north port registers. clk_ctl_out is driven
+from a leaf of the clk_ctl tree. The host bridge times the frame stream
+against clk_core_out and AXI4-Lite against clk_ctl_out.
 
-.. table:: Forwarded clocks against the north port registers, run R9
+The lead of a forwarded clock is the mean clock arrival at the north port
+registers of its clock less the arrival at its pin. Where the lead is
+positive, the host sees the block's outputs launched that much later than
+its clock edge, and may present the block's inputs that much later but must
+hold them that much longer. Where it is negative, the outputs are launched
+that much earlier and the inputs must be presented that much earlier. The
+leads of run R10 are listed below. clk_core_out leads at the slow corner and
+lags at the fast one, so the host must allow for both signs.
+
+.. table:: Forwarded clocks against the north port registers, flat timing of run R10
 
    ============  =========  =====  ======================  ============  ==============
-   Pin           Registers  Mode   Mean register arrival,  Pin arrival,  Pin after the
-                                   slow (ns)               slow (ns)     mean, slow /
-                                                                         fast (ns)
+   Pin           Registers  Mode   Mean register arrival,  Pin arrival,  Lead, slow /
+                                   slow (ns)               slow (ns)     fast (ns)
    ============  =========  =====  ======================  ============  ==============
-   clk_core_out  39         wide   4.865                   5.119         0.254 / 0.102
-   clk_core_out  39         nonly  4.857                   5.112         0.254 / 0.102
-   clk_ctl_out   111        wide   4.954                   5.237         0.283 / 0.121
-   clk_ctl_out   111        nonly  4.946                   5.229         0.283 / 0.121
+   clk_core_out  39         wide   4.756                   4.650         +0.106 / -0.024
+   clk_core_out  39         nonly  4.772                   4.666         +0.106 / -0.024
+   clk_ctl_out   111        wide   3.964                   4.332         -0.368 / -0.151
+   clk_ctl_out   111        nonly  3.980                   4.348         -0.368 / -0.151
    ============  =========  =====  ======================  ============  ==============
 
-The forwarded clocks are not held to the partition pins' 4.3 ns phase. The
-switching simulation of run R9, with clk_hs at exactly 50.0% and slow-corner
-delays, measured the least phases below, so the host bridge must not rely on
-a duty cycle of clk_core_out above 48.8% (4.241 ns of 8.680 ns) in wide
-mode.
+The project's phase check holds clk_core_out to the 4.3 ns of the partition
+clock pins. It times both phases with clk_hs at exactly 50.0%, 5% derate
+and the routed extraction, and its figures of run R10 are listed below. The
+host bridge can therefore rely on no phase of clk_core_out shorter than
+4.3354 ns in wide mode, 49.9% of the 8.680 ns period. clk_ctl_out has
+twice the period and is not part of the check.
 
-.. table:: Least phases of the forwarded clocks, switching simulation of run R9 (ns)
+.. table:: Derated phases of clk_core_out, phase check of run R10 (ns)
+
+   ======  ==========  =========  ============  ===========
+   Corner  Wide, high  Wide, low  N-only, high  N-only, low
+   ======  ==========  =========  ============  ===========
+   slow    4.3381      4.3385     6.5024        6.5125
+   fast    4.3433      4.3354     6.5116        6.5070
+   ======  ==========  =========  ============  ===========
+
+In the phase check of the clean-checkout run of R10, the path from the
+clk_hs pin to clk_core_out lengthens the high phase by 1.1 ps at the slow
+corner and 4.5 ps at the fast one, so clk_core_out keeps the duty cycle of
+clk_hs to within a few picoseconds.
+
+The switching simulation of the clean-checkout run of R10 switched the
+source of clk_core 20 times each way, with clk_hs at exactly 50.0% and the
+slow corner's delays of the routed netlists, and measured the least phases
+below. The phases during the switches were no shorter than those in wide
+mode, and all 20 frames matched the reference model. The figures of its
+fast-corner run come from the same switching simulation of the
+clean-checkout run and are recorded in runs/runs.rst.
+
+.. table:: Least phases of the forwarded clocks, switching simulation, clean-checkout run of R10 (ns)
 
    ============  ======  ===========  ==========  =============  ============
    Pin           Corner  Wide, high   Wide, low   N-only, high   N-only, low
    ============  ======  ===========  ==========  =============  ============
-   clk_core_out  slow    4.241        4.439       6.411          6.607
-   clk_core_out  fast    4.304        4.376       6.477          6.541
-   clk_ctl_out   slow    8.585        8.775       12.923         13.113
-   clk_ctl_out   fast    8.646        8.714       12.984         13.052
+   clk_core_out  slow    4.342        4.338       6.507          6.511
+   clk_ctl_out   slow    8.645        8.715       12.983         13.053
    ============  ======  ===========  ==========  =============  ============
 
 4. Mode changes
@@ -227,19 +258,25 @@ clk_core, clk_hs and clk_ls are held low, both resets are held inactive and
 the SRAMs are disabled. scan_mode may change only while the clocks stand
 still, because it reaches clock and reset paths. scan_en high shifts the
 chains on the rising edge of clk_scan. Each scan_in bit feeds one chain that
-ends on the scan_out bit of the same number, without inversion. The chains of
-run R9, traced from the routed netlists and flushed by the scan shift
-simulation, are listed below.
+ends on the scan_out bit of the same number, without inversion. scan_mode
+and scan_en each drive a buffer tree of their own inside the block, whose
+repeaters join the south pin, so the SoC sees one buffer input at each of
+them.
 
-.. table:: Scan chains, run R9
+The chains of the clean-checkout run of R10, traced from the ECO-stage
+netlists and flushed by its scan shift simulation, are listed below. Every
+chain of both levels shifted its pattern through, and every reset net
+stayed inactive and every SRAM enable off throughout the shift.
+
+.. table:: Scan chains, clean-checkout run of R10
 
    =========  ===========  ======  ======  ==================================  ==============
    Level      Scan bits    Chains  Flops   Lengths (flops)                     Lockup latches
    =========  ===========  ======  ======  ==================================  ==============
-   tralee_rx  0 to 19      20      8,666   465 (chain 0), 434 (18 chains),     4
-                                           389 (chain 19)
-   u_det k    20 + 20k to  20      8,554   428 (19 chains), 422 (one chain)    0
-              39 + 20k
+   tralee_rx  0 to 19      20      8,661   465 (chain 0), 434 (18 chains),     4
+                                           384 (chain 19)
+   u_det k    20 + 20k to  20      8,715   436 (19 chains), 431 (the last      0
+              39 + 20k                     chain)
    =========  ===========  ======  ======  ==================================  ==============
 
 Only shift was simulated. Capture and the coverage of a test pattern set are
@@ -257,35 +294,38 @@ top's TopMetal2 straps. Signals use Metal1 to TopMetal1 at the top and
 Metal1 to Metal5 in a partition, so TopMetal2 carries supply only.
 
 The static IR-drop limit of 3% per rail is shared as 1.5% in each partition
-and 1.5% at the top, because the two drops add. The figures of run R9 are
+and 1.5% at the top, because the two drops add. The figures of run R10 are
 listed below. The sign-off command computed them with ideal supplies on every
 supply pin shape, so the SoC grid must join every TopMetal2 pin shape of both
 rails, and the SoC's own drop up to those pins is not part of them.
 
-.. table:: Static IR drop, sign-off of run R9
+.. table:: Static IR drop, sign-off of run R10
 
    =========  ===================================  =======  =======  =======
    Level      Supplies                             VDD      VSS      Limit
    =========  ===================================  =======  =======  =======
-   det_group  175 VDD and 178 VSS shapes on        0.027%   0.019%   1.5%
+   det_group  175 VDD and 178 VSS shapes on        0.025%   0.020%   1.5%
               TopMetal1
-   tralee_rx  183 shapes of each rail on           0.079%   0.075%   1.5%
+   tralee_rx  183 shapes of each rail on           0.051%   0.089%   1.5%
               TopMetal2
    =========  ===================================  =======  =======  =======
 
-The power behind these figures is 132.7 mW for the whole block at 1.2 V, of
-which each partition takes 16.7 mW (sign-off of run R9). It comes from the
-activity of the sign-off benches without cell delays, so glitch power is left
-out.
+The sign-off of run R10 gives 15.74 mW for each partition in its own run and
+66.46 mW for the top at 1.2 V. The top's figure counts the four partitions
+at zero, because the partition's Liberty view carries no power, so it
+covers the top's own cells and SRAMs only, and the top's IR drop above
+leaves out the partitions' current. The whole block therefore takes about
+129.4 mW. Each figure comes from the activity of its level's sign-off bench
+without cell delays, so glitch power is left out.
 
 9. Hand-off views
 =================
 
-``make handoff`` writes the views of both levels from their routed
-databases into ``build/handoff/LEVEL/``, each folder with a MANIFEST that
-lists every file with its level, kind, corner, mode, size and SHA-256, the
-routed database and the commit. It empties the folders first and fails,
-leaving no folder, when a file is missing, empty or older than its routed
+``make handoff`` writes the views of both levels from the databases of
+their ECO stage (eco.odb) into ``build/handoff/LEVEL/``, each folder with a
+MANIFEST that lists every file with its level, kind, corner, mode, size and
+SHA-256, the database and the commit. It empties the folders first and
+fails, leaving no folder, when a file is missing, empty or older than that
 database. The files of each level are listed below.
 
 .. table:: Hand-off files of each level (LEVEL is det_group or tralee_rx)
@@ -293,10 +333,11 @@ database. The files of each level are listed below.
    ==================  ========  =================  ===========  ===========================================
    File                Kind      Corner             Mode         Source
    ==================  ========  =================  ===========  ===========================================
-   LEVEL.gds           GDS       every              every        routed DEF streamed with the cell and SRAM
-                                                                 layouts, the top with the partition's GDS
-   LEVEL.lef           LEF       every              every        abstract of the routed level
-   LEVEL.v             netlist   every              every        routed netlist with scan flops, clock
+   LEVEL.gds           GDS       every              every        ECO-stage DEF streamed with the cell and
+                                                                 SRAM layouts, the top with the partition's
+                                                                 GDS
+   LEVEL.lef           LEF       every              every        abstract of the ECO-stage level
+   LEVEL.v             netlist   every              every        ECO-stage netlist with scan flops, clock
                                                                  tree, antenna diodes and fill
    LEVEL_CORNER.lib    Liberty   slow, typ or fast  every        timing view of one corner
    LEVEL_CORNER.spef   SPEF      slow, typ or fast  every        extraction of the routed wires
@@ -314,21 +355,21 @@ The top's SPEF holds the top's own nets with the partitions as blocks, so a
 flat timing of the die reads the partition's SPEF once for each of u_det0 to
 u_det3.
 The extraction rules of the flow platform hold one process corner, so the
-three SPEF files of a level carry the same nominal parasitics (in run R9 the
-partition's are identical and the top's differ only in the sixth digit of a
-few values). The sign-off command extracts its own, at maximum RC for the
+three SPEF files of a level carry the same nominal parasitics (in run R10
+the partition's are identical and the top's differ in about 150 values, by
+at most 2.4%). The sign-off command extracts its own, at maximum RC for the
 slow corner and minimum RC for the fast one, so timing with the hand-off SPEF
 is not the signed-off timing.
 
 Each SDC is the level's constraint file read for one mode as the sign-off
 command reads it, with scan_en held by case analysis and the port driving
-cells kept, and written back by the layout tool on the routed level with its
-slow and fast extraction. It needs neither SIGNOFF_MODE nor the sign-off
-command's helper. Its port delays name the port register nearest the mean
-clock arrival at both corners (-reference_pin). The sign-off command chooses
-such a register at each corner alone, from its own extraction, so its budgets
-can differ from these by the difference between the two registers' clock
-arrivals, both of which lie near the mean.
+cells kept, and written back by the layout tool on the level's ECO-stage
+database with its slow and fast extraction. It needs neither SIGNOFF_MODE
+nor the sign-off command's helper. Its port delays name the port register
+nearest the mean clock arrival at both corners (-reference_pin). The
+sign-off command chooses such a register at each corner alone, from its own
+extraction, so its budgets can differ from these by the difference between
+the two registers' clock arrivals, both of which lie near the mean.
 
 No figure rests on a typical-only SRAM model, because all 17 SRAMs have slow,
 typical and fast views. The figures below rest on abstracts and are
@@ -337,8 +378,8 @@ estimates:
 * The top's sign-off timing, slew and load figures time each partition
   through its Liberty view. The flat timing of section 2 and 3 times the
   partitions from their own netlists and extraction, with nominal delays.
-* The top's power and IR-drop figures count each partition with the power of
-  its own run.
+* The top's power and IR-drop figures leave out the partitions, whose
+  Liberty view carries no power (section 8).
 * Timing of the SoC with LEVEL_CORNER.lib of the top is an estimate against
   timing with the netlists and SPEF of both levels.
 
@@ -353,25 +394,41 @@ below.
    ================================  ============================================================
    Item                              Figure and cause
    ================================  ============================================================
-   Least clock phase at the          The derated pulse-width check reads 4.292 ns at u_det2 at
-   partition pins                    the slow corner against 4.3 ns, and the switching
-                                     simulation 4.310 ns (slow) and 4.327 ns (fast), all with
-                                     clk_hs at 50.0% (run R9). u_det2's rising edge comes 35 ps
-                                     after the other partitions' and has not been traced to its
-                                     leaf. The sign-off command's own pulse-width item takes the
-                                     cell's limit and cannot judge this.
-   clk_core_out duty cycle           High phase 4.241 ns of 8.680 ns at the slow corner (run R9,
-                                     section 3), not held to 4.3 ns.
-   scan_mode slew                    2.578 ns at u_det3/scan_mode against 2.498 ns, slow corner,
-                                     every mode (sign-off, run R9). The net has no buffer tree.
-   R2 meters near a channel centre   A meter 0 to about 3 kHz from its R2 channel centre gives
-                                     hits but no frame, in the models and in the RTL, so about
-                                     two fifths of each R2 channel is lost (long simulations of
-                                     meters from the pins, RTL of commit 9728a47).
-   Equivalence of the routed top     The sign-off command's register check misreads two
-                                     ascending arrays of the channelizer (702 of 8,710
-                                     registers), and the project's own proof of the routed top
-                                     ended with 37,395 of 47,868 points undecided (run R8 top).
+   Least clock phase at the          The sign-off command's pulse-width items at the u_det
+   partition pins                    clk_core pins take the cell's limit, not 4.3 ns, so they
+                                     cannot judge it. The project's phase check stands in. With
+                                     5% derate and clk_hs at 50.0% it reads 4.3256 ns at u_det0
+                                     (high, slow corner) and 4.3354 ns at clk_core_out (low,
+                                     fast corner) in run R10. The switching simulation of the
+                                     clean-checkout run of R10 measures 4.332 ns at u_det0 and
+                                     u_det1 (high) with the slow corner's delays. Its
+                                     fast-corner figure is recorded in runs/runs.rst.
+   Sign-off verdicts                 In the clean-checkout run of R10 the sign-off command passed
+                                     the partition (SIGNOFF PASS, 29 checks). The top's verdict
+                                     of that run is recorded in runs/runs.rst. The first
+                                     sign-off run of R10 passed 24 checks of the top. Its DRC
+                                     ran out of memory beside a second build, its LVS and levels
+                                     checks read the partition before the partition's run had
+                                     passed, and its crossings, electrical and rtl items have
+                                     since been listed with reasons or removed.
+   Power of the top                  The partition's Liberty view carries no power, so the
+                                     top's 66.46 mW and its IR drop leave out the four
+                                     partitions (section 8).
+   Equivalence of the routed top     The sign-off command's rtl check pairs the registers of
+                                     ascending arrays in reverse, so the channelizer, scheduler
+                                     and output registers stand under [[retimed]]. The
+                                     project's own proof of the routed top ends equivalent in
+                                     run R10 and in its clean-checkout run. It leaves out shift
+                                     mode, the scan outputs and glitches.
+   R2 meters between sub-bands       In the RTL of commit 2f3fe0e every R2 carrier lies within
+                                     7.5 kHz of a sub-band centre, where the whole signal is in
+                                     the flat passband (detector specification, section 14).
+                                     The carrier sweep of the models gives every R2 and N offset
+                                     its frame with seed 1, and with seed 2 misses one R2 case,
+                                     channel 4 at -15.5 kHz (channelizer specification, section
+                                     11.2). The long simulations of meters from the pins on
+                                     this RTL come from the clean-checkout run of R10 and are
+                                     recorded in runs/runs.rst.
    DRC                               The kit's extra rules and density are not checked.
    Hand-off SPEF                     Nominal parasitics for every corner (section 9).
    Scan                              Capture and pattern coverage are not simulated.

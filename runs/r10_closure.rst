@@ -110,7 +110,8 @@ with the clock roots left in the search found no relation between the
 registers. The proof now cuts the clk_core and clk_ctl roots into compared
 outputs with free clocks behind them, counts the RTL's unknowns as
 don't-care and leaves mode_nonly free. On the routed top of R10 it ends
-EQUIVALENT in 121 s with all 47,832 points decided, and its bad input (one
+EQUIVALENT in 121 s, with all 2,473 compare points (81 outputs and 2,392
+pins of the nine boxes) compared, and its bad input (one
 AND gate of u_chan_a.u_mac turned into OR) ends with the difference at that
 gate. The five modules stand under [[retimed]] in the top's configuration
 (tools/README.rst, section 5).

@@ -489,18 +489,24 @@ the 169 stage's test mux a chain of its own, so that every register and the
 partitions' internal registers reach the insertion of section 9. Inverters
 go in pairs because a pair's rise and fall delays cancel, where a chain of
 buffers would add each buffer's difference. The chain's last net drives only
-the tree's first buffer and a buffer for the clk_ctl branch beside it. A
+the tree's first buffer, a buffer for the clk_ctl branch beside it and a
+small buffer for the clk_core_out branch. A
 long wire on that net, as once to the divider across the strip, slowed the
 rising edge at the partition pins by about 40 ps against the falling one at
-the slow corner. The chains of the routed die are listed below.
+the slow corner. Each chain is as long as the tree stage's latencies ask for
+(layout scripts, clock tree stage), so that the port registers of its
+stream reach about 4.9 ns there. The chains of the routed die of run R10 are
+listed below.
 
 .. table:: Root chains at the top
 
    ==============  =======================================  ==========================
    Root            Chain                                    Purpose
    ==============  =======================================  ==========================
-   clk_core        27 x (inv_4, inv_4)                      insertion
-   169 stage       28 x (inv_4, inv_4)                      insertion
+   clk_core        25 x (inv_4, inv_4)                      insertion
+   169 stage       26 x (inv_4, inv_4)                      insertion
+   clk_core_out    16 x (inv_4, inv_4)                      level with the north
+                                                            port registers
    clk_scan, arms  9 delay cells (dlygate4sd3_1)            shift hold against clk_core
    clk_scan, 169   7 delay cells (dlygate4sd3_1)            shift hold against clk_core
    ==============  =======================================  ==========================
@@ -513,8 +519,12 @@ with the clk_core ones, because the divider's clock-to-output and the
 clk_ctl tree make up the tree depth of clk_core. The divider is therefore
 about 2 ns ahead of the registers that it times, and a buffer carries its
 data loads (ctl_phase and the next scan flop) so that their hold can be
-repaired. The forwarded clocks come from leaves of the clk_core and clk_ctl
-trees.
+repaired. clk_ctl_out comes from a leaf of the clk_ctl tree. clk_core_out
+takes clk_core at the root of its tree through a branch of its own, with
+sg13g2_buf_16 repeaters to the north port and an sg13g2_buf_8 at the port,
+because the register tree's leaves delayed its rising edge more than its
+falling one. Each partition clock pin has the same sg13g2_buf_8 leaf,
+25 um from the pin, for the same reason.
 
 9. Port registers of the west streams
 =====================================
