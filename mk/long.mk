@@ -5,7 +5,8 @@
 include tools/long.mk
 
 LONG_BUILD ?= $(BUILD)/long
-LONG_RUNS  := r2_wide n_wide n_nonly merge
+LONG_RUNS  := r2_wide n_wide n_nonly merge \
+              $(foreach group,r2_wide n_wide n_nonly,$(addprefix $(group)_,0 p3 m3 p7p5 m7p5))
 LONG_MODEL := model/gen_long_vectors.py model/channelizer.py model/chan_coef_tables.py \
               model/detector.py model/decoder.py model/scheduler.py
 LONG_BENCH := tests/tb_axis_source.sv tests/tb_axis_sink.sv tests/tb_axil_master.sv \
@@ -34,10 +35,14 @@ $(LONG_BUILD)/bench/Vlong_tb: $(LONG_SOURCES) $(LONG_BENCH) tools/long.mk
 # must equal the committed one, so the samples and the expected results
 # always come from the same models. The run's files are replaced only when
 # the case changes, so that an edit of a model alone reruns nothing.
+# LONG_MODEL_OPTIONS=--frame-optional accepts a case in which the models do
+# not give the meter's frame.
+LONG_MODEL_OPTIONS ?=
+
 define long_rules
 $(LONG_BUILD)/$(1)/case.hex: $(LONG_MODEL) tests/cases/long_$(1).hex
 	@mkdir -p $$(@D)/new
-	python3 model/gen_long_vectors.py $(1) --out $$(@D)/new > $$(@D)/model.log
+	python3 model/gen_long_vectors.py $(1) $(LONG_MODEL_OPTIONS) --out $$(@D)/new > $$(@D)/model.log
 	cmp $$(@D)/new/case.hex tests/cases/long_$(1).hex \
 	    || { echo "tests/cases/long_$(1).hex is not what the models give"; exit 1; }
 	cmp -s $$(@D)/new/case.hex $$@ || mv $$(@D)/new/case.hex $$(@D)/new/s868.hex $$(@D)/new/s169.hex $$(@D)/

@@ -17,6 +17,9 @@ build time:
     python3 model/gen_long_vectors.py RUN --case FILE --corrupt DIR
                                                         FILE with one frame byte
                                                         changed, into DIR
+
+With --frame-optional a run whose frame the models do not give is written
+with the records they do give, which may be none, instead of failing.
 """
 
 import argparse
@@ -52,6 +55,31 @@ RUNS = {
                   amplitude=220.0, noise=6.0, seed=14, lead_ms=4.0),
 }
 
+# Carriers at 0, +3, -3, +7.5 and -7.5 kHz from a sub-band centre. R2 meters
+# use sub-band 1 of channel 3 throughout. An N carrier must stay inside its
+# 12.5 kHz channel, so +7.5 kHz is taken from sub-band 0 and -7.5 kHz from
+# sub-band 3, the others from sub-band 1.
+SUB_BAND_OFFSETS = [("0", 0.0), ("p3", 3.0), ("m3", -3.0), ("p7p5", 7.5), ("m7p5", -7.5)]
+
+
+def sub_band_runs(kind, mode, channel, l_field, first_seed):
+    centre = channelizer.r2_centre_khz if kind == "r2" else channelizer.n_centre_khz
+    for number, (label, from_sub_band) in enumerate(SUB_BAND_OFFSETS):
+        sub_band = 1
+        if kind == "n" and from_sub_band == 7.5:
+            sub_band = 0
+        elif kind == "n" and from_sub_band == -7.5:
+            sub_band = 3
+        offset = centre(channel, sub_band) - centre(channel) + from_sub_band
+        RUNS["%s_%s_%s" % (kind, mode, label)] = dict(
+            mode=mode, kind=kind, channel=channel, offset_khz=offset, l_field=l_field,
+            amplitude=220.0, noise=6.0, seed=first_seed + number, lead_ms=4.0)
+
+
+sub_band_runs("r2", "wide", 3, 25, 21)
+sub_band_runs("n", "wide", 3, 10, 31)
+sub_band_runs("n", "nonly", 1, 25, 41)
+
 RATE_868 = 1920e3
 RATE_169 = 1280e3
 CHIP_RATE = 4800.0
@@ -64,6 +92,11 @@ END_MARK = 0x454E4400
 
 # A run ends a few symbols after the first page, or the whole frame, is in.
 SYMBOL_MARGIN = 6
+
+# A hit's two record words are staged one a cycle, and no hit is taken
+# while any words wait, so hits that arrive before the staging ends are
+# taken together.
+HIT_WORDS = 2
 
 
 # ---------------------------------------------------------------------------
@@ -117,20 +150,9 @@ def carrier_khz(run):
 
 def modulate(run, chips, rate, count, start, rng):
     """Complex meter signal of count samples, the first chip at sample start."""
-    kind = run["kind"]
     per_chip = rate / CHIP_RATE
     length = int(math.ceil(len(chips) * per_chip))
-    times = np.arange(length) / per_chip
-    index = np.clip(np.floor(times).astype(int), 0, len(chips) - 1)
-    deviation = detector.DEVIATION_HZ[kind]
-    levels = np.where(np.array(chips)[index] == 1, deviation, -deviation)
-    if kind == "n":
-        # Gaussian shaping, BT 0.5
-        span = int(per_chip * 3)
-        taps = np.arange(-span, span + 1) / per_chip
-        sigma = math.sqrt(math.log(2)) / (2 * math.pi * 0.5)
-        pulse = np.exp(-taps ** 2 / (2 * sigma ** 2))
-        levels = np.convolve(levels, pulse / pulse.sum(), mode="same")
+    levels = detector.chip_frequency(run["kind"], chips, per_chip, length)
     frequency = np.zeros(count)
     envelope = np.zeros(count)
     end = min(count, start + length)
@@ -190,10 +212,11 @@ def slot_events(run, samples_868, samples_169):
     events = []
     if samples_868:
         out = channelizer.chan_a_run(samples_868)
-        emitted = {2: 0, 1: 1, 3: 2, 0: 3}
+        # chan_a's rotation gives sub-bands 2 and 1, then 3 and 0 four cycles later
+        emitted = {2: 0, 1: 1, 3: 4, 0: 5}
         for slot, part, i, q, index in out:
-            block = 6 * index + slot % 6
-            cycle = SPACING_868 * (16 * block + 15) + 700 + 40 * (slot // 6) + emitted[part]
+            block = 3 * index + slot % 3
+            cycle = SPACING_868 * (16 * block + 15) + 570 + 116 * (slot // 3) + emitted[part]
             events.append((cycle, part, slot, i, q, index))
     spacing = SPACING_169[run["mode"]]
     out = channelizer.chan_b_run(samples_169)
@@ -220,10 +243,17 @@ class Candidate:
 
 class System:
     """A first page is checked, and a complete frame decoded, checked and
-    copied, before the next sample of its slot. The model holds while that
-    work ends within the spacing of a slot's samples, 5,760 cycles in wide
-    mode and 3,840 in N-only. A header trial takes about 260 cycles and the
-    full decode of these frames (at most 32 coded bytes) about 520."""
+    copied, before the next detection sample of its slot. The model holds
+    while that work ends within the spacing of a slot's detection samples,
+    5,760 cycles in wide mode and 3,840 in N-only. A header trial takes about
+    260 cycles and the full decode of these frames (at most 32 coded bytes)
+    about 520.
+
+    A hit that arrives before the words of earlier hits are staged is taken
+    with them, round robin by partition and not in arrival order. That order
+    decides a merge of equal metrics, such as that of a meter midway between
+    two R2 sub-bands, so the model keeps it. It assumes that the processor is
+    free when the staging ends."""
 
     def __init__(self, coded_slots=0xFC00):
         self.detectors = [detector.Detector(LANES) for _ in range(4)]
@@ -233,6 +263,9 @@ class System:
         self.records = []
         self.frames = []
         self.released = 0
+        self.waiting = []
+        self.staged = 0
+        self.last_part = scheduler.PARTITIONS - 1
 
     def pool_state(self, part, slot):
         cand = self.candidates.get((part, slot))
@@ -255,6 +288,7 @@ class System:
         cand = self.candidates[(part, slot)]
         if cand.words and not cand.complete and len(cand.symbols) >= 16 * cand.words:
             self.sched.rdy(part, slot, 1)
+            self.last_part = part
             cand.complete = True
 
     def run_jobs(self):
@@ -301,7 +335,22 @@ class System:
             passed, _ = decoder.crc_full_bytes(cand.decoded, length)
             self.sched.done(unit, passed, length - 1)
 
+    def take_hits(self):
+        """Waiting hits in the processor's order, round robin from the
+        partition after that of the last event taken."""
+        while self.waiting:
+            turn = min(range(len(self.waiting)),
+                       key=lambda n: ((self.waiting[n][1] - self.last_part - 1) % scheduler.PARTITIONS, n))
+            cycle, part, slot, hit = self.waiting.pop(turn)
+            self.sched.hit(part, slot, hit["index"], hit["metric"], hit["offset"],
+                           hit["rssi"], 0, cycle >> 16)
+            self.last_part = part
+            self.apply_releases()
+        self.run_jobs()
+
     def sample(self, cycle, part, slot, i, q, index):
+        if self.waiting and cycle > self.staged:
+            self.take_hits()
         busy, locked = self.pool_state(part, slot)
         hit, symbol = self.detectors[part].sample(slot, i, q, index, busy, locked)
         cand = self.candidates.get((part, slot))
@@ -310,16 +359,18 @@ class System:
             if len(cand.symbols) == 256 and not cand.locked:
                 cand.locked = True
                 self.sched.rdy(part, slot, 0)
+                self.last_part = part
             elif cand.locked:
                 self.check_full(part, slot)
         if hit is not None:
             record = dict(hit, part=part, cycle=cycle)
             self.hits.append(record)
             self.candidates[(part, slot)] = Candidate()
-            self.sched.hit(part, slot, hit["index"], hit["metric"], hit["offset"],
-                           hit["rssi"], 0, cycle >> 16)
+            self.staged = max(self.staged, cycle) + HIT_WORDS
+            self.waiting.append((cycle, part, slot, hit))
         self.apply_releases()
-        self.run_jobs()
+        if not self.waiting:
+            self.run_jobs()
 
 
     def free_pages(self):
@@ -346,6 +397,7 @@ def simulate(run, samples_868, samples_169):
     system = System()
     for event in slot_events(run, samples_868, samples_169):
         system.sample(*event)
+    system.take_hits()
     return system
 
 
@@ -387,7 +439,7 @@ def write_samples(path, samples):
             handle.write("%08x\n" % ((1 << 31) | ((q & 0xFFF) << 12) | (i & 0xFFF)))
 
 
-def generate(name):
+def generate(name, frame_optional=False):
     run = RUNS[name]
     rng = np.random.default_rng(run["seed"])
     frame = meter_frame(run, rng)
@@ -397,9 +449,9 @@ def generate(name):
     # the meter's frame must come out exactly once
     expected = list(frame) + ([0] if run["kind"] == "n" else [])
     found = [entry for entry, data in system.frames if list(data) == expected]
-    if len(found) != 1:
+    if len(found) > 1 or (len(found) == 0 and not frame_optional):
         raise SystemExit("%s: the models give the meter's frame %d times" % (name, len(found)))
-    return run, frame, samples_868, samples_169, system
+    return run, frame, samples_868, samples_169, system, bool(found)
 
 
 def corrupt(case_path, directory):
@@ -428,6 +480,7 @@ def main():
     parser.add_argument("--list", action="store_true")
     parser.add_argument("--case")
     parser.add_argument("--corrupt")
+    parser.add_argument("--frame-optional", action="store_true")
     args = parser.parse_args()
     if args.list:
         print(" ".join(RUNS))
@@ -440,7 +493,7 @@ def main():
 
     check_fast_correlate()
     detector.correlate = fast_correlate
-    run, frame, samples_868, samples_169, system = generate(args.run)
+    run, frame, samples_868, samples_169, system, arrived = generate(args.run, args.frame_optional)
     lines = case_lines(args.run, run, frame, samples_868, samples_169, system)
     text = "\n".join(lines) + "\n"
 
@@ -454,10 +507,11 @@ def main():
         write_samples(os.path.join(args.out, "s868.hex"), samples_868)
         write_samples(os.path.join(args.out, "s169.hex"), samples_169)
     for hit in system.hits:
-        print("hit p%d s%-2d index %5d metric %2d offset %4d rssi %3d cycle %d" % (
+        print("hit p%d s%-2d index %5d metric 0x%04x offset %4d rssi %3d cycle %d" % (
             hit["part"], hit["slot"], hit["index"], hit["metric"], hit["offset"],
             hit["rssi"], hit["cycle"]))
     print("records %d, counters %s" % (len(system.records), system.sched.counters))
+    print("frame %s" % ("yes" if arrived else "no"))
 
 
 if __name__ == "__main__":

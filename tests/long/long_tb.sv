@@ -277,18 +277,18 @@ module long_tb;
         break;
       end
     if (match < 0) begin
-      fail($sformatf("hit on slot number %0d index %0d metric %0d not in the model", entry,
+      fail($sformatf("hit on slot number %0d index %0d metric 0x%04h not in the model", entry,
                      dut.hit_index[part], dut.hit_metric[part]));
       return;
     end
     hit_seen[match]  = 1'b1;
     hit_cycle[match] = core_cycles;
-    $display("hit  slot number %2d index %5d metric %2d offset %4d rssi %3d cycle %0d (model %0d)",
+    $display("hit  slot number %2d index %5d metric 0x%04h offset %4d rssi %3d cycle %0d (model %0d)",
              entry, dut.hit_index[part], dut.hit_metric[part], $signed(dut.hit_offset[part]),
              dut.hit_rssi[part], core_cycles, hit_model_cycle[match]);
     if (dut.hit_index[part] !== hit_index[match] || dut.hit_metric[part] !== hit_metric[match]
         || dut.hit_offset[part] !== hit_offset[match] || dut.hit_rssi[part] !== hit_rssi[match])
-      fail($sformatf("hit on slot number %0d: index %0d metric %0d offset %0d rssi %0d, model %0d %0d %0d %0d",
+      fail($sformatf("hit on slot number %0d: index %0d metric 0x%04h offset %0d rssi %0d, model %0d 0x%04h %0d %0d",
                      entry, dut.hit_index[part], dut.hit_metric[part], $signed(dut.hit_offset[part]),
                      dut.hit_rssi[part], hit_index[match], hit_metric[match], $signed(hit_offset[match]),
                      hit_rssi[match]));
@@ -427,7 +427,7 @@ module long_tb;
       free_model[part] = int'(case_words[13 + part]);
     queue_model = case_words[17];
     if (count_169 == 0 || count_169 >= STREAM_DEPTH || count_868 >= STREAM_DEPTH || hit_total > MAX_HITS
-        || record_total == 0 || record_total > MAX_RECORDS || (nonly && count_868 != 0)
+        || record_total > MAX_RECORDS || (nonly && count_868 != 0)
         || (!nonly && count_868 == 0)) begin
       fail("case file header out of range");
       return;
