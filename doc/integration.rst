@@ -9,8 +9,9 @@ Tralee-RX is delivered as one hard block, ``tralee_rx``, that contains four
 copies of the hardened partition ``det_group``. The SoC sees the top's pins,
 its TopMetal2 supply pins and the hand-off views of section 9. Every pin and
 register is specified in the interface specification, and the clock unit and
-resets in the clocking specification. The block is not signed off (section
-10).
+resets in the clocking specification. Both levels are signed off (SIGNOFF
+PASS) in the clean-checkout run of R10; the items that stay open are listed
+in section 10.
 
 The figures are those of run R10 unless another run is named. R10 built
 both levels from the RTL of commit 2f3fe0e through the detailed route and an
@@ -123,9 +124,8 @@ The switching simulation of the clean-checkout run of R10 switched the
 source of clk_core 20 times each way, with clk_hs at exactly 50.0% and the
 slow corner's delays of the routed netlists, and measured the least phases
 below. The phases during the switches were no shorter than those in wide
-mode, and all 20 frames matched the reference model. The figures of its
-fast-corner run come from the same switching simulation of the
-clean-checkout run and are recorded in runs/runs.rst.
+mode, and all 20 frames matched the reference model, at both corners
+(runs/r10_switching.rst).
 
 .. table:: Least phases of the forwarded clocks, switching simulation, clean-checkout run of R10 (ns)
 
@@ -134,6 +134,8 @@ clean-checkout run and are recorded in runs/runs.rst.
    ============  ======  ===========  ==========  =============  ============
    clk_core_out  slow    4.342        4.338       6.507          6.511
    clk_ctl_out   slow    8.645        8.715       12.983         13.053
+   clk_core_out  fast    4.342        4.338       6.512          6.506
+   clk_ctl_out   fast    8.672        8.688       13.010         13.026
    ============  ======  ===========  ==========  =============  ============
 
 4. Mode changes
@@ -310,13 +312,14 @@ rails, and the SoC's own drop up to those pins is not part of them.
               TopMetal2
    =========  ===================================  =======  =======  =======
 
-The sign-off of run R10 gives 15.74 mW for each partition in its own run and
-66.46 mW for the top at 1.2 V. The top's figure counts the four partitions
-at zero, because the partition's Liberty view carries no power, so it
-covers the top's own cells and SRAMs only, and the top's IR drop above
-leaves out the partitions' current. The whole block therefore takes about
-129.4 mW. Each figure comes from the activity of its level's sign-off bench
-without cell delays, so glitch power is left out.
+The sign-off of the clean-checkout run of R10 gives 15.74 mW for each
+partition in its own run and 129.40 mW for the whole block at 1.2 V, in
+which each partition copy counts with its own run's power, since that run
+passed on the same GDS. The top's IR drop above counts the current of the
+top's own cells and SRAMs, because the partition's Liberty view carries no
+power, and each partition's own drop is given in its row. Each power figure
+comes from the activity of its level's sign-off bench without cell delays,
+so glitch power is left out.
 
 9. Hand-off views
 =================
@@ -378,7 +381,7 @@ estimates:
 * The top's sign-off timing, slew and load figures time each partition
   through its Liberty view. The flat timing of section 2 and 3 times the
   partitions from their own netlists and extraction, with nominal delays.
-* The top's power and IR-drop figures leave out the partitions, whose
+* The top's IR-drop figure leaves out the partitions' current, whose
   Liberty view carries no power (section 8).
 * Timing of the SoC with LEVEL_CORNER.lib of the top is an estimate against
   timing with the netlists and SPEF of both levels.
@@ -386,8 +389,8 @@ estimates:
 10. Known limitations
 =====================
 
-The block is not signed off. The open items and their figures are listed
-below.
+The items that stay open, or that rest on an own check or an estimate, are
+listed below.
 
 .. table:: Known limitations
 
@@ -401,19 +404,18 @@ below.
                                      (high, slow corner) and 4.3354 ns at clk_core_out (low,
                                      fast corner) in run R10. The switching simulation of the
                                      clean-checkout run of R10 measures 4.332 ns at u_det0 and
-                                     u_det1 (high) with the slow corner's delays. Its
-                                     fast-corner figure is recorded in runs/runs.rst.
-   Sign-off verdicts                 In the clean-checkout run of R10 the sign-off command passed
-                                     the partition (SIGNOFF PASS, 29 checks). The top's verdict
-                                     of that run is recorded in runs/runs.rst. The first
-                                     sign-off run of R10 passed 24 checks of the top. Its DRC
-                                     ran out of memory beside a second build, its LVS and levels
-                                     checks read the partition before the partition's run had
-                                     passed, and its crossings, electrical and rtl items have
-                                     since been listed with reasons or removed.
-   Power of the top                  The partition's Liberty view carries no power, so the
-                                     top's 66.46 mW and its IR drop leave out the four
-                                     partitions (section 8).
+                                     u_det1 (high) with the slow corner's delays and 4.335 ns
+                                     with the fast corner's (runs/r10_switching.rst).
+   Sign-off verdicts                 The clean-checkout run of R10 (commit 28d7633) ended SIGNOFF
+                                     PASS at det_group (29 checks) and at tralee_rx (30 checks).
+                                     The first sign-off run of R10, made from the working tree,
+                                     passed 24 checks of the top: its DRC ran out of memory
+                                     beside a second build, its LVS and levels checks read the
+                                     partition before the partition's run had passed, and its
+                                     crossings, electrical and rtl items have since been listed
+                                     with reasons or removed.
+   IR drop of the top                The partition's Liberty view carries no power, so the top's
+                                     IR drop leaves out the four partitions' current (section 8).
    Equivalence of the routed top     The sign-off command's rtl check pairs the registers of
                                      ascending arrays in reverse, so the channelizer, scheduler
                                      and output registers stand under [[retimed]]. The
@@ -426,9 +428,9 @@ below.
                                      The carrier sweep of the models gives every R2 and N offset
                                      its frame with seed 1, and with seed 2 misses one R2 case,
                                      channel 4 at -15.5 kHz (channelizer specification, section
-                                     11.2). The long simulations of meters from the pins on
-                                     this RTL come from the clean-checkout run of R10 and are
-                                     recorded in runs/runs.rst.
+                                     11.2). The long simulations of meters from the pins at 0,
+                                     3 and 7.5 kHz from a sub-band centre all give their frame
+                                     on this RTL (runs/long_sim.rst).
    DRC                               The kit's extra rules and density are not checked.
    Hand-off SPEF                     Nominal parasitics for every corner (section 9).
    Scan                              Capture and pattern coverage are not simulated.

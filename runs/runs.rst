@@ -64,6 +64,10 @@ command (R8 to R10), in every mode and corner. n.r.: not reported.
                                                                                                                 routed 60.7%; electrical,
                                                                                                                 slack, goals pass; ECO stage
                                                                                                                 wrote the route through
+   R10c  28d7633         both        routed   as R10                 0              as R10     as R10     0     clean checkout, build/ empty,
+                                                                                                                make -k signoff
+                                                                                                                SIGNOFF_FLAGS=--record:
+                                                                                                                SIGNOFF PASS at both levels
    ====  ==============  ==========  =======  =====================  =============  =========  =========  ====  ==============================
 
 2. Records
@@ -81,6 +85,7 @@ command (R8 to R10), in every mode and corner. n.r.: not reported.
   command and the own checks.
 * r9_closure.rst: the top's crossings, the clk_ctl branch and the root
   chain.
+* r10_switching.rst: source switching on the routed netlists of R10c.
 * r10_closure.rst: both levels on the R2 sub-band RTL, with the test
   control trees, the partition clock leaves, the forwarded clock's branch,
   the finished equivalence proof of the top and the ECO stage.
@@ -91,3 +96,24 @@ det_group_route.png and tralee_rx_route.png show the routed levels of R9
 The floorplan check was seen to fail on tests/cases/floorplan_bad (eight
 faults, exit 1), and the equivalence check on a netlist with one AND changed
 to OR (exit 1).
+
+3. Clean-checkout run
+=====================
+
+Run R10c is ``make -k signoff SIGNOFF_FLAGS=--record`` in a fresh clone of
+commit 28d7633 with build/ empty, eight threads (the default), on 15 cores.
+It rebuilt both levels through the ECO stage in 16 minutes, with the same
+DEF, netlists and GDS as R10, and took 7,245 s (2 h 1 min) in all. The
+sign-off command ended as follows::
+
+    SIGNOFF PASS det_group: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS tralee_rx: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Its figures are in signoff.csv (written by --record). The own checks of the
+same run, each with its bad input, passed: model tests and the carrier
+sweep, the clock unit's bench, the equivalence proof of the routed top
+(EQUIVALENT, 2,473 compare points), flat timing, clock phases, layout, scan
+shift, four-state and source switching. The long simulations failed in that
+run because the committed cases were still those of the old models; with
+the cases of commit dfe8758 they were run again in the same folder (make -k
+-j4 long-sim), and the result is given in long_sim.rst.
