@@ -181,7 +181,7 @@ signoff-early: place
 # Continuous integration
 # ===========================================================================
 # The own checks that take minutes run in CI too; the long and switching
-# simulations (half an hour each) run under make signoff.
+# simulations (an hour or more together) run under make signoff.
 CI_OWN_CHECKS := flat-timing check-layout scan-sim xprop-sim flat-timing-bad check-layout-bad scan-sim-bad xprop-sim-bad
 
 ci: place timing check-floorplan equiv signoff-early signoff-function route gds $(CI_OWN_CHECKS)

@@ -673,7 +673,9 @@ runs with its reset configuration (every slot enabled, threshold 22,
 MERGE_WINDOW 4, slots 10 to 15 coded). A meter needs millions of cycles
 (Tralee-RX architecture, section 9), so the runs are RTL in Verilator, in two
 states, with the kit's SRAM models. They do not depend on the layout. The
-figures of this section come from the frozen RTL (commit 9728a47).
+figures of this section come from the frozen RTL (commit 9728a47). The
+runs on the R2 sub-band RTL, fifteen more meters at 0, 3 and 7.5 kHz from a
+sub-band centre among them, are recorded in runs/long_sim.rst.
 
 The stimulus is made at build time from the project's models, which also
 give the expected hits, records, counters and pool occupancy. The case file
@@ -763,7 +765,7 @@ on that word and nothing else. It did, as the lines below show.
 
 * Frames longer than two pages, and R2 frames of more than one page. The
   top-level testbench decodes maximal frames by replay.
-* Two meters at once, an R2 meter between two sub-bands, and a meter seen
+* Two meters at once, and a meter seen
   in three or four sub-bands.
 * Back-pressure on m_frame and busy decoders. The reference holds only while
   a candidate's work ends within the spacing of its slot's samples, which

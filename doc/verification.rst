@@ -640,9 +640,9 @@ outside the sign-off benches on the routed netlists or the RTL.
 
 * A meter received from the pins. A sync needs about 300 slot samples, about
   1.7 million clk_core cycles, so the detector is reached from the pins only by
-  the long simulations (Tralee-RX architecture, section 9), which pass in four
-  runs and found R2 meters between two sub-bands without a frame (project
-  checks, section 7). The chan run
+  the long simulations (Tralee-RX architecture, section 9), which pass in
+  nineteen runs on the R2 sub-band RTL, R2 and N meters at 0, 3 and 7.5 kHz
+  from a sub-band centre among them (runs/long_sim.rst). The chan run
   reaches live hits only at thresholds of 12 and 13, on windows that hold the
   first two to three chips after reset and zeros before them, so no chip
   decision older than about six chips differs from its reset value.
