@@ -116,4 +116,16 @@ sweep, the clock unit's bench, the equivalence proof of the routed top
 shift, four-state and source switching. The long simulations failed in that
 run because the committed cases were still those of the old models; with
 the cases of commit dfe8758 they were run again in the same folder (make -k
--j4 long-sim), and the result is given in long_sim.rst.
+-j4 long-sim): the bad input failed as it must and 17 of the 19 runs had
+passed when this record was written (r2_wide and n_wide, each with its five
+offsets, n_nonly, n_nonly_0, n_nonly_m3, n_nonly_p3
+and merge); n_nonly_m7p5 and n_nonly_p7p5 were still running. The runs of
+long_sim.rst on the same cases passed all 19.
+
+After that run the release bars were run on the same folder at commit
+3aa6708, whose design and configuration equal those of 28d7633 and whose
+runs/signoff.csv holds the R10c figures (``signoff run signoff/LEVEL.toml
+--release -j 6``, both levels side by side)::
+
+    SIGNOFF PASS det_group: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS tralee_rx: 31 passed; not applicable: frozen, rebuilt, faults

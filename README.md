@@ -32,7 +32,8 @@ pulse-width items cannot judge the 4.3 ns phase at the partition pins, so
 the own phase check stands in, and the top's rtl check pairs the registers
 of ascending arrays wrongly, so five modules stand under [[retimed]] with
 the own equivalence proof of the routed top (`make equiv-top`) in its
-place. The release runs (`signoff run --release`) were not made.
+place. The release bars (`signoff run --release`) pass at both levels on
+the same build (SIGNOFF PASS, runs/runs.rst, section 3).
 
 The targets against the measured results of run R10c (commit `28d7633`) are
 listed below (the own checks are described in [doc/checks.rst](doc/checks.rst)). Timing
