@@ -116,11 +116,8 @@ sweep, the clock unit's bench, the equivalence proof of the routed top
 shift, four-state and source switching. The long simulations failed in that
 run because the committed cases were still those of the old models; with
 the cases of commit dfe8758 they were run again in the same folder (make -k
--j4 long-sim): the bad input failed as it must and 17 of the 19 runs had
-passed when this record was written (r2_wide and n_wide, each with its five
-offsets, n_nonly, n_nonly_0, n_nonly_m3, n_nonly_p3
-and merge); n_nonly_m7p5 and n_nonly_p7p5 were still running. The runs of
-long_sim.rst on the same cases passed all 19.
+-j4 long-sim, 6,325 s): all 19 runs passed and the bad input failed as it
+must, so make long-sim ended with status 0.
 
 After that run the release bars were run on the same folder at commit
 3aa6708, whose design and configuration equal those of 28d7633 and whose

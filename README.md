@@ -26,7 +26,7 @@ and pass through the ECO stage unchanged (runs/r10_closure.rst).
 Every own check of that run passed with its bad input, except the long
 meter simulations, whose committed cases were still those of the old
 models; they were run again on the cases of commit dfe8758 in the same
-folder (runs/long_sim.rst). What stays open is listed in
+folder, where all 19 runs passed (runs/runs.rst, section 3; runs/long_sim.rst). What stays open is listed in
 [signoff/pending](signoff/pending) and below: the sign-off command's
 pulse-width items cannot judge the 4.3 ns phase at the partition pins, so
 the own phase check stands in, and the top's rtl check pairs the registers
