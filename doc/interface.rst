@@ -85,8 +85,9 @@ words are given below.
                   is written, at most 11 cycles after the hit
    2     [7:0]    RSSI (record rssi)
    2     [15:8]   frequency offset, signed (record offset)
-   2     [31:16]  hit metric (record metric): M in [28:24], 127 - abs(offset)
-                  in [22:16]
+   2     [31:16]  hit metric (record metric): M in [28:24], the rank in
+                  [22:16] (detector specification, section 7): the profile
+                  rank in R2 slots, 127 - abs(offset) in N slots
    ====  =======  ====================================================
 
 Bits not listed are 0. Words 3 to ``2 + ceil(bytes / 4)`` hold the frame bytes
@@ -381,7 +382,7 @@ same slot of adjacent partitions. The outcomes of such hits are listed below.
    of slot s+1)                                     within MERGE_WINDOW, twice that in R2 slots
                                                     (scheduler specification, section 3). The
                                                     largest metric is kept, so of equal M the hit
-                                                    nearer its sub-band centre, and
+                                                    of the larger rank, and
                                                     each loser is released and counted in MERGES
    merge with equal metrics                         a record already held beats the new hit, and
                                                     of two neighbours the lower sub-band wins

@@ -51,6 +51,12 @@ DEVIATION_HZ  = {"r2": 6000.0, "n": 2400.0}
 
 DEFAULT_THRESHOLD = 22
 
+# Merge rank in the low bits of hit_metric: "profile" ranks R2 hits of equal
+# M by their bin profile (release 1.1), "offset" by the offset estimate alone
+# (release 1.0).
+RANK = "profile"
+PROFILE_CHANCE = 288
+
 
 def hit_latency(lanes):
     """Cycles from smp_valid to hit_valid."""
@@ -144,10 +150,20 @@ def interpolate(window, tau, k):
     return window[2 * k + 1] + window[2 * k + 2]
 
 
-def hit_metric(best, offset):
-    """M in the upper byte, 127 - |offset| below it, so that of two hits with
-    equal M the one nearer its sub-band centre compares larger."""
-    return (best << 8) | (127 - abs(offset))
+def hit_metric(best, offset, profile=None):
+    """M in bits [12:8] and a rank in [6:0], so that of two hits with equal M
+    the one nearer its sub-band centre compares larger. The rank is
+    127 - |offset|, or for an R2 hit under the profile rule the profile mass
+    above chance in steps of two, at most 127."""
+    if profile is None:
+        return (best << 8) | (127 - abs(offset))
+    return (best << 8) | clamp((profile - PROFILE_CHANCE) >> 1, 0, 127)
+
+
+def profile_mass(metrics):
+    """Sum over the 24 offset bins of each bin's best metric over its four
+    timing phases."""
+    return sum(max(metrics[4 * j:4 * j + TIMING_PHASES]) for j in range(OFFSET_BINS))
 
 
 def correlate(window, kind):
@@ -188,9 +204,12 @@ class SlotState:
 
 
 class Detector:
-    def __init__(self, lanes=32, threshold=DEFAULT_THRESHOLD, slot_enable=0xFFFF):
+    def __init__(self, lanes=32, threshold=DEFAULT_THRESHOLD, slot_enable=0xFFFF, rank=None):
         if lanes % TIMING_PHASES or not 24 <= lanes <= 48:
             raise ValueError("LANES must be a multiple of 4 in 24..48")
+        self.rank = RANK if rank is None else rank
+        if self.rank not in ("profile", "offset"):
+            raise ValueError(f"unknown rank rule {self.rank}")
         self.lanes = lanes
         self.threshold = threshold
         self.slot_enable = slot_enable
@@ -283,8 +302,11 @@ class Detector:
             if accept:
                 tau = first & 3
                 offset = ((first >> 2) + (last >> 2) - 23) * OFFSET_SCALE[kind]
+                profile = None
+                if self.rank == "profile" and kind == "r2":
+                    profile = profile_mass(metrics)
                 hit = {
-                    "slot": slot, "index": index, "metric": hit_metric(best, offset),
+                    "slot": slot, "index": index, "metric": hit_metric(best, offset, profile),
                     "offset": offset, "rssi": state.level >> 3, "replay": 0,
                     "phase": tau,
                 }

@@ -50,7 +50,7 @@ WINDOW_CHIPS = (-0.5, 3.0)
 LOCK_SYMBOLS = 256
 LANES = 24
 
-TIE = "offset"
+MERGE_WINDOW = 4
 
 
 def arrival(kind, slot, part):
@@ -97,7 +97,8 @@ def load_models(models, case):
     import channelizer
     import decoder
     import detector
-    return channelizer, detector, decoder
+    import scheduler
+    return channelizer, detector, decoder, scheduler
 
 
 # ---------------------------------------------------------------------------
@@ -377,69 +378,104 @@ def run_group(job):
     samples = np.stack([np.clip(np.round(signal.real), -2048, 2047),
                         np.clip(np.round(signal.imag), -2048, 2047)], axis=1).astype(np.int64)
 
-    # slot samples and candidates of every channel of the kind
+    # slot samples and the candidate of every sub-band slot of the kind
     out = chan_a_array(CH, samples) if kind == "r2" else chan_b_array(CH, samples)
     detectors = [DET.Detector(LANES) for _ in range(4)]
-    results = []
+    candidates = {}
     for c in range(CHANNELS[kind]):
         slot = FIRST_SLOT[kind] + c
         reference = sync_end.get(c, LEAD_S + head / CHIP_RATE)
         window = (int((reference + WINDOW_CHIPS[0] / CHIP_RATE) * slot_rate),
                   int(math.ceil((reference + WINDOW_CHIPS[1] / CHIP_RATE) * slot_rate)))
-        best = None
         for part in range(4):
             rows = out[(out[:, 0] == slot) & (out[:, 1] == part)][:, 2:].tolist()
             candidate = slot_candidate(detectors[part], slot, rows, window)
-            if candidate is None:
-                continue
-            rank = arrival(kind, slot, part)
-            key = (-candidate.hit["metric"], abs(candidate.hit["offset"]), candidate.hit["index"], rank)
-            if TIE == "arrival":
-                key = (-candidate.hit["metric"], candidate.hit["index"], rank)
-            if best is None or key < best[0]:
-                best = (key, part, candidate)
-        frame = None
-        part = None
-        metric = 0
-        if best is not None:
-            _, part, candidate = best
-            metric = candidate.hit["metric"]
-            frame = frame_of(DEC, kind, candidate.symbols, len(frames[c]))
+            if candidate is not None:
+                candidates[(c, part)] = candidate
+
+    # merges as the scheduler model takes the hits, oldest index first and
+    # in the channelizer's order within a channel
+    scheduler = SCHED.Scheduler(window=MERGE_WINDOW)
+    order = sorted(candidates, key=lambda key: (candidates[key].hit["index"], key[0],
+                                                arrival(kind, FIRST_SLOT[kind] + key[0], key[1])))
+    for c, part in order:
+        hit = candidates[(c, part)].hit
+        scheduler.hit(part, FIRST_SLOT[kind] + c, hit["index"], hit["metric"],
+                      offset=hit["offset"], rssi=hit["rssi"])
+    kept = {key for key in candidates
+            if scheduler.records[key[1] * SCHED.SLOTS + FIRST_SLOT[kind] + key[0]].state == SCHED.HIT}
+
+    # a meter is delivered when a kept candidate of its channel, or of the
+    # sub-band beside it across a channel edge, gives its frame
+    results = []
+    dumped = []
+    for c in range(CHANNELS[kind]):
         own = c in channels
+        sent = frames[c][:DEC.FIRST_BLOCK] if kind == "r2" else frames[c]
+        near = [(c, part) for part in range(4)] + [(c - 1, 3), (c + 1, 0)]
+        near = [key for key in near if key in candidates]
+        seen = []
+        delivered = None
+        for key in near:
+            got = frame_of(DEC, kind, candidates[key].symbols, len(frames[c]))
+            hit = candidates[key].hit
+            seen.append({"channel": key[0], "part": key[1], "metric": hit["metric"],
+                         "offset": hit["offset"], "rssi": hit["rssi"], "index": hit["index"],
+                         "rank": arrival(kind, FIRST_SLOT[kind] + key[0], key[1]),
+                         "kept": key in kept, "frame": own and got == sent,
+                         "extra": {name: hit[name] for name in ("first", "last", "bins") if name in hit}})
+            if key in kept and own and got == sent and delivered is None:
+                delivered = key
+            if key in kept and not own and key[0] == c and got is not None:
+                results.append((kind, c, offset, None, key[1], hit["metric"]))
         if own:
-            passed = frame == (frames[c][:DEC.FIRST_BLOCK] if kind == "r2" else frames[c])
-            results.append((kind, c, offset, passed, part, metric))
-        elif frame is not None:
-            # a neighbour's meter seen in a channel without its own
-            results.append((kind, c, offset, None, part, metric))
-    return results
+            best = max((key for key in near if key in kept), default=None,
+                       key=lambda key: candidates[key].hit["metric"])
+            shown = delivered or best
+            results.append((kind, c, offset, delivered is not None,
+                            None if shown is None else shown[1],
+                            0 if shown is None else candidates[shown].hit["metric"]))
+            if DUMP or delivered is None:
+                dumped.append({"kind": kind, "channel": c, "offset_khz": offset, "cn0": cn0_db,
+                               "seed": seed, "passed": delivered is not None, "hits": seen})
+    return results + [("dump", record) for record in dumped]
 
 
 # ---------------------------------------------------------------------------
 # Main
 # ---------------------------------------------------------------------------
-CH = DET = DEC = None
+CH = DET = DEC = SCHED = None
+DUMP = False
 
 
 def main():
-    global CH, DET, DEC, TIE
+    global CH, DET, DEC, SCHED, DUMP
     parser = argparse.ArgumentParser()
     parser.add_argument("--cn0-r2", type=float, default=CN0_DB_HZ["r2"],
                         help="R2 carrier to noise density, dB-Hz")
     parser.add_argument("--cn0-n", type=float, default=CN0_DB_HZ["n"],
                         help="N carrier to noise density, dB-Hz")
-    parser.add_argument("--tie", choices=("offset", "arrival"), default="arrival",
-                        help="equal hit metrics: smaller offset estimate, or first to arrive as the scheduler does")
     parser.add_argument("--processes", type=int, default=4)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--kinds", default="r2,n")
     parser.add_argument("--models", help="folder of channelizer, detector and tables to use")
     parser.add_argument("--chan-a-case", help="JSON file of chan_a table entries")
+    parser.add_argument("--dump", help="JSON lines file of every sub-band's hit for each meter")
+    parser.add_argument("--rank", choices=("profile", "offset"), default="profile",
+                        help="merge rank of equal M: bin profile (release 1.1) or offset estimate (1.0)")
+    parser.add_argument("--offsets", help="comma-separated offsets in kHz, a subset of the sweep's steps")
     args = parser.parse_args()
+    DUMP = bool(args.dump)
 
     began = time.time()
-    TIE = args.tie
-    CH, DET, DEC = load_models(args.models, args.chan_a_case)
+    CH, DET, DEC, SCHED = load_models(args.models, args.chan_a_case)
+    if hasattr(DET, "RANK"):
+        DET.RANK = args.rank
+    elif args.rank != "offset":
+        raise SystemExit("the detector model has no rank rule but the offset estimate")
+    chosen = None
+    if args.offsets:
+        chosen = {round(float(value) * 2) / 2 for value in args.offsets.split(",")}
     check_arrays(CH)
     correlate = fast_correlator(DET)
     check_correlator(DET, correlate)
@@ -450,12 +486,22 @@ def main():
     cn0 = {"r2": args.cn0_r2, "n": args.cn0_n}
     for kind in kinds:
         for number, offset in enumerate(offsets_khz(kind)):
+            if chosen is not None and offset not in chosen:
+                continue
             for group in range(GROUP_STEP):
                 seed = args.seed * 1000003 + 7919 * (kind == "n") + 97 * number + group
                 jobs.append((kind, group, offset, cn0[kind], seed))
     jobs.sort(key=lambda job: job[0] == "n")
     with multiprocessing.get_context("fork").Pool(args.processes) as pool:
         results = [row for rows in pool.imap_unordered(run_group, jobs) for row in rows]
+    records = [row[1] for row in results if row[0] == "dump"]
+    results = [row for row in results if row[0] != "dump"]
+    if args.dump:
+        with open(args.dump, "w") as handle:
+            for record in records:
+                handle.write(json.dumps(record) + "\n")
+    lost = {(record["kind"], record["channel"], record["offset_khz"]): record
+            for record in records if not record["passed"]}
 
     failed = 0
     for kind in kinds:
@@ -467,12 +513,20 @@ def main():
               f"amplitude {amplitude_for(kind, cn0[kind]):.2f}, noise {NOISE_SIGMA:.0f} per I and Q")
         print(f"{kind}: {len(own) - len(missing)} of {len(own)} channel offsets give their frame")
         for row in missing:
-            print(f"MISS {kind} channel {row[1]} offset {row[2]:+.2f} kHz"
+            record = lost[(kind, row[1], row[2])]
+            print(f"MISS {kind} channel {row[1]} offset {row[2]:+.2f} kHz seed {record['seed']}"
                   + (f" best hit sub-band {row[4]} metric {row[5]}" if row[4] is not None else " no hit"))
+            for hit in record["hits"]:
+                print(f"  hit channel {hit['channel']} sub-band {hit['part']} M {hit['metric'] >> 8}"
+                      f" offset {hit['offset']} rssi {hit['rssi']} index {hit['index']}"
+                      f" {'kept' if hit['kept'] else 'merged'}, {'frame' if hit['frame'] else 'no frame'}")
         if stray:
             seen = sorted({round(abs(row[2]), 2) for row in stray})
             print(f"{kind}: a neighbour's frame in {len(stray)} channels without a meter, "
                   f"at offsets of {seen[0]:.2f} to {seen[-1]:.2f} kHz from its own centre")
+    if chosen is not None:
+        print(f"offsets {', '.join(f'{value:+.2f}' for value in sorted(chosen))} kHz only")
+    print(f"seed {args.seed}, rank rule {args.rank}")
     print(f"wall time {time.time() - began:.0f} s, {args.processes} processes")
     if failed:
         print(f"SWEEP FAIL: {failed} offsets without their frame")

@@ -213,6 +213,11 @@ M. The offset estimate is the centre of the bins between them:
 
 in units of 78.125 Hz (R2 -92 to +92, N -23 to +23).
 
+The profile of a strobe sample holds, for each offset bin, the largest metric
+of its four timing phases. Its mass P is the sum of the 24 profile values, 0 to
+576. A window of chance agreement gives about 12 in every bin, so P is about
+288 on noise. P ranks R2 hits in the merge (section 7).
+
 7. Threshold, hits and replacement
 ==================================
 
@@ -234,18 +239,47 @@ The hit record is listed below.
    ============  =====  ==========================================================
    hit_slot      4      slot of the sample
    hit_index     16     smp_index of the strobe sample that completed the pattern
-   hit_metric    16     M in [12:8], 127 - abs(hit_offset) in [6:0], others 0
+   hit_metric    16     M in [12:8], the rank in [6:0], others 0
    hit_offset    8      offset estimate, signed, 78.125 Hz units (section 6.2)
    hit_rssi      8      slot level after this sample (section 9)
    hit_replay    1      0 for a detected hit
    ============  =====  ==========================================================
 
-The lower byte of hit_metric makes two hits of equal M compare by the distance
-of their offset estimate from the sub-band centre. A meter between two
-sub-bands often gives M = 24 in both, and the scheduler's merge, which keeps
-the larger metric, then keeps the sub-band nearer the carrier, which holds the
-whole signal, rather than the first to arrive. Threshold and replacement use M
-alone.
+The rank makes two hits of equal M compare by the distance of the carrier
+from their sub-band centres. A meter between two sub-bands often gives M = 24
+in both, and the scheduler's merge, which keeps the larger metric, then keeps
+the sub-band nearer the carrier, which holds the whole signal, rather than the
+first to arrive. Threshold and replacement use M alone. The rank is listed
+below.
+
+.. table:: Rank in hit_metric [6:0]
+
+   =====  ============================================  ====================
+   Kind   Rank                                          Range
+   =====  ============================================  ====================
+   R2     ``min(127, max(0, P - 288) >> 1)``             0 to 127
+   N      ``127 - abs(hit_offset)``                      104 to 127
+   =====  ============================================  ====================
+
+In N slots the offset estimate ranks the hits, because the N bins cover the
+whole sub-band. In R2 slots it can't. Beyond about 1.2 kHz from the centre
+one tone lies past the last bin and the estimate is drawn toward 0 (section
+14), and the history's 1.25 kHz steps make neighbouring bins agree in pairs.
+A meter within 0.5 kHz of the midpoint between two R2 sub-bands therefore
+gives both hits M = 24 and often the same offset magnitude, which the first
+release broke by arrival. With the 8 kHz sub-band taken, an R2 slot does not
+always track the meter (channelizer specification, section 11.2).
+
+The profile keeps what the estimate loses. A bin whose threshold lies between
+the two tone levels agrees in every chip. Past the inner tone, the tone that
+lies within the bins, agreement falls toward chance over one or two pairs of
+bins, and how far it has fallen in the first pair shows where the tone lies
+within the history's 1.25 kHz step. The nearer sub-band holds its inner tone
+further from the edge of the bins, so with equal M its profile falls later and
+its mass is larger. For the case above (seed 2, 80 dB-Hz, 7 and 8 kHz from the two
+centres) both hits have 8 bins of 24 and offsets +64 and -64, and the profiles
+next to them are 23, 23 and 12, 12, so P is 406 and 384 and the ranks are 59
+and 48.
 
 A replay post of the configuration unit (``replay_valid`` with
 ``replay_slot``) leaves as a hit with hit_replay 1, the slot of the post, and
@@ -450,7 +484,8 @@ the scheduler's merge keeps the hit with the larger metric.
 The offset estimate is the centre of the bins whose level lies between the two
 tones. Beyond about 1.2 kHz from the sub-band centre the upper or lower tone
 lies past the last bin, so hit_offset is drawn toward 0, to about 4.4 kHz for
-a meter 7.5 kHz off. The tracking loop then moves F by at most 255 units a
+a meter 7.5 kHz off, which is why R2 hits are ranked by the profile (section
+7). The tracking loop then moves F by at most 255 units a
 chip. R2 soft symbols are differences of the two chips of a bit and do not
 depend on F, and the chip-timing loop needs only the sign of c, which holds
 while the error stays below the 6 kHz deviation.
