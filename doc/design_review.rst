@@ -207,3 +207,52 @@ below.
            read as a relaxed bound.                                  specification's limits set it, with the
                                                                      reason in section 9 of the plan.
    ======  ==============================================  ========  ============================================  ========================================
+
+5. ECO 1, merge rank of R2 hits
+===============================
+
+The change of the merge rank (detector specification, sections 6.2 and 7)
+was worked through against the requirements and the changed sections alone,
+with the models, at the failing case and its neighbours, at channel edges,
+at the partition 0 and 3 wrap, in N slots, with replay records, at the R2
+merge window and with three and four sub-bands merging in every order. The
+fault that started the change and each finding are listed below.
+
+.. table:: Findings of the ECO 1 review
+
+   ======  ==============================================  ========  ============================================  ========================================
+   ID      Failing case                                    Severity  Fix                                           Covered by
+   ======  ==============================================  ========  ============================================  ========================================
+   E-0     Release 1.0: seed 2, R2 channel 4 at -15.5      serious   Profile rank of R2 hits (detector             make model-test (the case at 80 dB-Hz,
+           kHz, even at 80 dB-Hz. Sub-bands 0 and 1 both             specification, section 7).                    eight seeds at 57 and 70 dB-Hz);
+           give M = 24 and offsets +64 and -64, the merge                                                          model-test-bad (the 1.0 rank loses it);
+           keeps sub-band 1 (8 kHz off), which does not                                                            det_group bench run rank; long run
+           track, and releases sub-band 0, which gives                                                             r2_wide_ch4_m15p5
+           the frame.
+   E-1     Seeds 9, 33, 35 and 57 at 57 dB-Hz, within      serious   None in ECO 1. The rank keeps the nearer      Listed in signoff/pending and the
+           0.5 kHz of a sub-band midpoint or a channel               sub-band as intended; the loss is in          README. Four of 5,880 meters in 60 seeds
+           edge: the nearer sub-band, 7 kHz off, is kept             tracking at sensitivity. A merge decided      lost, against 11 with the 1.0 rank
+           and does not track, while the released one                at the first block's check, or tracking
+           would give the frame.                                     from a better frequency estimate, would
+                                                                     remove it.
+   E-2     Seed 1, 57 dB-Hz, channel 7 at -29.5 kHz: the   minor     Stated as a limit in section 7. No frame      Carrier sweeps (no frame lost in 432
+           nearer sub-band hits one strobe earlier, so its           was lost by it.                               such merges)
+           P is taken at a worse-aligned strobe (368
+           against 370), and the farther one is kept.
+   E-3     The sweep ordered hits of equal index by        minor     The sweep orders hits as the channelizer      make model-test
+           channel number, but channel c is due in block             sends them.
+           3k + (c mod 3), so at the edges 2|3, 5|6 and
+           8|9 the farther hit was taken first. No verdict
+           changed.
+   E-4     "P is about 288 on noise": the model gives      minor     Reworded in section 6.2.                      None needed
+           320 on average (240 to 410).
+   E-5     The scheduler specification's merge example     minor     Example metrics in the documented layout.     None needed
+           used metrics (500, 900) outside the
+           hit_metric layout.
+   ======  ==============================================  ========  ============================================  ========================================
+
+The RTL patch was checked against the rank formula at LANES of 24 to 48 on
+4,000 cases each, with idle gaps between issues and back-to-back samples,
+and a copy without the issue-0 clear failed that check. No fault was found in
+the partition wrap, the neighbour rule between R2 and N slots, replays, the
+merge window or pairwise merging of three and four sub-bands.

@@ -393,11 +393,18 @@ def run_group(job):
             if candidate is not None:
                 candidates[(c, part)] = candidate
 
-    # merges as the scheduler model takes the hits, oldest index first and
-    # in the channelizer's order within a channel
+    # merges as the scheduler model takes the hits, in the order in which the
+    # channelizer sends their samples: an R2 channel c is due in blocks 3k +
+    # (c mod 3), and N sub-bands in the order of arrival()
+    def sent(key):
+        index = candidates[key].hit["index"]
+        rank = arrival(kind, FIRST_SLOT[kind] + key[0], key[1])
+        if kind == "r2":
+            return (CH.A_DECIMATION2 * index + key[0] % CH.A_DECIMATION2, key[0], rank)
+        return (index, rank)
+
     scheduler = SCHED.Scheduler(window=MERGE_WINDOW)
-    order = sorted(candidates, key=lambda key: (candidates[key].hit["index"], key[0],
-                                                arrival(kind, FIRST_SLOT[kind] + key[0], key[1])))
+    order = sorted(candidates, key=sent)
     for c, part in order:
         hit = candidates[(c, part)].hit
         scheduler.hit(part, FIRST_SLOT[kind] + c, hit["index"], hit["metric"],

@@ -215,8 +215,10 @@ in units of 78.125 Hz (R2 -92 to +92, N -23 to +23).
 
 The profile of a strobe sample holds, for each offset bin, the largest metric
 of its four timing phases. Its mass P is the sum of the 24 profile values, 0 to
-576. A window of chance agreement gives about 12 in every bin, so P is about
-288 on noise. P ranks R2 hits in the merge (section 7).
+576. A bin whose threshold lies outside both tones agrees in the 12 chips of
+the pattern that hold the other value, so such bins give 288 in all. On noise
+P is about 320 (240 to 410 in the model). P ranks R2 hits in the merge
+(section 7).
 
 7. Threshold, hits and replacement
 ==================================
@@ -280,6 +282,14 @@ its mass is larger. For the case above (seed 2, 80 dB-Hz, 7 and 8 kHz from the t
 centres) both hits have 8 bins of 24 and offsets +64 and -64, and the profiles
 next to them are 23, 23 and 12, 12, so P is 406 and 384 and the ranks are 59
 and 48.
+
+The rank compares hits of one strobe. The nearer sub-band often reaches M =
+24 one strobe earlier (index 567 against 575 at 40 kS/s), which is inside
+the R2 merge window, and since equal metrics never replace, its P is that
+of the earlier, less well aligned strobe. In that case the farther sub-band
+can have the larger rank. In the carrier sweeps of 60 seeds at 57 dB-Hz this
+kept the farther sub-band in 364 of 432 such merges, and it gave the frame
+in each of them, since the farther sub-band lies within 8 kHz of its centre.
 
 A replay post of the configuration unit (``replay_valid`` with
 ``replay_slot``) leaves as a hit with hit_replay 1, the slot of the post, and

@@ -237,10 +237,10 @@ hits arrive in the same cycle, and partition 1's is taken first.
    =====  =========  =====  ======  ==============================================
    Order  Partition  Index  Metric  Result
    =====  =========  =====  ======  ==============================================
-   1      1          1000   300     kept, no neighbour
-   2      2          1002   500     kept, partition 1 released (op 0)
-   3      3          1009   900     kept, partition 2 is 7 samples away
-   4      0          998    200     kept, partition 1's record is EMPTY
+   1      1          1000   0x1670  kept, no neighbour
+   2      2          1002   0x1770  kept, partition 1 released (op 0)
+   3      3          1009   0x1870  kept, partition 2 is 7 samples away
+   4      0          998    0x1570  kept, partition 1's record is EMPTY
    =====  =========  =====  ======  ==============================================
 
 4. Events, queue and dispatch
