@@ -2,8 +2,8 @@
 # equiv.mk : equivalence of the routed top against its RTL
 # ---------------------------------------------------------------------------
 
-EQUIV_TOP_DIR     := $(BUILD)/$(TOP)/equiv
-EQUIV_TOP_NETLIST := $(BUILD)/$(TOP)/eco.v
+EQUIV_TOP_DIR     := $(FINAL_$(TOP))/equiv
+EQUIV_TOP_NETLIST := $(FINAL_$(TOP))/eco.v
 EQUIV_TOP_STAGES  := $(BUILD)/$(TOP)/synth/stages
 
 # The pins and the test clock run free, with scan_en and scan_mode held at 0
@@ -29,14 +29,14 @@ EQUIV_TOP_SCRIPTS := tools/equiv.sh tools/equiv_cut.py
 # ===========================================================================
 # The routed database comes first, so that make brings the stage up to date
 # before it reads the netlist beside it.
-$(BUILD)/$(TOP)/equiv.pass: $(BUILD)/$(TOP)/eco.odb $(EQUIV_TOP_NETLIST) $(RTL_$(TOP)) $(EQUIV_TOP_SCRIPTS)
+$(FINAL_$(TOP))/equiv.pass: $(FINAL_$(TOP))/eco.odb $(EQUIV_TOP_NETLIST) $(FINAL_RTL_$(TOP)) $(EQUIV_TOP_SCRIPTS)
 	@rm -f $@
 	$(EQUIV) $(EQUIV_TOP_OPTIONS) $(TOP) $(EQUIV_TOP_NETLIST) $(EQUIV_TOP_STAGES) \
-	    $(EQUIV_TOP_DIR) $(RTL_$(TOP)) > $(BUILD)/$(TOP)/equiv.log 2>&1 \
-	    || { tail -5 $(BUILD)/$(TOP)/equiv.log; exit 1; }
-	@tail -1 $(BUILD)/$(TOP)/equiv.log | tee $@
+	    $(EQUIV_TOP_DIR) $(FINAL_RTL_$(TOP)) > $(FINAL_$(TOP))/equiv.log 2>&1 \
+	    || { tail -5 $(FINAL_$(TOP))/equiv.log; exit 1; }
+	@tail -1 $(FINAL_$(TOP))/equiv.log | tee $@
 
-equiv-top: $(BUILD)/$(TOP)/equiv.pass
+equiv-top: $(FINAL_$(TOP))/equiv.pass
 
 # ===========================================================================
 # Routed top with one gate changed
@@ -45,11 +45,11 @@ equiv-top: $(BUILD)/$(TOP)/equiv.pass
 # becomes an OR gate. The proof must answer with a difference (exit 1) that
 # names that gate among its suspects; a pass, no answer or a refused input
 # fails the target.
-EQUIV_BAD_DIR      := $(BUILD)/$(TOP)/equiv_bad
+EQUIV_BAD_DIR      := $(FINAL_$(TOP))/equiv_bad
 EQUIV_BAD_NETLIST  := $(EQUIV_BAD_DIR)/route_bad.v
 EQUIV_BAD_REGISTER := u_chan_a\.u_mac\.round_q
 
-equiv-top-bad: $(BUILD)/$(TOP)/eco.odb $(EQUIV_TOP_NETLIST) $(RTL_$(TOP)) $(EQUIV_TOP_SCRIPTS)
+equiv-top-bad: $(FINAL_$(TOP))/eco.odb $(EQUIV_TOP_NETLIST) $(FINAL_RTL_$(TOP)) $(EQUIV_TOP_SCRIPTS)
 	@rm -rf $(EQUIV_BAD_DIR)
 	@mkdir -p $(EQUIV_BAD_DIR)
 	perl -0pe 's/ sg13g2_and2_1( [^;]*?\(\\$(EQUIV_BAD_REGISTER)\[[0-9]+\] \))/ sg13g2_or2_1$$1/' \
@@ -58,7 +58,7 @@ equiv-top-bad: $(BUILD)/$(TOP)/eco.odb $(EQUIV_TOP_NETLIST) $(RTL_$(TOP)) $(EQUI
 	    || { echo "$(EQUIV_BAD_NETLIST): not exactly one gate changed"; exit 1; }
 	@diff $(EQUIV_TOP_NETLIST) $(EQUIV_BAD_NETLIST) || true
 	@status=0; $(EQUIV) $(EQUIV_TOP_OPTIONS) $(TOP) $(EQUIV_BAD_NETLIST) $(EQUIV_TOP_STAGES) \
-	    $(EQUIV_BAD_DIR)/run $(RTL_$(TOP)) > $(EQUIV_BAD_DIR)/equiv.log 2>&1 || status=$$?; \
+	    $(EQUIV_BAD_DIR)/run $(FINAL_RTL_$(TOP)) > $(EQUIV_BAD_DIR)/equiv.log 2>&1 || status=$$?; \
 	if [ $$status -eq 0 ]; then echo "$(EQUIV_BAD_DIR): the proof passed a changed netlist"; exit 1; fi; \
 	if [ $$status -ne 1 ]; then tail -5 $(EQUIV_BAD_DIR)/equiv.log; echo "$(EQUIV_BAD_DIR): no difference shown (exit $$status)"; exit 1; fi; \
 	grep -q 'Verdict: NOT-EQUIVALENT' $(EQUIV_BAD_DIR)/equiv.log || { echo "$(EQUIV_BAD_DIR): exit 1 without a difference"; exit 1; }; \
