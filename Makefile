@@ -33,6 +33,32 @@ SRAMS_tralee_rx := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bi
 
 # The top is built on the routed partition's views.
 VIEWS := $(BUILD)/$(PARTITION)/views_eco
+
+# Release that make signoff, the own checks and the hand-off judge. Release
+# 1.0 is the ECO stage of each level; 1.1 is ECO 1 (eco/) on those routed
+# databases, in the ECO folder, with the patched sources.
+RELEASE ?= 1.1
+ECO_DIR := $(BUILD)/eco1
+ECO_RTL_$(PARTITION) := $(addprefix $(ECO_DIR)/src/,$(RTL_$(PARTITION)))
+ECO_RTL_$(TOP)       := $(addprefix $(ECO_DIR)/src/,$(RTL_$(TOP)))
+
+ifeq ($(RELEASE),1.0)
+FINAL_$(PARTITION)     := $(BUILD)/$(PARTITION)
+FINAL_$(TOP)           := $(BUILD)/$(TOP)
+FINAL_RTL_$(PARTITION) := $(RTL_$(PARTITION))
+FINAL_RTL_$(TOP)       := $(RTL_$(TOP))
+SIGNOFF_CONFIGS        := $(PARTITION) $(TOP)
+else ifeq ($(RELEASE),1.1)
+FINAL_$(PARTITION)     := $(ECO_DIR)/$(PARTITION)
+FINAL_$(TOP)           := $(ECO_DIR)/$(TOP)
+FINAL_RTL_$(PARTITION) := $(ECO_RTL_$(PARTITION))
+FINAL_RTL_$(TOP)       := $(ECO_RTL_$(TOP))
+SIGNOFF_CONFIGS        := $(PARTITION)_eco1 $(TOP)_eco1
+else
+$(error RELEASE is 1.0 or 1.1, not $(RELEASE))
+endif
+FINAL_VIEWS      := $(FINAL_$(PARTITION))/views_eco
+FINAL_VIEW_FILES := $(FINAL_VIEWS)/$(PARTITION).lef $(foreach corner,$(CORNERS),$(FINAL_VIEWS)/$(PARTITION)_$(corner).lib)
 SYNTH_LIBS_det_group := $(CELL_LIB) $(foreach m,$(SRAMS_det_group),$(KIT)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
 SYNTH_LIBS_tralee_rx := $(CELL_LIB) $(foreach m,$(SRAMS_tralee_rx),$(KIT)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib) \
                         $(VIEWS)/$(PARTITION)_slow.lib
@@ -293,11 +319,15 @@ OWN_CHECKS_BAD := model-test-bad unit-clk-bad equiv-top-bad flat-timing-bad min-
 # ===========================================================================
 # Model tests
 # ===========================================================================
-# The channelizer's responses and the carrier sweep of every channel. The
-# bad input puts the channelizer's earlier stage-2 split back, which must
-# lose meters between sub-bands.
-MODEL_TEST_DIR := $(BUILD)/model
-MODEL_ENV      := OMP_NUM_THREADS=1 OPENBLAS_NUM_THREADS=1 MKL_NUM_THREADS=1
+# The channelizer's responses and the carrier sweep of every channel, with
+# eight seeds at the sweep's levels and at 70 dB-Hz, and the R2 meter that
+# release 1.0 lost (seed 2, channel 4 at -15.5 kHz, 80 dB-Hz). The bad
+# inputs put the channelizer's earlier stage-2 split back, which must lose
+# meters between sub-bands, and the 1.0 rank, which must lose that meter.
+MODEL_TEST_DIR    := $(BUILD)/model
+MODEL_ENV         := OMP_NUM_THREADS=1 OPENBLAS_NUM_THREADS=1 MKL_NUM_THREADS=1
+MODEL_SWEEP_SEEDS := 1 2 3 4 5 6 7 8
+MODEL_CASE        := --seed 2 --kinds r2 --cn0-r2 80 --offsets -15.5
 
 model-test:
 	@mkdir -p $(MODEL_TEST_DIR)
@@ -305,9 +335,13 @@ model-test:
 	    || { tail -20 $(MODEL_TEST_DIR)/channelizer.log; exit 1; }
 	$(MODEL_ENV) python3 model/test_decoder.py > $(MODEL_TEST_DIR)/decoder.log 2>&1 \
 	    || { tail -20 $(MODEL_TEST_DIR)/decoder.log; exit 1; }
-	$(MODEL_ENV) python3 model/test_sweep.py --processes 4 > $(MODEL_TEST_DIR)/sweep.log 2>&1 \
-	    || { tail -20 $(MODEL_TEST_DIR)/sweep.log; exit 1; }
-	tail -1 $(MODEL_TEST_DIR)/sweep.log
+	$(MODEL_ENV) python3 model/test_sweep.py --processes 4 $(MODEL_CASE) > $(MODEL_TEST_DIR)/sweep_case.log 2>&1 \
+	    || { tail -20 $(MODEL_TEST_DIR)/sweep_case.log; exit 1; }
+	failed=0; for seed in $(MODEL_SWEEP_SEEDS); do for level in low 70; do \
+	    levels=$$(test $$level = 70 && echo "--cn0-r2 70 --cn0-n 70"); \
+	    $(MODEL_ENV) python3 model/test_sweep.py --processes 4 --seed $$seed $$levels \
+	        > $(MODEL_TEST_DIR)/sweep_$${seed}_$$level.log 2>&1 || { grep -h '^MISS\|^  hit' $(MODEL_TEST_DIR)/sweep_$${seed}_$$level.log; failed=1; }; \
+	    echo "seed $$seed, $$level: $$(tail -1 $(MODEL_TEST_DIR)/sweep_$${seed}_$$level.log)"; done; done; exit $$failed
 
 model-test-bad:
 	@mkdir -p $(MODEL_TEST_DIR)
@@ -315,30 +349,53 @@ model-test-bad:
 	    > $(MODEL_TEST_DIR)/sweep_bad.log 2>&1; then echo "model-test-bad: the sweep passed a bad input"; exit 1; fi
 	grep -q 'SWEEP FAIL' $(MODEL_TEST_DIR)/sweep_bad.log
 	tail -1 $(MODEL_TEST_DIR)/sweep_bad.log
+	if $(MODEL_ENV) python3 model/test_sweep.py --processes 4 $(MODEL_CASE) --rank offset \
+	    > $(MODEL_TEST_DIR)/sweep_case_bad.log 2>&1; then echo "model-test-bad: the 1.0 rank kept the meter"; exit 1; fi
+	grep -q '^MISS r2 channel 4 offset -15.50 kHz' $(MODEL_TEST_DIR)/sweep_case_bad.log
+	grep '^MISS' $(MODEL_TEST_DIR)/sweep_case_bad.log
 
 .PHONY: model-test model-test-bad
 
 # SIGNOFF_FLAGS=--record writes the figures of a whole run to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-# Each level's run is a target of its own.
+# Each configuration's run is a target of its own: the 1.0 configuration of
+# each level on its own GDS, and the ECO 1 configurations on the ECO's.
 define signoff_level_rules
 signoff-$(1): gds-$(1)
 	signoff run signoff/$(1).toml -j $(THREADS) --out $(BUILD)/signoff/$(1) $(SIGNOFF_FLAGS)
 endef
 $(foreach level,$(LEVELS),$(eval $(call signoff_level_rules,$(level))))
 
+signoff-$(PARTITION)_eco1: eco1-$(PARTITION) $(ECO_DIR)/designs/$(PARTITION).json
+	signoff run signoff/$(PARTITION)_eco1.toml -j $(THREADS) --out $(BUILD)/signoff/$(PARTITION)_eco1 $(SIGNOFF_FLAGS)
+
+signoff-$(TOP)_eco1: eco1-$(TOP) $(ECO_DIR)/designs/$(TOP).json $(ECO_DIR)/designs/$(PARTITION).json
+	signoff run signoff/$(TOP)_eco1.toml -j $(THREADS) --out $(BUILD)/signoff/$(TOP)_eco1 $(SIGNOFF_FLAGS)
+
 # The top's layout and levels checks read the partition's verdict on the
-# same GDS, so the partition's run must have ended first. The levels run one
-# after the other, whatever the first gives, while the own checks take the
-# other job slot, one at a time.
-signoff-levels: gds
-	failed=0; for level in $(LEVELS); do $(MAKE) --no-print-directory signoff-$$level || failed=1; done; exit $$failed
+# same GDS, so the partition's run must have ended first. The levels of the
+# release run one after the other, whatever the first gives.
+RELEASE_GDS := $(if $(filter 1.0,$(RELEASE)),gds,eco1-gds)
 
-signoff: gds
-	$(MAKE) --no-print-directory -k -j2 signoff-levels $(OWN_CHECKS) $(OWN_CHECKS_BAD)
+signoff-levels: $(RELEASE_GDS)
+	failed=0; for config in $(SIGNOFF_CONFIGS); do $(MAKE) --no-print-directory signoff-$$config || failed=1; done; exit $$failed
 
-.PHONY: signoff signoff-levels $(addprefix signoff-,$(LEVELS))
+# The sign-off levels start first, in the background, and the own checks
+# run one at a time beside them, so that the long simulations do not hold
+# back the sign-off command. Every result is waited for.
+signoff: $(RELEASE_GDS)
+	@$(MAKE) --no-print-directory signoff-levels > $(BUILD)/signoff-levels.log 2>&1 & levels=$$!; \
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS) $(OWN_CHECKS_BAD); own=$$?; \
+	wait $$levels; status=$$?; cat $(BUILD)/signoff-levels.log; \
+	echo "sign-off levels exit $$status, own checks exit $$own"; test $$status = 0 -a $$own = 0
+
+# Release 1.0 under its own target: its databases and the sign-off command
+# on its own configurations.
+signoff-1.0:
+	$(MAKE) --no-print-directory RELEASE=1.0 signoff-levels
+
+.PHONY: signoff signoff-levels signoff-1.0 $(addprefix signoff-,$(LEVELS) $(addsuffix _eco1,$(LEVELS)))
 
 # ===========================================================================
 # Hand-off views
@@ -348,8 +405,8 @@ signoff: gds
 # handoff empties the folders and collects every file again.
 HANDOFF   := $(BUILD)/handoff
 TOP_VIEWS := $(BUILD)/$(TOP)/views_eco
-ABSTRACTS_det_group := $(VIEWS)
-ABSTRACTS_tralee_rx := $(TOP_VIEWS)
+ABSTRACTS_det_group = $(FINAL_VIEWS)
+ABSTRACTS_tralee_rx = $(FINAL_$(TOP))/views_eco
 
 $(TOP_VIEWS)/$(TOP)_%.lib: $(BUILD)/$(TOP)/eco.odb flow/$(TOP)/abstract.tcl $(VIEW_FILES)
 	CORNERS=$* VIEW_DIR=$(TOP_VIEWS) BLOCK_BUILD=$(BUILD)/$(TOP) PARTITION_VIEWS=$(VIEWS) \
@@ -360,19 +417,19 @@ $(TOP_VIEWS)/$(TOP).lef: $(TOP_VIEWS)/$(TOP)_slow.lib
 
 # The session of each corner's view also writes that corner's extraction.
 $(foreach level,$(LEVELS),$(foreach corner,$(CORNERS), \
-    $(eval $(BUILD)/$(level)/eco.$(corner).view.spef: $(ABSTRACTS_$(level))/$(level)_$(corner).lib ;)))
+    $(eval $(FINAL_$(level))/eco.$(corner).view.spef: $(ABSTRACTS_$(level))/$(level)_$(corner).lib ;)))
 
 # One SDC per mode, resolved in a session of its own on the routed level and
 # its sign-off corners, so that it needs neither SIGNOFF_MODE nor the
 # sign-off command's helper.
 define handoff_sdc_rules
-$(BUILD)/$(1)/sdc_eco/$(1)_$(2).sdc: $(BUILD)/$(1)/eco.odb constraints/$(1).sdc scripts/handoff_sdc.tcl \
-        $(foreach corner,$(TREE_CORNERS),$(BUILD)/$(1)/eco.$(corner).view.spef) $$(VIEWS_$(1))
+$(FINAL_$(1))/sdc_eco/$(1)_$(2).sdc: $(FINAL_$(1))/eco.odb constraints/$(1).sdc scripts/handoff_sdc.tcl \
+        $(foreach corner,$(TREE_CORNERS),$(FINAL_$(1))/eco.$(corner).view.spef) $(if $(filter $(TOP),$(1)),$(FINAL_VIEW_FILES))
 	@mkdir -p $$(@D)
-	BLOCK=$(1) SIGNOFF_MODE=$(2) CORNERS="$(TREE_CORNERS)" SDC_OUT=$$@ BLOCK_BUILD=$(BUILD)/$(1) PARTITION_VIEWS=$(VIEWS) \
-	    $(foreach corner,$(TREE_CORNERS),SPEF_$(corner)=$(BUILD)/$(1)/eco.$(corner).view.spef) \
-	    $$(call layout_command,$$(THREADS_$(1))) -log $(BUILD)/$(1)/sdc_eco_$(2).log scripts/handoff_sdc.tcl \
-	    > /dev/null 2>&1 || { tail -30 $(BUILD)/$(1)/sdc_eco_$(2).log; rm -f $$@; exit 1; }
+	BLOCK=$(1) SIGNOFF_MODE=$(2) CORNERS="$(TREE_CORNERS)" SDC_OUT=$$@ BLOCK_BUILD=$(FINAL_$(1)) PARTITION_VIEWS=$(FINAL_VIEWS) \
+	    $(foreach corner,$(TREE_CORNERS),SPEF_$(corner)=$(FINAL_$(1))/eco.$(corner).view.spef) \
+	    $$(call layout_command,$$(THREADS_$(1))) -log $(FINAL_$(1))/sdc_eco_$(2).log scripts/handoff_sdc.tcl \
+	    > /dev/null 2>&1 || { tail -30 $(FINAL_$(1))/sdc_eco_$(2).log; rm -f $$@; exit 1; }
 endef
 $(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(eval $(call handoff_sdc_rules,$(level),$(mode)))))
 
@@ -380,14 +437,14 @@ $(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(eval $(call handoff_sdc_rule
 # and name in the hand-off folder, with '-' where it serves every corner or
 # mode.
 handoff_files = \
-    --file gds     -         -       $(BUILD)/$(1)/final.gds                     $(1).gds \
+    --file gds     -         -       $(FINAL_$(1))/final.gds                     $(1).gds \
     --file lef     -         -       $(ABSTRACTS_$(1))/$(1).lef                  $(1).lef \
-    --file netlist -         -       $(BUILD)/$(1)/eco.v                         $(1).v \
+    --file netlist -         -       $(FINAL_$(1))/eco.v                         $(1).v \
     $(foreach corner,$(CORNERS), \
     --file liberty $(corner) -       $(ABSTRACTS_$(1))/$(1)_$(corner).lib        $(1)_$(corner).lib \
-    --file spef    $(corner) -       $(BUILD)/$(1)/eco.$(corner).view.spef     $(1)_$(corner).spef) \
+    --file spef    $(corner) -       $(FINAL_$(1))/eco.$(corner).view.spef     $(1)_$(corner).spef) \
     $(foreach mode,$(MODES), \
-    --file sdc     -         $(mode) $(BUILD)/$(1)/sdc_eco/$(1)_$(mode).sdc    $(1)_$(mode).sdc)
+    --file sdc     -         $(mode) $(FINAL_$(1))/sdc_eco/$(1)_$(mode).sdc    $(1)_$(mode).sdc)
 
 # The sources are the words that name a file of the build.
 handoff_sources = $(filter $(BUILD)/%,$(call handoff_files,$(1)))
@@ -395,7 +452,7 @@ handoff_sources = $(filter $(BUILD)/%,$(call handoff_files,$(1)))
 define handoff_level_rules
 handoff-$(1): $$(call handoff_sources,$(1))
 	rm -rf $(HANDOFF)/$(1)
-	python3 scripts/handoff_collect.py --level $(1) --database $(BUILD)/$(1)/eco.odb \
+	python3 scripts/handoff_collect.py --level $(1) --database $(FINAL_$(1))/eco.odb \
 	    --out $(HANDOFF)/$(1) $$(call handoff_files,$(1))
 endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_level_rules,$(level))))
@@ -424,3 +481,8 @@ handoff-bad:
 	@echo "handoff-bad: the collector refused both bad inputs"
 
 .PHONY: handoff handoff-bad $(addprefix handoff-,$(LEVELS))
+
+# ===========================================================================
+# ECO 1, release 1.1
+# ===========================================================================
+include eco/eco.mk

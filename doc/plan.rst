@@ -316,3 +316,61 @@ checks and the hand-off read the ECO stage's files. ``make eco-demo`` runs
 the stage on a copy of the routed partition with planted hold misses
 (tests/cases/eco_hold_miss.tcl) and fails unless the copy has misses before
 and none after.
+
+12. ECO 1, release 1.1
+======================
+
+Release 1.1 changes the merge rank of R2 hits (detector specification,
+section 7) as an ECO on the routed databases of release 1.0. The RTL, the
+benches and the scripts of 1.0 stay as they are, so make still rebuilds the
+1.0 databases and ``make signoff-1.0`` signs them off with their own
+configurations. The change lives in eco/: the RTL patch and the bench patch,
+which make applies to copies under build/eco1/src, the edit script of each
+level and a short README.
+
+The change sits in u_pick of the partition, whose pins stay as they are.
+The patched partition is synthesized whole with the project's script, so
+that its registers and nets carry the names of the 1.0 netlist, and
+scripts/eco_plan.py compares it with the 1.0 synthesis register by register
+on random and biased patterns. It takes only the logic of the registers that
+changed or are new, reuses every net of the routed database that the
+patterns show to carry the same value, and removes the old logic that only
+the changed registers read. Only registers of u_pick may change. The
+partition's synthesis had to be taken whole because a module synthesized
+alone names its port nets differently from the flat netlist.
+
+The edit (eco/det_group.tcl) runs on the routed 1.0 partition. New cells
+start at the mean of the pins that they connect to and are legalized with
+every start cell locked. New flops become scan flops and join the chain of
+their clock mate right behind it, and each takes the nearest leaf of the
+mate's clock tree that has room under the fanout limit of 8. Repair then
+sizes new cells and adds buffers, with every start cell held as it is, the
+wires of the touched nets are removed, and the global and detailed routes
+are redone incrementally. The ECO stage of section 11 then times the result
+at both corners and repairs what remains. The top's logic and pins do not
+change, so its ECO is its ECO stage on the partition's new views, and its GDS
+takes the partition's new GDS.
+
+Each changed level has a sign-off configuration of its own
+(signoff/det_group_eco1.toml and signoff/tralee_rx_eco1.toml) with the same
+locked limits, equivalence against the resynthesized patched RTL, and a
+[frozen] table whose start is the level's routed 1.0 database. The ECO's own
+targets are listed below, and stand as goals in those configurations.
+
+.. table:: ECO 1 targets
+
+   ==================================  ==============  ====================
+   Target                              det_group       tralee_rx
+   ==================================  ==============  ====================
+   Cells added                         600 at most     none (DEF unchanged)
+   Cells removed                       64 at most      none
+   Cells of the start moved            0               none
+   Nets rerouted                       1,000 at most   none
+   Setup and hold slack, every mode    >= 0            >= 0
+   and corner
+   New flops in a chain of             500 at most     none
+   ==================================  ==============  ====================
+
+The top's configuration has no [frozen] table, because the sign-off command
+refuses a start that is the final layout itself. make eco1 fails instead if
+the top's ECO stage changes the top's DEF.

@@ -419,15 +419,16 @@ cycles over 11 trials) on header_cycles.
 6.1 Runs of this revision
 -------------------------
 
-The sign-off checks of both levels were run as below, from the repository root
-into a folder outside it, and both gave PASS on each check.
+The sign-off checks of both levels were run as below, from the repository root,
+each into a folder of its own under the build folder, and both gave PASS on
+each check.
 
 .. code-block:: sh
 
    signoff run signoff/det_group.toml --only bench,coverage,mutants \
-       --out /var/cache/tralee/bench/so_det -j 4
+       --out build/bench/so_det -j 4
    signoff run signoff/tralee_rx.toml --only bench,coverage,mutants \
-       --out /var/cache/tralee/bench/so_top -j 4
+       --out build/bench/so_top -j 4
 
 Their results are listed below.
 

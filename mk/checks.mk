@@ -8,17 +8,17 @@ FLAT_MODES   := wide nonly
 FLAT_CORNERS := slow fast
 
 # Routed netlists and extracted parasitics of both levels
-FLAT_TOP_NETLIST       := $(BUILD)/$(TOP)/eco.v
-FLAT_TOP_SPEF          := $(BUILD)/$(TOP)/eco.spef
-FLAT_PARTITION_NETLIST := $(BUILD)/$(PARTITION)/eco.v
-FLAT_PARTITION_SPEF    := $(BUILD)/$(PARTITION)/eco.spef
+FLAT_TOP_NETLIST       := $(FINAL_$(TOP))/eco.v
+FLAT_TOP_SPEF          := $(FINAL_$(TOP))/eco.spef
+FLAT_PARTITION_NETLIST := $(FINAL_$(PARTITION))/eco.v
+FLAT_PARTITION_SPEF    := $(FINAL_$(PARTITION))/eco.spef
 FLAT_INPUTS := $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_PARTITION_NETLIST) $(FLAT_PARTITION_SPEF)
 
 .PHONY: flat-timing check-layout
 
 # The stage databases come first, so that make brings the stages up to date
 # before it reads the files that they leave beside them.
-ROUTED_DATABASES := $(BUILD)/$(PARTITION)/eco.odb $(BUILD)/$(TOP)/eco.odb
+ROUTED_DATABASES := $(FINAL_$(PARTITION))/eco.odb $(FINAL_$(TOP))/eco.odb
 START_DATABASES  := $(BUILD)/$(PARTITION)/floorplan.odb $(BUILD)/$(TOP)/floorplan.odb
 
 # ===========================================================================
@@ -51,15 +51,15 @@ flat-timing: $(FLAT_PASSES)
 # partition pins, so this check holds the routed top to the 4.3 ns phase.
 PHASE_MODES   := wide nonly
 PHASE_CORNERS := slow fast
-PHASE_SPEF    := $(BUILD)/$(TOP)/eco.spef
-PHASE_INPUTS  := $(BUILD)/$(TOP)/eco.odb $(PHASE_SPEF) $(VIEW_FILES) scripts/min_phase.tcl scripts/report_lib.tcl \
+PHASE_SPEF    := $(FINAL_$(TOP))/eco.spef
+PHASE_INPUTS  := $(FINAL_$(TOP))/eco.odb $(PHASE_SPEF) $(FINAL_VIEW_FILES) scripts/min_phase.tcl scripts/report_lib.tcl \
                  constraints/$(TOP).sdc flow/$(TOP)/setup.tcl flow/lib/kit.tcl
 
 define phase_rules
 $(CHECKS_DIR)/min_phase.$(1).$(2).pass: $(PHASE_INPUTS)
 	@mkdir -p $(CHECKS_DIR)
 	@rm -f $$@ $(CHECKS_DIR)/min_phase.$(1).$(2).rpt
-	SIGNOFF_MODE=$(1) CORNERS=$(2) BLOCK_BUILD=$(BUILD)/$(TOP) PARTITION_VIEWS=$(VIEWS) PHASE_SPEF=$(PHASE_SPEF) \
+	SIGNOFF_MODE=$(1) CORNERS=$(2) BLOCK_BUILD=$(FINAL_$(TOP)) PARTITION_VIEWS=$(FINAL_VIEWS) PHASE_SPEF=$(PHASE_SPEF) \
 	    PHASE_REPORT=$(CHECKS_DIR)/min_phase.$(1).$(2).rpt $(LAYOUT) scripts/min_phase.tcl \
 	    > $(CHECKS_DIR)/min_phase.$(1).$(2).log 2>&1 \
 	    || { grep -h FAIL $(CHECKS_DIR)/min_phase.$(1).$(2).rpt 2>/dev/null || tail -20 $(CHECKS_DIR)/min_phase.$(1).$(2).log; exit 1; }
@@ -78,9 +78,9 @@ min-phase: $(PHASE_PASSES)
 # Channels and utilization of the routed die
 # ===========================================================================
 # The starting utilization is read from the floorplan of each level.
-FINAL_TOP_DEF       := $(BUILD)/$(TOP)/eco.def
-FINAL_PARTITION_DEF := $(BUILD)/$(PARTITION)/eco.def
-FINAL_PARTITION_LEF := $(VIEWS)/$(PARTITION).lef
+FINAL_TOP_DEF       := $(FINAL_$(TOP))/eco.def
+FINAL_PARTITION_DEF := $(FINAL_$(PARTITION))/eco.def
+FINAL_PARTITION_LEF := $(FINAL_VIEWS)/$(PARTITION).lef
 START_TOP_DEF       := $(BUILD)/$(TOP)/floorplan.def
 START_PARTITION_DEF := $(BUILD)/$(PARTITION)/floorplan.def
 LAYOUT_CHECK_INPUTS := $(FINAL_TOP_DEF) $(FINAL_PARTITION_DEF) $(FINAL_PARTITION_LEF) $(START_TOP_DEF) $(START_PARTITION_DEF)
@@ -149,14 +149,14 @@ BAD_CHAIN_SDC := tests/cases/min_phase_bad_chain.sdc
 min-phase-bad: $(PHASE_INPUTS) $(BAD_PHASE_SDC) $(BAD_CHAIN_SDC)
 	@mkdir -p $(CHECKS_DIR)/bad
 	@echo "minimum phase, late rising edge at u_det2:"
-	@$(call expect_fault,SIGNOFF_MODE=wide CORNERS=slow BLOCK_BUILD=$(BUILD)/$(TOP) PARTITION_VIEWS=$(VIEWS) \
+	@$(call expect_fault,SIGNOFF_MODE=wide CORNERS=slow BLOCK_BUILD=$(FINAL_$(TOP)) PARTITION_VIEWS=$(FINAL_VIEWS) \
 	    PHASE_SPEF=$(PHASE_SPEF) PHASE_EXTRA_SDC=$(BAD_PHASE_SDC) PHASE_REPORT=$(CHECKS_DIR)/bad/min_phase_rise.rpt \
 	    $(LAYOUT) scripts/min_phase.tcl,$(CHECKS_DIR)/bad/min_phase_rise.log,FAIL high phase of [0-9.]* ns at u_det2/clk_core)
 	@echo "minimum phase, rising edge late inside the root chain:"
-	@$(call expect_fault,SIGNOFF_MODE=wide CORNERS=slow BLOCK_BUILD=$(BUILD)/$(TOP) PARTITION_VIEWS=$(VIEWS) \
+	@$(call expect_fault,SIGNOFF_MODE=wide CORNERS=slow BLOCK_BUILD=$(FINAL_$(TOP)) PARTITION_VIEWS=$(FINAL_VIEWS) \
 	    PHASE_SPEF=$(PHASE_SPEF) PHASE_EXTRA_SDC=$(BAD_CHAIN_SDC) PHASE_REPORT=$(CHECKS_DIR)/bad/min_phase_chain.rpt \
 	    $(LAYOUT) scripts/min_phase.tcl,$(CHECKS_DIR)/bad/min_phase_chain.log,FAIL root chain changes the high phase by [0-9.+]* ps)
 	@echo "minimum phase, missing parasitics:"
-	@$(call expect_fault,SIGNOFF_MODE=wide CORNERS=slow BLOCK_BUILD=$(BUILD)/$(TOP) PARTITION_VIEWS=$(VIEWS) \
+	@$(call expect_fault,SIGNOFF_MODE=wide CORNERS=slow BLOCK_BUILD=$(FINAL_$(TOP)) PARTITION_VIEWS=$(FINAL_VIEWS) \
 	    PHASE_SPEF=$(CHECKS_DIR)/bad/missing.spef PHASE_REPORT=$(CHECKS_DIR)/bad/min_phase_missing.rpt \
 	    $(LAYOUT) scripts/min_phase.tcl,$(CHECKS_DIR)/bad/min_phase_missing.log,FAIL routed parasitics PHASE_SPEF are missing)

@@ -10,11 +10,12 @@ ECO_KINDS   := setup_slack_ns hold_slack_ns setup hold max_slew max_capacitance 
 # ===========================================================================
 # Checks, one session for each stage and corner
 # ===========================================================================
-# $(1) level, $(2) its build folder, $(3) route or eco, $(4) corner
+# $(1) level, $(2) its build folder, $(3) route or eco, $(4) corner, $(5)
+# the partition's views folder (default the 1.0 one) and $(6) its files
 define eco_check_rules
 $(2)/eco_$(3).$(4).check: $(2)/$(3).odb flow/$(1)/eco.tcl flow/lib/eco.tcl flow/$(1)/setup.tcl $$(FLOW_LIB) \
-        constraints/$(1).sdc $$(VIEWS_$(1))
-	ECO_STEP=check ECO_STAGE=$(3) ECO_CHECK_FILE=$$@ CORNERS=$(4) BLOCK_BUILD=$(2) PARTITION_VIEWS=$(VIEWS) \
+        constraints/$(1).sdc $(or $(6),$$(VIEWS_$(1)))
+	ECO_STEP=check ECO_STAGE=$(3) ECO_CHECK_FILE=$$@ CORNERS=$(4) BLOCK_BUILD=$(2) PARTITION_VIEWS=$(or $(5),$(VIEWS)) \
 	    $$(call layout_command,$$(THREADS_$(1))) -log $(2)/eco_$(3).$(4).log flow/$(1)/eco.tcl > /dev/null 2>&1 \
 	    || { tail -30 $(2)/eco_$(3).$(4).log; rm -f $$@; exit 1; }
 endef
@@ -24,16 +25,17 @@ endef
 # ===========================================================================
 # The stage reads the routed database and the check files of both corners.
 # With no violation it copies the routed files, and otherwise it repairs.
+# $(3) and $(4) name the partition's views as in eco_check_rules.
 define eco_stage_rules
-$(foreach corner,$(ECO_CORNERS),$(foreach stage,route eco,$(eval $(call eco_check_rules,$(1),$(2),$(stage),$(corner)))))
+$(foreach corner,$(ECO_CORNERS),$(foreach stage,route eco,$(eval $(call eco_check_rules,$(1),$(2),$(stage),$(corner),$(3),$(4)))))
 
-$(2)/eco.stamp: FORCE $(2)/route.odb $(foreach corner,$(ECO_CORNERS),$(2)/eco_route.$(corner).check) $$(VIEWS_$(1))
+$(2)/eco.stamp: FORCE $(2)/route.odb $(foreach corner,$(ECO_CORNERS),$(2)/eco_route.$(corner).check) $(or $(4),$$(VIEWS_$(1)))
 	$$(call stamp,$(2)/route.odb $(foreach corner,$(ECO_CORNERS),$(2)/eco_route.$(corner).check) flow/$(1)/eco.tcl \
-	    flow/lib/eco.tcl flow/$(1)/setup.tcl $$(FLOW_LIB) constraints/$(1).sdc $$(VIEWS_$(1)) tools/tools.mk,$$(call layout_command,$$(THREADS_$(1))))
+	    flow/lib/eco.tcl flow/$(1)/setup.tcl $$(FLOW_LIB) constraints/$(1).sdc $(or $(4),$$(VIEWS_$(1))) tools/tools.mk,$$(call layout_command,$$(THREADS_$(1))))
 
 $(2)/eco.odb: $(2)/eco.stamp
 	ECO_STEP=repair ECO_CHECKS="$(foreach corner,$(ECO_CORNERS),$(2)/eco_route.$(corner).check)" \
-	    BLOCK_BUILD=$(2) PARTITION_VIEWS=$(VIEWS) \
+	    BLOCK_BUILD=$(2) PARTITION_VIEWS=$(or $(3),$(VIEWS)) \
 	    $$(call layout_command,$$(THREADS_$(1))) -log $(2)/eco.log flow/$(1)/eco.tcl > /dev/null 2>&1 \
 	    || { tail -30 $(2)/eco.log; exit 1; }
 	@grep '^eco:' $(2)/eco.log

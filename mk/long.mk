@@ -14,7 +14,7 @@ LONG_BENCH := tests/tb_axis_source.sv tests/tb_axis_sink.sv tests/tb_axil_master
 
 # The clock root's kit cells come as plain models, since Verilator does not
 # read the kit's user primitives.
-LONG_SOURCES := $(RTL_tralee_rx) $(filter-out $(RTL_tralee_rx),$(RTL_det_group)) tests/unit/clk_cells.sv
+LONG_SOURCES := $(FINAL_RTL_tralee_rx) $(filter-out $(FINAL_RTL_tralee_rx),$(FINAL_RTL_det_group)) tests/unit/clk_cells.sv
 
 .PHONY: long-sim long-bad $(addprefix long-,$(LONG_RUNS))
 

@@ -5,8 +5,8 @@
 include tools/sim.mk
 
 SIM_BUILD         ?= $(BUILD)/sim
-PARTITION_NETLIST ?= $(BUILD)/$(PARTITION)/eco.v
-TOP_NETLIST       ?= $(BUILD)/$(TOP)/eco.v
+PARTITION_NETLIST ?= $(FINAL_$(PARTITION))/eco.v
+TOP_NETLIST       ?= $(FINAL_$(TOP))/eco.v
 
 SRAM_MODELS_det_group := $(foreach macro,$(SRAMS_det_group),$(call sim_sram,$(macro)))
 SRAM_MODELS_tralee_rx := $(foreach macro,$(SRAMS_det_group) $(SRAMS_tralee_rx),$(call sim_sram,$(macro)))

@@ -20,10 +20,10 @@ SWITCH_CORNERS   := slow fast
 # the partition's own netlist and SDF replace, and its wires into the
 # partitions but the clock's, which the simulator failed to read.
 define switch_level_rules
-$(SWITCH_DIR)/$(3)/$(1).v $(SWITCH_DIR)/$(3)/$(1).sdf &: $(BUILD)/$(1)/$(2).odb tests/switch/switch_sdf.tcl \
+$(SWITCH_DIR)/$(3)/$(1).v $(SWITCH_DIR)/$(3)/$(1).sdf &: $(FINAL_$(1))/$(2).odb tests/switch/switch_sdf.tcl \
                                                    scripts/switch_sdf.py
 	@mkdir -p $(SWITCH_DIR)/$(3)
-	BLOCK=$(1) STAGE=$(2) CORNERS=$(3) BLOCK_BUILD=$(BUILD)/$(1) PARTITION_VIEWS=$(VIEWS) \
+	BLOCK=$(1) STAGE=$(2) CORNERS=$(3) BLOCK_BUILD=$(FINAL_$(1)) PARTITION_VIEWS=$(FINAL_VIEWS) \
 	    NETLIST_FILE=$(SWITCH_DIR)/$(3)/$(1).v SDF_FILE=$(SWITCH_DIR)/$(3)/$(1).full.sdf \
 	    SPEF_FILE=$(SWITCH_DIR)/$(3)/$(1).spef SDF_OPTIONS="$(SWITCH_SDF_OPTIONS)" \
 	    $(LAYOUT) -log $(SWITCH_DIR)/$(3)/$(1).sdf.log tests/switch/switch_sdf.tcl > /dev/null 2>&1 \
