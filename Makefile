@@ -382,11 +382,11 @@ signoff-levels: $(RELEASE_GDS)
 	failed=0; for config in $(SIGNOFF_CONFIGS); do $(MAKE) --no-print-directory signoff-$$config || failed=1; done; exit $$failed
 
 # The sign-off levels start first, in the background, and the own checks
-# run one at a time beside them, so that the long simulations do not hold
+# run three at a time beside them, so that the long simulations do not hold
 # back the sign-off command. Every result is waited for.
 signoff: $(RELEASE_GDS)
 	@$(MAKE) --no-print-directory signoff-levels > $(BUILD)/signoff-levels.log 2>&1 & levels=$$!; \
-	$(MAKE) --no-print-directory -k $(OWN_CHECKS) $(OWN_CHECKS_BAD); own=$$?; \
+	$(MAKE) --no-print-directory -k -j3 $(OWN_CHECKS) $(OWN_CHECKS_BAD); own=$$?; \
 	wait $$levels; status=$$?; cat $(BUILD)/signoff-levels.log; \
 	echo "sign-off levels exit $$status, own checks exit $$own"; test $$status = 0 -a $$own = 0
 

@@ -29,6 +29,9 @@ $(ECO_SRC)/applied: $(ECO_SRC)/sources.stamp
 
 $(sort $(ECO_RTL_$(PARTITION)) $(ECO_RTL_$(TOP))): $(ECO_SRC)/applied ;
 
+# The sign-off command's designs of release 1.1 name the patched copies, and
+# the partition's bench gets the run of the meter that release 1.0 lost.
+ECO_DESIGN_OPTIONS_$(PARTITION) := --plusarg +test=rank
 # The sign-off command's designs of release 1.1 name the patched copies.
 $(ECO_DIR)/designs/%.json: designs/%.json scripts/eco_design.py $(ECO_SRC)/applied
 	@mkdir -p $(@D)
@@ -133,3 +136,13 @@ eco1-gds: $(ECO_PART)/final.gds $(ECO_TOP)/final.gds
 eco1-views: $(ECO_VIEW_FILES)
 eco1: eco1-gds eco1-views $(ECO_DIR)/designs/$(PARTITION).json $(ECO_DIR)/designs/$(TOP).json
 	@cat $(ECO_PART)/eco_edit.summary
+
+# Picture of the partition's ECO cells, the logic in one colour and the
+# new flops in another. Highlights need OpenROAD's GUI, here offscreen.
+ECO_PICTURE := QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_splash -threads $(THREADS)
+
+$(ECO_PART)/eco_cells.png: $(ECO_PART)/eco.odb eco/picture.tcl
+	BLOCK_BUILD=$(ECO_PART) $(ECO_PICTURE) eco/picture.tcl > $(ECO_PART)/picture.log 2>&1 \
+	    || { tail -20 $(ECO_PART)/picture.log; exit 1; }
+
+eco1-picture: $(ECO_PART)/eco_cells.png

@@ -5,7 +5,7 @@
 include tools/long.mk
 
 LONG_BUILD ?= $(BUILD)/long
-LONG_RUNS  := r2_wide n_wide n_nonly merge \
+LONG_RUNS  := r2_wide n_wide n_nonly merge r2_wide_ch4_m15p5 \
               $(foreach group,r2_wide n_wide n_nonly,$(addprefix $(group)_,0 p3 m3 p7p5 m7p5))
 LONG_MODEL := model/gen_long_vectors.py model/channelizer.py model/chan_coef_tables.py \
               model/detector.py model/decoder.py model/scheduler.py

@@ -20,6 +20,7 @@ build time:
 
 With --frame-optional a run whose frame the models do not give is written
 with the records they do give, which may be none, instead of failing.
+--rank offset gives the hit ranks of release 1.0.
 """
 
 import argparse
@@ -79,6 +80,14 @@ def sub_band_runs(kind, mode, channel, l_field, first_seed):
 sub_band_runs("r2", "wide", 3, 25, 21)
 sub_band_runs("n", "wide", 3, 10, 31)
 sub_band_runs("n", "nonly", 1, 25, 41)
+
+# R2 meter midway between sub-bands 0 and 1 of channel 4, 7 and 8 kHz from
+# their centres, at 80 dB-Hz. Its first chip is at 868 sample 4004, as in the
+# carrier sweep's case of seed 2, so both sub-bands hit with M = 24 and
+# offsets +64 and -64. Sub-band 1 does not track the meter, so the frame
+# comes only when the merge keeps sub-band 0 by its profile.
+RUNS["r2_wide_ch4_m15p5"] = dict(mode="wide", kind="r2", channel=4, offset_khz=-15.5, l_field=9,
+                                 amplitude=86.6, noise=6.0, seed=2, lead_ms=2.0857)
 
 RATE_868 = 1920e3
 RATE_169 = 1280e3
@@ -481,7 +490,10 @@ def main():
     parser.add_argument("--case")
     parser.add_argument("--corrupt")
     parser.add_argument("--frame-optional", action="store_true")
+    parser.add_argument("--rank", choices=("profile", "offset"), default="profile",
+                        help="merge rank of R2 hits: bin profile (release 1.1) or offset estimate (1.0)")
     args = parser.parse_args()
+    detector.RANK = args.rank
     if args.list:
         print(" ".join(RUNS))
         return

@@ -11,8 +11,11 @@ capture and level registers must show, then the settings and counters of a
 live detection on the same samples. top_maxframe.hex and top_frames.hex
 hold frames of several pages in one layout. Run from the repository root:
 python3 model/gen_top_vectors.py [FOLDER], where FOLDER replaces tests/cases.
+--rank offset gives the hit ranks of release 1.0, and --prefix is put before
+each file name.
 """
 
+import argparse
 import math
 import os
 import random
@@ -394,13 +397,19 @@ def levels(slot_samples):
 # meets partition 0 across a channel edge (partition 3 of slot s beside
 # partition 0 of slot s + 1). Hits of one slot come in one channelizer
 # block, and the hits of two neighbouring slots blocks apart, so the merge
-# order follows from the sample times. Partition 2 does not search.
+# order follows from the sample times. Partition 2 searches slot 4 after
+# the switch, and its hit at index 17 loses to partition 3's record of
+# index 9. That hit takes timing phase 2 from the lane of bins 0, 6, 12
+# and 18, so a wrong count in that lane moves the slot's next strobe to
+# index 19, where it hits again. Partition 1 leaves slot 4 out, because
+# its hit there would come in the same block as partition 2's, in an
+# order that the channelizer's merge decides.
 # Partition 3 hits on slots 0, 1, 2, 6, 8 and 9 at the second strobe, and
 # would hit at the first if a history value older than six chips were not
 # zero.
-DETECT_THRESHOLD = (12, 12, 25, 13)
+DETECT_THRESHOLD = (12, 12, 12, 13)
 DETECT_BEFORE = (0x03FF, 0x0000, 0x0000, 0xFFFF)
-DETECT_AFTER = (0x0000, 0x03FF, 0x0000, 0xFFFF)
+DETECT_AFTER = (0x0000, 0x03EF, 0x0010, 0xFFFF)
 DETECT_SWITCH_868 = 600
 DETECT_STROBES = (9, 17)
 # The R2 slot sample of index 17 needs at least 16 * (3 * 17 + 1) samples of
@@ -513,13 +522,24 @@ def write_channelizer(path, rng):
 
 def main():
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-    folder = sys.argv[1] if len(sys.argv) > 1 else os.path.join(root, "tests", "cases")
+    parser = argparse.ArgumentParser()
+    parser.add_argument("folder", nargs="?", default=os.path.join(root, "tests", "cases"))
+    parser.add_argument("--rank", choices=("profile", "offset"), default="profile",
+                        help="merge rank of R2 hits: bin profile (release 1.1) or offset estimate (1.0)")
+    parser.add_argument("--prefix", default="", help="put before every file name")
+    args = parser.parse_args()
+    detector.RANK = args.rank
+    folder = args.folder
     os.makedirs(folder, exist_ok=True)
+
+    def path(name):
+        return os.path.join(folder, args.prefix + name)
+
     rng = random.Random(2026)
-    write_candidates(os.path.join(folder, "top_cands.hex"), rng, 48)
-    detected = write_channelizer(os.path.join(folder, "top_chan.hex"), rng)
-    write_maximal(os.path.join(folder, "top_maxframe.hex"), rng)
-    count = write_frames(os.path.join(folder, "top_frames.hex"), random.Random(2027))
+    write_candidates(path("top_cands.hex"), rng, 48)
+    detected = write_channelizer(path("top_chan.hex"), rng)
+    write_maximal(path("top_maxframe.hex"), rng)
+    count = write_frames(path("top_frames.hex"), random.Random(2027))
     print("%s: top_cands.hex, top_chan.hex (%d live hits, %d merges), top_maxframe.hex,"
           " top_frames.hex (%d frames)"
           % (folder, detected["top"][scheduler.HITS], detected["top"][scheduler.MERGES], count))
