@@ -586,13 +586,22 @@ module tralee_rx_tb;
     posts++;
   endtask
 
-  task automatic post_candidate(input int number, input int part, input int slot, input int page);
+  task automatic write_record(input int number, input int part);
+    logic [63:0] descriptor;
+    descriptor = cands[number * CAND_LINES];
+    reg_write(part_reg(part, P_RECORD0), descriptor[47:16]);
+    reg_write(part_reg(part, P_RECORD1), {16'd0, descriptor[63:56], descriptor[55:48]});
+  endtask
+
+  // records: 0 when the record registers already hold the candidate's record
+  task automatic post_candidate(input int number, input int part, input int slot, input int page,
+                                input bit records = 1'b1);
     logic [63:0] descriptor;
     logic [31:0] words [FRAME_WORDS];
     int          length;
     descriptor = cands[number * CAND_LINES];
-    reg_write(part_reg(part, P_RECORD0), descriptor[47:16]);
-    reg_write(part_reg(part, P_RECORD1), {16'd0, descriptor[63:56], descriptor[55:48]});
+    if (records)
+      write_record(number, part);
     if (descriptor[4])
       expect_first_pass++;
     else
@@ -758,6 +767,18 @@ module tralee_rx_tb;
   // ---------------------------------------------------------------------------
   // Replay through scheduler, decoders, check unit and frame output
   // ---------------------------------------------------------------------------
+  // A replay posted over the full decode of its slot. Candidate B is posted
+  // on the slot of candidate A while A's full decode writes back its two
+  // words. Each delay, in clk_ctl cycles from the write of B's record after
+  // A's post, brings B's hit to the partition pins in the cycle in which one
+  // of those writes stands in the page-port register, so it must leave as a
+  // read (scheduler specification, section 2.4). The delays hold for this
+  // sequence from idle units only. A is dropped, and B's frame must arrive
+  // whole.
+  localparam int FENCE_PART       = 1;
+  localparam int FENCE_SLOT       = 12;
+  localparam int FENCE_DELAYS [2] = '{326, 342};
+
   task automatic run_replay();
     int page;
     logic [31:0] data;
@@ -790,6 +811,37 @@ module tralee_rx_tb;
     wait_quiet(6000);
     reg_write(REG_CONTROL, 32'h0000_000F);
     check_counters(8, 0, 0);
+    check_pools_free();
+
+    foreach (FENCE_DELAYS[n])
+      replay_over_decode(FENCE_DELAYS[n]);
+  endtask
+
+  task automatic replay_over_decode(input int delay);
+    int          page_a;
+    int          page_b;
+    int          number_a;
+    int          number_b;
+    logic [31:0] timer;
+    number_a = true_candidate(1, 0);
+    number_b = true_candidate(1, number_a + 1);
+    load_candidate(number_a, FENCE_PART, page_a);
+    load_candidate(number_b, FENCE_PART, page_b);
+
+    // The scheduler dispatches from a scan of 16 cycles, so A is posted at
+    // one cycle of it, found from TIMER.
+    reg_read(REG_TIMER, timer);
+    repeat (7 - int'(timer[3:1]))
+      @(posedge clk_ctl_out);
+    cands_record_skip = 1'b1;
+    post_candidate(number_a, FENCE_PART, FENCE_SLOT, page_a);
+    cands_record_skip = 1'b0;
+    write_record(number_b, FENCE_PART);
+    repeat (delay)
+      @(posedge clk_ctl_out);
+    post_candidate(number_b, FENCE_PART, FENCE_SLOT, page_b, 1'b0);
+    wait_quiet(6000);
+    check_counters(2, 0, 1);
     check_pools_free();
   endtask
 
