@@ -324,6 +324,15 @@ so glitch power is left out.
 9. Hand-off views
 =================
 
+Release 1.1 hands off the databases of ECO 1 (build/eco1/LEVEL/eco.odb),
+in which the partition ranks R2 hits of equal M by their bin profile
+(detector specification, section 7). The partition's pins, outline and
+pin order are those of release 1.0, and the top's own layout is unchanged,
+so an SoC that placed release 1.0 takes 1.1 in place. The rank bits of
+hit_metric, and with them the record metric of frame record word 2, now mean
+the profile rank in R2 slots (interface specification, section 3). ``make
+RELEASE=1.0 handoff`` still collects release 1.0.
+
 ``make handoff`` writes the views of both levels from the databases of
 their ECO stage (eco.odb) into ``build/handoff/LEVEL/``, each folder with a
 MANIFEST that lists every file with its level, kind, corner, mode, size and
@@ -422,15 +431,16 @@ listed below.
                                      project's own proof of the routed top ends equivalent in
                                      run R10 and in its clean-checkout run. It leaves out shift
                                      mode, the scan outputs and glitches.
-   R2 meters between sub-bands       In the RTL of commit 2f3fe0e every R2 carrier lies within
-                                     7.5 kHz of a sub-band centre, where the whole signal is in
-                                     the flat passband (detector specification, section 14).
-                                     The carrier sweep of the models gives every R2 and N offset
-                                     its frame with seed 1, and with seed 2 misses one R2 case,
-                                     channel 4 at -15.5 kHz (channelizer specification, section
-                                     11.2). The long simulations of meters from the pins at 0,
-                                     3 and 7.5 kHz from a sub-band centre all give their frame
-                                     on this RTL (runs/long_sim.rst).
+   R2 meters between sub-bands       Every R2 carrier lies within 7.5 kHz of a sub-band centre,
+                                     where the whole signal is in the flat passband (detector
+                                     specification, section 14). With the profile rank of
+                                     release 1.1 the carrier sweeps of seeds 1 to 8 at the
+                                     sweep's levels and at 70 dB-Hz give every R2 and N offset
+                                     its frame; release 1.0 lost 3 meters there
+                                     (runs/r11_eco1.rst). Near sensitivity, 4 R2 meters of 5,880
+                                     at 57 dB-Hz in 60 seeds are still lost near a sub-band
+                                     midpoint, where the nearer sub-band is kept and does not
+                                     track (11 with the 1.0 rank).
    DRC                               The kit's extra rules and density are not checked.
    Hand-off SPEF                     Nominal parasitics for every corner (section 9).
    Scan                              Capture and pattern coverage are not simulated.

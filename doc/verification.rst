@@ -632,6 +632,35 @@ seen to fail on a bad input, as listed below.
                                        searches
    ==================================  ==================================================
 
+6.3 Release 1.1
+---------------
+
+Release 1.1 (ECO 1) changes the rank in hit_metric of R2 hits, so the
+benches of 1.1 come from eco/bench.patch applied to a copy of tests/. The
+partition bench reads ``tests/cases/eco1_det_<run>.hex`` where one exists
+and ``det_<run>.hex`` otherwise. The runs detect, all_slots, replace,
+release, cfg, reset and metrics have eco1 scripts; false_syncs, page_port
+and replay_list do not change. The top bench's chan run reads
+eco1_top_chan.hex (42 live hits and 17 merges under the 1.1 models). Every
+vector file comes from the generators with ``--rank profile``; ``--rank
+offset`` gives each committed 1.0 file byte for byte.
+
+The partition bench's new run ``rank`` feeds the channelizer model's samples
+of sub-bands 0 and 1 of R2 channel 4 for the meter that release 1.0 lost
+(sweep seed 2, 80 dB-Hz, -15.5 kHz) into slots 4 and 5, and checks every hit
+against the model and that slot 4's hit_metric lies above slot 5's (ranks 59
+and 48). It also holds a burst whose rank is held at 127 and a hit at
+threshold 12 whose profile mass lies under 288 (rank 0), followed by
+replacements. It takes 5,629 samples, about 90,000 cycles. On the 1.0 RTL it
+fails with ``slot 4 hit_metric 0x183f is not above slot 5 hit_metric
+0x183f``. The ECO configuration's partition bench passed 14 of 14 items in
+33 s on the working build (signoff run signoff/det_group_eco1.toml --only
+bench). Every top run passed on the patched RTL in Verilator.
+
+Top bench cases added after R10c let the sign-off mutant check of tralee_rx
+catch drawn mutants 8 and 24 (bench 17 of 17 items, mutants pass); 5, 23,
+91, 104 and 108 still survive there, for the reasons in section 7.
+
 7. Not covered
 ==============
 

@@ -598,21 +598,24 @@ Each run passes through the channelizer and detector models. For speed the
 sweep computes the channelizer over all blocks at once and the correlator with
 array operations, and at its start checks both against the reference model bit
 for bit (both units on noise with tones up to saturation, the correlator on 300
-random windows). A simple candidate rule stands in for the pool and the
-scheduler. In each sub-band slot a hit from half a chip before the meter's last
-sync chip on starts or replaces the candidate as the detector decides, and the
-candidate is locked after 256 symbols. Of a channel's candidates whose hit lies
-no later than three chips after the last sync chip, the one with the largest
-metric is taken, and on equal metrics the one with the smaller offset estimate.
-Its symbols must give the frame. In R2 the first block's CRC passes and its 12
-bytes are the ones sent. In N the header trial of the decoder model passes and
-the full decode gives the frame sent, with every block CRC passing.
+random windows). A simple candidate rule stands in for the pool. In each
+sub-band slot a hit from half a chip before the meter's last sync chip on
+starts or replaces the candidate as the detector decides, and the candidate
+is locked after 256 symbols. The hits of candidates whose hit lies no later
+than three chips after the last sync chip then go through the scheduler
+model's merge (scheduler specification, section 3) in the order in which
+the channelizer sends their samples. A meter gives its frame when a kept
+candidate of its channel, or of the sub-band beside it across a channel
+edge, gives it. In R2 the first block's CRC passes and its 12 bytes are the
+ones sent. In N the header trial of the decoder model passes and the full
+decode gives the frame sent, with every block CRC passing.
 
 The levels of the sweep and its results are listed below. The lowest level is
-the lowest whole dB-Hz at which every offset still gives its frame, found by
-repeating the sweep with ``--cn0-r2`` or ``--cn0-n``, so both kinds run 2 dB
-above it. Eb/N0 is given at 2.4 kbit/s. The whole sweep takes 80 to 95 s with
-four processes.
+the lowest whole dB-Hz at which every offset still gives its frame with seed
+1, found by repeating the sweep with ``--cn0-r2`` or ``--cn0-n``, so both
+kinds run 2 dB above it. Eb/N0 is given at 2.4 kbit/s. One sweep takes 80 to
+150 s with four processes. make model-test runs it with seeds 1 to 8 at
+these levels and at 70 dB-Hz for both kinds.
 
 .. table:: Carrier sweep results (seed 1)
 
@@ -624,19 +627,16 @@ four processes.
    N     46          12.2   14.1       156 of 156       44             11 misses at 43
    ====  ==========  =====  =========  ===============  =============  ===============
 
-A meter close to the middle between two sub-band centres is found in both with
-metric 24 and often the same offset estimate, so the rule takes either, and an
-R2 slot does not always track a meter more than 7.5 kHz from its centre. With
-``--seed 2`` the sweep misses one R2 case, channel 4 at -15.5 kHz, at 57, 58
-and 59 dB-Hz, and that case alone misses at 70 and 80 dB-Hz as well. The rule
-takes sub-band 1, 8 kHz from the carrier, whose chip timing and frequency
-estimate drift, while sub-band 0, 7 kHz from the carrier, gives the frame. Seeds 3 and 4 pass at 58 and 59 dB-Hz. The
-sweep ranks the hits of a channel as the scheduler does, by the whole hit
-metric, whose low bits favour the offset estimate nearer the sub-band
-centre, and then by arrival (scheduler specification, section 3; ``--tie
-arrival``, the default). The run of seed 2 on commit 28d7633 gave the same
-single miss, with a hit metric of 6,207 (M of 24 and an offset estimate of
-magnitude 64).
+A meter close to the middle between two sub-band centres is found in both
+with M = 24, and an R2 slot does not always track a meter more than 7.5 kHz
+from its centre. With the rank of release 1.0 (``--rank offset``), the 16
+sweeps of make model-test lose 3 meters, all R2 at -15.5 kHz: seed 2,
+channel 4, at 57 and at 70 dB-Hz, and seed 5, channel 7, at 70 dB-Hz. In each
+the two hits had equal offsets, +64 and -64, and the merge kept sub-band 1,
+8 kHz from the carrier. With the profile rank (detector specification,
+section 7) the 16 sweeps lose none (runs/r11_eco1.rst). In 60 seeds at 57
+dB-Hz 4 meters of 5,880 are still lost near a sub-band midpoint, where the
+nearer sub-band is kept but does not track (design review, finding E-1).
 
 The sweep fails on a bad input. On the channelizer, coefficient and detector
 models of commit baec46f, with R2 sub-bands of 20 kS/s (``--models`` with a
