@@ -221,6 +221,7 @@ FORCE:
 # Stages and checks behind the routed partition, each in its own include
 include $(sort $(wildcard mk/*.mk))
 include tools/equiv.mk
+include tools/mutants.mk
 
 # ===========================================================================
 # Partition clock tree, routing and views behind the tree
@@ -383,11 +384,17 @@ signoff-levels: $(RELEASE_GDS)
 
 # The sign-off levels start first, in the background, and the own checks
 # run three at a time beside them, so that the long simulations do not hold
-# back the sign-off command. Every result is waited for.
-signoff: $(RELEASE_GDS)
-	@$(MAKE) --no-print-directory signoff-levels > $(BUILD)/signoff-levels.log 2>&1 & levels=$$!; \
+# back the sign-off command. The levels run the command directly: a second
+# make beside the first would check the same content stamps at once. Every
+# result is waited for.
+SIGNOFF_INPUTS := $(RELEASE_GDS) $(if $(filter 1.1,$(RELEASE)),eco1-views $(ECO_DIR)/designs/$(PARTITION).json $(ECO_DIR)/designs/$(TOP).json)
+
+signoff: $(SIGNOFF_INPUTS)
+	@{ failed=0; for config in $(SIGNOFF_CONFIGS); do \
+	    signoff run signoff/$$config.toml -j $(THREADS) --out $(BUILD)/signoff/$$config $(SIGNOFF_FLAGS) || failed=1; done; \
+	    exit $$failed; } > $(BUILD)/signoff-levels.log 2>&1 & levels=$$!; \
 	$(MAKE) --no-print-directory -k -j3 $(OWN_CHECKS) $(OWN_CHECKS_BAD); own=$$?; \
-	wait $$levels; status=$$?; cat $(BUILD)/signoff-levels.log; \
+	wait $$levels; status=$$?; grep -h "^SIGNOFF\|^PASS\|^FAIL\|^ERROR\|^OPEN" $(BUILD)/signoff-levels.log; \
 	echo "sign-off levels exit $$status, own checks exit $$own"; test $$status = 0 -a $$own = 0
 
 # Release 1.0 under its own target: its databases and the sign-off command
