@@ -658,8 +658,29 @@ fails with ``slot 4 hit_metric 0x183f is not above slot 5 hit_metric
 bench). Every top run passed on the patched RTL in Verilator.
 
 Top bench cases added after R10c let the sign-off mutant check of tralee_rx
-catch drawn mutants 8 and 24 (bench 17 of 17 items, mutants pass); 5, 23,
-91, 104 and 108 still survive there, for the reasons in section 7.
+catch drawn mutants 8 and 24 (``signoff run signoff/tralee_rx.toml --only
+bench,coverage,mutants -j 4``: bench 17 of 17 items, lines 96.81%, branches
+95.96%, mutants 28 of 30 and 17 of 20). The replay run now posts a second
+candidate on the slot of a candidate under full decode, timed by the TIMER
+register so that its hit reaches the pins while one of the first
+candidate's write-backs waits in the page-port register; mutant 8 then
+overwrites the second candidate's first word and its header trial fails.
+The chan run lets partition 2 search slot 4 at threshold 12, where mutant 24
+moves a hit's timing phase and gives one more hit. Mutants 5, 23 and 108
+still survive, for the reasons in section 7.
+
+Mutants 91 and 104 are proved equivalent by ``make mutant-proofs``, which
+applies each change (tests/cases/mutant_91.patch, mutant_104.patch) to a
+copy of the RTL, synthesizes it, proves the netlist equal to the mutated
+RTL and then to the unchanged RTL. Mutant 91 is equivalent on det_pool
+alone (997 compare points, 229 s), with the proof's control rule off, so
+glitches on clocks and resets are not judged. Mutant 104 is equivalent
+only under the partitions' acknowledge timing, so its proof runs on
+tests/cases/regs_env.sv, u_regs with each partition acknowledging one
+clk_ctl cycle after its request (interface specification, section 6.1).
+``make mutant-proofs-bad`` delays the acknowledge one more cycle and gets
+NOT-EQUIVALENT on s_axil_bresp[0] with u_regs.waited among the suspects, as
+it must.
 
 7. Not covered
 ==============
@@ -701,8 +722,8 @@ outside the sign-off benches on the routed netlists or the RTL.
   its counter cannot be reached from the pins.
 * Surviving drawn mutants of the top check of section 6.1, listed below
   with the reason that no top-level run reaches them and the bench that
-  catches the same change. Mutants 91 and 104 are equivalent, as the reasons
-  show.
+  catches the same change. Since section 6.3 the top bench catches 8 and 24
+  as well, and mutants 91 and 104 are proved equivalent.
 
   .. table:: Surviving drawn mutants of tralee_rx
 

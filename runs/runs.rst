@@ -68,6 +68,14 @@ command (R8 to R10), in every mode and corner. n.r.: not reported.
                                                                                                                 make -k signoff
                                                                                                                 SIGNOFF_FLAGS=--record:
                                                                                                                 SIGNOFF PASS at both levels
+   R11   c06b3f4         det_group   ECO 1    +0.651 / +2.715        0              +0.062     n/a        0     ECO 1 on the routed R10
+                                                                                                                partition: 436 cells added, 32
+                                                                                                                removed, 0 moved; sign-off
+                                                                                                                logic, timing, layout, decks
+                                                                                                                pass
+   R11   c06b3f4         tralee_rx   ECO 1    +0.090 / +1.780        0              +0.084     n/a        0     1.0 top on the ECO views,
+                                                                                                                written through; sign-off
+                                                                                                                timing passes
    ====  ==============  ==========  =======  =====================  =============  =========  =========  ====  ==============================
 
 2. Records
@@ -86,6 +94,8 @@ command (R8 to R10), in every mode and corner. n.r.: not reported.
 * r9_closure.rst: the top's crossings, the clk_ctl branch and the root
   chain.
 * r10_switching.rst: source switching on the routed netlists of R10c.
+* r11_eco1.rst: ECO 1, the profile rank of R2 hits, on the routed R10
+  databases (det_group_eco1_cells.png shows its cells).
 * r10_closure.rst: both levels on the R2 sub-band RTL, with the test
   control trees, the partition clock leaves, the forwarded clock's branch,
   the finished equivalence proof of the top and the ECO stage.

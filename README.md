@@ -12,69 +12,77 @@ level is `tralee_rx`. The specification is [doc/plan.rst](doc/plan.rst).
 
 ## Status
 
-**Signed off at both levels: SIGNOFF PASS for `det_group` and for
-`tralee_rx`** in run R10c, `make -k signoff SIGNOFF_FLAGS=--record` from a
-clean checkout of commit `28d7633` with build/ empty (2 h 1 min,
-runs/runs.rst, section 3). The RTL of commit 2f3fe0e moves the R2
-sub-bands to 40 kS/s, pairs R2 samples in the partition's front end and
-merges hits by sub-band position, so that a meter anywhere in an R2
-channel lies within one sub-band's flat passband (detector specification,
-section 14). The outline is that of the RTL freeze: die 3,970 x 3,055 um,
-partitions 2,935 x 732 um. Both levels are routed with no router marker
-and pass through the ECO stage unchanged (runs/r10_closure.rst).
+**Release 1.1** is ECO 1 on the routed databases of release 1.0: the
+partition ranks two R2 hits of equal correlation metric by the mass of
+their bin profile, so that the scheduler's merge keeps the sub-band nearer
+the carrier (detector specification, section 7; [eco/README.rst](eco/README.rst);
+runs/r11_eco1.rst). Release 1.0 lost an R2 meter on a legal carrier (sweep
+seed 2, channel 4 at -15.5 kHz) that way. The RTL and scripts of 1.0 are
+unchanged; the change is a patch in eco/ and a scripted edit of the routed
+partition that added 436 cells, removed 32 and moved none. The top's layout
+is that of 1.0, on the partition's new views and GDS.
 
-Every own check of that run passed with its bad input, except the long
-meter simulations, whose committed cases were still those of the old
-models; they were run again on the cases of commit dfe8758 in the same
-folder, where all 19 runs passed (runs/runs.rst, section 3; runs/long_sim.rst). What stays open is listed in
-[signoff/pending](signoff/pending) and below: the sign-off command's
-pulse-width items cannot judge the 4.3 ns phase at the partition pins, so
-the own phase check stands in, and the top's rtl check pairs the registers
-of ascending arrays wrongly, so five modules stand under [[retimed]] with
-the own equivalence proof of the routed top (`make equiv-top`) in its
-place. The release bars (`signoff run --release`) pass at both levels on
-the same build (SIGNOFF PASS, runs/runs.rst, section 3).
+Release 1.0 (commit c7551a5) is signed off at both levels: SIGNOFF PASS for
+`det_group` and `tralee_rx` in run R10c, a clean-checkout `make -k signoff`
+(runs/runs.rst, section 3); `make signoff-1.0` rebuilds and signs it off
+with its own configurations.
 
-The targets against the measured results of run R10c (commit `28d7633`) are
-listed below (the own checks are described in [doc/checks.rst](doc/checks.rst)). Timing
+**Release 1.1 is not signed off yet.** On the working build (run R11) every
+check of `signoff/det_group_eco1.toml` that ran passed (logic with the frozen
+comparison against the 1.0 database, timing, layout, DRC and LVS, and the
+bench with the 1.1 vectors); power and ir ran before the bench patch and
+failed on the 1.0 vectors. The top's configuration passed timing. The
+clean-checkout run of release 1.1 (R11c, `make signoff SIGNOFF_FLAGS=--record`
+from a fresh clone of commit 2a48919 with build/ empty) had not ended when
+this was written. What stays open is listed in [signoff/pending](signoff/pending):
+the sign-off command's pulse-width items cannot judge the 4.3 ns phase at
+the partition pins (own phase check stands in), and 4 of 5,880 R2 meters at
+57 dB-Hz in 60 sweep seeds are still lost in tracking near a sub-band
+midpoint (11 with the 1.0 rank).
+
+The targets against the measured results are listed below, from the
+working build's run R11 where ECO 1 changes them and from R10c otherwise
+(the own checks are described in [doc/checks.rst](doc/checks.rst)). Timing
 figures of the sign-off command use extracted parasitics, 5% derate, the
 slow corner at maximum RC and the fast corner at minimum RC; flat-timing
 figures are nominal.
 
-| Target | Limit | Measured (R10c, 28d7633) | Measured by |
+| Target | Limit | Measured | Measured by |
 |---|---|---|---|
-| Setup, all modes, slow corner | slack >= 0 | partition +0.239 ns, top +0.074 ns (wide), +1.780 ns (nonly), +12.17 ns (shift) | sign-off, slack |
-| Hold, all modes, fast corner | slack >= 0 | partition +0.086 ns, top +0.084 ns | sign-off, slack |
-| Minimum clock phase at partition pins and clk_core_out | 4.3 ns | 4.3256 ns (slow), 4.3354 ns (fast), 5% derate | own phase check |
-| Phases in source switching, 20 switches each way | 4.3 ns, frames equal the model | 4.332 ns (slow), 4.335 ns (fast), 20 of 20 frames | switching simulation |
-| Root chain duty-cycle distortion | 40 ps | +5.3 ps (slow), +0.5 ps (fast) | own phase check |
-| clk_core skew across partitions and top | 0.7 ns | 0.364 ns (slow), 0.133 ns (fast) | flat timing |
-| clk_core insertion, pin to flop or SRAM | 5.1 ns | 4.828 ns (slow) | flat timing |
-| West port registers (clocking spec., section 9) | 4.6 to 5.1 ns | s868 4.670 to 4.735 ns, s169 4.739 to 4.763 ns | flat timing |
+| Setup, all modes, slow corner | slack >= 0 | R11: partition +0.651 ns (wide), top +0.090 ns (wide), +1.780 ns (nonly), +12.17 ns (shift) | sign-off, slack |
+| Hold, all modes, slow corner | slack >= 0 | R11: partition +0.307 ns, top +0.284 ns | sign-off, slack |
+| Hold, all modes, fast corner | slack >= 0 | R11: partition +0.062 ns, top +0.084 ns | sign-off, slack |
+| ECO 1 of the partition: cells added, removed, moved; nets rerouted | 600, 64, 0; 1,000 | R11: 436, 32, 0; 783 | sign-off, frozen and goals |
+| ECO 1 of the top | layout unchanged | R11: DEF equal to 1.0's | make eco1 |
+| Carrier sweep of every R2 and N channel, 0.5 kHz steps, seeds 1 to 8, sweep levels and 70 dB-Hz | every offset gives its frame | 16 of 16 sweeps pass (1.0 rank: 3 meters lost) | model test |
+| Minimum clock phase at partition pins and clk_core_out | 4.3 ns | R10c: 4.3256 ns (slow), 4.3354 ns (fast), 5% derate | own phase check |
+| Phases in source switching, 20 switches each way | 4.3 ns, frames equal the model | R10c: 4.332 ns (slow), 4.335 ns (fast), 20 of 20 frames | switching simulation |
+| Root chain duty-cycle distortion | 40 ps | R10c: +5.3 ps (slow), +0.5 ps (fast) | own phase check |
+| clk_core skew across partitions and top | 0.7 ns | R10c: 0.364 ns (slow), 0.133 ns (fast) | flat timing |
+| clk_core insertion, pin to flop or SRAM | 5.1 ns | R10c: 4.828 ns (slow) | flat timing |
+| West port registers (clocking spec., section 9) | 4.6 to 5.1 ns | R10c: s868 4.670 to 4.735 ns, s169 4.739 to 4.763 ns | flat timing |
 | Channels between partitions | 40 um | 30 um | layout check |
 | Starting utilization of the die | 56% | 56.4% | layout check |
 | Die area and aspect, top | 12,128,400 um2, 1.25 to 1.35 | 12,128,350 um2, 1.2995 | sign-off, goals |
 | Die area, partition | 2,148,500 um2 | 2,148,420 um2 | sign-off, goals |
-| Static IR drop per rail | 1.5% + 1.5% | partition 0.025%, top 0.089% (top's own current) | sign-off, ir |
-| Power, whole block | reported | 129.40 mW (top with four partitions of 15.74 mW) | sign-off, power |
-| Scan chains | 500 flops | 20 + 4 x 20 chains, every chain flushed | scan shift simulation |
-| No control output unknown after reset | none | none, in wide and in nonly with clk_hs held at 0 and at 1 | four-state simulation |
-| Slot sample to hit | 12 cycles | 12 cycles | sign-off bench, det_group |
+| Static IR drop per rail | 1.5% + 1.5% | R10c: partition 0.025%, top 0.089% (top's own current) | sign-off, ir |
+| Power, whole block | reported | R10c: 129.40 mW (top with four partitions of 15.74 mW) | sign-off, power |
+| Scan chains | 500 flops | R11: longest partition chain 456 flops | ECO edit |
+| Slot sample to hit | 12 cycles | R11: 12 cycles | sign-off bench, det_group |
 | Header trial, full decode | 260, 4,200 cycles | 244, 4,193 cycles | sign-off bench, tralee_rx |
-| Partition cells (bound 1.5 x 34,000) | 51,000 | 35,270 | sign-off, size |
+| Partition cells (bound 1.5 x 34,000) | 51,000 | R11: 35,504 synthesized | sign-off, size |
 | Top cells | 52,000 planned | 54,689 synthesized | sign-off, size |
-| Coverage, lines and branches | 90% | partition 98.7% and 98.4%, top 96.4% and 95.6% | sign-off, coverage |
-| Mutants caught, partition | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | sign-off, mutants |
-| Mutants caught, top | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | sign-off, mutants |
-| Carrier sweep of every R2 and N channel, 0.5 kHz steps | every offset gives its frame | R2 1,210 of 1,210, N 156 of 156 (seed 1) | model test |
+| Coverage, lines and branches, top | 90% | 96.8% and 96.0% | sign-off, coverage |
+| Mutants caught, top (1.0 configuration) | 26 of 30, 14 of 20 | 28 of 30, 17 of 20; 91 and 104 proved equivalent | sign-off, mutants; make mutant-proofs |
 
 Known faults and weaknesses, besides the pending rows:
 
-- The top's surviving mutants 5, 8, 23, 24 and 108 are killed only by unit
-  or partition benches, and 91 and 104 are argued equivalent, not proved
-  (doc/verification.rst, section 7).
-- The carrier sweep with seed 2 misses one frame (R2 channel 4 at
-  -15.5 kHz, where the merge picks sub-band 1).
+- The top's surviving mutants 5, 23 and 108 are killed only by unit or
+  partition benches (doc/verification.rst, section 7); the proof of mutant
+  104 rests on the partitions' acknowledge timing.
+- When the nearer R2 sub-band hits one strobe earlier than the farther one,
+  its profile rank is taken at the earlier strobe and can lose the merge;
+  no frame was lost by it in 60 seeds (design review, E-2).
 - The kit's extra DRC rules are not run; density is not checked.
 - The top's equivalence proof leaves out shift mode, the scan outputs and
   glitches.
@@ -102,12 +110,16 @@ function checks (lock, design, bench, coverage, mutants) of both levels,
 routes both levels and streams their GDS, and runs the flat timing, layout,
 scan shift and four-state checks with their bad inputs.
 
-`make -k signoff` builds both levels through GDS and the ECO stage, runs
-the sign-off command on each level in turn (partition first), and beside it
-every own check with its bad inputs: model tests and the carrier sweep, the
+`make signoff` builds both levels through GDS and the ECO stage, applies
+ECO 1 (release 1.1), runs the sign-off command on each ECO configuration in
+turn (partition first), and beside it every own check with its bad inputs on
+the ECO databases: model tests and the carrier sweep, the
 clock unit's bench, the top's equivalence proof, flat timing, clock phases,
 layout, scan shift, four-state, source switching and the long meter
-simulations. `make eco` lists each level's routed and ECO figures, and
+simulations. `make eco1` applies ECO 1 alone, `make signoff-1.0` signs off release 1.0
+with its own configurations, and `make mutant-proofs` proves the top's
+drawn mutants 91 and 104 equivalent. `make eco` lists each level's routed
+and ECO figures, and
 `make eco-demo` runs the ECO stage on planted hold misses. `make handoff` collects each level's GDS, LEF, Liberty
 view per corner, routed netlist, SPEF and SDC under `build/handoff/`.
 `make route-picture` draws both routed levels.
@@ -124,6 +136,7 @@ view per corner, routed netlist, SPEF and SDC under `build/handoff/`.
 | scripts/ | GDS streaming, flat timing, layout and floorplan checks, scan chain tracing |
 | mk/ | make rules of the own checks |
 | tools/ | the tool includes, synthesis and equivalence scripts, tool notes |
-| signoff/, designs/ | sign-off configurations, locked limits, pending items |
+| signoff/, designs/ | sign-off configurations (1.0 and ECO 1), locked limits, pending items |
+| eco/ | ECO 1: RTL and bench patches, edit scripts, make rules |
 | doc/ | specification, interface, integration notes, design review, checks |
 | runs/ | run table, run records, sign-off figures and layout pictures |
