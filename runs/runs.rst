@@ -136,3 +136,21 @@ runs/signoff.csv holds the R10c figures (``signoff run signoff/LEVEL.toml
 
     SIGNOFF PASS det_group: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS tralee_rx: 31 passed; not applicable: frozen, rebuilt, faults
+
+Run R11c is ``make signoff SIGNOFF_FLAGS=--record`` of release 1.1 in a
+fresh clone of commit 2a48919 with build/ empty, eight threads, started at
+10:48. It rebuilt release 1.0 of both levels, applied ECO 1 with the same
+figures as R11 (436 cells added, 32 removed, 0 moved, the top written
+through) and then ran the sign-off command on the ECO configurations, with
+the own checks three at a time beside it. The partition's configuration
+ended as follows after 2,060 s::
+
+    SIGNOFF PASS det_group_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Its frozen check found no change of ports, pins, pin order, outline,
+placement or clock tree beyond the listed removals and new flops, its goals
+read 436 cells added, 32 removed, 0 moved and 783 nets rerouted, and it
+caught 29 of 30 and 20 of 20 drawn mutants (1 more proved equivalent by the
+tool), with 98.76% of lines and 98.48% of branches covered. The top's
+configuration and the own checks were still running when this was written.
+
