@@ -76,6 +76,10 @@ command (R8 to R10), in every mode and corner. n.r.: not reported.
    R11   c06b3f4         tralee_rx   ECO 1    +0.090 / +1.780        0              +0.084     n/a        0     1.0 top on the ECO views,
                                                                                                                 written through; sign-off
                                                                                                                 timing passes
+   R11c  2a48919         both        ECO 1    +0.651 / +0.093 (wide  0              +0.062 /   n/a        0     clean checkout, build/ empty,
+                                              partition / top)                      +0.084                      make signoff: SIGNOFF PASS
+                                                                                                                for det_group_eco1 and
+                                                                                                                tralee_rx_eco1
    ====  ==============  ==========  =======  =====================  =============  =========  =========  ====  ==============================
 
 2. Records
@@ -142,15 +146,31 @@ fresh clone of commit 2a48919 with build/ empty, eight threads, started at
 10:48. It rebuilt release 1.0 of both levels, applied ECO 1 with the same
 figures as R11 (436 cells added, 32 removed, 0 moved, the top written
 through) and then ran the sign-off command on the ECO configurations, with
-the own checks three at a time beside it. The partition's configuration
-ended as follows after 2,060 s::
+the own checks three at a time beside it. The sign-off command started 11
+minutes after the run, and the configurations ended as follows, the
+partition after 1,967 s and the top after 3,038 s more::
 
     SIGNOFF PASS det_group_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS tralee_rx_eco1: 30 passed; not applicable: frozen, rebuilt, faults, record
 
-Its frozen check found no change of ports, pins, pin order, outline,
-placement or clock tree beyond the listed removals and new flops, its goals
-read 436 cells added, 32 removed, 0 moved and 783 nets rerouted, and it
-caught 29 of 30 and 20 of 20 drawn mutants (1 more proved equivalent by the
-tool), with 98.76% of lines and 98.48% of branches covered. The top's
-configuration and the own checks were still running when this was written.
+The partition's frozen check found no change of ports, pins, pin order,
+outline, placement or clock tree beyond the listed removals and new flops,
+its goals read 436 cells added, 32 removed, 0 moved and 783 nets rerouted,
+and it caught 29 of 30 and 20 of 20 drawn mutants (1 more proved equivalent
+by the tool), with 98.76% of lines and 98.48% of branches covered. The top
+caught 28 of 30 and 17 of 20 mutants on the patched RTL, with 96.78% and
+95.94% covered, and its levels check read the partition's PASS on the same
+GDS. The figures of both are in signoff.csv (written by --record).
 
+.. table:: R11c figures against R10c
+
+   ===============================  ===============  ===============
+   Figure                           R10c (1.0)       R11c (1.1)
+   ===============================  ===============  ===============
+   Partition setup / hold (ns)      +0.239 / +0.086  +0.651 / +0.062
+   Top setup / hold (ns)            +0.074 / +0.084  +0.093 / +0.084
+   Partition synthesized cells      35,270           35,504
+   Partition power (mW)             15.74            15.87
+   Whole block power (mW)           129.40           129.95
+   Top IR drop                      0.089%           0.089%
+   ===============================  ===============  ===============

@@ -27,21 +27,21 @@ Release 1.0 (commit c7551a5) is signed off at both levels: SIGNOFF PASS for
 (runs/runs.rst, section 3); `make signoff-1.0` rebuilds and signs it off
 with its own configurations.
 
-**Release 1.1 is not signed off yet.** On the working build (run R11) every
-check of `signoff/det_group_eco1.toml` that ran passed (logic with the frozen
-comparison against the 1.0 database, timing, layout, DRC and LVS, and the
-bench with the 1.1 vectors); power and ir ran before the bench patch and
-failed on the 1.0 vectors. The top's configuration passed timing. The
-clean-checkout run of release 1.1 (R11c, `make signoff SIGNOFF_FLAGS=--record`
-from a fresh clone of commit 2a48919 with build/ empty) had not ended when
-this was written. What stays open is listed in [signoff/pending](signoff/pending):
+**Release 1.1 is signed off by the sign-off command at both levels: SIGNOFF
+PASS for `det_group_eco1` (30 checks) and `tralee_rx_eco1` (30 checks)** in
+run R11c, `make signoff SIGNOFF_FLAGS=--record` from a fresh clone of commit
+2a48919 with build/ empty (runs/runs.rst, section 3). The partition's frozen
+comparison with the 1.0 database, its goals for the ECO and the equivalence
+with the resynthesized patched RTL pass there. The own checks of that run
+were still running when this was written; the model tests with their bad
+inputs had passed. What stays open is listed in [signoff/pending](signoff/pending):
 the sign-off command's pulse-width items cannot judge the 4.3 ns phase at
 the partition pins (own phase check stands in), and 4 of 5,880 R2 meters at
 57 dB-Hz in 60 sweep seeds are still lost in tracking near a sub-band
 midpoint (11 with the 1.0 rank).
 
-The targets against the measured results are listed below, from the
-working build's run R11 where ECO 1 changes them and from R10c otherwise
+The targets against the measured results are listed below, from R11c and
+the working build's run R11 where ECO 1 changes them and from R10c otherwise
 (the own checks are described in [doc/checks.rst](doc/checks.rst)). Timing
 figures of the sign-off command use extracted parasitics, 5% derate, the
 slow corner at maximum RC and the fast corner at minimum RC; flat-timing
@@ -49,12 +49,12 @@ figures are nominal.
 
 | Target | Limit | Measured | Measured by |
 |---|---|---|---|
-| Setup, all modes, slow corner | slack >= 0 | R11: partition +0.651 ns (wide), top +0.090 ns (wide), +1.780 ns (nonly), +12.17 ns (shift) | sign-off, slack |
-| Hold, all modes, slow corner | slack >= 0 | R11: partition +0.307 ns, top +0.284 ns | sign-off, slack |
-| Hold, all modes, fast corner | slack >= 0 | R11: partition +0.062 ns, top +0.084 ns | sign-off, slack |
-| ECO 1 of the partition: cells added, removed, moved; nets rerouted | 600, 64, 0; 1,000 | R11: 436, 32, 0; 783 | sign-off, frozen and goals |
+| Setup, all modes, slow corner | slack >= 0 | R11c: partition +0.651 ns (wide), top +0.093 ns (wide), +1.780 ns (nonly), +12.17 ns (shift) | sign-off, slack |
+| Hold, all modes, slow corner | slack >= 0 | R11c: partition +0.307 ns, top +0.284 ns | sign-off, slack |
+| Hold, all modes, fast corner | slack >= 0 | R11c: partition +0.062 ns, top +0.084 ns | sign-off, slack |
+| ECO 1 of the partition: cells added, removed, moved; nets rerouted | 600, 64, 0; 1,000 | R11c: 436, 32, 0; 783 | sign-off, frozen and goals |
 | ECO 1 of the top | layout unchanged | R11: DEF equal to 1.0's | make eco1 |
-| Carrier sweep of every R2 and N channel, 0.5 kHz steps, seeds 1 to 8, sweep levels and 70 dB-Hz | every offset gives its frame | 16 of 16 sweeps pass (1.0 rank: 3 meters lost) | model test |
+| Carrier sweep of every R2 and N channel, 0.5 kHz steps, seeds 1 to 8, sweep levels and 70 dB-Hz | every offset gives its frame | R11c: 16 of 16 sweeps pass (1.0 rank: 3 meters lost) | model test |
 | Minimum clock phase at partition pins and clk_core_out | 4.3 ns | R10c: 4.3256 ns (slow), 4.3354 ns (fast), 5% derate | own phase check |
 | Phases in source switching, 20 switches each way | 4.3 ns, frames equal the model | R10c: 4.332 ns (slow), 4.335 ns (fast), 20 of 20 frames | switching simulation |
 | Root chain duty-cycle distortion | 40 ps | R10c: +5.3 ps (slow), +0.5 ps (fast) | own phase check |
@@ -65,15 +65,15 @@ figures are nominal.
 | Starting utilization of the die | 56% | 56.4% | layout check |
 | Die area and aspect, top | 12,128,400 um2, 1.25 to 1.35 | 12,128,350 um2, 1.2995 | sign-off, goals |
 | Die area, partition | 2,148,500 um2 | 2,148,420 um2 | sign-off, goals |
-| Static IR drop per rail | 1.5% + 1.5% | R10c: partition 0.025%, top 0.089% (top's own current) | sign-off, ir |
-| Power, whole block | reported | R10c: 129.40 mW (top with four partitions of 15.74 mW) | sign-off, power |
+| Static IR drop per rail | 1.5% + 1.5% | R11c: partition 0.025%, top 0.089% (top's own current) | sign-off, ir |
+| Power, whole block | reported | R11c: 129.95 mW (top with four partitions of 15.87 mW) | sign-off, power |
 | Scan chains | 500 flops | R11: longest partition chain 456 flops | ECO edit |
-| Slot sample to hit | 12 cycles | R11: 12 cycles | sign-off bench, det_group |
+| Slot sample to hit | 12 cycles | R11c: 12 cycles | sign-off bench, det_group |
 | Header trial, full decode | 260, 4,200 cycles | 244, 4,193 cycles | sign-off bench, tralee_rx |
 | Partition cells (bound 1.5 x 34,000) | 51,000 | R11: 35,504 synthesized | sign-off, size |
 | Top cells | 52,000 planned | 54,689 synthesized | sign-off, size |
-| Coverage, lines and branches, top | 90% | 96.8% and 96.0% | sign-off, coverage |
-| Mutants caught, top (1.0 configuration) | 26 of 30, 14 of 20 | 28 of 30, 17 of 20; 91 and 104 proved equivalent | sign-off, mutants; make mutant-proofs |
+| Coverage, lines and branches | 90% | R11c: partition 98.8% and 98.5%, top 96.8% and 95.9% | sign-off, coverage |
+| Mutants caught | 26 of 30, 14 of 20 | R11c: partition 29 of 30, 20 of 20; top 28 of 30, 17 of 20, and 91 and 104 proved equivalent | sign-off, mutants; make mutant-proofs |
 
 Known faults and weaknesses, besides the pending rows:
 
