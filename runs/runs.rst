@@ -174,3 +174,24 @@ GDS. The figures of both are in signoff.csv (written by --record).
    Whole block power (mW)           129.40           129.95
    Top IR drop                      0.089%           0.089%
    ===============================  ===============  ===============
+
+The own checks of R11c that had ended when this was written passed with
+their bad inputs: the model tests (16 carrier sweeps, the lost meter at 80
+dB-Hz, the 1.0 rank and the old channelizer split failing) and all 20 long
+meter simulations (r2_wide_ch4_m15p5: 28 checks, 5 of 5 hits, its frame
+record). The other own checks ran on the working build's ECO databases,
+which equal the clean run's (same edit figures and sign-off figures), as
+``make -k -j2`` of each check and its bad input at commit f7a24e0 (run R11,
+2,094 s, exit 0): the routed top EQUIVALENT to the patched RTL, flat timing
+(skew 0.609 ns slow and 0.248 ns fast, insertion 4.848 ns), clock phases
+(4.3256 ns slow, 4.3354 ns fast), layout, scan shift of every chain,
+four-state (no unknown control output), source switching (4.332 ns slow and
+4.335 ns fast at the partition pins, 20 of 20 frames) and the clock unit's
+bench. ``signoff run signoff/det_group_eco1.toml --release -j 3`` on the
+working build at f7a24e0 gave::
+
+    SIGNOFF PASS det_group_eco1: 31 passed; not applicable: rebuilt, levels, faults
+
+The release bars of tralee_rx_eco1 were running in the clean-checkout
+folder when this was written.
+
