@@ -188,7 +188,8 @@ which equal the clean run's (same edit figures and sign-off figures), as
 four-state (no unknown control output), source switching (4.332 ns slow and
 4.335 ns fast at the partition pins, 20 of 20 frames) and the clock unit's
 bench. ``signoff run signoff/det_group_eco1.toml --release -j 3`` on the
-working build at f7a24e0 gave::
+working build at commit 39dc6f3, with the R11c figures in runs/signoff.csv,
+gave::
 
     SIGNOFF PASS det_group_eco1: 31 passed; not applicable: rebuilt, levels, faults
 
