@@ -193,6 +193,8 @@ gave::
 
     SIGNOFF PASS det_group_eco1: 31 passed; not applicable: rebuilt, levels, faults
 
-The release bars of tralee_rx_eco1 were running in the clean-checkout
-folder when this was written.
+``signoff run signoff/tralee_rx_eco1.toml --release -j 6`` in the
+clean-checkout folder of R11c, beside its own checks, gave::
+
+    SIGNOFF PASS tralee_rx_eco1: 31 passed; not applicable: frozen, rebuilt, faults
 

@@ -40,7 +40,8 @@ the same checks on the working build's identical ECO databases (run R11,
 commit f7a24e0: equivalence of the routed top, flat timing, clock phases,
 layout, scan shift, four-state, source switching and the clock unit's bench)
 all passed with their bad inputs. `signoff run --release` gave SIGNOFF PASS
-for `det_group_eco1` (31 checks) on the working build. What stays open is listed in [signoff/pending](signoff/pending):
+for `det_group_eco1` (31 checks, working build) and for `tralee_rx_eco1`
+(31 checks, in the folder of R11c). What stays open is listed in [signoff/pending](signoff/pending):
 the sign-off command's pulse-width items cannot judge the 4.3 ns phase at
 the partition pins (own phase check stands in), and 4 of 5,880 R2 meters at
 57 dB-Hz in 60 sweep seeds are still lost in tracking near a sub-band
