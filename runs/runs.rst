@@ -198,3 +198,9 @@ clean-checkout folder of R11c, beside its own checks, gave::
 
     SIGNOFF PASS tralee_rx_eco1: 31 passed; not applicable: frozen, rebuilt, faults
 
+The run ended at 13:50 with status 0 after 10,882 s (181 min): ``sign-off
+levels exit 0, own checks exit 0``. Its own checks repeated the figures of
+R11 on the clean build (routed top EQUIVALENT, skew 0.609 and 0.248 ns,
+insertion 4.832 ns, phases 4.3256 and 4.3354 ns, switching 4.332 and 4.336
+ns at u_det0 in wide mode with 20 of 20 frames), each with its bad input.
+

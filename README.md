@@ -32,14 +32,12 @@ PASS for `det_group_eco1` (30 checks) and `tralee_rx_eco1` (30 checks)** in
 run R11c, `make signoff SIGNOFF_FLAGS=--record` from a fresh clone of commit
 2a48919 with build/ empty (runs/runs.rst, section 3). The partition's frozen
 comparison with the 1.0 database, its goals for the ECO and the equivalence
-with the resynthesized patched RTL pass there. In that run the model tests
-(16 carrier sweeps and the lost meter) and all 20 long meter simulations,
-the new run at channel 4, -15.5 kHz among them, passed with their bad
-inputs; its remaining own checks had not ended when this was written, and
-the same checks on the working build's identical ECO databases (run R11,
-commit f7a24e0: equivalence of the routed top, flat timing, clock phases,
-layout, scan shift, four-state, source switching and the clock unit's bench)
-all passed with their bad inputs. `signoff run --release` gave SIGNOFF PASS
+with the resynthesized patched RTL pass there. The whole run ended with status 0 after 181 min: every own check on the ECO
+databases passed with its bad input (model tests with 16 carrier sweeps and
+the lost meter, the clock unit's bench, equivalence of the routed top,
+flat timing, clock phases, layout, scan shift, four-state, source switching
+and all 20 long meter simulations, the new run at channel 4, -15.5 kHz among
+them). `signoff run --release` gave SIGNOFF PASS
 for `det_group_eco1` (31 checks, working build) and for `tralee_rx_eco1`
 (31 checks, in the folder of R11c). What stays open is listed in [signoff/pending](signoff/pending):
 the sign-off command's pulse-width items cannot judge the 4.3 ns phase at
@@ -62,11 +60,11 @@ figures are nominal.
 | ECO 1 of the partition: cells added, removed, moved; nets rerouted | 600, 64, 0; 1,000 | R11c: 436, 32, 0; 783 | sign-off, frozen and goals |
 | ECO 1 of the top | layout unchanged | R11: DEF equal to 1.0's | make eco1 |
 | Carrier sweep of every R2 and N channel, 0.5 kHz steps, seeds 1 to 8, sweep levels and 70 dB-Hz | every offset gives its frame | R11c: 16 of 16 sweeps pass (1.0 rank: 3 meters lost) | model test |
-| Minimum clock phase at partition pins and clk_core_out | 4.3 ns | R11: 4.3256 ns (slow), 4.3354 ns (fast), 5% derate | own phase check |
-| Phases in source switching, 20 switches each way | 4.3 ns, frames equal the model | R11: 4.332 ns (slow), 4.335 ns (fast), 20 of 20 frames | switching simulation |
+| Minimum clock phase at partition pins and clk_core_out | 4.3 ns | R11c: 4.3256 ns (slow), 4.3354 ns (fast), 5% derate | own phase check |
+| Phases in source switching, 20 switches each way | 4.3 ns, frames equal the model | R11c: 4.332 ns (slow), 4.335 ns (fast), 20 of 20 frames | switching simulation |
 | Root chain duty-cycle distortion | 40 ps | R10c: +5.3 ps (slow), +0.5 ps (fast) | own phase check |
-| clk_core skew across partitions and top | 0.7 ns | R11: 0.609 ns (slow), 0.248 ns (fast); R10c 0.364 ns | flat timing |
-| clk_core insertion, pin to flop or SRAM | 5.1 ns | R11: 4.848 ns (slow) | flat timing |
+| clk_core skew across partitions and top | 0.7 ns | R11c: 0.609 ns (slow), 0.248 ns (fast); R10c 0.364 ns | flat timing |
+| clk_core insertion, pin to flop or SRAM | 5.1 ns | R11c: 4.832 ns (slow, wide) | flat timing |
 | West port registers (clocking spec., section 9) | 4.6 to 5.1 ns | R10c: s868 4.670 to 4.735 ns, s169 4.739 to 4.763 ns | flat timing |
 | Channels between partitions | 40 um | 30 um | layout check |
 | Starting utilization of the die | 56% | 56.4% | layout check |
@@ -90,7 +88,7 @@ Known faults and weaknesses, besides the pending rows:
 - When the nearer R2 sub-band hits one strobe earlier than the farther one,
   its profile rank is taken at the earlier strobe and can lose the merge;
   no frame was lost by it in 60 seeds (design review, E-2).
-- The flat clk_core skew grew from 0.364 ns (R10c) to 0.609 ns (R11, slow
+- The flat clk_core skew grew from 0.364 ns (R10c) to 0.609 ns (R11c, slow
   corner), under the 0.7 ns limit; the ECO's new flops sit on existing
   leaves chosen by distance and room, and the cause of the larger spread was
   not traced.
