@@ -22,11 +22,20 @@ all: place
 # ===========================================================================
 # Sources of each level
 # ===========================================================================
-# The package comes first; the top sees the partition as its port list only.
-RTL_COMMON := rtl/common/tralee_pkg.sv $(filter-out rtl/common/tralee_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
-RTL_det_group := $(RTL_COMMON) $(sort $(wildcard rtl/det_group/*.sv))
-RTL_tralee_rx := $(RTL_COMMON) $(sort $(wildcard rtl/top/*_pkg.sv)) \
+# File names are relative to a source root. The package comes first; the
+# top sees the partition as its port list only.
+SRC_COMMON    := rtl/common/tralee_pkg.sv $(filter-out rtl/common/tralee_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
+SRC_det_group := $(SRC_COMMON) $(sort $(wildcard rtl/det_group/*.sv))
+SRC_tralee_rx := $(SRC_COMMON) $(sort $(wildcard rtl/top/*_pkg.sv)) \
                  $(filter-out %_pkg.sv,$(sort $(wildcard rtl/top/*.sv))) rtl/det_group/det_group.sv
+
+# The layout stages in build/ implement release 1.0, whose sources are made
+# under build/release-1.0/src (mk/release.mk). SOURCE=. with another BUILD
+# implements the sources of this checkout instead.
+SOURCE ?= $(BUILD)/release-1.0/src
+RTL_COMMON    := $(addprefix $(SOURCE)/,$(SRC_COMMON))
+RTL_det_group := $(addprefix $(SOURCE)/,$(SRC_det_group))
+RTL_tralee_rx := $(addprefix $(SOURCE)/,$(SRC_tralee_rx))
 
 SRAMS_det_group := RM_IHPSG13_1P_512x64_c2_bm_bist
 SRAMS_tralee_rx := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
@@ -39,8 +48,8 @@ VIEWS := $(BUILD)/$(PARTITION)/views_eco
 # databases, in the ECO folder, with the patched sources.
 RELEASE ?= 1.1
 ECO_DIR := $(BUILD)/eco1
-ECO_RTL_$(PARTITION) := $(addprefix $(ECO_DIR)/src/,$(RTL_$(PARTITION)))
-ECO_RTL_$(TOP)       := $(addprefix $(ECO_DIR)/src/,$(RTL_$(TOP)))
+ECO_RTL_$(PARTITION) := $(addprefix $(ECO_DIR)/src/,$(SRC_$(PARTITION)))
+ECO_RTL_$(TOP)       := $(addprefix $(ECO_DIR)/src/,$(SRC_$(TOP)))
 
 ifeq ($(RELEASE),1.0)
 FINAL_$(PARTITION)     := $(BUILD)/$(PARTITION)
@@ -81,12 +90,20 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+# The same for sources named relative to a source root ($(1) and $(2)),
+# so that a stamp does not change with the root's place
+define source_stamp
+	@mkdir -p $(@D)
+	@{ echo '$(strip $(4))'; cd $(1) && sha256sum $(2) && cd $(CURDIR) && sha256sum $(3); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
 # ===========================================================================
 # Synthesis
 # ===========================================================================
 define synth_rules
-$(BUILD)/$(1)/synth.stamp: FORCE
-	$$(call stamp,$$(RTL_$(1)) $$(SYNTH_LIBS_$(1)) constraints/$(1).sdc tools/synth.tcl tools/tools.mk,$(SYNTH))
+$(BUILD)/$(1)/synth.stamp: FORCE $$(RTL_$(1))
+	$$(call source_stamp,$(SOURCE),$$(SRC_$(1)),$$(SYNTH_LIBS_$(1)) constraints/$(1).sdc tools/synth.tcl tools/tools.mk,$(SYNTH))
 
 $(BUILD)/$(1)/synth/synth.v: $(BUILD)/$(1)/synth.stamp
 	SIGNOFF_MODE=wide SCAN_ENABLE_FREE=1 $(SYNTH) top $(1) out $(BUILD)/$(1)/synth \
@@ -187,17 +204,18 @@ equiv: $(BUILD)/$(PARTITION)/equiv.pass
 # ===========================================================================
 # Sign-off
 # ===========================================================================
-# The function checks need only the sources. The early checks judge the
-# constraints and taps of each placed level.
+# The function checks need only the sources, and judge this checkout's
+# with the power configurations, which name them. The early checks judge
+# the constraints and taps of each placed level of release 1.0.
 SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
 
 signoff-function:
 	for level in $(LEVELS); do \
-	    signoff run signoff/$$level.toml --only $(SIGNOFF_FUNCTION) -j $(THREADS) \
+	    signoff run signoff/$${level}_power.toml --only $(SIGNOFF_FUNCTION) -j $(THREADS) \
 	        --out $(BUILD)/signoff/$$level.function || exit 1; \
 	done
 
-signoff-early: place
+signoff-early: place $(RELEASE_10)/designs/$(PARTITION).json $(RELEASE_10)/designs/$(TOP).json
 	for level in $(LEVELS); do \
 	    signoff run signoff/$$level.toml --early $(BUILD)/$$level/place.def -j $(THREADS) \
 	        --out $(BUILD)/signoff/$$level.early || exit 1; \
@@ -363,7 +381,7 @@ SIGNOFF_FLAGS ?=
 # Each configuration's run is a target of its own: the 1.0 configuration of
 # each level on its own GDS, and the ECO 1 configurations on the ECO's.
 define signoff_level_rules
-signoff-$(1): gds-$(1)
+signoff-$(1): gds-$(1) $(RELEASE_10)/designs/$(1).json $(RELEASE_10)/designs/$(PARTITION).json
 	signoff run signoff/$(1).toml -j $(THREADS) --out $(BUILD)/signoff/$(1) $(SIGNOFF_FLAGS)
 endef
 $(foreach level,$(LEVELS),$(eval $(call signoff_level_rules,$(level))))

@@ -53,7 +53,8 @@
    "+test=cfg",
    "+test=reset",
    "+test=replay_list",
-   "+test=metrics"
+   "+test=metrics",
+   "+test=rank"
   ]
  },
  "spec": "doc/spec/detector.rst",

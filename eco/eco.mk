@@ -13,18 +13,20 @@ ECO_SCAN_TWINS := sg13g2_dfrbpq_1=sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2=sg13g2_sdfrbp
 # ===========================================================================
 # Sources of release 1.1
 # ===========================================================================
-# Copies of rtl/ and tests/ with the patches applied. The copies are made
-# again only when the content of a source or a patch changes.
-ECO_SOURCES := $(sort $(wildcard rtl/*/*.sv tests/*.sv tests/*/*.sv))
-
+# Copies of release 1.0's rtl/ and tests/ with the patches applied, which
+# must then equal release/1.1.sha256 file for file. The copies are made
+# again only when a manifest or a patch changes.
 $(ECO_SRC)/sources.stamp: FORCE
-	$(call stamp,$(ECO_SOURCES) $(ECO_PATCHES),patch -p1)
+	$(call stamp,release/1.0.sha256 release/1.1.sha256 $(ECO_PATCHES),patch -p1)
 
-$(ECO_SRC)/applied: $(ECO_SRC)/sources.stamp
+$(ECO_SRC)/applied: $(ECO_SRC)/sources.stamp | $(RELEASE_10_SRC)/applied
 	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tests
-	cp -r rtl tests $(ECO_SRC)/
+	cp -r $(RELEASE_10_SRC)/rtl $(RELEASE_10_SRC)/tests $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do test -s $$patch || continue; \
 	    patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --forward -s < $(CURDIR)/$$patch || exit 1; done
+	cd $(ECO_SRC) && find rtl tests -type f | LC_ALL=C sort | xargs sha256sum > ../sources.sha256
+	diff release/1.1.sha256 $(ECO_DIR)/sources.sha256 \
+	    || { echo "the sources of release 1.1 differ from release/1.1.sha256"; exit 1; }
 	touch $@
 
 $(sort $(ECO_RTL_$(PARTITION)) $(ECO_RTL_$(TOP))): $(ECO_SRC)/applied ;
@@ -32,10 +34,9 @@ $(sort $(ECO_RTL_$(PARTITION)) $(ECO_RTL_$(TOP))): $(ECO_SRC)/applied ;
 # The sign-off command's designs of release 1.1 name the patched copies, and
 # the partition's bench gets the run of the meter that release 1.0 lost.
 ECO_DESIGN_OPTIONS_$(PARTITION) := --plusarg +test=rank
-# The sign-off command's designs of release 1.1 name the patched copies.
-$(ECO_DIR)/designs/%.json: designs/%.json scripts/eco_design.py $(ECO_SRC)/applied
+$(ECO_DIR)/designs/%.json: scripts/eco_design.py $(ECO_SRC)/applied | $(RELEASE_10_SRC)/applied
 	@mkdir -p $(@D)
-	python3 scripts/eco_design.py --source $(ECO_SRC) $(ECO_DESIGN_OPTIONS_$*) designs/$*.json $@
+	python3 scripts/eco_design.py --source $(ECO_SRC) $(ECO_DESIGN_OPTIONS_$*) $(RELEASE_10_SRC)/designs/$*.json $@
 
 # ===========================================================================
 # Partition: changed logic and its edit

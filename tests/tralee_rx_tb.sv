@@ -2069,7 +2069,7 @@ module tralee_rx_tb;
 
   initial begin
     $readmemh("tests/cases/top_cands.hex", cands);
-    $readmemh("tests/cases/top_chan.hex", chan);
+    $readmemh("tests/cases/eco1_top_chan.hex", chan);
     $readmemh("tests/cases/top_maxframe.hex", maxf, 0, MAX_COUNT * MAX_LINES - 1);
     $readmemh("tests/cases/top_frames.hex", maxf, MAX_COUNT * MAX_LINES);
     #1;
