@@ -16,7 +16,7 @@ mutant-proofs: $(MUTANT_DIR)/91/proof.pass $(MUTANT_DIR)/104/proof.pass
 # ===========================================================================
 # The unreset port_write flop has no partner of its own in the reference, so
 # the control rule is off; without that the proof ends undecided.
-MUTANT_91_SOURCES := $(RTL_$(PARTITION))
+MUTANT_91_SOURCES := $(SRC_$(PARTITION))
 MUTANT_91_OPTIONS := --clock clk_core --budget 1800 --control-rule-off
 
 $(MUTANT_DIR)/91/proof.pass: tests/cases/mutant_91.patch $(MUTANT_91_SOURCES) $(MUTANT_PROOF) tools/mutants.mk
@@ -33,7 +33,7 @@ $(MUTANT_DIR)/91/proof.pass: tests/cases/mutant_91.patch $(MUTANT_91_SOURCES) $(
 # regs alone is not equal to the mutant: a partition that never answers
 # makes the next time-out come early. The proof holds for partitions that
 # answer with the partition access timing, which regs_env gives.
-MUTANT_104_SOURCES := $(RTL_COMMON) rtl/top/regs.sv tests/cases/regs_env.sv
+MUTANT_104_SOURCES := $(SRC_COMMON) rtl/top/regs.sv tests/cases/regs_env.sv
 MUTANT_104_OPTIONS := --clock clk_ctl --budget 600
 
 $(MUTANT_DIR)/104/proof.pass: tests/cases/mutant_104.patch $(MUTANT_104_SOURCES) $(MUTANT_PROOF) tools/mutants.mk
