@@ -347,7 +347,19 @@ mate's clock tree that has room under the fanout limit of 8. Repair then
 sizes new cells and adds buffers, with every start cell held as it is, the
 wires of the touched nets are removed, and the global and detailed routes
 are redone incrementally. The ECO stage of section 11 then times the result
-at both corners and repairs what remains. The top's logic and pins do not
+at both corners and repairs what remains.
+
+The leaf rule of ECO 1 took buffers that drive only clock gates, so its new
+flops arrive about 0.35 ns before their mate and the flat clk_core skew
+rose from 0.364 to 0.609 ns at the slow corner (runs/r11_eco1.rst, section
+5). Release 1.1 keeps that placement. A later ECO takes a leaf only if all
+its loads are register or SRAM clock pins at the mate's depth, its
+slow-corner latency is within 30 ps of the mate's, the new flop lies within
+50 um of it and the added load delays it by at most 10 ps (about 6 fF on a
+buf_4 leaf, 10 fF on a buf_8). Where no leaf qualifies, a copy of the mate's
+leaf buffer is added on the mate leaf's driver net for at most 8 new flops,
+and the flat check must find every new flop within the start's range of
+sink latencies. The top's logic and pins do not
 change, so its ECO is its ECO stage on the partition's new views, and its GDS
 takes the partition's new GDS.
 

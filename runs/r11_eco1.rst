@@ -132,3 +132,64 @@ and fails on 1.0::
 The long run r2_wide_ch4_m15p5 (channel 4, -15.5 kHz, wide mode, 80 dB-Hz,
 L = 9) gives its frame on the patched RTL (1,356 s) and loses it on the 1.0
 RTL, where both hits carry 0x183F and the frame record is missing.
+
+5. Flat clk_core skew after ECO 1
+=================================
+
+ECO 1 raised the flat clk_core skew at the slow corner from 0.364 ns (R10c)
+to 0.609 ns (R11c) in wide and nonly, and at the fast corner to 0.248 ns.
+Every figure stays under the 0.7 ns limit, but the slow-corner margin fell
+from 0.336 to 0.091 ns. The top's netlist and parasitics are the same in
+both releases, so the whole change comes from the partition. The endpoints
+that set the spread at the slow corner in wide mode are listed below, with
+their depth in clock cells from the partition pin. The per-sink latencies
+were taken again with the flat check's loading, in wide mode at the slow
+corner only; the other corners and modes are R11c's own reports.
+
+.. table:: Endpoints of the flat clk_core insertion, slow corner, wide
+
+   =======  =========================================  =====  =========
+   Release  Endpoint                                   Depth  Insertion
+   =======  =========================================  =====  =========
+   1.0 min  u_det3/u_pool.g_sram[1].u_sram.u_macro     9      4.464 ns
+            A_CLK
+   1.0 max  u_sched.stage_rssi[25] and [29] CLK (top)  top    4.828 ns
+   1.1 min  u_det3/u_pick.mass_sum[2] CLK               7      4.223 ns
+   1.1 max  u_det1/u_pool.last_page[88] and [89] CLK   10     4.832 ns
+   =======  =========================================  =====  =========
+
+The minimum moved because of the ECO's choice of leaf. The edit took any
+clk_core leaf buffer with fewer than 8 loads, and 272 of the partition's
+282 such buffers drive only clock gates and buffers, while the 10 that
+drive flops lie at least 475 um from u_pick. All 9 buffers that the edit
+picked (leaves 144, 149, 166, 167, 168, 170, 171, 180 and 183) were of the
+first kind, so the 20 new flops of each partition sit two levels above
+every other sink, skip a gate and its buffer, and arrive at 4.223 to 4.414
+ns, against 4.569 ns for their mate u_pick.decide. clkbuf_leaf_149_clk_core/X
+is at 4.2185 ns and mass_sum[2] at 4.2227 ns. Without the new flops the
+1.1 skew would be 0.352 ns, so this accounts for 0.257 ns of the growth.
+The new flops also doubled the load of the chosen buffers (leaf 144 from
+18.8 to 38.2 fF, leaf 171 from 14.4 to 29.2 fF, 64 to 166 um of wire),
+which delayed the sinks already below them by 25 to 62 ps
+(u_hist.history[8] among them).
+
+The maximum moved by coupling. No clock trunk wire was rerouted, but new ECO
+wires run beside them: clknet_1_0_0_clk_core gained 7.9 fF net (21.5 fF of
+coupling to new nets), its buffer's output slew rose from 103 to 109 ps, the
+partition's whole tree moved 13 to 15 ps later, and u_pool.last_page[89]
+moved 30 ps, past the top's latest sink. That adds only 4 ps to the skew.
+
+Release 1.1 stays as released. For later ECOs the procedure (specification,
+section 12) now takes a leaf only if every load is a register or SRAM clock
+pin at the mate's depth, its slow-corner latency is within 30 ps of the
+mate's (the 1.0 sinks' standard deviation is 29 ps), the new flop lies
+within 50 um and the added load moves the leaf by at most 10 ps (about
+1.6 ps/fF on buf_4, 1.0 on buf_8, 0.7 on buf_16). Where no leaf qualifies,
+as here, a copy of the mate's leaf buffer joins the mate leaf's driver net
+with at most 8 new flops. An unrouted estimate on the ECO database with
+three such copies put the new flops 23 to 34 ps before the mate and the
+partition's skew at 0.274 ns, against 0.507 ns on the same basis with the
+ECO's leaves. The flat check should then fail on a new flop outside the
+range of the start's sinks. The fast-corner hold of the partition fell from
++0.086 to +0.062 ns in R11c, and whether the early new flops cause it was
+not traced.

@@ -63,7 +63,7 @@ figures are nominal.
 | Minimum clock phase at partition pins and clk_core_out | 4.3 ns | R11c: 4.3256 ns (slow), 4.3354 ns (fast), 5% derate | own phase check |
 | Phases in source switching, 20 switches each way | 4.3 ns, frames equal the model | R11c: 4.332 ns (slow), 4.335 ns (fast), 20 of 20 frames | switching simulation |
 | Root chain duty-cycle distortion | 40 ps | R10c: +5.3 ps (slow), +0.5 ps (fast) | own phase check |
-| clk_core skew across partitions and top | 0.7 ns | R11c: 0.609 ns (slow), 0.248 ns (fast); R10c 0.364 ns | flat timing |
+| clk_core skew across partitions and top | 0.7 ns | R11c: 0.609 ns (slow), 0.248 ns (fast); R10c 0.364 ns; min u_det3/u_pick.mass_sum[2] 4.223 ns, max u_det1/u_pool.last_page[89] 4.832 ns (runs/r11_eco1.rst, section 5) | flat timing |
 | clk_core insertion, pin to flop or SRAM | 5.1 ns | R11c: 4.832 ns (slow, wide) | flat timing |
 | West port registers (clocking spec., section 9) | 4.6 to 5.1 ns | R10c: s868 4.670 to 4.735 ns, s169 4.739 to 4.763 ns | flat timing |
 | Channels between partitions | 40 um | 30 um | layout check |
@@ -89,9 +89,11 @@ Known faults and weaknesses, besides the pending rows:
   its profile rank is taken at the earlier strobe and can lose the merge;
   no frame was lost by it in 60 seeds (design review, E-2).
 - The flat clk_core skew grew from 0.364 ns (R10c) to 0.609 ns (R11c, slow
-  corner), under the 0.7 ns limit; the ECO's new flops sit on existing
-  leaves chosen by distance and room, and the cause of the larger spread was
-  not traced.
+  corner), under the 0.7 ns limit. ECO 1 hung its new flops on leaf
+  buffers that drive only clock gates, so they arrive two levels early
+  (u_det3/u_pick.mass_sum[2] at 4.223 ns against the latest sink,
+  u_det1/u_pool.last_page[89], at 4.832 ns); runs/r11_eco1.rst, section 5,
+  gives the trace and the corrected leaf rule for later ECOs.
 - The kit's extra DRC rules are not run; density is not checked.
 - The top's equivalence proof leaves out shift mode, the scan outputs and
   glitches.
