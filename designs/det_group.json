@@ -49,10 +49,9 @@
    "+test=false_syncs",
    "+test=replace",
    "+test=release",
-   "+test=page_port",
+   "+test=pages",
    "+test=cfg",
    "+test=reset",
-   "+test=replay_list",
    "+test=metrics",
    "+test=rank"
   ]

@@ -378,6 +378,15 @@ def pad_streams(streams, seed, before=False):
     return streams
 
 
+def carry_on(script, name, seed):
+    """A new script, or the given one going on with this run's own seed, so
+    that a run played after another keeps its stimulus."""
+    if script is None:
+        return Script(name, seed)
+    script.rng = random.Random(seed)
+    return script
+
+
 def symbols_to_fill(kind, words):
     """Payload bits (R2) or chips (N) that give at least words full words."""
     return 16 * words + 4
@@ -597,9 +606,9 @@ def build_release():
     return script
 
 
-def build_page_port():
+def build_page_port(script=None):
     """Page port addressing, claims, window errors and replay (DR-07)."""
-    script = Script("page_port", 16)
+    script = carry_on(script, "page_port", 16)
     rng = script.rng
 
     # claim, write through the physical window, read back
@@ -942,9 +951,9 @@ def build_metrics():
     return script
 
 
-def build_replay_list():
+def build_replay_list(script=None):
     """Every page claimed, listed, posted and owned, failed posts, reserve."""
-    script = Script("replay_list", 19)
+    script = carry_on(script, "replay_list", 19)
     rng = script.rng
 
     # every page claimed in order, then one claim too many
@@ -1185,9 +1194,18 @@ def build_rank():
     return script
 
 
+# ---------------------------------------------------------------------------
+# Page port and replay list in one run
+# ---------------------------------------------------------------------------
+def build_pages():
+    """page_port, then replay_list on the same partition without a reset."""
+    script = build_page_port(Script("pages", 16))
+    return build_replay_list(script)
+
+
 BUILDERS = [run_detect, build_false_syncs, build_all_slots, build_replace, build_release,
             build_page_port, build_cfg, build_reset, build_replay_list, build_metrics,
-            build_rank]
+            build_rank, build_pages]
 
 
 def main():
