@@ -53,7 +53,9 @@
    "+test=cfg",
    "+test=reset",
    "+test=metrics",
-   "+test=rank"
+   "+test=rank",
+   "+test=load_wide",
+   "+test=load_nonly"
   ]
  },
  "spec": "doc/spec/detector.rst",

@@ -52,6 +52,7 @@ OP_WRITE_AT   = 0x18
 OP_REL_AT     = 0x19
 OP_CAPTURE    = 0x1A
 OP_ABOVE      = 0x1B
+OP_WINDOW     = 0x1C
 OP_END        = 0xFF
 
 # partition registers (word addresses)
@@ -1203,9 +1204,121 @@ def build_pages():
     return build_replay_list(script)
 
 
+# ---------------------------------------------------------------------------
+# Power workloads
+# ---------------------------------------------------------------------------
+# Slot sample spacing in clk_core cycles: 520,000 slot samples a second at
+# 115.2 MHz in wide mode, 120,000 at 76.8 MHz in nonly
+WIDE_GAP  = 222
+NONLY_GAP = 640
+FAST_GAP  = 16
+
+LOAD_SIGMA        = 60.0
+LOAD_PREAMBLE     = 16
+WINDOW_START_STEP = 320
+WINDOW_CHIPS      = 5
+
+# slot, carrier offset in Hz, chips from the window start to the end of the
+# sync word, amplitude, timing phase, seed. The meters that sync before the
+# window deliver symbols through it.
+WIDE_METERS = ((6, -3500.0, -3.0, 800.0, 0.50, 506),
+               (12, 200.0, -2.5, 500.0, 0.15, 507),
+               (1, 2500.0, 1.0, 800.0, 0.30, 501),
+               (11, -700.0, 1.7, 500.0, 0.65, 502),
+               (4, -1000.0, 2.4, 800.0, 0.10, 503),
+               (14, 1300.0, 3.1, 500.0, 0.45, 504),
+               (8, 5500.0, 3.8, 800.0, 0.80, 505))
+NONLY_METERS = ((10, -300.0, -2.5, 500.0, 0.70, 604),
+                (11, -900.0, 1.2, 500.0, 0.20, 601),
+                (13, 400.0, 2.3, 500.0, 0.55, 602),
+                (15, 1500.0, 3.4, 500.0, 0.85, 603))
+
+
+def samples_before(slot, step):
+    """Samples of a slot in the steps before step."""
+    return step // period(slot)
+
+
+def load_streams(slots, meters, steps, seed):
+    """Noise in every live slot, and each meter's preamble and sync word
+    placed so that the sync word ends its number of chips into the window."""
+    streams = {}
+    rng = random.Random(seed)
+    for slot in slots:
+        count = samples_before(slot, steps)
+        streams[slot] = detector.make_noise(count, sigma=LOAD_SIGMA, seed=seed + slot)
+    for slot, offset, end_chips, amplitude, phase, meter_seed in meters:
+        kind = detector.slot_kind(slot)
+        per_chip = detector.slot_rate(kind) / detector.CHIP_RATE
+        sync = len(detector.R2_SYNC if kind == "r2" else detector.N_SYNC)
+        start = samples_before(slot, WINDOW_START_STEP)
+        lead = int(round(start + (end_chips - LOAD_PREAMBLE - sync - phase) * per_chip))
+        assert lead > 0, (slot, lead)
+        count = samples_before(slot, steps)
+        bits = random_bits(rng, int(count / per_chip) + 8)
+        snr_db = 20 * math.log10(amplitude / math.sqrt(2) / LOAD_SIGMA)
+        samples = detector.make_burst(kind, bits, freq_offset_hz=offset, timing_phase=phase,
+                                      snr_db=snr_db, seed=meter_seed, amplitude=amplitude,
+                                      lead_samples=lead, tail_samples=0,
+                                      preamble_chips=LOAD_PREAMBLE)
+        streams[slot] = samples[:count]
+    return streams
+
+
+def build_load(name, seed, slots, meters, gap):
+    """Noise and meters in every live slot: at the fast spacing up to the
+    last chips of the sync words, then a window at the mode's spacing that
+    holds the hits. The bench measures the window and checks its counts."""
+    script = Script(name, seed)
+    steps = WINDOW_START_STEP + int(round(WINDOW_CHIPS * detector.R2_SAMPLE_RATE
+                                          / detector.CHIP_RATE))
+    streams = load_streams(slots, meters, steps, seed)
+    window_samples = 0
+    window_hits = []
+    early_hits = []
+    for step in range(steps):
+        live = step >= WINDOW_START_STEP
+        for slot in sorted(streams):
+            if step % period(slot) != period(slot) - 1:
+                continue
+            if live and window_samples == 0:
+                script.emit(OP_WINDOW, 1, gap)
+            i, q = streams[slot][step // period(slot)]
+            hit = script.sample(slot, i, q, gap if live else FAST_GAP)
+            if live:
+                window_samples += 1
+                if hit:
+                    window_hits.append(hit)
+            elif hit:
+                early_hits.append(hit)
+    script.emit(OP_WINDOW, 0, gap, (len(window_hits) << 32) | window_samples)
+    for hits, early in ((early_hits, True), (window_hits, False)):
+        found = {hit["slot"] for hit in hits if hit["metric"] >> 8 == 24}
+        assert found >= {meter[0] for meter in meters if (meter[2] < 0) == early}, hits
+
+    # the soft symbols written so far, read by logical address
+    for slot in range(detector.SLOTS):
+        cand = script.pool.cand[slot]
+        if cand is not None and cand.symbols:
+            script.candidate_words(slot, -(-cand.symbols // pool_model.WORD_SYMBOLS))
+    script.finish()
+    return script
+
+
+def build_load_wide():
+    """All 16 slots of a partition in wide mode."""
+    return build_load("load_wide", 22, range(16), WIDE_METERS, WIDE_GAP)
+
+
+def build_load_nonly():
+    """The six N slots of a partition in nonly mode, the R2 slots silent."""
+    return build_load("load_nonly", 23, range(detector.FIRST_N_SLOT, detector.SLOTS),
+                      NONLY_METERS, NONLY_GAP)
+
+
 BUILDERS = [run_detect, build_false_syncs, build_all_slots, build_replace, build_release,
             build_page_port, build_cfg, build_reset, build_replay_list, build_metrics,
-            build_rank, build_pages]
+            build_rank, build_pages, build_load_wide, build_load_nonly]
 
 
 def main():

@@ -32,6 +32,7 @@ module det_group_tb;
   localparam logic [7:0] OP_REL_AT     = 8'h19;
   localparam logic [7:0] OP_CAPTURE    = 8'h1A;
   localparam logic [7:0] OP_ABOVE      = 8'h1B;
+  localparam logic [7:0] OP_WINDOW     = 8'h1C;
   localparam logic [7:0] OP_END        = 8'hFF;
 
   localparam int SCRIPT_DEPTH = 32768;
@@ -59,6 +60,10 @@ module det_group_tb;
   initial begin
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("period_ns=%f", period_ns));
+    // The N-only workload takes the clk_ls period of that mode, whatever
+    // the command line gives, because its power is measured at 13.02 ns.
+    if (test == "load_nonly")
+      period_ns = 13.02;
     forever #(period_ns / 2.0) clk_core = ~clk_core;
   end
 
@@ -231,6 +236,17 @@ module det_group_tb;
   int          smp_number    = 0;
   int          last_smp      = -1000;
 
+  // measured window of a workload run
+  bit          window_open    = 1'b0;
+  bit          window_done    = 1'b0;
+  int          window_gap     = 0;
+  int          window_samples = 0;
+  int          window_hits    = 0;
+  int          window_checks  = 0;
+  int          window_cycle   = 0;
+  realtime     window_start   = 0.0;
+  realtime     window_end     = 0.0;
+
   // background readers
   bit          hammer_run    = 1'b0;
   bit          count_run     = 1'b0;
@@ -305,6 +321,8 @@ module det_group_tb;
     int          number;
     int          latency;
     hits_seen++;
+    if (window_open)
+      window_hits++;
     watchdog_activity = ~watchdog_activity;
     if (hit_head == hit_tail) begin
       fail($sformatf("unexpected hit slot %0d index %0d metric %0d replay %0d",
@@ -436,6 +454,16 @@ module det_group_tb;
       if (delay < 0)
         repeat (1 - delay)
           next_cycle();
+    end
+    if (window_open) begin
+      if (window_samples == 0) begin
+        window_start = $realtime;
+        window_cycle = cycle;
+      end
+      if (cycle - last_smp != window_gap)
+        fail($sformatf("window sample %0d comes %0d cycles after the previous one, not %0d",
+                       window_samples, cycle - last_smp, window_gap));
+      window_samples++;
     end
     smp_valid = 1'b1;
     smp_slot  = slot;
@@ -831,6 +859,11 @@ module det_group_tb;
         end
         OP_CAPTURE:
           capture_pair(f2, data);
+        OP_WINDOW:
+          if (f1[0])
+            open_window(int'(f2));
+          else
+            close_window(int'(data[31:0]), int'(data[63:32]));
         OP_ABOVE: begin
           checks++;
           if (!(last_metric[f1[3:0]] > last_metric[f2[3:0]]))
@@ -860,6 +893,39 @@ module det_group_tb;
         fail($sformatf("logical read at ctl_phase %0d gives 0x%016h err %0b, model 0x%016h",
                        phase, data, err, expected));
     end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Measured window of a workload run
+  // ---------------------------------------------------------------------------
+  task automatic open_window(input int gap);
+    window_open    = 1'b1;
+    window_gap     = gap;
+    window_samples = 0;
+    window_hits    = 0;
+    window_checks  = checks;
+  endtask
+
+  // The window ends one spacing after its last sample, by which time that
+  // sample's hit has left.
+  task automatic close_window(input int planned_samples, input int planned_hits);
+    while (cycle < last_smp + window_gap)
+      next_cycle();
+    window_end  = $realtime;
+    window_open = 1'b0;
+    window_done = 1'b1;
+    checks++;
+    if (window_samples != planned_samples)
+      fail($sformatf("%0d slot samples in the window, %0d planned", window_samples, planned_samples));
+    if (window_hits == 0)
+      fail("no hit in the window");
+    else if (window_hits != planned_hits)
+      fail($sformatf("%0d hits in the window, model %0d", window_hits, planned_hits));
+    $display("FIGURE window_start_ns %0.0f", window_start);
+    $display("FIGURE window_end_ns %0.0f", window_end);
+    $display("%s window: %0d slot samples %0d cycles apart, %0d hits, %0d checks, %0d cycles of %0.2f ns",
+             test, window_samples, window_gap, window_hits, checks - window_checks,
+             cycle - window_cycle, period_ns);
   endtask
 
   task automatic cfg_tally_final(input logic [31:0] expected);
@@ -915,6 +981,8 @@ module det_group_tb;
 
     if (!queues_empty())
       fail("expected events missing at the end");
+    if (test.len() > 5 && test.substr(0, 4) == "load_" && !window_done)
+      fail("workload run without a measured window");
     errors += u_page.errors + u_cfg.errors;
     if (hits_seen > 0)
       $display("FIGURE hit_latency_cycles %0d", latency_max);
