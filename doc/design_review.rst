@@ -41,12 +41,12 @@ cover is not yet in place, the entry says so.
            taps and 290 products per input sample against            kHz spacing, two times oversampled, then a    stopband, sub-band edges); tralee_rx
            512 words and 58 reads, and a meter 20 kHz off            four-way split decimating by 6.               bench, run chan
            centre fell outside every slot.
-   DR-06   A one-cycle clk_ctl strobe is seen by two       serious   ctl_phase marks the clk_core cycle that ends  det_group bench, runs page_port and cfg;
+   DR-06   A one-cycle clk_ctl strobe is seen by two       serious   ctl_phase marks the clk_core cycle that ends  det_group bench, runs pages and cfg;
            clk_core edges and posts two replays. A one-              on a clk_ctl edge. Receivers of clk_ctl       tralee_rx bench, runs axil and replay
            cycle clk_core response on the wrong phase is             signals load with it, and responses load
            gone before the clk_ctl edge, so an AXI4-Lite             between clk_ctl edges, the partition
            read hangs.                                               included.
-   DR-07   A host loads page 5 while a sync takes page 5:  serious   Claim register grants only free pages.        det_group bench, run page_port;
+   DR-07   A host loads page 5 while a sync takes page 5:  serious   Claim register grants only free pages.        det_group bench, run pages;
            two candidates share a page and a double                  Writes to unclaimed pages return SLVERR.      tralee_rx bench, run workload; pool unit
            release frees it twice. A replay hit can be               Replay hands its claim over and is never      bench (double release)
            merged with a live one.                                   merged. Fixed priority on each pool SRAM.

@@ -48,7 +48,8 @@ with them the hits, ready events, page words and register values that the
 detector and pool models give for the same sequence. Slot samples are sent 16
 clk_core cycles apart, the shortest spacing that the partition accepts
 (Tralee-RX architecture, section 3), so a sync and a page of symbols take
-thousands of cycles rather than millions.
+thousands of cycles rather than millions. Only the windows of the workload
+runs (section 2.1) send them at the rate of a mode.
 
 R2 slot samples come at 40 kS/s and N slot samples at 20 kS/s (detector
 specification, section 2). The scripts interleave the slots in steps of
@@ -106,11 +107,22 @@ The runs are listed below.
                 another R2 slot goes on, start with no free page, page
                 shortage at an extension, accept and fill to rel_words,
                 replay over a live candidate
-   page_port    physical writes to claimed pages, errors for unclaimed          DR-06, DR-07
-                pages, pages of 96 and above and idle slots, unclaim twice,
-                replay of a claimed and of an unclaimed page, window reads
-                of a word while the detector writes it, logical reads at
-                both ctl_phase values
+   pages        the scripts of page_port and replay_list one after the other,   DR-04, DR-06,
+                without a reset between them, each with its own seed and        DR-07
+                every check. page_port: physical writes to claimed pages,
+                errors for unclaimed pages, pages of 96 and above and idle
+                slots, unclaim twice, replay of a claimed and of an
+                unclaimed page, window reads of a word while the detector
+                writes it, logical reads at both ctl_phase values.
+                replay_list: all 96 pages claimed and written through the
+                window, listed and posted as six replays of 16 pages, each
+                page read by logical address, accepts of full replays on
+                slots 0, 3 and 6, physical writes to all 96 unclaimed pages
+                refused, every page posted after a refused append (each
+                failed post frees its page), an append to a full list, and
+                the reserve rule with two replays and a live candidate that
+                takes its second page with 14 free and fails its third with
+                13
    cfg          reset values, read-write fields, errors, claim once,            DR-06
                 captures of an even and of an odd R2 sample, a capture
                 armed again by a write that takes effect
@@ -128,14 +140,6 @@ The runs are listed below.
                 the stored difference restart at 0. A one-cycle reset in
                 each of six cycles of a register
                 read, with the response outputs at 0 in and after it
-   replay_list  all 96 pages claimed and written through the window, listed     DR-04, DR-07
-                and posted as six replays of 16 pages, each page read by
-                logical address, accepts of full replays on slots 0, 3 and
-                6, physical writes to all 96 unclaimed pages refused, every
-                page posted after a refused append (each failed post frees
-                its page), an append to a full list, and the reserve rule
-                with two replays and a live candidate that takes its second
-                page with 14 free and fails its third with 13
    metrics      bursts at offsets near the bin edges, each on a slot with no    DR-12
                 history: R2 hits whose best hypotheses end on timing phase
                 3 of bin 18 or start on timing phase 3 of bin 12, R2 hits
@@ -151,7 +155,94 @@ The runs are listed below.
                 next, or two cycles after it. Accepts of a replay on slot 0
                 sent 5 to 9 cycles after a sample whose symbol the writer
                 takes
+   rank         the channelizer model's slot samples of sub-bands 0 and 1 of    E-0
+                R2 channel 4 for the meter that release 1.0 lost (sweep seed
+                2, 80 dB-Hz, -15.5 kHz) on slots 4 and 5: both hits M = 24,
+                and slot 4's hit_metric above slot 5's (ranks 59 and 48). A
+                burst whose rank is held at 127, and a hit at threshold 12
+                whose profile mass lies under 288 (rank 0), then
+                replacements
+   load_wide    power workload of wide mode (section 2.1): noise in all 16
+                slots and seven meters, five of them with the end of their
+                sync word in a window of 546 slot samples 222 cycles apart
+                at 8.68 ns, and the symbols of the window read back
+   load_nonly   power workload of nonly mode at 13.02 ns (section 2.1): noise
+                in the six N slots and four meters, three of them with the
+                end of their sync word in a window of 126 slot samples 640
+                cycles apart, the R2 slots silent
    ===========  ==============================================================  ==============
+
+2.1 Power workloads
+-------------------
+
+The runs load_wide and load_nonly give the activity from which the sign-off
+power check measures the partition in each functional mode. Each plays the
+partition as the SoC runs it in that mode. At the real rate a chip takes
+about 24,000 clk_core cycles in wide mode, so a sync word alone would take
+some 400,000 cycles. A run therefore sends its slot samples at the 16-cycle
+spacing until one to four chips before the end of the sync words, and then
+the measured window at the mode's own spacing. Both parts keep the slot
+order of the other scripts (detector specification, section 15), and every
+slot carries on with its own stream across the change, so the window starts
+from the history that the real rate would have built. The two runs are
+listed below.
+
+.. table:: Workload runs
+
+   ==========  ========  ==========  ===========  ================  ===========  =====================  ====
+   Run         clk_core  Live slots  Spacing      Samples, fast     Window       Window (ns)            Hits
+                                     (cycles)     and window        (cycles)
+   ==========  ========  ==========  ===========  ================  ===========  =====================  ====
+   load_wide   8.68 ns   0 to 15     16, 222      4,160 and 546     121,212      579,573 to 1,631,693   5
+   load_nonly  13.02 ns  10 to 15    16, 640      960 and 126       80,640       208,178 to 1,258,111   3
+   ==========  ========  ==========  ===========  ================  ===========  =====================  ====
+
+The window opens with its first slot sample and closes one spacing after its
+last, so it holds whole sample periods and the hit of its last sample. The
+bench prints it as ``FIGURE window_start_ns`` and ``FIGURE window_end_ns``
+(simulation time in ns), which the power configuration names as the measured
+interval, and prints the window's slot samples, hits and checks. A run fails
+when a window sample comes at any other spacing, when the window holds more
+or fewer slot samples or hits than the script plans, when it holds no hit,
+or when no window was measured. Every hit is compared with the model as in
+the other runs. After the window the bench reads back, by logical address,
+the symbols that each candidate has written, and then the counters and
+POOL_STATUS.
+
+load_nonly sets clk_core to 13.02 ns itself, whatever ``+period_ns`` gives,
+because its power is measured at the period of nonly. In nonly the R2 slots
+receive no samples and software leaves the partition registers as they are
+(integration notes, section 4), so SLOT_ENABLE keeps its reset value of
+0xFFFF and the R2 slots stay enabled but idle.
+
+Every live slot carries Gaussian noise with a standard deviation of 60 in I
+and in Q. The meters come from the model's burst generator with a 16-chip
+preamble, R2 meters at an amplitude of 800 (19.5 dB above the noise in a
+slot sample) and N meters at 500 (15.4 dB). They are listed below. A meter
+whose sync word ends before the window collects symbols through it. The
+noise of load_wide also gives a hit of M = 22 on slot 7 (index 259) before
+the window, which the model gives too, and that candidate collects symbols
+through the window as well.
+
+.. table:: Meters of the workload runs
+
+   ==========  ====  ====  ==========  ============  ======  ============================  ==========================
+   Run         Slot  Kind  Carrier     End of sync   Timing  Hit: index, M, hit_offset,    Hit time
+                           offset      (chips into   phase   RSSI
+                                       window)
+   ==========  ====  ====  ==========  ============  ======  ============================  ==========================
+   load_wide   6     R2    -3.5 kHz    -3.0          0.50    299, 24, -40, 163             before the window
+   load_wide   12    N     +0.2 kHz    -2.5          0.15    149, 24, +2, 151              before the window
+   load_wide   1     R2    +2.5 kHz    1.0           0.30    325, 24, +40, 163             window sample 63, 701,076 ns
+   load_wide   11    N     -0.7 kHz    1.7           0.65    166, 24, -8, 152              sample 177, 920,749 ns
+   load_wide   4     R2    -1.0 kHz    2.4           0.10    341, 24, -12, 163             sample 274, 1,107,664 ns
+   load_wide   14    N     +1.3 kHz    3.1           0.45    174, 24, +14, 152             sample 388, 1,327,338 ns
+   load_wide   8     R2    +5.5 kHz    3.8           0.80    349, 24, +72, 163             sample 382, 1,315,776 ns
+   load_nonly  10    N     -0.3 kHz    -2.5          0.70    149, 24, -4, 153              before the window
+   load_nonly  11    N     -0.9 kHz    1.2           0.20    166, 24, -12, 151             sample 37, 516,648 ns
+   load_nonly  13    N     +0.4 kHz    2.3           0.55    170, 24, +4, 153              sample 63, 733,301 ns
+   load_nonly  15    N     +1.5 kHz    3.4           0.85    174, 24, +14, 152             sample 89, 949,953 ns
+   ==========  ====  ====  ==========  ============  ======  ============================  ==========================
 
 3. Top-level testbench
 ======================
@@ -640,8 +731,11 @@ benches of 1.1 come from eco/bench.patch applied to a copy of tests/. The
 partition bench reads ``tests/cases/eco1_det_<run>.hex`` where one exists
 and ``det_<run>.hex`` otherwise. The runs detect, all_slots, replace,
 release, cfg, reset and metrics have eco1 scripts; false_syncs, page_port
-and replay_list do not change. The top bench's chan run reads
-eco1_top_chan.hex (42 live hits and 17 merges under the 1.1 models). Every
+and replay_list do not change. Of the runs added later, rank and load_wide
+have eco1 scripts alone, and pages and load_nonly, which hold no R2 hit,
+have ``det_<run>.hex`` scripts, which both ranks give alike. The top
+bench's chan run reads eco1_top_chan.hex (42 live hits and 17 merges under
+the 1.1 models). Every
 vector file comes from the generators with ``--rank profile``; ``--rank
 offset`` gives each committed 1.0 file byte for byte.
 
@@ -682,6 +776,92 @@ clk_ctl cycle after its request (interface specification, section 6.1).
 NOT-EQUIVALENT on s_axil_bresp[0] with u_regs.waited among the suspects, as
 it must.
 
+6.4 Power workloads
+-------------------
+
+The partition bench changed after the runs of sections 6.1 and 6.3. The runs
+page_port and replay_list became the one run pages, and the workload runs
+load_wide and load_nonly were added (section 2.1), so the bench has twelve
+runs, the most that the sign-off bench check allows. The sign-off function
+checks were run on it from the repository root into a folder of their own,
+and each passed:
+
+.. code-block:: sh
+
+   signoff run signoff/det_group_power.toml --only bench,coverage,mutants \
+       --out FOLDER -j 4
+
+The results are listed below.
+
+.. table:: Sign-off function checks of the twelve runs
+
+   ========================  ================================
+   Item                      det_group_power_wide
+   ========================  ================================
+   bench                     12 of 12 runs pass (15 items),
+                             35.9 s of runs
+   clock                     runs applied 8.68 and 13.02 ns
+   lines                     98.76 % (1,115 of 1,129)
+   branches                  98.48 % (454 of 461)
+   mutants, all              29 of 30 (bar 26)
+   mutants, control          20 of 20 (bar 14)
+   proved equivalent         1 in each draw
+   survivors                 25
+   ========================  ================================
+
+The time and length of each run in that bench check are listed below. The
+check ran four runs at a time while other jobs shared the machine, and the
+seconds are the simulator's own.
+
+.. table:: Partition runs, time and length
+
+   ===========  ===========  =======
+   Run          Cycles       Seconds
+   ===========  ===========  =======
+   detect       254,246      4.97
+   all_slots    136,918      2.24
+   false_syncs  170,144      4.83
+   replace      88,274       1.68
+   release      116,334      3.07
+   pages        55,918       1.46
+   cfg          75,718       1.94
+   reset        74,838       1.36
+   metrics      215,520      4.77
+   rank         90,282       1.69
+   load_wide    188,198      5.59
+   load_nonly   96,826       2.45
+   total        1,563,216    35.9
+   ===========  ===========  =======
+
+The script of pages equals the script of page_port followed by that of
+replay_list, line for line, except the sample numbers that the hit records
+carry for the latency check. Every vector file was regenerated into a
+scratch folder, with ``--rank offset`` for the ``det_`` files and with
+``--rank profile --prefix eco1_`` for the ``eco1_`` files, and each equals
+the file in ``tests/cases/``. The twelve runs also pass in the four-state
+simulator with the kit's SRAM model, and pages, load_wide and load_nonly
+pass from random start states in Verilator (``+verilator+rand+reset+2``,
+seeds 1 to 3).
+
+The new checks of the workload runs were each seen to fail on a bad input,
+a copy of the load_wide script changed as listed below and played from a
+scratch folder.
+
+.. table:: Workload checks seen failing
+
+   ==================================  ==================================================
+   Bad input                           Result
+   ==================================  ==================================================
+   one more window sample planned      ``546 slot samples in the window, 547 planned``
+   one more window hit planned         ``5 hits in the window, model 6``
+   metric of the first window hit      ``hit slot 1 index 325 metric 6207``, model
+   changed in its last bit             metric 6206
+   window sample 100 at the 16-cycle   ``window sample 100 comes 16 cycles after``
+   spacing                             ``the previous one, not 222``
+   window marks removed                ``workload run without a measured window``
+   meters removed, noise alone         ``no hit in the window``
+   ==================================  ==================================================
+
 7. Not covered
 ==============
 
@@ -697,6 +877,14 @@ outside the sign-off benches on the routed netlists or the RTL.
   reaches live hits only at thresholds of 12 and 13, on windows that hold the
   first two to three chips after reset and zeros before them, so no chip
   decision older than about six chips differs from its reset value.
+* A whole sync word at the rate of a mode, about 400,000 cycles in wide mode.
+  The workload windows hold only the last one to four chips of each sync word
+  and the first symbols after it.
+* The arrival pattern of the channelizer in the workload runs. Their windows
+  space the slot samples evenly, 222 or 640 cycles apart, while chan_a sends
+  the sub-bands of its due channels together once a block and chan_b once a
+  pair (channelizer specification, sections 6 and 8). The partition sees the
+  same number of samples a second, but not in the same groups.
 * Arrival orders of live hits of one index in adjacent sub-bands other than
   the one in which the channelizer sends them, since the specification does
   not fix that order at the scheduler. The chan run merges live hits 0 to 8 R2
