@@ -49,12 +49,13 @@
    "+test=false_syncs",
    "+test=replace",
    "+test=release",
-   "+test=page_port",
+   "+test=pages",
    "+test=cfg",
    "+test=reset",
-   "+test=replay_list",
    "+test=metrics",
-   "+test=rank"
+   "+test=rank",
+   "+test=load_wide",
+   "+test=load_nonly"
   ]
  },
  "spec": "doc/spec/detector.rst",
