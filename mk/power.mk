@@ -42,3 +42,52 @@ power-breakdown-bad:
 	@grep -q "$(POWER_BAD_FAULT)" $(POWER_DIR)/bad/truncated.log \
 	    || { echo "power-breakdown-bad: no '$(POWER_BAD_FAULT)'"; cat $(POWER_DIR)/bad/truncated.log; exit 1; }
 	@cat $(POWER_DIR)/bad/truncated.log
+
+# ===========================================================================
+# Workloads of release 1.1
+# ===========================================================================
+# The power check of each workload runs alone (--only power) on the 1.1
+# databases with this checkout's bench. Each top workload adds the
+# partitions' power from the partition's run of the same mode; the peak
+# takes the partition's figure of the 1.1 sign-off (run detect), so make
+# signoff must have run first.
+POWER_WORKLOADS := $(PARTITION)_power_wide $(PARTITION)_power_nonly \
+                   $(TOP)_power_load_wide $(TOP)_power_load_nonly $(TOP)_power_workload
+
+POWER_VARIANT_$(PARTITION)_power_wide  := -D mode=wide
+POWER_VARIANT_$(PARTITION)_power_nonly := -D mode=nonly
+POWER_VARIANT_$(TOP)_power_load_wide   := -D run=load_wide -D mode=wide \
+                                          -D partition=$(BUILD)/signoff/$(PARTITION)_power_wide/report.json
+POWER_VARIANT_$(TOP)_power_load_nonly  := -D run=load_nonly -D mode=nonly \
+                                          -D partition=$(BUILD)/signoff/$(PARTITION)_power_nonly/report.json
+POWER_VARIANT_$(TOP)_power_workload    := -D run=workload -D mode=wide \
+                                          -D partition=$(BUILD)/signoff/$(PARTITION)_eco1/report.json
+
+POWER_PARTITION_$(TOP)_power_load_wide  := $(PARTITION)_power_wide
+POWER_PARTITION_$(TOP)_power_load_nonly := $(PARTITION)_power_nonly
+POWER_PARTITION_$(TOP)_power_workload   := $(PARTITION)_eco1
+
+.PHONY: power-workloads power-baseline $(addprefix power-,$(POWER_WORKLOADS))
+
+define power_workload_rules
+power-$(1): $(if $(filter $(TOP)_%,$(1)),power-$(PARTITION)_power_wide power-$(PARTITION)_power_nonly) eco1-gds
+	signoff run signoff/$(firstword $(subst _power, ,$(1)))_power.toml $$(POWER_VARIANT_$(1)) --only power \
+	    -j $(THREADS) --out $(BUILD)/signoff/$(1)
+
+$(POWER_DIR)/$(1)/units.txt: FORCE
+	$$(call power_breakdown_run,$(1)) --out $(POWER_DIR)/$(1) > $(POWER_DIR)/$(1).log 2>&1 \
+	    || { mkdir -p $(POWER_DIR); tail -5 $(POWER_DIR)/$(1).log; exit 1; }
+endef
+$(foreach run,$(POWER_WORKLOADS),$(eval $(call power_workload_rules,$(run))))
+
+level_of = $(firstword $(subst _power, ,$(1)))
+power_breakdown_run = mkdir -p $(POWER_DIR) && python3 scripts/power_breakdown.py --level $(call level_of,$(1)) \
+    --signoff $(BUILD)/signoff/$(1) --netlist $(FINAL_$(call level_of,$(1)))/eco.v \
+    --registers $(POWER_REGISTERS_$(call level_of,$(1))) \
+    $(if $(POWER_PARTITION_$(1)),--partition-signoff $(BUILD)/signoff/$(POWER_PARTITION_$(1)))
+
+power-workloads: $(addprefix power-,$(POWER_WORKLOADS))
+
+# The breakdown of each workload's run, as recorded in runs/
+power-baseline: $(foreach run,$(POWER_WORKLOADS),$(POWER_DIR)/$(run)/units.txt)
+	@for run in $(POWER_WORKLOADS); do sed -n '1,3p' $(POWER_DIR)/$$run/summary.txt; done

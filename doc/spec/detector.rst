@@ -522,3 +522,44 @@ and every N slot at every second step.
 The carrier sweep of the channelizer specification, section 11.2, runs the
 model on the slot samples of the channelizer model, for every R2 and N channel
 and carrier offset.
+
+16. Power workloads
+===================
+
+The partition's power is measured on two runs of its sign-off bench, one for
+each functional mode, by the sign-off command's power check on the routed
+netlist with its parasitics (signoff/det_group_power.toml, -D mode=wide or
+nonly). Each run checks its hits against the reference model and fails if
+the window holds fewer slot samples or hits than planned, so a run that
+does nothing cannot give a figure. The window is the part of the run at the
+mode's real sample rate, between the FIGUREs window_start_ns and
+window_end_ns that the run prints.
+
+.. table:: Power workloads of the partition
+
+   ==========  =====  ==========  ==========  ===============  =================
+   Run         Mode   clk_core    Live slots  Slot samples     Window
+   ==========  =====  ==========  ==========  ===============  =================
+   load_wide   wide   8.68 ns     16 (R2 0    one every 222    546 samples,
+                                  to 9, N 10  cycles, 520,000  121,212 cycles,
+                                  to 15)      a second         1.052 ms
+   load_nonly  nonly  13.02 ns    6 (N 10     one every 640    126 samples,
+                                  to 15)      cycles, 120,000  80,640 cycles,
+                                              a second         1.050 ms
+   ==========  =====  ==========  ==========  ===============  =================
+
+Every live slot carries Gaussian noise of 60 LSB rms in I and Q. In
+load_wide, five meters (three R2 at 19.5 dB and two N at 15.4 dB over the
+noise, offsets from -1.0 to +5.5 kHz) end their sync words inside the window
+and give five hits of M = 24, and two candidates found just before the window
+write symbols through it. In load_nonly, three N meters end their sync words
+inside the window and one candidate writes symbols through it. Because a
+whole sync word at the real rate takes about 400,000 cycles, each run first
+brings the slots' histories to within 1 to 4 chips of the sync word's end at
+the bench's 16-cycle spacing, outside the window.
+
+In N-only the R2 slots stay enabled and receive no samples, as the
+integration notes (section 4) leave them, so their state is held and
+clocked but never updated. The partition's figure of release 1.0 and 1.1
+(15.87 mW) came from run detect, whose slot samples arrive every 16 cycles,
+13.9 times the wide rate; it stands as the partition's peak.
