@@ -28,6 +28,8 @@ LEVELS = {
 
 CLOCK_TREE = "clock tree"
 OTHER = "other"
+PARTITIONS = "partitions"
+CLOCK_PORTS = "clock ports"
 KINDS = ["clock_tree", "clock_gates", "clock_pins", "register_data", "logic", "sram", "leakage", "partition"]
 KIND_TITLES = {
     "clock_tree": "clk tree", "clock_gates": "clk gates", "clock_pins": "clk pins", "register_data": "reg data",
@@ -73,6 +75,25 @@ clk_core cycle, averaged and at most over the group. Per edge is data
 mean over clocked. Pins is the clock-pin part of the registers' internal
 power, gate the power of the clock gate, subtree that of the clock
 buffers between the gate and its registers.
+"""
+
+TREE_NOTES = """
+Rule. The sinks of the clock network are the clock pins of registers,
+SRAMs, clock gates and partitions, and the clock output ports. A register
+or SRAM counts for the unit of its row in the units table, a clock gate
+for the units of the registers behind it, shared by their number, a
+partition for the partitions row and a port for the clock ports row.
+Each clock-tree cell's internal and switching power, which includes the
+clock net that it drives, is shared among the units in proportion to the
+number of sinks of each unit in its fan-out. The fan-out is followed
+through clock buffers and the clock-source logic (the source switch's
+gates and muxes) and ends at every sink, so a clock gate counts once for
+the cells above it. Sinks counts every sink pin that a clock-tree cell
+drives, those behind a clock gate included.
+
+Own cells feed the sinks of one unit only, so a coarse clock gate at the
+top of that unit's subtrees would stop them. Trunk cells feed more than
+one unit, and the trunk column holds each unit's part of their power.
 """
 
 
@@ -547,6 +568,66 @@ class Design:
             return found
 
         return walk
+
+    def clock_fanout(self, tree):
+        """Clock sinks below each clock-tree cell, clock gate and logic cell on the clock path, as bit sets."""
+        sinks = {}
+        below = {}
+
+        def sink(key):
+            return 1 << sinks.setdefault(key, len(sinks))
+
+        def load_pins(load, net):
+            return [pin for pin, nets in self.instances[load][1] if net in nets
+                    and self.cells[self.instances[load][0]].pins.get(pin) == "input"]
+
+        def children(name):
+            found = []
+            for net in self.outputs[name]:
+                for load in dict.fromkeys(self.loads[net]):
+                    if load is None:
+                        found.append(("sink", ("port", net)))
+                        continue
+                    cell = self.cells[self.instances[load][0]]
+                    for pin in load_pins(load, net):
+                        if load in tree or cell.kind == "logic":
+                            found.append(("through", load))
+                        elif pin not in cell.clocks:
+                            fail(f"the clock net {net} of {name} reaches {load}.{pin}, which is no clock pin")
+                        elif cell.kind == "gate":
+                            found.append(("gate", load))
+                            found.append(("sink", ("gate", load)))
+                        else:
+                            found.append(("sink", (cell.kind, load, pin)))
+            return found
+
+        busy = set()
+        for start in sorted(tree):
+            stack = [(start, None)]
+            while stack:
+                name, steps = stack.pop()
+                if name in below:
+                    continue
+                if steps is None:
+                    steps = children(name)
+                    busy.add(name)
+                    stack.append((name, steps))
+                    for step, item in steps:
+                        if step == "sink" or item in below:
+                            continue
+                        if item in busy:
+                            fail(f"the clock network loops through {item}")
+                        stack.append((item, None))
+                    continue
+                busy.discard(name)
+                mask = 0
+                for step, item in steps:
+                    if step == "through":
+                        mask |= below[item]
+                    elif step == "sink":
+                        mask |= sink(item)
+                below[name] = mask
+        return sinks, below
 
 
 # ===========================================================================
@@ -1033,6 +1114,103 @@ def main():
     stems_text = group_table(sorted(stem_rows, key=lambda entry: -entry["clock"]))
     candidates_text = group_table(candidates[:CANDIDATE_COUNT])
 
+    # clock tree by unit
+    tree = {name for name, method in method_of.items() if method == "clock tree"}
+    sinks, below = design.clock_fanout(tree)
+    sink_keys = sorted(sinks, key=sinks.get)
+    sink_weights = {}
+
+    def members(mask):
+        while mask:
+            low = mask & -mask
+            yield sink_keys[low.bit_length() - 1]
+            mask ^= low
+
+    def weights_of(key):
+        if key in sink_weights:
+            return sink_weights[key]
+        if key[0] == "port":
+            result = {CLOCK_PORTS: 1.0}
+        elif key[0] == "block":
+            result = {PARTITIONS: 1.0}
+        elif key[0] == "gate":
+            total = defaultdict(float)
+            for member in members(below[key[1]]):
+                for unit, weight in weights_of(member).items():
+                    total[unit] += weight
+            mass = sum(total.values())
+            if mass <= 0:
+                fail(f"clock gate {key[1]} drives no clock sink")
+            result = {unit: weight / mass for unit, weight in total.items()}
+        else:
+            result = row_of[key[1]]
+            if set(result) - set(units):
+                fail(f"clock sink {key[1]}.{key[2]} is in no unit (row {', '.join(sorted(result))})")
+        sink_weights[key] = result
+        return result
+
+    classes = defaultdict(int)
+    for key, index in sinks.items():
+        classes[tuple(sorted(weights_of(key).items()))] |= 1 << index
+    tree_rows = list(units)
+    if blocks:
+        tree_rows.append(PARTITIONS)
+    if any(key[0] == "port" for key in sinks):
+        tree_rows.append(CLOCK_PORTS)
+    tree_units = {row: {"sinks": 0.0, "share": 0.0, "own": 0, "own_power": 0.0} for row in tree_rows}
+    for key in sinks:
+        for unit, weight in weights_of(key).items():
+            tree_units[unit]["sinks"] += weight
+
+    tree_cells = []
+    trunk = [0, 0.0]
+    for name in sorted(tree):
+        counts = defaultdict(float)
+        for signature, mask in classes.items():
+            number = (below[name] & mask).bit_count()
+            if not number:
+                continue
+            for unit, weight in signature:
+                counts[unit] += number * weight
+        mass = sum(counts.values())
+        if mass <= 0:
+            fail(f"clock-tree cell {name} reaches no clock sink")
+        cell_power = power[name][1] + power[name][2]
+        for unit, count in counts.items():
+            tree_units[unit]["share"] += cell_power * count / mass
+        if len(counts) == 1:
+            unit = next(iter(counts))
+            tree_units[unit]["own"] += 1
+            tree_units[unit]["own_power"] += cell_power
+        else:
+            trunk[0] += 1
+            trunk[1] += cell_power
+        tree_cells.append((name, power[name][0], mass, cell_power, counts))
+
+    # tree rows against the clock tree row
+    tree_power = breakdown[CLOCK_TREE]["clock_tree"]
+    share_total = sum(entry["share"] for entry in tree_units.values())
+    own_total = sum(entry["own_power"] for entry in tree_units.values())
+    for what, value in (("shares", share_total), ("own and trunk cells", own_total + trunk[1])):
+        if abs(value - tree_power) * 1e3 > tolerance:
+            fail(f"the clock tree by unit adds to {value * 1e3:.6f} mW in its {what}, "
+                 f"the clock tree row holds {tree_power * 1e3:.6f} mW")
+
+    def sink_count(value):
+        return f"{value:.0f}" if abs(value - round(value)) < 1e-9 else f"{value:.2f}"
+
+    tree_table = []
+    for row in tree_rows:
+        entry = tree_units[row]
+        tree_table.append([row, sink_count(entry["sinks"]), entry["own"], milliwatts(entry["own_power"]),
+                           milliwatts(entry["share"] - entry["own_power"]), milliwatts(entry["share"]),
+                           percent(entry["share"] / tree_power if tree_power > 0 else 0.0)])
+    tree_table.append(["total", sink_count(sum(entry["sinks"] for entry in tree_units.values())),
+                       len(tree) - trunk[0], milliwatts(own_total), milliwatts(share_total - own_total),
+                       milliwatts(share_total), percent(share_total / tree_power if tree_power > 0 else 0.0)])
+    tree_text = table(["unit", "sinks", "own cells", "own mW", "trunk mW", "clk tree mW", "%"], tree_table)
+    tree_leakage = sum(power[name][3] for name in tree)
+
     # outputs
     clock_text = ", ".join(f"{name} {period:.3f} ns ({count} cycles)" for name, (period, count) in sorted(clocks.items()))
     window_text = (f"{window.get('from', 0):.0f} ns to {window['to']:.0f} ns" if "to" in window
@@ -1058,6 +1236,18 @@ def main():
                      + candidates_text)
         handle.write(f"\nClock gates that open on fewer than {percent(CANDIDATE_CLOCKED)}% of cycles, by unit. "
                      "Their clock pins and the tree ahead of them toggle on every cycle.\n\n" + closed_text + IDLE_NOTES)
+    with open(os.path.join(options.out, "clock_tree.txt"), "w") as handle:
+        handle.write(header + "\nClock-tree power by the unit of the sinks that each cell feeds, mW.\n\n" + tree_text)
+        handle.write(f"\nThe units add to {share_total * 1e3:.4f} mW; the clock tree row holds "
+                     f"{tree_power * 1e3:.4f} mW of internal and switching power in {len(tree)} cells. "
+                     f"The shared trunk holds {trunk[0]} cells and {trunk[1] * 1e3:.3f} mW. "
+                     f"The row's leakage, {tree_leakage * 1e3:.4f} mW, is not shared.\n")
+        handle.write(TREE_NOTES)
+    with open(os.path.join(options.out, "clock_tree.tsv"), "w") as handle:
+        handle.write("instance\tcell\tsinks\tpower_w\tunits\n")
+        for name, cell, mass, cell_power, counts in tree_cells:
+            served = ",".join(f"{unit}:{count:g}" for unit, count in sorted(counts.items()))
+            handle.write(f"{name}\t{cell}\t{mass:g}\t{cell_power:.6g}\t{served}\n")
     with open(os.path.join(options.out, "instances.tsv"), "w") as handle:
         handle.write("instance\tcell\tkind\trow\tshare\tmethod\ttotal_w\tclock_internal_w\n")
         for name, (cell, internal, switching, leakage) in sorted(power.items()):
@@ -1085,6 +1275,10 @@ def main():
                f"Clock tree row: {breakdown[CLOCK_TREE]['clock_tree'] * 1e3:.3f} mW, of which "
                f"{subtree_total * 1e3:.3f} mW below the clock gates; {len(ungrouped_gates)} clock gates without "
                "registers" + (f" (such as {ungrouped_gates[0]})" if ungrouped_gates else "") + ".",
+               f"Clock tree by unit: shared trunk {trunk[1] * 1e3:.3f} mW in {trunk[0]} cells, own subtrees "
+               + ", ".join(f"{unit} {tree_units[unit]['own_power'] * 1e3:.3f} mW"
+                           for unit in sorted(tree_rows, key=lambda unit: -tree_units[unit]["own_power"])[:3])
+               + ".",
                f"Coarse-gating candidates: {len(candidates)}"
                + (", largest " + ", ".join(f"{entry['name']} ({entry['clock'] * 1e3:.3f} mW)"
                                            for entry in candidates[:3]) if candidates else "") + ".",
