@@ -92,8 +92,12 @@ the cells above it. Sinks counts every sink pin that a clock-tree cell
 drives, those behind a clock gate included.
 
 Own cells feed the sinks of one unit only, so a coarse clock gate at the
-top of that unit's subtrees would stop them. Trunk cells feed more than
-one unit, and the trunk column holds each unit's part of their power.
+top of that unit's subtrees would stop them. Subtrees counts the own
+cells fed by the trunk or the clock source, which is the number of
+coarse gates that stop every own cell of the unit in the tree as built.
+Own cells behind a clock gate are not counted there. Trunk cells feed
+more than one unit, and the trunk column holds each unit's part of their
+power.
 """
 
 
@@ -1157,7 +1161,7 @@ def main():
         tree_rows.append(PARTITIONS)
     if any(key[0] == "port" for key in sinks):
         tree_rows.append(CLOCK_PORTS)
-    tree_units = {row: {"sinks": 0.0, "share": 0.0, "own": 0, "own_power": 0.0} for row in tree_rows}
+    tree_units = {row: {"sinks": 0.0, "share": 0.0, "own": 0, "own_power": 0.0, "subtrees": 0} for row in tree_rows}
     for key in sinks:
         for unit, weight in weights_of(key).items():
             tree_units[unit]["sinks"] += weight
@@ -1186,6 +1190,11 @@ def main():
             trunk[0] += 1
             trunk[1] += cell_power
         tree_cells.append((name, power[name][0], mass, cell_power, counts))
+    owner = {name: next(iter(counts)) for name, _, _, _, counts in tree_cells if len(counts) == 1}
+    for name, unit in owner.items():
+        drivers = {driver for net in design.inputs[name] for driver in design.drivers[net]}
+        if not any(driver in gates or owner.get(driver) == unit for driver in drivers):
+            tree_units[unit]["subtrees"] += 1
 
     # tree rows against the clock tree row
     tree_power = breakdown[CLOCK_TREE]["clock_tree"]
@@ -1202,13 +1211,15 @@ def main():
     tree_table = []
     for row in tree_rows:
         entry = tree_units[row]
-        tree_table.append([row, sink_count(entry["sinks"]), entry["own"], milliwatts(entry["own_power"]),
+        tree_table.append([row, sink_count(entry["sinks"]), entry["subtrees"], entry["own"],
+                           milliwatts(entry["own_power"]),
                            milliwatts(entry["share"] - entry["own_power"]), milliwatts(entry["share"]),
                            percent(entry["share"] / tree_power if tree_power > 0 else 0.0)])
     tree_table.append(["total", sink_count(sum(entry["sinks"] for entry in tree_units.values())),
-                       len(tree) - trunk[0], milliwatts(own_total), milliwatts(share_total - own_total),
+                       sum(entry["subtrees"] for entry in tree_units.values()), len(tree) - trunk[0], milliwatts(own_total), milliwatts(share_total - own_total),
                        milliwatts(share_total), percent(share_total / tree_power if tree_power > 0 else 0.0)])
-    tree_text = table(["unit", "sinks", "own cells", "own mW", "trunk mW", "clk tree mW", "%"], tree_table)
+    tree_text = table(["unit", "sinks", "subtrees", "own cells", "own mW", "trunk mW", "clk tree mW", "%"],
+                      tree_table)
     tree_leakage = sum(power[name][3] for name in tree)
 
     # outputs
