@@ -236,14 +236,14 @@ fault that started the change and each finding are listed below.
            would give the frame.                                     from a better frequency estimate, would
                                                                      remove it.
    E-2     Seed 1, 57 dB-Hz, channel 7 at -29.5 kHz: the   minor     Stated as a limit in section 7. No frame      Carrier sweeps (no frame lost in 432
-           nearer sub-band hits one strobe earlier, so its           was lost by it.                               such merges)
-           P is taken at a worse-aligned strobe (368
+           nearer sub-band hits one strobe earlier, so               was lost by it.                               such merges)
+           its P is taken at a worse-aligned strobe (368
            against 370), and the farther one is kept.
    E-3     The sweep ordered hits of equal index by        minor     The sweep orders hits as the channelizer      make model-test
            channel number, but channel c is due in block             sends them.
            3k + (c mod 3), so at the edges 2|3, 5|6 and
-           8|9 the farther hit was taken first. No verdict
-           changed.
+           8|9 the farther hit was taken first. No
+           verdict changed.
    E-4     "P is about 288 on noise": the model gives      minor     Reworded in section 6.2.                      None needed
            320 on average (240 to 410).
    E-5     The scheduler specification's merge example     minor     Example metrics in the documented layout.     None needed

@@ -29,14 +29,14 @@ eight seeds, R2 at 57 and N at 46 dB-Hz, and both at 70 dB-Hz).
 
 .. table:: Carrier sweeps, 1,366 meter offsets a sweep
 
-   ==========  ===================================  ============================
-   Level       1.0 rank (``--rank offset``)         1.1 rank (profile)
-   ==========  ===================================  ============================
-   57/46 dB-Hz 1 miss: seed 2, R2 channel 4,        none
-               -15.5 kHz
-   70 dB-Hz    2 misses: seed 2, channel 4, and     none
-               seed 5, channel 7, both at -15.5 kHz
-   ==========  ===================================  ============================
+   ===========  =====================================  ============================
+   Level        1.0 rank (``--rank offset``)           1.1 rank (profile)
+   ===========  =====================================  ============================
+   57/46 dB-Hz  1 miss: seed 2, R2 channel 4,          none
+                -15.5 kHz
+   70 dB-Hz     2 misses: seed 2, channel 4, and       none
+                seed 5, channel 7, both at -15.5 kHz
+   ===========  =====================================  ============================
 
 Each miss is a tie of M = 24 with offsets +64 and -64 in sub-bands 0 and 1,
 where the merge kept sub-band 1. The seed 2 case at 80 dB-Hz is a model test
@@ -65,17 +65,17 @@ the edit and of the sign-off command's frozen check are listed below.
 
 .. table:: ECO 1 of the partition
 
-   =============================  ============  ===========
-   Figure                         Target        R11
-   =============================  ============  ===========
-   Cells added (logic, flops,     600 at most   436
+   =============================  =============  ===========
+   Figure                         Target         R11
+   =============================  =============  ===========
+   Cells added (logic, flops,     600 at most    436
    buffers and sizes of repair)
-   Cells removed                  64 at most    32
-   Cells of the start moved       0             0
-   Nets rerouted                  1,000 at most 783
-   Longest scan chain             500 flops     456
-   Router markers                 0             0
-   =============================  ============  ===========
+   Cells removed                  64 at most     32
+   Cells of the start moved       0              0
+   Nets rerouted                  1,000 at most  783
+   Longest scan chain             500 flops      456
+   Router markers                 0              0
+   =============================  =============  ===========
 
 The 20 new flops joined the chain behind u_pick.decide and the nearest
 clk_core leaves with room under the fanout limit of 8. The ECO stage timed
