@@ -873,6 +873,8 @@ def main():
 
     # partitions
     partition_mw = 0.0
+    partitions_outside = False
+    block_listed = 0.0
     if blocks:
         if "partition" not in files:
             fail(f"the netlist holds hardened blocks ({', '.join(blocks)}): give --partition-signoff")
@@ -882,6 +884,13 @@ def main():
                   for value in re.findall(r"counts with the (\S+) mW of its own run", note)]
         if quoted and not all(abs(value - partition_mw) < 0.01 for value in quoted):
             fail(f"the top's report counts each partition with {quoted[0]} mW, its run gives {partition_mw:.4f} mW")
+        # The check adds a partition's own run only where that run passed in
+        # full; otherwise its figure is the top's own, and the partitions'
+        # runs are added here.
+        liberty_only = any("is only what Liberty and power.macro_mw state" in note for note in run["notes"])
+        if not quoted and not liberty_only:
+            fail("the top's report does not say how it counts the partitions")
+        partitions_outside = liberty_only and not quoted
 
     # attribution
     attribution = design.attribute(set(blocks))
@@ -922,6 +931,7 @@ def main():
         parts = defaultdict(float)
         if kind == "block":
             parts["partition"] = partition_mw * 1e-3
+            block_listed += internal + switching + leakage
         elif kind == "sram":
             parts["sram"] = internal + switching
         elif kind == "gate":
@@ -956,9 +966,10 @@ def main():
     # totals against the check
     grand = sum(sum(parts.values()) for parts in breakdown.values())
     tolerance = 1e-6 * figures["power_mw"] + 1e-6
+    added = len(blocks) * partition_mw * 1e-3 - block_listed if partitions_outside else 0.0
     comparisons = [
-        ("power_mw", grand), ("clock_power_mw", check_groups["clock"]),
-        ("sequential_power_mw", check_groups["sequential"]), ("macro_power_mw", check_groups["macro"]),
+        ("power_mw", grand - added), ("clock_power_mw", check_groups["clock"]),
+        ("sequential_power_mw", check_groups["sequential"]), ("macro_power_mw", check_groups["macro"] - added),
         ("combinational_power_mw", check_groups["combinational"]),
         ("internal_power_mw", sum(value[1] for value in power.values())),
         ("switching_power_mw", sum(value[2] for value in power.values())),
@@ -1096,16 +1107,16 @@ def main():
         parts = breakdown[row]
         total = sum(parts.values())
         kind_rows.append([row] + [milliwatts(parts[kind]) for kind in kinds]
-                         + [milliwatts(total), percent(total * 1e3 / figures["power_mw"])])
+                         + [milliwatts(total), percent(total / grand)])
     column_totals = [sum(breakdown[row][kind] for row in rows) for kind in kinds]
     kind_rows.append(["total"] + [milliwatts(value) for value in column_totals]
-                     + [milliwatts(grand), percent(grand * 1e3 / figures["power_mw"])])
+                     + [milliwatts(grand), percent(1.0)])
     units_text = table(["row"] + [KIND_TITLES[kind] for kind in kinds] + ["total", "%"], kind_rows)
 
     method_order = ["name", "output cone", "output cone, shared", "input cone", "clock tree", "partition", "other",
                     "no pins"]
     method_rows = [[method, methods[method][0], milliwatts(methods[method][1]),
-                    percent(methods[method][1] * 1e3 / figures["power_mw"])]
+                    percent(methods[method][1] / grand)]
                    for method in method_order if method in methods]
     unknown = set(methods) - set(method_order)
     if unknown:
@@ -1232,7 +1243,12 @@ def main():
               f"clk_core cycles counted at {core_clock}: {core_rate:.4g} per second, {cycles:.0f} in the window.\n")
     with open(os.path.join(options.out, "units.txt"), "w") as handle:
         handle.write(header + "\nPower by row and kind, mW.\n\n" + units_text)
-        handle.write(f"\nThe rows add to {grand * 1e3:.4f} mW; the check gives power_mw {figures['power_mw']:.4f} mW.\n")
+        handle.write(f"\nThe rows add to {grand * 1e3:.4f} mW; the check gives power_mw {figures['power_mw']:.4f} mW")
+        if partitions_outside:
+            handle.write(f" for the top's own cells, since the partition's run of this mode was not a full\n"
+                         f"sign-off, and the {len(blocks)} partitions add {len(blocks)} x {partition_mw:.4f} mW "
+                         f"from that run's power check")
+        handle.write(".\n")
         handle.write("\nPower by attribution method.\n\n" + method_text)
         handle.write(NOTES)
     with open(os.path.join(options.out, "idle_units.txt"), "w") as handle:
@@ -1270,7 +1286,11 @@ def main():
     ranked_cells = sorted(((breakdown[row][kind], row, kind) for row in rows for kind in kinds), reverse=True)[:5]
     not_listed = sorted(registers - listed)
     summary = [header,
-               f"Total {grand * 1e3:.3f} mW, equal to the check's power_mw {figures['power_mw']:.3f} mW "
+               (f"Total {grand * 1e3:.3f} mW: the check's power_mw {figures['power_mw']:.3f} mW of the top's own "
+                f"cells plus {len(blocks)} partitions of {partition_mw:.3f} mW from their own run's power check "
+                if partitions_outside else
+                f"Total {grand * 1e3:.3f} mW, equal to the check's power_mw {figures['power_mw']:.3f} mW ")
+               + 
                f"(clock {figures['clock_power_mw']:.3f}, sequential {figures['sequential_power_mw']:.3f}, "
                f"combinational {figures['combinational_power_mw']:.3f}, macro {figures['macro_power_mw']:.3f}).",
                "Largest rows: " + ", ".join(f"{row} {value * 1e3:.3f} mW" for value, row in ranked_rows) + ".",

@@ -1,6 +1,9 @@
 # Power workloads of the top on the databases of release 1.1, with this
 # checkout's sources and bench. -D run=NAME picks the bench run, -D mode
-# its mode and -D partition the report whose power each partition adds.
+# its mode and -D partition the partition's report of that mode. The check
+# adds that report's power only where the run passed in full; after a run
+# with --only power its figure is the top's own, and scripts/
+# power_breakdown.py adds the partitions from their report.
 include = "signoff/tralee_rx.limits.toml"
 name = "tralee_rx_power_$run"
 design = "designs/tralee_rx.json"
