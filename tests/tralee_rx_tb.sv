@@ -1005,12 +1005,43 @@ module tralee_rx_tb;
     header_burst(1'b1, other_cycles);
     frame_burst(frame_cycles);
     $display("FIGURE frame_cycles %0d", frame_cycles);
+    workload_window();
 
     // window reads while the units use the pool, at both clk_core phases
     for (int n = 0; n < 8; n++)
       window_read(n % 4, 0, n, word);
     stream_stop();
     check_pools_free();
+  endtask
+
+  // The power window runs from the first sample taken on the later of the
+  // two streams, once the delay lines are cleared, to the last word of the
+  // frame burst's second record.
+  realtime first_sample_ns [2] = '{-1.0, -1.0};
+  int      first_sample_cycle [2] = '{0, 0};
+
+  always @(src868_count)
+    if (src868_count == 1) begin
+      first_sample_ns[0]    = $realtime;
+      first_sample_cycle[0] = u_clocks.core_cycles;
+    end
+
+  always @(src169_count)
+    if (src169_count == 1) begin
+      first_sample_ns[1]    = $realtime;
+      first_sample_cycle[1] = u_clocks.core_cycles;
+    end
+
+  task automatic workload_window();
+    int later;
+    later = (first_sample_ns[0] > first_sample_ns[1]) ? 0 : 1;
+    checks++;
+    if (first_sample_ns[0] < 0.0 || first_sample_ns[1] < 0.0)
+      fail("a stream took no sample before the bursts ended");
+    $display("FIGURE window_start_ns %0d", longint'($ceil(first_sample_ns[later])));
+    $display("FIGURE window_end_ns %0d", u_sink.last_beat_ns);
+    $display("workload: window of %0d clk_core cycles", int'((real'(u_sink.last_beat_ns) - first_sample_ns[later])
+             / period_ns));
   endtask
 
   // ---------------------------------------------------------------------------
