@@ -105,9 +105,7 @@
    "+test=backpressure",
    "+test=chan",
    "+test=maxframe",
-   "+test=reset_core",
-   "+test=reset_ls",
-   "+test=reset_both",
+   "+test=resets",
    "+test=modes",
    "+test=pool",
    "+test=slots"

@@ -2098,6 +2098,26 @@ module tralee_rx_tb;
     check_pools_free();
   endtask
 
+  // ---------------------------------------------------------------------------
+  // Resets of run_resets one after the other: core alone, 169 stage alone,
+  // then both. Every record of a part must be out and whole before the next.
+  // ---------------------------------------------------------------------------
+  task automatic reset_part_done(input string part);
+    check_frames();
+    checks++;
+    if (frames_checked != frames_expected || sink_read != u_sink.beat_count)
+      fail($sformatf("%s: %0d of %0d frame records, %0d of %0d words taken", part, frames_checked,
+                     frames_expected, sink_read, u_sink.beat_count));
+  endtask
+
+  task automatic run_reset_parts();
+    run_resets(1'b1, 1'b0);
+    reset_part_done("reset_core");
+    run_resets(1'b0, 1'b1);
+    reset_part_done("reset_ls");
+    run_resets(1'b1, 1'b1);
+  endtask
+
   initial begin
     $readmemh("tests/cases/top_cands.hex", cands);
     $readmemh("tests/cases/eco1_top_chan.hex", chan);
@@ -2115,6 +2135,7 @@ module tralee_rx_tb;
       "reset_core":   run_resets(1'b1, 1'b0);
       "reset_ls":     run_resets(1'b0, 1'b1);
       "reset_both":   run_resets(1'b1, 1'b1);
+      "resets":       run_reset_parts();
       "modes":        run_modes();
       "pool":         run_pool();
       "slots":        run_slots();
