@@ -108,7 +108,9 @@
    "+test=resets",
    "+test=modes",
    "+test=pool",
-   "+test=slots"
+   "+test=slots",
+   "+test=load_wide",
+   "+test=load_nonly"
   ]
  },
  "spec": "doc/plan.rst",

@@ -2118,6 +2118,350 @@ module tralee_rx_tb;
     run_resets(1'b1, 1'b1);
   endtask
 
+  // ---------------------------------------------------------------------------
+  // Operating workloads (model/gen_load_vectors.py): noise on both streams at
+  // their rates, and replayed candidates posted at the planned cycles of the
+  // measured window
+  // ---------------------------------------------------------------------------
+  localparam int LOAD_MOST = 64;
+
+  bit      load_mode          = 1'b0;
+  int      load_window_start  = 0;
+  int      load_window_end    = 0;
+  int      load_count         = 0;
+  int      load_line [LOAD_MOST];
+  int      load_pages [LOAD_MOST][16];
+  realtime window_start_ns    = -1.0;
+  realtime window_end_ns      = -1.0;
+  int      window_start_cycle = 0;
+  int      window_end_cycle   = 0;
+  int      window_start_868   = 0;
+  int      window_end_868     = 0;
+
+  // N-only from power-up: clk_hs never toggles
+  initial
+    if ($test$plusargs("test=load_nonly")) begin
+      mode_nonly = 1'b1;
+      hs_running = 1'b0;
+    end
+
+  // window edges at the 169 samples that bound it
+  always @(src169_count)
+    if (load_mode) begin
+      if (src169_count == load_window_start) begin
+        window_start_ns    = $realtime;
+        window_start_cycle = u_clocks.core_cycles;
+        window_start_868   = src868_count;
+      end
+      if (src169_count == load_window_end) begin
+        window_end_ns    = $realtime;
+        window_end_cycle = u_clocks.core_cycles;
+        window_end_868   = src868_count;
+      end
+    end
+
+  // STATUS and QUEUE polls, one every POLL_CYCLES in the window. Each poll
+  // stands for the cycles up to the next, and only cycles inside the window
+  // count.
+  localparam int POLL_CYCLES = 40;
+
+  int          poll_count     = 0;
+  int          poll_cycle     = -1;
+  logic [31:0] poll_status    = '0;
+  logic [31:0] poll_queue     = '0;
+  longint      busy_cycles [4] = '{0, 0, 0, 0};
+  longint      waiting_cycles = 0;
+  longint      in_use_cycles  = 0;
+  longint      polled_cycles  = 0;
+  int          waiting_most   = 0;
+  int          in_use_most    = 0;
+
+  task automatic pool_account(input int now);
+    int from;
+    int to;
+    if (window_start_ns < 0.0 || poll_cycle < 0)
+      return;
+    from = (poll_cycle > window_start_cycle) ? poll_cycle : window_start_cycle;
+    to   = (window_end_ns >= 0.0 && now > window_end_cycle) ? window_end_cycle : now;
+    if (to <= from)
+      return;
+    for (int unit = 0; unit < 4; unit++)
+      if (poll_status[unit])
+        busy_cycles[unit] += to - from;
+    waiting_cycles += longint'(poll_queue[14:8]) * (to - from);
+    in_use_cycles  += longint'(poll_queue[6:0]) * (to - from);
+    polled_cycles  += to - from;
+  endtask
+
+  task automatic pool_poll();
+    logic [31:0] status;
+    logic [31:0] queue;
+    reg_read(REG_STATUS, status);
+    pool_account(u_clocks.core_cycles);
+    poll_cycle  = u_clocks.core_cycles;
+    poll_status = status;
+    reg_read(REG_QUEUE, queue);
+    poll_queue = queue;
+    if (window_start_ns >= 0.0 && window_end_ns < 0.0) begin
+      if (int'(queue[14:8]) > waiting_most)
+        waiting_most = int'(queue[14:8]);
+      if (int'(queue[6:0]) > in_use_most)
+        in_use_most = int'(queue[6:0]);
+    end
+    poll_count++;
+  endtask
+
+  // polls until a cycle, no closer than POLL_CYCLES
+  task automatic poll_until(input int cycle);
+    while (u_clocks.core_cycles < cycle) begin
+      if (u_clocks.core_cycles >= poll_cycle + POLL_CYCLES)
+        pool_poll();
+      else
+        @(posedge clk_ctl_out);
+    end
+  endtask
+
+  function automatic int load_part(input int number);
+    return int'(chan[load_line[number] + 1][33:32]);
+  endfunction
+
+  function automatic int load_slot(input int number);
+    return int'(chan[load_line[number] + 1][39:36]);
+  endfunction
+
+  function automatic int load_page_count(input int number);
+    return int'(chan[load_line[number]][12:8]);
+  endfunction
+
+  // pages claimed and written through the window
+  task automatic load_pages_of(input int number);
+    logic [15:0] addr;
+    int          line;
+    int          page;
+    line = load_line[number] + 2;
+    for (int p = 0; p < load_page_count(number); p++) begin
+      claim(load_part(number), page);
+      load_pages[number][p] = page;
+      reg_write(REG_WIN_SELECT, {28'd0, 2'(page / 32), 2'(load_part(number))});
+      for (int w = 0; w < 16; w++) begin
+        addr = WINDOW_BASE + 16'((page % 32) << 7) + 16'(w << 3);
+        reg_write(addr, chan[line + 16 * p + w][31:0]);
+        reg_write(addr + 16'd4, chan[line + 16 * p + w][63:32]);
+      end
+    end
+  endtask
+
+  task automatic post_next(input int number);
+    logic [63:0] descriptor;
+    logic [31:0] words [FRAME_WORDS];
+    int          part;
+    int          slot;
+    int          pages;
+    int          length;
+    int          line;
+    descriptor = chan[load_line[number]];
+    part   = load_part(number);
+    slot   = load_slot(number);
+    pages  = load_page_count(number);
+    length = int'(chan[load_line[number] + 1][47:40]);
+    line   = load_line[number] + 2 + 16 * pages;
+    reg_write(part_reg(part, P_RECORD0), descriptor[47:16]);
+    reg_write(part_reg(part, P_RECORD1), {16'd0, descriptor[63:56], descriptor[55:48]});
+    for (int p = 0; p < pages - 1; p++)
+      reg_write(part_reg(part, P_REPLAY_APPEND), {17'd0, 7'(load_pages[number][p]), 8'd0});
+    if (descriptor[4])
+      expect_first_pass++;
+    else
+      expect_first_fail++;
+    if (descriptor[5]) begin
+      for (int w = 0; w < FRAME_WORDS; w++)
+        words[w] = (w < length) ? chan[line + w][31:0] : 32'd0;
+      expect_frame(part * 16 + slot, length, words);
+      expect_frames++;
+    end
+    timed_post(part, slot, load_pages[number][pages - 1], descriptor[5]);
+  endtask
+
+  // Slot levels: before the window every live slot must have one, and
+  // after the streams every level must equal the model's.
+  task automatic load_levels(input int line, input bit nonly, input bit after);
+    logic [31:0] data;
+    for (int part = 0; part < 4; part++)
+      for (int number = 0; number < 4; number++) begin
+        reg_read(part_reg(part, P_LEVEL0 + 8'(number)), data);
+        if (after) begin
+          expect_equal($sformatf("level register %0d of partition %0d", number, part), data,
+                       chan[line + 4 * part + number][31:0]);
+        end else begin
+          for (int j = 0; j < 4; j++) begin
+            bit live;
+            live = !nonly || 4 * number + j >= 10;
+            checks++;
+            if ((data[8 * j +: 8] != 0) != live)
+              fail($sformatf("slot %0d of partition %0d has level %0d at the window start", 4 * number + j,
+                             part, data[8 * j +: 8]));
+          end
+        end
+      end
+  endtask
+
+  task automatic run_load(input bit nonly, input string file);
+    logic [63:0] setup;
+    logic [63:0] plan;
+    logic [31:0] data;
+    string       name;
+    int          levels_line;
+    int          line;
+    int          due;
+    int          late;
+    int          late_most;
+    int          pages;
+    int          posted [4];
+    int          kinds [4];
+    int          window_cycles;
+    real         share [4];
+
+    name = nonly ? "load_nonly" : "load_wide";
+    $readmemh(file, chan);
+    chan_868 = int'(chan[0][15:0]);
+    chan_169 = int'(chan[0][31:16]);
+    chan_slots = 0;
+    line  = 1 + chan_868 + chan_169;
+    setup = chan[line];
+    plan  = chan[line + 1];
+    levels_line = line + 2;
+    load_window_start = int'(setup[15:0]);
+    load_window_end   = int'(setup[15:0]) + int'(setup[31:16]);
+    load_count        = int'(setup[47:32]);
+    checks++;
+    if (setup[56] != nonly || load_count > LOAD_MOST || load_window_end != chan_169 || (chan_868 == 0) != nonly) begin
+      fail($sformatf("%s does not hold this run's workload", file));
+      return;
+    end
+    line = levels_line + 16;
+    pages = 0;
+    for (int n = 0; n < 4; n++) begin
+      posted[n] = 0;
+      kinds[n]  = 0;
+    end
+    for (int n = 0; n < load_count; n++) begin
+      load_line[n] = line;
+      pages += int'(chan[line][12:8]);
+      kinds[int'(chan[line][3:0])]++;
+      line += 2 + 16 * int'(chan[line][12:8]) + int'(chan[line + 1][47:40]);
+    end
+
+    // the reset configuration searches every slot at the detection threshold
+    reg_check(REG_CODED_SLOTS, 32'h0000_FC00);
+    for (int part = 0; part < 4; part++) begin
+      reg_check(part_reg(part, P_SLOT_ENABLE), 32'h0000_FFFF);
+      reg_check(part_reg(part, P_SLOT_CODED), 32'h0000_FC00);
+      reg_check(part_reg(part, P_THRESHOLD), 32'd22);
+    end
+
+    chan_mode     = 1'b1;
+    load_mode     = 1'b1;
+    src169_enable = 1'b1;
+    src868_enable = !nonly;
+
+    // Every candidate is loaded while the channelizer starts, so that the
+    // window holds only the posts and the units' own page traffic.
+    for (int n = 0; n < load_count; n++)
+      load_pages_of(n);
+    checks++;
+    if (src169_count >= load_window_start - 8)
+      fail("candidates still loading at the window start");
+    while (src169_count < load_window_start - 8)
+      @(posedge clk_ls);
+    load_levels(levels_line, nonly, 1'b0);
+    pool_poll();
+    checks++;
+    if (window_start_ns >= 0.0)
+      fail("the window opened before the start-up checks ended");
+    while (window_start_ns < 0.0)
+      @(posedge clk_ls);
+
+    // each candidate is posted at its arrival cycle
+    late_most = 0;
+    for (int n = 0; n < load_count; n++) begin
+      due = window_start_cycle + int'(chan[load_line[n] + 1][31:0]);
+      poll_until(due);
+      late = u_clocks.core_cycles - due;
+      if (late > late_most)
+        late_most = late;
+      post_next(n);
+      posted[load_part(n)]++;
+    end
+    while (window_end_ns < 0.0)
+      poll_until(u_clocks.core_cycles + 1);
+    pool_poll();
+
+    // every job has ended and every record has left inside the window
+    check_frames();
+    reg_read(REG_QUEUE, data);
+    checks++;
+    if (poll_status[3:0] != 0 || data != 0 || frames_checked != frames_expected)
+      fail($sformatf("pool busy at the window end: STATUS 0x%0h, QUEUE 0x%08h, %0d of %0d records", poll_status,
+                     data, frames_checked, frames_expected));
+
+    // The last sample starts a sub-band job of chan_b (2,233 cycles), whose
+    // slot samples count in the levels.
+    repeat (1300)
+      @(posedge clk_ctl_out);
+    load_levels(levels_line, nonly, 1'b1);
+    for (int part = 0; part < 4; part++) begin
+      reg_check(part_reg(part, P_HITS), 32'(posted[part]));
+      reg_check(part_reg(part, P_REPLACED), 32'd0);
+    end
+    check_counters(load_count, 0, 0);
+    check_pools_free();
+
+    // traffic against the plan
+    checks++;
+    if (posted[0] + posted[1] + posted[2] + posted[3] != load_count)
+      fail($sformatf("%0d of %0d candidates posted", posted[0] + posted[1] + posted[2] + posted[3], load_count));
+    window_cycles = window_end_cycle - window_start_cycle;
+    for (int unit = 0; unit < 4; unit++)
+      share[unit] = 100.0 * real'(busy_cycles[unit]) / real'(polled_cycles);
+    checks++;
+    if (polled_cycles != window_cycles)
+      fail($sformatf("polls cover %0d of the window's %0d cycles", polled_cycles, window_cycles));
+    checks++;
+    if (int'(plan[7:0]) != kinds[2] || int'(plan[15:8]) != kinds[0] || int'(plan[23:16]) != kinds[3]
+        || int'(plan[31:24]) != kinds[1] || frames_checked != kinds[1] + kinds[3])
+      fail($sformatf("%0d frame records of the %0d true candidates planned", frames_checked,
+                     plan[23:16] + plan[31:24]));
+    checks++;
+    due = nonly ? 0 : 3 * (load_window_end - load_window_start) / 2;
+    if (window_end_868 - window_start_868 < due - 1 || window_end_868 - window_start_868 > due + 1
+        || src868_count != chan_868 || src169_count != chan_169)
+      fail($sformatf("%0d 868 samples in the window, %0d and %0d in all", window_end_868 - window_start_868,
+                     src868_count, src169_count));
+    checks++;
+    if (late_most > 200)
+      fail($sformatf("a candidate posted %0d cycles after its arrival", late_most));
+    checks++;
+    if (share[0] == 0.0 || share[1] == 0.0 || share[0] > 90.0 || share[1] > 90.0)
+      fail($sformatf("decoders busy %0.1f%% and %0.1f%% of the window", share[0], share[1]));
+    if (nonly) begin
+      checks++;
+      if (u_clocks.hs_cycles != 0 || s868_tvalid !== 1'b0 || u_clocks.source != 2)
+        fail($sformatf("clk_hs toggled %0d times or clk_core not from clk_ls", u_clocks.hs_cycles));
+    end
+
+    $display("FIGURE window_start_ns %0d", longint'($ceil(window_start_ns)));
+    $display("FIGURE window_end_ns %0d", longint'($floor(window_end_ns)));
+    $display("%s: window %0d clk_core cycles, %0d 868 and %0d 169 samples", name, window_cycles,
+             window_end_868 - window_start_868, load_window_end - load_window_start);
+    $display("%s: %0d candidates, %0d pages: %0d false R2, %0d false N, %0d R2 and %0d N frames; latest post %0d cycles after its arrival",
+             name, load_count, pages, kinds[2], kinds[0], kinds[3], kinds[1], late_most);
+    $display("%s: busy share u_vit0 %0.1f%%, u_vit1 %0.1f%%, u_crc %0.1f%%, u_frame %0.1f%% (%0d polls)", name,
+             share[0], share[1], share[2], share[3], poll_count);
+    $display("%s: records waiting first at most %0d, mean %0.2f; records in use at most %0d, mean %0.2f", name,
+             waiting_most, real'(waiting_cycles) / real'(polled_cycles), in_use_most,
+             real'(in_use_cycles) / real'(polled_cycles));
+  endtask
+
   initial begin
     $readmemh("tests/cases/top_cands.hex", cands);
     $readmemh("tests/cases/eco1_top_chan.hex", chan);
@@ -2136,6 +2480,8 @@ module tralee_rx_tb;
       "reset_ls":     run_resets(1'b0, 1'b1);
       "reset_both":   run_resets(1'b1, 1'b1);
       "resets":       run_reset_parts();
+      "load_wide":    run_load(1'b0, "tests/cases/top_load_wide.hex");
+      "load_nonly":   run_load(1'b1, "tests/cases/top_load_nonly.hex");
       "modes":        run_modes();
       "pool":         run_pool();
       "slots":        run_slots();
