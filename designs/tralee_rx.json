@@ -105,12 +105,12 @@
    "+test=backpressure",
    "+test=chan",
    "+test=maxframe",
-   "+test=reset_core",
-   "+test=reset_ls",
-   "+test=reset_both",
+   "+test=resets",
    "+test=modes",
    "+test=pool",
-   "+test=slots"
+   "+test=slots",
+   "+test=load_wide",
+   "+test=load_nonly"
   ]
  },
  "spec": "doc/plan.rst",
