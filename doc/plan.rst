@@ -168,12 +168,267 @@ south pins (scan) lie east of the stacks.
 6. Power
 ========
 
+6.1 Supply grid
+---------------
+
 A partition has Metal1 rails, Metal5 straps that cross the SRAMs' Metal4 supply
 pins, and TopMetal1 straps, which are its supply pins. The top has the same grid
 in the strip and the SoC grid on TopMetal2 over the whole die, which joins each
 partition on its TopMetal1 pins. The static IR-drop limit of 3% per rail is
 shared as 1.5% in the partition, fed at its pins, and 1.5% at the top, because
-the two drops add.
+the two drops add. The drop is judged at the peak workload of section 6.2.
+
+6.2 Workloads
+-------------
+
+Power is measured by the sign-off command's power check on the routed
+netlist with extracted parasitics, at the typical corner, on the activity of
+one run of the level's sign-off bench (signoff/det_group_power.toml and
+signoff/tralee_rx_power.toml, one -D variant for each run, ``make
+power-workloads``). Each run checks its own results against the reference
+models and fails when its window holds less traffic than planned, so a run
+that quietly does nothing gives no figure. The window is the span between
+the FIGUREs window_start_ns and window_end_ns that the run prints. The
+whole block's figure in a mode is the top's own cells in the top's run plus
+four partitions, each at the partition's run of the same mode.
+
+.. table:: Power workloads
+
+   =========  ==========  =====  ==================  ============  ================================  ================
+   Workload   Run         Mode   Clocks              Live slots    Traffic                           Window
+   =========  ==========  =====  ==================  ============  ================================  ================
+   peak       workload    wide   clk_hs 8.68 ns,     all 64        24 false header trials, 8 more    2,649 to
+                                 clk_ls 13.02 ns,                  with window reads of their        340,078 ns
+                                 clk_core from                     pages, 2 frames of 16 pages on
+                                 clk_hs                            one decoder, both streams
+                                                                   running; decoders saturated
+   operating  load_wide   wide   as peak             all 64        noise on both streams at 1.92     301,080 to
+                                                                   and 1.28 MS/s; by replay 17       401,073 ns
+                                                                   false R2 and 10 false N           (11,520 cycles)
+                                                                   candidates, 2 R2 and 2 N frames
+   battery    load_nonly  nonly  clk_ls 13.02 ns,    24 N          noise on the 169 stream; 868      302,226 to
+   backup                        clk_core from                     stream idle; by replay 10 false   402,219 ns
+                                 clk_ls, clk_hs                    N candidates and 2 N frames       (7,680 cycles)
+                                 stopped
+   partition  load_wide   wide   clk_core 8.68 ns    16 of 16      one slot sample every 222         1.052 ms
+   wide                                                            cycles, noise, 5 meters end       (121,212 cycles)
+                                                                   their sync words in the window
+   partition  load_nonly  nonly  clk_core 13.02 ns   6 N slots     one slot sample every 640         1.050 ms
+   N-only                                                          cycles, noise, 3 meters end       (80,640 cycles)
+                                                                   their sync words in the window
+   partition  detect      wide   clk_core 8.68 ns    16 of 16      slot samples every 16 cycles,     whole run,
+   peak                                                            13.9 times the wide rate          2.207 ms
+   =========  ==========  =====  ==================  ============  ================================  ================
+
+The operating workloads are what the collector presents in each mode. In
+wide mode every one of the 64 slots searches noise at the long-range
+threshold of 22, which the detector models turn into 0.73 false hits a slot
+and second (12 in 257 ms of simulated streams), and 3,000 R2 and 3,000 N
+meters each send a frame every 15 minutes. In battery backup the 868 front
+end is powered down, so clk_hs stands still from power-up and only the 24
+N slots receive samples; the R2 slots stay enabled and idle, as the
+integration notes (section 4) leave them. A meter received from the pins
+takes millions of cycles (section 9), so the candidates reach the decoders
+by replay, and 0.6 s of traffic is compressed into each 100 us window, a
+factor of 6,000. The decoders are then busy for 33.6% and 18.0% of the
+window in wide mode and 45.5% and 30.9% in battery backup, with at most one
+record waiting, so the pool is loaded but not saturated. At the real rate
+they would be idle almost always, so a decoder's figure in these workloads
+is an upper bound. The peak workload is the bench's sustained burst with
+both decoders saturated, and the partition's peak is its detect run; the
+static IR drop is judged there.
+
+6.3 Baseline of release 1.1
+---------------------------
+
+The baseline was measured on the routed databases of release 1.1 (the R11c
+build, whose DEF and GDS the rebuild of run R12 reproduces bit for bit)
+with this checkout's benches, each workload in a power check of its own
+(``--only power``, run R12). scripts/power_breakdown.py splits each figure
+by unit and by kind from the check's instance table, activity and clock
+network; its rows add to the check's figure (runs/r12_power.rst).
+
+The whole block's power in each workload is listed below, the top's own
+cells and one partition each in its own run of that mode.
+
+.. table:: Power of release 1.1 by workload (mW, typical corner, run R12)
+
+   ==============  =====  =========  =========  ===========  =====================
+   Workload        Mode   Top's own  Partition  Whole block  Runs
+   ==============  =====  =========  =========  ===========  =====================
+   operating       wide   66.62      15.03      126.76       load_wide, load_wide
+   battery backup  nonly  43.24      10.02      83.32        load_nonly, load_nonly
+   peak            wide   66.65      15.87      130.15       workload, detect
+   ==============  =====  =========  =========  ===========  =====================
+
+The kinds of the whole block's power are listed below. Clocking (the tree,
+the clock gates and the registers' clock pins) is 90% of every figure. A
+register's clock-pin part is its internal power in a second session of the
+same netlist and activity in which only its clock pin toggles.
+
+.. table:: Power of release 1.1 by kind, whole block (mW)
+
+   ============================  =========  ==============  ======
+   Kind                          Operating  Battery backup  Peak
+   ============================  =========  ==============  ======
+   Clock buffers and wires       49.44      32.99           49.88
+   Clock gates                   12.32      8.20            12.61
+   Register clock pins           51.83      35.39           52.65
+   Register data and logic       9.01       4.81            10.72
+   SRAM                          4.10       1.86            4.22
+   Leakage                       0.06       0.06            0.06
+   ============================  =========  ==============  ======
+
+The five largest items of each workload are listed below, the partitions'
+items counted four times.
+
+.. table:: Largest items of the breakdown (mW)
+
+   ====  ================================  =================================  ================================
+   Rank  Operating                         Battery backup                     Peak
+   ====  ================================  =================================  ================================
+   1     partitions' clock tree, 31.34     partitions' clock tree, 20.88      partitions' clock tree, 31.78
+   2     top's clock tree, 18.06           top's clock tree, 12.08            top's clock tree, 18.06
+   3     partitions' u_pool clock pins,    partitions' u_pool clock pins,     partitions' u_pool clock pins,
+         13.43                             9.00                               13.35
+   4     u_sched clock pins, 8.27          u_sched clock pins, 5.54           u_sched clock pins, 8.29
+   5     u_chan_b clock pins, 5.62         u_chan_a clock pins, 4.05          u_chan_b clock pins, 5.72
+   ====  ================================  =================================  ================================
+
+Most registers are clocked while their data stands still. In the partition
+7,940 of 8,735 registers sit behind 1,729 clock gates at the leaves of the
+tree, which open on 0.04% (u_hist) to 10% (u_pick, u_cfg) of the cycles,
+but every gate's clock pin and the whole tree above it toggle in every
+cycle, and the 688 ungated registers of u_pool (page_state and read_data,
+192 each, among them) are clocked in every cycle with no data change. At the
+top only 208 of 8,665 registers are gated. In battery backup the following
+are clocked in every cycle while idle:
+
+* u_chan_a and u_in868, 1,281 registers with no data change (4.22 mW of
+  clock pins and 1.05 mW of their own tree); the delay-line SRAM of u_chan_a
+  is not enabled and draws nothing.
+* The decoders between candidates: u_vit0 and u_vit1 (1,252 registers each)
+  are clocked in every cycle and busy for 45.5% and 30.9% of the window.
+* u_sched, u_frame, u_crc and u_chan_out, whose registers change in 0.07 to
+  0.38% of the cycles (8.77 mW of clock pins).
+* The partition's datapath between slot samples. A sample comes every 640
+  cycles and occupies the datapath for about 16, while u_front, u_hist,
+  u_corr and u_pick draw 3.45 mW of own tree, gate and clock pins.
+* The state of the 40 R2 slots. It receives no sample and its registers sit
+  behind gates that never open, so only the gates' clock pins and the tree
+  above them draw power, within the figure of the datapath above.
+
+runs/r12_power.rst holds each level's tables by unit and kind, the clock
+tree by the units of its sinks, and the clocked and changing share of every
+unit and clock-gated group.
+
+6.4 Recovery budget
+-------------------
+
+The next release recovers power on the same workloads, measured the same
+way. Its targets against release 1.1 are listed below.
+
+.. table:: Power targets of the next release
+
+   ==============  ===================  ===============  ===================
+   Workload        Release 1.1 (R12)    Target           Estimate after the
+                                                         changes below
+   ==============  ===================  ===============  ===================
+   battery backup  83.32 mW             41.66 mW at      35.6 mW (42.7%)
+                                        most (50%)
+   operating       126.76 mW            95.07 mW at      62.8 mW (49.5%)
+                                        most (75%)
+   peak            130.15 mW            130.15 mW at     about 96 mW
+                                        most
+   ==============  ===================  ===============  ===================
+
+Everything else of release 1.1 stands: the function as the benches of this
+release check it, slack of zero or better in every mode and corner, the
+12-cycle hit latency, 260 and 4,200 cycles a header trial and a frame, the
+top's pins and outline, the IR-drop limits, scan chains of at most 500
+flops with every flop behind a gate still scanned and every gate's test
+enable on scan_mode, the 4.3 ns clock phase, the skew and insertion
+limits, and source switching.
+
+The changes and their savings are listed below. Each saving is taken from
+the breakdown of run R12: the clock pins, clock gates and own clock tree
+that a change stops, times the share of cycles in which it stays closed,
+less the clock pins of the gates that it adds (1.8 uW each at 8.68 ns, the
+partition's mean). Trunk cells shared with other units are not counted as
+saved, and no trial at placement was run, so every figure is an estimate.
+
+.. table:: Changes of the next release and their estimated savings (mW)
+
+   ====  ==========================================  =========  ==============  =========
+   ID    Change                                      Operating  Battery backup  Peak
+   ====  ==========================================  =========  ==============  =========
+   P-1   Partition: one coarse gate for the          4 x 4.78   4 x 3.36        small
+         datapath branch (u_front, u_hist, u_corr,
+         u_pick), open 17 cycles a slot sample
+   P-2   Partition: u_pool's registers on a gated    4 x 5.49   4 x 3.67        4 x 5.5
+         branch, open only on a pool request
+   T-1   Top: one coarse gate for each decoder,      10.49      5.93            small
+         open from dispatch to the last record
+         word; traceback SRAM enabled on access
+   T-2   Top: u_chan_a and u_in868 stopped in        0          5.27            0
+         battery backup
+   T-3   Top: write enables on the state of          12.43      8.44            about 12
+         u_sched, u_frame, u_crc, u_chan_out and
+         u_regs, so that synthesis gates them
+         Sum                                         64.0       47.8            about 34
+   ====  ==========================================  =========  ==============  =========
+
+P-1 saves the datapath's own tree (2.63 mW in operating, 1.75 mW in battery
+backup), the clock pins of its 1,218 leaf gates (2.09 and 1.39 mW) and of
+its registers (0.46 and 0.31 mW) for all but 17 of every 222 or 640
+cycles. P-2 saves 90% of u_pool's clock pins (3.36 and 2.25 mW), leaf gates
+(0.69 and 0.46 mW) and own tree (2.05 and 1.37 mW); the 90% is an estimate
+of the share of cycles with no sample write, page access, claim or release,
+since the partition's own runs do not read pages. T-1 takes the decoders'
+busy shares of section 6.2, so its operating and backup savings hold at the
+compressed rate and grow at the real one; at the peak the decoders are
+saturated and it saves little. T-3 keeps 1% of the cycles open, above the
+measured data-change rates of 0.07 to 0.99%. No separate change is needed
+for the R2 slot state in battery backup: it is already behind gates that
+never open, and P-1 stops their clock pins and the tree above them.
+Together the changes reach both targets, battery backup with 6.1 mW to
+spare and operating with 32.3 mW, and lower the peak, which gains only the
+few cells of the added gates and their enable logic.
+
+Each new gate is an sg13g2_slgcp_1 behind the clock-gate wrapper, with its
+test enable on scan_mode, so that shift clocks every flop and the chains
+stay as they are. Its enable is registered on the ungated clk_core and
+reaches the gate within the cycle, which the clock-gating check times at
+every corner. The gates sit below the partition pins and below the top's
+clock root, so the clock phase at the partition pins and the source
+switching are not changed by them; the switching simulation and the flat
+timing check see them as tree cells.
+
+.. table:: Enables of the new gates
+
+   ====  =========================================  ==========  =========================================
+   ID    Enable (registered)                        Wake-up     Absorbed by
+   ====  =========================================  ==========  =========================================
+   P-1   set by the port register's smp_valid,      none        the port register stage, which stays on
+         held by a 5-bit count of 16 cycles, and                the ungated branch; the first datapath
+         by any configuration, replay or release                stage reads the registered sample on the
+         request to the datapath's units                        gate's first edge, so the 12 cycles hold
+   P-2   any request registered at the pool's       one cycle   the pool's request registers, which stay
+         ports (sample write, page port, claim,                 ungated; the pool already answers a page
+         release, window) and its time-out tick                 request one cycle after it is taken
+   T-1   the decoder's job, set by the              one cycle   the scheduler's dispatch cycle; a header
+         scheduler's dispatch and cleared after                 trial takes 244 of its 260 cycles, a
+         the last record word                                   frame 4,193 of 4,200
+   T-2   hs_selected, registered on clk_core, so    one cycle   the channelizer's start-up after a switch
+         the branch runs exactly while clk_core is              to wide, which clears the delay lines
+         clk_hs                                                 with s868_tready low
+   T-3   each register's own write condition        none        inferred per register by synthesis
+   ====  =========================================  ==========  =========================================
+
+The battery-backup target needs 41.66 mW of the 47.8 mW. P-1 and P-2 give
+28.1 mW of it, so the top's changes must give at least 13.6 of their
+estimated 19.6 mW. The operating target needs 31.69 mW, which P-1 and P-2
+alone give (41.1 mW).
 
 7. Scan
 =======
