@@ -16,10 +16,10 @@ cover is not yet in place, the entry says so.
    ======  ==============================================  ========  ============================================  ========================================
    ID      Failing case                                    Severity  Fix                                           Covered by
    ======  ==============================================  ========  ============================================  ========================================
-   DR-01   Power-up in nonly, or loss of the 868 front     serious   Reset clears both mux enables                 tralee_rx bench, run modes; clk_ctrl
-           end within three clk_hs cycles of a switch:               asynchronously. An activity detector on       unit bench (power-up with clk_hs at 0
-           the clk_hs arm's enable is cleared only on                clk_ls closes the clk_hs arm after four       and 1, stops 1 to 3 cycles after the
-           clk_hs edges, so it stays 1 or X, the clk_ls              clk_ls cycles without clk_hs activity.        switch)
+   DR-01   Power-up in nonly, or loss of the 868 front     serious   Reset clears both mux enables                 tralee_rx bench, runs modes and
+           end within three clk_hs cycles of a switch:               asynchronously. An activity detector on       load_nonly; clk_ctrl unit bench
+           the clk_hs arm's enable is cleared only on                clk_ls closes the clk_hs arm after four       (power-up with clk_hs at 0 and 1, stops
+           clk_hs edges, so it stays 1 or X, the clk_ls              clk_ls cycles without clk_hs activity.        1 to 3 cycles after the switch)
            arm never enables and clk_core never runs.
    DR-02   Steady wide mode at the slow corner: the AND-   serious   40 ps duty-distortion budget from the clk_hs  Liberty calculation in the clocking
            OR mux and the test mux add 50 to 93 ps of                pin to every partition pin. Mux cells chosen  specification, section 8; switching
@@ -54,9 +54,9 @@ cover is not yet in place, the entry says so.
            output of the first 5,760 cycles reads                    through its delay line with tready low.       state netlist runs (xprop-sim, run R8),
            unwritten words, and the unknown reaches                                                                which see no control output, partition
            m_frame_tvalid.                                                                                         port, reset net or SRAM enable unknown
-   DR-09   rst_ls_n alone clears the FIFO read pointer at  serious   Each reset asserts asynchronously only in     tralee_rx bench, runs reset_core,
-           any point of a clk_core cycle, and rst_core_n             its own domain and reaches the other side     reset_ls and reset_both; det_group
-           alone can drop s169_tready mid-cycle, so a                through a two-flop synchronizer as a          bench, run reset
+   DR-09   rst_ls_n alone clears the FIFO read pointer at  serious   Each reset asserts asynchronously only in     tralee_rx bench, run resets (each reset
+           any point of a clk_core cycle, and rst_core_n             its own domain and reaches the other side     alone, then both); det_group bench,
+           alone can drop s169_tready mid-cycle, so a                through a two-flop synchronizer as a          run reset
            beat is accepted and lost.                                synchronous clear.
    DR-10   At 22 um2 a cell the outline was too small: at  serious   Outline derived again from the first          runs R1, R2 and R8; the outline was
            27.5 um2 and 32 lanes the partition is 67%                synthesis: die 4,120 x 3,140 um, partitions   derived again at RTL freeze (plan,

@@ -18,14 +18,15 @@ falling clock edge and read every output 1 ns later, so a zero-delay netlist
 gives the same result as the RTL. No output is judged before the reset has
 acted, and every bench variable has an initial value.
 
-The inputs that the models give are written into ``tests/cases/`` by two
+The inputs that the models give are written into ``tests/cases/`` by three
 scripts, which are run from the repository root after a change of a model.
-Either script writes into another folder when one is given as its argument.
+Each script writes into another folder when one is given as its argument.
 
 .. code-block:: sh
 
    python3 model/gen_det_vectors.py
    python3 model/gen_top_vectors.py
+   python3 model/gen_load_vectors.py
 
 The benches are built with the design's file list, the kit's SRAM models
 with ``FUNCTIONAL`` defined, and a model of each kit cell in the clock root.
@@ -158,7 +159,9 @@ The runs are listed below.
 
 The top bench drives clk_hs at the period given by ``+period_ns`` (8.680 ns),
 clk_ls at 13.020 ns and clk_scan at 40 ns. Both streams send one sample every
-60 cycles of their clock. The AXI4-Lite master runs on clk_ctl_out and the
+60 cycles of their clock. The run load_nonly holds mode_nonly high and clk_hs
+at 0 from time zero, so clk_core runs from clk_ls and the 868 stream stays
+idle. The AXI4-Lite master runs on clk_ctl_out and the
 frame stream receiver on clk_core_out. Checks that run in every run are listed
 below.
 
@@ -222,7 +225,9 @@ The runs are listed below.
                  wait in the FIFO, then leave whole under a random ready
    workload      both streams running: 24 false header trials, 8 more with       DR-04, DR-07
                  window reads of the same pages, two maximal frames on one
-                 decoder
+                 decoder. The power window runs from the first sample taken
+                 on both streams to the last word of the second maximal
+                 frame's record (section 3.1)
    chan          960 samples of 868 tones and 640 of 169 tones with noise,       DR-03, DR-05,
                  twenty slot samples an R2 channel and ten an N channel, so      DR-08
                  the second half of both N-channel filter stages is filled,
@@ -245,11 +250,14 @@ The runs are listed below.
                  models
    maxframe      a coded frame of 16 pages and an uncoded one of 8 pages,        DR-13
                  a cancelled replay list
-   reset_core    rst_core_n alone for 5.0 ns at eight points of a 169 transfer,  DR-09
-                 streams running, a decode and a register read in flight, a
-                 read put up before the reset ends
-   reset_ls      rst_ls_n alone in the same way, with frames decoded through it  DR-09
-   reset_both    both resets together                                            DR-09
+   resets        the runs reset_core, reset_ls and reset_both of earlier         DR-09
+                 revisions, one after the other with all their checks:
+                 rst_core_n alone for 5.0 ns at eight points of a 169
+                 transfer, streams running, a decode and a register read in
+                 flight, a read put up before the reset ends; rst_ls_n alone
+                 in the same way, with frames decoded through it; both resets
+                 together. Each part must have sent every record whole
+                 before the next one starts
    modes         clk_hs paused in wide mode for 1 to 40 half periods, held low   DR-01
                  and held high, each from the three phases that a clk_hs edge
                  takes against the clk_ls falling edges (240 pauses, 188 of
@@ -282,7 +290,154 @@ The runs are listed below.
                  others;
                  the frames of ``top_frames.hex``, the coded ones on u_vit1
                  alone
+   load_wide     wide mode in operation (section 3.1): noise on both streams     DR-04, DR-17
+                 at their rates, every slot searched at threshold 22, and the
+                 31 candidates of 0.6 s of traffic posted at their planned
+                 cycles in a 100 us window: 17 false R2, 10 false N, two R2
+                 and two N frames. Records, slot levels, counters, the pool
+                 drained inside the window, decoder busy shares
+   load_nonly    N-only from power-up (section 3.1): clk_hs still, the 868       DR-01, DR-04,
+                 stream idle, noise on the 169 stream, and the 12 N              DR-17
+                 candidates of 0.6 s of traffic in a 100 us window: 10 false
+                 and two frames. The same checks, with the R2 slot levels at
+                 0 and no clk_hs edge
    ============  ==============================================================  ==============
+
+3.1 Operating workloads
+-----------------------
+
+The runs load_wide and load_nonly give the activity of the two functional
+modes in operation, for the power check, and workload gives the peak. Their
+inputs come from ``model/gen_load_vectors.py``, which writes
+``tests/cases/top_load_wide.hex`` and ``top_load_nonly.hex``. The modes of
+the two runs are listed below.
+
+.. table:: Operating workload runs
+
+   ==============  ===================================  ===================================
+   Item            load_wide                            load_nonly
+   ==============  ===================================  ===================================
+   Mode            wide, mode_nonly low                 N-only from power-up, mode_nonly
+                                                        high from time zero
+   Clocks          clk_hs 8.68 ns, clk_ls 13.02 ns,     clk_hs held at 0, clk_ls 13.02 ns,
+                   clk_core from clk_hs                 clk_core from clk_ls
+   Streams         868: one sample every 60 clk_hs      868: idle (s868_tvalid low);
+                   cycles; 169: one every 60 clk_ls     169: one every 60 clk_ls cycles
+                   cycles; Gaussian noise, 150 LSB      with the same noise
+                   rms in I and Q, from reset to the
+                   window end
+   Slots           all 64 enabled at threshold 22,      the reset configuration, as the
+                   the reset configuration              integration notes leave it in
+                                                        N-only (section 4): all enabled at
+                                                        threshold 22, the R2 slots
+                                                        receiving no samples
+   Candidates      17 false R2, 10 false N, R2 frames   10 false N, N frames of 46 and 47
+                   of 39 and 56 bytes (2 pages each),   coded bytes (3 pages each)
+                   N frames of 36 and 31 coded bytes
+                   (3 and 2 pages)
+   Window          169 samples 384 to 512: 100 us,      the same: 100 us, 7,680 clk_core
+                   11,520 clk_core cycles, 192 868      cycles
+                   samples
+   ==============  ===================================  ===================================
+
+The window opens at the 384th sample of the 169 stream, 300 us after the
+streams start. The sub-band filter of chan_b (84 taps at 160 kS/s) reaches
+its middle taps with the sub-band job of that sample: on the run's noise the
+models give N slot samples of 0.5 to 33 LSB rms from the jobs before it and
+62 to 92 LSB from it on, and the R2 slots are at their full level from the
+192nd 169 sample. A sub-band job starts at every 64th sample, so the window
+holds the two whole jobs of samples 384 and 448, and 12 blocks of chan_a,
+four periods of its pattern of due channels. Before the window opens the bench reads every
+slot level and requires each live slot to have one, and each R2 slot of
+load_nonly to have none.
+
+The traffic is that of a collector compressed 6,000 times, so the window
+holds 0.6 s of it. False candidates come from false hits on noise. The long
+simulations of the models found 12 in 257 ms of wide-mode streams
+(runs/long_sim.rst), 0.73 a slot and second or 1.5e-4 a strobe at 4,800
+strobes a second, which is about eight independent hypotheses at the
+detector specification's 2e-5 (section 14). Every false hit becomes a
+candidate whose first page fails its header trial or first check, because
+that page fills in 53 ms (N) or 107 ms (R2), the time-out is 1 s and only a
+larger metric replaces it. True frames assume a collector that hears 3,000
+R2 and 3,000 N meters, each sending every 15 minutes. The rates are listed
+below.
+
+.. table:: Candidate rates
+
+   ===================  =============  =============  ==================  ==================
+   Kind                 wide, real     nonly, real    load_wide window    load_nonly window
+   ===================  =============  =============  ==================  ==================
+   false R2 (40 slots)  29.1 /s        none           17                  none
+   false N (24 slots)   17.5 /s        17.5 /s        10                  10
+   R2 frames            3.3 /s         none           2                   none
+   N frames             3.3 /s         3.3 /s         2                   2
+   false share          87%            84%            87%                 83%
+   ===================  =============  =============  ==================  ==================
+
+A real collector thus sees a candidate every 19 ms in wide mode and every 48
+ms in N-only. Its decoders work about 10,600 cycles a second on them (a
+header trial is about 400 cycles alone, a full decode of these frames about
+700), 0.009% of clk_core in wide mode and 0.014% in N-only, and the pool
+never queues. In the window the same work comes 6,000 times as often, 55% of one
+decoder's cycles in wide mode and 83% in N-only, close to the sums of the
+measured busy shares below (50% and 75%). The window's decoder power is
+therefore 6,000 times that of operation, and its energy per candidate can
+be scaled to the real rate. A smaller compression would leave too few
+candidates in a window that the bench's time allows.
+
+The arrival cycles are drawn uniformly over the first 75 us of the window
+and sorted, as in a Poisson process of the given count, so the last jobs end
+inside the window. Each candidate goes to a slot of its kind that no other
+candidate of the run takes, so a replay never meets a candidate of its slot
+(page pool specification, section 4). Every page is claimed and written
+through the window during the start-up, because the replay stands in for
+symbols that the detector's writer would have stored long before. The host
+then holds the run's pages (36 in load_wide), more than the page pool
+specification advises during live traffic (section 5), which costs nothing here because no live
+candidate starts: the models give no strobe metric above 14 over the whole
+run, since the history still holds reset values, and the bench requires
+each partition's HITS to equal its replays. In the window the bench posts
+each candidate at its cycle, with RECORD0, RECORD1, one REPLAY_APPEND for
+each page but the last and REPLAY_POST, and reads STATUS and QUEUE every 40
+clk_core cycles. Each poll counts for the cycles up to the next, which gives
+the busy share of each unit and the time-weighted queue depth.
+
+A run fails when a record is missing or differs from the model's, when a
+slot level, a counter or a pool differs from the model at the end, when a
+candidate is posted more than 200 cycles after its arrival, when the window
+holds other than 192 868 samples (load_wide), when the pool has a job, a
+waiting record or a record not yet sent at the window end, or when either
+decoder is busy in none or in more than 90% of the window. load_nonly also
+fails when clk_hs has an edge or clk_core does not run from clk_ls. The
+results of the sign-off bench run of section 6.4 are listed below.
+
+.. table:: Workload windows and pool load
+
+   ======================  =================  =================  =================
+   Figure                  workload           load_wide          load_nonly
+   ======================  =================  =================  =================
+   window_start_ns         2,649              301,080            302,226
+   window_end_ns           340,078            401,073            402,219
+   clk_core cycles         38,874             11,520             7,680
+   candidates posted       32 and 2 maximal   31 (36 pages)      12 (16 pages)
+   latest post             none planned       39 cycles          4 cycles
+   u_vit0 busy                                32.6%              44.6%
+   u_vit1 busy                                17.7%              30.2%
+   u_crc busy                                 12.9%              3.0%
+   u_frame busy                               2.0%               1.2%
+   waiting first, most                        1                  1
+   waiting first, mean                        0.01               0.07
+   records in use, most                       3                  4
+   records in use, mean                       0.74               1.00
+   ======================  =================  =================  =================
+
+The workload window runs from the first sample taken on both streams, once
+the delay lines are cleared, to the last word of the frame burst. It holds
+the loading and the header trials of the 24 false coded candidates and of
+8 more with window reads of their pages, the loading of two maximal coded
+frames (32 pages) and their two full decodes on u_vit0. Its pool figures
+are the header_cycles and frame_cycles of section 5.
 
 4. Unit testbenches
 ===================
@@ -682,6 +837,87 @@ clk_ctl cycle after its request (interface specification, section 6.1).
 NOT-EQUIVALENT on s_axil_bresp[0] with u_regs.waited among the suspects, as
 it must.
 
+6.4 Operating workloads
+-----------------------
+
+The runs load_wide and load_nonly were added and the three reset runs were
+joined into resets, which keeps the bench at twelve runs. The bench check
+was run with the power configuration, whose design is
+``designs/tralee_rx.json``:
+
+.. code-block:: sh
+
+   signoff run signoff/tralee_rx_power.toml --only bench -j 4 --out FOLDER
+
+It passed 17 of 17 items, every run with BENCH PASS, and the twelve runs
+took 45.5 s of processor time in all, over the 40 s that the sign-off
+command aims at, which it notes. An earlier run of the same runs, with one
+check fewer in the load runs, took 34.8 s on a less loaded machine, and
+the twelve runs of the previous revision took 35.6 s in the first sign-off
+run of this work. Run side by side on four cores under the same load, the
+previous twelve took 34.2 s and the present twelve 41.5 s. The times of
+each run are listed below.
+
+.. table:: Run times, processor seconds
+
+   ============  ==============  ==============  =============================
+   Run           This revision   Earlier run     Previous revision
+   ============  ==============  ==============  =============================
+   workload      5.36            4.15            6.07
+   axil          0.25            0.25            0.20
+   replay        2.75            1.36            2.14
+   backpressure  0.57            0.44            0.67
+   chan          8.70            5.16            10.55
+   maxframe      1.76            1.47            1.98
+   resets        2.88            1.81            2.96 (reset_core 1.03,
+                                                 reset_ls 0.90, reset_both
+                                                 1.04)
+   modes         0.92            0.85            0.74
+   pool          8.25            9.02            8.41
+   slots         3.52            2.01            1.92
+   load_wide     5.29            3.96            none
+   load_nonly    5.22            4.29            none
+   all           45.46           34.76           35.64
+   ============  ==============  ==============  =============================
+
+Each load run simulates about 430 us, 300 us of it the channelizer's
+start-up before the window, in which the candidates are loaded. The
+figures of section 3.1 come from the run of this revision, and the
+four-state simulator gave the same figures. All twelve runs also pass in the
+four-state simulator with the kit's SRAM and cell models (``-nospecify``),
+from the repository root. The vector files written again by
+``python3 model/gen_load_vectors.py`` into a scratch folder equal the
+committed ones. Coverage, the mutant check and the gate simulations were
+not run on this bench.
+
+The new checks were each seen to fail on a bad input in a copy of the
+bench, as listed below.
+
+.. table:: Checks of the load runs seen failing
+
+   ==================================  ==================================================
+   Check                               Bad input and result
+   ==================================  ==================================================
+   slot levels at the window start     load_wide with the 868 stream idle: slot 0 of
+                                       partition 0 has level 0 at the window start
+   slot levels at the end              a first version of the run that waited 1,200
+                                       instead of 2,600 clk_core cycles for the last
+                                       sub-band job of chan_b: level register 2 of
+                                       partition 0 reads 0x332a4747, model 0x39334747
+   pool drained in the window          load_wide with both decoders disabled: STATUS 0,
+                                       QUEUE 0x00000c0c, 2 of 4 records
+   both decoders used                  load_wide with u_vit1 disabled: busy 43.8% and
+                                       0.0%
+   posts on time                       load_nonly with one post 300 cycles late
+   counters against the plan           load_wide without its last post: HITS total 30,
+                                       expected 31
+   clk_hs still in load_nonly          load_nonly with 12 clk_hs edges at 350 us
+   ==================================  ==================================================
+
+The check that the window holds 192 868 samples and the check that every
+planned candidate is posted were not seen to fail themselves, because the
+level and counter checks before them fail first on the same bad inputs.
+
 7. Not covered
 ==============
 
@@ -689,6 +925,14 @@ The benches leave out the following. The project checks document covers
 the scan shift, four-state, source-switching and long simulations, which run
 outside the sign-off benches on the routed netlists or the RTL.
 
+* Steady operation in the windows of load_wide and load_nonly. The detector
+  history takes 24 chips (5 ms) to fill and holds reset values for most of
+  the window, so the correlator's decisions toggle less than in operation,
+  no live hit comes and the pool's symbol writer stays idle. The sub-band
+  filter of chan_b holds start-up outputs in its taps beyond the middle
+  until the 704th 169 sample. The decoders work 6,000 times as often as in
+  operation (section 3.1), and the bench's STATUS and QUEUE polls every 40
+  clk_core cycles are traffic that a host would not make.
 * A meter received from the pins. A sync needs about 300 slot samples, about
   1.7 million clk_core cycles, so the detector is reached from the pins only by
   the long simulations (Tralee-RX architecture, section 9), which pass in
