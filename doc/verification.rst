@@ -950,7 +950,8 @@ The results are listed below.
 
 .. table:: Sign-off function checks of the twelve runs
 
-   ========================  =========================   Item                      det_group_power_wide
+   ========================  ================================
+   Item                      det_group_power_wide
    ========================  ================================
    bench                     12 of 12 runs pass (15 items),
                              35.9 s of runs
