@@ -1017,7 +1017,6 @@ scratch folder.
    meters removed, noise alone         ``no hit in the window``
    ==================================  ==================================================
 
-=======
 6.5 Top-level operating workloads
 ---------------------------------
 
