@@ -14,7 +14,8 @@ ECO_SCAN_TWINS := sg13g2_dfrbpq_1=sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2=sg13g2_sdfrbp
 # Sources of release 1.1
 # ===========================================================================
 # Copies of release 1.0's rtl/ and tests/ with the patches applied, which
-# must then equal release/1.1.sha256 file for file. The copies are made
+# must then equal release/1.1.sha256 file for file; the cases are the
+# checkout's own, as for release 1.0. The copies are made
 # again only when a manifest or a patch changes.
 $(ECO_SRC)/sources.stamp: FORCE
 	$(call stamp,release/1.0.sha256 release/1.1.sha256 $(ECO_PATCHES),patch -p1)
@@ -25,8 +26,10 @@ $(ECO_SRC)/applied: $(ECO_SRC)/sources.stamp | $(RELEASE_10_SRC)/applied
 	for patch in $(ECO_PATCHES); do test -s $$patch || continue; \
 	    patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --forward -s < $(CURDIR)/$$patch || exit 1; done
 	cd $(ECO_SRC) && find rtl tests -type f | LC_ALL=C sort | xargs sha256sum > ../sources.sha256
-	diff release/1.1.sha256 $(ECO_DIR)/sources.sha256 \
+	grep -v ' tests/cases/' release/1.1.sha256 | diff - $(ECO_DIR)/sources.sha256 \
 	    || { echo "the sources of release 1.1 differ from release/1.1.sha256"; exit 1; }
+	grep ' tests/cases/' release/1.1.sha256 | sha256sum -c --quiet \
+	    || { echo "cases of release 1.1 differ in tests/cases"; exit 1; }
 	touch $@
 
 $(sort $(ECO_RTL_$(PARTITION)) $(ECO_RTL_$(TOP))): $(ECO_SRC)/applied ;

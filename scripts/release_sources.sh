@@ -7,6 +7,8 @@
 # Writes release/NAME.patch, which turns rtl/, tests/ and designs/ of this
 # checkout into those of COMMIT, and release/NAME.sha256, the checksum of
 # every file of COMMIT's trees with the given patches applied in order.
+# tests/cases stays out of the patch: the benches read the checkout's own,
+# which make checks against the manifest.
 # With patches, only the manifest is written (a release made by an ECO).
 set -euo pipefail
 cd "$(dirname "$0")/.."
@@ -26,7 +28,7 @@ trap 'rm -rf "$work"' EXIT
 git archive "$commit" $trees | tar -x -C "$work"
 
 if [ $# -eq 0 ]; then
-    git diff --no-color --full-index -R "$commit" -- $trees > "release/$name.patch.new"
+    git diff --no-color --full-index -R "$commit" -- $trees ':!tests/cases' > "release/$name.patch.new"
     mv "release/$name.patch.new" "release/$name.patch"
 else
     trees="rtl tests"
