@@ -90,4 +90,4 @@ power-workloads: $(addprefix power-,$(POWER_WORKLOADS))
 
 # The breakdown of each workload's run, as recorded in runs/
 power-baseline: $(foreach run,$(POWER_WORKLOADS),$(POWER_DIR)/$(run)/units.txt)
-	@for run in $(POWER_WORKLOADS); do sed -n '1,3p' $(POWER_DIR)/$$run/summary.txt; done
+	@for run in $(POWER_WORKLOADS); do sed -n '1p;5p' $(POWER_DIR)/$$run/summary.txt; done

@@ -804,7 +804,13 @@ def arguments():
     parser.add_argument("--instances", help="instance power table (default: the run's power/instances.tsv)")
     parser.add_argument("--clock-split", help="clock-pin power table of an earlier run, instead of a new session")
     parser.add_argument("--core-clock", help="pin or port whose rising edges count the clk_core cycles")
-    return parser.parse_args()
+    options = parser.parse_args()
+    # The clock-pin session runs in the output folder, so every path is made
+    # absolute here.
+    for name in ("signoff", "netlist", "registers", "out", "partition_signoff", "instances", "clock_split"):
+        if getattr(options, name):
+            setattr(options, name, os.path.abspath(getattr(options, name)))
+    return options
 
 
 def main():
