@@ -312,14 +312,26 @@ rails, and the SoC's own drop up to those pins is not part of them.
               TopMetal2
    =========  ===================================  =======  =======  =======
 
-The sign-off of the clean-checkout run of R10 gives 15.74 mW for each
-partition in its own run and 129.40 mW for the whole block at 1.2 V, in
-which each partition copy counts with its own run's power, since that run
-passed on the same GDS. The top's IR drop above counts the current of the
-top's own cells and SRAMs, because the partition's Liberty view carries no
-power, and each partition's own drop is given in its row. Each power figure
-comes from the activity of its level's sign-off bench without cell delays,
-so glitch power is left out.
+Power at the typical corner depends on the mode and the workload
+(specification, section 6.2). Release 1.1's figures are listed below, the
+whole block being the top's own cells plus four partitions, each at the
+partition's run of the same mode (run R12). The top's IR drop above counts
+the current of the top's own cells and SRAMs, because the partition's
+Liberty view carries no power, and each partition's own drop is given in
+its row. Each figure comes from the activity of a sign-off bench run
+without cell delays, so glitch power is left out.
+
+.. table:: Power of release 1.1, typical corner, run R12
+
+   ==============  =====  ==================================  =========  =========  ===========
+   Workload        Mode   Traffic                             Top        Partition  Whole block
+   ==============  =====  ==================================  =========  =========  ===========
+   operating       wide   noise in all 64 slots, replayed     66.62 mW   15.03 mW   126.76 mW
+                          candidates, decoders not saturated
+   battery backup  nonly  clk_hs stopped, 24 N slots live     43.24 mW   10.02 mW   83.32 mW
+   peak            wide   header and frame bursts, decoders   66.65 mW   15.87 mW   130.15 mW
+                          saturated
+   ==============  =====  ==================================  =========  =========  ===========
 
 9. Hand-off views
 =================

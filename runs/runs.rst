@@ -80,6 +80,10 @@ command (R8 to R10), in every mode and corner. n.r.: not reported.
                                               partition / top)                      +0.084                      make signoff: SIGNOFF PASS
                                                                                                                 for det_group_eco1 and
                                                                                                                 tralee_rx_eco1
+   R12   d98bd0f         both        rebuilt  as R10c and R11c       0              as R10c    n/a        0     DEF and GDS of 1.0 and 1.1
+                                                                                    and R11c                    equal R10c's and R11c's;
+                                                                                                                1.0 SIGNOFF PASS again;
+                                                                                                                power of every workload
    ====  ==============  ==========  =======  =====================  =============  =========  =========  ====  ==============================
 
 2. Records
@@ -100,6 +104,8 @@ command (R8 to R10), in every mode and corner. n.r.: not reported.
 * r10_switching.rst: source switching on the routed netlists of R10c.
 * r11_eco1.rst: ECO 1, the profile rank of R2 hits, on the routed R10
   databases (det_group_eco1_cells.png shows its cells).
+* r12_power.rst: both releases rebuilt from the checkout that carries 1.1,
+  and the power of every workload on release 1.1 with its breakdown.
 * r10_closure.rst: both levels on the R2 sub-band RTL, with the test
   control trees, the partition clock leaves, the forwarded clock's branch,
   the finished equivalence proof of the top and the ECO stage.
@@ -170,8 +176,10 @@ GDS. The figures of both are in signoff.csv (written by --record).
    Partition setup / hold (ns)      +0.239 / +0.086  +0.651 / +0.062
    Top setup / hold (ns)            +0.074 / +0.084  +0.093 / +0.084
    Partition synthesized cells      35,270           35,504
-   Partition power (mW)             15.74            15.87
-   Whole block power (mW)           129.40           129.95
+   Partition power, run detect      15.74            15.87
+   (mW)
+   Whole block power, peak          129.40           129.95
+   workload, wide (mW)
    Top IR drop                      0.089%           0.089%
    ===============================  ===============  ===============
 

@@ -559,7 +559,16 @@ brings the slots' histories to within 1 to 4 chips of the sync word's end at
 the bench's 16-cycle spacing, outside the window.
 
 In N-only the R2 slots stay enabled and receive no samples, as the
-integration notes (section 4) leave them, so their state is held and
-clocked but never updated. The partition's figure of release 1.0 and 1.1
-(15.87 mW) came from run detect, whose slot samples arrive every 16 cycles,
-13.9 times the wide rate; it stands as the partition's peak.
+integration notes (section 4) leave them, so their state registers sit
+behind clock gates that never open. The partition's figure of releases 1.0
+and 1.1 (15.87 mW) came from run detect, whose slot samples arrive every 16
+cycles, 13.9 times the wide rate; it stands as the partition's peak.
+
+On the routed database of release 1.1 the partition draws 15.03 mW in
+load_wide and 10.02 mW in load_nonly at the typical corner (run R12), of
+which 99% is clocking: the tree (7.83 and 5.22 mW), the clock pins of the
+1,729 leaf gates (3.06 and 2.04 mW), which toggle in every cycle although
+the gates open on 0.04% to 10% of the cycles, and the registers' clock pins
+(4.04 and 2.71 mW), most of them the 688 ungated registers of u_pool. The
+specification of the block (section 6.4) budgets the gating that the next
+release adds.

@@ -27,6 +27,22 @@ Release 1.0 (commit c7551a5) is signed off at both levels: SIGNOFF PASS for
 (runs/runs.rst, section 3); `make signoff-1.0` rebuilds and signs it off
 with its own configurations.
 
+This checkout's rtl/ and tests/ carry the function of release 1.1 (the
+profile rank in u_pick, the 1.1 vectors and the rank run), with the power
+workloads added to both benches. Each release's sources are made under
+build/ from committed files and checked against a manifest:
+release/1.0.patch and release/1.0.sha256 for 1.0 (the trees of commit
+b64e6c7, whose RTL is that of c7551a5), and those plus eco/ for 1.1, equal
+to R11c's copy (release/1.1.sha256). Run R12 rebuilt both releases from
+this checkout: every DEF and GDS equals R10c's and R11c's bit for bit,
+and `make signoff-1.0` gave SIGNOFF PASS at both levels again
+(runs/r12_power.rst).
+
+| Release | Commit | Make target | Sign-off |
+|---|---|---|---|
+| 1.0 | c7551a5 | `make signoff-1.0` | R10c; again on the R12 rebuild |
+| 1.1 | 2a48919 | `make signoff` (`make eco1` builds it) | R11c |
+
 **Release 1.1 is signed off by the sign-off command at both levels: SIGNOFF
 PASS for `det_group_eco1` (30 checks) and `tralee_rx_eco1` (30 checks)** in
 run R11c, `make signoff SIGNOFF_FLAGS=--record` from a fresh clone of commit
@@ -71,7 +87,9 @@ figures are nominal.
 | Die area and aspect, top | 12,128,400 um2, 1.25 to 1.35 | 12,128,350 um2, 1.2995 | sign-off, goals |
 | Die area, partition | 2,148,500 um2 | 2,148,420 um2 | sign-off, goals |
 | Static IR drop per rail | 1.5% + 1.5% | R11c: partition 0.025%, top 0.089% (top's own current) | sign-off, ir |
-| Power, whole block | reported | R11c: 129.95 mW (top with four partitions of 15.87 mW) | sign-off, power |
+| Power, whole block, peak workload (wide, bursts) | reported | R12: 130.15 mW (top 66.65 mW, four partitions of 15.87 mW in run detect); R11c 129.95 mW over the whole run | sign-off, power |
+| Power, whole block, operating workload (wide) | next release: 75% of 1.1 | R12: 126.76 mW (top 66.62 mW, four partitions of 15.03 mW) | sign-off, power (two checks) |
+| Power, whole block, battery backup (N-only) | next release: 50% of 1.1 | R12: 83.32 mW (top 43.24 mW, four partitions of 10.02 mW) | sign-off, power (two checks) |
 | Scan chains | 500 flops | R11: longest partition chain 456 flops | ECO edit |
 | Slot sample to hit | 12 cycles | R11c: 12 cycles | sign-off bench, det_group |
 | Header trial, full decode | 260, 4,200 cycles | 244, 4,193 cycles | sign-off bench, tralee_rx |
@@ -94,6 +112,14 @@ Known faults and weaknesses, besides the pending rows:
   (u_det3/u_pick.mass_sum[2] at 4.223 ns against the latest sink,
   u_det1/u_pool.last_page[89], at 4.832 ns); runs/r11_eco1.rst, section 5,
   gives the trace and the corrected leaf rule for later ECOs.
+- The operating and battery-backup power figures add the top's check and
+  the partition's check of the same mode, because the power check counts a
+  partition only after a full sign-off of its run; their windows compress
+  0.6 s of candidate traffic into 100 us, so the decoders' share is an upper
+  bound (specification, section 6.2). Clocking is 90% of every figure; the
+  specification's section 6.4 budgets the next release's gating.
+- The top bench's twelve runs took 45.5 s together in the last bench check,
+  over the 40 s aim.
 - The kit's extra DRC rules are not run; density is not checked.
 - The top's equivalence proof leaves out shift mode, the scan outputs and
   glitches.
@@ -133,7 +159,10 @@ drawn mutants 91 and 104 equivalent. `make eco` lists each level's routed
 and ECO figures, and
 `make eco-demo` runs the ECO stage on planted hold misses. `make handoff` collects each level's GDS, LEF, Liberty
 view per corner, routed netlist, SPEF and SDC under `build/handoff/`.
-`make route-picture` draws both routed levels.
+`make route-picture` draws both routed levels. `make power-workloads` runs
+the sign-off power check of every workload on release 1.1 (after `make
+signoff`), `make power-baseline` breaks each down by unit, kind and clock
+gate, and `make release-sources` writes and checks both releases' sources.
 
 ## Contents
 
