@@ -32,7 +32,9 @@ SRC_tralee_rx := $(SRC_COMMON) $(sort $(wildcard rtl/top/*_pkg.sv)) \
 # The layout stages in build/ implement release 1.0, whose sources are made
 # under build/release-1.0/src (mk/release.mk). SOURCE=. with another BUILD
 # implements the sources of this checkout instead.
-SOURCE ?= $(BUILD)/release-1.0/src
+RELEASE_10     := $(BUILD)/release-1.0
+RELEASE_10_SRC := $(RELEASE_10)/src
+SOURCE ?= $(RELEASE_10_SRC)
 RTL_COMMON    := $(addprefix $(SOURCE)/,$(SRC_COMMON))
 RTL_det_group := $(addprefix $(SOURCE)/,$(SRC_det_group))
 RTL_tralee_rx := $(addprefix $(SOURCE)/,$(SRC_tralee_rx))

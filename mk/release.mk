@@ -2,8 +2,6 @@
 # release.mk : sources of releases 1.0 and 1.1
 # ---------------------------------------------------------------------------
 
-RELEASE_10     := $(BUILD)/release-1.0
-RELEASE_10_SRC := $(RELEASE_10)/src
 RELEASE_TREES  := rtl tests designs
 
 .PHONY: release-sources
