@@ -201,7 +201,7 @@ four partitions, each at the partition's run of the same mode.
                                  clk_ls 13.02 ns,                  with window reads of their        340,078 ns
                                  clk_core from                     pages, 2 frames of 16 pages on
                                  clk_hs                            one decoder, both streams
-                                                                   running; decoders saturated
+                                                                   running
    operating  load_wide   wide   as peak             all 64        noise on both streams at 1.92     301,080 to
                                                                    and 1.28 MS/s; by replay 17       401,073 ns
                                                                    false R2 and 10 false N           (11,520 cycles)
@@ -230,13 +230,15 @@ N slots receive samples; the R2 slots stay enabled and idle, as the
 integration notes (section 4) leave them. A meter received from the pins
 takes millions of cycles (section 9), so the candidates reach the decoders
 by replay, and 0.6 s of traffic is compressed into each 100 us window, a
-factor of 6,000. The decoders are then busy for 33.6% and 18.0% of the
-window in wide mode and 45.5% and 30.9% in battery backup, with at most one
+factor of 6,000. The decoders are then busy for 32.6% and 17.7% of the
+window in wide mode and 44.6% and 30.2% in battery backup, with at most one
 record waiting, so the pool is loaded but not saturated. At the real rate
 they would be idle almost always, so a decoder's figure in these workloads
-is an upper bound. The peak workload is the bench's sustained burst with
-both decoders saturated, and the partition's peak is its detect run; the
-static IR drop is judged there.
+is an upper bound. The peak workload is the bench's sustained burst, the
+highest figure measured, and the partition's peak is its detect run; the
+static IR drop is judged there. Its traffic keeps u_vit0 busy for about
+12,800 and u_vit1 for about 3,900 of the window's 38,874 cycles, so a burst
+with both decoders saturated would draw more; no such run is in the bench.
 
 6.3 Baseline of release 1.1
 ---------------------------
@@ -262,8 +264,8 @@ cells and one partition each in its own run of that mode.
    ==============  =====  =========  =========  ===========  =====================
 
 The kinds of the whole block's power are listed below. Clocking (the tree,
-the clock gates and the registers' clock pins) is 90% of every figure. A
-register's clock-pin part is its internal power in a second session of the
+the clock gates and the registers' clock pins) is 88 to 92% of every
+figure. A register's clock-pin part is its internal power in a second session of the
 same netlist and activity in which only its clock pin toggles.
 
 .. table:: Power of release 1.1 by kind, whole block (mW)
@@ -272,11 +274,11 @@ same netlist and activity in which only its clock pin toggles.
    Kind                          Operating  Battery backup  Peak
    ============================  =========  ==============  ======
    Clock buffers and wires       49.44      32.99           49.88
-   Clock gates                   12.32      8.20            12.61
+   Clock gates                   12.31      8.20            12.61
    Register clock pins           51.83      35.39           52.65
    Register data and logic       9.01       4.81            10.72
    SRAM                          4.10       1.86            4.22
-   Leakage                       0.06       0.06            0.06
+   Leakage                       0.07       0.07            0.07
    ============================  =========  ==============  ======
 
 The five largest items of each workload are listed below, the partitions'
@@ -297,8 +299,8 @@ items counted four times.
 
 Most registers are clocked while their data stands still. In the partition
 7,940 of 8,735 registers sit behind 1,729 clock gates at the leaves of the
-tree, which open on 0.04% (u_hist) to 10% (u_pick, u_cfg) of the cycles,
-but every gate's clock pin and the whole tree above it toggle in every
+tree, which open on 0.3% of the cycles or less (but for 16 gates of u_cfg
+at 50%), but every gate's clock pin and the whole tree above it toggle in every
 cycle, and the 688 ungated registers of u_pool (page_state and read_data,
 192 each, among them) are clocked in every cycle with no data change. At the
 top only 208 of 8,665 registers are gated. In battery backup the following
@@ -308,7 +310,7 @@ are clocked in every cycle while idle:
   clock pins and 1.05 mW of their own tree); the delay-line SRAM of u_chan_a
   is not enabled and draws nothing.
 * The decoders between candidates: u_vit0 and u_vit1 (1,252 registers each)
-  are clocked in every cycle and busy for 45.5% and 30.9% of the window.
+  are clocked in every cycle and busy for 44.6% and 30.2% of the window.
 * u_sched, u_frame, u_crc and u_chan_out, whose registers change in 0.07 to
   0.38% of the cycles (8.77 mW of clock pins).
 * The partition's datapath between slot samples. A sample comes every 640
@@ -334,11 +336,11 @@ way. Its targets against release 1.1 are listed below.
    Workload        Release 1.1 (R12)    Target           Estimate after the
                                                          changes below
    ==============  ===================  ===============  ===================
-   battery backup  83.32 mW             41.66 mW at      35.6 mW (42.7%)
+   battery backup  83.32 mW             41.66 mW at      35.5 mW (42.6%)
                                         most (50%)
-   operating       126.76 mW            95.07 mW at      62.8 mW (49.5%)
+   operating       126.76 mW            95.07 mW at      62.7 mW (49.4%)
                                         most (75%)
-   peak            130.15 mW            130.15 mW at     about 96 mW
+   peak            130.15 mW            130.15 mW at     about 86 mW
                                         most
    ==============  ===================  ===============  ===================
 
@@ -367,7 +369,7 @@ saved, and no trial at placement was run, so every figure is an estimate.
          u_pick), open 17 cycles a slot sample
    P-2   Partition: u_pool's registers on a gated    4 x 5.49   4 x 3.67        4 x 5.5
          branch, open only on a pool request
-   T-1   Top: one coarse gate for each decoder,      10.49      5.93            small
+   T-1   Top: one coarse gate for each decoder,      10.59      6.01            about 10
          open from dispatch to the last record
          word; traceback SRAM enabled on access
    T-2   Top: u_chan_a and u_in868 stopped in        0          5.27            0
@@ -375,7 +377,7 @@ saved, and no trial at placement was run, so every figure is an estimate.
    T-3   Top: write enables on the state of          12.43      8.44            about 12
          u_sched, u_frame, u_crc, u_chan_out and
          u_regs, so that synthesis gates them
-         Sum                                         64.0       47.8            about 34
+         Sum                                         64.1       47.8            about 44
    ====  ==========================================  =========  ==============  =========
 
 P-1 saves the datapath's own tree (2.63 mW in operating, 1.75 mW in battery
@@ -386,13 +388,18 @@ cycles. P-2 saves 90% of u_pool's clock pins (3.36 and 2.25 mW), leaf gates
 of the share of cycles with no sample write, page access, claim or release,
 since the partition's own runs do not read pages. T-1 takes the decoders'
 busy shares of section 6.2, so its operating and backup savings hold at the
-compressed rate and grow at the real one; at the peak the decoders are
-saturated and it saves little. T-3 keeps 1% of the cycles open, above the
-measured data-change rates of 0.07 to 0.99%. No separate change is needed
+compressed rate and grow at the real one; at the peak it takes the busy
+shares of about 33% and 10% that the burst gives. T-3 adds about 620 gates,
+one for every three to four registers, each open on 1% of the cycles,
+above the units' mean data-change rates of 0.07 to 0.99%; the free-running
+timers (u_sched.timer, scan_slot and sta_timer, u_regs.bus_state and the
+gap counter of u_chan_out, 0.33 mW of clock pins) stay ungated. One gate per
+register group, open on the larger of 1% and the group's highest data rate,
+gives 12.86 and 8.73 mW instead. No separate change is needed
 for the R2 slot state in battery backup: it is already behind gates that
 never open, and P-1 stops their clock pins and the tree above them.
-Together the changes reach both targets, battery backup with 6.1 mW to
-spare and operating with 32.3 mW, and lower the peak, which gains only the
+Together the changes reach both targets, battery backup with 6.2 mW to
+spare and operating with 32.4 mW, and lower the peak, which gains only the
 few cells of the added gates and their enable logic.
 
 Each new gate is an sg13g2_slgcp_1 behind the clock-gate wrapper, with its
@@ -419,15 +426,18 @@ timing check see them as tree cells.
    T-1   the decoder's job, set by the              one cycle   the scheduler's dispatch cycle; a header
          scheduler's dispatch and cleared after                 trial takes 244 of its 260 cycles, a
          the last record word                                   frame 4,193 of 4,200
-   T-2   hs_selected, registered on clk_core, so    one cycle   the channelizer's start-up after a switch
-         the branch runs exactly while clk_core is              to wide, which clears the delay lines
-         clk_hs                                                 with s868_tready low
+   T-2   hs_selected, registered on clk_core, so    one cycle   u_in868's open, beat and skid registers
+         the branch runs exactly while clk_core is              stay ungated, so the first beats after a
+         clk_hs                                                 switch to wide are taken and wait there
+                                                                until the branch runs; a bench case
+                                                                switches to wide with s868_tvalid held
+                                                                high and checks the first beats
    T-3   each register's own write condition        none        inferred per register by synthesis
    ====  =========================================  ==========  =========================================
 
 The battery-backup target needs 41.66 mW of the 47.8 mW. P-1 and P-2 give
-28.1 mW of it, so the top's changes must give at least 13.6 of their
-estimated 19.6 mW. The operating target needs 31.69 mW, which P-1 and P-2
+28.1 mW of it, so the top's changes must give at least 13.5 of their
+estimated 19.7 mW. The operating target needs 31.69 mW, which P-1 and P-2
 alone give (41.1 mW).
 
 7. Scan

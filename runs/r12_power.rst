@@ -72,6 +72,20 @@ four partitions from the partition's run of the same mode.
    tralee_rx_power, workload    workload    wide   130.15 mW  130.15 mW    433
    ===========================  ==========  =====  =========  ===========  =======
 
+The benches read the cases below, whose checksums the reports do not
+list.
+
+.. table:: SHA-256 of the workload cases of run R12
+
+   ======================================  ================================================================
+   Case                                    SHA-256
+   ======================================  ================================================================
+   tests/cases/eco1_det_load_wide.hex      e76042dacbb7ea1beb399b0326ba17d3be40a1f568b51af553addf69fafbdaa0
+   tests/cases/det_load_nonly.hex          72201c96d5671dd52f5f6f5aa48b9058bbed6bf005fe22370092328ab1b2ca03
+   tests/cases/top_load_wide.hex           60fc027edc14a33b3fcf619006a25cb5bdc16009420985b51f4407201817587f
+   tests/cases/top_load_nonly.hex          45f2eb7a97c699b60e2ebb1404bf02f813805058942b903639523fd022ba9ba9
+   ======================================  ================================================================
+
 The peak's check counted each partition with the 15.87 mW of the 1.1
 sign-off (run detect), so its figure is the whole block's; over its window
 (2,649 to 340,078 ns) it is 0.2 mW above R11c's 129.95 mW, which covered
@@ -172,8 +186,8 @@ trial at placement was run, so every saving there is an estimate.
   two power checks, not one, because the check counts a partition only
   after a full sign-off of its run.
 * The top's operating windows compress 0.6 s of candidate traffic into
-  100 us, so the decoders are busy 33.6% and 18.0% (wide) and 45.5% and
-  30.9% (N-only) instead of about 0.01%; their figures are upper bounds.
+  100 us, so the decoders are busy 32.6% and 17.7% (wide) and 44.6% and
+  30.2% (N-only) instead of about 0.01%; their figures are upper bounds.
   The detector history in the top's windows still holds mostly reset
   values, so the top's own view of the partitions is quieter than in
   operation; the partitions' figures come from their own runs, whose

@@ -116,7 +116,7 @@ Known faults and weaknesses, besides the pending rows:
   the partition's check of the same mode, because the power check counts a
   partition only after a full sign-off of its run; their windows compress
   0.6 s of candidate traffic into 100 us, so the decoders' share is an upper
-  bound (specification, section 6.2). Clocking is 90% of every figure; the
+  bound (specification, section 6.2). Clocking is 88 to 92% of each figure; the
   specification's section 6.4 budgets the next release's gating.
 - The top bench's twelve runs took 45.5 s together in the last bench check,
   over the 40 s aim.
