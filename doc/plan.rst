@@ -586,12 +586,16 @@ and none after.
 ======================
 
 Release 1.1 changes the merge rank of R2 hits (detector specification,
-section 7) as an ECO on the routed databases of release 1.0. The RTL, the
-benches and the scripts of 1.0 stay as they are, so make still rebuilds the
-1.0 databases and ``make signoff-1.0`` signs them off with their own
-configurations. The change lives in eco/: the RTL patch and the bench patch,
-which make applies to copies under build/eco1/src, the edit script of each
-level and a short README.
+section 7) as an ECO on the routed databases of release 1.0. The change
+lives in eco/: the RTL patch and the bench patch, the edit script of each
+level and a short README. rtl/ and tests/ now carry the 1.1 function, so
+make writes release 1.0's sources under build/release-1.0/src from
+release/1.0.patch and checks them against release/1.0.sha256, builds the
+1.0 databases from them, and applies the ECO patches to a copy under
+build/eco1/src, which must equal release/1.1.sha256. ``make signoff-1.0``
+signs 1.0 off with its own configurations, and ``make signoff`` signs off
+1.1. Run R12 rebuilt both from the checkout with every DEF and GDS equal to
+R10c's and R11c's.
 
 The change sits in u_pick of the partition, whose pins stay as they are.
 The patched partition is synthesized whole with the project's script, so

@@ -35,7 +35,9 @@ The files are listed below.
    ================  ==========================================================
 
 ``make eco1`` builds the 1.0 databases if they are missing, applies the
-patches to copies of rtl/ and tests/ under build/eco1/src, synthesizes the
+patches to the copies of release 1.0's rtl/ and tests/ (build/release-1.0/src,
+made from release/1.0.patch) under build/eco1/src, checks them against
+release/1.1.sha256, synthesizes the
 patched partition, writes the edit plan (scripts/eco_plan.py), runs the edit
 and the ECO stage of both levels, and writes the views and the GDS of both.
 ``make signoff`` signs off release 1.1 with signoff/det_group_eco1.toml and
