@@ -30,6 +30,12 @@ run R11c file for file. The DEF and GDS of every level equal those of R10c
    1.1      eco1/tralee_rx/final.gds     3d0608dab00f02db3f3358f2a703678a4e3da5a0bb20ff367d44d2d9cab173ce
    =======  ===========================  ================================================================
 
+CI's command (.ci/run, ``make ci``) on a fresh clone of commit 2069dcd with
+an empty home passed in 2,248 s and rebuilt the same DEFs of both releases
+(it streams no GDS of ECO 1). Its function checks of this checkout's benches
+gave 28 of 30 and 17 of 20 mutants at the top (survivors 5, 23, 91, 104 and
+108) and passed at the partition.
+
 Release 1.1's sources and layouts are those of R11c, so its sign-off was
 not repeated. Release 1.0's benches are those of commit b64e6c7, which hold
 cases added after R10c, so ``make signoff-1.0`` ran again on the rebuilt
