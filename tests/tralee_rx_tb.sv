@@ -762,6 +762,7 @@ module tralee_rx_tb;
     wait_quiet(30000);
     check_counters(2, 0, 0);
     check_pools_free();
+    live_check();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1204,6 +1205,168 @@ module tralee_rx_tb;
     detect_check();
     $display("chan: %0d captures compared (R2 %0d even, %0d odd), %0d 868 and %0d 169 samples", captured,
              chan_r2_even, chan_r2_odd, src868_count, src169_count);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Live hits from reset (model/gen_top_vectors.py)
+  // ---------------------------------------------------------------------------
+  // The 868 stream carries zeros, with no sample taken since reset. Slot 4
+  // of partitions 0 to 2 hits at its first strobe with equal metrics, and
+  // the merges of those hits hold partition 0's events for about 20 cycles.
+  // Slot 3 of partition 3 searches at a threshold just above its metric, so
+  // it must not hit, which a history value six chips or older that read
+  // wrong would make it do. Replay A on partition 0, slot 8 passes its first
+  // check so that its kind 1 reaches the pins behind partition 0's live hit.
+  // Replay B on the same slot reaches them while that kind 1 still waits,
+  // but after the accept guard, so B takes the kind 1 along (scheduler
+  // specification, section 4.1) and must leave its frame with no error
+  // counted. The start phase and the delays hold for this sequence. A later
+  // accept brings B within the guard and loses its frame, and an earlier one
+  // passes unseen.
+  localparam int          LIVE_LINES    = 5;
+  localparam int          LIVE_SLOT     = 8;
+  localparam int          LIVE_PHASE    = 1;
+  localparam int          LIVE_DELAY_A  = 12292;
+  localparam int          LIVE_DELAY_B  = 24;
+  localparam logic [7:0]  P_REL_TIMEOUT = 8'h25;
+
+  logic [63:0] live [LIVE_LINES];
+  bit          live_mode = 1'b0;
+
+  initial
+    $readmemh("tests/cases/top_live.hex", live);
+
+  task automatic wait_ctl(input int cycles);
+    repeat (cycles)
+      @(posedge clk_ctl_out);
+  endtask
+
+  task automatic live_check();
+    logic [31:0] data;
+    logic [31:0] timer;
+    int          earlier [8];
+    int          hits;
+    int          number_a;
+    int          number_b;
+    int          page_a;
+    int          page_b;
+    int          owned;
+    int          ended;
+    int          polls;
+    checks++;
+    if (src868_count != 0)
+      fail("live check after 868 samples of this run");
+
+    // counts of the earlier steps are kept aside
+    read_counters();
+    earlier = count_total;
+    for (int part = 0; part < 4; part++) begin
+      reg_read(part_reg(part, P_HITS), data);
+      reg_read(part_reg(part, P_REPLACED), data);
+      reg_read(part_reg(part, P_REL_TIMEOUT), data);
+    end
+    expect_first_pass = 0;
+    expect_first_fail = 0;
+    expect_frames     = 0;
+
+    number_a = true_candidate(3, 0);
+    number_b = true_candidate(3, number_a + 1);
+    load_candidate(number_a, 0, page_a);
+    load_candidate(number_b, 0, page_b);
+    for (int part = 0; part < 4; part++) begin
+      reg_write(part_reg(part, P_THRESHOLD), {24'd0, live[part][7:0]});
+      reg_write(part_reg(part, P_SLOT_ENABLE), 32'(1 << live[part][11:8]));
+    end
+    write_record(number_a, 0);
+
+    // the stream from one phase of the scheduler's 16-cycle scan and of the
+    // clocks' common period of three clk_core cycles
+    reg_read(REG_TIMER, timer);
+    wait_ctl((LIVE_PHASE + 24 - int'(timer % 32'd48) / 2) % 24);
+    live_mode       = 1'b1;
+    src868_interval = 16'd1;
+    src868_enable   = 1'b1;
+
+    wait_ctl(LIVE_DELAY_A);
+    cands_record_skip = 1'b1;
+    post_candidate(number_a, 0, LIVE_SLOT, page_a, 1'b0);
+    cands_record_skip = 1'b0;
+    write_record(number_b, 0);
+    wait_ctl(LIVE_DELAY_B);
+    post_candidate(number_b, 0, LIVE_SLOT, page_b, 1'b0);
+
+    // The search ends before the second strobe.
+    wait_ctl(200);
+    for (int part = 0; part < 4; part++)
+      reg_write(part_reg(part, P_SLOT_ENABLE), 32'd0);
+    checks++;
+    if (src868_count >= int'(live[4][15:0]))
+      fail($sformatf("search ended at 868 sample %0d, not before sample %0d", src868_count, live[4][15:0]));
+
+    // hits and the replays
+    wait_ctl(1000);
+    hits = 0;
+    for (int part = 0; part < 4; part++) begin
+      reg_read(part_reg(part, P_HITS), data);
+      expect_equal($sformatf("HITS of partition %0d in the live check", part), data,
+                   32'(live[part][23:16]) + ((part == 0) ? 32'd2 : 32'd0));
+      reg_read(part_reg(part, P_REPLACED), data);
+      expect_equal($sformatf("REPLACED of partition %0d in the live check", part), data,
+                   (part == 0) ? 32'd1 : 32'd0);
+      hits += int'(live[part][23:16]);
+    end
+    check_frames();
+    checks++;
+    if (frames_checked != frames_expected)
+      fail("frame record of replay B missing in the live check");
+    read_counters();
+    owned = 0;
+    for (int part = 0; part < 4; part++) begin
+      reg_read(part_reg(part, P_POOL_STATUS), data);
+      owned += int'(data[22:16]);
+    end
+    expect_equal("HITS of the live check", 32'(count_total[0] - earlier[0]), 32'(hits + 2));
+    expect_equal("live hits merged or held", 32'(count_total[1] - earlier[1] + owned), 32'(hits));
+    expect_equal("FIRST_PASS of the live check", 32'(count_total[2] - earlier[2]), 32'(expect_first_pass));
+    expect_equal("FRAMES of the live check", 32'(count_total[5] - earlier[5]), 32'(expect_frames));
+    expect_equal("DROPS of the live check", 32'(count_total[6] - earlier[6]), 32'd1);
+    expect_equal("ERRORS of the live check", 32'(count_total[7] - earlier[7]), 32'd0);
+
+    // Every live candidate then ends at its slot's next sample by the
+    // time-out.
+    for (int part = 0; part < 4; part++)
+      reg_write(part_reg(part, P_TIMEOUT), 32'd1);
+    polls = 0;
+    do begin
+      ended = 0;
+      for (int part = 0; part < 4; part++) begin
+        reg_read(part_reg(part, P_POOL_STATUS), data);
+        ended += (data == 32'h0000_0060) ? 1 : 0;
+      end
+      polls++;
+    end while (ended < 4 && polls < 400);
+    src868_enable = 1'b0;
+    live_mode     = 1'b0;
+    checks++;
+    if (ended < 4)
+      fail("live candidates not ended by the time-out");
+    ended = 0;
+    for (int part = 0; part < 4; part++) begin
+      reg_read(part_reg(part, P_REL_TIMEOUT), data);
+      ended += int'(data[15:0]);
+    end
+    expect_equal("REL_TIMEOUT of the live candidates", 32'(ended), 32'(owned));
+    read_counters();
+    expect_equal("DROPS of the live candidates", 32'(count_total[6] - earlier[6]), 32'(owned + 1));
+    expect_equal("ERRORS after the live check", 32'(count_total[7] - earlier[7]), 32'd0);
+    count_total       = earlier;
+    expect_first_pass = 0;
+    expect_frames     = 0;
+    for (int part = 0; part < 4; part++) begin
+      reg_write(part_reg(part, P_TIMEOUT), 32'h0000_4E20);
+      reg_write(part_reg(part, P_THRESHOLD), 32'd22);
+      reg_write(part_reg(part, P_SLOT_ENABLE), 32'h0000_FFFF);
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1679,10 +1842,13 @@ module tralee_rx_tb;
         src169_enable = 1'b0;
     end
 
-  // model samples for the channelizer run, a counting pattern otherwise
-  always @(src868_count or chan_mode)
+  // model samples for the channelizer run, zeros on the 868 stream for the
+  // live check, a counting pattern otherwise
+  always @(src868_count or chan_mode or live_mode)
     if (chan_mode)
       src868_next = (src868_count < chan_868) ? chan[1 + src868_count][23:0] : 24'd0;
+    else if (live_mode)
+      src868_next = 24'd0;
     else
       src868_next = 24'(src868_count * 24'h010203);
 
