@@ -298,6 +298,12 @@ The bench therefore changes them at the 600th 868 sample and fails the run if
 that is done at the 832nd or later, which can complete an R2 slot sample of
 index 17.
 
+``tests/cases/top_live.hex`` holds the settings of the live check at the end
+of the maxframe run, which starts the 868 stream from reset with zeros: the
+threshold and the searching slot of each partition, the hits that the
+detector model gives for them before the R2 strobe of index 17, and the 868
+sample by which the search must be switched off (section 6.6).
+
 The runs are listed below.
 
 .. table:: Top-level runs
@@ -340,7 +346,16 @@ The runs are listed below.
                  within one slot and 10 across a channel edge) against the
                  models
    maxframe      a coded frame of 16 pages and an uncoded one of 8 pages,        DR-13
-                 a cancelled replay list
+                 a cancelled replay list. Then the live check (section 6.6):
+                 zeros on the 868 stream from reset, offered in every
+                 cycle. Slot 4 of partitions 0 to 2 searches at threshold
+                 12 and its three hits merge; slot 3 of partition 3
+                 searches at threshold 13 and must not hit. Two true
+                 uncoded replays on partition 0, slot 8, the second posted
+                 while the first one's kind 1 waits behind those merges:
+                 no error is counted and the second frame leaves. Hit,
+                 replacement and time-out counters of every partition and
+                 the top counters against the models
    resets        the runs reset_core, reset_ls and reset_both of earlier         DR-09
                  revisions, one after the other with all their checks:
                  rst_core_n alone for 5.0 ns at eight points of a 169
@@ -1098,6 +1113,130 @@ The check that the window holds 192 868 samples and the check that every
 planned candidate is posted were not seen to fail themselves, because the
 level and counter checks before them fail first on the same bad inputs.
 
+6.6 Live check of the top bench
+-------------------------------
+
+The sign-off mutant checks of tralee_rx in sections 6.1 and 6.3 left drawn
+mutants 5 and 23 of the first draw and 108 of the control draw to the unit
+and partition benches. The maxframe run now ends with a live check, which
+reaches 5 and 23 from the pins. Its thresholds, slots and expected hits come
+from the detector model (``python3 model/gen_top_vectors.py`` writes
+top_live.hex and leaves the other case files unchanged); the replays, their
+records and the counters follow the scheduler and pool specifications.
+
+Where the two changes sit. The mutant check reads the RTL with Yosys, which
+flattens the unpacked history array of u_hist with its last element at bit
+0, so bit 2353 (12 x 192 + 49) is bit 49 of slot 3, the register that loads
+when chip_slot is 3. Mutant 5 inverts the kind 1 flag that a hit of
+partition 0 noted (hit_before[0][1]) in the term of slot 8 of the clear of
+the readies that the hit takes along.
+
+Mutant 23 holds bit 1 of history value 12 of slot 3 in u_det3 at 1. Every
+value passes that position on its way to the older ones, so each history
+value six chips old or older reads with bit 1 set. On a 868 stream of zeros
+this moves the R2 metric at the first strobe (index 9): bins 12 to 15 agree
+in 13 chips instead of 12. Slot 3 of partition 3 searches at threshold 13
+and must not hit; with the change it does. The first sample after reset
+steps the phase by the CORDIC angle of a zero sample, which leaves a value
+of 1 in the history, and the second strobe (index 17) gives M = 13 without
+the change, so the search must be off before the 832nd 868 sample, which the
+run checks.
+
+Mutant 5 inverts the kind 1 flag noted by a hit of partition 0 on slot 8.
+Replay A on slot 8 passes its first check. Its accept leaves 3 cycles after
+the first of the three slot 4 hits reaches the pins, and its kind 1 comes 3
+cycles later, one cycle after partition 0's own hit, behind which it waits
+while the scheduler merges the others. Replay B on slot 8 reaches the pins
+10 cycles after the kind 1 and is taken 25 cycles after the accept, when the
+accept guard of 24 cycles has ended. B takes the waiting kind 1 along
+(scheduler specification, section 4.1) and must clear it, so B's record goes
+on with its own kind 0 and no error. With the change the kind 1 stays and
+meets B's record. The stream starts at one phase of the timer modulo 48
+clk_core cycles (the scheduler's 16-cycle scan and the clocks' common
+period), and the posts follow at fixed delays. The case works with the
+accept leaving 1 to 5 cycles after the first hit of the burst, and the start
+puts it at 3. At 7, B falls within the guard and its frame is lost; at -1,
+the kind 1 is taken before partition 0's hit arrives and the case passes
+with or without the change. B's post can move by four clk_ctl cycles either
+way.
+
+Mutant 108 holds slot_done of u_det3's pool at 0, so symbols that reach a
+done candidate are written instead of dropped. A replayed candidate drops
+every symbol anyway, so only a live candidate that was accepted and reached
+rel_words shows the change, and a live candidate takes an accept only once
+it is locked by its 256th symbol (pool specification, section 3). An N slot
+gives one symbol a chip, an R2 slot one every two chips, and a chip lasts
+25/6 detection samples (detector specification, section 3), so the first
+page takes at least 1,067 N slot samples or 2,134 R2 slot samples after the
+hit, and the symbols must carry a sync and a first block that passes the
+header trial. The channelizer takes the 169 stream at one sample every 44
+clk_core cycles at most, about one N slot sample every 2,800 cycles, so
+1,067 of them take 3.0 million clk_core cycles, about 65 times the maxframe
+run with the live check (46,092 cycles) and eight times all twelve runs
+together (375,000 cycles), or about four minutes of simulation at the speed
+of the chan run (63,566 cycles in 5.05 s), against the 40 s that the
+sign-off bench check aims at for all runs. The change is not equivalent, because the extra symbols are
+written past rel_words, into further pages, and a word completed there
+issues kind 1 again; det_group_tb catches it (section 6.1). It stays a
+survivor of the top check, listed in section 7.
+
+Each change was built by hand into a copy of the RTL outside the
+repository, on its own instance only, and all twelve runs were run on the
+copy and on the unchanged RTL with the same build (Verilator 5.046, -O1,
+four runs at a time). The unchanged RTL passed all twelve runs in 29.4 s of
+processor time, the maxframe run in 3.51 s; the maxframe run on each copy
+gave:
+
+.. table:: Hand-made copies of the surviving changes in the top bench
+
+   =======  ================================  ====================  =========================================
+   Number   Change in the copy                Bench before          maxframe with the live check
+   =======  ================================  ====================  =========================================
+   5        kind 1 flag of a partition 0 hit  12 of 12 runs pass    fails: ERRORS of the live check reads 1,
+            inverted in the clear of slot 8                         expected 0
+   23       history bit 49 of slot 3 in       12 of 12 runs pass    fails: HITS of partition 3 in the live
+            u_det3 stuck at 1                                       check reads 1, expected 0
+   108      slot_done read as 0 in u_det3's   12 of 12 runs pass    passes
+            pool
+   =======  ================================  ====================  =========================================
+
+The maxframe run on the unchanged RTL and on copies 5 and 23 gave the same
+result with four other simulator seeds (2, 3, 7 and 11, with random initial
+values). The live check adds 31,132 clk_core cycles and 428 checks to the
+maxframe run (14,960 to 46,092 cycles, 1,497 to 1,925 checks).
+
+The sign-off function checks were then run on this bench with the power
+configuration, whose design is ``designs/tralee_rx.json``, from the
+repository root into a folder of their own:
+
+.. code-block:: sh
+
+   signoff run signoff/tralee_rx_power.toml --only bench,coverage,mutants \
+       -j 8 --out FOLDER
+
+Each passed, as listed below (signoff 1.6d, 957 s in all).
+
+.. table:: Sign-off function checks of the top bench with the live check
+
+   ========================  ==========================================
+   Item                      tralee_rx_power_load_wide
+   ========================  ==========================================
+   bench                     12 of 12 runs pass (17 items), 34.3 s of
+                             runs (maxframe 4.15 s)
+   lines                     97.29 % (3,592 of 3,692)
+   branches                  96.50 % (1,546 of 1,602)
+   mutants, all              30 of 30 (5 and 23 caught by maxframe)
+   mutants, control          17 of 20 (survivors 91, 104 and 108)
+   ========================  ==========================================
+
+Mutants 91 and 104 are proved equivalent by ``make mutant-proofs``
+(section 6.3); 108 is the one survivor that the top bench does not reach.
+The twelve runs took 34.3 s of processor time together, under the 40 s
+that the sign-off bench check aims at. Without the live check the same runs
+took 45.5 s and 34.8 s in the two checks of section 6.5, so the time moves
+with the machine's load by more than the live check adds (about 2.4 s in
+this check: maxframe 4.15 s against 1.76 s there).
+
 7. Not covered
 ==============
 
@@ -1153,35 +1292,31 @@ outside the sign-off benches on the routed netlists or the RTL.
   without cfg_ack). Every partition answers in fixed time, so the time-out and
   its counter cannot be reached from the pins.
 * Surviving drawn mutants of the top check of section 6.1, listed below
-  with the reason that no top-level run reaches them and the bench that
+  with the reason that no top-level run reached them and the bench that
   catches the same change. Since section 6.3 the top bench catches 8 and 24
-  as well, and mutants 91 and 104 are proved equivalent.
+  as well, and mutants 91 and 104 are proved equivalent. Since section 6.6
+  it catches 5 and 23; 108 stays out of its reach.
 
   .. table:: Surviving drawn mutants of tralee_rx
 
      =======  =================================  =============================================
      Number   Change                             Reason
      =======  =================================  =============================================
-     5        the noted kind 1 flag of a hit of  A kind 1 must reach partition 0's events in
-              partition 0 inverted when the hit  the cycle of a hit of its slot, or while that
-              is taken                           hit waits for the processor, a few
-                                                 cycles. A kind 1 follows an accept, so only a
-                                                 replay post timed to the cycle against the
-                                                 end of a header trial reaches it. sched_tb
-                                                 catches it (section 6.1).
+     5        the noted kind 1 flag of a hit of  Caught by the live check of the maxframe run
+              partition 0 on slot 8 inverted     (section 6.6): a replay taken after the
+              when the hit is taken              accept guard while the kind 1 still waits
+                                                 behind merges of live hits. sched_tb catches
+                                                 it as well.
      8        a waiting logical request not      A hit or kind 2 of the request's slot must
               fenced when its slot's candidate   reach the pins in the one or two cycles in
               ends at the pins                   which a write of a full decode waits in the
                                                  arbiter's register, which the AXI4-Lite port
                                                  cannot place. sched_tb catches it.
-     23       history bit 49 of slot 12 in       The bit is value 12 of the history, six chips
-              u_det3 stuck at 1                  old. The chan run gives ten N slot samples a
-                                                 channel, so its windows hold about two chips
-                                                 and the change moves only bins 12 to 15 of
-                                                 an N slot, which stay below the threshold.
-                                                 About 28 detection samples of the slot, 1,800
-                                                 samples of the 169 stream, would be needed.
-                                                 det_group_tb catches it.
+     23       history bit 49 of slot 3 in        Caught by the live check of the maxframe run
+              u_det3 stuck at 1 (bit 2353 of     (section 6.6): every value six chips old or
+              the flattened history)             older reads with bit 1 set, which gives the
+                                                 R2 slot M = 13 instead of 12 at its first
+                                                 strobe on a stream of zeros.
      24       bit 0 of the sum of chips 18 and   Partition 2 does not search in the chan run.
               19 in lane 2 of u_det2's           A probe of the models with partition 2
               correlator inverted                searching at thresholds 11 to 13 found that
@@ -1204,9 +1339,12 @@ outside the sign-off benches on the routed netlists or the RTL.
                                                  cannot see this.
      108      slot_done of u_det3's pool stuck   Symbols of a live candidate that was accepted
               at 0                               and filled are then kept. A live first page
-                                                 needs 256 symbols, about 1,070 N slot samples
-                                                 or 6 million clk_core cycles, before its
-                                                 header trial. det_group_tb catches it.
+                                                 needs 256 symbols, at least 1,067 N slot
+                                                 samples or 3.0 million clk_core cycles at the
+                                                 channelizer's highest rate, before its header
+                                                 trial (section 6.6), eight times the cycles of
+                                                 all twelve runs. Not equivalent.
+                                                 det_group_tb catches it.
      =======  =================================  =============================================
 
 * The one surviving drawn mutant of the partition check, number 25, which

@@ -200,6 +200,35 @@ trial at placement was run, so every saving there is an estimate.
   histories are filled.
 * The partition's windows hold only the end of each sync word, and their
   slot samples are evenly spaced rather than in the channelizer's groups.
-* The top bench's twelve runs took 45.5 s together in the last bench check,
-  over the 40 s aim (a note of the command, not a failure).
+* The top bench's twelve runs took 45.5 s together in the bench check of
+  the workloads, over the 40 s aim (a note of the command, not a failure);
+  with the live check they took 34.3 s in the check of section 5.
 * Glitch power is not counted, as the check states.
+
+5. Top bench with the live check
+================================
+
+The maxframe run of the top bench ends with a live check from reset on a
+868 stream of zeros (doc/verification.rst, section 6.6), written so that the
+top bench catches drawn mutants 5 and 23 from the pins. The function checks
+ran on the bench of commit a7e4dad with the power configuration, whose
+design is ``designs/tralee_rx.json``, into a folder of their own (signoff
+1.6d, -j 8). Excerpt of the command's output:
+
+.. code-block:: text
+
+   PASS  bench        17 of 17 items passed, 125 s
+   PASS  coverage     3 of 3 items passed, 144 s
+   PASS  mutants      2 of 2 items passed, 956 s
+           note: survivor 91 (control): rtl/det_group/det_pool.sv:1138: u_det0.u_pool.port_write is never reset
+           note: survivor 104 (control): rtl/top/regs.sv:263: the case match for 'BUS_IDLE: begin' stuck at 0, in the logic of u_regs.waited
+           note: survivor 108 (control): rtl/det_group/det_pool.sv:362: u_det3.u_pool.slot_done stuck at 0
+   figures: bench_header_cycles=244 bench_frame_cycles=4193 bench_window_start_ns=3.0108e+05 bench_window_end_ns=4.0107e+05
+
+Its report gives 34.3 s of RTL simulation for the twelve runs, lines
+97.29% and branches 96.50%, 30 of 30 mutants of the first draw (5 and 23
+caught by test=maxframe) and 17 of 20 of the control draw. Mutants 91 and
+104 are proved equivalent by ``make mutant-proofs``. Mutant 108 is not
+equivalent and is out of the top bench's reach (doc/verification.rst,
+sections 6.6 and 7). The power workloads are runs other than maxframe, so
+the power figures of section 2 stand. The partition bench did not change.

@@ -96,13 +96,18 @@ figures are nominal.
 | Partition cells (bound 1.5 x 34,000) | 51,000 | R11: 35,504 synthesized | sign-off, size |
 | Top cells | 52,000 planned | 54,689 synthesized | sign-off, size |
 | Coverage, lines and branches | 90% | R11c: partition 98.8% and 98.5%, top 96.8% and 95.9% | sign-off, coverage |
-| Mutants caught | 26 of 30, 14 of 20 | R11c: partition 29 of 30, 20 of 20; top 28 of 30, 17 of 20, and 91 and 104 proved equivalent | sign-off, mutants; make mutant-proofs |
+| Mutants caught | 26 of 30, 14 of 20 | R11c: partition 29 of 30, 20 of 20; top 28 of 30, 17 of 20, and 91 and 104 proved equivalent. Main's top bench with the live check: 30 of 30, 17 of 20 (runs/r12_power.rst, section 5) | sign-off, mutants; make mutant-proofs |
 
 Known faults and weaknesses, besides the pending rows:
 
-- The top's surviving mutants 5, 23 and 108 are killed only by unit or
-  partition benches (doc/verification.rst, section 7); the proof of mutant
-  104 rests on the partitions' acknowledge timing.
+- The top's drawn mutant 108 (slot_done of u_det3's pool stuck at 0) is
+  killed only by the partition bench: it shows only after a live candidate
+  has locked its first page, at least 1,067 N slot samples or 3.0 million
+  clk_core cycles from the pins, eight times all top runs together
+  (doc/verification.rst, sections 6.6 and 7). Mutants 5 and 23 are caught
+  by the top bench since the live check of its maxframe run; in release
+  1.1's bench they survive. The proof of mutant 104 rests on the
+  partitions' acknowledge timing.
 - When the nearer R2 sub-band hits one strobe earlier than the farther one,
   its profile rank is taken at the earlier strobe and can lose the merge;
   no frame was lost by it in 60 seeds (design review, E-2).
@@ -118,8 +123,11 @@ Known faults and weaknesses, besides the pending rows:
   0.6 s of candidate traffic into 100 us, so the decoders' share is an upper
   bound (specification, section 6.2). Clocking is 88 to 92% of each figure; the
   specification's section 6.4 budgets the next release's gating.
-- The top bench's twelve runs took 45.5 s together in the last bench check,
-  over the 40 s aim.
+- The top bench's twelve runs took 34.3 s together in the last bench check
+  (runs/r12_power.rst, section 5), and 45.5 s in an earlier one on a loaded
+  machine, over the 40 s aim; the live check depends on the cycle of its
+  replays against the scheduler's scan, which it sets from the timer
+  (doc/verification.rst, section 6.6).
 - The kit's extra DRC rules are not run; density is not checked.
 - The top's equivalence proof leaves out shift mode, the scan outputs and
   glitches.
