@@ -193,3 +193,15 @@ ECO's leaves. The flat check should then fail on a new flop outside the
 range of the start's sinks. The fast-corner hold of the partition fell from
 +0.086 to +0.062 ns in R11c, and whether the early new flops cause it was
 not traced.
+
+6. Partition timing views, one corner a session
+===============================================
+
+The partition's timing views are written one corner a session (make writes
+each with CORNERS set to that corner alone, flow/det_group/abstract.tcl),
+since with several corners loaded the fast view would carry the slow
+corner's clock-to-output and hide hold misses at the top. The views of
+ECO 1 that R11c's top was timed on were read again: the 364 rising-edge
+output arcs give cell_rise values of 1.019 to 2.630 ns in the fast view,
+1.519 to 3.961 ns in the typical view and 2.375 to 6.139 ns in the slow
+view, so each view carries its own corner's delays.
