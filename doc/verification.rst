@@ -1232,10 +1232,12 @@ Each passed, as listed below (signoff 1.6d, 957 s in all).
 Mutants 91 and 104 are proved equivalent by ``make mutant-proofs``
 (section 6.3); 108 is the one survivor that the top bench does not reach.
 The twelve runs took 34.3 s of processor time together, under the 40 s
-that the sign-off bench check aims at. Without the live check the same runs
-took 45.5 s and 34.8 s in the two checks of section 6.5, so the time moves
-with the machine's load by more than the live check adds (about 2.4 s in
-this check: maxframe 4.15 s against 1.76 s there).
+that the sign-off bench check aims at, and 42 s in the same check inside
+CI's command on a fresh clone of commit 1c6da4a, where the check notes that
+it is over 40 s. Without the live check the same runs took 45.5 s and 34.8 s
+in the two checks of section 6.5, so the time moves with the machine's load
+by more than the live check adds (about 2.4 s in this check: maxframe
+4.15 s against 1.76 s there).
 
 7. Not covered
 ==============

@@ -232,3 +232,9 @@ caught by test=maxframe) and 17 of 20 of the control draw. Mutants 91 and
 equivalent and is out of the top bench's reach (doc/verification.rst,
 sections 6.6 and 7). The power workloads are runs other than maxframe, so
 the power figures of section 2 stand. The partition bench did not change.
+
+CI's command (.ci/run, ``make ci``) on a fresh clone of commit 1c6da4a
+with an empty home passed in 2,488 s. Its top function checks gave the
+same survivors (91, 104 and 108 of the control draw, none of the first),
+and its bench check noted that the twelve runs took 42 s, over the 40 s
+aim, on a machine shared with its other jobs.

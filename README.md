@@ -124,8 +124,8 @@ Known faults and weaknesses, besides the pending rows:
   bound (specification, section 6.2). Clocking is 88 to 92% of each figure; the
   specification's section 6.4 budgets the next release's gating.
 - The top bench's twelve runs took 34.3 s together in the last bench check
-  (runs/r12_power.rst, section 5), and 45.5 s in an earlier one on a loaded
-  machine, over the 40 s aim; the live check depends on the cycle of its
+  (runs/r12_power.rst, section 5) and 42 s in the same check inside CI's
+  command, over the 40 s aim; the live check depends on the cycle of its
   replays against the scheduler's scan, which it sets from the timer
   (doc/verification.rst, section 6.6).
 - The kit's extra DRC rules are not run; density is not checked.
