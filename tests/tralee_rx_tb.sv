@@ -1128,6 +1128,59 @@ module tralee_rx_tb;
     $display("chan: %0d live hits, %0d merges", chan[detect_base + 9][15:0], chan[detect_base + 10][15:0]);
   endtask
 
+  // Battery backup in the middle of the channelizer run. After the 880th
+  // 868 sample, past the last R2 strobe that the live detection reads, the
+  // mode goes to nonly and clk_hs stops for 2 us while the next 868 beat is
+  // held offered. clk_hs then starts, the mode goes back to wide, and from
+  // then on the source offers a beat in every clk_hs cycle, so that the held
+  // beat is taken at the first edge with s868_tready high and the next ones
+  // at the edges after it. Every beat must reach the channelizer: the
+  // captures and slot levels that follow are compared with the model, which
+  // takes the 868 samples in one sequence. A gate that stopped the input or
+  // the channelizer in nonly and opened a cycle after s868_tready rose would
+  // lose a beat here (specification, section 6.4, T-2).
+  localparam int CHAN_BACKUP_AT = 880;
+  bit            chan_backup_done = 1'b0;
+
+  task automatic chan_battery_backup();
+    int  ls_edges;
+    int  hs_edges;
+    real delay_ns;
+    int  taken;
+    wait (src868_count >= CHAN_BACKUP_AT);
+    @(posedge clk_hs);
+    #(period_ns / 5.0);
+    mode_nonly = 1'b1;
+    measure_switch(2, ls_edges, hs_edges, delay_ns);
+    check_to_nonly(ls_edges, delay_ns, 1'b0, 0.0);
+    #400;
+    hs_running = 1'b0;
+    #2000;
+    checks++;
+    if (s868_tvalid !== 1'b1 || s868_tready !== 1'b0)
+      fail($sformatf("battery backup in the chan run: s868_tvalid %b, s868_tready %b", s868_tvalid, s868_tready));
+    taken = src868_count;
+    hs_running = 1'b1;
+    #100;
+    src868_interval = 16'd1;
+    mode_nonly = 1'b0;
+    measure_switch(1, ls_edges, hs_edges, delay_ns);
+    check_to_wide(hs_edges, delay_ns);
+    checks++;
+    if (src868_count != taken)
+      fail($sformatf("%0d 868 beats taken before clk_core ran from clk_hs", src868_count - taken));
+    // hs_selected rises at the second clk_core edge from clk_hs: the held
+    // beat and the two after it are taken by the fifth
+    repeat (5)
+      @(posedge clk_hs);
+    #1;
+    checks++;
+    if (src868_count < taken + 3)
+      fail($sformatf("%0d 868 beats taken in the first five clk_hs cycles after the switch to wide, expected 3 or more",
+                     src868_count - taken));
+    chan_backup_done = 1'b1;
+  endtask
+
   task automatic run_chan();
     int          slots [4];
     bit          armed_part [4];
@@ -1148,6 +1201,9 @@ module tralee_rx_tb;
     // of chan_b is held off by its ready and samples meet result writes.
     src169_interval = 16'd1;
     stream_start();
+    fork
+      chan_battery_backup();
+    join_none
 
     // captures, round robin over the slots of every partition
     captured = 0;
@@ -1202,6 +1258,9 @@ module tralee_rx_tb;
     checks++;
     if (!detect_done)
       fail("search never switched over");
+    checks++;
+    if (!chan_backup_done)
+      fail("battery backup of the chan run not completed");
     detect_check();
     $display("chan: %0d captures compared (R2 %0d even, %0d odd), %0d 868 and %0d 169 samples", captured,
              chan_r2_even, chan_r2_odd, src868_count, src169_count);
