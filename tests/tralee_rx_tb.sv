@@ -1143,10 +1143,12 @@ module tralee_rx_tb;
   bit            chan_backup_done = 1'b0;
 
   task automatic chan_battery_backup();
-    int  ls_edges;
-    int  hs_edges;
-    real delay_ns;
-    int  taken;
+    int      ls_edges;
+    int      hs_edges;
+    real     delay_ns;
+    realtime start_ns;
+    int      taken;
+    int      edge_number;
     wait (src868_count >= CHAN_BACKUP_AT);
     @(posedge clk_hs);
     #(period_ns / 5.0);
@@ -1164,20 +1166,26 @@ module tralee_rx_tb;
     #100;
     src868_interval = 16'd1;
     mode_nonly = 1'b0;
+    start_ns = $realtime;
     measure_switch(1, ls_edges, hs_edges, delay_ns);
     check_to_wide(hs_edges, delay_ns);
     checks++;
     if (src868_count != taken)
       fail($sformatf("%0d 868 beats taken before clk_core ran from clk_hs", src868_count - taken));
-    // hs_selected rises at the second clk_core edge from clk_hs: the held
-    // beat and the two after it are taken by the fifth
-    repeat (5)
-      @(posedge clk_hs);
-    #1;
-    checks++;
-    if (src868_count < taken + 3)
-      fail($sformatf("%0d 868 beats taken in the first five clk_hs cycles after the switch to wide, expected 3 or more",
-                     src868_count - taken));
+    // hs_selected, and with it s868_tready, rises at the second clk_core
+    // edge from clk_hs (clocking specification, section 2.2), so the held
+    // beat is taken at the third and the next two at the fourth and fifth.
+    // The source counts a beat after the falling edge that follows it.
+    for (int beat = 0; beat < 3; beat++) begin
+      wait (src868_count == taken + beat + 1);
+      edge_number = $rtoi((u_clocks.hs_rise - start_ns - delay_ns) / period_ns + 0.5) + 1;
+      checks++;
+      if (edge_number != beat + 3) begin
+        fail($sformatf("868 beat %0d after the switch to wide taken at clk_core edge %0d from clk_hs, expected %0d",
+                       beat, edge_number, beat + 3));
+        break;
+      end
+    end
     chan_backup_done = 1'b1;
   endtask
 
