@@ -279,11 +279,11 @@ budget correct. Its findings are listed below.
            u_vit0 busy for about 12,800 and u_vit1 for               stated, and T-1 counts about 10 mW there
            about 3,900 of the 38,874 cycles; T-1 then                (peak estimate 86 mW). A saturated burst
            saves about 10 mW at the peak, not little.                stays open.
-   W-2     T-2 claimed the channelizer's start-up absorbs  serious   u_in868's open, beat and skid registers       A bench case of the next release
-           the wake-up, but after a switch to wide                   stay ungated; the next release's bench        (section 6.4, table of enables)
-           s868_tready rises on the second clk_hs edge               switches to wide with s868_tvalid held
-           and there is no start-up; with the gate                   high and checks the first beats.
-           enable one register later a beat at the third
+   W-2     T-2 claimed the channelizer's start-up absorbs  serious   u_in868's open, beat and skid registers       Top bench, chan run (battery backup
+           the wake-up, but after a switch to wide                   stay ungated; the bench to be locked          after the 880th 868 sample); seen
+           s868_tready rises on the second clk_hs edge               switches to wide with s868_tvalid held        failing on a copy that loses that
+           and there is no start-up; with the gate                   high and checks the first beats against       beat (verification plan, section
+           enable one register later a beat at the third             the model.                                    6.7)
            edge would be lost.
    W-3     Decoder busy shares (33.6/18.0%, 45.5/30.9%)    minor     The R12 power runs' own shares (32.6/17.7%,   runs/r12_power.rst, section 2
            came from an earlier run, not from R12.                   44.6/30.2%); T-1, the sums and margins

@@ -429,9 +429,11 @@ timing check see them as tree cells.
    T-2   hs_selected, registered on clk_core, so    one cycle   u_in868's open, beat and skid registers
          the branch runs exactly while clk_core is              stay ungated, so the first beats after a
          clk_hs                                                 switch to wide are taken and wait there
-                                                                until the branch runs; a bench case
-                                                                switches to wide with s868_tvalid held
-                                                                high and checks the first beats
+                                                                until the branch runs; the chan run of
+                                                                the top bench switches to wide with
+                                                                s868_tvalid held high, takes a beat in
+                                                                every cycle and checks every sample
+                                                                against the model
    T-3   each register's own write condition        none        inferred per register by synthesis
    ====  =========================================  ==========  =========================================
 

@@ -344,7 +344,12 @@ The runs are listed below.
                  release counters and the owned pages of every partition
                  and the eight top counters (38 hits, 14 merges, 4 of them
                  within one slot and 10 across a channel edge) against the
-                 models
+                 models. After the 880th 868 sample, battery backup: nonly
+                 with clk_hs stopped for 2 us and the next 868 beat held
+                 offered, then wide again with a beat offered in every
+                 clk_hs cycle; the first three beats are taken within five
+                 clk_hs cycles and every later capture and level is
+                 compared with the model (section 6.7)
    maxframe      a coded frame of 16 pages and an uncoded one of 8 pages,        DR-13
                  a cancelled replay list. Then the live check (section 6.6):
                  zeros on the 868 stream from reset, offered in every
@@ -1238,6 +1243,52 @@ it is over 40 s. Without the live check the same runs took 45.5 s and 34.8 s
 in the two checks of section 6.5, so the time moves with the machine's load
 by more than the live check adds (about 2.4 s in this check: maxframe
 4.15 s against 1.76 s there).
+
+6.7 Battery backup in the chan run
+----------------------------------
+
+The recovery budget's change T-2 stops u_chan_a in battery backup behind a
+gate whose enable is hs_selected, registered on clk_core, and keeps u_in868's
+open, beat and skid registers ungated (specification, section 6.4; design
+review, W-2). After a switch to wide, s868_tready rises with hs_selected at
+the second clk_core edge from clk_hs, so a beat can be taken at the third
+edge, before such a gate has opened. The bench that is locked for the next
+release therefore checks this now: after the 880th 868 sample of the chan
+run, past the R2 strobe of index 17 that the live detection reads, the mode
+goes to nonly, clk_hs stops for 2 us with the next 868 beat held offered,
+clk_hs starts again and the mode goes back to wide. From then on the 868
+source offers a beat in every clk_hs cycle. The run checks that s868_tready
+is low in battery backup, that no beat is taken before clk_core runs from
+clk_hs, that the held beat is taken at the third clk_core edge from clk_hs
+and the next two at the fourth and fifth, and that every later capture and
+the final level of every slot equal the channelizer model, which takes the
+960 samples as one sequence. The model's hits, merges and counters of the
+live detection are unchanged by the excursion.
+
+Each check was seen to fail on a copy of the RTL outside the repository, in
+which only u_in868 was changed, as listed below (Verilator 5.046, -O1, the
+chan run alone).
+
+.. table:: Checks of the battery backup seen failing
+
+   =======================================  ===================================================
+   Copy of u_in868                          chan run
+   =======================================  ===================================================
+   the beat and skid registers gated by     fails: register 0x1040 (LEVEL0 of partition 1)
+   hs_selected registered once more, so     reads 0x483f4381, model 0x49454481
+   the beat at the third edge is taken
+   and lost
+   s868_tready one clk_core cycle later     fails: 868 beat 0 after the switch to wide taken at
+   than hs_selected                         clk_core edge 4 from clk_hs, expected 3
+   s868_tready without hs_selected          fails first on the bench's clock monitor:
+                                            s868_tready high at a clk_hs edge without clk_core
+   =======================================  ===================================================
+
+The unchanged RTL passed all twelve runs in the same build. The two checks
+of s868_tready before the switch (low in battery backup, no beat before
+clk_core runs from clk_hs) were not seen failing on their own: the copy that
+drives s868_tready without hs_selected is stopped first by the clock
+monitor. The excursion adds about 2.6 us of simulated time to the chan run.
 
 7. Not covered
 ==============
