@@ -1289,6 +1289,11 @@ of s868_tready before the switch (low in battery backup, no beat before
 clk_core runs from clk_hs) were not seen failing on their own: the copy that
 drives s868_tready without hs_selected is stopped first by the clock
 monitor. The excursion adds about 2.6 us of simulated time to the chan run.
+CI's command on a fresh clone of commit 6ef332a ran the sign-off function
+checks on this bench: bench 17 of 17 items with the twelve runs in 42.5 s
+(noted as over 40 s), lines 97.29%, branches 96.50%, mutants 30 of 30 and
+17 of 20 with the same survivors as in section 6.6 (runs/r12_power.rst,
+section 5).
 
 7. Not covered
 ==============

@@ -238,3 +238,26 @@ with an empty home passed in 2,488 s. Its top function checks gave the
 same survivors (91, 104 and 108 of the control draw, none of the first),
 and its bench check noted that the twelve runs took 42 s, over the 40 s
 aim, on a machine shared with its other jobs.
+
+The chan run then gained the battery backup of the verification plan,
+section 6.7 (commits e0e76bc and d2ef87f), which design review W-2 had left
+to the next release's bench. CI's command on a fresh clone of commit
+6ef332a with an empty home passed in 2,286 s. Excerpt of its top function
+checks:
+
+.. code-block:: text
+
+   PASS  bench        17 of 17 items passed, 137 s
+           note: the runs took 43 s in all; over 40 s makes gatesim and mutants slow
+   PASS  coverage     3 of 3 items passed, 172 s
+   PASS  mutants      2 of 2 items passed, 958 s
+           note: survivor 91 (control): rtl/det_group/det_pool.sv:1138: u_det0.u_pool.port_write is never reset
+           note: survivor 104 (control): rtl/top/regs.sv:263: the case match for 'BUS_IDLE: begin' stuck at 0, in the logic of u_regs.waited
+           note: survivor 108 (control): rtl/det_group/det_pool.sv:362: u_det3.u_pool.slot_done stuck at 0
+
+Its report gives 42.5 s of RTL simulation, lines 97.29% and branches
+96.50%, 30 of 30 and 17 of 20 mutants (5 and 23 caught by test=maxframe).
+The partition's function checks passed unchanged (29 of 30 with survivor
+25, which the verification plan, section 7, shows to be equivalent by the
+pool's rules, and 20 of 20). This is the bench to be locked for the next
+release.

@@ -123,9 +123,10 @@ Known faults and weaknesses, besides the pending rows:
   0.6 s of candidate traffic into 100 us, so the decoders' share is an upper
   bound (specification, section 6.2). Clocking is 88 to 92% of each figure; the
   specification's section 6.4 budgets the next release's gating.
-- The top bench's twelve runs took 34.3 s together in the last bench check
-  (runs/r12_power.rst, section 5) and 42 s in the same check inside CI's
-  command, over the 40 s aim; the live check depends on the cycle of its
+- The top bench's twelve runs took 42.5 s together in the bench check
+  inside CI's command on the bench to be locked (runs/r12_power.rst,
+  section 5), over the 40 s aim, and 34.3 s before the chan run's battery
+  backup on a less loaded machine; the live check depends on the cycle of its
   replays against the scheduler's scan, which it sets from the timer
   (doc/verification.rst, section 6.6).
 - The kit's extra DRC rules are not run; density is not checked.
