@@ -150,11 +150,16 @@ that clears when read (scheduler specification, section 7).
    0x008    MERGE_WINDOW  RW      0x00000004  [7:0] window in samples
    0x00C    CODED_SLOTS   RW      0x0000FC00  [15:0] slot s carries coded frames
    0x010    STATUS        RO      0x00000000  [0] u_vit0, [1] u_vit1, [2] u_crc,
-                                              [3] u_frame busy with a job
+                                              [3] u_frame busy with a job, from its
+                                              dispatch, also while the job waits for
+                                              FIFO room
    0x014    QUEUE         RO      0x00000000  [6:0] records in use, [14:8] waiting
                                               first, [22:16] waiting full or check,
-                                              [30:24] waiting copy
-   0x018    FIFO_LEVEL    RO      0x00000000  [9:0] committed words in the output FIFO
+                                              [30:24] waiting copy, not yet dispatched
+                                              to u_frame
+   0x018    FIFO_LEVEL    RO      0x00000000  [9:0] committed words not yet read by
+                                              the stream; up to five more wait in its
+                                              buffer and output register
    0x01C    TIMER         RO      0x00000000  clk_core cycles since reset
    0x020    WIN_SELECT    RW      0x00000000  [1:0] partition, [3:2] page bank
    0x024    WIN_LOW       RW      0x00000000  low half for the next window write
@@ -171,8 +176,15 @@ that clears when read (scheduler specification, section 7).
 CODED_SLOTS applies to the same slot in all four partitions and must match the
 per-slot coded bits of the partitions' configuration. The value is taken at
 each hit. STATUS, FIFO_LEVEL and TIMER are at most one clk_ctl cycle old.
-QUEUE can miss a change made up to 128 clk_core cycles before the read
-(scheduler specification, section 7).
+
+QUEUE is summed by the scheduler's scan, which passes over the records in 16
+clk_core cycles and publishes its sums at the end of each pass (scheduler
+specification, section 8). A change made just after the scan has passed its
+record is counted in the next pass and published at most 31 cycles later.
+The status registers load the sums at the next clk_ctl falling edge, at most
+two cycles after that, and a read returns what they held before the clk_ctl
+edge that raises rvalid. A read can therefore miss a change made up to 32
+clk_core cycles before that edge.
 
 4.2 Page window
 ---------------
@@ -231,7 +243,8 @@ answered. The latency from the clk_ctl edge that completes the last handshake
    top register, DECERR        1
    window low-half write       1
    counter read                3
-   partition space             2 plus the partition's answer, at most 33
+   partition space             3, or 33 with SLVERR where cfg_ack does
+                               not come
    page window                 4 or more, with the page port's waits
    ==========================  ==========================================
 

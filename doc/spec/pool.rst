@@ -164,7 +164,7 @@ the partition's replay list, one REPLAY_APPEND write each, in frame order.
 A REPLAY_POST write then names the last page and the slot. The listed pages
 and the posted page, in that order, become the page list of a new candidate
 on that slot, so a replay holds 1 to 16 pages. Every page is full, so the
-candidate has 256 words for each page, is locked at once and issues kind 0.
+candidate has 16 words for each page, is locked at once and issues kind 0.
 A frame of one page needs no append.
 
 A replayed candidate takes no symbols from the stream, and it is not ended by

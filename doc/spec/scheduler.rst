@@ -124,8 +124,9 @@ A hit replaces whatever the record holds, in any state, because the partition
 starts a new candidate for every hit it sends (a live hit only while the slot
 has no locked candidate, a replay at any time) and has then already dropped
 the old one. A rdy kind 2 (the partition ended the candidate and released its
-pages) empties the record. Both count the old candidate in DROPS if it had
-passed HIT.
+pages) empties the record. A rdy kind 2 counts the old candidate in DROPS in
+every state but EMPTY, and a replacing hit counts it only if it had passed
+HIT.
 
 Events that a state does not expect are counted in ERRORS and leave the record
 unchanged: a rdy kind 0 outside HIT and a rdy kind 1 outside FILL. A rdy kind
@@ -502,8 +503,9 @@ event is lost or counted twice.
 
 The queue occupancy (records in use, waiting first, waiting full or check,
 waiting copy) is summed by the scan of section 4.2 and published at the end of
-each pass. A count can therefore miss a change made up to 32 cycles before it
-is read.
+each pass. A read of QUEUE can therefore miss a change made up to 32 clk_core
+cycles before the clk_ctl edge that raises its rvalid (interface
+specification, section 4.1).
 
 9. Register side
 ================
