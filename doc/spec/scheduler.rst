@@ -51,7 +51,9 @@ The replay flag and the words A and B are written when the hit arrives at the
 pins, before the processor takes it. A hit therefore overwrites these fields
 even if it is later dropped or loses a merge. This is harmless because every
 hit ends the slot's earlier candidate at the partition. The length is written
-when the first block passes. Whether a record is coded is bit s of
+when the first block passes and again when the decoded check of a coded frame
+passes. The first gives the coded length with the tail byte (F + 1), the
+second the frame length F that goes out. Whether a record is coded is bit s of
 CODED_SLOTS when it is read, so CODED_SLOTS must not change while candidates
 are live. The cycle timer is a 32-bit count of clk_core cycles from reset,
 readable in TIMER. One unit of the time field is 65,536 cycles (0.569 ms in
@@ -350,6 +352,7 @@ The operations take the cycles below. The last cycle writes the record.
    hit without a merge candidate           2       none
    hit with a merge candidate              9       read B of the hit and both neighbours
    result                                  4       read C, and write C on a first-block pass
+                                                   and on a decoded-check pass
    start                                   4       read C for the length
    ======================================  ======  ==========================================
 

@@ -1074,7 +1074,8 @@ module sched
             end
             RUN_CHECK: begin
               if (op_pass) begin
-                x_own_next = WAIT_COPY;
+                x_own_next  = WAIT_COPY;
+                x_length_we = 1'b1;
               end else begin
                 x_rel_own              = 1'b1;
                 x_count[CNT_FULL_FAIL] = 3'd1;
