@@ -192,8 +192,8 @@ clocking specification, section 2.3.
 
 rst_core_n and rst_ls_n are asynchronous and active low, and may be released
 in any order. Each must be held for at least 39.06 ns, three clk_ls cycles,
-so that the other side of the 169 FIFO has seen it (clocking specification,
-section 5.3). Pulses of 1 ns to 5 ns passed the tests but are not guaranteed.
+which for rst_ls_n lets the read side of the 169 FIFO see it (clocking
+specification, section 5.3). Pulses of 1 ns to 5 ns passed the tests but are not guaranteed.
 While scan_mode is high both resets are held inactive inside the block. What
 each reset clears and how the ports behave are listed below.
 
@@ -203,16 +203,16 @@ each reset clears and how the ports behave are listed below.
    Reset        Clears                                  Ports and release
    ===========  ======================================  =============================================
    rst_core_n   Every clk_core and clk_ctl register of  Both mux arms close, so clk_core and the
-                the top and of the four partitions:     forwarded clocks stand still. s868_tready
-                records, page pools (all 96 pages of    falls at once, s169_tready within three clk_ls
-                each partition free), decoder jobs,     cycles, m_frame_tvalid and the AXI4-Lite ready
-                the output FIFO with any frames in it,  outputs are low. The internal reset ends 160.6
-                the registers, counters and TIMER, and  to 190.9 ns after the pin rises in wide mode,
-                the read side of the 169 FIFO. SRAM     188.8 to 201.8 ns in N-only. The AXI4-Lite
-                contents are kept, and the delay lines  ready outputs rise at the first clk_ctl edge
-                are written with zeros after the        after that. Both stream ready outputs stay low
-                release.                                for 256 more clk_core cycles while the delay
-                                                        lines are cleared.
+                the top and of the four partitions:     forwarded clocks stand still. s868_tready and
+                records, page pools (all 96 pages of    s169_tready fall at once, m_frame_tvalid and
+                each partition free), decoder jobs,     the AXI4-Lite ready outputs are low. The
+                the output FIFO with any frames in it,  internal reset ends 160.6 to 190.9 ns after
+                the registers, counters and TIMER, and  the pin rises in wide mode, 188.8 to 201.8 ns
+                the read side of the 169 FIFO. SRAM     in N-only. The AXI4-Lite ready outputs rise
+                contents are kept, and the delay lines  at the first clk_ctl edge after that. Both
+                are written with zeros after the        stream ready outputs stay low for 256 more
+                release.                                clk_core cycles while the delay lines are
+                                                        cleared.
    rst_ls_n     The write side of the 169 FIFO at       s169_tready falls at once. clk_core, the 868
                 once, and its read side within three    stream, m_frame and AXI4-Lite keep running.
                 clk_core cycles. Up to four samples in  The internal reset ends 13.0 to 26.0 ns after

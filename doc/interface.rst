@@ -29,9 +29,7 @@ m_frame against clk_core_out and AXI4-Lite against clk_ctl_out.
                                                          clk_core runs from clk_hs
    s169_tdata          in    24      clk_ls      west    {Q[11:0], I[11:0]}, two's complement
    s169_tvalid         in    1       clk_ls      west    sample valid
-   s169_tready         out   1       clk_ls      west    low in reset (up to three clk_ls cycles
-                                                         after a core reset starts) and while
-                                                         clearing
+   s169_tready         out   1       clk_ls      west    low in either reset and while clearing
    m_frame_tdata       out   32      clk_core    north   frame records, section 3
    m_frame_tvalid      out   1       clk_core    north   record word valid
    m_frame_tlast       out   1       clk_core    north   last word of a record
@@ -462,8 +460,7 @@ outcomes are listed below.
    page access, decode or copy during a switch      continues at the new clock
    mode_nonly changed again during a switch         the clk_ls arm follows the latest value
    any transfer while rst_core_n is asserted        none is accepted: s868_tready, s169_tready
-                                                    (within three clk_ls cycles) and the
-                                                    AXI4-Lite ready outputs are low, and
+                                                    and the AXI4-Lite ready outputs are low, and
                                                     m_frame_tvalid is low. An AXI4-Lite
                                                     transaction in progress ends without a
                                                     response, and a record partly sent on m_frame

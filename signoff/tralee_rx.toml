@@ -128,7 +128,7 @@ reason = "every register is a 32-bit word, so the byte address's two low bits se
 [[crossing]]
 scheme = "synchroniser"
 from   = ["mode_nonly"]
-reason = "mode pin, asynchronous to both clocks; two-flop synchronizers on the falling edge of clk_ls and on clk_core"
+reason = "mode pin, asynchronous to both clocks, into a two-flop synchronizer on the falling edge of clk_ls"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -170,4 +170,4 @@ reason   = "core reset pin, released through five clk_core stages; the last load
 [[crossing]]
 scheme = "reset"
 from   = ["rst_core_n"]
-reason = "core reset pin, asserted asynchronously and released through the mux-arm and mode synchronizers"
+reason = "core reset pin, asserted asynchronously and released through the mux-arm synchronizers and, for the 169 write side's flags, through its clk_ls synchronizer"

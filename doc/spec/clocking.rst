@@ -113,10 +113,6 @@ arm was the running one) or while hs_selected is already low, so it never
 cuts a clk_core cycle, and the first clk_ls edge after the switch sees
 hs_selected low. u_in868 ANDs hs_selected into s868_tready.
 
-nonly_core is mode_nonly through a two-flop synchronizer on clk_core. It
-follows the pin, not the mux, and the channelizers use it for their sample
-rates.
-
 2.3 Switching sequence
 ----------------------
 
@@ -252,6 +248,8 @@ scan_mode is high. The reset synchronizers are listed below.
                                                              a release stage), every clk_core and
                                                              clk_ctl register of the design
    u_ls_rst             rst_ls_n         clk_ls_int          ls_rst_n, the write side of u_in169
+   u_ls_core_rst        rst_core_n       clk_ls_int          ls_core_rst_n, the write side's
+                                                             synchronizers of rd_ready and rd_open
    u_hs_arm.u_pin_rst   rst_core_n       clk_hs falling      the clk_hs toggle
    u_hs_arm.u_arm_rst   rst_core_n, or   clk_hs falling      the clk_hs arm's grant synchronizer and
                         hs_stopped                           hold
@@ -276,10 +274,11 @@ What each reset does when it is asserted alone is described below.
    ===========  ================================================================================
    rst_core_n   Both mux arms close and clk_core stops. Every clk_core and clk_ctl register is
                 cleared. s868_tready falls at once. The read side of the 169 FIFO is cleared and
-                x_valid falls. The write side learns of it through a synchronizer within three
-                clk_ls cycles and, in that same cycle, drops s169_tready and clears its pointer.
-                Beats accepted in those cycles and the FIFO contents (up to four samples) are
-                lost. clk_ls, the 169 write side's registers and the front ends are not reset.
+                x_valid falls. The write side's synchronizers of rd_ready and rd_open are
+                cleared at once, so s169_tready falls with the reset and the write side clears
+                its pointer at the next clk_ls edge. The FIFO contents (up to four samples) are
+                lost. clk_ls, the other 169 write side registers and the front ends are not
+                reset.
    rst_ls_n     The write side of the 169 FIFO is cleared and s169_tready falls at once. The
                 read side learns of it through a synchronizer within three clk_core cycles and,
                 in that same cycle, drops x_valid and clears its pointer. The FIFO contents and
@@ -309,10 +308,14 @@ slew, 2.08 ns at 1.26 ns slew and 4.14 ns at 2.51 ns slew.
 
 The reset must then last until the other side has reacted, so that the side
 that was reset cannot be ready again before the other side's synchronizer has
-shown it, whatever the acknowledge flags hold from an earlier reset. That
-takes two edges of the other side's clock for the synchronizer and one for
-its hold register, three cycles of clk_ls (the slowest clock, and clk_core in
-nonly). The minimum lengths are listed below.
+shown it, whatever the acknowledge flags hold from an earlier reset. For
+rst_ls_n that takes two clk_core edges for the read side's synchronizer and
+one for its hold register, three cycles of clk_ls (the slowest clock, and
+clk_core in nonly). rst_core_n clears the write side's synchronizers itself,
+and u_ls_core_rst keeps them clear for two clk_ls edges after the release,
+long before the read side can be ready again, so its own need is only the
+pulse width above. It is given the same three clk_ls cycles, at which both
+resets are tested. The minimum lengths are listed below.
 
 .. table:: Minimum reset lengths
 
@@ -403,10 +406,10 @@ s169_tready is high only while the write side is ready, sees the read side
 ready and open, and is not full. The read side is open (``rd_open``) while it
 runs and x_ready is high, so s169_tready also falls while the channelizer
 clears its delay line, within four clk_ls cycles of x_ready. The beats
-accepted in those cycles wait in the FIFO. s169_tready falls in the same
-cycle in which the write side's synchronizer shows the read side not ready,
-and x_valid falls in the same cycle in which the read side's synchronizer
-shows the write side not ready.
+accepted in those cycles wait in the FIFO. s169_tready falls at once in a core
+reset, whose clk_ls synchronizer clears the write side's copies of rd_ready
+and rd_open. After a 169 reset x_valid falls in the same cycle in which the
+read side's synchronizer shows the write side not ready.
 
 7. Scan
 =======
@@ -563,7 +566,6 @@ mux.
    Destination (first stage)                       From                      Source domain       Destination
    ==============================================  ========================  ==================  ================
    u_clk.u_ls_arm.u_mode_sync                      mode_nonly                pin                 clk_ls falling
-   u_clk.u_nonly_sync                              mode_nonly                pin                 clk_core
    u_clk.u_hs_arm.u_grant_sync                     u_ls_arm.grant            clk_ls falling      clk_hs falling
    u_clk.u_ls_arm.u_peer_sync                      u_hs_arm.enable           clk_hs falling      clk_ls falling
    u_clk.u_ls_arm.u_activity.u_toggle_sync         u_hs_arm.toggle           clk_hs falling      clk_ls falling
@@ -628,8 +630,8 @@ The ports of u_clk are listed below.
    core_rst_n      out  1      synchronized core reset, inactive in shift
    clk_ls_int      out  1      clk_ls, clk_scan in shift
    ls_rst_n        out  1      synchronized 169 stage reset, inactive in shift
+   ls_core_rst_n   out  1      core reset synchronized to clk_ls_int, inactive in shift
    hs_selected     out  1      clk_core runs from clk_hs (clk_core domain)
-   nonly_core      out  1      mode_nonly synchronized to clk_core
    clk_core_out    out  1      forwarded clk_core
    clk_ctl_out     out  1      forwarded clk_ctl
    ==============  ===  =====  ======================================================
@@ -662,6 +664,7 @@ The ports of u_in169 are listed below.
    ==============  ===  =====  ===========  ========================================
    clk_ls          in   1                   clk_ls_int from u_clk
    rst_ls_n        in   1      clk_ls       synchronized 169 stage reset (ls_rst_n)
+   rst_core_ls_n   in   1      clk_ls       core reset on clk_ls (ls_core_rst_n)
    clk_core        in   1                   core clock
    rst_core_n      in   1      clk_core     synchronized core reset (core_rst_n)
    s169_tdata      in   24     clk_ls       {Q[11:0], I[11:0]}, two's complement

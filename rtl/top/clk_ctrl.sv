@@ -20,10 +20,10 @@ module clk_ctrl (
   // 169 input stage
   output logic clk_ls_int,
   output logic ls_rst_n,
+  output logic ls_core_rst_n,
 
   // status
   output logic hs_selected,
-  output logic nonly_core,
 
   // forwarded clocks
   output logic clk_core_out,
@@ -50,6 +50,7 @@ module clk_ctrl (
   logic [1:0] core_hold;
   logic core_ready;
   logic ls_sync;
+  logic ls_core_sync;
   logic ls_pin_n;
   logic hs_ready;
   logic select_rst_n;
@@ -192,13 +193,16 @@ module clk_ctrl (
 
   assign ls_rst_n = ls_sync | scan_mode;
 
-  // mode status on clk_core
-  sync_2ff u_nonly_sync (
-    .clk   (clk_core),
+  // The core reset on clk_ls_int clears the 169 write side's view of the
+  // read side at once, so that s169_tready is low for the whole reset.
+  sync_2ff u_ls_core_rst (
+    .clk   (clk_ls_int),
     .rst_n (mux_rst_n),
-    .d     (mode_nonly),
-    .q     (nonly_core)
+    .d     (1'b1),
+    .q     (ls_core_sync)
   );
+
+  assign ls_core_rst_n = ls_core_sync | scan_mode;
 
   // hs_selected is the clk_hs arm's ready on clk_core. A stopped clk_hs
   // clears it while clk_core stands still, so the first clk_ls edge after

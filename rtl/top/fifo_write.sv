@@ -4,6 +4,7 @@
 module fifo_write (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_read_n,
 
   // 169 stream
   input  logic [23:0] s169_tdata,
@@ -29,6 +30,7 @@ module fifo_write (
   logic       rd_ready_sync;
   logic       rd_saw_sync;
   logic       rd_open_sync;
+  logic       peer_rst_n;
   logic       wr_hold;
   logic       wr_run;
   logic       full;
@@ -46,9 +48,13 @@ module fifo_write (
     );
   end
 
+  // The read side's reset clears its ready and open flags here at once,
+  // so that s169_tready falls with it.
+  assign peer_rst_n = rst_n & rst_read_n;
+
   sync_2ff u_ready_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (peer_rst_n),
     .d     (rd_ready),
     .q     (rd_ready_sync)
   );
@@ -62,7 +68,7 @@ module fifo_write (
 
   sync_2ff u_open_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (peer_rst_n),
     .d     (rd_open),
     .q     (rd_open_sync)
   );

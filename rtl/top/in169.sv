@@ -4,6 +4,7 @@
 module in169 (
   input  logic        clk_ls,
   input  logic        rst_ls_n,
+  input  logic        rst_core_ls_n,
   input  logic        clk_core,
   input  logic        rst_core_n,
 
@@ -31,6 +32,7 @@ module in169 (
   fifo_write u_write (
     .clk         (clk_ls),
     .rst_n       (rst_ls_n),
+    .rst_read_n  (rst_core_ls_n),
     .s169_tdata  (s169_tdata),
     .s169_tvalid (s169_tvalid),
     .s169_tready (s169_tready),

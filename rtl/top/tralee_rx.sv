@@ -66,27 +66,27 @@ module tralee_rx
   logic core_rst_n;
   logic clk_ls_int;
   logic ls_rst_n;
+  logic ls_core_rst_n;
   logic hs_selected;
-  logic nonly_core;
 
   clk_ctrl u_clk (
-    .clk_hs       (clk_hs),
-    .clk_ls       (clk_ls),
-    .clk_scan     (clk_scan),
-    .scan_mode    (scan_mode),
-    .mode_nonly   (mode_nonly),
-    .rst_core_n   (rst_core_n),
-    .rst_ls_n     (rst_ls_n),
-    .clk_core     (clk_core),
-    .clk_ctl      (clk_ctl),
-    .ctl_phase    (ctl_phase),
-    .core_rst_n   (core_rst_n),
-    .clk_ls_int   (clk_ls_int),
-    .ls_rst_n     (ls_rst_n),
-    .hs_selected  (hs_selected),
-    .nonly_core   (nonly_core),
-    .clk_core_out (clk_core_out),
-    .clk_ctl_out  (clk_ctl_out)
+    .clk_hs        (clk_hs),
+    .clk_ls        (clk_ls),
+    .clk_scan      (clk_scan),
+    .scan_mode     (scan_mode),
+    .mode_nonly    (mode_nonly),
+    .rst_core_n    (rst_core_n),
+    .rst_ls_n      (rst_ls_n),
+    .clk_core      (clk_core),
+    .clk_ctl       (clk_ctl),
+    .ctl_phase     (ctl_phase),
+    .core_rst_n    (core_rst_n),
+    .clk_ls_int    (clk_ls_int),
+    .ls_rst_n      (ls_rst_n),
+    .ls_core_rst_n (ls_core_rst_n),
+    .hs_selected   (hs_selected),
+    .clk_core_out  (clk_core_out),
+    .clk_ctl_out   (clk_ctl_out)
   );
 
   // input stages
@@ -113,17 +113,18 @@ module tralee_rx
   );
 
   in169 u_in169 (
-    .clk_ls      (clk_ls_int),
-    .rst_ls_n    (ls_rst_n),
-    .clk_core    (clk_core),
-    .rst_core_n  (core_rst_n),
-    .s169_tdata  (s169_tdata),
-    .s169_tvalid (s169_tvalid),
-    .s169_tready (s169_tready),
-    .x_valid     (b_x_valid),
-    .x_i         (b_x_i),
-    .x_q         (b_x_q),
-    .x_ready     (b_x_ready)
+    .clk_ls        (clk_ls_int),
+    .rst_ls_n      (ls_rst_n),
+    .rst_core_ls_n (ls_core_rst_n),
+    .clk_core      (clk_core),
+    .rst_core_n    (core_rst_n),
+    .s169_tdata    (s169_tdata),
+    .s169_tvalid   (s169_tvalid),
+    .s169_tready   (s169_tready),
+    .x_valid       (b_x_valid),
+    .x_i           (b_x_i),
+    .x_q           (b_x_q),
+    .x_ready       (b_x_ready)
   );
 
   // channelizer

@@ -29,8 +29,8 @@ module clk_ctrl_tb;
   logic        core_rst_n;
   logic        clk_ls_int;
   logic        ls_rst_n;
+  logic        ls_core_rst_n;
   logic        hs_selected;
-  logic        nonly_core;
   logic        clk_core_out;
   logic        clk_ctl_out;
 
@@ -54,23 +54,23 @@ module clk_ctrl_tb;
   // Units under test
   // -------------------------------------------------------------------------
   clk_ctrl u_clk (
-    .clk_hs       (clk_hs),
-    .clk_ls       (clk_ls),
-    .clk_scan     (clk_scan),
-    .scan_mode    (scan_mode),
-    .mode_nonly   (mode_nonly),
-    .rst_core_n   (rst_core_n),
-    .rst_ls_n     (rst_ls_n),
-    .clk_core     (clk_core),
-    .clk_ctl      (clk_ctl),
-    .ctl_phase    (ctl_phase),
-    .core_rst_n   (core_rst_n),
-    .clk_ls_int   (clk_ls_int),
-    .ls_rst_n     (ls_rst_n),
-    .hs_selected  (hs_selected),
-    .nonly_core   (nonly_core),
-    .clk_core_out (clk_core_out),
-    .clk_ctl_out  (clk_ctl_out)
+    .clk_hs        (clk_hs),
+    .clk_ls        (clk_ls),
+    .clk_scan      (clk_scan),
+    .scan_mode     (scan_mode),
+    .mode_nonly    (mode_nonly),
+    .rst_core_n    (rst_core_n),
+    .rst_ls_n      (rst_ls_n),
+    .clk_core      (clk_core),
+    .clk_ctl       (clk_ctl),
+    .ctl_phase     (ctl_phase),
+    .core_rst_n    (core_rst_n),
+    .clk_ls_int    (clk_ls_int),
+    .ls_rst_n      (ls_rst_n),
+    .ls_core_rst_n (ls_core_rst_n),
+    .hs_selected   (hs_selected),
+    .clk_core_out  (clk_core_out),
+    .clk_ctl_out   (clk_ctl_out)
   );
 
   in868 u_in868 (
@@ -87,17 +87,18 @@ module clk_ctrl_tb;
   );
 
   in169 u_in169 (
-    .clk_ls      (clk_ls_int),
-    .rst_ls_n    (ls_rst_n),
-    .clk_core    (clk_core),
-    .rst_core_n  (core_rst_n),
-    .s169_tdata  (s169_tdata),
-    .s169_tvalid (s169_tvalid),
-    .s169_tready (s169_tready),
-    .x_valid     (b_valid),
-    .x_i         (b_i),
-    .x_q         (b_q),
-    .x_ready     (b_ready)
+    .clk_ls        (clk_ls_int),
+    .rst_ls_n      (ls_rst_n),
+    .rst_core_ls_n (ls_core_rst_n),
+    .clk_core      (clk_core),
+    .rst_core_n    (core_rst_n),
+    .s169_tdata    (s169_tdata),
+    .s169_tvalid   (s169_tvalid),
+    .s169_tready   (s169_tready),
+    .x_valid       (b_valid),
+    .x_i           (b_i),
+    .x_q           (b_q),
+    .x_ready       (b_ready)
   );
 
   // -------------------------------------------------------------------------
@@ -602,7 +603,7 @@ module clk_ctrl_tb;
   endtask
 
   task automatic check_known();
-    if ($isunknown({clk_core, clk_ctl, ctl_phase, core_rst_n, ls_rst_n, hs_selected, nonly_core,
+    if ($isunknown({clk_core, clk_ctl, ctl_phase, core_rst_n, ls_rst_n, ls_core_rst_n, hs_selected,
                     s868_tready, s169_tready, a_valid, b_valid})) begin
       fail("control output unknown after reset");
     end
@@ -751,7 +752,7 @@ module clk_ctrl_tb;
     phase_check = 1'b1;
     traffic = 1'b1;
     expect_source(1'b0, "at power-up");
-    if (hs_selected !== 1'b0 || nonly_core !== 1'b1) begin
+    if (hs_selected !== 1'b0) begin
       fail("status wrong at power-up in nonly");
     end
     expect_traffic(1'b0, "at power-up");
@@ -770,7 +771,7 @@ module clk_ctrl_tb;
     traffic = 1'b1;
     expect_source(1'b1, "at power-up");
     expect_traffic(1'b1, "at power-up");
-    if (hs_selected !== 1'b1 || nonly_core !== 1'b0) begin
+    if (hs_selected !== 1'b1) begin
       fail("status wrong at power-up in wide");
     end
   endtask

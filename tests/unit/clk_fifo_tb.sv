@@ -27,17 +27,18 @@ module clk_fifo_tb;
   logic        x_ready;
 
   in169 u_in169 (
-    .clk_ls      (clk_ls),
-    .rst_ls_n    (rst_ls_n),
-    .clk_core    (clk_core),
-    .rst_core_n  (rst_core_n),
-    .s169_tdata  (s169_tdata),
-    .s169_tvalid (s169_tvalid),
-    .s169_tready (s169_tready),
-    .x_valid     (x_valid),
-    .x_i         (x_i),
-    .x_q         (x_q),
-    .x_ready     (x_ready)
+    .clk_ls        (clk_ls),
+    .rst_ls_n      (rst_ls_n),
+    .rst_core_ls_n (rst_core_n),
+    .clk_core      (clk_core),
+    .rst_core_n    (rst_core_n),
+    .s169_tdata    (s169_tdata),
+    .s169_tvalid   (s169_tvalid),
+    .s169_tready   (s169_tready),
+    .x_valid       (x_valid),
+    .x_i           (x_i),
+    .x_q           (x_q),
+    .x_ready       (x_ready)
   );
 
   int errors;
