@@ -29,12 +29,9 @@ SRC_det_group := $(SRC_COMMON) $(sort $(wildcard rtl/det_group/*.sv))
 SRC_tralee_rx := $(SRC_COMMON) $(sort $(wildcard rtl/top/*_pkg.sv)) \
                  $(filter-out %_pkg.sv,$(sort $(wildcard rtl/top/*.sv))) rtl/det_group/det_group.sv
 
-# The layout stages in build/ implement release 1.0, whose sources are made
-# under build/release-1.0/src (mk/release.mk). SOURCE=. with another BUILD
-# implements the sources of this checkout instead.
-RELEASE_10     := $(BUILD)/release-1.0
-RELEASE_10_SRC := $(RELEASE_10)/src
-SOURCE ?= $(RELEASE_10_SRC)
+# The layout stages implement the sources of this checkout. SOURCE names
+# another source root with the same tree.
+SOURCE ?= .
 RTL_COMMON    := $(addprefix $(SOURCE)/,$(SRC_COMMON))
 RTL_det_group := $(addprefix $(SOURCE)/,$(SRC_det_group))
 RTL_tralee_rx := $(addprefix $(SOURCE)/,$(SRC_tralee_rx))
@@ -45,29 +42,13 @@ SRAMS_tralee_rx := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bi
 # The top is built on the routed partition's views.
 VIEWS := $(BUILD)/$(PARTITION)/views_eco
 
-# Release that make signoff, the own checks and the hand-off judge. Release
-# 1.0 is the ECO stage of each level; 1.1 is ECO 1 (eco/) on those routed
-# databases, in the ECO folder, with the patched sources.
-RELEASE ?= 1.1
-ECO_DIR := $(BUILD)/eco1
-ECO_RTL_$(PARTITION) := $(addprefix $(ECO_DIR)/src/,$(SRC_$(PARTITION)))
-ECO_RTL_$(TOP)       := $(addprefix $(ECO_DIR)/src/,$(SRC_$(TOP)))
-
-ifeq ($(RELEASE),1.0)
+# The routed databases that sign-off, the own checks and the hand-off read:
+# each level's ECO stage.
 FINAL_$(PARTITION)     := $(BUILD)/$(PARTITION)
 FINAL_$(TOP)           := $(BUILD)/$(TOP)
 FINAL_RTL_$(PARTITION) := $(RTL_$(PARTITION))
 FINAL_RTL_$(TOP)       := $(RTL_$(TOP))
 SIGNOFF_CONFIGS        := $(PARTITION) $(TOP)
-else ifeq ($(RELEASE),1.1)
-FINAL_$(PARTITION)     := $(ECO_DIR)/$(PARTITION)
-FINAL_$(TOP)           := $(ECO_DIR)/$(TOP)
-FINAL_RTL_$(PARTITION) := $(ECO_RTL_$(PARTITION))
-FINAL_RTL_$(TOP)       := $(ECO_RTL_$(TOP))
-SIGNOFF_CONFIGS        := $(PARTITION)_eco1 $(TOP)_eco1
-else
-$(error RELEASE is 1.0 or 1.1, not $(RELEASE))
-endif
 FINAL_VIEWS      := $(FINAL_$(PARTITION))/views_eco
 FINAL_VIEW_FILES := $(FINAL_VIEWS)/$(PARTITION).lef $(foreach corner,$(CORNERS),$(FINAL_VIEWS)/$(PARTITION)_$(corner).lib)
 SYNTH_LIBS_det_group := $(CELL_LIB) $(foreach m,$(SRAMS_det_group),$(KIT)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
@@ -206,18 +187,17 @@ equiv: $(BUILD)/$(PARTITION)/equiv.pass
 # ===========================================================================
 # Sign-off
 # ===========================================================================
-# The function checks need only the sources, and judge this checkout's
-# with the power configurations, which name them. The early checks judge
-# the constraints and taps of each placed level of release 1.0.
+# The function checks need only the sources. The early checks judge the
+# constraints and taps of each placed level.
 SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
 
 signoff-function:
 	for level in $(LEVELS); do \
-	    signoff run signoff/$${level}_power.toml --only $(SIGNOFF_FUNCTION) -j $(THREADS) \
+	    signoff run signoff/$$level.toml --only $(SIGNOFF_FUNCTION) -j $(THREADS) \
 	        --out $(BUILD)/signoff/$$level.function || exit 1; \
 	done
 
-signoff-early: place $(RELEASE_10)/designs/$(PARTITION).json $(RELEASE_10)/designs/$(TOP).json
+signoff-early: place
 	for level in $(LEVELS); do \
 	    signoff run signoff/$$level.toml --early $(BUILD)/$$level/place.def -j $(THREADS) \
 	        --out $(BUILD)/signoff/$$level.early || exit 1; \
@@ -380,26 +360,17 @@ model-test-bad:
 # SIGNOFF_FLAGS=--record writes the figures of a whole run to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-# Each configuration's run is a target of its own: the 1.0 configuration of
-# each level on its own GDS, and the ECO 1 configurations on the ECO's.
+# Each level's run is a target of its own.
 define signoff_level_rules
-signoff-$(1): gds-$(1) $(RELEASE_10)/designs/$(1).json $(RELEASE_10)/designs/$(PARTITION).json
+signoff-$(1): gds-$(1)
 	signoff run signoff/$(1).toml -j $(THREADS) --out $(BUILD)/signoff/$(1) $(SIGNOFF_FLAGS)
 endef
 $(foreach level,$(LEVELS),$(eval $(call signoff_level_rules,$(level))))
 
-signoff-$(PARTITION)_eco1: eco1-$(PARTITION) $(ECO_DIR)/designs/$(PARTITION).json
-	signoff run signoff/$(PARTITION)_eco1.toml -j $(THREADS) --out $(BUILD)/signoff/$(PARTITION)_eco1 $(SIGNOFF_FLAGS)
-
-signoff-$(TOP)_eco1: eco1-$(TOP) $(ECO_DIR)/designs/$(TOP).json $(ECO_DIR)/designs/$(PARTITION).json
-	signoff run signoff/$(TOP)_eco1.toml -j $(THREADS) --out $(BUILD)/signoff/$(TOP)_eco1 $(SIGNOFF_FLAGS)
-
 # The top's layout and levels checks read the partition's verdict on the
-# same GDS, so the partition's run must have ended first. The levels of the
-# release run one after the other, whatever the first gives.
-RELEASE_GDS := $(if $(filter 1.0,$(RELEASE)),gds,eco1-gds)
-
-signoff-levels: $(RELEASE_GDS)
+# same GDS, so the partition's run must have ended first. Both levels run
+# one after the other, whatever the first gives.
+signoff-levels: gds
 	failed=0; for config in $(SIGNOFF_CONFIGS); do $(MAKE) --no-print-directory signoff-$$config || failed=1; done; exit $$failed
 
 # The sign-off levels start first, in the background, and the own checks
@@ -407,9 +378,7 @@ signoff-levels: $(RELEASE_GDS)
 # back the sign-off command. The levels run the command directly: a second
 # make beside the first would check the same content stamps at once. Every
 # result is waited for.
-SIGNOFF_INPUTS := $(RELEASE_GDS) $(if $(filter 1.1,$(RELEASE)),eco1-views $(ECO_DIR)/designs/$(PARTITION).json $(ECO_DIR)/designs/$(TOP).json)
-
-signoff: $(SIGNOFF_INPUTS)
+signoff: gds
 	@{ failed=0; for config in $(SIGNOFF_CONFIGS); do \
 	    signoff run signoff/$$config.toml -j $(THREADS) --out $(BUILD)/signoff/$$config $(SIGNOFF_FLAGS) || failed=1; done; \
 	    exit $$failed; } > $(BUILD)/signoff-levels.log 2>&1 & levels=$$!; \
@@ -417,12 +386,7 @@ signoff: $(SIGNOFF_INPUTS)
 	wait $$levels; status=$$?; grep -h "^SIGNOFF\|^PASS\|^FAIL\|^ERROR\|^OPEN" $(BUILD)/signoff-levels.log; \
 	echo "sign-off levels exit $$status, own checks exit $$own"; test $$status = 0 -a $$own = 0
 
-# Release 1.0 under its own target: its databases and the sign-off command
-# on its own configurations.
-signoff-1.0:
-	$(MAKE) --no-print-directory RELEASE=1.0 signoff-levels
-
-.PHONY: signoff signoff-levels signoff-1.0 $(addprefix signoff-,$(LEVELS) $(addsuffix _eco1,$(LEVELS)))
+.PHONY: signoff signoff-levels $(addprefix signoff-,$(LEVELS))
 
 # ===========================================================================
 # Hand-off views
@@ -508,8 +472,3 @@ handoff-bad:
 	@echo "handoff-bad: the collector refused both bad inputs"
 
 .PHONY: handoff handoff-bad $(addprefix handoff-,$(LEVELS))
-
-# ===========================================================================
-# ECO 1, release 1.1
-# ===========================================================================
-include eco/eco.mk

@@ -9,10 +9,8 @@ POWER_DIR ?= $(BUILD)/power
 # ===========================================================================
 # Inputs of each level
 # ===========================================================================
-# ECO 1 keeps the clock gates of release 1.0's synthesis, so the register
-# report of that synthesis names the gates of both releases.
-POWER_SIGNOFF_$(PARTITION)   := $(BUILD)/signoff/$(PARTITION)$(if $(filter 1.1,$(RELEASE)),_eco1)
-POWER_SIGNOFF_$(TOP)         := $(BUILD)/signoff/$(TOP)$(if $(filter 1.1,$(RELEASE)),_eco1)
+POWER_SIGNOFF_$(PARTITION)   := $(BUILD)/signoff/$(PARTITION)
+POWER_SIGNOFF_$(TOP)         := $(BUILD)/signoff/$(TOP)
 POWER_REGISTERS_$(PARTITION) := $(BUILD)/$(PARTITION)/synth/synth_registers.tsv
 POWER_REGISTERS_$(TOP)       := $(BUILD)/$(TOP)/synth/synth_registers.tsv
 POWER_OPTIONS_$(TOP)         := --partition-signoff $(POWER_SIGNOFF_$(PARTITION))
@@ -44,13 +42,12 @@ power-breakdown-bad:
 	@cat $(POWER_DIR)/bad/truncated.log
 
 # ===========================================================================
-# Workloads of release 1.1
+# Workloads
 # ===========================================================================
-# The power check of each workload runs alone (--only power) on the 1.1
-# databases with this checkout's bench. Each top workload adds the
-# partitions' power from the partition's run of the same mode; the peak
-# takes the partition's figure of the 1.1 sign-off (run detect), so make
-# signoff must have run first.
+# The power check of each workload runs alone (--only power) on the routed
+# databases. Each top workload adds the partitions' power from the
+# partition's run of the same mode. The peak takes the partition's figure
+# of its sign-off run (run detect), so make signoff must have run first.
 POWER_WORKLOADS := $(PARTITION)_power_wide $(PARTITION)_power_nonly \
                    $(TOP)_power_load_wide $(TOP)_power_load_nonly $(TOP)_power_workload
 
@@ -61,16 +58,16 @@ POWER_VARIANT_$(TOP)_power_load_wide   := -D run=load_wide -D mode=wide \
 POWER_VARIANT_$(TOP)_power_load_nonly  := -D run=load_nonly -D mode=nonly \
                                           -D partition=$(BUILD)/signoff/$(PARTITION)_power_nonly/report.json
 POWER_VARIANT_$(TOP)_power_workload    := -D run=workload -D mode=wide \
-                                          -D partition=$(BUILD)/signoff/$(PARTITION)_eco1/report.json
+                                          -D partition=$(BUILD)/signoff/$(PARTITION)/report.json
 
 POWER_PARTITION_$(TOP)_power_load_wide  := $(PARTITION)_power_wide
 POWER_PARTITION_$(TOP)_power_load_nonly := $(PARTITION)_power_nonly
-POWER_PARTITION_$(TOP)_power_workload   := $(PARTITION)_eco1
+POWER_PARTITION_$(TOP)_power_workload   := $(PARTITION)
 
 .PHONY: power-workloads power-baseline $(addprefix power-,$(POWER_WORKLOADS))
 
 define power_workload_rules
-power-$(1): $(if $(filter $(TOP)_%,$(1)),power-$(PARTITION)_power_wide power-$(PARTITION)_power_nonly) eco1-gds
+power-$(1): $(if $(filter $(TOP)_%,$(1)),power-$(PARTITION)_power_wide power-$(PARTITION)_power_nonly) gds
 	signoff run signoff/$(firstword $(subst _power, ,$(1)))_power.toml $$(POWER_VARIANT_$(1)) --only power \
 	    -j $(THREADS) --out $(BUILD)/signoff/$(1)
 

@@ -1,5 +1,5 @@
 include = "signoff/det_group.limits.toml"
-design = "build/release-1.0/designs/det_group.json"
+design = "designs/det_group.json"
 
 # ===========================================================================
 # Files

@@ -1,5 +1,5 @@
-# Power workloads of the partition on the databases of release 1.1, with
-# this checkout's sources and bench. -D mode=nonly picks the N-only run.
+# Power workloads of the partition on the routed database, with this
+# checkout's sources and bench. -D mode=nonly picks the N-only run.
 include = "signoff/det_group.limits.toml"
 name = "det_group_power_$mode"
 design = "designs/det_group.json"
@@ -11,9 +11,9 @@ mode = "wide"
 # Files
 # ===========================================================================
 [files]
-synth = "build/eco1/det_group/synth/synth.v"
-def   = "build/eco1/det_group/eco.def"
-gds   = "build/eco1/det_group/final.gds"
+synth = "build/det_group/synth/synth.v"
+def   = "build/det_group/eco.def"
+gds   = "build/det_group/final.gds"
 
 # ===========================================================================
 # Modes

@@ -1,5 +1,5 @@
 include = "signoff/tralee_rx.limits.toml"
-design = "build/release-1.0/designs/tralee_rx.json"
+design = "designs/tralee_rx.json"
 
 # In nonly clk_core is clk_ls through the glitch-free mux, so the two keep
 # a fixed phase. In wide clk_core's registers count as clk_hs's domain.

@@ -1,4 +1,4 @@
-# Power workloads of the top on the databases of release 1.1, with this
+# Power workloads of the top on the routed databases, with this
 # checkout's sources and bench. -D run=NAME picks the bench run, -D mode
 # its mode and -D partition the partition's report of that mode. The check
 # adds that report's power only where the run passed in full; after a run
@@ -22,8 +22,8 @@ related_clocks = [["clk_core", "clk_ls"]]
 # ===========================================================================
 [files]
 synth = "build/tralee_rx/synth/synth.v"
-def   = "build/eco1/tralee_rx/eco.def"
-gds   = "build/eco1/tralee_rx/final.gds"
+def   = "build/tralee_rx/eco.def"
+gds   = "build/tralee_rx/final.gds"
 
 # ===========================================================================
 # Modes
@@ -99,9 +99,9 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [[macro]]
 name   = "det_group"
-lef    = "build/eco1/det_group/views_eco/det_group.lef"
-gds    = "build/eco1/det_group/final.gds"
-lib    = { slow = "build/eco1/det_group/views_eco/det_group_slow.lib", typical = "build/eco1/det_group/views_eco/det_group_typ.lib", fast = "build/eco1/det_group/views_eco/det_group_fast.lib" }
+lef    = "build/det_group/views_eco/det_group.lef"
+gds    = "build/det_group/final.gds"
+lib    = { slow = "build/det_group/views_eco/det_group_slow.lib", typical = "build/det_group/views_eco/det_group_typ.lib", fast = "build/det_group/views_eco/det_group_fast.lib" }
 report = "$partition"
 
 # ===========================================================================
