@@ -208,7 +208,8 @@ signoff-early: place
 # ===========================================================================
 # The own checks that take minutes run in CI too; the long and switching
 # simulations (an hour or more together) run under make signoff.
-CI_OWN_CHECKS := flat-timing check-layout scan-sim xprop-sim flat-timing-bad check-layout-bad scan-sim-bad xprop-sim-bad
+CI_OWN_CHECKS := check-registers flat-timing check-layout scan-sim xprop-sim \
+                 check-registers-bad flat-timing-bad check-layout-bad scan-sim-bad xprop-sim-bad
 
 ci: place timing check-floorplan equiv signoff-early signoff-function route gds $(CI_OWN_CHECKS)
 
@@ -314,8 +315,8 @@ gds: $(addprefix gds-,$(LEVELS))
 # folder of its own. The project's own checks then cover what it does not
 # measure; each of them is also run on its bad inputs. make -k signoff runs
 # every one of them whatever fails before.
-OWN_CHECKS := model-test unit-clk equiv-top flat-timing min-phase check-layout scan-sim xprop-sim switch-sim long-sim
-OWN_CHECKS_BAD := model-test-bad unit-clk-bad equiv-top-bad flat-timing-bad min-phase-bad check-layout-bad scan-sim-bad xprop-sim-bad switch-sim-bad
+OWN_CHECKS := model-test unit-clk check-registers equiv-top flat-timing min-phase check-layout scan-sim xprop-sim switch-sim long-sim
+OWN_CHECKS_BAD := model-test-bad unit-clk-bad check-registers-bad equiv-top-bad flat-timing-bad min-phase-bad check-layout-bad scan-sim-bad xprop-sim-bad switch-sim-bad
 
 # ===========================================================================
 # Model tests
