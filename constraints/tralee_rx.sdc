@@ -163,14 +163,11 @@ set_input_delay  {*}$ctl_ports -min 0.0                         $inputs
 set_output_delay {*}$ctl_ports -max [expr {0.40 * $ctl_period}] $outputs
 set_output_delay {*}$ctl_ports -min 0.0                         $outputs
 
-# Forwarded clocks: each is a generated clock on its own pin, so no data
-# path ends there. The output delays stand for the host's view of the pin,
-# and the arrival of each edge against the mean arrival at the registers is
-# held by the flat timing of the routed die.
-foreach {port ports} [list clk_core_out $core_ports clk_ctl_out $ctl_ports] {
-    set_output_delay {*}$ports -max -0.7 [get_ports $port]
-    set_output_delay {*}$ports -min  0.7 [get_ports $port]
-}
+# Forwarded clocks: each pin carries its own generated clock and ends no
+# data path, so the pins take no output delay. The host times the north
+# ports from these pins. The flat timing of the routed die holds the edge
+# at each pin to the mean arrival at the north port registers of its clock
+# (integration notes, section 3).
 
 # Scan chains, a quarter of the period each way
 set scan_inputs [get_ports scan_in*]

@@ -153,10 +153,10 @@ The values computed and their limits are listed below.
                                pin that the clock comes from
    West stream port registers  insertion of the registers that the s868 and   4.6 to 5.1 ns,  clocking specification, section 9;
                                s169 ports reach, clk_ls stage included        slow corner     design review, R-6
-   Forwarded clock lead        mean latency of the north port registers of    reported        design review, DR-11
-                               the clock less the arrival at clk_core_out or
-                               clk_ctl_out
-   Setup and hold              worst slack and number of violating endpoints  reported        judged by sign-off
+   Forwarded clock lead        mean latency of the north port registers of    within the      integration notes, section 3;
+                               the clock less the arrival at clk_core_out or  north ports'    design review, DR-11
+                               clk_ctl_out                                    slacks
+   Setup and hold              worst slack and number of violating endpoints  0 ns at least   Tralee-RX requirements, Targets
    ==========================  =============================================  ==============  ==================================
 
 Port registers are found from each port through buffers and logic, net by
@@ -164,21 +164,23 @@ net in the direction of the signal, up to the first register. A west or
 north port whose path reaches a partition pin before a register fails the
 check, because all those registers lie in the top. The west window is
 applied at the slow corner in both functional modes to both streams, and
-reported at the fast corner. The check also fails on an SRAM count other
-than 17, an empty set of sinks in the top or in any partition, an empty set
-of port registers, and a slack or report line that it cannot parse.
+reported at the fast corner. The lead window, taken from the slacks of the
+north ports of the same clock in the same session, and the slack are
+applied in both functional modes at both corners. The check also fails on an SRAM count other than 17, an empty
+set of sinks in the top or in any partition, an empty set of port
+registers, and a slack or report line that it cannot parse.
 
 2.2 Bad inputs
 --------------
 
 Each bad input is a constraint file read after the project's own, run in
 wide mode at the slow corner on the routed files. The cases and their
-outcome on R8 are listed below.
+outcome are listed below, on R8 for the first three.
 
-.. table:: Bad inputs of the flat timing check, run R8
+.. table:: Bad inputs of the flat timing check
 
    ===========================  =========================================  ===========================================
-   Case                         Change                                     Outcome on R8
+   Case                         Change                                     Outcome
    ===========================  =========================================  ===========================================
    flat_timing_bad_skew.sdc     1.2 ns assigned to the first clock buffer  fails as expected: skew 1.321 ns, insertion
                                 inside u_det3                              5.837 ns at a u_det3 pool register
@@ -186,13 +188,19 @@ outcome on R8 are listed below.
                                 clk_ls pin                                 port registers at 6.289 to 6.298 ns
    flat_timing_bad_noclock.sdc  clk_hs held at 0 in wide mode              fails as expected: no arrival of clk_hs at
                                                                            its own pin
+   flat_timing_bad_slack.sdc    3 ns of setup and 1 ns of hold             fails as expected on negative setup and
+                                uncertainty on clk_core                    hold slack
+   flat_timing_bad_lead.sdc     1.2 ns assigned to the buffer that drives  fails as expected: clk_core_out lags the
+                                clk_core_out                               north port registers by about 1 ns
    ===========================  =========================================  ===========================================
 
 The skew case shows that a late partition is measured and judged, the west
 case that the window of the west port registers is, and the noclock case
 that a session in which no clock reaches the sinks fails rather than
-passing empty. The router places an antenna diode on the net of the clk_ls
-pin, so the west case selects the buffer on that net by its cell.
+passing empty. The slack case shows that negative slack fails the check,
+and the lead case that a forwarded clock outside its window does. The
+router places an antenna diode on the net of the clk_ls pin, so the west
+case selects the buffer on that net by its cell.
 
 2.3 Results of R8
 -----------------

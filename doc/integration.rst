@@ -83,9 +83,23 @@ registers of its clock less the arrival at its pin. Where the lead is
 positive, the host sees the block's outputs launched that much later than
 its clock edge, and may present the block's inputs that much later but must
 hold them that much longer. Where it is negative, the outputs are launched
-that much earlier and the inputs must be presented that much earlier. The
-leads of run R10 are listed below. clk_core_out leads at the slow corner and
-lags at the fast one, so the host must allow for both signs.
+that much earlier and the inputs must be presented that much earlier.
+
+The budgets of section 6 count from the mean register arrival, and the
+host counts them from the forwarded pin. Read at the pin, an output is
+later by the lead and an input is due earlier by it, so the budgets hold at
+the pin only while the lead lies within the slack that the block keeps at
+its north ports of that clock. The window is therefore
+
+* at most the output setup slack and the input hold slack, and
+* at least minus the output hold slack and minus the input setup slack,
+
+each the worst over the clock's north ports (m_frame for clk_core_out,
+AXI4-Lite for clk_ctl_out) in the same mode and corner. The flat timing
+check computes the window and the lead together and fails on a lead outside
+it, in both functional modes at the slow and the fast corner (project
+checks, section 2). The window and lead of each release run are in its run
+record.
 
 .. table:: Forwarded clocks against the north port registers, flat timing of run R10
 

@@ -102,17 +102,20 @@ check-layout: $(CHECKS_DIR)/layout.pass
 # ===========================================================================
 # A bad input passes only where its check fails with the expected fault.
 BAD_LAYOUT := tests/cases/layout_bad
-BAD_TIMING := skew west noclock
+BAD_TIMING := skew west noclock slack lead
 BAD_TIMING_FAULT_skew    := FAIL clk_core skew
 BAD_TIMING_FAULT_west    := FAIL s169 port registers
 BAD_TIMING_FAULT_noclock := FAIL no arrival of clk_hs
+BAD_TIMING_FAULT_slack   := FAIL setup slack -
+BAD_TIMING_FAULT_lead    := FAIL clk_core_out lead -
 
 .PHONY: flat-timing-bad check-layout-bad
 
 expect_fault = if $(1) > $(2) 2>&1; then echo "$(2): the check passed a bad input"; exit 1; fi; \
     grep -q "$(3)" $(2) || { echo "$(2): no '$(3)'"; exit 1; }; grep FAIL $(2)
 
-flat-timing-bad: $(ROUTED_DATABASES) $(FLAT_INPUTS) scripts/flat_timing.tcl scripts/report_lib.tcl
+flat-timing-bad: $(ROUTED_DATABASES) $(FLAT_INPUTS) scripts/flat_timing.tcl scripts/report_lib.tcl \
+                 constraints/$(TOP).sdc flow/lib/kit.tcl $(foreach case,$(BAD_TIMING),tests/cases/flat_timing_bad_$(case).sdc)
 	@mkdir -p $(CHECKS_DIR)/bad
 	@$(foreach case,$(BAD_TIMING),echo "flat timing, $(case):"; \
 	    $(call expect_fault,SIGNOFF_MODE=wide FLAT_CORNER=slow FLAT_REPORT=$(CHECKS_DIR)/bad/flat_timing_$(case).rpt \

@@ -375,8 +375,29 @@ foreach {stream clock} {s868 clk_core s169 clk_ls} {
 # ===========================================================================
 # Forwarded clocks against the north port registers
 # ===========================================================================
-# Reported only: the difference is the forwarded pin's arrival less the
-# mean arrival at the registers of the same clock's north ports.
+# The lead is the mean arrival at the registers of the same clock's north
+# ports less the forwarded pin's arrival. The port budgets count from that
+# mean, the host's from the pin, so a lead must fit in the ports' slack:
+# no more than the output setup or input hold slack, and no less than
+# minus the output hold or input setup slack (integration notes, section 3).
+proc worst_port_slack {side ports} {
+    set option [dict get {setup max hold min} $side]
+    set worst ""
+    foreach port $ports {
+        set ends [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+        foreach path [find_timing_paths -path_delay $option $ends $port -group_path_count 1] {
+            set slack [get_property $path slack]
+            if {$worst eq "" || $slack < $worst} {
+                set worst $slack
+            }
+        }
+    }
+    return $worst
+}
+
+set north_ports [dict create \
+    clk_core [get_ports {m_frame_t*}] \
+    clk_ctl  [get_ports {s_axil_*}]]
 set north [get_ports {m_frame_t* s_axil_*}]
 set north_cells [port_registers $north]
 foreach {forwarded clock} {clk_core_out clk_core clk_ctl_out clk_ctl} {
@@ -392,10 +413,34 @@ foreach {forwarded clock} {clk_core_out clk_core clk_ctl_out clk_ctl} {
         continue
     }
     set arrival [dict get $found $forwarded]
+    set lead [expr {$mean - $arrival}]
     line north_${clock}_registers [llength $times]
     line north_${clock}_mean_ns [format %.3f [insertion $clock $mean]]
     line ${forwarded}_arrival_ns [format %.3f [insertion $forwarded $arrival]]
-    line ${forwarded}_lead_ns [format %.3f [expr {$mean - $arrival}]] "mean register arrival less the pin's"
+
+    set ports [dict get $north_ports $clock]
+    set slacks {}
+    foreach {side direction} {setup input hold input setup output hold output} {
+        set group {}
+        foreach port $ports {
+            if {[get_property $port direction] eq $direction} {
+                lappend group $port
+            }
+        }
+        set slack [worst_port_slack $side $group]
+        if {$slack eq ""} {
+            fail "no timed $side path at the $direction ports of $clock"
+            set slack 0.0
+        }
+        dict set slacks $direction,$side $slack
+        line north_${clock}_${direction}_${side}_slack_ns [format %.3f $slack]
+    }
+    set high [expr {min([dict get $slacks output,setup], [dict get $slacks input,hold])}]
+    set low  [expr {-min([dict get $slacks output,hold], [dict get $slacks input,setup])}]
+    line ${forwarded}_lead_ns [format %+.3f $lead] [format "window %+.3f to %+.3f" $low $high]
+    if {$lead > $high || $lead < $low} {
+        fail [format "%s lead %+.3f ns outside %+.3f to %+.3f ns" $forwarded $lead $low $high]
+    }
 }
 
 line port_search_partition_pins $partition_pins
@@ -406,7 +451,6 @@ if {$partition_pins} {
 # ===========================================================================
 # Setup and hold of the flat die
 # ===========================================================================
-# Reported only: sign-off judges slack.
 foreach {side option} {setup -max hold -min} {
     with_output_to_variable text { report_worst_slack $option -digits 3 }
     if {![regexp {worst slack \S+ (-?[\d.]+)} $text -> slack]} {
@@ -430,6 +474,9 @@ foreach {side option} {setup -max hold -min} {
     }
     line ${side}_worst_slack_ns $slack
     line ${side}_violating_endpoints $count
+    if {$slack < 0} {
+        fail "$side slack $slack ns, $count violating endpoints"
+    }
 }
 
 finish
