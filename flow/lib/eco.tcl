@@ -5,15 +5,20 @@
 # Kinds of violation, in the order of the check files
 set eco_kinds {setup hold max_slew max_capacitance max_fanout drc}
 
+# Setup slack that an endpoint must keep to pass, over the flow's own
+# extraction. A level sets it where sign-off reads its paths slower.
+set eco_setup_margin 0.0
+
 # ===========================================================================
 # Checks
 # ===========================================================================
 # One corner a session, every mode as a scene of its own, with the routed
 # extraction and without the extra SRAM hold margin of the repairs, as
 # flow/timing.tcl times a stage. A check file holds the worst slacks and the
-# number of failing endpoints, pins and markers of each kind.
+# number of failing endpoints, pins and markers of each kind. Setup fails
+# below the level's margin.
 proc eco_check {stage modes out} {
-    global build sdc corners signal_layers
+    global build sdc corners signal_layers eco_setup_margin
     if {[llength $corners] != 1} {
         error "eco_check times one corner a session, not $corners"
     }
@@ -25,8 +30,13 @@ proc eco_check {stage modes out} {
 
     set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
     set hold_slack  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    set setup_count [sta::endpoint_violation_count max]
+    if {$eco_setup_margin > 0.0} {
+        set setup_count [llength [find_timing_paths -path_delay max -slack_max $eco_setup_margin \
+            -group_path_count 1000000 -endpoint_path_count 1]]
+    }
     set counts [dict create \
-        setup           [sta::endpoint_violation_count max] \
+        setup           $setup_count \
         hold            [sta::endpoint_violation_count min] \
         max_slew        [sta::max_slew_violation_count] \
         max_capacitance [sta::max_capacitance_violation_count] \
@@ -39,6 +49,7 @@ proc eco_check {stage modes out} {
     set file [open $out w]
     puts $file [format "%-18s %10s" corner $corners]
     puts $file [format "%-18s %10s" modes [join $modes ,]]
+    puts $file [format "%-18s %10.3f" setup_margin_ns $eco_setup_margin]
     puts $file [format "%-18s %10.3f" setup_slack_ns $setup_slack]
     puts $file [format "%-18s %10.3f" hold_slack_ns $hold_slack]
     dict for {kind count} $counts {
@@ -114,20 +125,21 @@ proc eco_connections {} {
 # of every net whose pins changed or moved are then removed and routed
 # again. Fill goes in before the detailed route, as in the routed stage.
 proc eco_repair {failing hold_margin} {
-    global build signal_layers
+    global build signal_layers eco_setup_margin
     set block [ord::get_db_block]
 
     remove_fillers
     set placement_before [eco_placement]
     set connections_before [eco_connections]
 
-    # Repairs on incremental global routes
+    # Repairs on incremental global routes, on the level's signal layers
+    set_routing_layers -signal $signal_layers
     global_route -start_incremental
     if {[dict get $failing max_slew] || [dict get $failing max_capacitance] || [dict get $failing max_fanout]} {
         repair_design -cap_margin 15 -slew_margin 15
     }
     if {[dict get $failing setup]} {
-        repair_timing -setup -setup_margin 0.0
+        repair_timing -setup -setup_margin $eco_setup_margin
     }
     if {[dict get $failing hold]} {
         repair_timing -hold -hold_margin $hold_margin
@@ -180,11 +192,35 @@ proc eco_repair {failing hold_margin} {
         [dict size $touched] nets touched, $rewired wires removed"
     global_route -end_incremental
 
-    # Fill and detailed route
+    # Fill and detailed route. Where the route of the touched nets does not
+    # close, every signal wire goes and the die is routed again on the
+    # global routes.
     filler_placement {sg13g2_fill_2 sg13g2_fill_1}
     global_connect
-    set_routing_layers -signal $signal_layers
     detailed_route -output_drc $build/eco_drc.rpt -verbose 1
+    set left [eco_route_violations $build/eco_drc.rpt]
+    puts "eco: detailed route of the touched nets left $left violations"
+    if {$left} {
+        set removed 0
+        foreach net [$block getNets] {
+            if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+                incr removed
+            }
+        }
+        detailed_route -output_drc $build/eco_drc.rpt -verbose 1
+        puts "eco: detailed route of all $removed nets left [eco_route_violations $build/eco_drc.rpt] violations"
+    }
+}
+
+# Violations in a report of the detailed route
+proc eco_route_violations {path} {
+    set file [open $path]
+    set count [regexp -all -line {^violation type:} [read $file]]
+    close $file
+    return $count
 }
 
 # The stage's own extraction, read back for the checks that follow

@@ -21,9 +21,9 @@ proc report_slacks {} {
 # ===========================================================================
 # Global routes
 # ===========================================================================
-proc repair_on_global_routes {} {
+proc repair_on_global_routes {{setup_margin 0.0}} {
     global_route -start_incremental
-    repair_timing -setup -setup_margin 0.0
+    repair_timing -setup -setup_margin $setup_margin
     repair_timing -hold -hold_margin 0.05
     detailed_placement
     global_route -end_incremental

@@ -236,7 +236,10 @@ estimate_parasitics -placement
 report_clock_skew -setup
 report_slacks
 
-repair_timing -setup -setup_margin 0.05
+# The global routes read the slowest paths far later than the placement
+# estimate, and the routed die at sign-off later again, so setup is
+# repaired to a wide margin while the tree still leaves room to move.
+repair_timing -setup -setup_margin 0.6
 repair_timing -hold -hold_margin 0.05
 
 detailed_placement

@@ -67,7 +67,9 @@ report_slacks
 # ===========================================================================
 # Repair on global routes
 # ===========================================================================
-repair_on_global_routes
+# Sign-off reads the routed top's slowest paths about as late as the global
+# routes do, so these repairs keep a margin.
+repair_on_global_routes 0.2
 
 # ===========================================================================
 # Antennas and fill
