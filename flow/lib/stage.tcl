@@ -62,12 +62,37 @@ proc read_modes {sdc modes {each_mode {}}} {
 }
 
 # Every endpoint timed, every register clocked, every port given a delay.
+# An output port that a generated clock is defined on carries that clock and
+# ends no data path, so it needs no delay.
 proc check_constraints {} {
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            if {[get_ports -quiet [get_full_name $source]] ne ""} {
+                lappend clock_ports [get_full_name $source]
+            }
+        }
+    }
     with_output_to_variable report {
         check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay -multiple_clock -generated_clocks -loops
     }
-    if {[string match *Warning* $report]} {
-        puts $report
+    set faults {}
+    foreach block [regexp -all -inline {Warning:[^\n]*(?:\n  [^\n]*)*} $report] {
+        set lines [split $block \n]
+        set names {}
+        set left {}
+        foreach name [lrange $lines 1 end] {
+            lappend names [string trim $name]
+            if {[string trim $name] ni $clock_ports} {
+                lappend left [string trim $name]
+            }
+        }
+        if {![llength $names] || [llength $left]} {
+            lappend faults [join [list [lindex $lines 0] {*}$left] "\n  "]
+        }
+    }
+    if {[llength $faults]} {
+        puts [join $faults \n]
         error "constraints leave endpoints, registers or ports untimed"
     }
 }
