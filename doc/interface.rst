@@ -94,8 +94,9 @@ as they stand in the pages: byte n is in word ``3 + n / 4``, bits
 0. m_frame_tlast is high on that last word only.
 
 For example, a coded 12-byte frame from partition 2, slot 11, with index
-0x1234, timestamp 0x0042, RSSI 0x50, offset -3 and metric 0x187C (M = 24), and bytes
-0x00 to 0x0B, leaves as the six words below.
+0x1234, timestamp 0x0042, RSSI 0x50, offset -3 and metric 0x187C (M = 24),
+whose bytes are L = 0x09, 0x01 to 0x09 and the block CRC 0xCA16, leaves as
+the six words below.
 
 .. table:: Example record
 
@@ -105,9 +106,9 @@ For example, a coded 12-byte frame from partition 2, slot 11, with index
    0     0x002B020C    0
    1     0x00421234    0
    2     0x187CFD50    0
-   3     0x03020100    0
+   3     0x03020109    0
    4     0x07060504    0
-   5     0x0B0A0908    1
+   5     0x16CA0908    1
    ====  ============  =====
 
 4. Top registers

@@ -315,9 +315,11 @@ The runs are listed below.
                  DECERR, a write and a read held together, the partition
                  spaces, window writes to claimed and unclaimed pages, partial
                  strobes and bank 3
-   replay        eight candidates of all kinds one at a time, then with one      DR-06, DR-14
-                 decoder disabled and then the other; one replay write posts
-                 one candidate
+   replay        a coded frame with L = 9 on partition 2, slot 11, which must    DR-06, DR-14
+                 leave as the six words of the interface example with length
+                 12 and no tail byte; eight candidates of all kinds one at a
+                 time, then with one decoder disabled and then the other; one
+                 replay write posts one candidate
    backpressure  six true frames posted with m_frame_tready low: the records     DR-15
                  wait in the FIFO, then leave whole under a random ready
    workload      both streams running: 24 false header trials, 8 more with       DR-04, DR-07

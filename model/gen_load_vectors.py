@@ -133,7 +133,9 @@ def true_frame(rng, coded):
             if not ok:
                 continue
             data, words = decoder.full_decode(symbols, coded_bytes)
-            if not decoder.crc_full_bytes(words, coded_bytes)[0] or data != list(frame) + [0]:
+            passed, length = decoder.crc_full_bytes(words, coded_bytes)
+            data = data[:length]
+            if not passed or data != list(frame):
                 continue
         else:
             frame = decoder.random_frame(rng, l_field=rng.randint(*L_FIELD_R2))

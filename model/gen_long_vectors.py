@@ -455,8 +455,9 @@ def generate(name, frame_optional=False):
     samples_868, samples_169 = streams(run, rng, frame)
     system = simulate(run, samples_868, samples_169)
 
-    # the meter's frame must come out exactly once
-    expected = list(frame) + ([0] if run["kind"] == "n" else [])
+    # the meter's frame must come out exactly once, a coded one without its
+    # tail byte
+    expected = list(frame)
     found = [entry for entry, data in system.frames if list(data) == expected]
     if len(found) > 1 or (len(found) == 0 and not frame_optional):
         raise SystemExit("%s: the models give the meter's frame %d times" % (name, len(found)))

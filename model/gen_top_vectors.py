@@ -73,9 +73,9 @@ def outcome(kind_coded, symbols):
         if not ok or coded_bytes > 16:
             return ok, None
         data, words = decoder.full_decode(symbols, coded_bytes)
-        passed, _length = decoder.crc_full_bytes(words, coded_bytes)
-        # the record carries the coded length, tail byte included
-        return ok, (data[:coded_bytes] if passed else None)
+        passed, length = decoder.crc_full_bytes(words, coded_bytes)
+        # the record carries the frame without its tail byte
+        return ok, (data[:length] if passed else None)
     ok, length = decoder.crc_first_block(symbols)
     if not ok or (length + 1) // 2 > 16:
         return ok, None
@@ -97,7 +97,7 @@ def candidate(rng, kind, l_field=None):
             frame = None
             symbols = random_page(rng)
         first, data = outcome(coded, symbols)
-        if kind == CODED_TRUE and data == list(frame) + [0]:
+        if kind == CODED_TRUE and data == list(frame):
             return symbols, first, data
         if kind == UNCODED_TRUE and data == frame:
             return symbols, first, data
@@ -165,6 +165,7 @@ def write_maximal(path, rng):
                 data, words = decoder.full_decode(symbols, coded_bytes)
                 assert decoder.crc_full_bytes(words, coded_bytes)[0]
                 assert data == list(frame) + [0]
+                data = data[:-1]
                 final = decoder.windows(8 * coded_bytes)[-1][1]
             else:
                 frame = decoder.random_frame(rng, l_field=225)
@@ -267,6 +268,7 @@ def frame_entry(handle, rng, coded, frame, symbols):
         data, words = decoder.full_decode(symbols, coded_bytes)
         assert decoder.crc_full_bytes(words, coded_bytes)[0]
         assert data == list(frame) + [0]
+        data = data[:-1]
         final = decoder.windows(8 * coded_bytes)[-1][1]
     else:
         ok, length = decoder.crc_first_block(symbols)

@@ -241,6 +241,8 @@ class Scheduler:
                 self.count(FULL_FAIL)
         elif rec.state == RUN_CHECK:
             if passed:
+                # the decoded check gives the frame length without the tail byte
+                rec.length = length
                 rec.state = WAIT_COPY
             else:
                 rec.state = EMPTY
@@ -348,8 +350,8 @@ def record_words(length):
 
 
 if __name__ == "__main__":
-    example = frame_record(2, 11, bytes(range(12)), index=0x1234, time=0x42,
-                           rssi=0x50, offset=-3, metric=0x321, coded=1)
+    example = frame_record(2, 11, [0x09, *range(1, 10), 0xCA, 0x16], index=0x1234, time=0x42,
+                           rssi=0x50, offset=-3, metric=0x187C, coded=1)
     for word, last in example:
         print(f"0x{word:08X} {last}")
     sched = Scheduler()

@@ -593,6 +593,14 @@ module tralee_rx_tb;
     reg_write(part_reg(part, P_RECORD1), {16'd0, descriptor[63:56], descriptor[55:48]});
   endtask
 
+  task automatic cand_record(input int number, input int part, input int slot,
+                             output logic [31:0] words [FRAME_WORDS], output int length);
+    for (int w = 0; w < FRAME_WORDS; w++)
+      words[w] = (w < CAND_LINES - 17) ? cands[number * CAND_LINES + 17 + w][31:0] : 32'd0;
+    words[0][21:16] = 6'(part * 16 + slot);
+    length = 3 + (int'(words[0][8:0]) + 3) / 4;
+  endtask
+
   // records: 0 when the record registers already hold the candidate's record
   task automatic post_candidate(input int number, input int part, input int slot, input int page,
                                 input bit records = 1'b1);
@@ -607,10 +615,7 @@ module tralee_rx_tb;
     else
       expect_first_fail++;
     if (descriptor[5] && !cands_record_skip) begin
-      length = 3 + (int'(descriptor[15:8]) + 3) / 4;
-      for (int w = 0; w < FRAME_WORDS; w++)
-        words[w] = (w < CAND_LINES - 17) ? cands[number * CAND_LINES + 17 + w][31:0] : 32'd0;
-      words[0][21:16] = 6'(part * 16 + slot);
+      cand_record(number, part, slot, words, length);
       expect_frame(part * 16 + slot, length, words);
       expect_frames++;
     end
@@ -768,6 +773,91 @@ module tralee_rx_tb;
   // ---------------------------------------------------------------------------
   // Replay through scheduler, decoders, check unit and frame output
   // ---------------------------------------------------------------------------
+  // Coded frames built by the bench (decoder specification, section 2), at
+  // the clean symbol levels of code bits 1 and 0
+  localparam logic [3:0] SYMBOL_ONE  = 4'h3;
+  localparam logic [3:0] SYMBOL_ZERO = 4'hC;
+
+  function automatic logic [15:0] block_crc(input logic [7:0] data [16], input int count);
+    logic [15:0] crc;
+    logic        feedback;
+    crc = '0;
+    for (int n = 0; n < count; n++)
+      for (int b = 7; b >= 0; b--) begin
+        feedback = crc[15] ^ data[n][b];
+        crc      = {crc[14:0], 1'b0};
+        if (feedback)
+          crc ^= 16'h3D65;
+      end
+    return ~crc;
+  endfunction
+
+  // one page of symbols: the frame bytes, the zero tail byte, then zero bits
+  task automatic coded_page(input logic [7:0] data [16], output logic [63:0] page [16]);
+    logic [5:0] state;
+    logic [6:0] register;
+    logic       bit_in;
+    state = '0;
+    for (int w = 0; w < 16; w++)
+      page[w] = '0;
+    for (int step = 0; step < 128; step++) begin
+      bit_in   = data[step / 8][7 - step % 8];
+      register = {bit_in, state};
+      page[step / 8][8 * (step % 8) +: 4]     = (^(register & 7'o171)) ? SYMBOL_ONE : SYMBOL_ZERO;
+      page[step / 8][8 * (step % 8) + 4 +: 4] = (^(register & 7'o133)) ? SYMBOL_ONE : SYMBOL_ZERO;
+      state    = register[6:1];
+    end
+  endtask
+
+  // L = 9, so F = 12: the first block alone, 13 page words with the tail
+  // byte. The record must carry length 12, not 13, and end after word 5
+  // (interface specification, section 3). Words 13 to 15 of the page hold
+  // the zero bits that follow the tail on the air.
+  task automatic coded_short_frame();
+    localparam int PART = 2;
+    localparam int SLOT = 11;
+    logic [7:0]  frame [16];
+    logic [63:0] page_words [16];
+    logic [31:0] words [FRAME_WORDS];
+    logic [15:0] crc;
+    int          page;
+    reg_check(REG_CODED_SLOTS, 32'h0000_FC00);
+    for (int n = 0; n < 16; n++)
+      frame[n] = (n < 10) ? 8'(n) : 8'd0;
+    frame[0]  = 8'd9;
+    crc       = block_crc(frame, 10);
+    frame[10] = crc[15:8];
+    frame[11] = crc[7:0];
+    coded_page(frame, page_words);
+
+    claim(PART, page);
+    reg_write(REG_WIN_SELECT, {28'd0, 2'(page / 32), 2'(PART)});
+    for (int w = 0; w < 16; w++) begin
+      reg_write(window_addr(page, w), page_words[w][31:0]);
+      reg_write(window_addr(page, w) + 16'd4, page_words[w][63:32]);
+    end
+    reg_write(part_reg(PART, P_RECORD0), 32'h187C_1234);
+    reg_write(part_reg(PART, P_RECORD1), 32'h0000_50FD);
+
+    for (int w = 0; w < FRAME_WORDS; w++)
+      words[w] = '0;
+    words[0] = 32'h002B_060C;
+    words[1] = 32'h0000_1234;
+    words[2] = 32'h187C_FD50;
+    for (int n = 0; n < 12; n++)
+      words[3 + n / 4][8 * (n % 4) +: 8] = frame[n];
+    expect_frame(PART * 16 + SLOT, 6, words);
+    expect_first_pass++;
+    expect_frames++;
+    timed_post(PART, SLOT, page, 1'b1);
+    wait_quiet(3000);
+
+    reg_check(part_reg(PART, P_REPLAYS), 32'd1);
+    reg_check(part_reg(PART, P_HITS), 32'd1);
+    check_counters(1, 0, 0);
+    check_pools_free();
+  endtask
+
   // A replay posted over the full decode of its slot. Candidate B is posted
   // on the slot of candidate A while A's full decode writes back its two
   // words. Each delay, in clk_ctl cycles from the write of B's record after
@@ -783,6 +873,7 @@ module tralee_rx_tb;
   task automatic run_replay();
     int page;
     logic [31:0] data;
+    coded_short_frame();
     for (int number = 0; number < 8; number++) begin
       load_candidate(number, number % 4, page);
       post_candidate(number, number % 4, slot_for(number, number), page);
@@ -878,8 +969,11 @@ module tralee_rx_tb;
 
     sink_mode = 2'd2;
     for (int n = 0; n < count; n++) begin
+      logic [31:0] record [FRAME_WORDS];
+      int          length;
       post_candidate(numbers[n], n % 4, slot_for(numbers[n], n), pages[n]);
-      words += 3 + (int'(cands[numbers[n] * CAND_LINES][15:8]) + 3) / 4;
+      cand_record(numbers[n], n % 4, slot_for(numbers[n], n), record, length);
+      words += length;
     end
 
     // Every record waits and none has left. The read side holds up to five
@@ -2241,10 +2335,7 @@ module tralee_rx_tb;
     reg_write(part_reg(part, P_RECORD0), descriptor[47:16]);
     reg_write(part_reg(part, P_RECORD1), {16'd0, descriptor[63:56], descriptor[55:48]});
     reg_write(part_reg(part, P_REPLAY_APPEND), {17'd0, 7'(first), 8'd0});
-    length = 3 + (int'(descriptor[15:8]) + 3) / 4;
-    for (int w = 0; w < FRAME_WORDS; w++)
-      words[w] = (w < CAND_LINES - 17) ? cands[number * CAND_LINES + 17 + w][31:0] : 32'd0;
-    words[0][21:16] = 6'(part * 16 + slot);
+    cand_record(number, part, slot, words, length);
     expect_frame(part * 16 + slot, length, words);
     expect_first_pass++;
     expect_frames++;
