@@ -260,8 +260,9 @@ below.
   4.3 ns outside a core reset, and clk_ctl_out is clk_core_out divided by two.
 * s868_tready is never high at a clk_hs edge that is not a clk_core edge.
 * No stream or AXI4-Lite ready and no m_frame_tvalid is high in a reset of its
-  domain. s169_tready may stay high for three clk_ls cycles of a core reset,
-  the time that its synchronizer takes (clocking specification, section 5.2).
+  domain, and s169_tready is low at every clk_ls edge while either reset is
+  low (clocking specification, section 5.2). The beats offered at those
+  edges are counted, and none may be taken.
 * AXI4-Lite and m_frame hold their valid outputs and data until taken, and
   give no response without a request.
 * Every m_frame record equals the model's, word for word, except the
@@ -365,12 +366,13 @@ The runs are listed below.
                  the top counters against the models
    resets        the runs reset_core, reset_ls and reset_both of earlier         DR-09
                  revisions, one after the other with all their checks:
-                 rst_core_n alone for 5.0 ns at eight points of a 169
-                 transfer, streams running, a decode and a register read in
-                 flight, a read put up before the reset ends; rst_ls_n alone
-                 in the same way, with frames decoded through it; both resets
-                 together. Each part must have sent every record whole
-                 before the next one starts
+                 rst_core_n alone for 39.06 ns and 104.16 ns, falling 12.0
+                 to 0.63 ns before a clk_ls edge at eight phases of a 169
+                 transfer with a beat held offered, streams running, a decode
+                 and a register read in flight, a read put up before the
+                 reset ends; rst_ls_n alone in the same way, with frames
+                 decoded through it; both resets together. Each part must
+                 have sent every record whole before the next one starts
    modes         clk_hs paused in wide mode for 1 to 40 half periods, held low   DR-01
                  and held high, each from the three phases that a clk_hs edge
                  takes against the clk_ls falling edges (240 pauses, 188 of

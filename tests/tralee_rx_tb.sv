@@ -295,20 +295,40 @@ module tralee_rx_tb;
       fail($sformatf("%s reads 0x%08h, expected 0x%08h (mask 0x%08h)", what, got, expected, mask));
   endtask
 
-  // No port takes a transfer while the logic behind it is in reset. The
-  // 169 write side hears of a core reset through a synchronizer, so it may
-  // keep s169_tready for three clk_ls cycles of a core reset.
-  int core_reset_ls_cycles = 0;
+  // No port takes a transfer while the logic behind it is in reset. Both
+  // resets clear the 169 write side's readiness at once (clocking
+  // specification, section 5.2), so s169_tready is checked at every clk_ls
+  // rising edge of either reset, the power-up reset included. The beats
+  // offered and taken at those edges are counted.
+  //
+  // A reset that falls in the time step of a clk_ls edge is judged from the
+  // next edge on, since the design may take that edge either way. The
+  // assertion times are set where the pins are driven, because a process
+  // woken by the pin could run after this check in the same time step.
+  realtime core_reset_start = 0.0;
+  realtime ls_reset_start   = 0.0;
+  int      reset_ls_edges   = 0;
+  int      reset_offers     = 0;
+  int      reset_beats      = 0;
 
   always @(posedge clk_ls) begin
-    if (!rst_core_n)
-      core_reset_ls_cycles++;
-    else
-      core_reset_ls_cycles = 0;
-    if (armed && !rst_ls_n && s169_tready !== 1'b0)
-      fail("s169_tready high during rst_ls_n");
-    if (armed && core_reset_ls_cycles > 3 && s169_tready !== 1'b0)
-      fail("s169_tready high from the fourth clk_ls cycle of rst_core_n");
+    bit core_reset;
+    bit ls_reset;
+    core_reset = rst_core_n === 1'b0 && $realtime > core_reset_start;
+    ls_reset   = rst_ls_n === 1'b0 && $realtime > ls_reset_start;
+    if (core_reset || ls_reset) begin
+      reset_ls_edges++;
+      if (s169_tvalid === 1'b1)
+        reset_offers++;
+      if (s169_tvalid === 1'b1 && s169_tready === 1'b1)
+        reset_beats++;
+    end
+    if (core_reset && s169_tready !== 1'b0)
+      fail($sformatf("s169_tready high at a clk_ls edge %0.2f ns into rst_core_n (s169_tvalid %b)",
+                     $realtime - core_reset_start, s169_tvalid));
+    if (ls_reset && s169_tready !== 1'b0)
+      fail($sformatf("s169_tready high at a clk_ls edge %0.2f ns into rst_ls_n (s169_tvalid %b)",
+                     $realtime - ls_reset_start, s169_tvalid));
   end
 
   always @(posedge clk_hs) begin
@@ -480,14 +500,17 @@ module tralee_rx_tb;
   // ===========================================================================
   // Reset and start-up
   // ===========================================================================
-  // A reset pin is held for at least the minimum of 5.0 ns. The core
-  // reset stretches inside until the mux has restarted and the delay lines
-  // are cleared, so the bench waits for the stream readies.
+  // The core reset stretches inside until the mux has restarted and the
+  // delay lines are cleared, so the bench waits for the stream readies.
   task automatic pulse_resets(input bit core, input bit ls, input real length_ns);
-    if (core)
-      rst_core_n = 1'b0;
-    if (ls)
-      rst_ls_n = 1'b0;
+    if (core) begin
+      rst_core_n       = 1'b0;
+      core_reset_start = $realtime;
+    end
+    if (ls) begin
+      rst_ls_n       = 1'b0;
+      ls_reset_start = $realtime;
+    end
     #(length_ns);
     if (core)
       rst_core_n = 1'b1;
@@ -520,8 +543,10 @@ module tralee_rx_tb;
   endtask
 
   task automatic start_up();
-    rst_core_n = 1'b0;
-    rst_ls_n   = 1'b0;
+    rst_core_n       = 1'b0;
+    rst_ls_n         = 1'b0;
+    core_reset_start = $realtime;
+    ls_reset_start   = $realtime;
     #200;
     armed = 1'b1;
     rst_ls_n   = 1'b1;
@@ -1531,7 +1556,7 @@ module tralee_rx_tb;
   endtask
 
   // ---------------------------------------------------------------------------
-  // Resets in mid-traffic, each alone and both, at the minimum length
+  // Resets in mid-traffic, each alone and both, at 39.06 ns and 104.16 ns
   // ---------------------------------------------------------------------------
   task automatic access_after_reset(input bit core);
     logic [31:0] data;
@@ -1563,7 +1588,12 @@ module tralee_rx_tb;
   // runs again: the reset may cut the last clk_core high phase short, and
   // the divider starts afresh.
   task automatic run_resets(input bit core, input bit ls);
-    int page;
+    int    page;
+    int    edges;
+    int    offers;
+    int    ready_falls;
+    string name;
+    ready_falls = 0;
     stream_start();
     wait_stream_flow();
     for (int phase = 0; phase < 8; phase++) begin
@@ -1589,6 +1619,10 @@ module tralee_rx_tb;
         @(posedge clk_ls);
       repeat (phase)
         @(posedge clk_ls);
+
+      // A 169 beat is offered from the next clk_ls falling edge on and
+      // held, so that one stands at every clk_ls edge of the reset.
+      src169_interval = 16'd1;
       #(ls_period * phase / 8.0);
       scratch_done = 1'b0;
       fork
@@ -1600,9 +1634,25 @@ module tralee_rx_tb;
       #(1.0);
       if (core)
         core_armed = 1'b0;
-      pulse_resets(core, ls, 5.0);
+      if (s169_tready === 1'b1)
+        ready_falls++;
+      edges  = reset_ls_edges;
+      offers = reset_offers;
+      pulse_resets(core, ls, (phase % 2 == 0) ? 39.06 : 104.16);
+      src169_interval = 16'd60;
+      checks++;
+      if (reset_ls_edges - edges < 3 || reset_offers - offers != reset_ls_edges - edges)
+        fail($sformatf("169 beat offered at %0d of the %0d clk_ls edges of a reset", reset_offers - offers,
+                       reset_ls_edges - edges));
+      // clk_ctl runs through a 169 reset, so the read after it is put up
+      // 1 ns after a clk_ctl edge. Put up at the edge itself, it could be
+      // taken there and again at the next edge.
       while (!core && !scratch_done)
         @(posedge clk_ctl_out);
+      if (!core) begin
+        @(posedge clk_ctl_out);
+        #1;
+      end
       if (core) begin
         disable fork;
         u_axil.clear();
@@ -1628,6 +1678,12 @@ module tralee_rx_tb;
     stream_stop();
     if (!core)
       check_counters(8, 0, 0);
+    if (core && ls)
+      name = "rst_core_n and rst_ls_n";
+    else
+      name = core ? "rst_core_n" : "rst_ls_n";
+    $display("%s: s169_tready high at %0d of 8 reset assertions; %0d clk_ls edges in reset so far, %0d with a 169 beat offered, %0d taken",
+             name, ready_falls, reset_ls_edges, reset_offers, reset_beats);
   endtask
 
   logic [31:0] data_scratch;
@@ -1945,7 +2001,7 @@ module tralee_rx_tb;
       wait (clk_hs == level[0]);
       hs_running = 1'b0;
       core_armed = 1'b0;
-      pulse_resets(1'b1, 1'b0, 5.0);
+      pulse_resets(1'b1, 1'b0, 39.06);
       u_axil.clear();
       u_axil.reset_bus();
       #1000;

@@ -689,16 +689,15 @@ arrive. The bench checks every clk_core phase (4.3 ns at least) and clk_ctl
 phase (8.6 ns at least), that the two arms are never open together, ctl_phase
 against each clk_ctl rising edge, that s868_tready is never high on a clk_core
 edge that does not come from clk_hs, that the 868 source and u_in868 count the
-same transfers, that s169_tready is low in the 169 reset and from the third
-clk_ls cycle of a core reset, that both tready outputs are low while the
-channelizer clears, and that the forwarded clocks follow their clocks. It
-also holds the divider clear of section 10 to its reason: no clk_core rising
-edge comes while the clear is asserted, and every release comes at least
-4.30 ns (clk_hs arm) or 6.47 ns (clk_ls arm) before the next clk_core edge,
-half the source period less the 40 ps duty budget of section 8. ``make
-unit-clk`` runs every test, and ``make unit-clk-bad`` forces the clear low
-across a clk_core edge, which both checks must report. Its tests are listed
-below.
+same transfers, that s169_tready is low in either reset, that both tready
+outputs are low while the channelizer clears, and that the forwarded clocks
+follow their clocks. It also holds the divider clear of section 10 to its
+reason: no clk_core rising edge comes while the clear is asserted, and every
+release comes at least 4.30 ns (clk_hs arm) or 6.47 ns (clk_ls arm) before the
+next clk_core edge, half the source period less the 40 ps duty budget of
+section 8. ``make unit-clk`` runs every test, and ``make unit-clk-bad`` forces
+the clear low across a clk_core edge, which both checks must report. Its tests
+are listed below.
 
 .. table:: Tests of the clock unit bench
 

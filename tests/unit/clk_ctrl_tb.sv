@@ -527,20 +527,16 @@ module clk_ctrl_tb;
   end
 
   // no transfer while the logic behind a port is in reset
-  int ls_edges_in_core_reset;
-
   always @(posedge clk_ls) begin
     if (!scan_mode) begin
-      if (!core_rst_n) begin
-        ls_edges_in_core_reset++;
-      end else begin
-        ls_edges_in_core_reset = 0;
-      end
       if ((!rst_ls_n || !ls_rst_n) && s169_tready) begin
         fail("s169_tready high in the 169 reset");
       end
-      if (ls_edges_in_core_reset > 3 && s169_tready) begin
-        fail("s169_tready high three clk_ls cycles into the core reset");
+      // The pin clears core_rst_n at once. The check reads core_rst_n and not
+      // the pin, so that a pin that falls at this clk_ls edge, which the
+      // design may take either way, is judged from the next edge on.
+      if (!core_rst_n && s169_tready) begin
+        fail("s169_tready high in the core reset");
       end
     end
   end
