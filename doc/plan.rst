@@ -570,14 +570,22 @@ stage when the content of one of its inputs changes. The thread count is one
 of those inputs, because the placer and router give the same result only at
 a fixed count.
 
+The sign-off command times the routed top's slowest paths up to 0.33 ns
+later than the flow's nominal extraction does (run R13a), so the top's
+setup repairs keep margins: 0.6 ns behind the tree, 0.2 ns on the global
+routes and 0.4 ns in the ECO stage. The partition keeps 0.05 ns behind the
+tree and none after it.
+
 The ECO stage closes the last violations on the routed database. It times
 the routed database at the slow and the fast corner, one session each, with
-every mode as a scene and the routed extraction. With no violation it
-writes the routed files through as the ECO stage's. Otherwise it repairs in
-place: incremental global route, the repairs of the failing kinds with the
-unchanged cells locked, detailed placement of the new and resized cells,
-the wires of the touched nets removed, and an incremental detailed route,
-after which it extracts again. ``make eco`` times the ECO stage at both
+every mode as a scene and the routed extraction, and counts a setup failure
+below the level's margin. With no violation it writes the routed files
+through as the ECO stage's. Otherwise it repairs in place: incremental
+global route, the repairs of the failing kinds with the unchanged cells
+locked, detailed placement of the new and resized cells, the wires of the
+touched nets removed, and an incremental detailed route, after which it
+extracts again. Where that route does not close, every signal wire is
+removed and the die is routed again on the global routes. ``make eco`` times the ECO stage at both
 corners in the same way and lists its figures beside the routed ones. Sign-off, the own
 checks and the hand-off read the ECO stage's files. ``make eco-demo`` runs
 the stage on a copy of the routed partition with planted hold misses
@@ -590,14 +598,15 @@ and none after.
 Release 1.1 changes the merge rank of R2 hits (detector specification,
 section 7) as an ECO on the routed databases of release 1.0. The change
 lives in eco/: the RTL patch and the bench patch, the edit script of each
-level and a short README. rtl/ and tests/ now carry the 1.1 function, so
-make writes release 1.0's sources under build/release-1.0/src from
-release/1.0.patch and checks them against release/1.0.sha256, builds the
-1.0 databases from them, and applies the ECO patches to a copy under
-build/eco1/src, which must equal release/1.1.sha256. ``make signoff-1.0``
-signs 1.0 off with its own configurations, and ``make signoff`` signs off
-1.1. Run R12 rebuilt both from the checkout with every DEF and GDS equal to
-R10c's and R11c's.
+level and a short README. Release 1.2 (section 13) no longer uses them, so
+their rules (eco/eco.mk and release/release.mk) are left out of the build.
+They run at commit 6a0bc7d, where make writes release 1.0's sources under
+build/release-1.0/src from release/1.0.patch, checks them against
+release/1.0.sha256, builds the 1.0 databases from them and applies the ECO
+patches to a copy under build/eco1/src, which must equal
+release/1.1.sha256. There ``make signoff-1.0`` signs 1.0 off with its own
+configurations and ``make signoff`` signs off 1.1. Run R12 rebuilt both
+that way with every DEF and GDS equal to R10c's and R11c's.
 
 The change sits in u_pick of the partition, whose pins stay as they are.
 The patched partition is synthesized whole with the project's script, so
