@@ -666,3 +666,19 @@ targets are listed below, and stand as goals in those configurations.
 The top's configuration has no [frozen] table, because the sign-off command
 refuses a start that is the final layout itself. make eco1 fails instead if
 the top's ECO stage changes the top's DEF.
+
+13. Release 1.2
+===============
+
+Release 1.2 is a new layout of both levels from this checkout's RTL, built
+by make through the ECO stage of section 11 and signed off with
+signoff/det_group.toml and signoff/tralee_rx.toml. Against 1.1 it writes a
+coded frame's record length at the decoded check (scheduler specification,
+sections 2.1 and 4.4), clears the 169 write side's view of the read side
+with the core reset (clocking specification, sections 5.1 to 5.3), has no
+mode synchronizer on clk_core, and its flat timing check fails on negative
+slack and on a forwarded clock lead outside the north ports' slack
+(integration notes, section 3). The partition's RTL is that of 1.1. A new
+layout was taken rather than an ECO on 1.1 because the scheduler and the
+clock unit change logic across the top, and a run through the ECO stage
+takes minutes here.

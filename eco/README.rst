@@ -34,7 +34,10 @@ The files are listed below.
                      of both levels under build/eco1
    ================  ==========================================================
 
-``make eco1`` builds the 1.0 databases if they are missing, applies the
+Release 1.2 is a new layout of the checkout's RTL, which carries the 1.1
+function, so the build leaves these rules out. They and release/release.mk
+run at commit 6a0bc7d, where the Makefile includes them. There ``make eco1``
+builds the 1.0 databases if they are missing, applies the
 patches to the copies of release 1.0's rtl/ and tests/ (build/release-1.0/src,
 made from release/1.0.patch) under build/eco1/src, checks them against
 release/1.1.sha256, synthesizes the
