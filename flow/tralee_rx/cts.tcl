@@ -85,9 +85,9 @@ foreach gate {u_clk.u_hs_gate.u_cell u_clk.u_ls_gate.u_cell} {
 # alone reach about 3 ns there, and each root gets a chain of inverter pairs
 # that makes up the rest for every register behind it. The tree's own
 # latency moved by 0.45 ns between two placements of one netlist, so each
-# chain is as long as the port registers of its stream need to reach 4.9 ns
-# at the tree stage, 5.15 ns of late arrival under the derate, since the
-# extracted routes have come 0.05 to 0.2 ns earlier. A pair of sg13g2_inv_4
+# chain is as long as the port registers of its stream need to reach 5.0 ns
+# at the tree stage, 5.25 ns of late arrival under the derate, since the
+# extracted routes have come 0.05 to 0.33 ns earlier. A pair of sg13g2_inv_4
 # adds about 80 ps of late arrival at the slow corner.
 #
 # Plain pairs keep the clk_hs duty cycle to within 10 ps at the partition
@@ -95,7 +95,7 @@ foreach gate {u_clk.u_hs_gate.u_cell u_clk.u_ls_gate.u_cell} {
 # buffers of clk_ctl and clk_core_out beside it: a long wire on it, as once
 # to the divider, made the rising edge 40 ps later than the falling one
 # there.
-set late_aim 5.15
+set late_aim 5.25
 set pair_delay 0.080
 
 # Mean late arrival at the clock pins of the registers that ports reach first
