@@ -84,6 +84,21 @@ command (R8 to R10), in every mode and corner. n.r.: not reported.
                                                                                     and R11c                    equal R10c's and R11c's;
                                                                                                                 1.0 SIGNOFF PASS again;
                                                                                                                 power of every workload
+   R13a  3a5e7b9         tralee_rx   routed   -0.195 / +1.826        -0.961         +0.114     n.r.       0     1.2 RTL; sign-off slack fails
+                                                                                                                (9 endpoints, u_vit0 forward
+                                                                                                                unit); partition as R13
+   R13b  55a82a7         tralee_rx   routed   +0.296 / +2.204        0              +0.115     n.r.       0     top setup margins 0.6 / 0.2 /
+                                                                                                                0.4 ns; sign-off physical and
+                                                                                                                timing checks pass
+   R13   d5ae0a4         both        routed   +0.237 / +2.277        0              +0.097 /   n.r.       0     clean checkout, build/ empty,
+                                              (partition), +0.296 /                 +0.115                      make signoff: SIGNOFF PASS at
+                                              +2.204 (top)                                                      both levels; flat timing
+                                                                                                                fails on the s868 port
+                                                                                                                registers (4.570 ns)
+   R14   5faff85         tralee_rx   routed   +0.301 / +2.082        0              +0.110     n.r.       0     longer root chain; top SIGNOFF
+                                                                                                                PASS, every own check of the
+                                                                                                                top passes; release 1.2 with
+                                                                                                                R13's partition
    ====  ==============  ==========  =======  =====================  =============  =========  =========  ====  ==============================
 
 2. Records
@@ -106,12 +121,14 @@ command (R8 to R10), in every mode and corner. n.r.: not reported.
   databases (det_group_eco1_cells.png shows its cells).
 * r12_power.rst: both releases rebuilt from the checkout that carries 1.1,
   and the power of every workload on release 1.1 with its breakdown.
+* r13_release.rst: release 1.2, a new layout of both levels, the top's
+  setup margins and the release run.
 * r10_closure.rst: both levels on the R2 sub-band RTL, with the test
   control trees, the partition clock leaves, the forwarded clock's branch,
   the finished equivalence proof of the top and the ECO stage.
 
 The layout pictures det_group_place.png and tralee_rx_place.png are from R3,
-det_group_route.png and tralee_rx_route.png show the routed levels of R9
+det_group_route.png and tralee_rx_route.png show the routed levels of R13
 (make route-picture).
 The floorplan check was seen to fail on tests/cases/floorplan_bad (eight
 faults, exit 1), and the equivalence check on a netlist with one AND changed
