@@ -23,20 +23,23 @@ crash, a time-out or a report line that it cannot read. Each check except
 the long simulation has a bad-input target, which passes only when its
 check fails with the expected fault. The long simulation runs its bad input
 as part of its own target. ``make ci`` runs the checks that take minutes
-(flat-timing, check-layout, scan-sim, xprop-sim) and their bad inputs.
+(check-registers, flat-timing, check-layout, scan-sim, xprop-sim) and their
+bad inputs.
 ``make signoff`` runs the sign-off command on both levels, one after the
 other, and every own check and bad input beside it, and ``make -k signoff``
 runs every one of them whatever fails before.
 
-For release 1.1 the checks read the ECO 1 databases under build/eco1 and the
-patched RTL (plan, section 12), and ``make signoff-1.0`` signs off release
-1.0 alone. The model test runs the carrier sweep with seeds 1 to 8 at the
-sweep's levels and at 70 dB-Hz, and the R2 meter that release 1.0 lost (seed
-2, channel 4 at -15.5 kHz, 80 dB-Hz). Its bad inputs are the earlier
-channelizer split and the 1.0 rank, which must lose that meter. The long
-simulation gains the run r2_wide_ch4_m15p5, the same meter from the pins.
-``make signoff`` starts the sign-off configurations of the release first and
-runs the own checks three at a time beside them.
+The checks read each level's ECO stage under build/ and the checkout's
+RTL. The model test runs the carrier sweep with seeds 1 to 8 at the sweep's
+levels and at 70 dB-Hz, and the R2 meter that release 1.0 lost (seed 2,
+channel 4 at -15.5 kHz, 80 dB-Hz). Its bad inputs are the earlier
+channelizer split and the 1.0 rank, which must lose that meter. The
+register check (make check-registers) reads the register table that
+synthesis writes for each level and fails where every bit of an RTL
+register was removed because nothing reads it; its bad input is
+tests/cases/registers_unused.tsv. ``make signoff`` starts the sign-off
+command on both levels first and runs the own checks three at a time beside
+it. The figures of release 1.2 are in runs/r13_release.rst.
 
 The checks, their limits and the results of R10 are listed below.
 

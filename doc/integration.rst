@@ -9,19 +9,16 @@ Tralee-RX is delivered as one hard block, ``tralee_rx``, that contains four
 copies of the hardened partition ``det_group``. The SoC sees the top's pins,
 its TopMetal2 supply pins and the hand-off views of section 9. Every pin and
 register is specified in the interface specification, and the clock unit and
-resets in the clocking specification. Both levels are signed off (SIGNOFF
-PASS) in the clean-checkout run of R10; the items that stay open are listed
-in section 10.
+resets in the clocking specification. Release 1.2 is signed off at both
+levels (SIGNOFF PASS): the partition in run R13 and the top in run R14
+(runs/r13_release.rst); the items that stay open are listed in section 10.
 
-The figures are those of run R10 unless another run is named. R10 built
-both levels from the RTL of commit 2f3fe0e through the detailed route and an
-ECO stage. The ECO stage found no violation at either level and wrote the
-routed files through unchanged, and every hand-off file is taken from it.
-The scan and switching figures come from the clean-checkout run of R10
-(commit 28d7633), which rebuilt the same DEF, netlist and GDS of both
-levels. Flat timing figures come from the project's flat timing check of
-the routed die, which reads the netlists and the extraction of both levels
-with nominal delays.
+The clock, phase and lead figures are those of run R14, which built the
+top of commit 5faff85 through the detailed route and its ECO stage on the
+partition of R13; every hand-off file is taken from the ECO stage. Figures
+of earlier runs are named as such. Flat timing figures come from the
+project's flat timing check of the routed die, which reads the netlists
+and the extraction of both levels with nominal delays.
 
 2. Clock pins
 =============
@@ -50,18 +47,18 @@ pin, which is the block's clk_core insertion target. The block holds the port
 registers of both west streams, the clk_ls stage of the 169 stream included,
 between 4.6 ns and 5.1 ns of insertion at the slow corner (clocking
 specification, section 9), so both ends of each stream handshake see nearly
-the same clock. The flat timing figures of run R10 are listed below.
+the same clock. The flat timing figures of run R14 are listed below.
 
-.. table:: Clock insertion, flat timing of run R10 (ns)
+.. table:: Clock insertion, flat timing of run R14 (ns)
 
    =====  ======  ================  ================  ===============  =============
    Mode   Corner  s868 registers    s169 registers    clk_core, every  clk_core skew
                   (clk_core)        (clk_ls stage)    sink, largest
    =====  ======  ================  ================  ===============  =============
-   wide   slow    4.670 to 4.735    4.739 to 4.763    4.828            0.364
-   wide   fast    2.077 to 2.092    2.097 to 2.111    2.131            0.133
-   nonly  slow    4.686 to 4.750    4.739 to 4.763    4.844            0.364
-   nonly  fast    2.083 to 2.098    2.097 to 2.111    2.137            0.133
+   wide   slow    4.729 to 4.761    4.876 to 4.896    4.876            0.416
+   wide   fast    2.094 to 2.106    2.151 to 2.161    2.142            0.135
+   nonly  slow    4.756 to 4.789    4.876 to 4.896    4.903            0.416
+   nonly  fast    2.101 to 2.113    2.151 to 2.161    2.150            0.135
    =====  ======  ================  ================  ===============  =============
 
 The front ends must tune their streams so that the 868 stream's zero
@@ -98,58 +95,61 @@ each the worst over the clock's north ports (m_frame for clk_core_out,
 AXI4-Lite for clk_ctl_out) in the same mode and corner. The flat timing
 check computes the window and the lead together and fails on a lead outside
 it, in both functional modes at the slow and the fast corner (project
-checks, section 2). The window and lead of each release run are in its run
-record.
+checks, section 2). The leads and windows of run R14 are listed below.
 
-.. table:: Forwarded clocks against the north port registers, flat timing of run R10
+.. table:: Forwarded clocks against the north port registers, flat timing of run R14 (ns)
 
-   ============  =========  =====  ======================  ============  ==============
-   Pin           Registers  Mode   Mean register arrival,  Pin arrival,  Lead, slow /
-                                   slow (ns)               slow (ns)     fast (ns)
-   ============  =========  =====  ======================  ============  ==============
-   clk_core_out  39         wide   4.756                   4.650         +0.106 / -0.024
-   clk_core_out  39         nonly  4.772                   4.666         +0.106 / -0.024
-   clk_ctl_out   111        wide   3.964                   4.332         -0.368 / -0.151
-   clk_ctl_out   111        nonly  3.980                   4.348         -0.368 / -0.151
-   ============  =========  =====  ======================  ============  ==============
+   ============  =========  =====  ======  =============  ===========  ======  ================
+   Pin           Registers  Mode   Corner  Mean register  Pin arrival  Lead    Window
+                                           arrival
+   ============  =========  =====  ======  =============  ===========  ======  ================
+   clk_core_out  39         wide   slow    4.757          4.677        +0.080  -0.814 to +0.489
+   clk_core_out  39         wide   fast                                -0.042  -0.278 to +0.174
+   clk_core_out  39         nonly  slow    4.784          4.704        +0.080  -0.831 to +0.487
+   clk_core_out  39         nonly  fast                                -0.042  -0.278 to +0.173
+   clk_ctl_out   111        wide   slow    4.317          4.539        -0.223  -0.681 to +0.532
+   clk_ctl_out   111        wide   fast                                -0.093  -0.249 to +0.178
+   clk_ctl_out   111        nonly  slow    4.344          4.567        -0.223  -0.681 to +0.529
+   clk_ctl_out   111        nonly  fast                                -0.093  -0.249 to +0.178
+   ============  =========  =====  ======  =============  ===========  ======  ================
 
 The project's phase check holds clk_core_out to the 4.3 ns of the partition
 clock pins. It times both phases with clk_hs at exactly 50.0%, 5% derate
-and the routed extraction, and its figures of run R10 are listed below. The
+and the routed extraction, and its figures of run R14 are listed below. The
 host bridge can therefore rely on no phase of clk_core_out shorter than
-4.3354 ns in wide mode, 49.9% of the 8.680 ns period. clk_ctl_out has
+4.3340 ns in wide mode, 49.9% of the 8.680 ns period. clk_ctl_out has
 twice the period and is not part of the check.
 
-.. table:: Derated phases of clk_core_out, phase check of run R10 (ns)
+.. table:: Derated phases of clk_core_out, phase check of run R14 (ns)
 
    ======  ==========  =========  ============  ===========
    Corner  Wide, high  Wide, low  N-only, high  N-only, low
    ======  ==========  =========  ============  ===========
-   slow    4.3381      4.3385     6.5024        6.5125
-   fast    4.3433      4.3354     6.5116        6.5070
+   slow    4.3403      4.3360     6.5066        6.5096
+   fast    4.3446      4.3340     6.5131        6.5056
    ======  ==========  =========  ============  ===========
 
-In the phase check of the clean-checkout run of R10, the path from the
-clk_hs pin to clk_core_out lengthens the high phase by 1.1 ps at the slow
-corner and 4.5 ps at the fast one, so clk_core_out keeps the duty cycle of
-clk_hs to within a few picoseconds.
+In the phase check of run R14, the path from the clk_hs pin to
+clk_core_out lengthens the high phase by 3.7 ps at the slow corner and 6.0
+ps at the fast one, so clk_core_out keeps the duty cycle of clk_hs to within
+a few picoseconds.
 
-The switching simulation of the clean-checkout run of R10 switched the
-source of clk_core 20 times each way, with clk_hs at exactly 50.0% and the
-slow corner's delays of the routed netlists, and measured the least phases
-below. The phases during the switches were no shorter than those in wide
-mode, and all 20 frames matched the reference model, at both corners
-(runs/r10_switching.rst).
+The switching simulation of run R14 switched the source of clk_core 20
+times each way, with clk_hs at exactly 50.0% and each corner's delays of
+the routed netlists, and measured the least phases below. The phases during
+the switches were no shorter than those in wide mode, and all 20 frames
+matched the reference model, at both corners (the method is in
+runs/r10_switching.rst).
 
-.. table:: Least phases of the forwarded clocks, switching simulation, clean-checkout run of R10 (ns)
+.. table:: Least phases of the forwarded clocks, switching simulation, run R14 (ns)
 
    ============  ======  ===========  ==========  =============  ============
    Pin           Corner  Wide, high   Wide, low   N-only, high   N-only, low
    ============  ======  ===========  ==========  =============  ============
-   clk_core_out  slow    4.342        4.338       6.507          6.511
-   clk_ctl_out   slow    8.645        8.715       12.983         13.053
-   clk_core_out  fast    4.342        4.338       6.512          6.506
-   clk_ctl_out   fast    8.672        8.688       13.010         13.026
+   clk_core_out  slow    4.348        4.332       6.512          6.506
+   clk_ctl_out   slow    8.678        8.682       13.016         13.020
+   clk_core_out  fast    4.342        4.338       6.510          6.508
+   clk_ctl_out   fast    8.683        8.677       13.021         13.015
    ============  ======  ===========  ==========  =============  ============
 
 4. Mode changes
@@ -279,20 +279,21 @@ and scan_en each drive a buffer tree of their own inside the block, whose
 repeaters join the south pin, so the SoC sees one buffer input at each of
 them.
 
-The chains of the clean-checkout run of R10, traced from the ECO-stage
-netlists and flushed by its scan shift simulation, are listed below. Every
-chain of both levels shifted its pattern through, and every reset net
-stayed inactive and every SRAM enable off throughout the shift.
+The chains of release 1.2 (the top of run R14, the partition of run R13),
+traced from the ECO-stage netlists and flushed by the scan shift
+simulation, are listed below. Every chain of both levels shifted its
+pattern through, and every reset net stayed inactive and every SRAM enable
+off throughout the shift.
 
-.. table:: Scan chains, clean-checkout run of R10
+.. table:: Scan chains, runs R13 and R14
 
    =========  ===========  ======  ======  ==================================  ==============
    Level      Scan bits    Chains  Flops   Lengths (flops)                     Lockup latches
    =========  ===========  ======  ======  ==================================  ==============
-   tralee_rx  0 to 19      20      8,661   465 (chain 0), 434 (18 chains),     4
+   tralee_rx  0 to 19      20      8,663   467 (chain 0), 434 (18 chains),     4
                                            384 (chain 19)
-   u_det k    20 + 20k to  20      8,715   436 (19 chains), 431 (the last      0
-              39 + 20k                     chain)
+   u_det k    20 + 20k to  20      8,735   437 (19 chains), 432 (one chain)    0
+              39 + 20k
    =========  ===========  ======  ======  ==================================  ==============
 
 Only shift was simulated. Capture and the coverage of a test pattern set are
@@ -310,19 +311,19 @@ top's TopMetal2 straps. Signals use Metal1 to TopMetal1 at the top and
 Metal1 to Metal5 in a partition, so TopMetal2 carries supply only.
 
 The static IR-drop limit of 3% per rail is shared as 1.5% in each partition
-and 1.5% at the top, because the two drops add. The figures of run R10 are
-listed below. The sign-off command computed them with ideal supplies on every
+and 1.5% at the top, because the two drops add. The figures of release 1.2
+are listed below. The sign-off command computed them with ideal supplies on every
 supply pin shape, so the SoC grid must join every TopMetal2 pin shape of both
 rails, and the SoC's own drop up to those pins is not part of them.
 
-.. table:: Static IR drop, sign-off of run R10
+.. table:: Static IR drop, sign-off of runs R13 (partition) and R14 (top)
 
    =========  ===================================  =======  =======  =======
    Level      Supplies                             VDD      VSS      Limit
    =========  ===================================  =======  =======  =======
-   det_group  175 VDD and 178 VSS shapes on        0.025%   0.020%   1.5%
+   det_group  175 VDD and 178 VSS shapes on        0.024%   0.028%   1.5%
               TopMetal1
-   tralee_rx  183 shapes of each rail on           0.051%   0.089%   1.5%
+   tralee_rx  183 shapes of each rail on           0.053%   0.059%   1.5%
               TopMetal2
    =========  ===================================  =======  =======  =======
 
@@ -435,27 +436,23 @@ listed below.
    Least clock phase at the          The sign-off command's pulse-width items at the u_det
    partition pins                    clk_core pins take the cell's limit, not 4.3 ns, so they
                                      cannot judge it. The project's phase check stands in. With
-                                     5% derate and clk_hs at 50.0% it reads 4.3256 ns at u_det0
-                                     (high, slow corner) and 4.3354 ns at clk_core_out (low,
-                                     fast corner) in run R10. The switching simulation of the
-                                     clean-checkout run of R10 measures 4.332 ns at u_det0 and
-                                     u_det1 (high) with the slow corner's delays and 4.335 ns
-                                     with the fast corner's (runs/r10_switching.rst).
-   Sign-off verdicts                 The clean-checkout run of R10 (commit 28d7633) ended SIGNOFF
-                                     PASS at det_group (29 checks) and at tralee_rx (30 checks).
-                                     The first sign-off run of R10, made from the working tree,
-                                     passed 24 checks of the top: its DRC ran out of memory
-                                     beside a second build, its LVS and levels checks read the
-                                     partition before the partition's run had passed, and its
-                                     crossings, electrical and rtl items have since been listed
-                                     with reasons or removed.
+                                     5% derate and clk_hs at 50.0% it reads 4.3336 ns at u_det2
+                                     (low, fast corner) and 4.3340 ns at clk_core_out (low, fast
+                                     corner) in run R14. The switching simulation of R14 measures
+                                     4.332 ns at u_det2 and u_det3 (low) with the slow corner's
+                                     delays and 4.334 ns with the fast corner's.
+   Sign-off verdicts                 Release 1.2: SIGNOFF PASS at det_group (29 checks, run R13)
+                                     and at tralee_rx (30 checks, run R14). In R13 the
+                                     top also passed 30 checks, but its flat timing check found
+                                     the 868 port registers 30 ps early, and the top was laid
+                                     out again with a longer root chain (runs/r13_release.rst).
    IR drop of the top                The partition's Liberty view carries no power, so the top's
                                      IR drop leaves out the four partitions' current (section 8).
    Equivalence of the routed top     The sign-off command's rtl check pairs the registers of
                                      ascending arrays in reverse, so the channelizer, scheduler
                                      and output registers stand under [[retimed]]. The
                                      project's own proof of the routed top ends equivalent in
-                                     run R10 and in its clean-checkout run. It leaves out shift
+                                     runs R13 and R14. It leaves out shift
                                      mode, the scan outputs and glitches.
    R2 meters between sub-bands       Every R2 carrier lies within 7.5 kHz of a sub-band centre,
                                      where the whole signal is in the flat passband (detector
