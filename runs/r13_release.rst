@@ -173,6 +173,13 @@ pins and 20 of 20 frames equal to the model. The four-state runs read the
 synthesized netlists, which did not change, so make did not run them
 again.
 
+CI's command (.ci/run, ``make ci``) on a fresh clone of commit 5faff85
+with an empty home passed in 2,566 s. It rebuilt the partition's DEF of R13
+and the top's DEF of R14 bit for bit (the top's ECO stage again resized
+cells on 27 nets), passed both levels' function checks (top bench 17 of 17
+items, 30 of 30 and 17 of 20 mutants) and the register, flat timing,
+layout, scan shift and four-state checks, each with its bad inputs.
+
 5. Checks of the mends
 ======================
 
