@@ -50,7 +50,7 @@ partition pins (the own phase check stands in), and 4 of 5,880 R2 meters at
 57 dB-Hz in 60 sweep seeds are still lost in tracking near a sub-band
 midpoint.
 
-The targets against the measured results of run R13 are listed below (the
+The targets against the measured results of runs R13 and R14 are listed below (the
 own checks are described in [doc/checks.rst](doc/checks.rst)). Timing
 figures of the sign-off command use extracted parasitics, 5% derate, the
 slow corner at maximum RC and the fast corner at minimum RC; flat-timing
@@ -65,6 +65,7 @@ figures are nominal.
 | Forwarded clock leads | within the north ports' slack (integration notes, section 3) | R14: clk_core_out +0.080 ns (slow) and -0.042 ns (fast) in windows of -0.814 to +0.489 and -0.278 to +0.174 ns; clk_ctl_out -0.223 and -0.093 ns in -0.681 to +0.532 and -0.249 to +0.178 ns (wide) | flat timing |
 | Carrier sweep of every R2 and N channel, 0.5 kHz steps, seeds 1 to 8, sweep levels and 70 dB-Hz | every offset gives its frame | R13: 16 of 16 sweeps pass; the 1.0 rank loses the meter of seed 2 | model test |
 | Minimum clock phase at partition pins and clk_core_out | 4.3 ns | R14: 4.3348 ns (slow), 4.3336 ns (fast), 5% derate | own phase check |
+| Duty-cycle change of the clk_core root chain, wide mode (Tralee-RX architecture, section 2) | 40 ps, slow and fast corner | R14: +8.9 ps (slow), +1.7 ps (fast) of high phase over its 52 inverters; the whole path from the clk_hs pin to the partition pins, reported and not judged: -0.9 to +4.9 ps (slow), +3.7 to +6.4 ps (fast) | own phase check |
 | Phases in source switching, 20 switches each way | 4.3 ns, frames equal the model | R14: 4.332 ns (slow), 4.334 ns (fast), 20 of 20 frames at both corners | switching simulation |
 | clk_core skew across partitions and top | 0.7 ns | R14: 0.416 ns (slow), 0.135 ns (fast) | flat timing |
 | clk_core insertion, pin to flop or SRAM | 5.1 ns | R14: 4.903 ns (slow, nonly), 4.898 ns (slow, wide, every clock) | flat timing |
