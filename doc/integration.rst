@@ -351,14 +351,29 @@ without cell delays, so glitch power is left out.
 9. Hand-off views
 =================
 
-Release 1.1 hands off the databases of ECO 1 (build/eco1/LEVEL/eco.odb),
-in which the partition ranks R2 hits of equal M by their bin profile
-(detector specification, section 7). The partition's pins, outline and
-pin order are those of release 1.0, and the top's own layout is unchanged,
-so an SoC that placed release 1.0 takes 1.1 in place. The rank bits of
-hit_metric, and with them the record metric of frame record word 2, now mean
-the profile rank in R2 slots (interface specification, section 3). ``make
-RELEASE=1.0 handoff`` still collects release 1.0.
+Release 1.2 hands off the ECO-stage databases of the new layout of both
+levels, build/det_group/eco.odb (run R13) and build/tralee_rx/eco.odb (run
+R14). Their outlines and their pin names, directions, layers and edges are
+those of release 1.1, but the pins are placed again along each edge, so an
+SoC that placed release 1.1 must take the pin positions from the new LEF.
+The comparison of the pin sections of both levels' ECO-stage DEF with a
+rebuild of release 1.1 (run R15) is given below.
+
+.. table:: Top pins of release 1.2 against release 1.1 (run R15)
+
+   =====  ====  =====  ============  ==================================================
+   Edge   Pins  Moved  Largest move  Ports
+   =====  ====  =====  ============  ==================================================
+   West   58    58     441.8 um      s868_*, s169_*, clk_hs, clk_ls, clk_scan,
+                                     mode_nonly, rst_core_n, rst_ls_n
+   North  151   150    99.8 um       s_axil_*, m_frame_*, clk_core_out, clk_ctl_out
+   South  202   10     3.8 um        10 of the 100 scan_out pins; scan_in, scan_en and
+                                     scan_mode in place
+   =====  ====  =====  ============  ==================================================
+
+The partition keeps its 392 signal pins on its west edge, and 368 of them
+moved by up to 171.4 um (median 34.0 um). Its supply pins and the top's
+are unchanged.
 
 ``make handoff`` writes the views of both levels from the databases of
 their ECO stage (eco.odb) into ``build/handoff/LEVEL/``, each folder with a

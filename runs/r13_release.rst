@@ -206,3 +206,49 @@ Each mend has a check that fails before it and passes after it.
 
 The flat timing rows were run on the layout of commit 6a0bc7d's RTL, in
 wide mode at the slow corner.
+
+6. Pins against release 1.1 and the pulse-width items (R15)
+============================================================
+
+Run R15 rebuilt release 1.1 at commit 6a0bc7d in an empty build folder
+(``make THREADS=8 eco1-gds``, 8 minutes). The ECO-stage DEF and the GDS of
+both levels equal R11c's bit for bit (SHA-256 as in runs/r12_power.rst,
+section 1). The DIEAREA and PINS sections of these DEF files were then read
+beside those of R13's partition and R14's top, pin by pin by name. This
+comparison is a one-off reading of the two files and not a project check.
+
+.. table:: Pins of release 1.2 against release 1.1
+
+   =========  ======  ===========  ======================  ===========  ====================
+   Level      Die     Signal pins  Name, direction, layer  Same place   Largest move (edge)
+                                   and edge
+   =========  ======  ===========  ======================  ===========  ====================
+   det_group  equal   392          equal                   24           171.4 um (west)
+   tralee_rx  equal   411          equal                   193          441.8 um (west),
+                                                                        99.8 um (north),
+                                                                        3.8 um (south)
+   =========  ======  ===========  ======================  ===========  ====================
+
+The supply pins of both levels are equal. The pin placer placed the signal
+pins again along the same edges, so release 1.2 does not take the place of
+release 1.1 in an SoC without new routes to the top's pins (integration
+notes, section 9).
+
+The timing group of the sign-off command (signoff 1.6d) ran again on R14's
+databases with ``--only timing`` to retry the pending pulse-width item. Its
+8 checks passed with the figures of R14, and the item at the partition pins
+still takes the cell's limit::
+
+    pass pulse_width/wide/slow_1p08V_125C: 3.7803 ns (at least 0), u_det1/clk_core
+    pass pulse_width/wide/fast_1p32V_m40C: 4.1171 ns (at least 0), u_det1/clk_core
+    SIGNOFF PARTIAL tralee_rx (not signed off): 8 passed; not run: lock, ...
+
+The own phase check of R14 reads 4.3348 ns as the shortest phase at the
+partition pins (slow), 34.8 ps above the SDC's 4.3 ns, which the item does not judge, so the row
+min_phase_partition_pins stays pending.
+
+The partition's Liberty views of R13 were read for the same reason: each
+is written in a layout session with only its corner loaded, and the
+cell_rise and cell_fall tables of the 364 clk_core clock-to-output arcs
+span 1.826 to 6.556 ns in the slow view and 0.807 to 2.797 ns in the fast
+one, so the fast view does not carry slow delays.

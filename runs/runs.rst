@@ -99,6 +99,9 @@ command (R8 to R10), in every mode and corner. n.r.: not reported.
                                                                                                                 PASS, every own check of the
                                                                                                                 top passes; release 1.2 with
                                                                                                                 R13's partition
+   R15   6a0bc7d         both        rebuilt  as R11c                0              as R11c    n/a        0     DEF and GDS of 1.1 equal
+                                                                                                                R11c's; pins of 1.2 on the
+                                                                                                                same edges, placed again
    ====  ==============  ==========  =======  =====================  =============  =========  =========  ====  ==============================
 
 2. Records
@@ -122,7 +125,7 @@ command (R8 to R10), in every mode and corner. n.r.: not reported.
 * r12_power.rst: both releases rebuilt from the checkout that carries 1.1,
   and the power of every workload on release 1.1 with its breakdown.
 * r13_release.rst: release 1.2, a new layout of both levels, the top's
-  setup margins and the release run.
+  setup margins, the release run and its pins against release 1.1.
 * r10_closure.rst: both levels on the R2 sub-band RTL, with the test
   control trees, the partition clock leaves, the forwarded clock's branch,
   the finished equivalence proof of the top and the ECO stage.

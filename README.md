@@ -21,6 +21,8 @@ a coded frame's record carries its length F without the tail byte,
 s169_tready is low for the whole of a core reset, the unused mode
 synchronizer on clk_core is gone, and the flat timing check fails on
 negative slack and on a forwarded clock lead outside the north ports' slack.
+Both levels keep the outline and pin edges of release 1.1, but their pins
+are placed again along those edges (integration notes, section 9).
 
 Run R13 is `make signoff SIGNOFF_FLAGS=--record` in a fresh clone (commit
 d5ae0a4): both levels passed the sign-off command, and the own checks that
